@@ -1,0 +1,444 @@
+.. ============================================================================
+.. interface.rst  Ports, registers and ordering rules of the prefetcher
+.. ============================================================================
+
+=====================================================
+Compression-tag prefetcher: ports and registers
+=====================================================
+
+1 Design
+========
+
+The compression-tag prefetcher answers tag lookups for the four L2 slices of
+one memory partition, counts accesses per 64 KB region, ranks the hot regions
+and fetches their tag lines from the fabric ahead of use. It is built as four
+copies of the partition ``ctp_slice`` (instances ``u_slice0`` to ``u_slice3``,
+one per L2 slice) and the top ``ctp_top``. This document gives every port and
+register, as seen from outside the block and at the partition boundary, with
+the outcome wherever two requests meet on one address or resource.
+
+Addresses are 47-bit byte addresses. The fields used by the block are given
+in the following table.
+
+========================  ===========  ==========================================
+Field                     Bits         Use
+========================  ===========  ==========================================
+Line address              addr[46:13]  34 bits, one 256-bit tag line (8 KB)
+Region number             addr[46:16]  31 bits, eight tag lines (64 KB)
+Word index                addr[12:11]  tag word (2 KB) within the line
+Set index                 addr[18:13]  64 sets of the tag cache
+Tag                       addr[46:19]  28 bits, held in the tag arrays
+Line within region        addr[15:13]  0 to 7
+========================  ===========  ==========================================
+
+2 Clocks and resets
+===================
+
+The block has three clocks, each asynchronous to the others. They are listed
+in the following table.
+
+==============  ===========  ==========================================================
+Clock           Period       Domain
+==============  ===========  ==========================================================
+``clk``         1.176 ns     all of the partitions, walker, fill path, register file,
+                             BIST controller
+``apb_pclk``    10 ns        APB side of the APB bridge
+``jtag_tck``    40 ns        TAP and the TCK side of the BIST start handshake
+==============  ===========  ==========================================================
+
+Each clock has its own reset. The behaviour of each reset alone and its minimum
+length are given in the following table. A reset shorter than its minimum
+length leaves the block undefined. Resets may be asserted and released in any
+order and at any time, also together.
+
+=================  ======  =================  ======================================================
+Reset              Active  Minimum length     Effect
+=================  ======  =================  ======================================================
+``rst_n``          low     64 ns, and at      Clears every ``clk`` register: tag cache valid bits,
+                           least 40 ``clk``   miss tables, rankers, counters' pipelines, walker,
+                           cycles with        fill bus, register file (configuration to reset
+                           ``clk`` running    values, event counters and BIST results to 0).
+                                              Clears the TCK half and the APB half of each
+                                              handshake. SRAM contents are kept and are
+                                              not trusted afterwards.
+``apb_presetn``    low     64 ns, and at      Clears the APB side of the bridge and the ``clk``
+                           least 4            half of its handshake. The register file is kept.
+                           ``apb_pclk``
+                           cycles
+``jtag_trst_n``    low     64 ns; needs no    Clears the TAP (Test-Logic-Reset, IDCODE selected)
+                           ``jtag_tck`` edge  and both halves of the BIST start handshake.
+                                              A BIST run in progress goes on.
+=================  ======  =================  ======================================================
+
+The core reset is synchronized once at the top and then travels as a
+synchronous reset through one register stage at the top and one in each
+partition, so every ``clk`` register leaves reset on the same edge. That edge
+comes 4 ``clk`` cycles after ``rst_n`` rises. The TAP and the TCK half of the
+BIST start handshake use flip-flops with an asynchronous clear, so that
+``jtag_trst_n`` or ``rst_n`` clears them while ``jtag_tck`` is stopped.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* ``l2_req_ready`` is low from the assertion of ``rst_n`` until 2 cycles after
+  the core leaves reset, and then rises when the partition can accept.
+* ``fab_rsp_ready`` and ``fab_req_valid`` are low while the core is in reset.
+* ``apb_pready`` is low while ``apb_presetn`` is asserted or the core is in
+  reset. A transfer started in that time completes after both resets have
+  ended, and is then carried out exactly once.
+
+Fabric responses can still be in flight when ``rst_n`` is asserted. After each
+core reset the walker sends no fabric request for 640 cycles (the fabric
+latency bound of section 5 plus 128 beats), and accepts and discards every
+response in that time. A response never fills a miss entry opened after the
+reset.
+
+3 Top ports
+===========
+
+The top has the ports given in the following table. The L2 ports are packed
+vectors with slice 0 in the low bits: slice ``s`` uses ``l2_req_data[64*s+63:64*s]``,
+``l2_rsp_id[8*s+7:8*s]`` and bit ``s`` of each valid and ready.
+
+=====================  ======  =====  =====================================================
+Port                   Dir     Width  Meaning
+=====================  ======  =====  =====================================================
+``clk``                in      1      Core clock
+``rst_n``              in      1      Core reset, asynchronous assertion
+``l2_req_valid``       in      4      Request valid, one bit per slice
+``l2_req_ready``       out     4      Request ready, one bit per slice
+``l2_req_data``        in      256    Request, 64 bits per slice (section 4)
+``l2_rsp_valid``       out     4      Response valid, one bit per slice
+``l2_rsp_id``          out     32     Request ID returned, 8 bits per slice
+``l2_rsp_data``        out     256    Tag word, 64 bits per slice
+``fab_req_valid``      out     1      Line fetch request valid
+``fab_req_ready``      in      1      Line fetch request ready
+``fab_req_addr``       out     34     Line address
+``fab_req_id``         out     5      Miss entry of the walker (0 to 31)
+``fab_rsp_valid``      in      1      Response beat valid
+``fab_rsp_ready``      out     1      Response beat ready
+``fab_rsp_data``       in      64     Beat data
+``fab_rsp_id``         in      5      Miss entry that the beat belongs to
+``fab_rsp_last``       in      1      Last (fourth) beat of the line
+``apb_pclk``           in      1      APB clock
+``apb_presetn``        in      1      APB reset
+``apb_psel``           in      1      APB select
+``apb_penable``        in      1      APB enable
+``apb_pwrite``         in      1      APB write
+``apb_paddr``          in      12     APB byte address
+``apb_pwdata``         in      32     APB write data
+``apb_prdata``         out     32     APB read data
+``apb_pready``         out     1      APB ready
+``apb_pslverr``        out     1      APB error, for an address not in section 6
+``jtag_tck``           in      1      Test clock
+``jtag_tms``           in      1      Test mode select
+``jtag_tdi``           in      1      Test data in
+``jtag_tdo``           out     1      Test data out, changes on the falling edge of TCK
+``jtag_trst_n``        in      1      Test reset
+``scan_in``            in      40     Scan chain inputs; bits 8p to 8p+7 feed partition p,
+                                      bits 32 to 39 the top's chains
+``scan_out``           out     40     Scan chain outputs, 0 while ``scan_en`` is low
+``scan_en``            in      1      Scan shift enable
+``scan_mode``          in      1      Test mode: bypasses the reset synchronizers
+=====================  ======  =====  =====================================================
+
+4 L2 slice port
+===============
+
+4.1 Requests
+------------
+
+Each slice sends one 64-bit request per cycle over valid and ready. A request
+is transferred at a rising edge of ``clk`` where both ``l2_req_valid[s]`` and
+``l2_req_ready[s]`` are high. The request word is laid out as given in the
+following table.
+
+==========  ====================================================================
+Bits        Field
+==========  ====================================================================
+[46:0]      Byte address
+[47]        Reserved, 0
+[55:48]     Request ID, returned with the response
+[56]        Kind: 0 lookup, 1 invalidate
+[63:57]     Reserved, 0
+==========  ====================================================================
+
+A lookup asks for the 64-bit tag word that covers the address. Every lookup
+gets exactly one response on the same slice. An invalidate gets no response.
+It removes the line from the slice's tag cache and closes any pending fill of
+it in that slice (section 4.4). An invalidate must be sent to every slice that
+may hold the line.
+
+``l2_req_ready[s]`` is registered. It is low in reset, while BIST runs or
+drains (section 8), while the register ``CONTROL.hold`` is set, and while the
+free miss entries or the free waiter slots of the partition are no more than
+the requests already accepted and not yet decided. It can also fall for a few
+cycles while a fill is installed. A slice may drop or change a request while
+ready is low.
+
+4.2 Responses
+-------------
+
+A response is one cycle of ``l2_rsp_valid[s]`` with the request's ID and the
+tag word. The slice always accepts it. Responses on one slice may come back in
+any order. A lookup that hits, with no fill being installed in the same
+partition, is answered exactly 5 cycles after it is accepted: accepted at edge
+``n``, ``l2_rsp_valid`` is high at edge ``n+5``. A lookup that misses is
+answered after its line arrives from the fabric.
+
+The tag word returned for a lookup is the word of the line as the fabric
+returned it for the newest fetch of that line whose request the walker sent
+after the last invalidate of the line that reached this slice before the
+lookup was accepted. Requests of one slice to one line are therefore answered
+with data no older than any invalidate that came before them on that slice.
+
+4.3 Throughput
+--------------
+
+A partition accepts one request per cycle while it hits. Each line installed
+in a partition costs two request cycles (probe and tag write). With all four
+slices at full lookup rate on disjoint addresses and the walker filling at its
+full rate of one line every 4 cycles, the block answers at least 3,500 lookups
+per 1,000 cycles.
+
+4.4 Meeting rules
+-----------------
+
+The following table gives the outcome wherever two requests meet on one line
+or one resource.
+
+=====================================================  ============================================================
+Case                                                   Outcome
+=====================================================  ============================================================
+Two lookups to one present line                        Both hit, answered in the order accepted.
+Two lookups to one absent line                         The first opens a miss entry and sends one demand miss.
+                                                       The second waits on the same entry and sends nothing. Both
+                                                       are answered from the same fill, in any order.
+Lookup to a line whose fill is being installed         Misses and waits on the line's miss entry. It is answered
+                                                       from the fill.
+Lookup against a fill in the same set                  Order is free. No lookup ever sees a line before all four
+                                                       of its words are written, and a line evicted by the fill is
+                                                       returned whole to a lookup that hit it before the tag write.
+Lookup to a line with a prefetch pending               Waits on the prefetch's miss entry. If the walker drops the
+                                                       prefetch, the partition sends a demand miss for the line.
+Invalidate of a present line                           The line is no longer valid for any later request.
+Invalidate of a line with a pending miss entry         The entry is closed. Its fill answers the requests that
+                                                       waited on it before the invalidate, and installs nothing. A
+                                                       later lookup opens a new entry and a new fetch.
+Invalidate of a line with a prefetch in flight         The prefetch entry is closed and its fill installs nothing.
+Invalidate and lookup to one line, same cycle          Cannot happen on one slice. On two slices each slice follows
+                                                       its own order.
+Fill of a line already present (prefetch or demand)    Installs nothing. Waiting requests are answered from the
+                                                       fill's data.
+Two fetches of one line in flight                      The walker sends the second only after the first has been
+                                                       delivered, and each fill goes to the oldest entry of the
+                                                       line in each partition that it serves.
+Miss from a second slice to a line in flight           Merged into the fetch, so that one fill serves both slices,
+                                                       unless an invalidate of the line has reached the walker from
+                                                       any slice since the fetch was sent.
+Demand miss against prefetches for a walker entry      Prefetches take an entry only while more than
+                                                       ``DEMAND_RESERVE`` entries are free, and wait in their own
+                                                       queue, so a demand miss never waits behind a prefetch.
+Prefetch of a region already fetched for this slice    Dropped by the filter until the aging period ends. A
+                                                       prefetch of the same region from another slice is fetched.
+APB access during a core reset                         ``apb_pready`` stays low until the core has left reset. The
+                                                       access is then carried out once.
+APB write and TAP BIST start in the same cycle         Order is free.
+BIST start during traffic                              Ports close, pending misses drain, and BIST runs. The tag
+                                                       caches are empty afterwards. See section 8.
+=====================================================  ============================================================
+
+5 Fabric port
+=============
+
+The walker fetches one tag line (256 bits) with one request, transferred over
+valid and ready, with the line address and the walker's miss entry as ID. The
+fabric answers with exactly four beats of 64 bits for each request, word 0
+first, with ``fab_rsp_last`` on the fourth. Beats of different requests may
+interleave, and requests may be answered in any order. The walker holds
+``fab_rsp_ready`` high at all times outside reset, since each miss entry has
+room for its four beats. Response beats carry no address: the ID alone names
+the entry.
+
+The fabric must return the last beat of a line within 512 ``clk`` cycles of
+the request's transfer. The BIST drain and the discard window after a core
+reset rest on that bound. A request ID is not reused before all four beats of
+its previous use have been accepted.
+
+6 Registers
+===========
+
+The register file sits in the ``clk`` domain and is reached over APB through
+the bridge. Every access takes several ``apb_pclk`` cycles because of the
+handshake. Addresses are byte addresses, and the low two bits are ignored. The
+registers are listed in the following table. An access to any other address
+reads 0, writes nothing and returns ``apb_pslverr`` high.
+
+========  ====================  ======  ===========  =================================================
+Address   Name                  Access  Reset        Fields
+========  ====================  ======  ===========  =================================================
+0x000     ``ID``                RO      0x4354_5001  Block identifier
+0x004     ``CONTROL``           RW      0x0000_0001  [0] prefetch enable, [1] hold (all
+                                                     ``l2_req_ready`` low)
+0x008     ``HOT_THRESHOLD``     RW      0x0000_0010  [7:0] count at which a ranked region in the top
+                                                     four positions is prefetched
+0x00C     ``AGE_INTERVAL``      RW      0x0000_0040  [15:0] cycles between two aged counter rows;
+                                                     0 stops aging
+0x010     ``DEMAND_RESERVE``    RW      0x0000_0008  [5:0] walker entries kept for demand misses
+0x014     ``BIST_STATUS``       RO      0            [0] done, [1] running, [2] any fail
+0x018     ``BIST_FAIL_LO``      RO      0            [31:0] fail bits of macros 0 to 31
+0x01C     ``BIST_FAIL_HI``      RO      0            [5:0] fail bits of macros 32 to 37
+0x020     ``EVT_LOOKUPS``       RW      0            lookups accepted, all slices; a write clears
+0x024     ``EVT_HITS``          RW      0            lookups that hit on first pass; a write clears
+0x028     ``EVT_INSTALLS``      RW      0            lines installed, all slices; a write clears
+0x02C     ``EVT_PREFETCHES``    RW      0            line prefetches sent by the partitions; a write
+                                                     clears
+0x030     ``WALKER_FREE``       RO      32           [5:0] free walker entries
+========  ====================  ======  ===========  =================================================
+
+Event counters wrap at 2^32. A count and a clearing write in the same cycle
+give 0.
+
+The BIST fail bits are numbered by macro as given in the following table.
+
+=======  ===================================================
+Bit      Macro
+=======  ===================================================
+9p+0     partition p counter table (``fakeram_256x64``)
+9p+1..4  partition p data banks 0 to 3 (``fakeram_256x64``)
+9p+5..8  partition p tag arrays of ways 0 to 3 (``fakeram7_64x28``)
+36       prefetch filter (``fakeram7_256x32``)
+37       fill buffer (``fakeregfile_128x64``)
+=======  ===================================================
+
+7 Test access port
+==================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It is reset by
+``jtag_trst_n`` without a TCK edge, and by five TCK cycles with TMS high. The
+Capture-IR value is ``0001``. The instructions are given in the following
+table. Every other code selects BYPASS.
+
+===========  ======  ==========  ========================================================
+Name         Code    DR length   Function
+===========  ======  ==========  ========================================================
+IDCODE       0001    32          0x1C7D_5A4B (selected after reset)
+BIST_START   0100    1           Update-DR with a 1 starts a BIST run. Capture loads 0
+BIST_STATUS  0101    40          Capture loads {fail[37:0], any fail, done}, done in bit 0
+BYPASS       1111    1           Capture loads 0
+===========  ======  ==========  ========================================================
+
+8 Memory BIST
+=============
+
+A BIST run is started from the TAP. The run goes through the steps given in
+the following table, and ends within 10,000 ``clk`` cycles of the start
+reaching the ``clk`` domain.
+
+====  ======================================================================================
+Step  Action
+====  ======================================================================================
+1     Every ``l2_req_ready`` falls and prefetching stops. ``BIST_STATUS.running`` is set.
+2     Drain: lookups in the partitions finish, pending misses are fetched and installed,
+      and the walker, fill buffer and fabric port empty. At most 512 + 400 cycles.
+3     March C- on all 38 macros in parallel, about 10 operations a word (2,560 cycles for
+      256 words).
+4     Fail bits and done are stored. The functional state (valid bits, miss tables, rankers,
+      counters' pipelines, walker, filter) is reset by a 4-cycle synchronous clear.
+5     The ports reopen and prefetching resumes as ``CONTROL`` sets it.
+====  ======================================================================================
+
+The SRAMs hold zeros after the run, which the filter and counter table read as
+empty. A start while a run is in progress is ignored. The results stay until
+the next start or ``rst_n``.
+
+9 Scan
+======
+
+The block has 40 scan chains: chains 8p to 8p+7 lie in partition p and chains
+32 to 39 in the top. Each chain is shifted while ``scan_en`` is high, at up to
+100 MHz, with ``clk`` and ``apb_pclk`` driven from one tester clock.
+``scan_mode`` bypasses the reset synchronizers. Each chain's output is gated
+by ``scan_en``. The TAP is not on any chain, so BIST stays reachable during
+test. Chain lengths are given in the test section of the specification.
+
+10 Partition ports
+==================
+
+Each partition has the ports given in the following table. Every partition
+port is registered inside the partition, and every top end of those wires is
+a register. Pulses are one cycle long.
+
+=====================  ======  =====  ==============================================================
+Port                   Dir     Width  Meaning
+=====================  ======  =====  ==============================================================
+``clk``                in      1      Core clock
+``rst_n``              in      1      Synchronous reset from the top's reset pipeline, active low
+``l2_req_valid``       in      1      As at the top, for this slice
+``l2_req_ready``       out     1
+``l2_req_data``        in      64
+``l2_rsp_valid``       out     1
+``l2_rsp_id``          out     8
+``l2_rsp_data``        out     64
+``miss_valid``         out     1      Miss message valid
+``miss_kind``          out     2      0 demand miss, 1 prefetch, 2 invalidate
+``miss_addr``          out     34     Line address
+``miss_credit``        in      3      Credit returned, bit k for kind k
+``fill_valid``         in      1      Fill message valid
+``fill_kind``          in      1      0 data beat, 1 cancel (the walker will not fetch the line)
+``fill_addr``          in      34     Line address
+``fill_beat``          in      2      Beat (word) number
+``fill_data``          in      64     Word of the line
+``fill_credit``        out     1      A line buffer slot has been freed
+``cfg_prefetch_en``    in      1      ``CONTROL.prefetch enable``, forced 0 while BIST runs
+``cfg_hold``           in      1      ``CONTROL.hold``, forced 1 while BIST runs
+``cfg_hot_threshold``  in      8      ``HOT_THRESHOLD``
+``cfg_age_interval``   in      16     ``AGE_INTERVAL``
+``evt_lookup``         out     1      Pulse: lookup accepted
+``evt_hit``            out     1      Pulse: lookup hit on its first pass
+``evt_install``        out     1      Pulse: line installed
+``evt_prefetch``       out     1      Pulse: line prefetch sent
+``evt_idle``           out     1      Level: no request in the pipeline, no miss entry in use,
+                                      no line in the line buffer
+``bist_start``         in      1      Pulse: run March C- on the nine local macros
+``bist_done``          out     1      Level: run finished, until the next start or reset
+``bist_fail``          out     9      Fail bit of each local macro, valid with done
+``scan_in``            in      8      Scan chain inputs
+``scan_out``           out     8      Scan chain outputs
+``scan_en``            in      1      Scan shift enable
+``scan_mode``          in      1      Test mode
+=====================  ======  =====  ==============================================================
+
+10.1 Credits
+------------
+
+Both links between the top and a partition are flow-controlled by credits, so
+no registered link loses a transfer. The partition starts with 4 credits of
+each miss kind, spends one for each miss message of that kind, and gets one
+back with each pulse of ``miss_credit[k]``. The top starts with 2 fill credits
+for each partition, one for each line buffer slot, spends one for each line or
+cancel that it sends to the partition, and gets one back with each pulse of
+``fill_credit``. A line is sent on the fill bus only when every partition that
+it serves holds a credit. Its four beats then go out on four consecutive
+cycles with ``fill_valid`` high at each of them.
+
+10.2 Miss messages
+------------------
+
+The partition sends a demand miss when a lookup misses a line that has no open
+miss entry, a prefetch for each line of a region that its ranker selects, and
+every invalidate that it accepts. Invalidates and demand misses of one
+partition are taken by the walker in the order sent: the walker takes no
+demand miss or prefetch of a partition while an invalidate that the partition
+sent earlier is still queued.
+
+10.3 Fill messages
+------------------
+
+Each line fetched for a partition reaches it as four data beats. Each
+prefetch that the walker does not fetch (a filter hit) reaches the partition
+as one cancel. Fill messages for one line reach a partition in the order in
+which the walker allocated its entries for that line, and each serves the
+oldest miss entry of that line in the partition. A cancel of a prefetch
+entry with waiting requests turns the entry into a demand entry and sends a
+demand miss for the line. A fill for which the partition holds no entry is
+dropped.
