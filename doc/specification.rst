@@ -1,0 +1,246 @@
+.. ============================================================================
+.. specification.rst  Micro-architecture, clocking, test and budgets
+.. ============================================================================
+
+==============================================
+Compression-tag prefetcher: specification
+==============================================
+
+1 Design
+========
+
+The compression-tag prefetcher (CTP) sits beside the four L2 slices of one GPU
+memory partition. It answers tag lookups from its own tag cache, counts
+accesses per 64 KB region, ranks the hot regions and fetches their tag lines
+from the fabric before they are needed. It is built in ASAP7 at 850 MHz as four
+placed copies of one hardened partition, ``ctp_slice`` (instances
+``u_slice0`` to ``u_slice3``, west to east), and a top, ``ctp_top``, which holds
+the shared walker, the fabric port, APB registers, memory BIST and the TAP.
+
+The ports, registers and ordering rules are given in *Compression-tag
+prefetcher: ports and registers*. This document gives the units behind them,
+the clocking and the budgets. The floorplan is derived in *Compression-tag
+prefetcher: floorplan*, and the constraints in *Compression-tag prefetcher:
+constraints*.
+
+The planned size is given in the following table. Cell counts are replaced by
+the figures of the latest synthesis in the README.
+
+==============  ======  ==============  ================================================
+Level           Copies  Planned cells   Macros
+==============  ======  ==============  ================================================
+``ctp_slice``   4       24,000          5 ``fakeram_256x64``, 4 ``fakeram7_64x28``
+``ctp_top``     1       16,000          1 ``fakeram7_256x32``, 1 ``fakeregfile_128x64``
+Block           1       112,000         38
+==============  ======  ==============  ================================================
+
+2 Partition
+===========
+
+2.1 Units
+---------
+
+Each partition contains the units given in the following table.
+
+===================  ==========================================================================
+Unit                 Function
+===================  ==========================================================================
+Request port         Registers the L2 request, splits lookups from invalidates, holds a short
+                     input buffer and drives the registered ``l2_req_ready``
+Demand sampler       Takes every fourth accepted lookup and hashes its region number to an
+                     11-bit counter index
+Counter table        2,048 8-bit saturating counters in one 256x64 SRAM, updated by read,
+                     increment and write, and halved by a background aging sweep
+Hot ranker           Sorted list of ``RANKER_ENTRIES`` (region, count) pairs in flops. Regions
+                     in the top four positions whose count reaches ``HOT_THRESHOLD`` are
+                     prefetched, eight lines each
+Tag cache            4 ways, 64 sets, 256 lines of 256 bits. Tags in four 64x28 arrays (one per
+                     way), data in four 256x64 banks interleaved by word, valid and pseudo-LRU
+                     bits in flops
+Miss table           16 entries (line, kind, open or closed) and a pool of 32 waiter slots
+                     (entry, ID, word)
+Fill port            Collects the four beats of a line in a 2-slot line buffer, probes and
+                     installs the line, and answers the waiting requests
+BIST engine          March C- on the nine local macros, one fail bit each
+===================  ==========================================================================
+
+2.2 Lookup pipeline
+-------------------
+
+A lookup holds two dependent SRAM reads with a compare between them. It takes
+the stages given in the following table, so a hit is answered 5 cycles after
+it is accepted.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+L0     Request registered at the port
+L1     Set index to the four tag arrays
+L2     Tag compare against the four ways and the valid flops; hit way registered
+L3     Read of data bank ``word`` at address (set, hit way)
+L4     Word registered into the response register
+=====  ==========================================================================
+
+A lookup that misses looks up the miss table in L2. It waits on an open entry
+of its line, or opens a new entry and sends a demand miss. ``l2_req_ready``
+falls while the free entries, or the free waiter slots, are no more than the
+requests in L0 to L2, so a request that misses always finds room.
+
+2.3 Line install
+----------------
+
+Every fill serves the oldest miss entry of its line. When the four beats of a
+line are in the line buffer, the fill port takes one request slot for a probe
+of the set. If the line is present, or the entry has been closed by an
+invalidate, nothing is installed. Otherwise a victim way is chosen (an invalid
+way first, then pseudo-LRU) and a second slot writes the tag. The tag write
+leaves the L3 slot two cycles later empty. All four data banks are written in
+that slot and the valid bit is set in the same cycle. A lookup of the line
+meanwhile misses and waits on the entry. No line is ever present in two ways
+of a set, and no hit returns a word that was not installed with its tag.
+
+Waiting requests are answered from the line buffer through the response
+register, in cycles in which L3 carries no hit. Each missing lookup leaves one
+such cycle behind it, and each install leaves two, so the answers keep pace
+with the misses. The line buffer slot is freed, and a fill credit returned,
+when the install is done and every waiter has been answered.
+
+2.4 Counter update and aging
+----------------------------
+
+A sampled lookup updates its counter by a read of the counter row, a
+saturating increment of one byte and a write of the row. The increment stage,
+with its bypass, is exactly one cycle. The aging sweep reads one row every
+``AGE_INTERVAL`` cycles, halves its eight counters and writes it back. Every
+read of a row, by an update or by the sweep, takes the value of any write to
+that row still in flight, so neither overwrites the other's result. The ranker
+halves its own counts when the sweep completes a pass, so that its order
+follows the table.
+
+3 Top
+=====
+
+The top contains the units given in the following table.
+
+=================  ============================================================================
+Unit               Function
+=================  ============================================================================
+Walker             32 miss entries shared by demand misses and prefetches; per partition a
+                   4-deep queue for each miss kind; round-robin arbitration; merge, demand
+                   reserve and hold-back rules of the port specification, section 4.4
+Prefetch filter    256x32 SRAM, direct-mapped on region[7:0]; each word holds a valid bit,
+                   region[30:8], a 4-bit epoch and one bit per partition. The epoch advances
+                   every 256 x ``AGE_INTERVAL`` cycles
+Fabric port        Line requests tagged with the entry; four response beats per line
+Fill buffer        128x64 two-port register file at (entry, beat)
+Fill bus           One 64-bit bus along the row with a valid per partition and credit return
+APB bridge         APB slave in ``apb_pclk``; request and acknowledge toggle handshake to
+                   the register file
+Register file      Control, configuration, event counters, BIST status, identification
+BIST controller    Quiesces the block, starts the five engines, collects the 38 fail bits,
+                   clears the functional state
+TAP                IEEE 1149.1 controller with BYPASS, IDCODE, BIST_START and BIST_STATUS
+Reset control      Reset synchronizers with scan bypass, synchronous reset pipeline
+=================  ============================================================================
+
+Every wire between the top and a partition is registered at both ends, since
+the walker is up to 300 um from an end partition.
+
+4 Clocking and modes
+====================
+
+The clocks and resets are given in the port specification, section 2. The
+clocks per mode are given in the following table. Every mode also times
+``jtag_tck`` at 40 ns.
+
+============  ==========  =====================  =======================================================
+Mode          ``clk``     ``apb_pclk``           Case analysis
+============  ==========  =====================  =======================================================
+``func``      1.176 ns    10 ns                  ``scan_en`` 0, ``scan_mode`` 0, BIST select 0
+``shift``     10 ns       10 ns, with ``clk``    ``scan_en`` 1, ``scan_mode`` 1
+``capture``   1.176 ns    10 ns                  ``scan_en`` 0, ``scan_mode`` 1
+``bist``      1.176 ns    10 ns                  ``scan_en`` 0, ``scan_mode`` 0, BIST select 1
+============  ==========  =====================  =======================================================
+
+There is no test clock mux. In ``shift`` one tester clock drives ``clk`` and
+``apb_pclk``, so they are timed together, and a lockup latch joins a chain
+where it passes from one to the other. The APB, TAP and BIST start crossings
+are the only clock-domain crossings. Each is a two-flop synchronizer or a
+toggle handshake behind a wrapper.
+
+``clk`` enters at the centre of the south edge and runs along the south strip
+on a designed trunk, with one branch up into each partition. The partitions'
+internal clock latency is balanced against the top's registers that talk to
+them.
+
+5 Test
+======
+
+5.1 Scan
+--------
+
+The block has 40 scan chains, 8 in each partition and 8 at the top, balanced
+to within 2% at each level and stitched in placement order. A negative-level
+lockup latch (``DLLx1``) ends every partition chain and sits wherever a top
+chain passes from one clock branch to another. Scan flops have no
+asynchronous reset in the kit, so every scanned register has a synchronous
+reset. Only the reset synchronizers and the TCK domain use asynchronous-clear
+flops. ``scan_mode`` bypasses the synchronizers, and the TCK domain is not
+scanned.
+
+5.2 Memory BIST
+---------------
+
+Memory BIST runs March C- (10N operations) on all 38 macros in parallel. The
+largest macros have 256 words, so the March takes about 2,600 cycles. With the
+drain bounded by the fabric latency of the port specification, section 5, the
+run ends within 10,000 cycles.
+
+6 Memories
+==========
+
+The macros are the kit's abstract SRAMs. Their Liberty views are typical-only,
+so every timing and power figure that rests on them is an estimate. Each macro
+sits behind a wrapper that holds its BIST input mux. All macro pins are on the
+left edge in M4, and macros are placed only in R0, R180, MX or MY, since the
+kit's transistors have one gate direction. The macros and the power given for
+the IR-drop analysis are listed in the following table.
+
+========================  ============  =========  =====  ======  ==========
+Macro                     Size (um)     Partition  Top    Total   Power (mW)
+========================  ============  =========  =====  ======  ==========
+``fakeram_256x64``        16.72 x 42.0  5          0      20      2.0
+``fakeram7_64x28``        14.63 x 6.0   4          0      16      0.5
+``fakeram7_256x32``       8.36 x 42.0   0          1      1       1.2
+``fakeregfile_128x64``    8.36 x 33.6   0          1      1       1.5
+========================  ============  =========  =====  ======  ==========
+
+7 Budgets
+=========
+
+7.1 Timing
+----------
+
+The core period is 1.176 ns with 35 ps setup and 8 ps hold uncertainty and 5%
+OCV at SS (0.63 V, 100 C). Hold is also checked at FF. At most 32% of cells
+may be SLVT. Port delays are 470 ps on ``l2_*``, 590 ps on ``fab_*``, 4.5 ns on
+APB and scan ports and 20 ns on JTAG.
+
+7.2 Throughput
+--------------
+
+The stated throughput is one lookup per cycle per slice. The workload runs all
+four slices at full lookup rate on disjoint address streams while the walker
+fills at its full rate of one line per 4 cycles (250 lines per 1,000 cycles),
+so each line is installed in one partition. Each install costs at most two
+lookup cycles, so the workload must answer at least 4,000 - 2 x 250 = 3,500
+lookups per 1,000 cycles across the four slices.
+
+7.3 Power
+---------
+
+Static IR drop must stay within 3% per rail at 1.25 times the workload power,
+fed from bumps on a 50 um pitch in two rows. Drop scales linearly with
+current, so the limit is 2.4% at the workload power. It is shared as 0.6%
+inside a partition and 1.8% at the top, since the drops of the two levels add.
+The macro power for the analysis is that of section 6.
