@@ -1,0 +1,154 @@
+// ============================================================================
+// ctp_fabric_port.sv  Line requests and response beats on the fabric
+// ============================================================================
+
+module ctp_fabric_port (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              scan_en,
+    input  logic              hold,
+
+    output logic              fab_req_valid,
+    input  logic              fab_req_ready,
+    output logic [33:0]       fab_req_addr,
+    output logic [4:0]        fab_req_id,
+    input  logic              fab_rsp_valid,
+    output logic              fab_rsp_ready,
+    input  logic [63:0]       fab_rsp_data,
+    input  logic [4:0]        fab_rsp_id,
+    input  logic              fab_rsp_last,
+
+    input  logic [31:0]       fetch_ready,
+    input  logic [31:0][33:0] entry_line,
+    output logic [31:0]       fetch_grant,
+
+    output logic              rsp_valid,
+    output logic [4:0]        rsp_id,
+    output logic [63:0]       rsp_data,
+    output logic              rsp_last,
+    output logic              discarding
+);
+
+    // ------------------------------------------------------------------------
+    // Discard window after reset
+    // ------------------------------------------------------------------------
+
+    // Beats of fetches sent before the reset can still arrive. Every beat is dropped for 640 cycles.
+    logic       rsp_ready_q;
+    logic       window_q;
+    logic [9:0] window_count_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rsp_ready_q <= 1'b0;
+            window_q <= 1'b1;
+            window_count_q <= 10'd0;
+        end else begin
+            rsp_ready_q <= 1'b1;
+            if (rsp_ready_q && window_q) begin
+                window_count_q <= window_count_q + 10'd1;
+                if (window_count_q == 10'd639) begin
+                    window_q <= 1'b0;
+                end
+            end
+        end
+    end
+
+    assign fab_rsp_ready = rsp_ready_q;
+    assign discarding = window_q;
+
+    // ------------------------------------------------------------------------
+    // Response register
+    // ------------------------------------------------------------------------
+
+    logic        rsp_valid_q;
+    logic [4:0]  rsp_id_q;
+    logic [63:0] rsp_data_q;
+    logic        rsp_last_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rsp_valid_q <= 1'b0;
+        end else begin
+            rsp_valid_q <= fab_rsp_valid && rsp_ready_q && !window_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rsp_id_q <= fab_rsp_id;
+        rsp_data_q <= fab_rsp_data;
+        rsp_last_q <= fab_rsp_last;
+    end
+
+    assign rsp_valid = rsp_valid_q;
+    assign rsp_id = rsp_id_q;
+    assign rsp_data = rsp_data_q;
+    assign rsp_last = rsp_last_q;
+
+    // ------------------------------------------------------------------------
+    // Request pick and output register
+    // ------------------------------------------------------------------------
+
+    // A request is loaded only into an empty register. Only the valid flop then depends on fab_req_ready.
+    logic              req_valid_q;
+    logic [33:0]       req_addr_q;
+    logic [4:0]        req_id_q;
+    logic              pick_open;
+    logic [31:0]       pick_request;
+    logic [31:0]       pick_grant;
+    logic [4:0]        pick_index;
+    logic              pick_any;
+    logic [33:0]       pick_line;
+
+    assign pick_open = !req_valid_q && !window_q && !hold;
+    assign pick_request = pick_open ? fetch_ready : 32'd0;
+
+    ctp_round_robin #(
+        .WIDTH      (32),
+        .INDEX_BITS (5)
+    ) u_round_robin (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .request     (pick_request),
+        .grant       (pick_grant),
+        .grant_index (pick_index),
+        .any         (pick_any)
+    );
+
+    always_comb begin
+        pick_line = 34'd0;
+        for (int e = 0; e < 32; e++) begin
+            pick_line = pick_line | (pick_grant[e] ? entry_line[e] : 34'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            req_valid_q <= 1'b0;
+        end else if (pick_any) begin
+            req_valid_q <= 1'b1;
+        end else if (fab_req_ready) begin
+            req_valid_q <= 1'b0;
+        end
+    end
+
+    logic request_clk;
+
+    ctp_clock_gate u_request_gate (
+        .clk       (clk),
+        .enable    (pick_any),
+        .scan_en   (scan_en),
+        .gated_clk (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+        req_addr_q <= pick_line;
+        req_id_q <= pick_index;
+    end
+
+    assign fetch_grant = pick_grant;
+    assign fab_req_valid = req_valid_q;
+    assign fab_req_addr = req_addr_q;
+    assign fab_req_id = req_id_q;
+
+endmodule
