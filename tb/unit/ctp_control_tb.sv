@@ -1,0 +1,863 @@
+// ============================================================================
+// ctp_control_tb.sv  Unit testbench of the bridge, registers, TAP and BIST
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module ctp_control_tb;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and pins
+  // ---------------------------------------------------------------------------
+  localparam realtime CLK_HALF  = 0.588;
+  localparam realtime PCLK_HALF = 5.0;
+  localparam realtime TCK_HALF  = 20.0;
+  localparam realtime RESET_MIN = 64.0;
+
+  logic        clk = 1'b0;
+  logic        apb_pclk = 1'b0;
+  logic        jtag_tck = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        apb_presetn = 1'b1;
+  logic        jtag_trst_n = 1'b1;
+  logic        scan_mode = 1'b0;
+
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  logic        jtag_tms = 1'b1;
+  logic        jtag_tdi = 1'b0;
+  logic        jtag_tdo;
+
+  always #(CLK_HALF) clk = ~clk;
+  always #(PCLK_HALF) apb_pclk = ~apb_pclk;
+
+  // ---------------------------------------------------------------------------
+  // Units under test, wired as in the top
+  // ---------------------------------------------------------------------------
+  logic             slice_rst_n;
+  logic             walker_rst_n;
+  logic             core_rst_n;
+  logic             bridge_rst_n;
+  logic             start_rst_n;
+  logic             apb_rst_n;
+  logic             tck_rst_n;
+  logic             functional_clear;
+  logic             reg_valid;
+  logic             reg_write;
+  logic [9:0]       reg_index;
+  logic [31:0]      reg_wdata;
+  logic [31:0]      reg_rdata;
+  logic             reg_error;
+  logic [3:0]       evt_lookup = '0;
+  logic [3:0]       evt_hit = '0;
+  logic [3:0]       evt_install = '0;
+  logic [3:0]       evt_prefetch = '0;
+  logic [3:0]       slice_idle = 4'hF;
+  logic             walker_idle = 1'b1;
+  logic [3:0]       slice_done;
+  logic [3:0][8:0]  slice_fail;
+  logic             walker_done;
+  logic [1:0]       walker_fail;
+  logic             bist_start;
+  logic             bist_quiesce;
+  logic             bist_done;
+  logic             bist_running;
+  logic             bist_any_fail;
+  logic [37:0]      bist_fail;
+  logic             start_request;
+  logic             start_acknowledge;
+  logic             cfg_prefetch_en;
+  logic             cfg_hold;
+  logic [7:0]       cfg_hot_threshold;
+  logic [15:0]      cfg_age_interval;
+  logic [5:0]       cfg_demand_reserve;
+
+  ctp_reset_ctrl u_reset_ctrl (
+    .clk              (clk),
+    .apb_pclk         (apb_pclk),
+    .jtag_tck         (jtag_tck),
+    .rst_n            (rst_n),
+    .apb_presetn      (apb_presetn),
+    .jtag_trst_n      (jtag_trst_n),
+    .scan_mode        (scan_mode),
+    .functional_clear (functional_clear),
+    .slice_rst_n      (slice_rst_n),
+    .walker_rst_n     (walker_rst_n),
+    .core_rst_n       (core_rst_n),
+    .bridge_rst_n     (bridge_rst_n),
+    .start_rst_n      (start_rst_n),
+    .apb_rst_n        (apb_rst_n),
+    .tck_rst_n        (tck_rst_n)
+  );
+
+  ctp_apb_bridge u_apb_bridge (
+    .apb_pclk    (apb_pclk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .clk         (clk),
+    .clk_rst_n   (bridge_rst_n),
+    .reg_valid   (reg_valid),
+    .reg_write   (reg_write),
+    .reg_index   (reg_index),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .reg_error   (reg_error)
+  );
+
+  ctp_regfile u_regfile (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .reg_valid          (reg_valid),
+    .reg_write          (reg_write),
+    .reg_index          (reg_index),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata),
+    .reg_error          (reg_error),
+    .evt_lookup         (evt_lookup),
+    .evt_hit            (evt_hit),
+    .evt_install        (evt_install),
+    .evt_prefetch       (evt_prefetch),
+    .walker_free        (6'd32),
+    .bist_quiesce       (bist_quiesce),
+    .bist_done          (bist_done),
+    .bist_running       (bist_running),
+    .bist_any_fail      (bist_any_fail),
+    .bist_fail          (bist_fail),
+    .cfg_prefetch_en    (cfg_prefetch_en),
+    .cfg_hold           (cfg_hold),
+    .cfg_hot_threshold  (cfg_hot_threshold),
+    .cfg_age_interval   (cfg_age_interval),
+    .cfg_demand_reserve (cfg_demand_reserve)
+  );
+
+  ctp_bist_ctrl u_bist_ctrl (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .start_rst_n       (start_rst_n),
+    .start_request     (start_request),
+    .start_acknowledge (start_acknowledge),
+    .slice_idle        (slice_idle),
+    .walker_idle       (walker_idle),
+    .slice_done        (slice_done),
+    .slice_fail        (slice_fail),
+    .walker_done       (walker_done),
+    .walker_fail       (walker_fail),
+    .bist_start        (bist_start),
+    .quiesce           (bist_quiesce),
+    .functional_clear  (functional_clear),
+    .done              (bist_done),
+    .running           (bist_running),
+    .any_fail          (bist_any_fail),
+    .fail              (bist_fail)
+  );
+
+  ctp_tap u_tap (
+    .jtag_tck          (jtag_tck),
+    .tck_rst_n         (tck_rst_n),
+    .jtag_tms          (jtag_tms),
+    .jtag_tdi          (jtag_tdi),
+    .jtag_tdo          (jtag_tdo),
+    .start_request     (start_request),
+    .start_acknowledge (start_acknowledge),
+    .status_done       (bist_done),
+    .status_any_fail   (bist_any_fail),
+    .status_fail       (bist_fail)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Engine models
+  // ---------------------------------------------------------------------------
+  // Each partition and the walker finish March C- a fixed time after the
+  // start pulse. A functional clear resets them, as it does in the design.
+  localparam int ENGINE_CYCLES = 4000;
+
+  logic [3:0][8:0] slice_fail_pattern = '0;
+  logic [1:0]      walker_fail_pattern = '0;
+  int              slice_timer;
+  int              walker_timer;
+
+  always @(posedge clk) begin
+    if (!slice_rst_n) begin
+      slice_done  <= '0;
+      slice_fail  <= '0;
+      slice_timer <= 0;
+    end else if (bist_start) begin
+      slice_done  <= '0;
+      slice_timer <= 1;
+    end else if (slice_timer == ENGINE_CYCLES) begin
+      slice_done  <= 4'hF;
+      slice_fail  <= slice_fail_pattern;
+      slice_timer <= 0;
+    end else if (slice_timer != 0) begin
+      slice_timer <= slice_timer + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!walker_rst_n) begin
+      walker_done  <= 1'b0;
+      walker_fail  <= '0;
+      walker_timer <= 0;
+    end else if (bist_start) begin
+      walker_done  <= 1'b0;
+      walker_timer <= 1;
+    end else if (walker_timer == ENGINE_CYCLES + 7) begin
+      walker_done  <= 1'b1;
+      walker_fail  <= walker_fail_pattern;
+      walker_timer <= 0;
+    end else if (walker_timer != 0) begin
+      walker_timer <= walker_timer + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Monitors
+  // ---------------------------------------------------------------------------
+  int errors = 0;
+  int checks = 0;
+  int start_count = 0;
+  int write_count = 0;
+  int access_count = 0;
+  int clear_cycles = 0;
+  int clear_runs = 0;
+  int walker_clear_cycles = 0;
+  logic apb_ok_q = 1'b0;
+  logic slice_rst_q = 1'b0;
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("ERROR %t: %s", $realtime, what);
+    end
+  endtask
+
+  // Synchronous resets act from the first clock edge on
+  logic monitor_on = 1'b0;
+
+  initial begin
+    #20;
+    monitor_on = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (bist_start && monitor_on) begin
+      start_count++;
+      check(cfg_hold && !cfg_prefetch_en, "bist_start without hold and prefetch stopped");
+    end
+    if (reg_valid && core_rst_n) begin
+      access_count++;
+      if (reg_write) begin
+        write_count++;
+      end
+    end
+    if (!slice_rst_n && core_rst_n) begin
+      clear_cycles++;
+    end
+    if (!walker_rst_n && core_rst_n && u_reset_ctrl.core_stage_q) begin
+      walker_clear_cycles++;
+    end
+    if (slice_rst_q && !slice_rst_n && core_rst_n) begin
+      clear_runs++;
+    end
+    slice_rst_q <= slice_rst_n;
+  end
+
+  // pready may be high only if both resets were off and the core was out of
+  // reset at the previous apb_pclk edge
+  always @(posedge apb_pclk) begin
+    if (apb_pready && monitor_on) begin
+      check(apb_ok_q, "apb_pready high while a reset was asserted");
+    end
+    apb_ok_q <= apb_presetn && rst_n && core_rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------------
+  // The master drops its transfer when apb_presetn is asserted, as an APB
+  // master reset by the same signal does. rst_n alone leaves it waiting.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit abandoned);
+    abandoned = 1'b0;
+    @(posedge apb_pclk);
+    #1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
+    @(posedge apb_pclk);
+    #1;
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_pready) begin
+        break;
+      end
+      if (!apb_presetn) begin
+        abandoned = 1'b1;
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit          error;
+    bit          abandoned;
+    apb_transfer(1'b1, address, wdata, rdata, error, abandoned);
+    check(!error, $sformatf("write 0x%03h gave pslverr", address));
+  endtask
+
+  task automatic apb_read_check(input logic [11:0] address, input logic [31:0] expected, input bit expected_error);
+    logic [31:0] rdata;
+    bit          error;
+    bit          abandoned;
+    apb_transfer(1'b0, address, '0, rdata, error, abandoned);
+    check(rdata == expected && error == expected_error,
+          $sformatf("read 0x%03h: 0x%08h err %0d, expected 0x%08h err %0d", address, rdata, error, expected, expected_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    bit error;
+    bit abandoned;
+    apb_transfer(1'b0, address, '0, rdata, error, abandoned);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // JTAG master
+  // ---------------------------------------------------------------------------
+  // TDO is sampled just before the rising edge. Between tasks TCK is stopped.
+  task automatic tck_cycle(input bit tms, input bit tdi, output bit tdo);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    #(TCK_HALF);
+    tdo = jtag_tdo;
+    jtag_tck = 1'b1;
+    #(TCK_HALF);
+    jtag_tck = 1'b0;
+  endtask
+
+  task automatic tap_reset();
+    bit tdo;
+    for (int i = 0; i < 5; i++) begin
+      tck_cycle(1'b1, 1'b0, tdo);
+    end
+    tck_cycle(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_idle(input int cycles);
+    bit tdo;
+    for (int i = 0; i < cycles; i++) begin
+      tck_cycle(1'b0, 1'b0, tdo);
+    end
+  endtask
+
+  task automatic tap_ir(input logic [3:0] value, output logic [3:0] captured);
+    bit tdo;
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tck_cycle(i == 3, value[i], tdo);
+      captured[i] = tdo;
+    end
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
+    bit tdo;
+    captured = '0;
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tck_cycle(i == length - 1, value[i], tdo);
+      captured[i] = tdo;
+    end
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_start();
+    logic [3:0]  ir_captured;
+    logic [63:0] dr_captured;
+    tap_ir(4'b0100, ir_captured);
+    tap_dr(1, 64'd1, dr_captured);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset helpers
+  // ---------------------------------------------------------------------------
+  task automatic pulse_rst_n(input realtime length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_presetn(input realtime length);
+    apb_presetn = 1'b0;
+    #(length);
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic pulse_trst(input realtime length);
+    jtag_trst_n = 1'b0;
+    #(length);
+    jtag_trst_n = 1'b1;
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_bist_done();
+    int limit;
+    limit = 0;
+    while (!bist_done && limit < 8000) begin
+      @(posedge clk);
+      limit++;
+    end
+    check(bist_done == 1'b1, "BIST did not finish");
+  endtask
+
+  // Core out of reset and the APB side released
+  task automatic settle();
+    wait_clk(60);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+  logic [31:0] rdata;
+  logic [63:0] captured;
+  logic [3:0]  ir_captured;
+  bit          error;
+  bit          abandoned;
+  int          writes_before;
+  int          starts_before;
+  int          accesses_before;
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+
+    // ---- Power-on ----
+    // Resets fall after time 0 so that the asynchronous clears see an edge
+    #0.1;
+    rst_n       = 1'b0;
+    apb_presetn = 1'b0;
+    jtag_trst_n = 1'b0;
+    // From a random start a derived asynchronous clear can sit at 0 without
+    // ever falling, which the simulator does not act on. TCK is clocked
+    // during the first reset so that the TCK flops take their clear.
+    for (int i = 0; i < 3; i++) begin
+      #5;
+      jtag_tck = 1'b1;
+      #5;
+      jtag_tck = 1'b0;
+    end
+    #(RESET_MIN);
+    rst_n       = 1'b1;
+    apb_presetn = 1'b1;
+    jtag_trst_n = 1'b1;
+    settle();
+    check(!$isunknown({apb_prdata, apb_pready, apb_pslverr, jtag_tdo, slice_rst_n, walker_rst_n, bist_start,
+                       functional_clear, cfg_prefetch_en, cfg_hold, cfg_hot_threshold, cfg_age_interval,
+                       cfg_demand_reserve, start_request, start_acknowledge}),
+          "control outputs unknown after reset");
+
+    // ---- Register map ----
+    apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+    apb_read_check(12'h004, 32'h0000_0001, 1'b0);
+    apb_read_check(12'h008, 32'h0000_0010, 1'b0);
+    apb_read_check(12'h00C, 32'h0000_0040, 1'b0);
+    apb_read_check(12'h010, 32'h0000_0008, 1'b0);
+    apb_read_check(12'h014, 32'h0000_0000, 1'b0);
+    apb_read_check(12'h030, 32'h0000_0020, 1'b0);
+    check(cfg_prefetch_en && !cfg_hold, "configuration outputs after reset");
+    apb_write(12'h004, 32'hFFFF_FFFE);
+    apb_read_check(12'h004, 32'h0000_0002, 1'b0);
+    wait_clk(2);
+    check(!cfg_prefetch_en && cfg_hold, "CONTROL drives cfg outputs");
+    apb_write(12'h008, 32'h0000_00A5);
+    apb_write(12'h00C, 32'h0001_1234);
+    apb_write(12'h011, 32'h0000_003F);
+    apb_read_check(12'h008, 32'h0000_00A5, 1'b0);
+    apb_read_check(12'h00C, 32'h0000_1234, 1'b0);
+    apb_read_check(12'h010, 32'h0000_003F, 1'b0);
+    check(cfg_hot_threshold == 8'hA5 && cfg_age_interval == 16'h1234 && cfg_demand_reserve == 6'h3F, "cfg values");
+    apb_write(12'h000, 32'h0);
+    apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+    apb_read_check(12'h034, 32'h0, 1'b1);
+    apb_read_check(12'hFFC, 32'h0, 1'b1);
+    apb_transfer(1'b1, 12'h040, 32'h1, rdata, error, abandoned);
+    check(error, "write to an unmapped address gives pslverr");
+
+    // ---- Event counters ----
+    @(posedge clk);
+    #0.1;
+    evt_lookup   = 4'b1111;
+    evt_hit      = 4'b0101;
+    evt_install  = 4'b1000;
+    evt_prefetch = 4'b0011;
+    wait_clk(10);
+    #0.1;
+    evt_lookup   = '0;
+    evt_hit      = '0;
+    evt_install  = '0;
+    evt_prefetch = '0;
+    wait_clk(5);
+    apb_read_check(12'h020, 32'd40, 1'b0);
+    apb_read_check(12'h024, 32'd20, 1'b0);
+    apb_read_check(12'h028, 32'd10, 1'b0);
+    apb_read_check(12'h02C, 32'd20, 1'b0);
+    apb_write(12'h020, 32'h0);
+    apb_read_check(12'h020, 32'd0, 1'b0);
+    apb_read_check(12'h024, 32'd20, 1'b0);
+
+    // Carry into the upper half
+    apb_write(12'h028, 32'h0);
+    @(posedge clk);
+    #0.1;
+    evt_install = 4'b1111;
+    wait_clk(16400);
+    #0.1;
+    evt_install = '0;
+    wait_clk(5);
+    apb_read_check(12'h028, 32'd65600, 1'b0);
+
+    // ---- Access during a core reset ----
+    rst_n = 1'b0;
+    fork
+      apb_transfer(1'b1, 12'h008, 32'h0000_0077, rdata, error, abandoned);
+      begin
+        #(RESET_MIN);
+        rst_n = 1'b1;
+      end
+    join
+    check(!abandoned && !error, "write during core reset completes");
+    apb_read_check(12'h008, 32'h0000_0077, 1'b0);
+    apb_read_check(12'h004, 32'h0000_0001, 1'b0);
+
+    // ---- Release edge of the core reset ----
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clk(40);
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+      @(posedge clk);
+      #0.1;
+      check(slice_rst_n == (edge_count >= 3), $sformatf("partition rst_n at edge %0d after release", edge_count));
+      check(core_rst_n == (edge_count >= 4) && walker_rst_n == (edge_count >= 4),
+            $sformatf("top and walker reset at edge %0d after release", edge_count));
+    end
+
+    // ---- Access in the first cycle after each reset ----
+    pulse_rst_n(RESET_MIN);
+    apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+    pulse_presetn(RESET_MIN);
+    apb_read_check(12'h008, 32'h0000_0010, 1'b0);
+    pulse_trst(RESET_MIN);
+    apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+
+    // ---- rst_n alone in each clk cycle of a write ----
+    for (int offset = 0; offset < 80; offset++) begin
+      settle();
+      if (offset % 2 == 1) begin
+        apb_read(12'h000, rdata);
+      end
+      writes_before = write_count;
+      fork
+        apb_transfer(1'b1, 12'h004, 32'h0000_0002, rdata, error, abandoned);
+        begin
+          @(posedge apb_pclk);
+          #2;
+          repeat (offset) @(posedge clk);
+          #0.3;
+          pulse_rst_n(RESET_MIN);
+          wait (core_rst_n);
+          writes_before = write_count;
+        end
+      join
+      settle();
+      apb_read(12'h004, rdata);
+      // Either the write finished before the reset, which then undid it, or
+      // it was carried out exactly once after the core left reset.
+      check(!abandoned, $sformatf("rst_n offset %0d: transfer dropped", offset));
+      check(rdata == 32'h2 || rdata == 32'h1, $sformatf("rst_n offset %0d: CONTROL 0x%0h", offset, rdata));
+      check(write_count - writes_before <= 1, $sformatf("rst_n offset %0d: %0d writes after reset", offset, write_count - writes_before));
+      if (rdata == 32'h2) begin
+        check(write_count - writes_before == 1, $sformatf("rst_n offset %0d: write not counted once", offset));
+      end
+      apb_write(12'h004, 32'h0000_0001);
+    end
+
+    // ---- rst_n alone in each clk cycle of a read ----
+    for (int offset = 0; offset < 80; offset += 3) begin
+      settle();
+      apb_write(12'h008, 32'h0000_0033);
+      if (offset % 2 == 1) begin
+        apb_read(12'h000, rdata);
+      end
+      fork
+        apb_transfer(1'b0, 12'h008, '0, rdata, error, abandoned);
+        begin
+          @(posedge apb_pclk);
+          #2;
+          repeat (offset) @(posedge clk);
+          #0.3;
+          pulse_rst_n(RESET_MIN);
+        end
+      join
+      check(rdata == 32'h33 || rdata == 32'h10, $sformatf("read under rst_n offset %0d: 0x%0h", offset, rdata));
+    end
+
+    // ---- apb_presetn alone in each clk cycle of a write ----
+    for (int offset = 0; offset < 80; offset++) begin
+      settle();
+      apb_write(12'h008, 32'h0000_0010);
+      // Alternate the toggle level that the reset meets
+      if (offset % 2 == 1) begin
+        apb_read(12'h000, rdata);
+      end
+      writes_before = write_count;
+      accesses_before = access_count;
+      fork
+        apb_transfer(1'b1, 12'h008, 32'h0000_0055, rdata, error, abandoned);
+        begin
+          @(posedge apb_pclk);
+          #2;
+          repeat (offset) @(posedge clk);
+          #0.3;
+          pulse_presetn(RESET_MIN);
+        end
+      join
+      settle();
+      wait_clk(200);
+      check(access_count - accesses_before <= 1, $sformatf("presetn offset %0d: access invented", offset));
+      check(write_count - writes_before <= 1, $sformatf("presetn offset %0d: write replayed", offset));
+      apb_read(12'h008, rdata);
+      if (abandoned) begin
+        check(rdata == 32'h55 || rdata == 32'h10, $sformatf("presetn offset %0d: 0x%0h", offset, rdata));
+      end else begin
+        check(rdata == 32'h55, $sformatf("presetn offset %0d: completed write lost", offset));
+      end
+      apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+    end
+
+    // ---- All resets together in mid-transfer ----
+    for (int offset = 0; offset < 60; offset += 7) begin
+      settle();
+      fork
+        apb_transfer(1'b1, 12'h008, 32'h0000_0066, rdata, error, abandoned);
+        begin
+          @(posedge apb_pclk);
+          #2;
+          repeat (offset) @(posedge clk);
+          #0.3;
+          rst_n       = 1'b0;
+          apb_presetn = 1'b0;
+          jtag_trst_n = 1'b0;
+          #(RESET_MIN);
+          rst_n       = 1'b1;
+          apb_presetn = 1'b1;
+          jtag_trst_n = 1'b1;
+        end
+      join
+      settle();
+      accesses_before = access_count;
+      wait_clk(200);
+      check(access_count == accesses_before, $sformatf("all resets offset %0d: access invented", offset));
+      apb_read_check(12'h008, 32'h0000_0010, 1'b0);
+    end
+
+    // ---- TAP ----
+    tap_reset();
+    tap_dr(32, 64'h0, captured);
+    check(captured[31:0] == 32'h1C7D_5A4B, $sformatf("IDCODE after TMS reset 0x%08h", captured[31:0]));
+    tap_ir(4'b1111, ir_captured);
+    check(ir_captured == 4'b0001, "Capture-IR value");
+    tap_dr(8, 64'hA5, captured);
+    check(captured[7:0] == 8'h4A, $sformatf("BYPASS gave 0x%02h", captured[7:0]));
+    tap_ir(4'b0110, ir_captured);
+    tap_dr(3, 64'h5, captured);
+    check(captured[2:0] == 3'b010, "unused code selects BYPASS");
+    tap_ir(4'b0101, ir_captured);
+    tap_dr(40, 64'h0, captured);
+    check(captured[39:0] == '0, "BIST_STATUS before any run");
+    pulse_trst(RESET_MIN);
+    tap_reset();
+    tap_dr(32, 64'h0, captured);
+    check(captured[31:0] == 32'h1C7D_5A4B, "IDCODE after jtag_trst_n");
+    tap_ir(4'b1111, ir_captured);
+    pulse_rst_n(RESET_MIN);
+    settle();
+    tap_reset();
+    tap_dr(32, 64'h0, captured);
+    check(captured[31:0] == 32'h1C7D_5A4B, "IDCODE after rst_n");
+
+    // ---- BIST run ----
+    slice_fail_pattern  = '0;
+    slice_fail_pattern[2][5] = 1'b1;
+    slice_fail_pattern[0][0] = 1'b1;
+    walker_fail_pattern = 2'b10;
+    apb_write(12'h004, 32'h0000_0001);
+    slice_idle[2] = 1'b0;
+    starts_before = start_count;
+    clear_cycles = 0;
+    walker_clear_cycles = 0;
+    clear_runs = 0;
+    tap_start();
+    wait_clk(100);
+    check(bist_running && cfg_hold && !cfg_prefetch_en, "BIST quiesces the partitions");
+    check(start_count == starts_before, "BIST started before the partitions were idle");
+    slice_idle[2] = 1'b1;
+    wait_clk(12);
+    check(start_count == starts_before, "BIST started before 16 idle cycles");
+    wait_clk(10);
+    check(start_count == starts_before + 1, "BIST did not start after 16 idle cycles");
+    tap_start();
+    wait_bist_done();
+    wait_clk(4);
+    check(start_count == starts_before + 1, $sformatf("%0d BIST starts for one run", start_count - starts_before));
+    check(clear_runs == 1 && clear_cycles == 4, $sformatf("functional clear of %0d cycles in %0d runs", clear_cycles, clear_runs));
+    check(walker_clear_cycles == 4, "walker clear length");
+    check(!cfg_hold && cfg_prefetch_en, "ports reopen after BIST");
+    apb_read_check(12'h014, 32'h0000_0005, 1'b0);
+    apb_read_check(12'h018, 32'h0080_0001, 1'b0);
+    apb_read_check(12'h01C, 32'h0000_0020, 1'b0);
+    apb_read_check(12'h004, 32'h0000_0001, 1'b0);
+    tap_ir(4'b0101, ir_captured);
+    tap_dr(40, 64'h0, captured);
+    check(captured[39:0] == {38'h20_0080_0001, 1'b1, 1'b1}, $sformatf("BIST_STATUS over TAP 0x%010h", captured[39:0]));
+
+    // ---- TCK stopped around resets ----
+    // The TCK half is left holding request 1. A core reset or a TAP reset
+    // alone must not turn it into a start.
+    if (!u_tap.request_q) begin
+      tap_start();
+      wait_bist_done();
+    end
+    check(u_tap.request_q && start_acknowledge, "TCK half left at 1");
+    starts_before = start_count;
+    pulse_rst_n(RESET_MIN);
+    settle();
+    wait_clk(200);
+    check(start_count == starts_before, "core reset with TCK stopped started BIST");
+    apb_read_check(12'h014, 32'h0, 1'b0);
+    tap_reset();
+    tap_start();
+    wait_bist_done();
+    check(start_count == starts_before + 1, "start after core reset");
+    check(u_tap.request_q && start_acknowledge, "TCK half left at 1");
+    starts_before = start_count;
+    pulse_trst(RESET_MIN);
+    wait_clk(200);
+    check(start_count == starts_before, "TAP reset with TCK stopped started BIST");
+    tap_reset();
+    tap_start();
+    wait_bist_done();
+    check(start_count == starts_before + 1, "start after TAP reset");
+
+    // ---- Each reset alone in each clk cycle of the start handshake ----
+    // Offsets run in clk cycles through the clk half, then in 10 ns steps
+    // while TCK keeps running and the acknowledge crosses back.
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int which = 0; which < 2; which++) begin
+        tap_reset();
+        wait_clk(700);
+        starts_before = start_count;
+        fork
+          begin
+            tap_start();
+            tap_idle(4);
+          end
+          begin
+            wait (u_tap.state_q == u_tap.UPDATE_DR);
+            @(posedge jtag_tck);
+            #1;
+            if (offset < 12) begin
+              repeat (offset) @(posedge clk);
+            end else begin
+              #((offset - 11) * 10.0);
+            end
+            #0.3;
+            if (which == 0) begin
+              pulse_trst(RESET_MIN);
+            end else begin
+              pulse_rst_n(RESET_MIN);
+            end
+          end
+        join
+        settle();
+        wait_clk(300);
+        check(start_count - starts_before <= 1, $sformatf("reset %0d offset %0d: %0d starts", which, offset, start_count - starts_before));
+        starts_before = start_count;
+        wait_clk(300);
+        check(start_count == starts_before, $sformatf("reset %0d offset %0d: start invented later", which, offset));
+        if (bist_running) begin
+          wait_bist_done();
+        end
+        tap_reset();
+        tap_start();
+        wait_clk(20);
+        check(start_count == starts_before + 1, $sformatf("reset %0d offset %0d: next start lost", which, offset));
+        wait_bist_done();
+      end
+    end
+
+    // ---- Start while running ----
+    tap_reset();
+    starts_before = start_count;
+    tap_start();
+    wait_clk(100);
+    apb_read_check(12'h014, 32'h0000_0002, 1'b0);
+    apb_read_check(12'h018, 32'h0000_0000, 1'b0);
+    apb_read_check(12'h01C, 32'h0000_0000, 1'b0);
+    tap_ir(4'b0101, ir_captured);
+    tap_dr(40, 64'h0, captured);
+    check(captured[39:0] == '0, "earlier results hidden over TAP while running");
+    tap_start();
+    tap_start();
+    wait_bist_done();
+    wait_clk(300);
+    check(start_count == starts_before + 1, "start while running not ignored");
+
+    $display("control: %0d passed, %0d failed", checks - errors, errors);
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "control testbench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("BENCH FAIL");
+    $fatal(1, "control testbench timed out");
+  end
+
+endmodule
