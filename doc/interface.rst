@@ -79,12 +79,19 @@ BIST start handshake use flip-flops with an asynchronous clear, so that
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``l2_req_ready`` is low from the assertion of ``rst_n`` until 2 cycles after
-  the core leaves reset, and then rises when the partition can accept.
+* ``l2_req_ready`` falls at the third rising edge of ``clk`` after ``rst_n`` is
+  asserted at the latest, and stays low until the core has left reset. A
+  request transferred before that edge is dropped by the reset and gets no
+  response.
 * ``fab_rsp_ready`` and ``fab_req_valid`` are low while the core is in reset.
 * ``apb_pready`` is low while ``apb_presetn`` is asserted or the core is in
-  reset. A transfer started in that time completes after both resets have
-  ended, and is then carried out exactly once.
+  reset. A transfer that is in progress during a core reset completes after
+  the core has left reset, and is then carried out exactly once. A transfer
+  cut by ``apb_presetn`` is abandoned by the master, and has taken effect at
+  most once. The APB side leaves reset 2 ``apb_pclk`` edges after both resets
+  have ended.
+* The TAP leaves reset 2 ``jtag_tck`` edges after ``jtag_trst_n`` and ``rst_n``
+  have both ended.
 
 Fabric responses can still be in flight when ``rst_n`` is asserted. After each
 core reset the walker sends no fabric request for 640 cycles (the fabric
@@ -132,7 +139,8 @@ Port                   Dir     Width  Meaning
 ``jtag_tck``           in      1      Test clock
 ``jtag_tms``           in      1      Test mode select
 ``jtag_tdi``           in      1      Test data in
-``jtag_tdo``           out     1      Test data out, changes on the falling edge of TCK
+``jtag_tdo``           out     1      Test data out, changes on the falling edge of TCK,
+                                      0 outside Shift-IR and Shift-DR
 ``jtag_trst_n``        in      1      Test reset
 ``scan_in``            in      40     Scan chain inputs; bits 8p to 8p+7 feed partition p,
                                       bits 32 to 39 the top's chains
@@ -270,8 +278,10 @@ its previous use have been accepted.
 The register file sits in the ``clk`` domain and is reached over APB through
 the bridge. Every access takes several ``apb_pclk`` cycles because of the
 handshake. Addresses are byte addresses, and the low two bits are ignored. The
-registers are listed in the following table. An access to any other address
-reads 0, writes nothing and returns ``apb_pslverr`` high.
+registers are listed in the following table. An access at 0x034 or above
+reads 0, writes nothing and returns ``apb_pslverr`` high. A write to a
+read-only register is ignored without an error. Bits that a register does not
+hold read as 0. Any write value clears an event counter.
 
 ========  ====================  ======  ===========  =================================================
 Address   Name                  Access  Reset        Fields
@@ -348,8 +358,11 @@ Step  Action
 ====  ======================================================================================
 
 The SRAMs hold zeros after the run, which the filter and counter table read as
-empty. A start while a run is in progress is ignored. The results stay until
-the next start or ``rst_n``.
+empty. The drain is complete when every partition and the walker have been
+idle for 16 consecutive cycles. Done is set when the clear ends and the ports
+reopen. A start while a run is in progress is ignored. From a start until done
+is set again the fail bits read as 0. The results stay until the next start or
+``rst_n``. ``rst_n`` aborts a run, and ``jtag_trst_n`` does not.
 
 9 Scan
 ======

@@ -114,8 +114,26 @@ with its bypass, is exactly one cycle. The aging sweep reads one row every
 ``AGE_INTERVAL`` cycles, halves its eight counters and writes it back. Every
 read of a row, by an update or by the sweep, takes the value of any write to
 that row still in flight, so neither overwrites the other's result. The ranker
-halves its own counts when the sweep completes a pass, so that its order
-follows the table.
+halves its own counts, and clears its issued marks, when the sweep completes
+a pass, so its order follows the table.
+
+The details that verification needs are given in the following table.
+
+=========================  ======================================================================
+Item                       Rule
+=========================  ======================================================================
+Counter index              ``region[10:0] ^ region[21:11] ^ {2'b00, region[30:22]}``
+Row and byte               Row ``index[10:3]``, byte ``index[2:0]``
+Update schedule            Read, one increment and bypass cycle, write two cycles after the read.
+                           Updates take priority over the sweep
+Clear after reset          The 256 rows are written with zeros in the 256 cycles after every
+                           reset, also after the BIST clear. Samples in that time are dropped
+Aging rate                 One row every ``AGE_INTERVAL`` cycles, or as often as the single port
+                           allows for intervals of 1 and 2. ``AGE_INTERVAL`` of 0 stops aging
+Ranker order               An update is placed after the entries with an equal count. A new
+                           region whose count is below the last entry is dropped
+Prefetch issue             Clearing prefetch enable drops the rest of a region being sent
+=========================  ======================================================================
 
 3 Top
 =====
@@ -145,6 +163,37 @@ Reset control      Reset synchronizers with scan bypass, synchronous reset pipel
 
 Every wire between the top and a partition is registered at both ends, since
 the walker is up to 300 um from an end partition.
+
+The walker's rules that verification needs are given in the following table.
+
+=========================  ======================================================================
+Item                       Rule
+=========================  ======================================================================
+Message rate               One miss message every 2 cycles, in three stages (select, compare and
+                           filter read, decide and write), so each message sees the one before
+Order in a partition       Invalidate, then demand miss, then prefetch. Round robin across
+                           partitions
+Room                       A demand miss needs one free entry, a prefetch more free entries than
+                           ``DEMAND_RESERVE``. A cancel counts as a prefetch, and a message that
+                           would merge still needs room
+Merge                      Only into the newest undelivered entry of the line that is not marked
+                           no-merge, has not received all four beats and does not already serve
+                           the partition. Otherwise a new entry is chained behind it
+Invalidate                 Marks every entry of the line no-merge, also one not yet fetched
+Filter                     Written back on every prefetch of line 7 of a region, whether merged,
+                           fetched or cancelled. A prefetch that can merge is never cancelled.
+                           The filter is cleared in the 256 cycles after every reset, and no
+                           prefetch is taken meanwhile
+Hold-back                  Each entry points to the older entry of its line, and is fetched or
+                           delivered only once that entry is freed
+Cancel                     One beat with ``fill_kind`` 1, beat 0 and data 0. It spends a fill
+                           credit
+Fabric requests            At most one every 2 cycles
+Fill bus                   Round robin among complete entries whose targets all hold a credit,
+                           lines sent back to back
+Discard window             ``fab_rsp_ready`` rises 1 cycle after reset, and the 640 cycles count
+                           from then. The BIST clear restarts it
+=========================  ======================================================================
 
 4 Clocking and modes
 ====================
