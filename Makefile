@@ -1,0 +1,133 @@
+# ============================================================================
+# Makefile  Synthesis and layout of the partition and the top
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+include flow/platform.mk
+
+BUILD     ?= build/flow
+STAMP     := python3 scripts/stamp.py
+FLOW_ENV   = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_REPORTS=$(BUILD)/$(1)/reports \
+             LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(2)" \
+             TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" \
+             RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT)
+
+# A stage reruns when the digest of its inputs differs from its stamp:
+# $(1) stamp, $(2) outputs, $(3) inputs, $(4) command
+define stage
+	@mkdir -p $(dir $(1))
+	@$(STAMP) check $(1) --out $(2) --text '$(4)' -- $(3) || \
+	  { echo "== $(1)"; $(4) && $(STAMP) write $(1) --out $(2) --text '$(4)' -- $(3) || \
+	    { echo "$(1) failed, see $(basename $(1)).log"; tail -5 $(basename $(1)).log; exit 1; }; }
+endef
+
+.PHONY: all slice top ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad pictures FORCE
+all: slice top
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+SLICE       := $(BUILD)/ctp_slice
+SLICE_RTL   ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_SDCS  := $(sort $(wildcard constraints/ctp_slice/*.sdc))
+SLICE_SDC   ?= $(firstword $(wildcard constraints/ctp_slice/flow.sdc) build/flow/ctp_slice.func.sdc)
+SYNTH_SLICE_SDC ?= $(firstword $(wildcard constraints/ctp_slice/func.sdc) build/flow/ctp_slice.func.sdc)
+VIEWS_SLICE_SDC ?= $(firstword $(wildcard constraints/ctp_slice/views.sdc) $(SLICE_SDC))
+SLICE_ENV    = $(call FLOW_ENV,ctp_slice,$(call macro_libs,$(SLICE_MACROS)),$(call macro_lefs,$(SLICE_MACROS))) FLOW_SDC=$(SLICE_SDC) VIEWS_SDC=$(VIEWS_SLICE_SDC) \
+               FLOW_NETLIST=$(SLICE)/synth/ctp_slice.v
+SLICE_FLOW  := flow/common.tcl flow/ctp_slice/settings.tcl
+
+slice: $(SLICE)/8_abstract.stamp
+
+$(SLICE)/rtl.f: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(SLICE_RTL) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SLICE)/1_synth.stamp: $(SLICE)/rtl.f FORCE
+	$(call stage,$@,$(SLICE)/synth/ctp_slice.v,$(SLICE_RTL) $(SLICE)/rtl.f $(SYNTH_SLICE_SDC) $(SLICE_SDCS) $(SYNTH_SCRIPT) flow/platform.mk,\
+	  env SYNTH_TOP=ctp_slice SYNTH_FILES=$(SLICE)/rtl.f SYNTH_SDC=$(SYNTH_SLICE_SDC) SYNTH_OUT=$(SLICE)/synth \
+	      LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(call macro_libs,$(SLICE_MACROS))" \
+	      LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))" \
+	      $(SYNTH_RUN) > $(SLICE)/1_synth.log 2>&1)
+
+slice_stage = $(call stage,$(SLICE)/$(1).stamp,$(SLICE)/$(1).odb,$(2) $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
+                env $(SLICE_ENV) $(PNR_RUN) $(3) > $(SLICE)/$(1).log 2>&1)
+
+$(SLICE)/2_floorplan.stamp: $(SLICE)/1_synth.stamp FORCE
+	$(call slice_stage,2_floorplan,$(SLICE)/synth/ctp_slice.v flow/ctp_slice/floorplan.tcl,flow/ctp_slice/floorplan.tcl)
+
+$(SLICE)/3_power.stamp: $(SLICE)/2_floorplan.stamp FORCE
+	$(call slice_stage,3_power,$(SLICE)/2_floorplan.odb flow/ctp_slice/power.tcl,flow/ctp_slice/power.tcl)
+
+$(SLICE)/4_scan_swap.stamp: $(SLICE)/3_power.stamp FORCE
+	$(call slice_stage,4_scan_swap,$(SLICE)/3_power.odb flow/scan_swap.tcl,flow/scan_swap.tcl)
+
+$(SLICE)/5_global.stamp: $(SLICE)/4_scan_swap.stamp FORCE
+	$(call slice_stage,5_global,$(SLICE)/4_scan_swap.odb flow/place_global.tcl,flow/place_global.tcl)
+
+$(SLICE)/6_scan_stitch.stamp: $(SLICE)/5_global.stamp FORCE
+	$(call slice_stage,6_scan_stitch,$(SLICE)/5_global.odb flow/scan_stitch.tcl,flow/scan_stitch.tcl)
+
+$(SLICE)/7_detail.stamp: $(SLICE)/6_scan_stitch.stamp FORCE
+	$(call slice_stage,7_detail,$(SLICE)/6_scan_stitch.odb flow/place_detail.tcl,flow/place_detail.tcl)
+
+SLICE_CORNER_VIEWS := $(foreach corner,slow typical fast,$(SLICE)/ctp_slice_$(corner).lib)
+
+$(SLICE)/8_abstract.stamp: $(SLICE)/7_detail.stamp FORCE
+	$(call stage,$@,$(SLICE)/ctp_slice.lef $(SLICE_CORNER_VIEWS),$(SLICE)/7_detail.odb flow/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
+	  env $(SLICE_ENV) FLOW_CORNER=slow $(PNR_RUN) flow/abstract.tcl > $(SLICE)/8_abstract.log 2>&1 && \
+	  env $(SLICE_ENV) FLOW_CORNER=typical LIB_FILES="$(LIB_FILES_typical)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/8_abstract.log 2>&1 && \
+	  env $(SLICE_ENV) FLOW_CORNER=fast LIB_FILES="$(LIB_FILES_fast)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/8_abstract.log 2>&1)
+
+FORCE:
+
+# ============================================================================
+# Top
+# ============================================================================
+
+include flow/ctp_top/top.mk
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+ci: ci-flow ci-flow-bad check-floorplan check-floorplan-bad
+
+ci-flow: $(SLICE)/5_global.stamp
+	@env $(SLICE_ENV) $(PNR_RUN) flow/ci_check.tcl > $(SLICE)/ci_check.log 2>&1 || \
+	  { grep "CHECK FAIL" $(SLICE)/ci_check.log; tail -3 $(SLICE)/ci_check.log; exit 1; }
+	@tail -1 $(SLICE)/ci_check.log
+
+# The check must reject constraints that name a port the partition lacks.
+ci-flow-bad: $(SLICE)/5_global.stamp
+	@! env $(SLICE_ENV) FLOW_SDC=tests/cases/constraints_bad/flow.sdc FLOW_REPORTS=$(SLICE)/reports_bad \
+	  $(PNR_RUN) flow/ci_check.tcl > $(SLICE)/ci_check_bad.log 2>&1
+	@grep "CHECK FAIL" $(SLICE)/ci_check_bad.log
+	@echo "the CI check rejected the bad constraints, as it must"
+
+FLOORPLAN_LEFS = $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))
+
+check-floorplan: $(SLICE)/7_detail.stamp
+	@python3 scripts/check_floorplan.py --def $(SLICE)/7_detail.def --lef $(FLOORPLAN_LEFS) \
+	  --settings flow/ctp_slice/settings.tcl --chains $(SLICE)/reports/scan_chains.rpt
+
+# The checker must reject a floorplan that breaks its rules.
+check-floorplan-bad:
+	@! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --lef $(FLOORPLAN_LEFS) \
+	  --settings flow/ctp_slice/settings.tcl --chains tests/cases/floorplan_bad/scan_chains.rpt
+	@echo "floorplan check rejected the bad case, as it must"
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
+
+pictures: $(SLICE)/7_detail.stamp top-picture
+	@env $(SLICE_ENV) PICTURE_DEF=$(SLICE)/7_detail.def PICTURE_PNG=$(abspath $(SLICE))/placed.png \
+	  $(PICTURE_RUN) flow/picture.tcl > $(SLICE)/picture.log 2>&1

@@ -1,0 +1,19 @@
+# ============================================================================
+# abstract.tcl  Partition LEF and timing view of one corner
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Each corner's view is written in a session of its own: with several corners
+# loaded, every view takes the slow clock-to-output. The view is timed from
+# an SDC without a driver on the clock pin, which the model would count into
+# every arc.
+set corner $::env(FLOW_CORNER)
+set ::env(FLOW_SDC) $::env(VIEWS_SDC)
+load_stage 7_detail
+
+estimate_parasitics -placement
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $result_dir/$level.lef
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level $result_dir/${level}_$corner.lib
