@@ -1,0 +1,9 @@
+# ============================================================================
+# flow.sdc  Functional clock for the flow, scan controls free
+# ============================================================================
+
+# With scan_en and scan_mode free, the flow repairs hold on the shift paths
+# too. Sign-off holds them by case analysis in each mode.
+set ctp_mode      func
+set ctp_scan_free 1
+source [file join [file dirname [info script]] ctp_slice.sdc]

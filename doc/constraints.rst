@@ -1,0 +1,270 @@
+.. ============================================================================
+.. constraints.rst  Timing modes, port budgets and exceptions
+.. ============================================================================
+
+=====================================================
+Compression-tag prefetcher: timing constraints
+=====================================================
+
+1 Design
+========
+
+The prefetcher is timed in four modes at each of its two levels, the
+partition ``ctp_slice`` and the top ``ctp_top``. Every mode is timed at the
+slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for
+hold. Each level has one constraint file that holds its clocks, case
+analysis, port budgets and exceptions, and one short file for each mode that
+names the mode and reads it. All times in the constraint files are in ps and
+all loads in fF, the units of the kit's Liberty.
+
+The files are listed in the following table.
+
+=======================================  ======================================================
+File                                     Use
+=======================================  ======================================================
+``constraints/ctp_top/ctp_top.sdc``      Clocks, ports and crossings of the top
+``constraints/ctp_top/MODE.sdc``         Sign-off of the top in each mode
+``constraints/ctp_top/flow.sdc``         Layout of the top, ``func`` clocks, scan controls free
+``constraints/ctp_slice/ctp_slice.sdc``  Clock and port budgets of the partition
+``constraints/ctp_slice/MODE.sdc``       Sign-off of the partition in each mode
+``constraints/ctp_slice/flow.sdc``       Layout of the partition, scan controls free
+``constraints/ctp_slice/views.sdc``      The partition's timing views for the top
+=======================================  ======================================================
+
+2 Clocks
+========
+
+The block has three clocks, each on its own port and each asynchronous to
+the others in use. There is no test clock mux. In ``shift`` the tester drives
+``clk`` and ``apb_pclk`` from one 100 MHz clock, so the two are timed together
+as one synchronous pair, and only ``jtag_tck`` stays asynchronous. The periods
+per mode are given in the following table.
+
+=============  ==========  ============  ============  ==============================
+Mode           ``clk``     ``apb_pclk``  ``jtag_tck``  Relation
+=============  ==========  ============  ============  ==============================
+``func``       1176 ps     10 ns         40 ns         all asynchronous
+``shift``      10 ns       10 ns         40 ns         ``clk`` with ``apb_pclk``
+``capture``    1176 ps     10 ns         40 ns         all asynchronous
+``bist``       1176 ps     10 ns         40 ns         all asynchronous
+=============  ==========  ============  ============  ==============================
+
+Every clock has 35 ps of setup and 8 ps of hold uncertainty in every mode. A
+5% derate applies early and late to every cell and net. The kit's SRAMs have
+typical views only, so their cells are derated by 10% each way instead
+(``fakeram_256x64`` and ``fakeram7_64x28`` in the partition,
+``fakeram7_256x32`` and ``fakeregfile_128x64`` at the top).
+
+The constraints leave the clocks ideal. Sign-off propagates them through the
+built tree, and every port budget is then counted from the mean arrival of
+the clock at the registers, through the reference pin that the sign-off
+helper chooses (``at_mean_arrival``). The flow sources the same file again
+after the clock tree is built, to get the same reference.
+
+3 Case analysis
+===============
+
+The test controls are held by case analysis in each mode as given in the
+following table. A dash means that the signal is left free.
+
+=============  ===========  =============  ===============
+Mode           ``scan_en``  ``scan_mode``  BIST select
+=============  ===========  =============  ===============
+``func``       0            0              0
+``shift``      1            1              --
+``capture``    0            1              --
+``bist``       0            0              1
+=============  ===========  =============  ===============
+
+The BIST select is the ``bist_sel`` register of each March engine, which
+drives the input muxes of the macro wrappers. It is set by a BIST start and
+cleared when the run ends. At the top this is ``u_walker.u_march.bist_sel``
+and in the partition ``u_bist.u_march.bist_sel``. The kit's flip-flops have
+only an inverted output, so the constant is set on ``QN`` with the inverse
+value. In ``shift`` and ``capture`` the select is left free, because scan
+loads any value into it.
+
+The flow files leave ``scan_en``, ``scan_mode`` and the BIST select free, so
+that the layout repairs hold on the scan paths and on both legs of every
+macro input mux. They give the scan ports the shift period instead (section
+6, exception X7).
+
+4 Top port budgets
+==================
+
+The top's budgets are the specification's. Each is set with ``-max`` as given
+and ``-min 0``, against the clock in the table, in every mode. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output has a load of 5 fF. The
+budgets are given in the following table.
+
+=====================================  ============  ========  ==================
+Ports                                  Clock         Budget    Modes
+=====================================  ============  ========  ==================
+``l2_*``                               ``clk``       470 ps    all
+``fab_*``                              ``clk``       590 ps    all
+``apb_psel`` to ``apb_pslverr``        ``apb_pclk``  4.5 ns    all
+``jtag_tms``, ``jtag_tdi``             ``jtag_tck``  20 ns     all
+``jtag_tdo``                           ``jtag_tck``  20 ns,    all
+                                                     falling
+``scan_in``, ``scan_out``              ``clk``       4.5 ns    ``shift``
+``rst_n``, ``apb_presetn``,            none          1176 ps   all (10 ns in
+``jtag_trst_n``                                      bound     ``shift``)
+=====================================  ============  ========  ==================
+
+``jtag_tdo`` is launched on the falling edge of ``jtag_tck``, as IEEE 1149.1
+requires. Its output delay is set against the falling edge, so that the board
+and the TAP each get half of the 40 ns period. Against the rising edge the
+20 ns budget would leave the TAP no time at all.
+
+The three resets are asynchronous inputs and have no budget. Each is bounded
+by ``set_max_delay -ignore_clock_latency`` of one core period from its port,
+with hold cut (exception X4).
+
+5 Partition port budgets
+========================
+
+5.1 Derivation
+--------------
+
+The partition's ports are timed against its own ``clk`` port, whose mean
+register arrival is balanced against the top's registers that talk to the
+partition. A partition budget is therefore what the top and the world beyond
+it take of the cycle before the partition's pin, or after it for an output.
+
+The L2 ports of each partition lie directly under the top's L2 pins for that
+slice, 2 um inside the die edge. The top puts a buffer at each of its ports,
+so the top's share of an L2 path is the specification's 470 ps plus one buffer
+and a few microns of wire. The kit's ``BUFx4_ASAP7_75t_R`` takes 39 ps to
+45 ps at SS into 3 fF to 6 fF with a 20 ps input slew, which is 47 ps with the
+5% derate. With the wire this is rounded up to 50 ps, so the partition's L2
+budget is 520 ps each way. The partition keeps 1176 - 520 - 35 = 621 ps from
+its pin to its port register.
+
+The miss, fill, configuration, event and BIST ports, and the synchronous
+``rst_n``, are registered inside the partition and at the top. The wire
+between the two registers runs up to 300 um along the row, from the walker
+at the centre to an end partition. The top's share of that path is the
+clock-to-output of its register (about 110 ps for ``DFFHQNx2`` at SS), the
+repeaters and wire along the row (about 300 ps for 300 um) and the skew
+between the top's clock and the partition's. The partition's share is one
+input buffer, a short wire and the setup of its port register, about 100 ps,
+or the clock-to-output of its register and one output buffer, about 160 ps.
+The top is given 60% of the cycle (706 ps) as the larger and less certain
+share, and the partition keeps 1176 - 706 - 35 = 435 ps. The share is set as a
+percentage, so it follows the 10 ns period in ``shift``.
+
+The scan ports are timed in ``shift`` alone, as at the top. The partition's
+chains reach the top's scan pins on the south edge below it through one
+buffer and about 30 um of wire, so its scan budget is 4.5 ns plus 100 ps.
+
+5.2 Budgets
+-----------
+
+The partition's budgets are set in its own sign-off configuration, since its
+port limits are not locked. They are given in the following table. Every
+input is driven by a ``BUFx4_ASAP7_75t_R`` and every output has a load of
+5 fF, as at the top.
+
+===================================================================  ==============  =========
+Ports                                                                Budget          Modes
+===================================================================  ==============  =========
+``l2_*``                                                             520 ps          all
+``rst_n``, ``miss_*``, ``fill_*``, ``cfg_*``, ``evt_*``, ``bist_*``  60% of the      all
+                                                                     ``clk`` period
+``scan_in``, ``scan_out``                                            4.6 ns          ``shift``
+===================================================================  ==============  =========
+
+6 Exceptions
+============
+
+Every exception of the sign-off files is listed in the following table with
+the modes in which it applies, its reason and the check or test that covers
+it. The same reason stands as a comment above each line in the files.
+
+====  ============================  =============  ========================================  ========================================
+ID    Exception                     Modes          Reason                                    Proof or cover
+====  ============================  =============  ========================================  ========================================
+X1    Case analysis on ``scan_en``  all            The tester holds both for the whole of a  Every mode is timed, so each value of
+      and ``scan_mode``                            mode and changes them only between        each control is timed in some mode.
+                                                   patterns.
+X2    Case analysis on the BIST     ``func``,      The select is 0 whenever the ports are    Bench run ``bist``, which starts BIST
+      select (``QN`` of             ``bist``       open and 1 for a whole BIST run. The      under traffic and checks lookups after
+      ``u_march.bist_sel``)                        engine sets it only on a start.           it.
+X3    False path from ``scan_in``   ``func``,      With ``scan_en`` held low the scan flops  Equivalence and the netlist checks
+      (both levels) and to          ``capture``,   take ``D``, so ``scan_in`` reaches no     compare the netlists with ``scan_en``
+      ``scan_out`` (top)            ``bist``       register. Every chain's output is gated   held at 0, which shows that no register
+                                                   by ``scan_en``, which the partition's     or output depends on ``scan_in`` and
+                                                   timing view cannot show at the top.       that ``scan_out`` is 0.
+X4    ``set_max_delay`` of one      all            The resets assert at once through the     Crossings check, scheme ``reset`` in
+      core period from ``rst_n``,                  synchronizers' clears and are released    ``func`` and ``bist``. Bench runs
+      ``apb_presetn`` and                          by them. The bound keeps the skew to      ``reset_core``, ``reset_apb``,
+      ``jtag_trst_n``, hold cut                    every synchronizer within one core        ``reset_jtag`` and ``reset_all``.
+                                                   cycle. With ``scan_mode`` set, the
+                                                   tester's reset goes straight into the
+                                                   reset pipeline.
+X5    ``set_max_delay`` of one      ``func``,      Request and acknowledge of the APB        Crossings check, schemes
+      core period between           ``capture``,   bridge are toggles into two-flop          ``synchroniser`` and ``qualified``.
+      ``apb_pclk`` and ``clk``,     ``bist``       synchronizers. The held command and read  Bench runs ``apb`` and ``reset_apb``.
+      hold cut                                     data are sampled at least two core
+                                                   cycles after the toggle, so with both
+                                                   bounded the data arrives first.
+X6    ``set_max_delay`` of one      all            The BIST start request and its            Crossings check, schemes
+      core period between                          acknowledge are toggles and done is a     ``synchroniser`` and ``qualified``.
+      ``jtag_tck`` and ``clk``,                    level, each into a two-flop               Bench runs ``bist`` and ``reset_jtag``.
+      hold cut                                     synchronizer. The fail bits are static
+                                                   while the synchronized done selects
+                                                   them.
+X7    Multicycle 8 (setup) and 7    flow files     Free scan controls and scan ports change  Not a sign-off exception. Sign-off times
+      (hold) on ``scan_en``,        only           at the shift rate. Eight core cycles      these ports at the real shift period in
+      ``scan_mode``, ``scan_in``                   (9.4 ns) stand in for one 10 ns shift     ``shift``.
+      and ``scan_out``                             cycle.
+====  ============================  =============  ========================================  ========================================
+
+No exception cuts a path inside one clock in sign-off, apart from X3, whose
+paths start or end at a scan port. There is no multicycle path in sign-off
+and no clock group. Every crossing keeps a bound.
+
+The synchronizers and the held data that X5 and X6 cover are listed in the
+top's sign-off configuration under ``[[crossing]]``, by register name. They
+are given in the following table.
+
+==================================================  ============  ==========================================
+Source registers                                    Into          Scheme
+==================================================  ============  ==========================================
+``u_apb_bridge.request_q``                          ``clk``       synchronizer ``u_request_sync``
+``u_apb_bridge.acknowledge_q``                      ``apb_pclk``  synchronizer ``u_acknowledge_sync``
+``u_apb_bridge.write_q``, ``index_q``, ``wdata_q``  ``clk``       held, used while ``access_q`` is set
+``u_apb_bridge.rdata_hold_q``, ``error_hold_q``     ``apb_pclk``  held, taken when the acknowledge matches
+                                                                  the request
+``u_tap.request_q``                                 ``clk``       synchronizer ``u_bist_ctrl.u_start_sync``
+``u_bist_ctrl.seen_q``                              ``jtag_tck``  synchronizer ``u_tap.u_acknowledge_sync``
+``u_bist_ctrl.done_q``                              ``jtag_tck``  synchronizer ``u_tap.u_done_sync``
+``u_bist_ctrl.fail_q``, ``any_fail_q``              ``jtag_tck``  held, selected by the synchronized done
+``rst_n``, ``apb_presetn``, ``jtag_trst_n``         all three     reset synchronizers in ``u_reset_ctrl``
+==================================================  ============  ==========================================
+
+In ``shift`` and ``capture`` ``scan_mode`` bypasses the reset synchronizers,
+and the resets are listed there with the scheme ``other``.
+
+7 Checks run
+============
+
+The constraint files were read by the sign-off command's early run, which
+judges the SDC against the limits, the exceptions and what is left
+unconstrained in every mode at the slow and fast corners, with ideal clocks.
+The runs and their verdicts are given in the following table.
+
+==========================================  ================================  ====================
+Level and input                             Checks                            Verdict
+==========================================  ================================  ====================
+``ctp_slice``, synthesized netlist          lock, sdc, constrained,           pass
+                                            exceptions
+``ctp_slice``, placed and stitched DEF      lock, placement, sdc,             pass
+                                            constrained, exceptions
+``ctp_top``, synthesized netlist, with the  lock, sdc, constrained,           pass
+partition's placed LEF and timing views     exceptions
+==========================================  ================================  ====================
+
+Not yet checked are the crossings, which need a routed layout, the slack of
+any mode, and the reference pins that ``at_mean_arrival`` picks once the
+clock tree is built.

@@ -1,0 +1,102 @@
+# ============================================================================
+# ctp_slice.toml  Sign-off configuration of the partition
+# ============================================================================
+
+include = "signoff/ctp_slice.limits.toml"
+design  = "designs/ctp_slice.json"
+
+[files]
+synth = "build/flow/ctp_slice/synth/ctp_slice.v"
+def   = "build/flow/ctp_slice/final.def"
+gds   = "build/flow/ctp_slice/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ctp_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ctp_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ctp_slice/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/ctp_slice/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top's 470 ps and its port buffer and wire down to the partition's edge
+[[timing.port]]
+name      = ["l2_*"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# The top's 4.5 ns and its wire from the south edge, in shift alone
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Links registered at both ends: the top keeps 60% of the cycle
+[[timing.port]]
+name       = ["rst_n", "miss_*", "fill_*", "cfg_*", "evt_*", "bist_*"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's models OR each write into the old word, so our own replace it
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+# The top's macros, needed by the bench that tests the partition in place
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Test logic added in layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "negative-level lockup latches end every scan chain of the partition"

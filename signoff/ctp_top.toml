@@ -1,0 +1,120 @@
+# ============================================================================
+# ctp_top.toml  Sign-off configuration of the top
+# ============================================================================
+
+include = "signoff/ctp_top.limits.toml"
+design  = "designs/ctp_top.json"
+
+[files]
+synth = "build/flow/ctp_top/synth/ctp_top.v"
+def   = "build/flow/ctp_top/final.def"
+gds   = "build/flow/ctp_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ctp_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ctp_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ctp_top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/ctp_top/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's models OR each write into the old word, and two of them have no
+# usable model, so our own stand in at both levels
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# The hardened partition, placed four times
+[[macro]]
+name = "ctp_slice"
+lef  = "build/flow/ctp_slice/ctp_slice.lef"
+gds  = "build/flow/ctp_slice/final.gds"
+lib  = { slow = "build/flow/ctp_slice/ctp_slice_slow.lib", typical = "build/flow/ctp_slice/ctp_slice_typical.lib", fast = "build/flow/ctp_slice/ctp_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Test logic added in layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "negative-level lockup latches join top chains where they pass between clock branches"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Synchronizers that take a reset from the other side clear through their
+# first stage, so the synchronized resets of both domains may gate them.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_bridge.request_q*", "u_apb_bridge.acknowledge_q*"]
+gated_by = ["u_reset_ctrl.core_rst_q*", "u_reset_ctrl.u_presetn_sync.stage2_q*", "u_reset_ctrl.u_apb_sync.stage2_q*"]
+reason   = "APB request and acknowledge toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_tap.request_q*", "u_bist_ctrl.seen_q*", "u_bist_ctrl.done_q*"]
+gated_by = ["u_reset_ctrl.core_rst_q*", "u_reset_ctrl.u_trst_sync.stage2_q*"]
+reason   = "BIST start request and acknowledge toggles and the done level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.write_q*", "u_apb_bridge.index_q*", "u_apb_bridge.wdata_q*"]
+reason = "APB command held from launch until the acknowledge returns, used in clk only while the synchronized request marks an access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.rdata_hold_q*", "u_apb_bridge.error_hold_q*"]
+reason = "read data held in clk until the next request, taken on the APB side only once the synchronized acknowledge matches"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist_ctrl.fail_q*", "u_bist_ctrl.any_fail_q*"]
+reason = "BIST results static while done is high, captured by the TAP only while the synchronized done selects them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_presetn", "jtag_trst_n"]
+modes  = ["func", "bist"]
+reason = "each reset asserts through the clears of its synchronizers and is released by them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "apb_presetn", "jtag_trst_n"]
+modes  = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester drives the resets in step with its clock"
