@@ -1,0 +1,239 @@
+// ============================================================================
+// ctp_req_port.sv  L2 request port and lookup pipeline entry
+// ============================================================================
+
+module ctp_req_port (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        l2_req_valid,
+  input  logic [63:0] l2_req_data,
+  output logic        l2_req_ready,
+  input  logic        hold,
+
+  input  logic [4:0]  free_entries,
+  input  logic [5:0]  free_waiters,
+  input  logic [3:0]  free_invalidates,
+  input  logic        l1_lookup,
+  input  logic        l1_invalidate,
+  input  logic        l2_lookup,
+  input  logic        l2_invalidate,
+  output logic        entry_room,
+
+  input  logic        slot_valid,
+  input  logic        slot_probe,
+  input  logic        slot_tagwrite,
+  input  logic [33:0] slot_line,
+  input  logic [1:0]  slot_way,
+  input  logic        slot_buffer,
+  input  logic [3:0]  slot_entry,
+  input  logic        answer_waiting,
+
+  output logic        l0_lookup,
+  output logic        l0_invalidate,
+  output logic        l0_probe,
+  output logic        l0_tagwrite,
+  output logic [33:0] l0_line,
+  output logic [1:0]  l0_word,
+  output logic [7:0]  l0_id,
+  output logic [1:0]  l0_way,
+  output logic        l0_buffer,
+  output logic [3:0]  l0_entry,
+
+  output logic        acc_valid,
+  output logic [30:0] acc_region,
+  output logic        busy
+);
+
+  localparam int DEPTH = 4;
+
+  // --------------------------------------------------------------------------
+  // Port register
+  // --------------------------------------------------------------------------
+
+  logic        port_valid;
+  logic        port_invalidate;
+  logic [33:0] port_line;
+  logic [1:0]  port_word;
+  logic [7:0]  port_id;
+  logic        port_lookup;
+  logic        ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= l2_req_valid & ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_invalidate <= l2_req_data[56];
+    port_id         <= l2_req_data[55:48];
+    port_line       <= l2_req_data[46:13];
+    port_word       <= l2_req_data[12:11];
+  end
+
+  assign port_lookup = port_valid & ~port_invalidate;
+
+  assign acc_valid  = port_lookup;
+  assign acc_region = port_line[33:3];
+
+  // --------------------------------------------------------------------------
+  // Input buffer
+  // --------------------------------------------------------------------------
+
+  // Holds requests displaced by fill slots. Entry 0 is the oldest.
+  logic [2:0]  buffer_count;
+  logic        buffer_invalidate [DEPTH];
+  logic [33:0] buffer_line [DEPTH];
+  logic [1:0]  buffer_word [DEPTH];
+  logic [7:0]  buffer_id [DEPTH];
+
+  logic        bubble;
+  logic        take_slot;
+  logic        from_buffer;
+  logic        push;
+  logic        pop;
+  logic [2:0]  buffer_next;
+  logic [2:0]  push_index;
+
+  assign bubble      = answer_waiting & l0_lookup & l1_lookup & l2_lookup;
+  assign take_slot   = slot_valid | bubble;
+  assign from_buffer = ~take_slot & (buffer_count != 3'd0);
+  assign push        = port_valid & (take_slot | (buffer_count != 3'd0));
+  assign pop         = from_buffer;
+  assign buffer_next = buffer_count + {2'b00, push} - {2'b00, pop};
+  assign push_index  = pop ? buffer_count - 3'd1 : buffer_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_count <= 3'd0;
+    end else begin
+      buffer_count <= buffer_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && push_index == 3'(i)) begin
+        buffer_invalidate[i] <= port_invalidate;
+        buffer_line[i]       <= port_line;
+        buffer_word[i]       <= port_word;
+        buffer_id[i]         <= port_id;
+      end else if (pop && i < DEPTH - 1) begin
+        buffer_invalidate[i] <= buffer_invalidate[i+1];
+        buffer_line[i]       <= buffer_line[i+1];
+        buffer_word[i]       <= buffer_word[i+1];
+        buffer_id[i]         <= buffer_id[i+1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // L0 register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l0_lookup     <= 1'b0;
+      l0_invalidate <= 1'b0;
+      l0_probe      <= 1'b0;
+      l0_tagwrite   <= 1'b0;
+    end else if (take_slot) begin
+      l0_lookup     <= 1'b0;
+      l0_invalidate <= 1'b0;
+      l0_probe      <= slot_valid & slot_probe;
+      l0_tagwrite   <= slot_valid & slot_tagwrite;
+    end else if (from_buffer) begin
+      l0_lookup     <= ~buffer_invalidate[0];
+      l0_invalidate <= buffer_invalidate[0];
+      l0_probe      <= 1'b0;
+      l0_tagwrite   <= 1'b0;
+    end else begin
+      l0_lookup     <= port_lookup;
+      l0_invalidate <= port_valid & port_invalidate;
+      l0_probe      <= 1'b0;
+      l0_tagwrite   <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_slot) begin
+      l0_line   <= slot_line;
+      l0_word   <= 2'd0;
+      l0_id     <= 8'd0;
+      l0_way    <= slot_way;
+      l0_buffer <= slot_buffer;
+      l0_entry  <= slot_entry;
+    end else if (from_buffer) begin
+      l0_line   <= buffer_line[0];
+      l0_word   <= buffer_word[0];
+      l0_id     <= buffer_id[0];
+    end else begin
+      l0_line   <= port_line;
+      l0_word   <= port_word;
+      l0_id     <= port_id;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready
+  // --------------------------------------------------------------------------
+
+  // Requests accepted and not yet decided, counted from registers. Each bound
+  // leaves room for a request accepted at the coming edge, and the entry
+  // bound also for a prefetch that takes an entry in the same cycle.
+  // Invalidates need room in their queue only.
+  logic [3:0] buffer_lookups;
+  logic [3:0] buffer_invalidates;
+  logic [3:0] undecided;
+  logic [3:0] undecided_invalidates;
+  logic [5:0] need;
+  logic [5:0] need_waiters;
+  logic [4:0] need_invalidates;
+  logic       buffer_room;
+  logic       waiter_room;
+  logic       invalidate_room;
+  logic [1:0] start_q;
+
+  always_comb begin
+    buffer_lookups     = 4'd0;
+    buffer_invalidates = 4'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (3'(i) < buffer_count) begin
+        if (buffer_invalidate[i]) begin
+          buffer_invalidates = buffer_invalidates + 4'd1;
+        end else begin
+          buffer_lookups = buffer_lookups + 4'd1;
+        end
+      end
+    end
+  end
+
+  assign undecided             = buffer_lookups + {3'd0, port_lookup} + {3'd0, l0_lookup} + {3'd0, l1_lookup} + {3'd0, l2_lookup};
+  assign undecided_invalidates = buffer_invalidates + {3'd0, port_valid & port_invalidate} + {3'd0, l0_invalidate} + {3'd0, l1_invalidate} + {3'd0, l2_invalidate};
+  assign need                  = {2'd0, undecided} + {5'd0, ready_q} + 6'd2;
+  assign need_waiters          = {2'd0, undecided} + {5'd0, ready_q} + 6'd1;
+  assign need_invalidates      = {1'b0, undecided_invalidates} + {4'd0, ready_q} + 5'd1;
+
+  assign buffer_room     = ({1'b0, buffer_next} + {3'd0, ready_q} + 4'd1) <= 4'(DEPTH);
+  assign entry_room      = {1'b0, free_entries} >= need;
+  assign waiter_room     = free_waiters >= need_waiters;
+  assign invalidate_room = {1'b0, free_invalidates} >= need_invalidates;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 2'b00;
+      ready_q <= 1'b0;
+    end else begin
+      start_q <= {start_q[0], 1'b1};
+      ready_q <= start_q[1] & ~hold & buffer_room & entry_room & waiter_room & invalidate_room;
+    end
+  end
+
+  assign l2_req_ready = ready_q;
+
+  assign busy = port_valid | (buffer_count != 3'd0) | l0_lookup | l0_invalidate | l0_probe | l0_tagwrite;
+
+endmodule
