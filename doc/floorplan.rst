@@ -155,60 +155,67 @@ within 0.2% of each other.
 3.1 Outline
 -----------
 
-The die height is the sum of the margins, the strip, the gap above it and the
-partition. The width is six times the height. The derivation is given in the
-following table.
+The four partitions stand in one row along the north edge, ``u_slice0`` at
+the west end, all in R0, so that every copy has its L2 pins in ascending bit
+order. The top's own logic fills a strip along the south edge with the walker
+at its centre. The die height is the sum of the margins, the strip, the gap
+above it and the partition, and the width is six times the height. The
+floorplan script reads the partition's size from its abstract and derives the
+rest. The derivation for the current abstract is given in the following table.
 
-================================  ==========
-Item                              Value (um)
-================================  ==========
-South core margin                 2.16
-Strip height                      17.28
-Gap between strip and partitions  2.16
-Partition height                  108.00
-North core margin                 2.16
-Die height                        131.76
-Die width (6 x height)            790.56
-Partition row                     630.288
-End zones, each                   79.920
-================================  ==========
+=========================================  ===========
+Item                                       Value (um)
+=========================================  ===========
+South core margin                          2.16
+Strip height                               21.60
+Gap between strip and partitions           2.16
+Partition height                           108.00
+North core margin                          2.16
+Die height                                 136.08
+Die width (6 x height)                     816.48
+Partition width                            153.36
+Partition row                              633.744
+West end zone                              91.152
+East end zone                              91.584
+=========================================  ===========
 
-The partition row holds four partitions of 152.496 um, two channels of
-4.32 um and the centre channel of 11.664 um.
+The partition row holds the four partitions, two channels of 4.32 um and the
+centre channel of 11.664 um. The row is centred on the die and the end zones
+are snapped to the 0.432 um grid, so that the partitions' pins stay on the M5 tracks. The outline is
+816.48 x 136.08 um, exactly 6.00:1. The end zones follow from the outline and
+not from area. They hold no rows above the strip.
 
-The row is centred on the die, so that the centre channel, the walker and the
-fabric pins share the centre line and both end partitions are the same
-distance (about 300 um) from the walker.
+3.2 Strip
+---------
 
-3.2 Strip height
-----------------
+The strip carries every link between the partitions and the walker along its
+length. At the busiest cut, beside the centre channel, these are about 300
+wires: two miss ports of 40 wires, the shared fill bus of about 104 and the
+configuration, event and BIST links of two partitions. Its height is set by
+these horizontal wires, not by area. The top's cells take 2,425.5 um2 after
+synthesis and 339.6 um2 more after the scan swap, which is 15.8% of the
+strip.
 
-The strip must carry, along its length, every link between the partitions and
-the walker. At the busiest cut, next to the centre channel, these are about
-300 wires: two miss ports of 40 wires, the shared fill bus of about 104, and
-the configuration, event and BIST links of two partitions with the register
-file's links to the walker. M4 gives 20.8 horizontal tracks a um and M6 15.6,
-of which the supply straps take 14%, so the strip offers 34.2 tracks a um
-with M2 left to the cells. At half of those tracks, 300 wires need 17.5 um.
-The strip is 17.28 um (64 rows), the nearest height that keeps the die height
-a multiple of 2.16 um.
+Global routing of the placed top (M2 to M7, a layer adjustment of 0.25)
+decided the height. The figures for two heights and two placement densities
+are given in the following table, with the span of the miss entries'
+registers along the strip. Timing is that of the functional mode after global
+routing.
 
-Global routing of the placed top (M2 to M7, a layer adjustment of 0.3) tests
-this estimate. Its overflow lies almost all in the 100 um of strip east of the
-centre channel, under the walker, on the horizontal layers. The figures for
-three strip heights, each placed afresh, are given in the following table.
+==========  =======  ======================  ===================  =================
+Strip (um)  Density  Overflow                WNS, TNS             Entries span (um)
+==========  =======  ======================  ===================  =================
+17.28       0.55     88 tracks, 78 gcells    -239.8 ps, -6.87 ns  344
+17.28       0.75     284 tracks, 228 gcells  -151.7 ps, -6.67 ns  217
+21.60       0.55     81 tracks, 69 gcells    -129.4 ps, -3.63 ns  245
+21.60       0.75     159 tracks, 136 gcells  -126.6 ps, -3.34 ns  185
+==========  =======  ======================  ===================  =================
 
-============  ==========  ==================  ===================================
-Strip (um)    Die (um)    Congested gcells    Tightest area, share of capacity
-============  ==========  ==================  ===================================
-17.28         790.6       853                 107%
-21.60         816.5       159                 100%
-23.76         829.4       115                 98%
-============  ==========  ==================  ===================================
-
-The track count therefore underestimates the demand next to the walker, where
-its own logic takes the lower tracks. A strip of 21.6 um (80 rows) removes
-most of the overflow for 26 um of die width.
+In the 17.28 um strip the walker's cells either stretched along the strip,
+so that its entry logic lost about 90 ps to wires, or was packed so tightly
+that the horizontal layers overflowed in the 60 um east of the centre
+channel. The strip is therefore 21.60 um (80 rows), for 26 um of die width,
+and the placement density stays at 0.55.
 
 3.3 Channels and macros
 -----------------------
@@ -224,35 +231,37 @@ Channel                     Width (um)  Content
 ==========================  ==========  ================================
 
 The filter (8.36 x 42.0 um) and the fill buffer (8.36 x 33.6 um) stand upright
-in R0 in the centre channel, flush with ``u_slice2``, so that their pin edges
-face the 3.0 um of free channel beside ``u_slice1``. The fill buffer is the
-lower one, since most of its pins go down to the walker, and the filter stands
-2.16 um above it. Placing them upright in the strip was rejected: a strip tall
-enough for the 42 um filter (44.2 um) gives a die of 964.8 x 160.8 um, with
-end zones of 164 um each. The wires of their pins pass down the 3.0 um gap on
-M3, M5 and M7, which offer about 200 tracks, and the fill buffer's write mask
-is a constant. The gap is a routing risk that global routing must confirm.
-
+in R0 in the centre channel against ``u_slice2``, on the 0.432 um grid, so that
+their pin edges face the 3.0 um of free channel beside ``u_slice1``. The fill buffer is the
+lower one, flush with the bottom of the partition row, since most of its pins
+go down to the walker. The filter stands 2.16 um above it. Upright in the
+strip, the 42 um filter would need a strip of 44.2 um and a die about 960 um wide.
 The top's rows exist only in the strip. Partitions keep a halo of 2.16 um and
-the channel macros one of 1.08 um.
+the channel macros one of 1.08 um, both as placement blockages.
 
 3.4 Pins
 --------
 
 The top's pins are given in the following table.
 
-=========  ======  ========================================================
+=========  ======  =========================================================
 Edge       Layer   Ports
-=========  ======  ========================================================
-North      M5      ``l2_*`` of slice ``s``, straight above ``u_slice<s>``'s own
-                   pins, in slice order
+=========  ======  =========================================================
+North      M5      ``l2_*`` of slice ``s``, each straight above the same pin
+                   of ``u_slice<s>``, in slice order
 South      M5      ``scan_in`` and ``scan_out`` of partition ``p`` (bits 8p to
-                   8p+7) under the west half of ``u_slice<p>``
+                   8p+7), each straight below the same pin of ``u_slice<p>``
 South      M5      ``fab_req_*``, ``clk``, ``rst_n``, ``scan_en``,
-                   ``scan_mode``, ``fab_rsp_*`` at the centre, then the top's
-                   own chains (bits 32 to 39) east of them
-West       M4      ``apb_*``, then ``jtag_*``
-=========  ======  ========================================================
+                   ``scan_mode`` and ``fab_rsp_*`` at a pitch of 0.384 um,
+                   centred on the die, then the top's own chains (bits 32 to
+                   39) east of them
+West       M4      ``jtag_*``, then ``apb_*``, at a pitch of 0.192 um beside
+                   the strip
+=========  ======  =========================================================
+
+The L2 and partition scan wires are therefore straight. The APB and JTAG pins
+stand beside the strip, where their logic is placed, and not along the empty
+end zone.
 
 3.5 Power grid
 --------------
@@ -267,21 +276,101 @@ M2     across      0.018 um   0.54 um    Cell rails in the strip
 M5     up          0.120 um   5.4 um     Straps in the strip and over the macros
 M6     across      0.288 um   5.4 um     Straps in the strip
 M7     up          0.544 um   10.8 um    Straps, also over each partition
-M8     across      1.6 um     25.0 um    Mesh
-M9     up          1.6 um     50.0 um    Mesh under the bumps, the top's supply pins
+M8     across      1.6 um     12.5 um    Mesh, a VDD and VSS pair each pitch
+M9     up          1.6 um     50.0 um    Mesh, a VDD and VSS pair under each bump
+                                         column, the top's supply pins
 =====  ==========  =========  =========  ============================================
 
 M6 and M8 both run across, so the M7 straps over each partition join its M6
 supply pins to the M8 mesh. The vias from M6 to M7 have a cut pitch of
 0.078 um and those from M8 to M9 one of 0.114 um, because the grid's own via
-arrays break the V6 and V8 spacing rules.
+arrays break the V6 and V8 spacing rules. The M8 pitch of 12.5 um puts two
+pairs over the strip, which M8 at 25 um crossed only once, near its bottom
+edge. Signals stop at M7, so M8 and M9 carry supply only.
 
-3.6 Scan
+3.6 Bumps
+---------
+
+The bumps lie in two rows on a 50 um pitch, 25 um either side of the die's
+centre line (y = 43.04 and 93.04 um), in 17 columns from x = 8.24 to
+808.24 um. VDD and VSS alternate along each row, and each bump of the north
+row has the other net from the bump below it, so that each net has 17 bumps.
+The M9 pair of each column is centred under its bumps, 2.6 um apart, so that
+both straps lie under a 16 um pad. Each bump is modelled as 17 feed points,
+1 um apart over the pad's height, on its own net's M9 strap.
+
+The power grid step writes these points to
+``build/flow/ctp_top/power_sources.toml`` as a ``[power]`` table with
+``sources.VDD`` and ``sources.VSS``, which the top's sign-off configuration
+can include. ``reports/bumps.rpt`` beside it lists each bump's net and
+centre.
+
+An estimate of the static drop is made by ``make top-ir`` on the placed top.
+It gives M8 and M9 a resistance of 8.4e-3 and 8.9e-3 (the platform has none),
+loads each partition with 1.25 times 37 mW (12 mW of macros and about 25 mW of
+logic at default activity) and the channel macros with 1.25 times their
+specified power, and feeds each net from its 17 pads. The results are given
+in the following table, the second row with the partitions unloaded.
+
+==========================  ===========  ==========  ==========
+Load                        Power (mW)   VDD (%)     VSS (%)
+==========================  ===========  ==========  ==========
+Partitions and top          196          3.99        4.05
+Top alone                   11           2.30        2.46
+==========================  ===========  ==========  ==========
+
+Both are above the top's share of 1.8%, so the drop is open. The analysis
+puts each partition's whole current (about 73 mA) into one node at its
+centre instead of spreading it over its M6 pins, so the first row is not yet
+the drop of the real load. The second row shows that the strip's own grid
+drops 14 mV with only 11 mW, evenly over its height, so the M5 to M7 straps
+of the strip are the next candidates to widen. With M8 at 25 um the two rows were 5.9%
+and 3.1%. Sign-off's drop check with the feed points above decides the
+figure.
+
+3.7 Scan
 --------
 
-The top's 8 chains are stitched like the partition's. Flops of the TAP are
-not scanned, and the first stage of each synchronizer stays a plain flop. A
-chain keeps the flops of one clock together and a lockup latch joins the two
-clocks where it passes from ``apb_pclk`` to ``clk``. Gated branches of ``clk``
-share the root of the tree and need no latch. The current run has chains of
-582 and 583 flops and one lockup latch between clocks.
+Every plain flop of the top except those of the TAP is replaced after the
+floorplan by its scan twin (4,659 flops), and the first stage of each
+synchronizer stays a plain flop. The 8 chains are stitched by placement like
+the partition's. A chain keeps the flops of one clock together and a lockup
+latch joins the two clocks where it passes from ``apb_pclk`` to ``clk``. The
+current run has chains of 582 and 583 flops and one lockup latch between
+clocks.
+
+3.8 Placement
+-------------
+
+The figures of the current placement are given in the following table. The
+timing figures are from the functional mode at the slow corner with ideal
+clocks, and rest on the partition's abstract and on the typical-only macro
+views, so they are estimates.
+
+=======================================  ==========================
+Item                                     Value
+=======================================  ==========================
+Cells after synthesis                    15,341 (4,730 registers)
+Standard cells placed                    18,459 (8.3% SLVT)
+Taps and end caps                        1,472
+Utilization (cells, taps, macros)        65%
+WNS and TNS, placed                      -117.8 ps, -3.01 ns
+WNS and TNS after global routing         -129.4 ps, -3.63 ns
+Worst hold, placed                       -6.5 ps
+Global routing overflow                  81 tracks on 76 gcell edges
+=======================================  ==========================
+
+The placed top is shown below. Registers of the miss entries are green, those
+of the fill bus and the fabric port yellow, the rest of the walker and the two
+channel macros cyan, and the register file, BIST controller, APB bridge, TAP
+and reset control magenta.
+
+.. image:: top_placement.png
+   :width: 100%
+
+The failing paths lie inside the walker: the fill bus's pick of the next
+entry (about 40 gates deep), the entries' state and the count of free entries
+behind ``room_prefetch_q``. Their depth, not their length, misses the clock.
+Every link between the top and a partition meets the clock with 92 ps or
+more, the least being the configuration link from the register file to
+``u_slice3``, about 450 um long.

@@ -1,0 +1,143 @@
+# ============================================================================
+# power.tcl  Top mesh on M8 and M9, partitions joined by M7
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 2_floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+
+# Two rows about the die's centre line and as many columns as fit, centred.
+# Nets alternate along each row and between the rows.
+set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
+set bumps {}
+for {set row 0} {$row < $bump_rows} {incr row} {
+  for {set column 0} {$column < $bump_columns} {incr column} {
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    lappend bumps $net [expr {$bump_x0 + $column * $bump_pitch}] [expr {$bump_y0 + $row * $bump_pitch}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Strip grid and mesh
+# ----------------------------------------------------------------------------
+
+# Every bump column gets a VDD and VSS pair of M9 straps, centred under it.
+# The offset counts from the core edge to the first strap's centre line.
+set m9_offset [expr {$bump_x0 - ($m9_strap_width + $m9_strap_spacing) / 2.0 - $core_margin}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.128 -pitch $m7_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing 1.0 -pitch $m8_strap_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $bump_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the V6 and V8 spacing rules, so the cuts are
+# set apart by hand.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# M6 and M8 both run across, so upright M7 straps over each partition join
+# its M6 supply pins to the mesh.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $partitions \
+  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_stripe -grid partitions -layer M7 -width $m7_strap_width -spacing 0.128 -pitch $m7_strap_pitch -offset 2.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid partitions -layers {M7 M8}
+
+# ----------------------------------------------------------------------------
+# Channel macros
+# ----------------------------------------------------------------------------
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
+  -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/grid_$net.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+
+# Each bump is a pad of points along its own net's M9 strap, one a micron
+# over the pad's height, for the drop analysis of sign-off.
+proc m9_straps {net_name} {
+  set straps {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+      }
+    }
+  }
+  lsort -real -unique $straps
+}
+
+set points [dict create VDD {} VSS {}]
+set straps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]
+foreach {net x y} $bumps {
+  set strap ""
+  foreach strap_x [dict get $straps $net] {
+    if {abs($strap_x - $x) <= $bump_pad / 2.0 && ($strap eq "" || abs($strap_x - $x) < abs($strap - $x))} {
+      set strap $strap_x
+    }
+  }
+  if {$strap eq ""} {
+    error [format "no %s strap on M9 under the bump at %.2f, %.2f" $net $x $y]
+  }
+  for {set step [expr {-$bump_pad / 2.0}]} {$step <= $bump_pad / 2.0} {set step [expr {$step + $bump_point_step}]} {
+    dict lappend points $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step}]]
+  }
+}
+
+set sources [open $result_dir/power_sources.toml w]
+puts $sources "# Bump feed points of ctp_top on M9, written by the power grid step"
+puts $sources "\[power\]"
+foreach net {VDD VSS} {
+  puts $sources "sources.$net = \["
+  puts $sources "  [join [dict get $points $net] ",\n  "]"
+  puts $sources "\]"
+}
+close $sources
+
+set report [open $report_dir/bumps.rpt w]
+foreach {net x y} $bumps {
+  puts $report [format "%-3s %8.3f %8.3f" $net $x $y]
+}
+close $report
+
+save_stage 3_power

@@ -1,0 +1,90 @@
+# ============================================================================
+# top.mk  Synthesis and placement of the top
+# ============================================================================
+
+TOP           ?= $(BUILD)/ctp_top
+TOP_RTL       ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+TOP_SDCS      := $(sort $(wildcard constraints/ctp_top/*.sdc))
+TOP_SDC       ?= $(firstword $(wildcard constraints/ctp_top/flow.sdc) build/flow/ctp_top.func.sdc)
+SYNTH_TOP_SDC ?= $(firstword $(wildcard constraints/ctp_top/func.sdc) build/flow/ctp_top.func.sdc)
+SLICE_VIEWS   := $(SLICE)/ctp_slice.lef $(SLICE)/ctp_slice_slow.lib
+TOP_LIBS       = $(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_slow.lib
+TOP_LEFS       = $(call macro_lefs,$(TOP_MACROS)) $(SLICE)/ctp_slice.lef
+TOP_ENV        = $(call FLOW_ENV,ctp_top,$(TOP_LIBS),$(TOP_LEFS)) \
+                 FLOW_RESULTS=$(TOP) FLOW_REPORTS=$(TOP)/reports \
+                 FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP)/synth/ctp_top.v
+TOP_FLOW      := flow/common.tcl flow/ctp_top/settings.tcl
+TOP_PICTURE   ?= doc/top_placement.png
+
+.PHONY: top top-route top-picture top-ir
+
+top: $(TOP)/7_detail.stamp
+
+$(TOP)/rtl.f: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(TOP_RTL) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The partitions stay black boxes, timed by the view of the placed partition.
+$(TOP)/1_synth.stamp: $(TOP)/rtl.f $(SLICE)/8_abstract.stamp FORCE
+	$(call stage,$@,$(TOP)/synth/ctp_top.v,$(TOP_RTL) $(TOP)/rtl.f $(SYNTH_TOP_SDC) $(TOP_SDCS) $(SLICE_VIEWS) $(SYNTH_SCRIPT) flow/platform.mk,\
+	  env SYNTH_TOP=ctp_top SYNTH_FILES=$(TOP)/rtl.f SYNTH_SDC=$(SYNTH_TOP_SDC) SYNTH_OUT=$(TOP)/synth SYNTH_BLACKBOXES=ctp_slice \
+	      LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(TOP_LIBS)" \
+	      LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)" \
+	      $(SYNTH_RUN) > $(TOP)/1_synth.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(1) stage, $(2) inputs, $(3) script, $(4) outputs beside the database
+top_stage = $(call stage,$(TOP)/$(1).stamp,$(TOP)/$(1).odb $(TOP)/$(1).def $(4),$(2) $(TOP_FLOW) $(TOP_SDC) $(TOP_SDCS) $(SLICE_VIEWS),\
+              env $(TOP_ENV) $(PNR_RUN) $(3) > $(TOP)/$(1).log 2>&1)
+
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.stamp FORCE
+	$(call top_stage,2_floorplan,$(TOP)/synth/ctp_top.v flow/ctp_top/floorplan.tcl,flow/ctp_top/floorplan.tcl)
+
+$(TOP)/3_power.stamp: $(TOP)/2_floorplan.stamp FORCE
+	$(call top_stage,3_power,$(TOP)/2_floorplan.odb flow/ctp_top/power.tcl,flow/ctp_top/power.tcl,$(TOP)/power_sources.toml)
+
+$(TOP)/4_scan_swap.stamp: $(TOP)/3_power.stamp FORCE
+	$(call top_stage,4_scan_swap,$(TOP)/3_power.odb flow/scan_swap.tcl,flow/scan_swap.tcl)
+
+$(TOP)/5_global.stamp: $(TOP)/4_scan_swap.stamp FORCE
+	$(call top_stage,5_global,$(TOP)/4_scan_swap.odb flow/place_global.tcl,flow/place_global.tcl)
+
+$(TOP)/6_scan_stitch.stamp: $(TOP)/5_global.stamp FORCE
+	$(call top_stage,6_scan_stitch,$(TOP)/5_global.odb flow/scan_stitch.tcl,flow/scan_stitch.tcl)
+
+$(TOP)/7_detail.stamp: $(TOP)/6_scan_stitch.stamp FORCE
+	$(call top_stage,7_detail,$(TOP)/6_scan_stitch.odb flow/place_detail.tcl,flow/place_detail.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks on the placed top
+# ----------------------------------------------------------------------------
+
+# Global routing of the placed top, for its overflow along the strip. The
+# routed database is not kept.
+top-route: $(TOP)/route_estimate.stamp
+
+$(TOP)/route_estimate.stamp: $(TOP)/7_detail.stamp FORCE
+	$(call stage,$@,$(TOP)/reports/route_estimate.rpt,$(TOP)/7_detail.odb flow/ctp_top/route_estimate.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  env $(TOP_ENV) FLOW_SDC=$(SYNTH_TOP_SDC) $(PNR_RUN) flow/ctp_top/route_estimate.tcl > $(TOP)/route_estimate.log 2>&1)
+
+top-picture: $(TOP_PICTURE)
+
+$(TOP_PICTURE): $(TOP)/7_detail.stamp flow/ctp_top/picture.tcl
+	@env $(TOP_ENV) PICTURE_DEF=$(TOP)/7_detail.def PICTURE_PNG=$(abspath $(TOP))/top_placement.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/ctp_top/picture.tcl > $(TOP)/top_picture.log 2>&1
+	@cp $(TOP)/top_placement.png $@
+
+# Static drop from the bumps, an estimate ahead of sign-off's
+top-ir: $(TOP)/ir_estimate.stamp
+
+$(TOP)/ir_estimate.stamp: $(TOP)/7_detail.stamp FORCE
+	$(call stage,$@,$(TOP)/reports/ir_power.rpt,$(TOP)/7_detail.odb flow/ctp_top/ir_estimate.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  env $(TOP_ENV) FLOW_SDC=$(SYNTH_TOP_SDC) $(PNR_RUN) flow/ctp_top/ir_estimate.tcl > $(TOP)/ir_estimate.log 2>&1)
