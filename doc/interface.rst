@@ -439,10 +439,13 @@ cycles with ``fill_valid`` high at each of them.
 
 The partition sends a demand miss when a lookup misses a line that has no open
 miss entry, a prefetch for each line of a region that its ranker selects, and
-every invalidate that it accepts. Invalidates and demand misses of one
-partition are taken by the walker in the order sent: the walker takes no
-demand miss or prefetch of a partition while an invalidate that the partition
-sent earlier is still queued.
+every invalidate that it accepts. A partition sends no demand miss or
+prefetch while an invalidate that it accepted earlier is still unsent, and
+the walker takes no demand miss or prefetch of a partition while an
+invalidate that the partition sent earlier is still queued. A prefetch opens
+a miss entry only while the free entries exceed the lookups accepted and not
+yet decided (one more while ``l2_req_ready`` is high), and never in the cycle
+in which a miss of its line is being decided.
 
 10.3 Fill messages
 ------------------
@@ -451,7 +454,9 @@ Each line fetched for a partition reaches it as four data beats. Each
 prefetch that the walker does not fetch (a filter hit) reaches the partition
 as one cancel. Fill messages for one line reach a partition in the order in
 which the walker allocated its entries for that line, and each serves the
-oldest miss entry of that line in the partition. A cancel of a prefetch
-entry with waiting requests turns the entry into a demand entry and sends a
-demand miss for the line. A fill for which the partition holds no entry is
-dropped.
+oldest miss entry of that line in the partition whose miss has been sent and
+that no earlier fill has claimed. The walker never merges a miss into an
+entry that already serves the same partition. A cancel frees an entry that
+has no waiting requests. A cancel of an entry with waiting requests, of
+either kind, keeps the entry and sends a demand miss for the line. A fill for
+which the partition holds no entry cannot occur. The partition drops it.

@@ -1,0 +1,366 @@
+.. ============================================================================
+.. protocol_models.rst  Model checks of the line fill and tag pipeline
+.. ============================================================================
+
+=====================================================
+Compression-tag prefetcher: protocol models
+=====================================================
+
+1 Design
+========
+
+Two Murphi models check the line-fill protocol and the partition's tag
+pipeline before their RTL is written. ``model/line_fill.m`` holds the
+messages between the partitions and the walker. Every message that a state
+does not expect stops the run with an error. ``model/tag_pipeline.m`` holds
+one partition's lookup pipeline and counter pipeline cycle by cycle, with all
+of their tables and only the stalls and bypasses of the specification. Both
+models are at the smallest size at which requests collide. ``make model``
+runs them with rumur (section 6). Each counterexample in section 5 is a
+testbench test.
+
+Data is modelled as a version number per line. A memory write bumps the
+version of its line, and only then are the invalidates sent to the slices.
+A lookup records the version of the last invalidate that its slice accepted
+before the lookup, and the data that answers it must be at least that
+version (the specification, section 4.2).
+
+2 Line-fill model
+=================
+
+2.1 Contents
+------------
+
+The model contains two partitions and the walker. A partition holds its tag
+cache as a valid bit and a data version per line, its miss entries (open or
+closed, demand or prefetch, sent or not), one waiting lookup, a buffer for
+one accepted invalidate, its miss credits and a line buffer of two slots. The
+walker holds a queue per partition and message kind, its entries (waiting,
+fetching, ready) with a target bit per partition, a ``no_merge`` bit, the
+data version and, per partition, the version of that partition's last
+invalidate when the fetch was sent. The fabric answers requests in any order.
+
+The steps of the model are given in the following table. Each is one atomic
+rule.
+
+=========================  ==================================================================
+Rule                       Action
+=========================  ==================================================================
+write line                 Memory version of the line goes up, an invalidate waits at
+                           every slice
+lookup miss                Lookup to an absent line waits on the open entry of the line, or
+                           opens a demand entry
+prefetch                   Ranker opens a prefetch entry for a line with no open entry
+accept invalidate          Valid bit cleared, open entries of the line closed, invalidate
+                           buffered for the miss port
+send miss                  Demand or prefetch message enters its walker queue, one credit
+send invalidate            Invalidate message enters its walker queue, one credit
+walker invalidate          Sets ``no_merge`` on every entry of the line, frees the queue slot
+walker merge               Demand or prefetch joins an entry of its line that is not yet
+                           delivered, has no ``no_merge`` and does not yet serve the partition
+walker allocate            Demand takes any free entry. Prefetch takes one only while more
+                           than ``DEMAND_RESERVE`` are free, and the filter answer (hit gives
+                           a cancel) is chosen freely
+fabric request             Entry sends its fetch after every older entry of its line is
+                           delivered. Data version is read here
+fabric response            Any fetching entry, in any order
+fill                       Line or cancel goes to every target when each holds a fill
+                           credit and every older entry of the line has been delivered
+deliver line               Line buffer head serves the oldest sent entry of its line in the
+                           partition
+=========================  ==================================================================
+
+When a line is delivered to an open entry of an absent line, the line is
+installed. A closed entry installs nothing. Every waiter of the entry is
+answered with the line's version. A cancel that reaches an entry with a
+waiter makes it a demand entry that sends its miss again, and a cancel that
+reaches an entry without waiters frees it.
+
+2.2 Sizes
+---------
+
+The sizes of the model are given in the following table.
+
+==============================  =====  ===================================================
+Item                            Value  Reason
+==============================  =====  ===================================================
+Partitions                      2      Merge across partitions
+Lines                           2      Two lines compete for the walker entries
+Walker entries                  3      With a reserve of 1, a prefetch can allocate while
+                                       another entry of its line is in flight
+``DEMAND_RESERVE``              1
+Miss entries per partition      2      A closed entry and a new entry of one line
+Waiting lookups per partition   1
+Line buffer slots (fill         2
+credits)
+Miss credits per kind           1
+Invalidates buffered            1
+Memory writes                   1      One write, with an invalidate to both slices
+Lookups and prefetches          3      Total over both partitions in one run
+==============================  =====  ===================================================
+
+2.3 Properties
+--------------
+
+The properties checked are given in the following table.
+
+==========================================  =====================================================
+Property                                    Check
+==========================================  =====================================================
+Answer no older than its invalidate         Assertion on every answer from a fill, and an
+                                            invariant on every valid line (a hit returns it)
+No install from an old fetch                Assertion at install: the partition's last
+                                            invalidate is the one it had when the fetch was sent
+No lost or duplicated miss                  Invariant per partition and line: sent entries
+                                            equal queued messages plus target bits plus line
+                                            buffer slots
+Unexpected message                          Assertion: a fill or cancel finds a sent entry of
+                                            its line, and a line buffer slot is free
+Credits                                     Range checks, and invariants that credits plus
+                                            queue slots (miss) or line buffer slots (fill) are
+                                            constant
+One open entry per line                     Invariant
+Waiting lookup                              Invariant: its entry is live and of its line.
+                                            Liveness: it is answered
+Miss entry retires, walker drains           Liveness
+Deadlock                                    A state with no enabled rule, other than the
+                                            drained end state
+==========================================  =====================================================
+
+Liveness properties are checked as rumur checks them: from every reachable
+state, a state where the property holds can be reached.
+
+2.4 What the model leaves out
+-----------------------------
+
+The four beats of a line are taken as one step, because they hold the fill
+bus and the partition acts only on a whole line. Link delays and the return
+time of credits are left out, because they only delay steps that the model
+already takes in any order. Lookups that hit are not steps of their own. The
+reset discard window, the BIST drain, the filter contents and aging, and back
+pressure on the fabric request are left out. The budget of three requests and
+one write keeps the run under five minutes. With four requests the run
+reached about 18 million states and did not finish its liveness check in five
+minutes.
+
+3 Tag pipeline model
+====================
+
+3.1 Contents
+------------
+
+The model is clocked: each rule is one clock edge, with the inputs of that
+cycle as parameters. In each cycle at most one of a request (lookup or
+invalidate), a fill start or a prefetch arrives, and one waiter may be
+answered. The stages are those of the specification, section 4.
+
+=======  =========================================================================
+Stage    Work in the model
+=======  =========================================================================
+L0       Request register. Holds while the fill port takes L1
+L1       Tag array read, or the tag write of an install (which also clears the
+         way's valid bit)
+L2       Compare against the tags read in L1 and the valid flops. Hit updates
+         pseudo-LRU. Miss joins the open entry of its line or opens one, and takes
+         a waiter slot. Invalidate clears valid and closes the open entry. Probe
+         decides whether the line is installed
+L3       Bank read of a hit, or the data write of all banks and the valid set of
+         an install. A waiter may be answered from the line buffer in any cycle
+         whose L3 slot has no hit
+=======  =========================================================================
+
+The tables are the tag array, the valid flops, both data banks (interleaved by
+word), the pseudo-LRU bit, the miss entries, the waiter slots, the line buffer
+and the counter row. A ghost table holds the line and version last installed
+in each way. ``l2_req_ready`` is a register, computed at each edge.
+
+The counter path is a single-port SRAM row with read, modify and write
+stages. The modify stage takes the value of the write stage in place of the
+SRAM word when a write is in flight. A sampled update waits in a holding
+register, and the aging sweep in a pending bit, while the port is taken by a
+write. A ghost reference applies every update and halving in the order the
+operations enter the read stage. The counter path shares no table, port or
+stall with the lookup path, so it runs from a second start state with the
+lookup path idle. This checks the same states as the product of the two at
+a small part of the state count.
+
+3.2 Sizes
+---------
+
+The sizes of the model are given in the following table.
+
+=====================  =====
+Item                   Value
+=====================  =====
+Sets                   1
+Ways                   2
+Lines                  3
+Words per line         2
+Miss entries           2
+Waiter slots           2
+Line buffer slots      2
+Memory writes          2
+Counters in the row    2
+Counter range          0 to 3, saturating
+Sampled update gap     4 cycles
+=====================  =====
+
+3.3 Properties
+--------------
+
+The properties checked are given in the following table.
+
+====================================  ==========================================================
+Property                              Check
+====================================  ==========================================================
+Hit returns the installed word        Assertion at L3: the bank word equals the line and
+                                      version installed in the way when L2 compared
+Answer no older than its invalidate   Assertion on every hit and every answer from the line
+                                      buffer
+Line in two ways                      Invariant
+Valid way names its installed line    Invariant
+DR-11                                 Assertion: a miss in L2 finds a waiter slot, and an entry
+                                      when its line has none open. Assertion: no request is taken
+                                      while ready is low or over a held L0
+One open entry per line               Invariant
+Waiter has a live entry               Invariant
+No lost update or halving             Assertion at the counter write: the row equals the
+                                      reference. Assertion: no sampled update overruns its
+                                      holding register
+Progress                              Liveness: every waiter answered, every entry retires.
+                                      Deadlock: no state whose only steps lead back to itself
+====================================  ==========================================================
+
+3.4 What the model leaves out
+-----------------------------
+
+Cancels, the miss port and its credits are left out, because the line-fill
+model covers them. A fill starts for any entry without one while a line
+buffer slot is free, and carries the version of memory when its entry
+opened. The model has one set, so set index and the set conflicts of a real
+lookup stream collapse into one. The sampler hash and the ranker are left
+out. An aging tick is not taken while the previous one still waits for the
+port, which holds while ``AGE_INTERVAL`` is larger than the wait of at most
+two cycles.
+
+4 Decisions
+===========
+
+The specification did not settle the following points. The models use the
+choice given in the table, and the RTL must do the same. The first four
+decide cases that fail otherwise (section 5).
+
+=====  ==================================================================================
+No.    Decision
+=====  ==================================================================================
+M1     A fill or cancel serves the oldest entry of its line whose miss has been sent.
+M2     A cancel that reaches an entry with waiters makes it a demand entry and sends its
+       demand miss again, whatever its kind. A cancel that reaches an entry without
+       waiters frees it.
+M3     A partition sends no demand miss or prefetch while an invalidate that it accepted
+       earlier has not been sent.
+M4     The walker merges a miss only into an entry that does not yet serve the partition
+       of the miss. Otherwise it allocates an entry.
+M5     A prefetch opens an entry only while the free entries exceed the lookups between
+       the port and L2, plus one while ``l2_req_ready`` is high.
+M6     A prefetch does not open an entry in a cycle in which a miss of its line is in L2.
+M7     A miss entry and its line buffer slot are freed when the install is done and no
+       waiter is left, and not in a cycle in which a miss in L2 joins the entry.
+M8     The data write of an install sets the valid bit only if the entry is still open
+       and no invalidate of the line is in L2 in that cycle.
+M9     The tag write clears the way's valid bit. The victim is an invalid way, else the
+       pseudo-LRU way, chosen when the tag write is planned.
+M10    The fill port plans its tag-array cycle (probe or tag write) one edge ahead, so
+       that ``l2_req_ready`` is low in the cycle before and L0 holds its request. A tag
+       write goes before a probe, and probes go in line buffer order.
+M11    Waiters are answered from the line buffer as soon as the line is complete,
+       before or after the install, one per cycle in L3 slots without a hit.
+M12    The counter SRAM reads only in a cycle without a write. A sampled update waits in
+       a one-deep holding register and the sweep in a pending bit. The update goes first.
+M13    The walker takes a partition's invalidates ahead of its demand misses and
+       prefetches, and sets ``no_merge`` on every entry of the line, also one not yet sent.
+M14    A cancel takes a walker entry and a fill credit like a line, and waits for the older
+       entries of its line.
+M15    The fabric reads memory when the request is sent, which is the oldest data it may
+       return.
+=====  ==================================================================================
+
+The fetch hold-back of the specification (a fetch waits until every older
+fetch of its line is delivered) is not needed for these properties once fills
+and cancels leave in allocation order. The model without it passed in
+3,092,245 states. The hold-back is kept, since it costs nothing and bounds
+the fill buffer.
+
+5 Counterexamples
+=================
+
+Each case below was found by a run. Those marked "spec" show a rule that
+the specification did not state. The others were found by removing one
+rule of the specification from the model, and show that the rule is needed.
+The traces are written for the testbench, with the partitions called P0 and
+P1 and the line X.
+
+=====  =====  ==============================================================================
+Case   Kind   Trace and failure
+=====  =====  ==============================================================================
+LF-1   spec   P1 misses X (demand entry, not yet sent). An invalidate of X closes it. A
+              prefetch of X opens a second entry and is sent first. The walker returns a
+              cancel, which P1 matches to the older entry whose miss was never sent.
+              Fixed by M1.
+LF-2   spec   As LF-1, but both messages are sent and the walker takes the prefetch before
+              the older demand miss. The cancel reaches the closed demand entry, which
+              still has a waiter. Fixed by M2.
+LF-3   spec   P0 misses X and the walker fetches X. P1 accepts an invalidate of X, misses
+              X and sends the demand miss before the invalidate. The walker merges it into
+              P0's fetch, and P1 installs the line fetched before its invalidate. Fixed by
+              M3.
+LF-4   spec   P0 misses X, accepts an invalidate of X and prefetches X. Both messages
+              reach the walker after the invalidate. The demand miss allocates an entry and
+              the prefetch merges into it, so one target bit stands for two entries and one
+              of them is never filled. Fixed by M4.
+LF-5   rule   Walker takes P1's demand miss ahead of P1's queued invalidate: as LF-3.
+LF-6   rule   Invalidate does not set ``no_merge``: as LF-3.
+LF-7   rule   Invalidate does not close the entry: P0 installs its own fetch sent before
+              the invalidate.
+LF-8   rule   A cancel leaves ahead of an older fetch of its line: the fetch then reaches
+              P0's new entry opened after the invalidate and installs.
+TP-1   spec   A lookup is accepted with two free entries. Two prefetches take both before
+              the lookup reaches L2, which then misses with no entry (DR-11). Fixed by M5.
+TP-2   spec   X is installed and its entry has no waiter left. A lookup of X compares in
+              L2 in the cycle of the data write, misses and joins the entry in the cycle in
+              which the entry is freed. The waiter is never answered. Fixed by M7.
+TP-3   spec   An invalidate of X closes X's entry after its probe. The tag write and data
+              write go on, valid is set, and a later lookup hits data older than the
+              invalidate. Fixed by M8. Dropping either half of M8 fails the same way.
+TP-4   rule   A prefetch of X and a miss of X in L2 open two entries in one cycle. With a
+              probe on every install this only costs a second fetch. Without the probe
+              on demand fills X is installed in both ways. Fixed by M6, and the probe stays.
+TP-5   rule   Valid set at the tag write (DR-5): a lookup hits the new tag and reads the
+              evicted line's word. Valid not cleared at the tag write: a valid way names
+              another line than its tag.
+TP-6   rule   Ready computed without the lookups in flight (DR-11): a miss finds no entry.
+TP-7   rule   Counter modify stage without bypass: an update and a halving of the row
+              follow each other through the stages, the second reads the SRAM before the
+              first is written, and the first result is lost (DR-13).
+=====  =====  ==============================================================================
+
+6 Running the models
+====================
+
+``make model`` (the make include ``model/model.mk``) generates each verifier
+with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on four threads
+with a limit of 300 s. A run fails when the verifier reports an error, exits
+with an error or reaches the limit. The error trace is printed, and the full
+log is kept in ``build/model``. The line-fill model checks for stuck states,
+because its drained end state only loops on itself. The pipeline model checks
+for stuttering states.
+
+The results of the runs with the models as committed are given in the
+following table. Times are wall time on four threads.
+
+=============  ============  ============  ========  ======
+Model          States        Rules fired   Time      Result
+=============  ============  ============  ========  ======
+line_fill      2,631,924     10,945,599    109 s     pass
+tag_pipeline   592,487       2,167,600     14 s      pass
+=============  ============  ============  ========  ======
