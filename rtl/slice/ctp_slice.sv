@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ctp_slice #(
-  parameter int RANKER_ENTRIES = 32
+  parameter int RANKER_ENTRIES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
