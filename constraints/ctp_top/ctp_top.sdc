@@ -126,7 +126,7 @@ set_output_delay {*}$core_clock -min 0    $scan_outputs
 
 # The chains reach scan_in only once they are stitched in layout
 set scan_stitched [llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]
-if {$ctp_mode eq "shift" || $ctp_scan_free || $scan_stitched} {
+if {$ctp_mode eq "shift" || $ctp_scan_free} {
   set_input_delay {*}$core_clock -max 4500 $scan_inputs
   set_input_delay {*}$core_clock -min 0    $scan_inputs
 }
@@ -137,16 +137,23 @@ if {$ctp_mode ne "shift" && !$ctp_scan_free} {
 }
 if {$ctp_mode ne "shift" && !$ctp_scan_free && $scan_stitched} {
   # scan_en is held low outside shift, so no chain takes its first bit from
-  # scan_in
-  set_false_path -from $scan_inputs
+  # scan_in. The ports carry no budget here, and chain 32 starts on apb_pclk,
+  # so they keep a one-period bound as asynchronous inputs.
+  set_max_delay $clk_period -ignore_clock_latency -from $scan_inputs
+  set_false_path -hold -from $scan_inputs
 }
 
 if {$ctp_scan_free} {
   # Free scan controls change only between patterns and are timed at the
   # shift period in sign-off. Eight core cycles stand in for one shift cycle.
-  set_input_delay  {*}$core_clock -max 4500 [get_ports {scan_en scan_mode}]
-  set_input_delay  {*}$core_clock -min 0    [get_ports {scan_en scan_mode}]
-  set scan_ports [get_ports {scan_en scan_mode scan_in*}]
+  set_input_delay  {*}$core_clock -max 4500 [get_ports scan_en]
+  set_input_delay  {*}$core_clock -min 0    [get_ports scan_en]
+  # scan_mode only selects the raw resets into the synchronizers' clears and
+  # is static in every mode, which sign-off sets by case analysis. Left timed
+  # here, its 4.5 ns budget meets the one-period reset bound and the flow
+  # would repair a path that never toggles.
+  set_false_path -from [get_ports scan_mode]
+  set scan_ports [get_ports {scan_en scan_in*}]
   # Scan ports run at the shift rate, eight core cycles a shift
   set_multicycle_path 8 -setup -from $scan_ports
   set_multicycle_path 7 -hold  -from $scan_ports
