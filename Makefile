@@ -24,7 +24,7 @@ define stage
 	    { echo "$(1) failed, see $(basename $(1)).log"; tail -5 $(basename $(1)).log; exit 1; }; }
 endef
 
-.PHONY: all slice top ci ci-flow ci-flow-bad check-floorplan check-floorplan-bad pictures FORCE
+.PHONY: all slice top ci ci-all ci-flow ci-flow-bad check-floorplan check-floorplan-bad pictures bench-top bench-slice early-slice early-top FORCE
 all: slice top
 
 # ============================================================================
@@ -97,6 +97,47 @@ include flow/ctp_top/top.mk
 # ============================================================================
 
 ci: ci-flow ci-flow-bad check-floorplan check-floorplan-bad
+
+include tools/equiv.mk
+include tools/xcheck.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off runs for CI
+# ----------------------------------------------------------------------------
+
+SIGNOFF      = signoff run -j $(SIGNOFF_CORES)
+SIGNOFF_CORES ?= 8
+CI_OUT       := build/ci
+
+# Sources alone: lock, design and bench, then the mutants
+bench-top:
+	$(SIGNOFF) signoff/ctp_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
+
+bench-slice:
+	$(SIGNOFF) signoff/ctp_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice
+
+# Constraints and taps before routing
+early-slice: $(SLICE)/5_global.stamp
+	$(SIGNOFF) signoff/ctp_slice.toml --early $(SLICE)/5_global.def
+
+early-top: $(TOP)/1_synth.stamp
+	$(SIGNOFF) signoff/ctp_top.toml --early $(TOP)/synth/ctp_top.v
+
+# Every step runs, and the closing line counts them
+CI_STEPS := bench-top bench-slice ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
+            equiv-slice early-slice early-top xcheck xcheck-bad
+
+ci-all:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 ci-flow: $(SLICE)/5_global.stamp
 	@env $(SLICE_ENV) $(PNR_RUN) flow/ci_check.tcl > $(SLICE)/ci_check.log 2>&1 || \
