@@ -17,7 +17,8 @@ module ctp_reset_ctrl (
   output logic bridge_rst_n,
   output logic start_rst_n,
   output logic apb_rst_n,
-  output logic tck_rst_n
+  output logic tck_rst_n,
+  output logic ports_open
 );
 
   logic core_sync_n;
@@ -57,6 +58,10 @@ module ctp_reset_ctrl (
   assign slice_rst_n  = slice_rst_q;
   assign walker_rst_n = walker_rst_q;
   assign core_rst_n   = core_rst_q;
+
+  // The synchronizer clears at once, so the L2 ports close on the assertion
+  // of rst_n rather than two edges later, when the partitions see it.
+  assign ports_open = core_sync_n;
 
   // ---------------------------------------------------------------------------
   // Other resets into clk

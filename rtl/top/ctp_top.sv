@@ -45,6 +45,8 @@ module ctp_top (
   // Nets
   // ---------------------------------------------------------------------------
   logic             slice_rst_n;
+  logic [3:0]       slice_ready;
+  logic             ports_open;
   logic             walker_rst_n;
   logic             core_rst_n;
   logic             bridge_rst_n;
@@ -104,7 +106,7 @@ module ctp_top (
     .clk               (clk),
     .rst_n             (slice_rst_n),
     .l2_req_valid      (l2_req_valid[0]),
-    .l2_req_ready      (l2_req_ready[0]),
+    .l2_req_ready      (slice_ready[0]),
     .l2_req_data       (l2_req_data[63:0]),
     .l2_rsp_valid      (l2_rsp_valid[0]),
     .l2_rsp_id         (l2_rsp_id[7:0]),
@@ -141,7 +143,7 @@ module ctp_top (
     .clk               (clk),
     .rst_n             (slice_rst_n),
     .l2_req_valid      (l2_req_valid[1]),
-    .l2_req_ready      (l2_req_ready[1]),
+    .l2_req_ready      (slice_ready[1]),
     .l2_req_data       (l2_req_data[127:64]),
     .l2_rsp_valid      (l2_rsp_valid[1]),
     .l2_rsp_id         (l2_rsp_id[15:8]),
@@ -178,7 +180,7 @@ module ctp_top (
     .clk               (clk),
     .rst_n             (slice_rst_n),
     .l2_req_valid      (l2_req_valid[2]),
-    .l2_req_ready      (l2_req_ready[2]),
+    .l2_req_ready      (slice_ready[2]),
     .l2_req_data       (l2_req_data[191:128]),
     .l2_rsp_valid      (l2_rsp_valid[2]),
     .l2_rsp_id         (l2_rsp_id[23:16]),
@@ -215,7 +217,7 @@ module ctp_top (
     .clk               (clk),
     .rst_n             (slice_rst_n),
     .l2_req_valid      (l2_req_valid[3]),
-    .l2_req_ready      (l2_req_ready[3]),
+    .l2_req_ready      (slice_ready[3]),
     .l2_req_data       (l2_req_data[255:192]),
     .l2_rsp_valid      (l2_rsp_valid[3]),
     .l2_rsp_id         (l2_rsp_id[31:24]),
@@ -299,6 +301,7 @@ module ctp_top (
     .scan_mode        (scan_mode),
     .functional_clear (functional_clear),
     .slice_rst_n      (slice_rst_n),
+    .ports_open       (ports_open),
     .walker_rst_n     (walker_rst_n),
     .core_rst_n       (core_rst_n),
     .bridge_rst_n     (bridge_rst_n),
@@ -306,6 +309,9 @@ module ctp_top (
     .apb_rst_n        (apb_rst_n),
     .tck_rst_n        (tck_rst_n)
   );
+
+  // L2 ports closed from the assertion of rst_n
+  assign l2_req_ready = slice_ready & {4{ports_open}};
 
   // ---------------------------------------------------------------------------
   // Registers
