@@ -79,10 +79,10 @@ BIST start handshake use flip-flops with an asynchronous clear, so that
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``l2_req_ready`` falls at the third rising edge of ``clk`` after ``rst_n`` is
-  asserted at the latest, and stays low until the core has left reset. A
-  request transferred before that edge is dropped by the reset and gets no
-  response.
+* ``l2_req_ready`` falls as ``rst_n`` is asserted, without a clock edge, and
+  stays low until the core has left reset. Responses to lookups accepted
+  before the reset may still appear in the first four cycles of the reset.
+  The walker's fabric ports close at the third edge.
 * ``fab_rsp_ready`` and ``fab_req_valid`` are low while the core is in reset.
 * ``apb_pready`` is low while ``apb_presetn`` is asserted or the core is in
   reset. A transfer that is in progress during a core reset completes after
