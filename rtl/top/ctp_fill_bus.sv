@@ -35,8 +35,9 @@ module ctp_fill_bus (
 
     logic [3:0]      credit_return_q;
     logic [3:0][1:0] credit_count_q;
+    logic [3:0][1:0] credit_next;
     logic [3:0]      credit_spend;
-    logic [3:0]      has_credit;
+    logic [3:0]      has_credit_next;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -46,21 +47,20 @@ module ctp_fill_bus (
         end
     end
 
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            credit_next[p] = credit_count_q[p] + {1'b0, credit_return_q[p]} - {1'b0, credit_spend[p]};
+            has_credit_next[p] = credit_next[p] != 2'd0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int p = 0; p < 4; p++) begin
                 credit_count_q[p] <= 2'd2;
             end
         end else begin
-            for (int p = 0; p < 4; p++) begin
-                credit_count_q[p] <= credit_count_q[p] + {1'b0, credit_return_q[p]} - {1'b0, credit_spend[p]};
-            end
-        end
-    end
-
-    always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            has_credit[p] = credit_count_q[p] != 2'd0;
+            credit_count_q <= credit_next;
         end
     end
 
@@ -68,21 +68,30 @@ module ctp_fill_bus (
     // Pick a complete line or cancel whose partitions all hold a credit
     // ------------------------------------------------------------------------
 
-    // The picker waits while a pick is pending, to keep the credit counts current at each pick.
+    // Candidates are registered a cycle ahead against the credit counts of the
+    // next cycle. The picker waits while a pick is pending, so an entry picked
+    // in one cycle has left the candidates before the next pick.
     logic        pick_valid_q;
     logic [31:0] pick_onehot_q;
     logic [4:0]  pick_index_q;
-    logic [31:0] candidate;
+    logic [31:0] candidate_q;
+    logic        pick_open;
     logic [31:0] pick_grant;
     logic [4:0]  pick_index;
     logic        pick_any;
     logic        pick_take;
 
-    always_comb begin
-        for (int e = 0; e < 32; e++) begin
-            candidate[e] = send_ready[e] && !(|(entry_targets[e] & ~has_credit)) && !pick_valid_q && !hold;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            candidate_q <= 32'd0;
+        end else begin
+            for (int e = 0; e < 32; e++) begin
+                candidate_q[e] <= send_ready[e] && !(|(entry_targets[e] & ~has_credit_next));
+            end
         end
     end
+
+    assign pick_open = !pick_valid_q && !hold;
 
     ctp_round_robin #(
         .WIDTH      (32),
@@ -90,7 +99,8 @@ module ctp_fill_bus (
     ) u_round_robin (
         .clk         (clk),
         .rst_n       (rst_n),
-        .request     (candidate),
+        .enable      (pick_open),
+        .request     (candidate_q),
         .grant       (pick_grant),
         .grant_index (pick_index),
         .any         (pick_any)

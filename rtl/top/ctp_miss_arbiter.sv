@@ -26,33 +26,61 @@ module ctp_miss_arbiter (
     localparam logic [1:0] KIND_PREFETCH   = 2'd1;
     localparam logic [1:0] KIND_INVALIDATE = 2'd2;
 
-    logic [3:0][2:0] eligible;
-    logic [3:0][2:0] choice;
-    logic [3:0]      request;
-    logic [3:0]      grant;
-    logic [1:0]      grant_index;
-    logic            grant_any;
-    logic            open;
-    logic [1:0]      kind_chosen;
-    logic [33:0]     line_chosen;
-    logic            s1_valid_q;
-    logic [1:0]      partition_q;
-    logic [1:0]      kind_q;
-    logic [33:0]     line_q;
+    logic [3:0][2:0]  view_pending_q;
+    logic             prefetch_open_q;
+    logic [3:0][1:0]  view_kind_q;
+    logic [3:0][33:0] view_line_q;
+    logic [3:0][2:0]  choice;
+    logic [3:0]       request;
+    logic [3:0]       grant;
+    logic [1:0]       grant_index;
+    logic             grant_any;
+    logic             open;
+    logic [1:0]       kind_chosen;
+    logic [33:0]      line_chosen;
+    logic             s1_valid_q;
+    logic [1:0]       partition_q;
+    logic [1:0]       kind_q;
+    logic [33:0]      line_q;
 
     // S0 waits while S1 is busy, because each message must see the entries written by the one before it.
     assign open = !s1_valid_q && !hold;
 
+    // Queue heads, registered a cycle ahead of S0. S0 never runs in the cycle
+    // after a pop, so the view it sees always follows the last pop. A prefetch
+    // needs more room than a demand miss, so the room only decides whether a
+    // partition bids and never which of its kinds it offers. The end of the
+    // filter clear is also seen a cycle late, which only holds prefetches back
+    // for one more cycle.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            view_pending_q <= '0;
+            view_kind_q <= '0;
+            prefetch_open_q <= 1'b0;
+        end else begin
+            prefetch_open_q <= !prefetch_block;
+            for (int p = 0; p < 4; p++) begin
+                view_pending_q[p] <= pending[p];
+                view_kind_q[p] <= pending[p][2] ? KIND_INVALIDATE : (pending[p][0] ? KIND_DEMAND : KIND_PREFETCH);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            view_line_q[p] <= pending[p][2] ? head[p][2] : (pending[p][0] ? head[p][0] : head[p][1]);
+        end
+    end
+
     // Per partition: invalidates first, then demand, then prefetch
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            eligible[p][2] = pending[p][2];
-            eligible[p][0] = pending[p][0] && !pending[p][2] && room_demand;
-            eligible[p][1] = pending[p][1] && !pending[p][2] && room_prefetch && !prefetch_block;
-            choice[p][2] = eligible[p][2];
-            choice[p][0] = eligible[p][0] && !eligible[p][2];
-            choice[p][1] = eligible[p][1] && !eligible[p][2] && !eligible[p][0];
-            request[p] = open && (|eligible[p]);
+            choice[p][2] = view_pending_q[p][2];
+            choice[p][0] = view_pending_q[p][0] && !view_pending_q[p][2];
+            choice[p][1] = view_pending_q[p][1] && !view_pending_q[p][2] && !view_pending_q[p][0];
+            request[p] = choice[p][2]
+                      || (choice[p][0] && room_demand)
+                      || (choice[p][1] && room_prefetch && prefetch_open_q);
         end
     end
 
@@ -62,6 +90,7 @@ module ctp_miss_arbiter (
     ) u_round_robin (
         .clk         (clk),
         .rst_n       (rst_n),
+        .enable      (open),
         .request     (request),
         .grant       (grant),
         .grant_index (grant_index),
@@ -75,20 +104,13 @@ module ctp_miss_arbiter (
         end
     end
 
-    // Chosen message, an AND-OR over the one-hot pops
+    // Chosen message, an AND-OR over the one-hot grant
     always_comb begin
         kind_chosen = KIND_DEMAND;
         line_chosen = 34'd0;
         for (int p = 0; p < 4; p++) begin
-            if (pop[p][1]) begin
-                kind_chosen = KIND_PREFETCH;
-            end
-            if (pop[p][2]) begin
-                kind_chosen = KIND_INVALIDATE;
-            end
-            for (int k = 0; k < 3; k++) begin
-                line_chosen = line_chosen | (pop[p][k] ? head[p][k] : 34'd0);
-            end
+            kind_chosen = kind_chosen | (grant[p] ? view_kind_q[p] : KIND_DEMAND);
+            line_chosen = line_chosen | (grant[p] ? view_line_q[p] : 34'd0);
         end
     end
 

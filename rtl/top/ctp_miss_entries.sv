@@ -23,7 +23,7 @@ module ctp_miss_entries (
     output logic [31:0]       fetch_ready,
     input  logic [31:0]       fetch_grant,
     input  logic              rsp_valid,
-    input  logic [4:0]        rsp_id,
+    input  logic [31:0]       rsp_select,
     input  logic              rsp_last,
     output logic              rsp_accept,
     output logic [1:0]        rsp_beat,
@@ -72,14 +72,26 @@ module ctp_miss_entries (
 
     logic [31:0] match_d;
     logic [31:0] match_q;
+    logic [3:0]  part_bit;
+    logic [31:0] merge_static_d;
+    logic [31:0] merge_static_q;
     logic [31:0] free_slots;
     logic [31:0] alloc_d;
     logic [31:0] alloc_q;
     logic        s2_q;
 
+    assign part_bit = 4'b0001 << msg_partition;
+
+    // Targets, no-merge and the chain link change only when a message is
+    // decided, and none is decided between S1 and S2 of the next one. Their
+    // part of the merge test is therefore taken in S1.
     always_comb begin
         for (int e = 0; e < 32; e++) begin
             match_d[e] = line_q[e] == msg_line;
+            merge_static_d[e] = match_d[e]
+                              && !has_next_q[e]
+                              && !no_merge_q[e]
+                              && !(|(targets_q[e] & part_bit));
         end
     end
 
@@ -90,10 +102,12 @@ module ctp_miss_entries (
         if (!rst_n) begin
             s2_q <= 1'b0;
             match_q <= '0;
+            merge_static_q <= '0;
             alloc_q <= '0;
         end else begin
             s2_q <= s1_valid;
             match_q <= s1_valid ? match_d : 32'd0;
+            merge_static_q <= s1_valid ? merge_static_d : 32'd0;
             alloc_q <= alloc_d;
         end
     end
@@ -102,7 +116,6 @@ module ctp_miss_entries (
     // S2: merge, allocate or invalidate
     // ------------------------------------------------------------------------
 
-    logic [3:0]  part_bit;
     logic        is_invalidate;
     logic        is_prefetch;
     logic [31:0] freeing;
@@ -117,21 +130,20 @@ module ctp_miss_entries (
     logic        held_new;
     logic [4:0]  tail_index;
 
-    assign part_bit = 4'b0001 << msg_partition;
     assign is_invalidate = msg_kind == KIND_INVALIDATE;
     assign is_prefetch = msg_kind == KIND_PREFETCH;
     assign freeing = free_valid ? (32'd1 << free_index) : 32'd0;
 
     // The tail is the newest undelivered entry of the line, and only the tail can take a merge.
     // A miss from a partition that is already a target gets an entry of its own, to keep one fill per partition entry.
+    // An entry being freed is in the send state, so the merge test needs no freeing term.
     always_comb begin
         for (int e = 0; e < 32; e++) begin
             older[e] = match_q[e] && valid_q[e] && !freeing[e];
             tail[e] = older[e] && !has_next_q[e];
-            mergeable[e] = tail[e]
-                         && !no_merge_q[e]
-                         && (state_q[e] == STATE_IDLE || state_q[e] == STATE_FETCH)
-                         && !(|(targets_q[e] & part_bit));
+            mergeable[e] = merge_static_q[e]
+                         && valid_q[e]
+                         && (state_q[e] == STATE_IDLE || state_q[e] == STATE_FETCH);
         end
     end
 
@@ -158,12 +170,18 @@ module ctp_miss_entries (
 
     always_comb begin
         for (int e = 0; e < 32; e++) begin
-            rsp_hit[e] = rsp_valid && (rsp_id == 5'(e)) && (state_q[e] == STATE_FETCH);
+            rsp_hit[e] = rsp_valid && rsp_select[e] && (state_q[e] == STATE_FETCH);
+        end
+    end
+
+    always_comb begin
+        rsp_beat = 2'd0;
+        for (int e = 0; e < 32; e++) begin
+            rsp_beat = rsp_beat | (rsp_select[e] ? beat_q[e] : 2'd0);
         end
     end
 
     assign rsp_accept = |rsp_hit;
-    assign rsp_beat = beat_q[rsp_id];
 
     // ------------------------------------------------------------------------
     // Entry update
@@ -249,11 +267,49 @@ module ctp_miss_entries (
     // Free entries and room for the next message
     // ------------------------------------------------------------------------
 
-    logic [5:0] free_next;
+    // Each flag is compared for the three counts that S2 can leave. The merge
+    // decision arrives last and only selects between two of them.
     logic       s1_may_alloc;
+    logic       s2_may_alloc;
+    logic [6:0] prefetch_floor;
+    logic [5:0] free_up;
+    logic [5:0] free_down;
+    logic [5:0] free_if_merge;
+    logic [5:0] free_if_alloc;
+    logic [2:0] room_demand_by_step;
+    logic [2:0] room_prefetch_by_step;
+    logic [1:0] step_if_merge;
+    logic [1:0] step_if_alloc;
+    logic       room_demand_if_merge;
+    logic       room_demand_if_alloc;
+    logic       room_prefetch_if_merge;
+    logic       room_prefetch_if_alloc;
 
-    assign free_next = free_count_q + {5'd0, free_valid} - {5'd0, do_alloc};
     assign s1_may_alloc = s1_valid && (msg_kind != KIND_INVALIDATE);
+    assign s2_may_alloc = s2_q && !is_invalidate;
+    assign prefetch_floor = {1'b0, cfg_demand_reserve} + {6'd0, s1_may_alloc};
+    assign free_up = free_count_q + 6'd1;
+    assign free_down = free_count_q - 6'd1;
+
+    // Step 0 one entry fewer, 1 unchanged, 2 one entry more
+    assign room_demand_by_step[0] = free_count_q > (6'd1 + {5'd0, s1_may_alloc});
+    assign room_demand_by_step[1] = free_count_q > {5'd0, s1_may_alloc};
+    assign room_demand_by_step[2] = free_count_q >= {5'd0, s1_may_alloc};
+    assign room_prefetch_by_step[0] = {1'b0, free_count_q} > (prefetch_floor + 7'd1);
+    assign room_prefetch_by_step[1] = {1'b0, free_count_q} > prefetch_floor;
+    assign room_prefetch_by_step[2] = {1'b0, free_count_q} >= prefetch_floor;
+
+    assign step_if_merge = free_valid ? 2'd2 : 2'd1;
+    assign step_if_alloc = s2_may_alloc ? (free_valid ? 2'd1 : 2'd0) : step_if_merge;
+
+    always_comb begin
+        room_demand_if_merge = room_demand_by_step[step_if_merge];
+        room_demand_if_alloc = room_demand_by_step[step_if_alloc];
+        room_prefetch_if_merge = room_prefetch_by_step[step_if_merge];
+        room_prefetch_if_alloc = room_prefetch_by_step[step_if_alloc];
+        free_if_merge = free_valid ? free_up : free_count_q;
+        free_if_alloc = s2_may_alloc ? (free_valid ? free_count_q : free_down) : free_if_merge;
+    end
 
     // S0 runs beside S2, so the room it sees already counts the S1 message as allocated.
     always_ff @(posedge clk) begin
@@ -262,9 +318,9 @@ module ctp_miss_entries (
             room_demand_q <= 1'b0;
             room_prefetch_q <= 1'b0;
         end else begin
-            free_count_q <= free_next;
-            room_demand_q <= free_next > {5'd0, s1_may_alloc};
-            room_prefetch_q <= {1'b0, free_next} > ({1'b0, cfg_demand_reserve} + {6'd0, s1_may_alloc});
+            free_count_q <= merge_any ? free_if_merge : free_if_alloc;
+            room_demand_q <= merge_any ? room_demand_if_merge : room_demand_if_alloc;
+            room_prefetch_q <= merge_any ? room_prefetch_if_merge : room_prefetch_if_alloc;
         end
     end
 

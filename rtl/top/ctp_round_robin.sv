@@ -8,6 +8,7 @@ module ctp_round_robin #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  enable,
     input  logic [WIDTH-1:0]      request,
     output logic [WIDTH-1:0]      grant,
     output logic [INDEX_BITS-1:0] grant_index,
@@ -16,21 +17,40 @@ module ctp_round_robin #(
 
     logic [WIDTH-1:0]      upper_q;
     logic [WIDTH-1:0]      upper_request;
+    logic [WIDTH-1:0]      upper_grant;
+    logic [WIDTH-1:0]      lower_grant;
     logic [WIDTH-1:0]      chosen;
+    logic                  upper_any;
     logic                  moved_q;
     logic [INDEX_BITS-1:0] last_index_q;
 
-    // Lowest request at or above the pointer, else lowest overall
-    assign upper_request = request & upper_q;
-    assign chosen = (|upper_request) ? upper_request : request;
-    assign grant = chosen & (~chosen + 1'b1);
-    assign any = |request;
+    // Lowest set bit. The OR of the bits below doubles its span at each step,
+    // so the pick takes log2(WIDTH) gates and no carry chain.
+    function automatic logic [WIDTH-1:0] lowest(input logic [WIDTH-1:0] bits);
+        logic [WIDTH-1:0] below;
+        below = bits << 1;
+        for (int span = 1; span < WIDTH; span = span * 2) begin
+            below = below | (below << span);
+        end
+        return bits & ~below;
+    endfunction
 
+    // Lowest request at or above the pointer, else lowest overall. The enable
+    // is applied last, because it usually arrives later than the requests.
+    assign upper_request = request & upper_q;
+    assign upper_any = |upper_request;
+    assign upper_grant = lowest(upper_request);
+    assign lower_grant = lowest(request);
+    assign chosen = upper_any ? upper_grant : lower_grant;
+    assign grant = enable ? chosen : '0;
+    assign any = enable && (|request);
+
+    // The index is valid only with any
     ctp_onehot_encode #(
         .WIDTH      (WIDTH),
         .INDEX_BITS (INDEX_BITS)
     ) u_encode (
-        .onehot (grant),
+        .onehot (chosen),
         .index  (grant_index)
     );
 

@@ -129,6 +129,7 @@ module ctp_walker (
     logic [31:0]       fetch_grant;
     logic              rsp_valid;
     logic [4:0]        rsp_id;
+    logic [31:0]       rsp_select;
     logic [63:0]       rsp_data;
     logic              rsp_last;
     logic              rsp_accept;
@@ -158,7 +159,7 @@ module ctp_walker (
         .fetch_ready        (fetch_ready),
         .fetch_grant        (fetch_grant),
         .rsp_valid          (rsp_valid),
-        .rsp_id             (rsp_id),
+        .rsp_select         (rsp_select),
         .rsp_last           (rsp_last),
         .rsp_accept         (rsp_accept),
         .rsp_beat           (rsp_beat),
@@ -228,6 +229,7 @@ module ctp_walker (
         .fetch_grant   (fetch_grant),
         .rsp_valid     (rsp_valid),
         .rsp_id        (rsp_id),
+        .rsp_select    (rsp_select),
         .rsp_data      (rsp_data),
         .rsp_last      (rsp_last),
         .discarding    (discarding)
