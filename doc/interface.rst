@@ -79,7 +79,8 @@ BIST start handshake use flip-flops with an asynchronous clear, so that
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``l2_req_ready`` falls as ``rst_n`` is asserted, without a clock edge, and
+* ``l2_req_ready`` falls within 2 ns of the assertion of ``rst_n``, without a
+  clock edge, and
   stays low until the core has left reset. Responses to lookups accepted
   before the reset may still appear in the first four cycles of the reset.
   The walker's fabric ports close at the third edge.

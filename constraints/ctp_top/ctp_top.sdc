@@ -174,6 +174,11 @@ set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 # Removal is met by the synchronizers, which release on their own clock
 set_false_path -hold -from $reset_ports
 
+# The L2 request ports close straight from the core synchronizer's clear. The
+# specification allows 2 ns from rst_n to l2_req_ready, within the two edges
+# before a partition could take a request in reset.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports l2_req_ready*]
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
