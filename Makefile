@@ -102,6 +102,21 @@ include tools/equiv.mk
 include tools/xcheck.mk
 include model/model.mk
 
+# Placed timing in each sign-off mode, with that mode's own constraints
+MODES := func shift capture bist
+
+report-modes: $(SLICE)/7_detail.stamp $(TOP)/7_detail.stamp
+	@for mode in $(MODES); do \
+	  env $(SLICE_ENV) MODE_STAGE=7_detail MODE_NAME=$$mode $(PNR_RUN) flow/report_modes.tcl \
+	    > $(SLICE)/report_modes_$$mode.log 2>&1 || { tail -20 $(SLICE)/report_modes_$$mode.log; exit 1; }; \
+	  env $(TOP_ENV) MODE_STAGE=7_detail MODE_NAME=$$mode $(PNR_RUN) flow/report_modes.tcl \
+	    > $(TOP)/report_modes_$$mode.log 2>&1 || { tail -20 $(TOP)/report_modes_$$mode.log; exit 1; }; \
+	done
+	@for level in $(SLICE) $(TOP); do \
+	  echo "$$(basename $$level): mode, setup WNS, setup TNS, hold WNS, hold TNS (ps)"; \
+	  cat $(addprefix $$level/reports/modes_7_detail_,$(addsuffix .txt,$(MODES))); \
+	done
+
 # ----------------------------------------------------------------------------
 # Sign-off runs for CI
 # ----------------------------------------------------------------------------
