@@ -1,0 +1,32 @@
+.. ============================================================================
+.. index.rst  Table of layout runs and their records
+.. ============================================================================
+
+==========================================
+Compression-tag prefetcher: run table
+==========================================
+
+1 Runs
+======
+
+Every run of the flow that decided something is listed in the following
+table, newest last. Timing is setup at SS (0.63 V, 100 C) with 5% OCV and
+35 ps uncertainty in the functional mode, with ideal clocks and placement
+parasitics unless the stage says otherwise. Hold is before hold repair. Area
+is the placed standard-cell area. DRC is not counted before detailed routing,
+which no run has reached yet.
+
+=====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
+Run    Level        Stage       WNS (ps)   TNS (ps)  Hold      Overflow   DRC    Area (um2)   Record
+=====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
+R1     ctp_slice    placement   +35        0         n/a       n/a        n/a    n/a          *Partition size*
+R2     ctp_slice    placement   +31.2      0         -6.4      n/a        n/a    7,715        *Partition size*
+R3     ctp_top      global rt.  -239.8     n/a       n/a       284        n/a    n/a          *Top strip height*
+R4     ctp_top      global rt.  -129.4     -3,630    n/a       81         n/a    n/a          *Top strip height*
+R5     ctp_top      global rt.  +106.4     n/a       n/a       n/a        n/a    n/a          *Walker pipelining*
+R6     ctp_top      placement   +31.5      0         -6.2      n/a        n/a    2,926        *Mode timing at placement*
+=====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
+
+The top's area in R6 is its own cells in the strip after the scan swap, as
+the floorplan report gives it. R5 is the walker's own worst path, not the
+whole top.
