@@ -264,7 +264,7 @@ module ctp_fill_port (
           SLOT_INSTALL: begin
             if (installing && probe_result) begin
               state[b]      <= SLOT_SEAL;
-              seal_count[b] <= 2'd3;
+              seal_count[b] <= 2'd2;
             end
           end
           SLOT_SEAL: begin

@@ -51,6 +51,8 @@ module ctp_req_port (
   // Port register
   // --------------------------------------------------------------------------
 
+  // The port register is the L0 stage. Its request goes to the tag arrays in
+  // the next cycle unless a fill slot or an older buffered request goes first.
   logic        port_valid;
   logic        port_invalidate;
   logic [33:0] port_line;
@@ -90,6 +92,8 @@ module ctp_req_port (
   logic [1:0]  buffer_word [DEPTH];
   logic [7:0]  buffer_id [DEPTH];
 
+  logic        buffer_empty;
+  logic        next_lookup;
   logic        bubble;
   logic        take_slot;
   logic        from_buffer;
@@ -98,13 +102,18 @@ module ctp_req_port (
   logic [2:0]  buffer_next;
   logic [2:0]  push_index;
 
-  assign bubble      = answer_waiting & l0_lookup & l1_lookup & l2_lookup;
-  assign take_slot   = slot_valid | bubble;
-  assign from_buffer = ~take_slot & (buffer_count != 3'd0);
-  assign push        = port_valid & (take_slot | (buffer_count != 3'd0));
-  assign pop         = from_buffer;
-  assign buffer_next = buffer_count + {2'b00, push} - {2'b00, pop};
-  assign push_index  = pop ? buffer_count - 3'd1 : buffer_count;
+  // An answer held back by a hit in L3 gets a free L3 slot by holding the
+  // next lookup back for a cycle, because otherwise back-to-back hits could
+  // keep the response register busy indefinitely.
+  assign buffer_empty = buffer_count == 3'd0;
+  assign next_lookup  = buffer_empty ? port_lookup : ~buffer_invalidate[0];
+  assign bubble       = answer_waiting & l1_lookup & l2_lookup & next_lookup;
+  assign take_slot    = slot_valid | bubble;
+  assign from_buffer  = ~take_slot & ~buffer_empty;
+  assign push         = port_valid & (take_slot | ~buffer_empty);
+  assign pop          = from_buffer;
+  assign buffer_next  = buffer_count + {2'b00, push} - {2'b00, pop};
+  assign push_index   = pop ? buffer_count - 3'd1 : buffer_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,51 +140,36 @@ module ctp_req_port (
   end
 
   // --------------------------------------------------------------------------
-  // L0 register
+  // Issue to the tag arrays
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l0_lookup     <= 1'b0;
-      l0_invalidate <= 1'b0;
-      l0_probe      <= 1'b0;
-      l0_tagwrite   <= 1'b0;
-    end else if (take_slot) begin
-      l0_lookup     <= 1'b0;
-      l0_invalidate <= 1'b0;
-      l0_probe      <= slot_valid & slot_probe;
-      l0_tagwrite   <= slot_valid & slot_tagwrite;
-    end else if (from_buffer) begin
-      l0_lookup     <= ~buffer_invalidate[0];
-      l0_invalidate <= buffer_invalidate[0];
-      l0_probe      <= 1'b0;
-      l0_tagwrite   <= 1'b0;
+  // This mux drives the tag array pins directly, so it stays flat: a fill
+  // slot, else the buffer head, else the port register. Way, line buffer and
+  // entry matter to fill slots alone, and word and ID to lookups alone.
+  logic issue_port;
+
+  assign issue_port = ~take_slot & buffer_empty;
+
+  assign l0_lookup     = (from_buffer & ~buffer_invalidate[0]) | (issue_port & port_lookup);
+  assign l0_invalidate = (from_buffer & buffer_invalidate[0]) | (issue_port & port_valid & port_invalidate);
+  assign l0_probe      = slot_valid & slot_probe;
+  assign l0_tagwrite   = slot_valid & slot_tagwrite;
+
+  always_comb begin
+    if (take_slot) begin
+      l0_line = slot_line;
+    end else if (buffer_empty) begin
+      l0_line = port_line;
     end else begin
-      l0_lookup     <= port_lookup;
-      l0_invalidate <= port_valid & port_invalidate;
-      l0_probe      <= 1'b0;
-      l0_tagwrite   <= 1'b0;
+      l0_line = buffer_line[0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_slot) begin
-      l0_line   <= slot_line;
-      l0_word   <= 2'd0;
-      l0_id     <= 8'd0;
-      l0_way    <= slot_way;
-      l0_buffer <= slot_buffer;
-      l0_entry  <= slot_entry;
-    end else if (from_buffer) begin
-      l0_line   <= buffer_line[0];
-      l0_word   <= buffer_word[0];
-      l0_id     <= buffer_id[0];
-    end else begin
-      l0_line   <= port_line;
-      l0_word   <= port_word;
-      l0_id     <= port_id;
-    end
-  end
+  assign l0_word   = buffer_empty ? port_word : buffer_word[0];
+  assign l0_id     = buffer_empty ? port_id : buffer_id[0];
+  assign l0_way    = slot_way;
+  assign l0_buffer = slot_buffer;
+  assign l0_entry  = slot_entry;
 
   // --------------------------------------------------------------------------
   // Ready
@@ -211,8 +205,8 @@ module ctp_req_port (
     end
   end
 
-  assign undecided             = buffer_lookups + {3'd0, port_lookup} + {3'd0, l0_lookup} + {3'd0, l1_lookup} + {3'd0, l2_lookup};
-  assign undecided_invalidates = buffer_invalidates + {3'd0, port_valid & port_invalidate} + {3'd0, l0_invalidate} + {3'd0, l1_invalidate} + {3'd0, l2_invalidate};
+  assign undecided             = buffer_lookups + {3'd0, port_lookup} + {3'd0, l1_lookup} + {3'd0, l2_lookup};
+  assign undecided_invalidates = buffer_invalidates + {3'd0, port_valid & port_invalidate} + {3'd0, l1_invalidate} + {3'd0, l2_invalidate};
   assign need                  = {2'd0, undecided} + {5'd0, ready_q} + 6'd2;
   assign need_waiters          = {2'd0, undecided} + {5'd0, ready_q} + 6'd1;
   assign need_invalidates      = {1'b0, undecided_invalidates} + {4'd0, ready_q} + 5'd1;
@@ -234,6 +228,6 @@ module ctp_req_port (
 
   assign l2_req_ready = ready_q;
 
-  assign busy = port_valid | (buffer_count != 3'd0) | l0_lookup | l0_invalidate | l0_probe | l0_tagwrite;
+  assign busy = port_valid | ~buffer_empty;
 
 endmodule

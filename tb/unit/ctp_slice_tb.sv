@@ -164,14 +164,14 @@ module ctp_slice_tb;
   logic [7:0] pending_id;
 
   // An invalidate and a lookup of one line can be sent a set number of
-  // cycles after the fill port asks for the probe of that line.
+  // cycles after the fill port claims the miss entry of that line.
   bit          inject_armed = 1'b0;
   logic [33:0] inject_line;
   int          inject_delay;
   int          inject_countdown = -1;
 
   always @(posedge clk) begin
-    if (inject_armed && dut.slot_probe && dut.slot_line == inject_line) begin
+    if (inject_armed && dut.claim_valid && dut.claim_line == inject_line) begin
       inject_armed     = 1'b0;
       inject_countdown = inject_delay;
     end
@@ -417,8 +417,8 @@ module ctp_slice_tb;
             $error("id %0d: hit returned %h, last installed word is %h", id, l2_rsp_data, hit_expect[id]);
             errors++;
           end
-          if (cycle - 1 - id_accepted[id] < 5 || (strict_latency && cycle - 1 - id_accepted[id] != 5)) begin
-            $error("id %0d: hit answered %0d cycles after acceptance", id, cycle - 1 - id_accepted[id]);
+          if (cycle - id_accepted[id] < 5 || (strict_latency && cycle - id_accepted[id] != 5)) begin
+            $error("id %0d: hit answered %0d cycles after acceptance", id, cycle - id_accepted[id]);
             errors++;
           end
         end
