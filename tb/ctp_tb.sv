@@ -1,0 +1,1849 @@
+// ============================================================================
+// ctp_tb.sv  Self-checking top-level testbench of the prefetcher
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ctp_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam real RESET_MIN_NS = 64.0;
+
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_CONTROL        = 12'h004;
+  localparam logic [11:0] REG_HOT_THRESHOLD  = 12'h008;
+  localparam logic [11:0] REG_AGE_INTERVAL   = 12'h00C;
+  localparam logic [11:0] REG_DEMAND_RESERVE = 12'h010;
+  localparam logic [11:0] REG_BIST_STATUS    = 12'h014;
+  localparam logic [11:0] REG_BIST_FAIL_LO   = 12'h018;
+  localparam logic [11:0] REG_BIST_FAIL_HI   = 12'h01C;
+  localparam logic [11:0] REG_EVT_LOOKUPS    = 12'h020;
+  localparam logic [11:0] REG_EVT_HITS       = 12'h024;
+  localparam logic [11:0] REG_EVT_INSTALLS   = 12'h028;
+  localparam logic [11:0] REG_EVT_PREFETCHES = 12'h02C;
+  localparam logic [11:0] REG_WALKER_FREE    = 12'h030;
+
+  localparam logic [3:0] IR_IDCODE      = 4'b0001;
+  localparam logic [3:0] IR_BIST_START  = 4'b0100;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_BYPASS      = 4'b1111;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4354_5001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1C7D_5A4B;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic [3:0]   l2_req_valid;
+  wire  [3:0]   l2_req_ready;
+  logic [255:0] l2_req_data;
+  wire  [3:0]   l2_rsp_valid;
+  wire  [31:0]  l2_rsp_id;
+  wire  [255:0] l2_rsp_data;
+  wire          fab_req_valid;
+  logic         fab_req_ready;
+  wire  [33:0]  fab_req_addr;
+  wire  [4:0]   fab_req_id;
+  logic         fab_rsp_valid;
+  wire          fab_rsp_ready;
+  logic [63:0]  fab_rsp_data;
+  logic [4:0]   fab_rsp_id;
+  logic         fab_rsp_last;
+  logic         apb_pclk;
+  logic         apb_presetn;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  logic         jtag_tck;
+  logic         jtag_tms;
+  logic         jtag_tdi;
+  wire          jtag_tdo;
+  logic         jtag_trst_n;
+  logic [39:0]  scan_in;
+  wire  [39:0]  scan_out;
+  logic         scan_en;
+  logic         scan_mode;
+
+  ctp_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_data   (l2_req_data),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_id     (l2_rsp_id),
+    .l2_rsp_data   (l2_rsp_data),
+    .fab_req_valid (fab_req_valid),
+    .fab_req_ready (fab_req_ready),
+    .fab_req_addr  (fab_req_addr),
+    .fab_req_id    (fab_req_id),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_data  (fab_rsp_data),
+    .fab_rsp_id    (fab_rsp_id),
+    .fab_rsp_last  (fab_rsp_last),
+    .apb_pclk      (apb_pclk),
+    .apb_presetn   (apb_presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .jtag_tck      (jtag_tck),
+    .jtag_tms      (jtag_tms),
+    .jtag_tdi      (jtag_tdi),
+    .jtag_tdo      (jtag_tdo),
+    .jtag_trst_n   (jtag_trst_n),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode)
+  );
+
+  ctp_ref_model u_model (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_data   (l2_req_data),
+    .l2_rsp_valid  (l2_rsp_valid),
+    .l2_rsp_id     (l2_rsp_id),
+    .l2_rsp_data   (l2_rsp_data),
+    .fab_req_valid (fab_req_valid),
+    .fab_req_ready (fab_req_ready),
+    .fab_req_addr  (fab_req_addr),
+    .fab_req_id    (fab_req_id),
+    .fab_rsp_valid (fab_rsp_valid),
+    .fab_rsp_ready (fab_rsp_ready),
+    .fab_rsp_id    (fab_rsp_id),
+    .fab_rsp_last  (fab_rsp_last)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns;
+  bit  tck_running;
+
+  initial begin
+    period_ns = 1.176;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.3f ns", period_ns);
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // APB and TCK start off the core's phase; the three clocks are unrelated.
+  initial begin
+    apb_pclk = 1'b0;
+    #0.37;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  initial begin
+    jtag_tck = 1'b0;
+    tck_running = 1'b1;
+    #1.9;
+    forever begin
+      #20.0;
+      jtag_tck = tck_running ? ~jtag_tck : 1'b0;
+    end
+  end
+
+  longint cycle;
+  initial cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Run control and errors
+  // ==========================================================================
+
+  string  test_name;
+  int     seed;
+  longint watchdog_cycles;
+  bit     finished;
+
+  function automatic int urange(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    u_model.fail(message);
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("FIGURE cycles %0d", cycle);
+    if (u_model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", u_model.errors);
+      $display("BENCH FAIL %s", u_model.first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    finished = 0;
+    watchdog_cycles = 60000;
+    #1;
+    while (cycle < watchdog_cycles || watchdog_cycles == 0)
+      @(posedge clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  always @(posedge clk)
+    if (u_model.errors >= 20 && !finished) begin
+      $display("stopping after %0d errors", u_model.errors);
+      finish_run();
+    end
+
+  // ==========================================================================
+  // L2 slice drivers
+  // ==========================================================================
+
+  // A request is held, unchanged, until it is accepted.
+  typedef struct packed {
+    logic        invalidate;
+    logic [7:0]  id;
+    logic [46:0] addr;
+  } request_t;
+
+  request_t   slice_queue [4][$];
+  request_t   slot        [4];
+  bit         slot_busy   [4];
+  int         idle_percent[4];
+  logic [7:0] next_id     [4];
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      slot_busy[s] = 0;
+      idle_percent[s] = 0;
+      next_id[s] = 8'(17 * s);
+    end
+    l2_req_valid = 4'h0;
+    l2_req_data = '0;
+  end
+
+  function automatic logic [7:0] allocate_id(int s);
+    logic [7:0] id;
+    for (int tries = 0; tries < 256; tries++) begin
+      id = next_id[s];
+      next_id[s] = next_id[s] + 1;
+      if (!u_model.is_pending(s, id))
+        return id;
+    end
+    fail($sformatf("no free request ID on slice %0d", s));
+    return id;
+  endfunction
+
+  function automatic logic [46:0] line_address(logic [33:0] line, logic [1:0] word);
+    return {line, word, 11'($urandom)};
+  endfunction
+
+  function automatic logic [7:0] push_lookup(int s, logic [33:0] line, logic [1:0] word);
+    request_t request;
+    request.invalidate = 1'b0;
+    request.id = allocate_id(s);
+    request.addr = line_address(line, word);
+    slice_queue[s].push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic void push_invalidate(int s, logic [33:0] line);
+    request_t request;
+    request.invalidate = 1'b1;
+    request.id = allocate_id(s);
+    request.addr = line_address(line, 2'($urandom));
+    slice_queue[s].push_back(request);
+  endfunction
+
+  // The memory changes first, then every slice is told.
+  function automatic void invalidate_everywhere(logic [33:0] line);
+    void'(u_model.bump_version(line));
+    for (int s = 0; s < 4; s++)
+      push_invalidate(s, line);
+  endfunction
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (slot_busy[s] && l2_req_valid[s] === 1'b1 && l2_req_ready[s] === 1'b1)
+        slot_busy[s] = 0;
+      if (!slot_busy[s] && slice_queue[s].size() > 0 && urange(0, 99) >= idle_percent[s]) begin
+        slot[s] = slice_queue[s].pop_front();
+        slot_busy[s] = 1;
+      end
+      l2_req_valid[s] <= slot_busy[s];
+      if (slot_busy[s])
+        l2_req_data[64*s +: 64] <= {7'd0, slot[s].invalidate, slot[s].id, 1'b0, slot[s].addr};
+      else
+        l2_req_data[64*s +: 64] <= 64'd0;
+    end
+  end
+
+  function automatic bit slices_idle();
+    for (int s = 0; s < 4; s++)
+      if (slot_busy[s] || slice_queue[s].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(int timeout);
+    int waited;
+    waited = 0;
+    while (!(slices_idle() && u_model.pending == 0) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout)
+      fail($sformatf("drain: %0d lookups unanswered and %0d requests unsent after %0d cycles",
+                     u_model.pending, slice_queue[0].size() + slice_queue[1].size()
+                     + slice_queue[2].size() + slice_queue[3].size(), timeout));
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic wait_answer(int s, logic [7:0] id, longint since, int timeout);
+    int waited;
+    waited = 0;
+    while (u_model.last_answer[s][id] < since && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout)
+      fail($sformatf("slice %0d lookup ID %0d not answered within %0d cycles", s, id, timeout));
+  endtask
+
+  // ==========================================================================
+  // Fabric model
+  // ==========================================================================
+
+  bit          fabric_busy     [32];
+  logic [33:0] fabric_line     [32];
+  int          fabric_beat     [32];
+  longint      fabric_due      [32];
+  longint      fabric_deadline [32];
+  bit          fabric_held     [32];
+  int          fabric_current;
+  bit          fabric_hold_line [logic [33:0]];
+
+  int fabric_latency_min;
+  int fabric_latency_max;
+  int fabric_long_percent;
+  int fabric_long_min;
+  int fabric_long_max;
+  int fabric_gap_percent;
+  int fabric_ready_percent;
+  int fabric_switch_percent;
+
+  initial begin
+    for (int i = 0; i < 32; i++)
+      fabric_busy[i] = 0;
+    fabric_current = -1;
+    fabric_latency_min = 8;
+    fabric_latency_max = 40;
+    fabric_long_percent = 0;
+    fabric_long_min = 100;
+    fabric_long_max = 300;
+    fabric_gap_percent = 0;
+    fabric_ready_percent = 100;
+    fabric_switch_percent = 0;
+    fab_req_ready = 1'b0;
+    fab_rsp_valid = 1'b0;
+    fab_rsp_id = '0;
+    fab_rsp_data = '0;
+    fab_rsp_last = 1'b0;
+  end
+
+  function automatic void fabric_release(logic [33:0] line);
+    if (fabric_hold_line.exists(line))
+      fabric_hold_line.delete(line);
+    for (int i = 0; i < 32; i++)
+      if (fabric_busy[i] && fabric_line[i] == line)
+        fabric_held[i] = 0;
+  endfunction
+
+  // The bench's copy of the version a fetch read comes from the model, which
+  // recorded it on the edge of the request.
+  function automatic logic [63:0] fabric_word(int id);
+    int f;
+    int unsigned version;
+    f = u_model.id_fetch[id];
+    if (f >= 0)
+      version = u_model.fetch_version[f];
+    else
+      version = u_model.version_of(fabric_line[id]);
+    return u_model.tag_word(fabric_line[id], 2'(fabric_beat[id]), version);
+  endfunction
+
+  always @(posedge clk) begin
+    int eligible;
+    int urgent;
+    int pick;
+    int count;
+    longint earliest;
+
+    // Beat taken on this edge
+    if (fab_rsp_valid === 1'b1 && fab_rsp_ready === 1'b1 && fabric_current >= 0) begin
+      fabric_beat[fabric_current]++;
+      if (fabric_beat[fabric_current] == 4) begin
+        fabric_busy[fabric_current] = 0;
+        fabric_current = -1;
+      end else if (urange(0, 99) < fabric_switch_percent) begin
+        fabric_current = -1;
+      end
+    end
+
+    // New request
+    if (fab_req_valid === 1'b1 && fab_req_ready === 1'b1) begin
+      int id;
+      int latency;
+      id = fab_req_id;
+      if (urange(0, 99) < fabric_long_percent)
+        latency = urange(fabric_long_min, fabric_long_max);
+      else
+        latency = urange(fabric_latency_min, fabric_latency_max);
+      if (latency < 2)
+        latency = 2;
+      fabric_busy[id] = 1;
+      fabric_line[id] = fab_req_addr;
+      fabric_beat[id] = 0;
+      fabric_due[id] = cycle + latency;
+      fabric_deadline[id] = cycle + 500;
+      fabric_held[id] = fabric_hold_line.exists(fab_req_addr);
+      if (fabric_current == id)
+        fabric_current = -1;
+    end
+
+    // Next beat: a beat on the bus stays until it is taken
+    if (!(fab_rsp_valid === 1'b1 && fab_rsp_ready !== 1'b1) || fabric_current < 0) begin
+      if (fabric_current >= 0 && (!fabric_busy[fabric_current] || fabric_held[fabric_current]))
+        fabric_current = -1;
+      if (fabric_current < 0) begin
+        eligible = 0;
+        urgent = -1;
+        earliest = 0;
+        for (int i = 0; i < 32; i++)
+          if (fabric_busy[i] && !fabric_held[i] && fabric_due[i] <= cycle) begin
+            eligible++;
+            if (urgent < 0 || fabric_deadline[i] < earliest) begin
+              urgent = i;
+              earliest = fabric_deadline[i];
+            end
+          end
+        if (eligible > 0) begin
+          if (earliest - cycle < 160) begin
+            fabric_current = urgent;
+          end else if (urange(0, 99) >= fabric_gap_percent) begin
+            pick = urange(0, eligible - 1);
+            count = 0;
+            for (int i = 0; i < 32; i++)
+              if (fabric_busy[i] && !fabric_held[i] && fabric_due[i] <= cycle) begin
+                if (count == pick)
+                  fabric_current = i;
+                count++;
+              end
+          end
+        end
+      end
+    end
+
+    if (fabric_current >= 0) begin
+      fab_rsp_valid <= 1'b1;
+      fab_rsp_id <= 5'(fabric_current);
+      fab_rsp_data <= fabric_word(fabric_current);
+      fab_rsp_last <= fabric_beat[fabric_current] == 3;
+    end else begin
+      fab_rsp_valid <= 1'b0;
+      fab_rsp_id <= '0;
+      fab_rsp_data <= '0;
+      fab_rsp_last <= 1'b0;
+    end
+    fab_req_ready <= urange(0, 99) < fabric_ready_percent;
+  end
+
+  function automatic void fabric_fast();
+    fabric_latency_min = 6;
+    fabric_latency_max = 24;
+    fabric_long_percent = 0;
+    fabric_gap_percent = 0;
+    fabric_ready_percent = 100;
+    fabric_switch_percent = 0;
+  endfunction
+
+  function automatic void fabric_rough();
+    fabric_latency_min = 4;
+    fabric_latency_max = 60;
+    fabric_long_percent = 20;
+    fabric_long_min = 60;
+    fabric_long_max = 330;
+    fabric_gap_percent = 15;
+    fabric_ready_percent = 65;
+    fabric_switch_percent = 40;
+  endfunction
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  real core_reset_fall_ns;
+
+  initial begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    core_reset_fall_ns = 0.0;
+  end
+
+  // Inputs change on the falling edge of apb_pclk and outputs are sampled
+  // 1 ns before the rising edge, so that no sample races the design's own
+  // update on that edge. With start_now the setup phase is driven at once,
+  // so that the next rising edge already samples it (used right at the end
+  // of a reset).
+  int apb_edges;
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input bit start_now, output logic [31:0] rdata, output bit slverr,
+                            output bit completed);
+    completed = 0;
+    rdata = '0;
+    slverr = 0;
+    apb_edges = 0;
+    if (!start_now)
+      @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    if (apb_presetn !== 1'b1) begin
+      apb_psel = 1'b0;
+      return;
+    end
+    apb_penable = 1'b1;
+    forever begin
+      #4.0;
+      apb_edges++;
+      if (apb_presetn !== 1'b1) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        return;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_edges > 3000) begin
+        fail($sformatf("APB access to %h got no pready", addr));
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        return;
+      end
+      @(negedge apb_pclk);
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    completed = 1;
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata);
+    bit slverr;
+    bit completed;
+    apb_access(0, addr, 32'h0, 0, rdata, slverr, completed);
+    if (completed && slverr && u_model.reg_exists(addr))
+      fail($sformatf("pslverr on read of register %h", addr));
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    apb_access(1, addr, wdata, 0, rdata, slverr, completed);
+    if (completed && slverr && u_model.reg_exists(addr))
+      fail($sformatf("pslverr on write of register %h", addr));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    apb_read(addr, rdata);
+    if (rdata !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, rdata, expected));
+  endtask
+
+  // Transfer ends on this edge
+  always @(posedge apb_pclk)
+    if (u_model.armed && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      if (apb_presetn !== 1'b1)
+        fail("APB transfer completed while apb_presetn is asserted");
+      if (rst_n !== 1'b1 && $realtime - core_reset_fall_ns > 30.0)
+        fail("APB transfer completed while the core is in reset");
+    end
+
+  // ==========================================================================
+  // JTAG driver
+  // ==========================================================================
+
+  initial begin
+    jtag_tms = 1'b1;
+    jtag_tdi = 1'b0;
+  end
+
+  task automatic tck_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge jtag_tck);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(posedge jtag_tck);
+    tdo = jtag_tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit tdo;
+    repeat (5) tck_step(1, 0, tdo);
+    tck_step(0, 0, tdo);
+  endtask
+
+  task automatic tap_leave_reset();
+    bit tdo;
+    tck_step(0, 0, tdo);
+  endtask
+
+  // From Run-Test/Idle, back to Run-Test/Idle
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    tck_step(1, 0, tdo);
+    tck_step(1, 0, tdo);
+    tck_step(0, 0, tdo);
+    tck_step(0, 0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tck_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tck_step(1, 0, tdo);
+    tck_step(0, 0, tdo);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tck_step(1, 0, tdo);
+    tck_step(0, 0, tdo);
+    tck_step(0, 0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tck_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tck_step(1, 0, tdo);
+    tck_step(0, 0, tdo);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("Capture-IR shifted out %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_check_idcode(input string what);
+    logic [63:0] value;
+    tap_dr(32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE reads %h", what, value[31:0]));
+      tap_reset();
+    end
+  endtask
+
+  task automatic tap_bist_start();
+    logic [63:0] value;
+    tap_instruction(IR_BIST_START);
+    tap_dr(1, 64'h1, value);
+    if (value[0] !== 1'b0)
+      fail("BIST_START capture is not 0");
+  endtask
+
+  task automatic tap_bist_status(output logic [39:0] status);
+    logic [63:0] value;
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr(40, 64'h0, value);
+    status = value[39:0];
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  initial begin
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    jtag_trst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+  end
+
+  function automatic real core_reset_ns();
+    return (40.0 * period_ns > RESET_MIN_NS) ? 40.0 * period_ns : RESET_MIN_NS;
+  endfunction
+
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    core_reset_fall_ns = $realtime;
+    #(core_reset_ns());
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse();
+    apb_presetn = 1'b0;
+    #(RESET_MIN_NS);
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic jtag_reset_pulse();
+    jtag_trst_n = 1'b0;
+    #(RESET_MIN_NS);
+    jtag_trst_n = 1'b1;
+  endtask
+
+  // Ready of each slice must have been high at some edge, not all at once,
+  // because a miss table can fill while the discard window holds fetches.
+  task automatic wait_ports_open(int timeout, string what);
+    logic [3:0] seen;
+    int waited;
+    seen = 4'h0;
+    waited = 0;
+    while (seen != 4'hF && waited < timeout) begin
+      @(posedge clk);
+      seen = seen | l2_req_ready;
+      waited++;
+    end
+    if (seen != 4'hF)
+      fail($sformatf("%s: slices %b took no request within %0d cycles", what, ~seen, timeout));
+  endtask
+
+  task automatic wait_discard_window();
+    while (u_model.cycle - u_model.rst_rise_cycle < 660)
+      @(posedge clk);
+  endtask
+
+  // All three resets at their minimum length, together, from the start state
+  task automatic power_on();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    jtag_trst_n = 1'b0;
+    core_reset_fall_ns = $realtime;
+    #(core_reset_ns());
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    jtag_trst_n = 1'b1;
+    wait_ports_open(40, "after power-on reset");
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  logic [33:0] pool [$];
+  bit          traffic_on;
+  int          traffic_percent;
+  int          invalidate_per_mille;
+  int          traffic_slices;
+
+  initial begin
+    traffic_on = 0;
+    traffic_percent = 60;
+    invalidate_per_mille = 0;
+    traffic_slices = 4'hF;
+  end
+
+  function automatic logic [33:0] region_line(int region, int index);
+    return {31'(region), 3'(index)};
+  endfunction
+
+  // Three regions shared by all slices, and six lines that share one set with
+  // the first region's line 0, so that its four ways overflow.
+  function automatic void make_pool(int base_region);
+    pool.delete();
+    for (int r = 0; r < 3; r++)
+      for (int i = 0; i < 8; i++)
+        pool.push_back(region_line(base_region + 37 * r, i));
+    for (int t = 1; t <= 6; t++)
+      pool.push_back({28'(region_line(base_region, 0) >> 6) + 28'(t * 1031), region_line(base_region, 0)[5:0]});
+  endfunction
+
+  always @(posedge clk)
+    if (traffic_on) begin
+      for (int s = 0; s < 4; s++)
+        if (traffic_slices[s] && slice_queue[s].size() < 2 && urange(0, 99) < traffic_percent)
+          void'(push_lookup(s, pool[urange(0, pool.size() - 1)], 2'(urange(0, 3))));
+      if (urange(0, 999) < invalidate_per_mille)
+        invalidate_everywhere(pool[urange(0, pool.size() - 1)]);
+    end
+
+  function automatic bit fabric_idle();
+    for (int i = 0; i < 32; i++)
+      if (fabric_busy[i])
+        return 0;
+    return fab_req_valid !== 1'b1;
+  endfunction
+
+  // Prefetches still in flight hold walker entries, so the fabric must have
+  // been idle for a while before the entries are counted.
+  task automatic wait_fabric_quiet(int timeout);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 100 && waited < timeout) begin
+      @(posedge clk);
+      quiet = fabric_idle() ? quiet + 1 : 0;
+      waited++;
+    end
+    if (quiet < 100)
+      fail($sformatf("fabric still busy %0d cycles after the traffic ended", timeout));
+  endtask
+
+  // Prefetch is turned off first: a hot region is fetched again in each aging
+  // period, so entries stay in use after the lookups end.
+  task automatic check_counters_after_drain(longint lookups_since_reset, string what);
+    logic [31:0] value;
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+    apb_read(REG_EVT_LOOKUPS, value);
+    if (value != 32'(lookups_since_reset))
+      fail($sformatf("%s: EVT_LOOKUPS %0d, but %0d lookups were accepted", what, value, lookups_since_reset));
+    apb_read(REG_EVT_HITS, value);
+    if (value > 32'(lookups_since_reset))
+      fail($sformatf("%s: EVT_HITS %0d exceeds %0d lookups", what, value, lookups_since_reset));
+    apb_expect(REG_WALKER_FREE, 32'd32, {what, ", all walker entries free after drain"});
+  endtask
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+
+  localparam int STREAM_LEAD = 6;
+
+  int stream_line [4];
+  int stream_step [4];
+  bit stream_on;
+
+  initial stream_on = 0;
+
+  function automatic logic [33:0] stream_address(int s, int index);
+    return {4'(s + 1), 30'(index)};
+  endfunction
+
+  // Each line gets one early lookup that misses, STREAM_LEAD lines ahead,
+  // then fifteen lookups that hit: one new line for every 16 lookups.
+  function automatic void stream_push(int s);
+    if (stream_step[s] == 0)
+      void'(push_lookup(s, stream_address(s, stream_line[s] + STREAM_LEAD), 2'd0));
+    else
+      void'(push_lookup(s, stream_address(s, stream_line[s]), 2'(stream_step[s])));
+    stream_step[s]++;
+    if (stream_step[s] == 16) begin
+      stream_step[s] = 0;
+      stream_line[s]++;
+    end
+  endfunction
+
+  always @(posedge clk)
+    if (stream_on)
+      for (int s = 0; s < 4; s++)
+        while (slice_queue[s].size() < 8)
+          stream_push(s);
+
+  task automatic run_workload();
+    longint start_cycle;
+    longint start_answers;
+    longint start_lines;
+    longint window;
+    longint answers;
+    longint lines;
+    logic [31:0] value;
+
+    watchdog_cycles = 20000;
+    fabric_fast();
+    fabric_latency_min = 16;
+    fabric_latency_max = 40;
+    power_on();
+    apb_write(REG_CONTROL, 32'h0);
+    wait_discard_window();
+
+    for (int s = 0; s < 4; s++) begin
+      stream_line[s] = 0;
+      stream_step[s] = 1;
+      for (int k = 0; k < STREAM_LEAD; k++)
+        void'(push_lookup(s, stream_address(s, k), 2'd0));
+    end
+    stream_on = 1;
+    repeat (400) @(posedge clk);
+
+    start_cycle = cycle;
+    start_answers = u_model.responses;
+    start_lines = u_model.lines_delivered;
+    repeat (4000) @(posedge clk);
+    window = cycle - start_cycle;
+    answers = u_model.responses - start_answers;
+    lines = u_model.lines_delivered - start_lines;
+    stream_on = 0;
+
+    $display("FIGURE lookups_per_kcycle %0d", answers * 1000 / window);
+    $display("FIGURE installs_per_kcycle %0d", lines * 1000 / window);
+    $display("window %0d cycles, %0d lookups answered, %0d lines installed", window, answers, lines);
+    if (answers * 1000 / window < 3500)
+      fail($sformatf("workload answered %0d lookups per 1,000 cycles, below 3,500", answers * 1000 / window));
+
+    drain(2000);
+    foreach (u_model.fetches_of_line[line])
+      if (u_model.fetches_of_line[line].size() > 1)
+        fail($sformatf("workload line %h fetched %0d times", line, u_model.fetches_of_line[line].size()));
+    apb_read(REG_EVT_INSTALLS, value);
+    if (value != 32'(u_model.fetches_total))
+      fail($sformatf("EVT_INSTALLS %0d, but %0d lines were fetched for one slice each", value, u_model.fetches_total));
+    check_counters_after_drain(u_model.lookups_accepted, "workload");
+  endtask
+
+  // ==========================================================================
+  // random
+  // ==========================================================================
+
+  task automatic run_random();
+    watchdog_cycles = 20000;
+    fabric_rough();
+    power_on();
+    apb_write(REG_HOT_THRESHOLD, 32'd3);
+    apb_write(REG_AGE_INTERVAL, 32'd8);
+    make_pool(urange(1000, 90000));
+    for (int s = 0; s < 4; s++)
+      idle_percent[s] = urange(0, 40);
+    traffic_percent = 70;
+    invalidate_per_mille = 12;
+    traffic_on = 1;
+    repeat (6000) @(posedge clk);
+    traffic_on = 0;
+    drain(3000);
+    $display("random: %0d lookups, %0d invalidates, %0d fetches, longest wait %0d cycles",
+             u_model.lookups_accepted, u_model.invalidates_accepted, u_model.fetches_total, u_model.max_latency);
+    check_counters_after_drain(u_model.lookups_accepted, "random");
+  endtask
+
+  // ==========================================================================
+  // reset_core
+  // ==========================================================================
+
+  task automatic run_reset_core();
+    longint accepted_before;
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+
+    watchdog_cycles = 30000;
+    fabric_rough();
+    fabric_long_percent = 35;
+    power_on();
+    apb_write(REG_HOT_THRESHOLD, 32'h22);
+    apb_write(REG_AGE_INTERVAL, 32'h31);
+    make_pool(urange(1000, 90000));
+    traffic_percent = 80;
+    invalidate_per_mille = 6;
+    traffic_on = 1;
+    repeat (1200) @(posedge clk);
+
+    // Reset in mid-traffic, with an APB write started inside it
+    #(period_ns * urange(0, 99) / 100.0);
+    fork
+      core_reset_pulse();
+      begin
+        #20.0;
+        apb_access(1, REG_HOT_THRESHOLD, 32'h33, 0, rdata, slverr, completed);
+        if (!completed || slverr)
+          fail("APB write started during the core reset did not complete cleanly");
+        if (rst_n !== 1'b1)
+          fail("APB write started during the core reset completed before rst_n rose");
+      end
+    join
+    accepted_before = u_model.lookups_accepted;
+    apb_expect(REG_HOT_THRESHOLD, 32'h33, "APB write issued during the core reset");
+    apb_expect(REG_AGE_INTERVAL, 32'h40, "AGE_INTERVAL after core reset");
+    apb_expect(REG_CONTROL, 32'h1, "CONTROL after core reset");
+    apb_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after core reset");
+
+    // A second reset inside the discard window of the first
+    repeat (300) @(posedge clk);
+    #(period_ns * urange(0, 99) / 100.0);
+    core_reset_pulse();
+    accepted_before = u_model.lookups_accepted;
+    apb_expect(REG_HOT_THRESHOLD, 32'h10, "HOT_THRESHOLD after second core reset");
+    repeat (1500) @(posedge clk);
+    traffic_on = 0;
+    drain(3000);
+    check_counters_after_drain(u_model.lookups_accepted - accepted_before, "reset_core");
+  endtask
+
+  // ==========================================================================
+  // reset_apb
+  // ==========================================================================
+
+  task automatic run_reset_apb();
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+
+    watchdog_cycles = 20000;
+    fabric_rough();
+    power_on();
+    apb_write(REG_HOT_THRESHOLD, 32'h5A);
+    apb_write(REG_AGE_INTERVAL, 32'h1234);
+    apb_write(REG_DEMAND_RESERVE, 32'h0B);
+    make_pool(urange(1000, 90000));
+    traffic_percent = 70;
+    invalidate_per_mille = 6;
+    traffic_on = 1;
+    repeat (300) @(posedge clk);
+
+    // Read cut by the APB reset, then a read in the first cycle after it
+    for (int k = 0; k < 6; k++) begin
+      fork
+        apb_access(0, REG_HOT_THRESHOLD, 32'h0, 0, rdata, slverr, completed);
+        begin
+          @(negedge apb_pclk);
+          repeat (k + 1) @(posedge apb_pclk);
+          #(0.5 + 0.1 * urange(0, 80));
+          apb_reset_pulse();
+        end
+      join
+      if (completed && rdata !== 32'h5A)
+        fail($sformatf("read of HOT_THRESHOLD around an APB reset returned %h", rdata));
+      apb_access(0, REG_AGE_INTERVAL, 32'h0, 1, rdata, slverr, completed);
+      if (!completed || rdata !== 32'h1234 || slverr)
+        fail($sformatf("first read after APB reset (cut in cycle %0d): %h, completed %0d", k, rdata, completed));
+    end
+
+    // Write cut by the APB reset: either value is legal, nothing else
+    fork
+      apb_access(1, REG_DEMAND_RESERVE, 32'h15, 0, rdata, slverr, completed);
+      begin
+        @(negedge apb_pclk);
+        repeat (2) @(posedge apb_pclk);
+        #3.0;
+        apb_reset_pulse();
+      end
+    join
+    apb_access(0, REG_DEMAND_RESERVE, 32'h0, 1, rdata, slverr, completed);
+    if (!completed || !(rdata == 32'h0B || rdata == 32'h15))
+      fail($sformatf("DEMAND_RESERVE after a write cut by the APB reset reads %h", rdata));
+
+    // Register file and core untouched
+    apb_expect(REG_HOT_THRESHOLD, 32'h5A, "HOT_THRESHOLD kept over APB reset");
+    apb_expect(REG_AGE_INTERVAL, 32'h1234, "AGE_INTERVAL kept over APB reset");
+    apb_expect(REG_ID, ID_VALUE, "ID after APB reset");
+    repeat (800) @(posedge clk);
+    traffic_on = 0;
+    drain(3000);
+    check_counters_after_drain(u_model.lookups_accepted, "reset_apb");
+  endtask
+
+  // ==========================================================================
+  // reset_jtag
+  // ==========================================================================
+
+  task automatic wait_bist_done(input longint start_cycle, input string what, output logic [31:0] status);
+    bit seen_running;
+    seen_running = 0;
+    status = '0;
+    while (cycle - start_cycle < 14000) begin
+      apb_read(REG_BIST_STATUS, status);
+      if (status[1])
+        seen_running = 1;
+      if (status[0])
+        break;
+    end
+    if (!status[0])
+      fail($sformatf("%s: BIST not done after %0d cycles", what, cycle - start_cycle));
+    else if (cycle - start_cycle > 10000 + 150)
+      fail($sformatf("%s: BIST done seen %0d cycles after the start", what, cycle - start_cycle));
+    if (!seen_running)
+      $display("%s: running bit not caught by polling", what);
+  endtask
+
+  task automatic run_reset_jtag();
+    logic [31:0] status;
+    longint start_cycle;
+    bit tdo;
+
+    watchdog_cycles = 30000;
+    fabric_fast();
+    power_on();
+    make_pool(urange(1000, 90000));
+    traffic_percent = 70;
+    invalidate_per_mille = 6;
+    traffic_on = 1;
+    tap_reset();
+    tap_check_idcode("IDCODE after power-on");
+
+    // Reset with TCK stopped in the middle of a DR scan under BYPASS
+    tap_instruction(IR_BYPASS);
+    tck_step(1, 0, tdo);
+    tck_step(0, 0, tdo);
+    tck_step(0, 0, tdo);
+    repeat (5) tck_step(0, 1, tdo);
+    @(negedge jtag_tck);
+    tck_running = 0;
+    #30.0;
+    jtag_reset_pulse();
+    tck_running = 1;
+    jtag_tms = 1'b0;
+    tap_leave_reset();
+    tap_check_idcode("first scan after jtag_trst_n, TCK stopped during the reset");
+
+    // Reset in the middle of the BIST_START scan, before Update-DR: no run
+    tap_instruction(IR_BIST_START);
+    tck_step(1, 0, tdo);
+    tck_step(0, 0, tdo);
+    tck_step(0, 0, tdo);
+    tck_step(1, 1, tdo);
+    #5.0;
+    jtag_reset_pulse();
+    jtag_tms = 1'b0;
+    tap_leave_reset();
+    repeat (200) @(posedge clk);
+    apb_read(REG_BIST_STATUS, status);
+    if (status != 0)
+      fail($sformatf("BIST_STATUS %h after a BIST_START scan cut by jtag_trst_n", status));
+
+    // Run started, then the TAP reset while it runs: the run goes on, once
+    tap_check_idcode("IDCODE after reset in Exit1-DR");
+    tap_bist_start();
+    start_cycle = cycle;
+    u_model.note_bist_start();
+    repeat (1500) @(posedge clk);
+    jtag_reset_pulse();
+    jtag_tms = 1'b0;
+    tap_leave_reset();
+    tap_check_idcode("IDCODE after reset during BIST");
+    wait_bist_done(start_cycle, "BIST with jtag_trst_n during the run", status);
+    if (status[2:0] != 3'b001)
+      fail($sformatf("BIST_STATUS %h after the run", status));
+    repeat (2000) @(posedge clk);
+    apb_read(REG_BIST_STATUS, status);
+    if (status[2:0] != 3'b001)
+      fail($sformatf("BIST_STATUS %h 2,000 cycles after the run", status));
+    if (u_model.bist_runs != 1)
+      fail($sformatf("%0d BIST runs seen at the ports, expected 1", u_model.bist_runs));
+    traffic_on = 0;
+    drain(3000);
+    check_counters_after_drain(u_model.lookups_accepted, "reset_jtag");
+  endtask
+
+  // ==========================================================================
+  // reset_all
+  // ==========================================================================
+
+  logic [31:0] shadow_age;
+
+  // A reset edge swept over the cycles of one APB transfer. The transfer
+  // starts on the edge after the call; cut 0 falls 2 ns after that edge.
+  task automatic apb_cut(input int which, input int cut, input bit write, input logic [31:0] old_value);
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit slverr;
+    bit completed;
+    bit cut_completed;
+
+    new_value = {24'd0, 8'(urange(0, 255))};
+    if (new_value == old_value || new_value == 32'h10)
+      new_value = new_value ^ 32'h81;
+    fork
+      apb_access(write, REG_HOT_THRESHOLD, new_value, 0, rdata, slverr, cut_completed);
+      begin
+        @(negedge apb_pclk);
+        repeat (cut + 1) @(posedge apb_pclk);
+        #2.0;
+        case (which)
+          0: core_reset_pulse();
+          1: apb_reset_pulse();
+          default: jtag_reset_pulse();
+        endcase
+      end
+    join
+    if (which == 0)
+      shadow_age = 32'h40;
+
+    // First access right after the reset ends
+    apb_access(0, REG_ID, 32'h0, 1, value, slverr, completed);
+    if (!completed || value !== ID_VALUE)
+      fail($sformatf("reset %0d cut %0d: first read after the reset gave %h (completed %0d)",
+                     which, cut, value, completed));
+    apb_expect(REG_AGE_INTERVAL, shadow_age, $sformatf("reset %0d cut %0d: AGE_INTERVAL", which, cut));
+    apb_read(REG_HOT_THRESHOLD, value);
+
+    case (which)
+      0: begin
+        if (!cut_completed)
+          fail($sformatf("core reset cut %0d: APB transfer never completed", cut));
+        if (write && !(value == 32'h10 || value == new_value))
+          fail($sformatf("core reset cut %0d: HOT_THRESHOLD %h after write of %h", cut, value, new_value));
+        if (!write && !(value == 32'h10))
+          fail($sformatf("core reset cut %0d: HOT_THRESHOLD %h, expected reset value", cut, value));
+        if (!write && !(rdata == old_value || rdata == 32'h10))
+          fail($sformatf("core reset cut %0d: read returned %h, expected %h or 10", cut, rdata, old_value));
+      end
+      1: begin
+        if (write && !(value == old_value || value == new_value))
+          fail($sformatf("APB reset cut %0d: HOT_THRESHOLD %h, expected %h or %h", cut, value, old_value, new_value));
+        if (!write && value != old_value)
+          fail($sformatf("APB reset cut %0d: HOT_THRESHOLD %h changed by a read", cut, value));
+        if (!write && cut_completed && rdata != old_value)
+          fail($sformatf("APB reset cut %0d: read completed with %h, expected %h", cut, rdata, old_value));
+      end
+      default: begin
+        if (!cut_completed)
+          fail($sformatf("TAP reset cut %0d: APB transfer did not complete", cut));
+        if (write && value != new_value)
+          fail($sformatf("TAP reset cut %0d: HOT_THRESHOLD %h after write of %h", cut, value, new_value));
+        if (!write && rdata != old_value)
+          fail($sformatf("TAP reset cut %0d: read returned %h, expected %h", cut, rdata, old_value));
+      end
+    endcase
+  endtask
+
+  task automatic run_reset_all();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    int length;
+
+    watchdog_cycles = 60000;
+    fabric_rough();
+    power_on();
+    tap_reset();
+    tap_check_idcode("IDCODE after the resets together");
+    apb_expect(REG_ID, ID_VALUE, "ID after the resets together");
+    make_pool(urange(1000, 90000));
+    traffic_percent = 40;
+    invalidate_per_mille = 4;
+    traffic_on = 1;
+    repeat (400) @(posedge clk);
+
+    // Staggered: core first, TAP last, each at its minimum length
+    fork
+      core_reset_pulse();
+      begin #16.0; apb_reset_pulse(); end
+      begin #32.0; jtag_reset_pulse(); end
+    join
+    jtag_tms = 1'b0;
+    tap_leave_reset();
+    tap_check_idcode("IDCODE after staggered resets");
+    apb_expect(REG_CONTROL, 32'h1, "CONTROL after staggered resets");
+    repeat (300) @(posedge clk);
+
+    // Reverse order, overlapping
+    fork
+      jtag_reset_pulse();
+      begin #24.0; apb_reset_pulse(); end
+      begin #48.0; core_reset_pulse(); end
+    join
+    jtag_tms = 1'b0;
+    tap_leave_reset();
+    tap_check_idcode("IDCODE after reverse staggered resets");
+
+    // Together, in mid-traffic
+    repeat (200) @(posedge clk);
+    #(period_ns * 0.3);
+    fork
+      core_reset_pulse();
+      apb_reset_pulse();
+      jtag_reset_pulse();
+    join
+    jtag_tms = 1'b0;
+    tap_leave_reset();
+    apb_access(0, REG_HOT_THRESHOLD, 32'h0, 1, value, slverr, completed);
+    if (!completed || value != 32'h10)
+      fail($sformatf("first APB read after the resets together: %h", value));
+
+    // Length of an undisturbed transfer, in apb_pclk edges
+    apb_write(REG_AGE_INTERVAL, 32'h2468);
+    shadow_age = 32'h2468;
+    apb_read(REG_HOT_THRESHOLD, rdata);
+    length = apb_edges;
+    $display("APB transfer takes %0d apb_pclk edges after its setup edge", length);
+
+    // Sweep
+    for (int which = 0; which < 3; which++)
+      for (int cut = 0; cut <= length + 1; cut++)
+        for (int write = 0; write < 2; write++) begin
+          apb_read(REG_HOT_THRESHOLD, value);
+          if (which == 0) begin
+            apb_write(REG_AGE_INTERVAL, 32'h2468);
+            shadow_age = 32'h2468;
+          end
+          apb_cut(which, cut, write[0], value);
+        end
+
+    if (rst_n !== 1'b1)
+      fail("core reset still asserted after the sweep");
+    repeat (1000) @(posedge clk);
+    traffic_on = 0;
+    drain(3000);
+  endtask
+
+  // ==========================================================================
+  // bist
+  // ==========================================================================
+
+  task automatic run_bist();
+    string fault_macro;
+    string fault_path;
+    logic [37:0] mask;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [39:0] tap_status;
+    longint start_cycle;
+
+    watchdog_cycles = 30000;
+    fault_macro = "";
+    fault_path = "";
+    void'($value$plusargs("macro_fault=%s", fault_macro));
+    void'($value$plusargs("macro_fault_path=%s", fault_path));
+    mask = (fault_macro.len() > 0) ? u_model.bist_fault_mask(fault_macro, fault_path) : '0;
+    if (fault_macro.len() > 0)
+      $display("fault in %s (%s): expected fail bits %h", fault_macro, fault_path, mask);
+
+    fabric_rough();
+    fabric_long_max = 200;
+    power_on();
+    tap_reset();
+    tap_check_idcode("IDCODE");
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("IDCODE selected by its code");
+    make_pool(urange(1000, 90000));
+    traffic_percent = 80;
+    invalidate_per_mille = 4;
+    traffic_on = 1;
+    repeat (600) @(posedge clk);
+
+    tap_bist_start();
+    start_cycle = cycle;
+    u_model.note_bist_start();
+
+    // A second start while the run goes on is ignored
+    repeat (300) @(posedge clk);
+    apb_read(REG_BIST_STATUS, status);
+    if (status[1] !== 1'b1 || status[0] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h 300 cycles after the start, expected running", status));
+    if (l2_req_ready !== 4'h0)
+      fail($sformatf("l2_req_ready %b while BIST runs", l2_req_ready));
+    tap_bist_start();
+
+    tap_bist_status(tap_status);
+    if (tap_status[0] !== 1'b0)
+      fail($sformatf("TAP BIST_STATUS %h shows done during the run", tap_status));
+    wait_bist_done(start_cycle, "BIST", status);
+    if (u_model.bist_open_cycle < 0 || u_model.bist_open_cycle - start_cycle > 10000 + 40)
+      fail($sformatf("ports reopened %0d cycles after the BIST start", u_model.bist_open_cycle - start_cycle));
+    else
+      $display("BIST: ports closed at +%0d, reopened at +%0d cycles",
+               u_model.bist_closed_at - start_cycle, u_model.bist_open_cycle - start_cycle);
+
+    // Results over APB and the TAP
+    if (status[2:0] !== {mask != 0, 1'b0, 1'b1})
+      fail($sformatf("BIST_STATUS %h, expected done%s", status, mask != 0 ? " with a fail" : ", all pass"));
+    apb_expect(REG_BIST_FAIL_LO, mask[31:0], "BIST_FAIL_LO");
+    apb_expect(REG_BIST_FAIL_HI, {26'd0, mask[37:32]}, "BIST_FAIL_HI");
+    tap_bist_status(tap_status);
+    if (tap_status !== {mask, mask != 0, 1'b1})
+      fail($sformatf("TAP BIST_STATUS %h, expected %h", tap_status, {mask, mask != 0, 1'b1}));
+
+    // Lookups afterwards miss and fetch anew
+    repeat (1500) @(posedge clk);
+    traffic_on = 0;
+    drain(3000);
+    if (u_model.bist_runs != 1)
+      fail($sformatf("%0d BIST runs seen at the ports, expected 1", u_model.bist_runs));
+    apb_read(REG_BIST_STATUS, value);
+    if (value[2:0] !== {mask != 0, 1'b0, 1'b1})
+      fail($sformatf("BIST_STATUS %h after traffic, results not kept", value));
+  endtask
+
+  // ==========================================================================
+  // apb
+  // ==========================================================================
+
+  task automatic run_apb();
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [11:0] unknown [6];
+    bit slverr;
+    bit completed;
+    logic [7:0] id;
+    logic [33:0] line;
+    longint since;
+
+    watchdog_cycles = 30000;
+    fabric_fast();
+    power_on();
+
+    // Reset values, no error
+    for (int a = 0; a <= 12; a++) begin
+      addr = 12'(4 * a);
+      apb_access(0, addr, 32'h0, 0, rdata, slverr, completed);
+      if (!completed || slverr || rdata !== u_model.reg_reset_value(addr))
+        fail($sformatf("register %h after reset reads %h (pslverr %0d), expected %h",
+                       addr, rdata, slverr, u_model.reg_reset_value(addr)));
+    end
+
+    // Read and write of each configuration field, hold kept off
+    for (int a = 2; a <= 4; a++) begin
+      addr = 12'(4 * a);
+      apb_write(addr, 32'hFFFF_FFFF);
+      apb_expect(addr, u_model.reg_field_mask(addr), "all ones written");
+      apb_write(addr, 32'h0);
+      apb_expect(addr, 32'h0, "zero written");
+      apb_write(addr, 32'hA5C3_96E1);
+      apb_expect(addr, 32'hA5C3_96E1 & u_model.reg_field_mask(addr), "pattern written");
+    end
+    apb_write(REG_CONTROL, 32'hFFFF_FFFC);
+    apb_expect(REG_CONTROL, 32'h0, "CONTROL with both fields written 0");
+
+    // Low address bits ignored
+    apb_write(REG_HOT_THRESHOLD | 12'h3, 32'h77);
+    apb_expect(REG_HOT_THRESHOLD | 12'h1, 32'h77, "HOT_THRESHOLD through byte address +1 and +3");
+
+    // Read-only registers ignore writes
+    for (int a = 0; a <= 12; a++) begin
+      addr = 12'(4 * a);
+      if (u_model.reg_field_mask(addr) != 0 || u_model.reg_is_counter(addr))
+        continue;
+      apb_access(1, addr, 32'hFFFF_FFFF, 0, rdata, slverr, completed);
+      if (slverr)
+        fail($sformatf("pslverr on write to read-only register %h", addr));
+      apb_expect(addr, u_model.reg_reset_value(addr), "read-only register after a write");
+    end
+
+    // Addresses outside the map
+    unknown = '{12'h034, 12'h038, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
+    foreach (unknown[i]) begin
+      apb_access(0, unknown[i], 32'h0, 0, rdata, slverr, completed);
+      if (!completed || !slverr || rdata !== 32'h0)
+        fail($sformatf("read of unmapped %h: data %h, pslverr %0d", unknown[i], rdata, slverr));
+      apb_access(1, unknown[i], 32'hFFFF_FFFF, 0, rdata, slverr, completed);
+      if (!completed || !slverr)
+        fail($sformatf("write of unmapped %h: pslverr %0d", unknown[i], slverr));
+    end
+    apb_expect(REG_HOT_THRESHOLD, 32'h77, "HOT_THRESHOLD after writes to unmapped addresses");
+    apb_expect(REG_CONTROL, 32'h0, "CONTROL after writes to unmapped addresses");
+    apb_expect(REG_DEMAND_RESERVE, 32'hA5C3_96E1 & 32'h3F, "DEMAND_RESERVE after writes to unmapped addresses");
+
+    // Event counters: five lines, each one miss then three hits
+    wait_discard_window();
+    apb_write(REG_DEMAND_RESERVE, 32'h8);
+    for (int n = 0; n < 5; n++) begin
+      line = {4'hA, 30'(n * 9)};
+      since = u_model.cycle;
+      id = push_lookup(n % 4, line, 2'(n));
+      wait_answer(n % 4, id, since, 1000);
+      for (int k = 0; k < 3; k++)
+        void'(push_lookup(n % 4, line, 2'(k)));
+      drain(500);
+    end
+    apb_expect(REG_EVT_LOOKUPS, 32'd20, "EVT_LOOKUPS after 20 lookups");
+    apb_expect(REG_EVT_HITS, 32'd15, "EVT_HITS after 15 hits");
+    apb_expect(REG_EVT_INSTALLS, 32'd5, "EVT_INSTALLS after 5 installs");
+    apb_expect(REG_EVT_PREFETCHES, 32'd0, "EVT_PREFETCHES with prefetch off");
+    for (int a = 8; a <= 11; a++) begin
+      addr = 12'(4 * a);
+      apb_write(addr, 32'h1234_5678);
+      apb_expect(addr, 32'h0, "counter after a clearing write");
+    end
+
+    // Walker entries in use
+    line = {4'hB, 30'd5};
+    fabric_hold_line[line] = 1;
+    since = u_model.cycle;
+    id = push_lookup(2, line, 2'd1);
+    repeat (60) @(posedge clk);
+    apb_expect(REG_WALKER_FREE, 32'd31, "WALKER_FREE with one fetch held");
+    fabric_release(line);
+    wait_answer(2, id, since, 1000);
+    drain(500);
+    apb_expect(REG_WALKER_FREE, 32'd32, "WALKER_FREE after the fetch");
+
+    // Hold closes every port
+    apb_write(REG_CONTROL, 32'h2);
+    repeat (10) @(posedge clk);
+    for (int s = 0; s < 4; s++)
+      void'(push_lookup(s, {4'hA, 30'd0}, 2'd0));
+    repeat (100) begin
+      @(posedge clk);
+      if (l2_req_ready !== 4'h0)
+        fail($sformatf("l2_req_ready %b while CONTROL.hold is set", l2_req_ready));
+    end
+    apb_write(REG_CONTROL, 32'h1);
+    drain(500);
+    apb_expect(REG_EVT_LOOKUPS, 32'd5, "EVT_LOOKUPS after hold released");
+  endtask
+
+  // ==========================================================================
+  // prefetch_flood
+  // ==========================================================================
+
+  int flood_region [4];
+  int flood_mask   [4];
+  bit flood_on;
+  int flood_cold   [4];
+
+  initial flood_on = 0;
+
+  always @(posedge clk)
+    if (flood_on)
+      for (int s = 0; s < 4; s++)
+        if (slice_queue[s].size() < 2) begin
+          if (urange(0, 7) == 0) begin
+            // Cold demand miss, one line per region so that it never ranks
+            void'(push_lookup(s, region_line(500000 + 1000 * s + flood_cold[s], 0), 2'(urange(0, 3))));
+            flood_cold[s]++;
+          end else begin
+            int r;
+            r = urange(0, 3);
+            while (!flood_mask[r][s])
+              r = (r + 1) % 4;
+            void'(push_lookup(s, region_line(flood_region[r], urange(0, 1)), 2'(urange(0, 3))));
+          end
+        end
+
+  task automatic run_prefetch_flood();
+    logic [31:0] value;
+    int count;
+    int slices;
+
+    watchdog_cycles = 20000;
+    fabric_rough();
+    fabric_long_percent = 5;
+    fabric_ready_percent = 80;
+    power_on();
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    apb_write(REG_AGE_INTERVAL, 32'hFFFF);
+    apb_write(REG_CONTROL, 32'h1);
+    flood_region = '{70001, 70101, 70201, 70301};
+    flood_mask = '{4'b0111, 4'b1110, 4'b1001, 4'b1111};
+    flood_cold = '{0, 0, 0, 0};
+    flood_on = 1;
+    repeat (5000) @(posedge clk);
+    flood_on = 0;
+    drain(3000);
+
+    apb_read(REG_EVT_PREFETCHES, value);
+    $display("prefetch_flood: %0d line prefetches, %0d fetches, longest wait %0d cycles",
+             value, u_model.fetches_total, u_model.max_latency);
+    if (value == 0)
+      fail("no prefetch sent with a hot region and a threshold of 2");
+    for (int r = 0; r < 4; r++) begin
+      slices = $countones(4'(flood_mask[r]));
+      for (int i = 2; i < 8; i++) begin
+        count = u_model.fetch_count(region_line(flood_region[r], i));
+        if (count < 1 || count > slices)
+          fail($sformatf("region %0d line %0d fetched %0d times, hot in %0d slices within one aging period",
+                         r, i, count, slices));
+      end
+    end
+    check_counters_after_drain(u_model.lookups_accepted, "prefetch_flood");
+  endtask
+
+  // ==========================================================================
+  // dr_cases
+  // ==========================================================================
+
+  function automatic logic [33:0] case_line(int number, int index);
+    return {4'hC, 6'(number), 24'(index)};
+  endfunction
+
+  task automatic case_hit_latency();
+    logic [33:0] line;
+    logic [7:0] ids [4];
+    logic [7:0] id;
+    longint since;
+
+    line = case_line(1, 3);
+    since = u_model.cycle;
+    id = push_lookup(0, line, 2'd2);
+    wait_answer(0, id, since, 500);
+    drain(100);
+    apb_expect(REG_EVT_LOOKUPS, 32'd1, "one lookup");
+    apb_expect(REG_EVT_HITS, 32'd0, "first lookup misses");
+    apb_expect(REG_EVT_INSTALLS, 32'd1, "one install");
+
+    // Two or more lookups to a present line: 5 cycles each, in order
+    since = u_model.cycle;
+    for (int k = 0; k < 4; k++)
+      ids[k] = push_lookup(0, line, 2'(k));
+    drain(200);
+    for (int k = 0; k < 4; k++) begin
+      if (u_model.response_latency(0, ids[k]) != 5)
+        fail($sformatf("hit %0d answered %0d cycles after it was accepted, expected 5",
+                       k, u_model.response_latency(0, ids[k])));
+      if (k > 0 && u_model.last_answer[0][ids[k]] <= u_model.last_answer[0][ids[k-1]])
+        fail("hits to one line answered out of order");
+    end
+    apb_expect(REG_EVT_LOOKUPS, 32'd5, "five lookups");
+    apb_expect(REG_EVT_HITS, 32'd4, "four hits");
+    apb_expect(REG_EVT_INSTALLS, 32'd1, "still one install");
+  endtask
+
+  task automatic case_two_lookups_absent();
+    logic [33:0] line;
+    line = case_line(2, 9);
+    fabric_hold_line[line] = 1;
+    void'(push_lookup(1, line, 2'd1));
+    void'(push_lookup(1, line, 2'd2));
+    repeat (60) @(posedge clk);
+    fabric_release(line);
+    drain(600);
+    if (u_model.fetch_count(line) != 1)
+      fail($sformatf("two lookups to one absent line caused %0d fetches", u_model.fetch_count(line)));
+  endtask
+
+  task automatic case_merge();
+    logic [33:0] line;
+    line = case_line(3, 17);
+    fabric_hold_line[line] = 1;
+    for (int s = 0; s < 4; s++)
+      void'(push_lookup(s, line, 2'(s)));
+    repeat (150) @(posedge clk);
+    fabric_release(line);
+    drain(600);
+    if (u_model.fetch_count(line) != 1)
+      fail($sformatf("four slices missing one line caused %0d fetches, expected one merged fetch",
+                     u_model.fetch_count(line)));
+  endtask
+
+  task automatic case_invalidate_between_misses();
+    logic [33:0] line;
+
+    // First fetch returns after the invalidate and the second misses
+    line = case_line(4, 33);
+    fabric_hold_line[line] = 1;
+    void'(push_lookup(0, line, 2'd0));
+    repeat (30) @(posedge clk);
+    if (u_model.fetch_count(line) != 1)
+      fail("first miss not fetched");
+    invalidate_everywhere(line);
+    void'(push_lookup(0, line, 2'd1));
+    void'(push_lookup(1, line, 2'd2));
+    repeat (120) @(posedge clk);
+    if (u_model.fetch_count(line) != 1)
+      fail("second fetch sent while the first is still in flight");
+    fabric_release(line);
+    drain(1000);
+    if (u_model.fetch_count(line) < 2)
+      fail("lookups after the invalidate were answered without a new fetch");
+
+    // First fetch returns early; the invalidate swept across its fill
+    fabric_latency_min = 6;
+    fabric_latency_max = 6;
+    for (int d = 0; d < 12; d++) begin
+      line = case_line(4, 64 + d);
+      void'(push_lookup(0, line, 2'd3));
+      repeat (3 * d) @(posedge clk);
+      invalidate_everywhere(line);
+      void'(push_lookup(0, line, 2'd3));
+      void'(push_lookup(2, line, 2'd1));
+      drain(600);
+    end
+
+    // Invalidate of a present line
+    line = case_line(4, 100);
+    void'(push_lookup(3, line, 2'd0));
+    drain(600);
+    invalidate_everywhere(line);
+    void'(push_lookup(3, line, 2'd0));
+    drain(600);
+    if (u_model.fetch_count(line) != 2)
+      fail($sformatf("lookup after invalidating a present line: %0d fetches, expected 2", u_model.fetch_count(line)));
+
+    // Invalidate on one slice and lookup on another in the same cycle
+    line = case_line(4, 120);
+    void'(push_lookup(0, line, 2'd0));
+    void'(push_lookup(1, line, 2'd0));
+    drain(600);
+    void'(u_model.bump_version(line));
+    push_invalidate(0, line);
+    void'(push_lookup(1, line, 2'd1));
+    repeat (4) @(posedge clk);
+    push_invalidate(1, line);
+    void'(push_lookup(0, line, 2'd2));
+    push_invalidate(2, line);
+    push_invalidate(3, line);
+    void'(push_lookup(1, line, 2'd3));
+    drain(600);
+    fabric_fast();
+  endtask
+
+  // Lines W0..W3 fill one set; a fill of a fifth line lands among lookups to all five.
+  task automatic case_lookup_during_install();
+    logic [33:0] lines [5];
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int w = 0; w < 5; w++)
+        lines[w] = {4'hD, 6'(pass), 18'(w * 7 + 1), 6'(pass * 11 + 5)};
+      for (int w = 0; w < 4; w++) begin
+        void'(push_lookup(2 * pass, lines[w], 2'(w)));
+        drain(400);
+      end
+      fabric_latency_min = 20 + 3 * pass;
+      fabric_latency_max = 20 + 3 * pass;
+      for (int n = 0; n < 160; n++)
+        void'(push_lookup(2 * pass, lines[n == 0 ? 4 : n % 5], 2'(n / 5)));
+      drain(800);
+    end
+    fabric_fast();
+  endtask
+
+  task automatic case_bank_during_fills();
+    logic [7:0] ids [$];
+    logic [33:0] present [4];
+    logic [7:0] id;
+    longint worst;
+
+    for (int s = 0; s < 4; s++) begin
+      present[s] = case_line(6, 200 + s);
+      void'(push_lookup(s, present[s], 2'd0));
+    end
+    drain(400);
+    fabric_latency_min = 20;
+    fabric_latency_max = 40;
+    for (int n = 0; n < 600; n++)
+      for (int s = 0; s < 4; s++)
+        if (n % 16 == 7) begin
+          id = push_lookup(s, case_line(6, 1000 * (s + 1) + n), 2'd0);
+          if (s == 0)
+            ids.push_back(id);
+        end else
+          void'(push_lookup(s, present[s], 2'd0));
+    drain(3000);
+    worst = 0;
+    foreach (ids[i])
+      if (u_model.response_latency(0, ids[i]) > worst)
+        worst = u_model.response_latency(0, ids[i]);
+    $display("bank 0 at full rate: longest miss took %0d cycles", worst);
+    if (worst > 600)
+      fail($sformatf("a miss under full-rate lookups to its bank took %0d cycles", worst));
+    fabric_fast();
+  endtask
+
+  task automatic case_fill_miss_entries();
+    logic [33:0] line;
+    fabric_latency_min = 150;
+    fabric_latency_max = 250;
+    for (int n = 0; n < 40; n++)
+      void'(push_lookup(1, case_line(7, 300 + n), 2'(n)));
+    line = case_line(7, 500);
+    fabric_hold_line[line] = 1;
+    for (int n = 0; n < 40; n++)
+      void'(push_lookup(2, line, 2'(n)));
+    repeat (200) @(posedge clk);
+    fabric_release(line);
+    drain(3000);
+    if (u_model.fetch_count(line) != 1)
+      fail($sformatf("40 lookups to one absent line caused %0d fetches", u_model.fetch_count(line)));
+    apb_expect(REG_WALKER_FREE, 32'd32, "WALKER_FREE after filling the miss entries");
+    fabric_fast();
+  endtask
+
+  task automatic case_cancelled_prefetch();
+    int region;
+    region = 81234;
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    apb_write(REG_AGE_INTERVAL, 32'hFFFF);
+    apb_write(REG_CONTROL, 32'h1);
+    for (int n = 0; n < 200; n++)
+      void'(push_lookup(3, region_line(region, n % 2), 2'(n)));
+    drain(1000);
+    repeat (300) @(posedge clk);
+    for (int i = 0; i < 8; i++)
+      invalidate_everywhere(region_line(region, i));
+    for (int n = 0; n < 600; n++)
+      void'(push_lookup(3, region_line(region, n % 3 == 0 ? 2 + (n / 3) % 6 : n % 2), 2'(n)));
+    drain(3000);
+    for (int i = 2; i < 8; i++)
+      if (u_model.fetch_count(region_line(region, i)) < 1)
+        fail($sformatf("line %0d of the hot region never fetched", i));
+    apb_write(REG_CONTROL, 32'h0);
+  endtask
+
+  task automatic run_dr_cases();
+    watchdog_cycles = 40000;
+    fabric_fast();
+    power_on();
+    apb_write(REG_CONTROL, 32'h0);
+    wait_discard_window();
+    case_hit_latency();
+    case_two_lookups_absent();
+    case_merge();
+    case_invalidate_between_misses();
+    case_lookup_during_install();
+    case_bank_during_fills();
+    case_fill_miss_entries();
+    case_cancelled_prefetch();
+    drain(1000);
+    check_counters_after_drain(u_model.lookups_accepted, "dr_cases");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload":       run_workload();
+      "random":         run_random();
+      "reset_core":     run_reset_core();
+      "reset_apb":      run_reset_apb();
+      "reset_jtag":     run_reset_jtag();
+      "reset_all":      run_reset_all();
+      "bist":           run_bist();
+      "apb":            run_apb();
+      "prefetch_flood": run_prefetch_flood();
+      "dr_cases":       run_dr_cases();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (u_model.pending != 0)
+      fail($sformatf("%0d lookups never answered", u_model.pending));
+    finish_run();
+  end
+
+endmodule
