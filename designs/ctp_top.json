@@ -82,12 +82,14 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=7",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_jtag",
       "+test=reset_all",
       "+test=bist",
+      "+test=bist +macro_fault=fakeram7_256x32",
       "+test=apb",
       "+test=prefetch_flood",
       "+test=dr_cases"

@@ -91,8 +91,9 @@ No port accepts a transfer while the logic behind it is in reset:
   cut by ``apb_presetn`` is abandoned by the master, and has taken effect at
   most once. The APB side leaves reset 2 ``apb_pclk`` edges after both resets
   have ended.
-* The TAP leaves reset 2 ``jtag_tck`` edges after ``jtag_trst_n`` and ``rst_n``
-  have both ended.
+* The TAP leaves reset as soon as ``jtag_trst_n`` and ``rst_n`` have both
+  ended, without a ``jtag_tck`` edge, so the first TCK cycle after a reset is
+  a TAP cycle. TMS must be high, or TCK stopped, while a reset ends.
 
 Fabric responses can still be in flight when ``rst_n`` is asserted. After each
 core reset the walker sends no fabric request for 640 cycles (the fabric

@@ -107,6 +107,13 @@ scheme = "qualified"
 from   = ["u_bist_ctrl.fail_q*", "u_bist_ctrl.any_fail_q*"]
 reason = "BIST results static while done is high, captured by the TAP only while the synchronized done selects them"
 
+# IEEE 1149.1 clears the TAP from TRST without a TCK edge
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "jtag_trst_n"]
+to     = ["u_tap.*"]
+reason = "either reset clears every TCK flop at once and releases it while TMS is high or TCK is stopped, when each flop's next state equals its reset value"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "apb_presetn", "jtag_trst_n"]

@@ -5,7 +5,6 @@
 module ctp_reset_ctrl (
   input  logic clk,
   input  logic apb_pclk,
-  input  logic jtag_tck,
   input  logic rst_n,
   input  logic apb_presetn,
   input  logic jtag_trst_n,
@@ -25,7 +24,6 @@ module ctp_reset_ctrl (
   logic presetn_sync_n;
   logic trst_sync_n;
   logic apb_source_n;
-  logic tck_source_n;
   logic core_stage_q;
   logic core_rst_q;
   logic slice_rst_q;
@@ -102,14 +100,10 @@ module ctp_reset_ctrl (
   // ---------------------------------------------------------------------------
   // TCK domain
   // ---------------------------------------------------------------------------
-  // Either reset clears the TAP at once, with jtag_tck stopped
-  assign tck_source_n = jtag_trst_n & rst_n;
-
-  ctp_reset_sync u_tck_sync (
-    .clk       (jtag_tck),
-    .rst_in_n  (tck_source_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (tck_rst_n)
-  );
+  // Either reset clears the TAP at once and releases it without a TCK edge,
+  // so the first TCK cycle after the reset is already a TAP cycle. Release is
+  // safe while TMS is high or TCK is stopped, because every TCK flop's next
+  // state then equals its reset value.
+  assign tck_rst_n = jtag_trst_n & rst_n;
 
 endmodule

@@ -294,7 +294,6 @@ module ctp_top (
   ctp_reset_ctrl u_reset_ctrl (
     .clk              (clk),
     .apb_pclk         (apb_pclk),
-    .jtag_tck         (jtag_tck),
     .rst_n            (rst_n),
     .apb_presetn      (apb_presetn),
     .jtag_trst_n      (jtag_trst_n),

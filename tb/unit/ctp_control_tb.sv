@@ -82,7 +82,6 @@ module ctp_control_tb;
   ctp_reset_ctrl u_reset_ctrl (
     .clk              (clk),
     .apb_pclk         (apb_pclk),
-    .jtag_tck         (jtag_tck),
     .rst_n            (rst_n),
     .apb_presetn      (apb_presetn),
     .jtag_trst_n      (jtag_trst_n),
@@ -94,7 +93,8 @@ module ctp_control_tb;
     .bridge_rst_n     (bridge_rst_n),
     .start_rst_n      (start_rst_n),
     .apb_rst_n        (apb_rst_n),
-    .tck_rst_n        (tck_rst_n)
+    .tck_rst_n        (tck_rst_n),
+    .ports_open       ()
   );
 
   ctp_apb_bridge u_apb_bridge (
