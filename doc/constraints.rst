@@ -191,10 +191,13 @@ X2    Case analysis on the BIST     ``func``,      The select is 0 whenever the 
       select (``QN`` of             ``bist``       open and 1 for a whole BIST run. The      under traffic and checks lookups after
       ``u_march.bist_sel``)                        engine sets it only on a start.           it.
 X3    False path from ``scan_in``   ``func``,      With ``scan_en`` held low the scan flops  Equivalence and the netlist checks
-      (both levels) and to          ``capture``,   take ``D``, so ``scan_in`` reaches no     compare the netlists with ``scan_en``
-      ``scan_out`` (top)            ``bist``       register. Every chain's output is gated   held at 0, which shows that no register
-                                                   by ``scan_en``, which the partition's     or output depends on ``scan_in`` and
-                                                   timing view cannot show at the top.       that ``scan_out`` is 0.
+      (partition) and to            ``capture``,   take ``D``, so ``scan_in`` reaches no     compare the netlists with ``scan_en``
+      ``scan_out`` (top). At the    ``bist``       register. Every chain's output is gated   held at 0, which shows that no register
+      top, ``scan_in`` carries no                  by ``scan_en``, which the partition's     or output depends on ``scan_in`` and
+      delay there and keeps a                      timing view cannot show at the top. The   that ``scan_out`` is 0.
+      one-period bound, hold cut                   top's chain 32 starts on ``apb_pclk``,
+                                                   so its input is an asynchronous one
+                                                   there and keeps a bound.
 X4    ``set_max_delay`` of one      all            The resets assert at once through the     Crossings check, scheme ``reset`` in
       core period from ``rst_n``,                  synchronizers' clears and are released    ``func`` and ``bist``. Bench runs
       ``apb_presetn`` and                          by them. The bound keeps the skew to      ``reset_core``, ``reset_apb``,
@@ -216,8 +219,20 @@ X6    ``set_max_delay`` of one      all            The BIST start request and it
                                                    them.
 X7    Multicycle 8 (setup) and 7    flow files     Free scan controls and scan ports change  Not a sign-off exception. Sign-off times
       (hold) on ``scan_en``,        only           at the shift rate. Eight core cycles      these ports at the real shift period in
-      ``scan_mode``, ``scan_in``                   (9.4 ns) stand in for one 10 ns shift     ``shift``.
-      and ``scan_out``                             cycle.
+      ``scan_in`` and ``scan_out``                 (9.4 ns) stand in for one 10 ns shift     ``shift``.
+                                                   cycle.
+X8    False path from               top flow file  ``scan_mode`` only selects the raw        Not a sign-off exception. Sign-off sets
+      ``scan_mode``                 only           resets into the synchronizers' clears     ``scan_mode`` by case analysis in every
+                                                   and is static in every mode. Timed with   mode.
+                                                   its 4.5 ns budget it met the one-period
+                                                   reset bound at -3.8 ns, and repair
+                                                   spent buffers on a path that never
+                                                   toggles.
+X9    ``set_max_delay`` of 2 ns     all            The L2 ports close straight from the      Bench runs ``reset_core`` and
+      from ``rst_n`` to                            core synchronizer's clear, which the      ``reset_all``, which fail a request
+      ``l2_req_ready``                             specification allows 2 ns, within the     accepted from the second edge after
+                                                   two edges before a partition could take   ``rst_n`` falls.
+                                                   a request in reset.
 ====  ============================  =============  ========================================  ========================================
 
 No exception cuts a path inside one clock in sign-off, apart from X3, whose
@@ -240,7 +255,10 @@ Source registers                                    Into          Scheme
 ``u_bist_ctrl.seen_q``                              ``jtag_tck``  synchronizer ``u_tap.u_acknowledge_sync``
 ``u_bist_ctrl.done_q``                              ``jtag_tck``  synchronizer ``u_tap.u_done_sync``
 ``u_bist_ctrl.fail_q``, ``any_fail_q``              ``jtag_tck``  held, selected by the synchronized done
-``rst_n``, ``apb_presetn``, ``jtag_trst_n``         all three     reset synchronizers in ``u_reset_ctrl``
+``rst_n``, ``apb_presetn``, ``jtag_trst_n``         ``clk``,      reset synchronizers in ``u_reset_ctrl``
+                                                    ``apb_pclk``
+``rst_n``, ``jtag_trst_n``                          ``jtag_tck``  direct asynchronous clear of the TAP,
+                                                                  scheme ``other``
 ==================================================  ============  ==========================================
 
 In ``shift`` and ``capture`` ``scan_mode`` bypasses the reset synchronizers,

@@ -2,9 +2,9 @@
 .. design_review.rst  Faults found in the plan and their fixes
 .. ============================================================================
 
-======================================
+=========================================
 Compression-tag prefetcher: design review
-======================================
+=========================================
 
 1 Scope
 =======
@@ -22,74 +22,115 @@ been run yet.
 
 The findings, their severity, fix and cover are given in the following table.
 Bench runs are runs of the top-level testbench, selected by ``+test=NAME``.
-Model properties are those of the two protocol models (see *Protocol models*).
+Model properties are those of the two protocol models (see *Compression-tag
+prefetcher: protocol models*).
 
-=====  ========  ==============================================  ==============================================  =====================================
-ID     Severity  Failing case                                    Fix                                             Cover
-=====  ========  ==============================================  ==============================================  =====================================
-DR-1   high      A reset of one side of the APB or BIST start    Both halves of every handshake are reset when   Bench runs ``reset_core``,
-                 handshake replays, drops or invents a           either domain resets, through a synchronized    ``reset_apb``, ``reset_jtag``,
-                 transfer (a core reset mid-transfer makes the   copy of the other domain's reset.               ``reset_all`` (reset edge swept over
-                 APB side see a stale acknowledge).              ``apb_pready`` stays low while the core is in   every cycle of an APB transfer).
-                                                                 reset. Minimum reset lengths cover the
-                                                                 synchronizers.
-DR-2   high      BIST started from the TAP runs on the live      A start holds every ``l2_req_ready`` low, stops Bench run ``bist`` (start under
-                 cache, so lookups read March patterns and old   prefetch and drains the walker, fill buffer     traffic, lookups checked after it).
-                 lines hit with tag 0.                           and fabric. The functional state is cleared
-                                                                 after the run, results are kept.
-DR-3   high      Valid and ready with a register at both ends    Credits on every registered link between the    Bench run ``random`` with fabric and
-                 lose transfers when the receiver fills.         top and a partition. A merged fill goes out     fill back-pressure. Model property
-                                                                 only when every target holds a credit.          *credits bounded* (line-fill model).
-DR-4   high      Fill data writes that yield to lookups starve   Data banks interleaved by word. All four banks  Bench run ``dr_cases`` (full-rate
-                 and stop the shared fill bus.                   are written in the L3 slot that the fill's own  lookups on one bank during fills).
-                                                                 tag write leaves empty.                         Pipeline model.
-DR-5   high      A line becomes valid before its data is in the  The valid bit is set in the cycle of the four   Pipeline model property *hit returns
-                 bank, so a hit returns the evicted line's       data writes. A lookup to the line meanwhile     last installed word*. Bench scoreboard
-                 word.                                           misses and waits on its miss entry.             on every run.
-DR-6   high      A request after an invalidate gets data         An invalidate closes the pending entry. The     Line-fill model property *no stale
-                 fetched before the invalidate, within one       walker never merges a miss into a fetch sent    data*. Bench run ``dr_cases`` (both
-                 partition or across partitions.                 before an invalidate of that line.              orders).
-DR-7   high      The throughput floor ignored merged fills and   A demand fill needs no probe, the workload      Bench run ``workload``
-                 the install probe.                              uses disjoint slice streams, and the bench      (``FIGURE lookups_per_kcycle``,
-                                                                 prints installs beside lookups. R2-3 later put  ``FIGURE installs_per_kcycle``).
-                                                                 a probe before every install, which the floor
-                                                                 of two cycles per install already allows.
-DR-8   high      The top's M8 mesh cannot reach the partitions'  Vertical M7 straps over each partition join    Top power grid, ``grid`` and ``ir``
-                 M6 supply pins, since both layers run           its M6 pins to M8, with a V6 cut pitch that     checks. *Open*: the top is not routed
-                 horizontally.                                   meets the spacing rule.                         yet.
-DR-9   high      The 4.5 ns scan and APB budgets cannot close    No test clock mux. ``apb_pclk`` stays a 10 ns   Sign-off timing in all four modes at
-                 against the 1.176 ns clock.                     clock in every mode. Every ``scan_out`` is      both levels. *Open*: placed timing
-                                                                 gated by ``scan_en``.                           only so far.
-DR-10  medium    The prefetch filter drops the prefetch of every Each filter entry holds one bit per partition.  Bench run ``prefetch_flood``.
-                 partition after the first.                      A prefetch is dropped only if its own bit is
-                                                                 set.
-DR-11  medium    ``l2_req_ready`` falls too late when the miss   Ready falls while the free entries or free      Bench run ``dr_cases``
-                 table fills.                                    waiter slots are no more than the requests      (back-to-back misses). Pipeline model.
-                                                                 accepted and not yet decided.
-DR-12  medium    A prefetch refused at the head of a shared      Separate credits and queues for demand misses,  Bench run ``prefetch_flood``.
-                 miss port blocks the demand miss behind it.     prefetches and invalidates.
-DR-13  medium    The aging sweep can overwrite an update, or     Every read of a counter row takes the value of  Pipeline model property *no lost
-                 the other way round.                            any write to that row still in flight.          count*. Counter table unit bench.
-DR-14  medium    The top's macros cannot face the walker in the  Superseded by R2-4: macros stay upright and     Top global-route overflow and
-                 strip when rotated.                             stand in the centre channel.                    placement picture. *Open*.
-R2-1   high      A prefetch in flight installs a line            A prefetch opens a miss entry in the partition, Line-fill model property *no stale
-                 invalidated before it returns, because a        which an invalidate closes like a demand        data*. Bench run ``dr_cases``.
-                 prefetch had no pending entry.                  entry, so its fill installs nothing. The
-                                                                 walker sends a cancel for each prefetch that
-                                                                 it does not fetch.
-R2-2   high      Two fills of one line cannot be told apart, so  The walker holds back a second fetch of a line  Line-fill model. Bench run
-                 an older fill can answer the newer miss.        until the first has been delivered, and each    ``dr_cases`` (both return orders).
-                                                                 fill serves the oldest entry of its line.
-R2-3   high      A demand fill without a probe can put one line  Every install probes the set first. A present  Pipeline model property *one way per
-                 in two ways.                                    line is not installed again.                    line*.
-R2-4   high      Six SRAMs were to be rotated by 90 degrees,     Macros only in R0, R180, MX and MY. The counter Floorplan check script (macro
-                 which a FinFET process does not allow.          table stands upright at the partition's south   orientation).
-                                                                 edge. The filter and fill buffer stand
-                                                                 upright in the centre channel of the top.
-R2-5   high      Fabric responses from before a core reset fill  After each core reset the walker sends no       Bench run ``reset_core`` (fabric
-                 new miss entries.                               request and discards every response for 640     answers old requests across the
-                                                                 cycles.                                         reset).
-R2-6   medium    With TCK stopped, a core reset or power-up can  The TAP and the TCK half of the start           Control unit bench (TCK stopped
-                 start memory BIST, and ``jtag_trst_n`` needs    handshake use asynchronous-clear flops,         around a core reset). Bench run
-                 TCK edges to act.                               cleared by ``jtag_trst_n`` or ``rst_n``.        ``reset_all``.
-=====  ========  ==============================================  ==============================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-1
+     - high
+     - A reset of one side of the APB or BIST start handshake replays, drops or invents a transfer (a core reset mid-transfer makes the APB side see a stale acknowledge).
+     - Both halves of every handshake are reset when either domain resets, through a synchronized copy of the other domain's reset. ``apb_pready`` stays low while the core is in reset. Minimum reset lengths cover the synchronizers.
+     - Bench runs ``reset_core``, ``reset_apb``, ``reset_jtag`` and ``reset_all`` (reset edge swept over every cycle of an APB transfer). Control unit bench (each reset at every offset of an APB write and of the BIST start handshake).
+   * - DR-2
+     - high
+     - BIST started from the TAP runs on the live cache, so lookups read March patterns and old lines hit with tag 0.
+     - A start holds every ``l2_req_ready`` low, stops prefetch and drains the walker, fill buffer and fabric. The functional state is cleared after the run and the results are kept.
+     - Bench runs ``bist`` and ``bist +macro_fault`` (start under traffic, lookups checked after it, an injected fault seen as its fail bit over the TAP and APB).
+   * - DR-3
+     - high
+     - Valid and ready with a register at both ends lose transfers when the receiver fills.
+     - Credits on every registered link between the top and a partition. A merged fill goes out only when every target holds a credit.
+     - Bench runs ``random`` (two seeds, fabric back-pressure). Walker unit bench (fill credit back-pressure, no lost beat). Line-fill model (credits bounded, every line finds a line buffer slot).
+   * - DR-4
+     - high
+     - Fill data writes that yield to lookups starve and stop the shared fill bus.
+     - Data banks interleaved by word. All four banks are written in the L3 slot that the fill's own tag write leaves empty.
+     - Bench run ``dr_cases`` (full-rate lookups on one line's bank during fills). Partition unit bench (896 lookups and 52 installs per 1,000 cycles on one bank). Tag pipeline model.
+   * - DR-5
+     - high
+     - A line becomes valid before its data is in the bank, so a hit returns the evicted line's word.
+     - The valid bit is set in the cycle of the four data writes. A lookup to the line meanwhile misses and waits on its miss entry.
+     - Tag pipeline model (every hit returns the word last installed). Partition unit bench assertion. Bench scoreboard on every run.
+   * - DR-6
+     - high
+     - A request after an invalidate gets data fetched before the invalidate, within one partition or across partitions.
+     - An invalidate closes the pending entry. The walker never merges a miss into a fetch sent before an invalidate of that line.
+     - Line-fill model (no stale data). Bench run ``dr_cases`` (invalidate between two misses, both fabric return orders). Partition unit bench.
+   * - DR-7
+     - high
+     - The throughput floor ignored merged fills and the install probe.
+     - A demand fill needs no probe, the workload uses disjoint slice streams, and the bench prints installs beside lookups. R2-3 later put a probe before every install, which the floor of two cycles per install already allows.
+     - Bench run ``workload``: 3,517 lookups and 218 installs per 1,000 cycles.
+   * - DR-8
+     - high
+     - The top's M8 mesh cannot reach the partitions' M6 supply pins, since both layers run horizontally.
+     - Vertical M7 straps over each partition join its M6 pins to M8, with a V6 cut pitch that meets the spacing rule.
+     - Top power grid check at placement (every shape on VDD and VSS connected). *Open*: sign-off ``grid``, ``ir`` and ``drc`` need the routed top.
+   * - DR-9
+     - high
+     - The 4.5 ns scan and APB budgets cannot close against the 1.176 ns clock.
+     - No test clock mux. ``apb_pclk`` stays a 10 ns clock in every mode. Every ``scan_out`` is gated by ``scan_en``.
+     - Placed timing in all four modes at both levels with each mode's own constraints (``make report-modes``: setup met everywhere). *Open*: sign-off timing on routed layouts.
+   * - DR-10
+     - medium
+     - The prefetch filter drops the prefetch of every partition after the first.
+     - Each filter entry holds one bit per partition. A prefetch is dropped only if its own bit is set.
+     - Bench run ``prefetch_flood``. Walker unit bench (filter partition bits).
+   * - DR-11
+     - medium
+     - ``l2_req_ready`` falls too late when the miss table fills.
+     - Ready falls while the free entries or free waiter slots are no more than the requests accepted and not yet decided.
+     - Bench run ``dr_cases`` (back-to-back misses that fill the entries). Tag pipeline model (a missing lookup always finds an entry and a slot). Partition unit bench.
+   * - DR-12
+     - medium
+     - A prefetch refused at the head of a shared miss port blocks the demand miss behind it.
+     - Separate credits and queues for demand misses, prefetches and invalidates.
+     - Bench run ``prefetch_flood``. Walker unit bench (reserve against a prefetch flood).
+   * - DR-13
+     - medium
+     - The aging sweep can overwrite an update, or the other way round.
+     - Every read of a counter row takes the value of any write to that row still in flight.
+     - Tag pipeline model (no lost count). Counter table unit bench (956 and 1,035 bypasses in each order on the row being swept).
+   * - DR-14
+     - medium
+     - The top's macros cannot face the walker in the strip when rotated.
+     - Superseded by R2-4: the macros stay upright and stand in the centre channel.
+     - Top placement picture and global route (81 overflowed tracks at a 21.6 um strip). *Open*: the top is not yet routed.
+   * - R2-1
+     - high
+     - A prefetch in flight installs a line invalidated before it returns, because a prefetch had no pending entry.
+     - A prefetch opens a miss entry in the partition, which an invalidate closes like a demand entry, so its fill installs nothing. The walker sends a cancel for each prefetch that it does not fetch.
+     - Line-fill model (no stale data, with prefetches). Partition unit bench (prefetch, cancel and a lookup that meets the cancel). The top-level bench does not yet aim an invalidate at a prefetch in flight.
+   * - R2-2
+     - high
+     - Two fills of one line cannot be told apart, so an older fill can answer the newer miss.
+     - The walker holds back a second fetch of a line until the first has been delivered, and each fill serves the oldest entry of its line whose miss was sent.
+     - Line-fill model. Walker unit bench (second fetch held back, fills delivered in order). Bench run ``dr_cases`` (both fabric return orders).
+   * - R2-3
+     - high
+     - A demand fill without a probe can put one line in two ways.
+     - Every install probes the set first. A present line is not installed again.
+     - Tag pipeline model (no line in two ways, counterexample TP-4 without the probe).
+   * - R2-4
+     - high
+     - Six SRAMs were to be rotated by 90 degrees, which a FinFET process does not allow.
+     - Macros only in R0, R180, MX and MY. The counter table stands upright at the partition's south edge. The filter and fill buffer stand upright in the centre channel of the top.
+     - Floorplan check script (macro orientation), seen to fail on a bad input.
+   * - R2-5
+     - high
+     - Fabric responses from before a core reset fill new miss entries.
+     - After each core reset the walker sends no request and discards every response for 640 cycles.
+     - Bench run ``reset_core`` (the fabric model answers old requests across the reset). Walker unit bench (discard window).
+   * - R2-6
+     - medium
+     - With TCK stopped, a core reset or power-up can start memory BIST, and ``jtag_trst_n`` needs TCK edges to act.
+     - The TAP and the TCK half of the start handshake use asynchronous-clear flops, cleared and released by ``jtag_trst_n`` or ``rst_n`` without a TCK edge.
+     - Control unit bench (TCK stopped around a core reset with the TCK half left at 1). Bench run ``reset_jtag`` (first scan after the reset, TCK stopped during it).

@@ -28,17 +28,17 @@ script for 53% utilization.
 The figures before and after are given in the following table. They come
 from ``make slice`` and ``make report-modes``.
 
-==========================  ==============  ==============
-Item                        32 entries (R1) 16 entries (R2)
-==========================  ==============  ==============
-Cells after synthesis       27,798          24,504
-Registers                   5,355           4,688
-Cells placed                n/a             25,797
-Core (um)                   149.0 x 103.7   146.0 x 105.8
-Utilization                 54.0%           53.9%
-Setup WNS, func (ps)        +35             +31.2
-SLVT share, placed          0.6%            0.4%
-==========================  ==============  ==============
+==========================  ===============  ===============
+Item                        32 entries (R1)  16 entries (R2)
+==========================  ===============  ===============
+Cells after synthesis       27,798           24,504
+Registers                   5,355            4,688
+Cells placed                n/a              25,797
+Core (um)                   149.0 x 103.7    146.0 x 105.8
+Utilization                 54.0%            53.9%
+Setup WNS, func (ps)        +35              +31.2
+SLVT share, placed          0.6%             0.4%
+==========================  ===============  ===============
 
 Lines from the synthesis log of R2::
 
