@@ -13,7 +13,8 @@ STAMP     := python3 scripts/stamp.py
 FLOW_ENV   = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_REPORTS=$(BUILD)/$(1)/reports \
              LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(2)" \
              TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" \
-             RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT)
+             RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT) \
+             FAST_LIB_FILES="$(LIB_FILES_fast)" RC_RULES=$(RC_RULES)
 
 # A stage reruns when the digest of its inputs differs from its stamp:
 # $(1) stamp, $(2) outputs, $(3) inputs, $(4) command
@@ -24,7 +25,7 @@ define stage
 	    { echo "$(1) failed, see $(basename $(1)).log"; tail -5 $(basename $(1)).log; exit 1; }; }
 endef
 
-.PHONY: all slice top ci ci-all ci-flow ci-flow-bad check-floorplan check-floorplan-bad pictures bench-top bench-slice early-slice early-top FORCE
+.PHONY: all slice slice-placed top ci ci-all ci-flow ci-flow-bad check-floorplan check-floorplan-bad pictures bench-top bench-slice early-slice early-top FORCE
 all: slice top
 
 # ============================================================================
@@ -41,7 +42,8 @@ SLICE_ENV    = $(call FLOW_ENV,ctp_slice,$(call macro_libs,$(SLICE_MACROS)),$(ca
                FLOW_NETLIST=$(SLICE)/synth/ctp_slice.v
 SLICE_FLOW  := flow/common.tcl flow/ctp_slice/settings.tcl
 
-slice: $(SLICE)/8_abstract.stamp
+slice: $(SLICE)/14_abstract.stamp
+slice-placed: $(SLICE)/7_detail.stamp
 
 $(SLICE)/rtl.f: FORCE
 	@mkdir -p $(dir $@)
@@ -76,13 +78,38 @@ $(SLICE)/6_scan_stitch.stamp: $(SLICE)/5_global.stamp FORCE
 $(SLICE)/7_detail.stamp: $(SLICE)/6_scan_stitch.stamp FORCE
 	$(call slice_stage,7_detail,$(SLICE)/6_scan_stitch.odb flow/place_detail.tcl,flow/place_detail.tcl)
 
+$(SLICE)/8_clock.stamp: $(SLICE)/7_detail.stamp FORCE
+	$(call slice_stage,8_clock,$(SLICE)/7_detail.odb flow/clock_tree.tcl,flow/clock_tree.tcl)
+
+$(SLICE)/9_route_global.stamp: $(SLICE)/8_clock.stamp FORCE
+	$(call slice_stage,9_route_global,$(SLICE)/8_clock.odb flow/route_global.tcl,flow/route_global.tcl)
+
+$(SLICE)/10_route_detail.stamp: $(SLICE)/9_route_global.stamp FORCE
+	$(call slice_stage,10_route_detail,$(SLICE)/9_route_global.odb flow/route_detail.tcl,flow/route_detail.tcl)
+
+$(SLICE)/11_route_eco.stamp: $(SLICE)/10_route_detail.stamp FORCE
+	$(call slice_stage,11_route_eco,$(SLICE)/10_route_detail.odb flow/route_eco.tcl,flow/route_eco.tcl)
+
+$(SLICE)/12_fill.stamp: $(SLICE)/11_route_eco.stamp FORCE
+	$(call stage,$@,$(SLICE)/12_fill.odb $(SLICE)/final.odb $(SLICE)/final.def,$(SLICE)/11_route_eco.odb flow/fill.tcl $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
+	  env $(SLICE_ENV) $(PNR_RUN) flow/fill.tcl > $(SLICE)/12_fill.log 2>&1)
+
+# The fake SRAMs have no layout in the kit, so their cells stay empty.
+STREAM_RUN = klayout -zz -r flow/stream_gds.py -rd layer_map=$(LAYER_MAP) -rd "cell_gds=$(CELL_GDS)" -rd "empty_cells=fakeram*"
+
+$(SLICE)/13_gds.stamp: $(SLICE)/12_fill.stamp FORCE
+	$(call stage,$@,$(SLICE)/final.gds,$(SLICE)/final.def flow/stream_gds.py $(LAYER_MAP) $(CELL_GDS),\
+	  $(STREAM_RUN) -rd def_file=$(SLICE)/final.def -rd gds_file=$(SLICE)/final.gds \
+	    -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS))" > $(SLICE)/13_gds.log 2>&1)
+
+# Views of the routed partition for the top, one session for each corner
 SLICE_CORNER_VIEWS := $(foreach corner,slow typical fast,$(SLICE)/ctp_slice_$(corner).lib)
 
-$(SLICE)/8_abstract.stamp: $(SLICE)/7_detail.stamp FORCE
-	$(call stage,$@,$(SLICE)/ctp_slice.lef $(SLICE_CORNER_VIEWS),$(SLICE)/7_detail.odb flow/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
-	  env $(SLICE_ENV) FLOW_CORNER=slow $(PNR_RUN) flow/abstract.tcl > $(SLICE)/8_abstract.log 2>&1 && \
-	  env $(SLICE_ENV) FLOW_CORNER=typical LIB_FILES="$(LIB_FILES_typical)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/8_abstract.log 2>&1 && \
-	  env $(SLICE_ENV) FLOW_CORNER=fast LIB_FILES="$(LIB_FILES_fast)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/8_abstract.log 2>&1)
+$(SLICE)/14_abstract.stamp: $(SLICE)/13_gds.stamp FORCE
+	$(call stage,$@,$(SLICE)/ctp_slice.lef $(SLICE_CORNER_VIEWS),$(SLICE)/final.odb flow/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
+	  env $(SLICE_ENV) FLOW_CORNER=slow $(PNR_RUN) flow/abstract.tcl > $(SLICE)/14_abstract.log 2>&1 && \
+	  env $(SLICE_ENV) FLOW_CORNER=typical LIB_FILES="$(LIB_FILES_typical)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/14_abstract.log 2>&1 && \
+	  env $(SLICE_ENV) FLOW_CORNER=fast LIB_FILES="$(LIB_FILES_fast)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/14_abstract.log 2>&1)
 
 FORCE:
 

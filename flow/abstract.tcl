@@ -10,9 +10,9 @@ source [file join [file dirname [info script]] common.tcl]
 # every arc.
 set corner $::env(FLOW_CORNER)
 set ::env(FLOW_SDC) $::env(VIEWS_SDC)
-load_stage 7_detail
-
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage final
+extract_routed
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $result_dir/$level.lef
 }

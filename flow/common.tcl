@@ -20,6 +20,18 @@ proc read_libraries {} {
   }
 }
 
+# Setup is closed at the slow corner and hold at both. The SRAMs have a
+# typical view alone, which stands in at either corner.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -38,10 +50,17 @@ proc read_constraints {} {
     }
   }
   source $::env(RC_SCRIPT)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
-proc load_stage {name} {
-  read_libraries
+proc load_stage {name {corners single}} {
+  if {$corners eq "both"} {
+    read_corner_libraries
+  } else {
+    read_libraries
+  }
   read_db $::result_dir/$name.odb
   read_constraints
   set_dont_use $::dont_use_cells
@@ -64,4 +83,57 @@ proc report_to {name script} {
 
 proc is_supply {term} {
   expr {[$term getSigType] in {POWER GROUND}}
+}
+
+# Worst and total negative slack of setup and hold at each corner, in ps
+proc report_corner_slack {name} {
+  set summary [open $::report_dir/$name w]
+  puts $summary [format "%-6s %10s %12s %10s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set figures {}
+    foreach side {max min} {
+      with_output_to_variable text {
+        report_checks -path_delay $side -corner $corner -format end -group_path_count 100000 -endpoint_path_count 1
+      }
+      set worst 1e9
+      set total 0.0
+      foreach line [split $text "\n"] {
+        if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
+          set worst [expr {min($worst, $slack)}]
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+          }
+        }
+      }
+      lappend figures $worst $total
+    }
+    puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f" $corner {*}$figures]
+  }
+  close $summary
+}
+
+# Extracted parasitics for both corners, then setup, hold and limits
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  set spef $::result_dir/extracted_[pid].spef
+  write_spef $spef
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+  file delete $spef
+}
+
+proc report_routed_timing {name} {
+  extract_routed
+  report_corner_slack ${name}_slack.rpt
+  report_to ${name}_timing.rpt {report_checks -path_delay max -group_path_count 10 -format full -fields {fanout cap slew}}
+  report_to ${name}_hold.rpt   {report_checks -path_delay min -group_path_count 10 -format full -fields {fanout cap slew}}
+  report_to ${name}_checks.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  report_to ${name}_area.rpt   {report_design_area}
+  report_to ${name}_skew.rpt   {report_clock_skew}
 }

@@ -31,3 +31,6 @@ macro_lefs    = $(foreach m,$(1),$(LEF_DIR)/$(m).lef)
 
 RC_SCRIPT    := $(PLATFORM_DIR)/setRC.tcl
 TRACKS_SCRIPT := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RC_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+LAYER_MAP    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

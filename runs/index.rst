@@ -12,9 +12,11 @@ Compression-tag prefetcher: run table
 Every run of the flow that decided something is listed in the following
 table, newest last. Timing is setup at SS (0.63 V, 100 C) with 5% OCV and
 35 ps uncertainty in the functional mode, with ideal clocks and placement
-parasitics unless the stage says otherwise. Hold is before hold repair. Area
-is the placed standard-cell area. DRC is not counted before detailed routing,
-which no run has reached yet.
+parasitics unless the stage says otherwise. Hold is before hold repair at
+placement, and the worst of SS and FF after it. Area is the placed
+standard-cell area. DRC is not counted before detailed routing. Routed runs
+give sign-off's slack on extracted wires with the built tree, except R8, which
+gives the flow's own.
 
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 Run    Level        Stage       WNS (ps)   TNS (ps)  Hold      Overflow   DRC    Area (um2)   Record
@@ -25,6 +27,9 @@ R3     ctp_top      global rt.  -239.8     n/a       n/a       284        n/a   
 R4     ctp_top      global rt.  -129.4     -3,630    n/a       81         n/a    n/a          *Top strip height*
 R5     ctp_top      global rt.  +106.4     n/a       n/a       n/a        n/a    n/a          *Walker pipelining*
 R6     ctp_top      placement   +31.5      0         -6.2      n/a        n/a    2,926        *Mode timing at placement*
+R7     ctp_slice    det. route  +124.1     0         +3.7      0          0      7,828        *Partition routed to GDS*
+R8     ctp_slice    det. route  +120.2     0         +9.2      0          0      7,855        *Partition routed to GDS*
+R9     ctp_slice    det. route  +76.2      0         +11.3     0          0      7,858        *Partition routed to GDS*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as

@@ -66,9 +66,36 @@ proc scan_twin {master} {
 set place_density         0.62
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_wire_layer      M5
+set clock_buffers         {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer     BUFx16f_ASAP7_75t_R
+set macro_clock_buffer    BUFx12f_ASAP7_75t_R
+set clock_max_skew        25
+set setup_margin          15
+set hold_margin           10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set clock_layers          M4-M6
+set layer_adjustment      0.25
+set route_threads         8
+# Fill goes in after routing, so the decap cells, whose M1 shapes the router
+# has not seen, stay out.
+set filler_cells          {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                           FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-set m5_strap_pitch        5.4
+# Sign-off's drop check feeds each SRAM at one point of its M4 rails, so the
+# drop sits in the few V4 cuts beside it. M5 straps at half the M6 pitch and
+# nearly twice the width give about four times the cuts.
+set m5_strap_pitch        2.7
+set m5_strap_width        0.216
 set m6_strap_pitch        5.4
 
 proc scan_excluded {name} {

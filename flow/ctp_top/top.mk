@@ -30,7 +30,7 @@ $(TOP)/rtl.f: FORCE
 # ----------------------------------------------------------------------------
 
 # The partitions stay black boxes, timed by the view of the placed partition.
-$(TOP)/1_synth.stamp: $(TOP)/rtl.f $(SLICE)/8_abstract.stamp FORCE
+$(TOP)/1_synth.stamp: $(TOP)/rtl.f $(SLICE)/14_abstract.stamp FORCE
 	$(call stage,$@,$(TOP)/synth/ctp_top.v,$(TOP_RTL) $(TOP)/rtl.f $(SYNTH_TOP_SDC) $(TOP_SDCS) $(SLICE_VIEWS) $(SYNTH_SCRIPT) flow/platform.mk,\
 	  env SYNTH_TOP=ctp_top SYNTH_FILES=$(TOP)/rtl.f SYNTH_SDC=$(SYNTH_TOP_SDC) SYNTH_OUT=$(TOP)/synth SYNTH_BLACKBOXES=ctp_slice \
 	      LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(TOP_LIBS)" \
