@@ -70,10 +70,31 @@ fetches with different versions both meet that rule, either is accepted,
 which the specification allows (section 4.2, "newest fetch" read as any
 fetch sent after the invalidate).
 
-2.2 Checks on every run
+2.2 Prefetch rules
+------------------
+
+The model counts every accepted lookup per slice. The sampler takes every
+fourth lookup of the slice, whatever its region, and its phase after a reset
+is not stated, so the model keeps the sample counts of each counter index for
+each of the four phases. The counts start again at each core reset and at the
+end of each BIST run, when the counter table is cleared. The bench tells the
+model every value written to ``HOT_THRESHOLD``, and the lowest value of the
+run is used, because a write cut by a reset may still land.
+
+A fabric request for a line that no slice has looked up is taken as a
+prefetch. It is legal only when, on some slice and in some phase, the region
+of the line was sampled itself and its counter index has taken at least
+``HOT_THRESHOLD`` samples (at least one for a threshold of 0). Regions that
+share a counter index through the hash are counted together, as the counter
+table does.
+
+2.3 Checks on every run
 -----------------------
 
-The model checks the rules given in the following table on every run.
+The model checks the rules given in the following table on every run. The
+sections named are those of *Compression-tag prefetcher: ports and
+registers*, and those marked "spec." are of *Compression-tag prefetcher:
+specification*.
 
 ==============================================================  ==================
 Rule                                                            Specification
@@ -82,6 +103,8 @@ Each lookup gets exactly one response with its ID on its        section 4.1, 4.2
 slice. A response to an invalidate or an unknown ID fails.
 The tag word is legal as in 2.1.                                section 4.2
 No second fetch of a line while one is in flight.               section 4.4
+A fetch of a line that no slice looked up is a prefetch of a     spec. 2.1, 2.4
+region that the rules of 2.2 make hot.
 No request ID reused before its four beats are accepted.        section 5
 ``l2_req_ready`` low on every edge while ``rst_n`` is low, and  section 2
 no request accepted within 5 edges after it rises.
@@ -138,19 +161,35 @@ Run                   Checks                                                    
 ``bist``              Start from the TAP during traffic, second start ignored,    DR-2        BIST start during traffic
                       ports closed, status over TAP and APB, done within
                       10,000 cycles, all pass, results kept, lookups after
-                      the run fetched anew.
+                      the run fetched anew. Then a second run in the same
+                      simulation: running after its start, fail bits 0 until
+                      done, the same results, two runs seen at the ports.
 ``bist`` with         Fault in ``fakeram7_256x32``: exactly bit 36 over APB and   DR-2
-fault                 the TAP, any-fail set.
+fault                 the TAP, any-fail set, in both runs.
 ``apb``               Every register: reset value, read and write of each         DR-1
                       field, low address bits ignored, read-only registers,
                       six unmapped addresses with ``pslverr``, counters
                       counted and cleared, ``WALKER_FREE`` with one held
                       fetch, ``CONTROL.hold``.
-``prefetch_flood``    Four hot regions in two to four slices each, threshold 2,   DR-10,      Demand miss against prefetches,
-                      no aging in the run, cold demand misses at one in eight.    DR-12       prefetch of a region already fetched
-                      Lines 2 to 7 of each hot region fetched at least once
-                      and at most once per hot slice; every demand answered.
-``dr_cases``          Directed cases given in the following table.                DR-4,       see below
+``prefetch_flood``    Threshold 2, four hot regions per slice: four regions       DR-10,      Demand miss against prefetches,
+                      shared by two to four slices, each with one slice that      DR-12       prefetch of a region already fetched
+                      joins 1,500 cycles late, and one region per slice alone.
+                      Cold demand misses at one in eight, on regions that share
+                      no counter with a hot one. First one aging period (no
+                      aging): lines 2 to 7 of each hot region fetched at least
+                      once and at most once per hot slice, and afterwards held
+                      by every slice where the region was hot (a lookup hits in
+                      5 cycles). Then ``AGE_INTERVAL`` 8 (periods of 2,048
+                      cycles) at 40% load without cold misses: in four periods,
+                      counted from two periods after the change, each
+                      single-slice region is fetched again (some line of it at
+                      least twice) and no line more than five times. Last,
+                      6,000 cycles on 24 regions per slice at skewed rates,
+                      no aging, threshold 6, only line 0 looked up, so that
+                      regions pass each other through the ranker and every
+                      other fetch is checked by the rule of 2.2.
+``dr_cases``          Directed cases given in the following table, on every       DR-4,       see below
+                      slice.
                                                                                   DR-5,
                                                                                   DR-6,
                                                                                   DR-11
@@ -162,23 +201,36 @@ order given in the following table.
 ====================================  ===================================================================
 Case                                  Check
 ====================================  ===================================================================
-Hit latency                           A hit is answered 5 edges after it is accepted, four hits to one
-                                      line in order; ``EVT_LOOKUPS``, ``EVT_HITS``, ``EVT_INSTALLS`` exact.
-Two lookups to one absent line        One fetch, both answered.
-Merge across slices                   Four slices miss one line held by the fabric: one fetch.
-Invalidate between two misses         First fetch held past the invalidate and the second misses: no
+Set sweep                             On each slice at once, from an empty cache: every way of every set
+                                      filled, all 256 lines invalidated and looked up again (a stale hit
+                                      fails on its data), then each set takes four more lines in turn,
+                                      each looked up 20 times back to back so that lookups meet its
+                                      install. The line used just before each install must still hit in
+                                      5 cycles, since no pseudo-LRU choice evicts the most recently used
+                                      way.
+Hit latency                           On each slice: a hit is answered 5 edges after it is accepted, four
+                                      hits to one line in order; ``EVT_LOOKUPS``, ``EVT_HITS``,
+                                      ``EVT_INSTALLS`` exact (cleared before each slice).
+Two lookups to one absent line        On each slice: one fetch, both answered.
+Merge across slices                   Four slices miss 12 lines held by the fabric, so that merges land on
+                                      many walker entries: one fetch per line.
+Invalidate between two misses         Four times, with the slice roles rotated. First fetch held past
+                                      the invalidate and the second misses: no
                                       second fetch while the first is in flight, later lookups answered
                                       from the second. Then the invalidate swept over the first fill's
                                       return in 3-cycle steps, an invalidate of a present line (exactly
                                       two fetches), and invalidate and lookup on two slices in one cycle.
-Lookup during install                 A fifth line installed into a full set among full-rate lookups to
-                                      all five lines (DR-5, lookup against a fill in the same set).
+Lookup during install                 On each slice: a fifth line installed into a full set among
+                                      full-rate lookups to all five lines (DR-5, lookup against a fill in
+                                      the same set).
 Bank at full rate during fills        Each slice streams word 0 of a present line with a miss in every
                                       16 requests; every miss answered within 600 cycles (DR-4).
-Miss entries and waiter slots full    40 back-to-back misses on one slice, 40 lookups to one held line
-                                      on another: all answered, one fetch for the held line (DR-11).
-Cancelled prefetch with waiters       Prefetch on, threshold 1: a hot region is fetched, invalidated,
-                                      and looked up again; every lookup answered from a new fetch.
+Miss entries and waiter slots full    For each slice, 40 back-to-back misses on it and 40 lookups to one
+                                      held line on the next: all answered, one fetch for the held line
+                                      (DR-11).
+Cancelled prefetch with waiters       On each slice, prefetch on, threshold 1: a hot region is fetched,
+                                      invalidated, and looked up again; every lookup answered from a new
+                                      fetch.
 ====================================  ===================================================================
 
 The sign-off configuration runs the bench with the following plusargs:
@@ -186,8 +238,24 @@ The sign-off configuration runs the bench with the following plusargs:
 ``+test=reset_core``,
 ``+test=reset_apb``, ``+test=reset_jtag``, ``+test=reset_all``, ``+test=bist``,
 ``+test=bist +macro_fault=fakeram7_256x32``, ``+test=apb``,
-``+test=prefetch_flood`` and ``+test=dr_cases``. All twelve take about 4 s
-in Verilator.
+``+test=prefetch_flood`` and ``+test=dr_cases``. Their lengths and times in
+Verilator are given in the following table.
+
+======================================  ===============  ===========
+Run                                     Cycles           Time
+======================================  ===============  ===========
+``workload``                            5,545            0.3 s
+``random``, seed 1 and seed 7           7,067, 6,582     0.4 s each
+``reset_core``                          4,099            0.2 s
+``reset_apb``                           2,925            0.2 s
+``reset_jtag``                          11,454           0.7 s
+``reset_all``                           18,356           1.0 s
+``bist``, without and with fault        17,495, 17,375   1.1 s, 1.0 s
+``apb``                                 4,567            0.3 s
+``prefetch_flood``                      25,145           1.5 s
+``dr_cases``                            49,720           2.8 s
+All twelve                                               about 10 s
+======================================  ===============  ===========
 
 4 Readings of the specification
 ===============================
@@ -210,7 +278,25 @@ Write cut by a reset                        Either the old or the new value is a
                                             core reset may return the old or the reset value.
 Unused register bits                        Read as 0. Writes to read-only registers change nothing and
                                             return no ``pslverr``.
-Aging period of the filter                  ``AGE_INTERVAL`` of 0xFFFF keeps the run inside one period.
+Aging period of the filter                  ``AGE_INTERVAL`` of 0xFFFF keeps a run inside one period. The
+                                            filter's epoch and the sweep's pass have the same length, but
+                                            their phase is not stated. A line that the ranker sends again
+                                            before the epoch advances is dropped and not sent again until the
+                                            next pass, so a region that stays hot is only required to be
+                                            fetched again as a whole, not line by line.
+Sampling                                    Every fourth accepted lookup of a slice, of any region, with the
+                                            phase after a reset unknown (section 2.2).
+Prefetch progress under load                No time is stated within which a hot region is prefetched, and
+                                            prefetches wait while the walker has no more than
+                                            ``DEMAND_RESERVE`` entries free. Prefetch results are checked
+                                            only after the traffic has stopped and the fabric is quiet.
+Choice of victim                            The form of the pseudo-LRU is not stated. The bench relies only
+                                            on an invalid way being taken first and on the most recently used
+                                            way never being the victim.
+Order of fabric requests                    The specification states round robin for miss messages across
+                                            partitions and for the fill bus, neither of which shows as an
+                                            order at the ports, and no order among walker entries waiting for
+                                            the fabric. No order or fairness of fabric requests is checked.
 ==========================================  =================================================================
 
 5 Not checked
@@ -225,4 +311,59 @@ ports do not show; fill and miss credits inside the block (DR-3), which are
 covered only through lost responses; the aging sweep against counter updates
 (DR-13); scan, and the budgets and floorplan findings (DR-8, DR-9, DR-14),
 which belong to the sign-off checks; the ``+macro_fault`` mapping for macros
-other than the filter, and for instance paths below a partition.
+other than the filter, and for instance paths below a partition; the exact
+counts of the counter table and the exact order of the ranker, which depend
+on the sampling phase and the sweep position; an invalidate placed in the one
+request slot between an install's probe and its tag write.
+
+6 Mutation results
+==================
+
+The sign-off mutation check draws 30 mutants over all modules and 20 in
+control logic. The figures before and after the runs of this document are
+given in the following table.
+
+==============  ==========  ==========  =========
+Draw            Before      After       Required
+==============  ==========  ==========  =========
+All modules     25 of 30    28 of 30    26
+Control logic   7 of 20     13 of 20    14
+==============  ==========  ==========  =========
+
+The control draw stays one short of its bar. The survivors that remain are
+given in the following table with the reason why no run catches them.
+
+=========  ==============================================  =========================================================
+Mutant     Change                                          Reason
+=========  ==============================================  =========================================================
+1          Counter bypass lost in partition 3              Used only when an update reads a row one cycle after the
+                                                           sweep read it. The count then misses one halving. The
+                                                           sweep position is not seen at the ports, so the count
+                                                           that the table should hold is not known.
+5          Upper and lower pick of the fabric port's       No order among walker entries waiting for the fabric is
+           round robin swapped                             stated (section 4).
+90         Pseudo-LRU bits of partition 2 not reset        Cannot change the ports. A set is full only after each of
+                                                           its ways has been installed since the reset, and those
+                                                           installs write all three bits.
+91         March address order of partition 2 reversed     The macro models hold no coupling faults, so March C-
+                                                           gives the same result in either order, and the run length
+                                                           is set by the slowest engine.
+92, 104    Valid bit of one way of one set not cleared     Seen only when an invalidate takes the one request slot
+           at the tag write (partitions 3 and 0)           between the probe and the tag write of an install into
+                                                           that way, so that the install is dropped after the tag is
+                                                           written. No run places it there for every way and set.
+93         Core-side copy of ``jtag_trst_n`` not cleared   The clear of the core half of the BIST start handshake
+           at once                                         comes one ``clk`` edge late, while the request
+                                                           synchronizer needs two edges to see the TCK half cleared.
+                                                           No start is made or lost.
+101, 109   Ranker entries 13 and 15 take a count or a      Only an entry deep in the list is disturbed, and no run
+           region on the wrong move (partitions 0 and 2)   showed a prefetch that the rule of 2.2 forbids or a hot
+                                                           region that was not fetched.
+=========  ==============================================  =========================================================
+
+The first ``prefetch_flood`` run with aging showed one effect of the open
+phase between the filter's epoch and the sweep's pass. Line 2 of the region
+hot in partition 3 alone was not fetched in any of the four counted periods,
+while lines 3 to 7 were fetched four times each. The first lines that the
+ranker sends after each pass reach the filter before its epoch advances, are
+dropped, and are not sent again in that pass.

@@ -100,3 +100,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "latch"
 names  = ["*lockup*"]
 reason = "negative-level lockup latches end every scan chain of the partition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["l2_req_data[0]", "l2_req_data[1]", "l2_req_data[2]", "l2_req_data[3]",
+          "l2_req_data[4]", "l2_req_data[5]", "l2_req_data[6]", "l2_req_data[7]",
+          "l2_req_data[8]", "l2_req_data[9]", "l2_req_data[10]", "l2_req_data[47]",
+          "l2_req_data[57]", "l2_req_data[58]", "l2_req_data[59]", "l2_req_data[60]",
+          "l2_req_data[61]", "l2_req_data[62]", "l2_req_data[63]",
+          "scan_mode"]
+reason = "the request's reserved bits and the byte offset below the 2 KB tag word carry nothing the partition needs, and its resets are synchronous, so scan_mode has no synchronizer to bypass here"

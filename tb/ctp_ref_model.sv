@@ -197,6 +197,15 @@ module ctp_ref_model (
   longint       inv_cycle   [logic [35:0]];
   longint       epoch_cycle;
 
+  // Lookups seen per slice, for the prefetch rules. The sampler's phase is
+  // not known, so samples are counted for each of the four phases.
+  longint       slice_lookups  [4];
+  int           phase_samples  [4][4][2048];
+  bit           phase_region   [4][4][logic [30:0]];
+  bit           line_seen      [logic [33:0]];
+  int           hot_floor;
+  longint       prefetch_fetches;
+
   // Statistics
   longint lookups_accepted;
   longint invalidates_accepted;
@@ -238,6 +247,10 @@ module ctp_ref_model (
     bist_open_cycle = -1;
     bist_closed_at = -1;
     bist_runs = 0;
+    hot_floor = 16;
+    prefetch_fetches = 0;
+    for (int s = 0; s < 4; s++)
+      slice_lookups[s] = 0;
     for (int i = 0; i < 32; i++) begin
       id_fetch[i] = -1;
       id_beats[i] = 0;
@@ -289,9 +302,62 @@ module ctp_ref_model (
         line_version[line] = 1;
   endfunction
 
+  // Counters start from zero after a reset or a BIST run
   function automatic void start_epoch();
     epoch_cycle = cycle;
     bump_all_versions();
+    for (int s = 0; s < 4; s++)
+      for (int phase = 0; phase < 4; phase++) begin
+        phase_region[s][phase].delete();
+        for (int i = 0; i < 2048; i++)
+          phase_samples[s][phase][i] = 0;
+      end
+  endfunction
+
+  // ==========================================================================
+  // Prefetch rules
+  // ==========================================================================
+
+  // The bench calls this before every write of HOT_THRESHOLD. The lowest
+  // value of the run is kept, because a write cut by a reset may still land.
+  function automatic void note_threshold(logic [7:0] value);
+    if (int'(value) < hot_floor)
+      hot_floor = int'(value);
+  endfunction
+
+  function automatic logic [10:0] counter_index(logic [30:0] region);
+    return region[10:0] ^ region[21:11] ^ {2'b00, region[30:22]};
+  endfunction
+
+  // A ranked region was sampled itself, and its counter, shared with every
+  // region of the same index, has taken at least HOT_THRESHOLD samples.
+  function automatic bit region_may_be_hot(logic [30:0] region);
+    int needed;
+    needed = (hot_floor < 1) ? 1 : hot_floor;
+    for (int s = 0; s < 4; s++)
+      for (int phase = 0; phase < 4; phase++)
+        if (phase_region[s][phase].exists(region) && phase_samples[s][phase][counter_index(region)] >= needed)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int most_samples(int s, logic [30:0] region);
+    int most;
+    most = 0;
+    for (int phase = 0; phase < 4; phase++)
+      if (phase_samples[s][phase][counter_index(region)] > most)
+        most = phase_samples[s][phase][counter_index(region)];
+    return most;
+  endfunction
+
+  function automatic int fetches_between(logic [33:0] line, longint first, longint last);
+    int count;
+    count = 0;
+    if (fetches_of_line.exists(line))
+      foreach (fetches_of_line[line][k])
+        if (fetch_req[fetches_of_line[line][k]] >= first && fetch_req[fetches_of_line[line][k]] <= last)
+          count++;
+    return count;
   endfunction
 
   // ==========================================================================
@@ -367,6 +433,10 @@ module ctp_ref_model (
     last_accept[s][id] = cycle;
     pending++;
     lookups_accepted++;
+    phase_samples[s][slice_lookups[s] % 4][counter_index(line[33:3])]++;
+    phase_region[s][slice_lookups[s] % 4][line[33:3]] = 1'b1;
+    slice_lookups[s]++;
+    line_seen[line] = 1'b1;
   endfunction
 
   function automatic void drop_pending();
@@ -391,6 +461,8 @@ module ctp_ref_model (
       rst_low_edges++;
       if (rst_low_edges == 4)
         drop_pending();
+      for (int s = 0; s < 4; s++)
+        slice_lookups[s] = 0;
     end else begin
       if (rst_low_edges > 0) begin
         rst_rise_cycle = cycle;
@@ -483,6 +555,13 @@ module ctp_ref_model (
           fail($sformatf("fabric request reuses ID %0d before its four beats were accepted", fab_req_id));
         if (line_in_flight.exists(line) && line_in_flight[line] > 0)
           fail($sformatf("second fetch of line %h sent while an earlier one is in flight", line));
+        if (!line_seen.exists(line)) begin
+          prefetch_fetches++;
+          if (!region_may_be_hot(line[33:3]))
+            fail($sformatf("fetch of line %h, which no slice looked up, in region %h that no slice made hot (threshold %0d, samples at most %0d %0d %0d %0d)",
+                           line, line[33:3], hot_floor, most_samples(0, line[33:3]), most_samples(1, line[33:3]),
+                           most_samples(2, line[33:3]), most_samples(3, line[33:3])));
+        end
         f = fetch_line.size();
         fetch_line.push_back(line);
         fetch_version.push_back(version_of(line));

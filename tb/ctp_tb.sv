@@ -246,13 +246,17 @@ module ctp_tb;
     l2_req_data = '0;
   end
 
+  bit id_queued [4][256];
+
   function automatic logic [7:0] allocate_id(int s);
     logic [7:0] id;
     for (int tries = 0; tries < 256; tries++) begin
       id = next_id[s];
       next_id[s] = next_id[s] + 1;
-      if (!u_model.is_pending(s, id))
+      if (!u_model.is_pending(s, id) && !id_queued[s][id]) begin
+        id_queued[s][id] = 1;
         return id;
+      end
     end
     fail($sformatf("no free request ID on slice %0d", s));
     return id;
@@ -288,8 +292,10 @@ module ctp_tb;
 
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (slot_busy[s] && l2_req_valid[s] === 1'b1 && l2_req_ready[s] === 1'b1)
+      if (slot_busy[s] && l2_req_valid[s] === 1'b1 && l2_req_ready[s] === 1'b1) begin
         slot_busy[s] = 0;
+        id_queued[s][slot[s].id] = 0;
+      end
       if (!slot_busy[s] && slice_queue[s].size() > 0 && urange(0, 99) >= idle_percent[s]) begin
         slot[s] = slice_queue[s].pop_front();
         slot_busy[s] = 1;
@@ -321,6 +327,32 @@ module ctp_tb;
                      u_model.pending, slice_queue[0].size() + slice_queue[1].size()
                      + slice_queue[2].size() + slice_queue[3].size(), timeout));
     repeat (8) @(posedge clk);
+  endtask
+
+  function automatic int slice_pending(int s);
+    int count;
+    count = 0;
+    for (int i = 0; i < 256; i++)
+      count += u_model.pend_valid[s][i];
+    return count;
+  endfunction
+
+  task automatic drain_slice(int s, int timeout);
+    int waited;
+    waited = 0;
+    while ((slot_busy[s] || slice_queue[s].size() != 0 || slice_pending(s) != 0) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= timeout)
+      fail($sformatf("drain of slice %0d: %0d lookups unanswered and %0d requests unsent after %0d cycles",
+                     s, slice_pending(s), slice_queue[s].size(), timeout));
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_queue_below(int s, int size);
+    while (slice_queue[s].size() >= size)
+      @(posedge clk);
   endtask
 
   task automatic wait_answer(int s, logic [7:0] id, longint since, int timeout);
@@ -531,6 +563,8 @@ module ctp_tb;
     rdata = '0;
     slverr = 0;
     apb_edges = 0;
+    if (write && {addr[11:2], 2'b00} == REG_HOT_THRESHOLD)
+      u_model.note_threshold(wdata[7:0]);
     if (!start_now)
       @(negedge apb_pclk);
     apb_psel = 1'b1;
@@ -1327,7 +1361,7 @@ module ctp_tb;
     logic [39:0] tap_status;
     longint start_cycle;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     fault_macro = "";
     fault_path = "";
     void'($value$plusargs("macro_fault=%s", fault_macro));
@@ -1390,6 +1424,32 @@ module ctp_tb;
     apb_read(REG_BIST_STATUS, value);
     if (value[2:0] !== {mask != 0, 1'b0, 1'b1})
       fail($sformatf("BIST_STATUS %h after traffic, results not kept", value));
+
+    // A second run in the same simulation, fail bits 0 until it is done
+    traffic_on = 1;
+    repeat (300) @(posedge clk);
+    tap_bist_start();
+    start_cycle = cycle;
+    u_model.note_bist_start();
+    repeat (200) @(posedge clk);
+    apb_read(REG_BIST_STATUS, status);
+    if (status[1:0] !== 2'b10)
+      fail($sformatf("BIST_STATUS %h 200 cycles after the second start, expected running", status));
+    apb_expect(REG_BIST_FAIL_LO, 32'h0, "BIST_FAIL_LO during the second run");
+    apb_expect(REG_BIST_FAIL_HI, 32'h0, "BIST_FAIL_HI during the second run");
+    wait_bist_done(start_cycle, "second BIST", status);
+    if (status[2:0] !== {mask != 0, 1'b0, 1'b1})
+      fail($sformatf("BIST_STATUS %h after the second run", status));
+    apb_expect(REG_BIST_FAIL_LO, mask[31:0], "BIST_FAIL_LO after the second run");
+    apb_expect(REG_BIST_FAIL_HI, {26'd0, mask[37:32]}, "BIST_FAIL_HI after the second run");
+    tap_bist_status(tap_status);
+    if (tap_status !== {mask, mask != 0, 1'b1})
+      fail($sformatf("TAP BIST_STATUS %h after the second run, expected %h", tap_status, {mask, mask != 0, 1'b1}));
+    repeat (1000) @(posedge clk);
+    traffic_on = 0;
+    drain(3000);
+    if (u_model.bist_runs != 2)
+      fail($sformatf("%0d BIST runs seen at the ports, expected 2", u_model.bist_runs));
   endtask
 
   // ==========================================================================
@@ -1515,36 +1575,101 @@ module ctp_tb;
   // prefetch_flood
   // ==========================================================================
 
-  int flood_region [4];
-  int flood_mask   [4];
+  // Shared regions hot in two to four slices, one region hot in a single
+  // slice each, and per shared region one slice that joins late, after the
+  // others have had it prefetched. Each slice has exactly four hot regions.
+  localparam int FLOOD_LATE = 1500;
+
+  int flood_region [8];
+  int flood_mask   [8];
+  int flood_late   [8];
   bit flood_on;
+  bit flood_cold_on;
+  int flood_percent;
   int flood_cold   [4];
+  longint flood_start;
 
   initial flood_on = 0;
+
+  function automatic bit flood_active(int r, int s);
+    if (!flood_mask[r][s])
+      return 0;
+    return flood_late[r] != s || cycle - flood_start >= FLOOD_LATE;
+  endfunction
+
+  function automatic bit cold_shares_counter(int region);
+    for (int r = 0; r < 8; r++)
+      if (u_model.counter_index(31'(region)) == u_model.counter_index(31'(flood_region[r])))
+        return 1;
+    return 0;
+  endfunction
 
   always @(posedge clk)
     if (flood_on)
       for (int s = 0; s < 4; s++)
-        if (slice_queue[s].size() < 2) begin
-          if (urange(0, 7) == 0) begin
-            // Cold demand miss, one line per region so that it never ranks
+        if (slice_queue[s].size() < 2 && urange(0, 99) < flood_percent) begin
+          if (flood_cold_on && urange(0, 7) == 0) begin
+            // Cold demand miss, one line per region so that it never ranks.
+            // Regions that share a counter with a hot region are skipped,
+            // since they would take its count and push it out of the top four.
+            while (cold_shares_counter(500000 + 1000 * s + flood_cold[s]))
+              flood_cold[s]++;
             void'(push_lookup(s, region_line(500000 + 1000 * s + flood_cold[s], 0), 2'(urange(0, 3))));
             flood_cold[s]++;
           end else begin
             int r;
-            r = urange(0, 3);
-            while (!flood_mask[r][s])
-              r = (r + 1) % 4;
+            r = urange(0, 7);
+            while (!flood_active(r, s))
+              r = (r + 1) % 8;
             void'(push_lookup(s, region_line(flood_region[r], urange(0, 1)), 2'(urange(0, 3))));
           end
+        end
+
+  // Lines 2 to 7 were only ever prefetched, so each slice where the region
+  // was hot must hold them now and answer a lookup as a hit.
+  task automatic check_prefetched_lines();
+    logic [7:0] id [4];
+    for (int r = 0; r < 8; r++)
+      for (int i = 2; i < 8; i++) begin
+        for (int s = 0; s < 4; s++)
+          if (flood_mask[r][s])
+            id[s] = push_lookup(s, region_line(flood_region[r], i), 2'(i));
+        drain(300);
+        for (int s = 0; s < 4; s++)
+          if (flood_mask[r][s] && u_model.response_latency(s, id[s]) != 5)
+            fail($sformatf("slice %0d region %0d line %0d answered after %0d cycles, not held after the prefetch",
+                           s, r, i, u_model.response_latency(s, id[s])));
+      end
+  endtask
+
+  bit churn_on;
+
+  initial churn_on = 0;
+
+  always @(posedge clk)
+    if (churn_on)
+      for (int s = 0; s < 4; s++)
+        if (slice_queue[s].size() < 2) begin
+          int pick;
+          int k;
+          pick = urange(0, 299);
+          k = 0;
+          while (pick >= k + 1) begin
+            pick -= k + 1;
+            k++;
+          end
+          void'(push_lookup(s, region_line(900000 + 64 * s + k, 0), 2'(urange(0, 3))));
         end
 
   task automatic run_prefetch_flood();
     logic [31:0] value;
     int count;
     int slices;
+    longint period;
+    longint window_start;
+    longint window_end;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 60000;
     fabric_rough();
     fabric_long_percent = 5;
     fabric_ready_percent = 80;
@@ -1552,20 +1677,28 @@ module ctp_tb;
     apb_write(REG_HOT_THRESHOLD, 32'd2);
     apb_write(REG_AGE_INTERVAL, 32'hFFFF);
     apb_write(REG_CONTROL, 32'h1);
-    flood_region = '{70001, 70101, 70201, 70301};
-    flood_mask = '{4'b0111, 4'b1110, 4'b1001, 4'b1111};
+    flood_region = '{70001, 70101, 70201, 70301, 71003, 71007, 71011, 71015};
+    flood_mask   = '{4'b0111, 4'b1110, 4'b1001, 4'b1111, 4'b0001, 4'b0010, 4'b0100, 4'b1000};
+    flood_late   = '{0, 1, 3, 2, -1, -1, -1, -1};
     flood_cold = '{0, 0, 0, 0};
+
+    // One aging period
+    flood_cold_on = 1;
+    flood_percent = 100;
+    flood_start = cycle;
     flood_on = 1;
-    repeat (5000) @(posedge clk);
+    repeat (4000) @(posedge clk);
     flood_on = 0;
     drain(3000);
+    wait_fabric_quiet(3000);
+    apb_write(REG_CONTROL, 32'h0);
 
     apb_read(REG_EVT_PREFETCHES, value);
-    $display("prefetch_flood: %0d line prefetches, %0d fetches, longest wait %0d cycles",
-             value, u_model.fetches_total, u_model.max_latency);
+    $display("prefetch_flood: %0d line prefetches, %0d fetches (%0d of lines never looked up), longest wait %0d cycles",
+             value, u_model.fetches_total, u_model.prefetch_fetches, u_model.max_latency);
     if (value == 0)
       fail("no prefetch sent with a hot region and a threshold of 2");
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 8; r++) begin
       slices = $countones(4'(flood_mask[r]));
       for (int i = 2; i < 8; i++) begin
         count = u_model.fetch_count(region_line(flood_region[r], i));
@@ -1574,6 +1707,61 @@ module ctp_tb;
                          r, i, count, slices));
       end
     end
+    check_prefetched_lines();
+
+    // Several periods of 256 x 8 cycles with the same regions kept hot. The
+    // first two periods after the change of AGE_INTERVAL are not counted, and
+    // in the rest each single-slice region must be fetched again.
+    // Demand misses are left out and the rate lowered, because prefetches
+    // wait while the walker has no more than DEMAND_RESERVE entries free.
+    flood_cold_on = 0;
+    flood_percent = 40;
+    period = 256 * 8;
+    apb_write(REG_AGE_INTERVAL, 32'd8);
+    apb_write(REG_CONTROL, 32'h1);
+    window_start = u_model.cycle + 2 * period;
+    window_end = window_start + 4 * period;
+    flood_on = 1;
+    while (u_model.cycle < window_end)
+      @(posedge clk);
+    flood_on = 0;
+    drain(3000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+    // Lines sent before the filter's epoch advances are dropped, and the
+    // epoch is not aligned with the sweep's pass, so the region is checked
+    // as a whole and no single line must be fetched again.
+    for (int r = 4; r < 8; r++) begin
+      string counts;
+      int most;
+      counts = "";
+      most = 0;
+      for (int i = 2; i < 8; i++) begin
+        count = u_model.fetches_between(region_line(flood_region[r], i), window_start, window_end);
+        counts = {counts, $sformatf(" %0d", count)};
+        if (count > most)
+          most = count;
+        if (count > 5)
+          fail($sformatf("region %0d line %0d, hot in slice %0d alone, fetched %0d times in four aging periods",
+                         r, i, r - 4, count));
+      end
+      $display("region %0d, hot in slice %0d alone: lines 2 to 7 fetched%s times in four aging periods", r, r - 4, counts);
+      if (most < 2)
+        fail($sformatf("region %0d, hot in slice %0d alone, not prefetched again in four aging periods (lines 2 to 7 fetched%s times)",
+                       r, r - 4, counts));
+    end
+
+    // Ranker churn: 24 regions per slice with skewed rates, no aging and a
+    // threshold of 6, so that regions pass each other through the whole list.
+    // Only line 0 is looked up, so every other fetch is checked as a prefetch.
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd6);
+    apb_write(REG_CONTROL, 32'h1);
+    churn_on = 1;
+    repeat (6000) @(posedge clk);
+    churn_on = 0;
+    drain(3000);
+    wait_fabric_quiet(3000);
     check_counters_after_drain(u_model.lookups_accepted, "prefetch_flood");
   endtask
 
@@ -1585,78 +1773,105 @@ module ctp_tb;
     return {4'hC, 6'(number), 24'(index)};
   endfunction
 
-  task automatic case_hit_latency();
+  // Lines of the set sweep, private to one slice
+  function automatic logic [33:0] sweep_line(int s, int set, int tag);
+    return {4'hE, 2'(s), 22'(tag), 6'(set)};
+  endfunction
+
+  longint counted_from;
+
+  task automatic clear_event_counters();
+    for (int a = 8; a <= 11; a++)
+      apb_write(12'(4 * a), 32'h0);
+    counted_from = u_model.lookups_accepted;
+  endtask
+
+  task automatic case_hit_latency(int s);
     logic [33:0] line;
     logic [7:0] ids [4];
     logic [7:0] id;
     longint since;
 
-    line = case_line(1, 3);
+    clear_event_counters();
+    line = case_line(1, 3 + s);
     since = u_model.cycle;
-    id = push_lookup(0, line, 2'd2);
-    wait_answer(0, id, since, 500);
+    id = push_lookup(s, line, 2'd2);
+    wait_answer(s, id, since, 500);
     drain(100);
-    apb_expect(REG_EVT_LOOKUPS, 32'd1, "one lookup");
-    apb_expect(REG_EVT_HITS, 32'd0, "first lookup misses");
-    apb_expect(REG_EVT_INSTALLS, 32'd1, "one install");
+    apb_expect(REG_EVT_LOOKUPS, 32'd1, $sformatf("slice %0d, one lookup", s));
+    apb_expect(REG_EVT_HITS, 32'd0, $sformatf("slice %0d, first lookup misses", s));
+    apb_expect(REG_EVT_INSTALLS, 32'd1, $sformatf("slice %0d, one install", s));
 
     // Two or more lookups to a present line: 5 cycles each, in order
-    since = u_model.cycle;
     for (int k = 0; k < 4; k++)
-      ids[k] = push_lookup(0, line, 2'(k));
+      ids[k] = push_lookup(s, line, 2'(k));
     drain(200);
     for (int k = 0; k < 4; k++) begin
-      if (u_model.response_latency(0, ids[k]) != 5)
-        fail($sformatf("hit %0d answered %0d cycles after it was accepted, expected 5",
-                       k, u_model.response_latency(0, ids[k])));
-      if (k > 0 && u_model.last_answer[0][ids[k]] <= u_model.last_answer[0][ids[k-1]])
-        fail("hits to one line answered out of order");
+      if (u_model.response_latency(s, ids[k]) != 5)
+        fail($sformatf("slice %0d hit %0d answered %0d cycles after it was accepted, expected 5",
+                       s, k, u_model.response_latency(s, ids[k])));
+      if (k > 0 && u_model.last_answer[s][ids[k]] <= u_model.last_answer[s][ids[k-1]])
+        fail($sformatf("slice %0d hits to one line answered out of order", s));
     end
-    apb_expect(REG_EVT_LOOKUPS, 32'd5, "five lookups");
-    apb_expect(REG_EVT_HITS, 32'd4, "four hits");
-    apb_expect(REG_EVT_INSTALLS, 32'd1, "still one install");
+    apb_expect(REG_EVT_LOOKUPS, 32'd5, $sformatf("slice %0d, five lookups", s));
+    apb_expect(REG_EVT_HITS, 32'd4, $sformatf("slice %0d, four hits", s));
+    apb_expect(REG_EVT_INSTALLS, 32'd1, $sformatf("slice %0d, still one install", s));
   endtask
 
-  task automatic case_two_lookups_absent();
+  task automatic case_two_lookups_absent(int s);
     logic [33:0] line;
-    line = case_line(2, 9);
+    line = case_line(2, 9 + s);
     fabric_hold_line[line] = 1;
-    void'(push_lookup(1, line, 2'd1));
-    void'(push_lookup(1, line, 2'd2));
+    void'(push_lookup(s, line, 2'd1));
+    void'(push_lookup(s, line, 2'd2));
     repeat (60) @(posedge clk);
     fabric_release(line);
     drain(600);
     if (u_model.fetch_count(line) != 1)
-      fail($sformatf("two lookups to one absent line caused %0d fetches", u_model.fetch_count(line)));
+      fail($sformatf("slice %0d: two lookups to one absent line caused %0d fetches", s, u_model.fetch_count(line)));
   endtask
 
+  // Twelve lines in flight at once, so that the merges land on many walker
+  // entries and not only on the first free one.
   task automatic case_merge();
-    logic [33:0] line;
-    line = case_line(3, 17);
-    fabric_hold_line[line] = 1;
-    for (int s = 0; s < 4; s++)
-      void'(push_lookup(s, line, 2'(s)));
-    repeat (150) @(posedge clk);
-    fabric_release(line);
-    drain(600);
-    if (u_model.fetch_count(line) != 1)
-      fail($sformatf("four slices missing one line caused %0d fetches, expected one merged fetch",
-                     u_model.fetch_count(line)));
+    logic [33:0] lines [12];
+    for (int n = 0; n < 12; n++) begin
+      lines[n] = case_line(3, 17 + n);
+      fabric_hold_line[lines[n]] = 1;
+    end
+    for (int n = 0; n < 12; n++)
+      for (int s = 0; s < 4; s++)
+        void'(push_lookup(s, lines[(n + 3 * s) % 12], 2'(s)));
+    repeat (200) @(posedge clk);
+    foreach (lines[n])
+      fabric_release(lines[n]);
+    drain(1500);
+    foreach (lines[n])
+      if (u_model.fetch_count(lines[n]) != 1)
+        fail($sformatf("four slices missing line %0d caused %0d fetches, expected one merged fetch",
+                       n, u_model.fetch_count(lines[n])));
   endtask
 
-  task automatic case_invalidate_between_misses();
+  // Slice roles rotate by the offset, so each slice takes each role once.
+  task automatic case_invalidate_between_misses(int offset);
     logic [33:0] line;
+    int a, b, c, d;
+
+    a = offset % 4;
+    b = (offset + 1) % 4;
+    c = (offset + 2) % 4;
+    d = (offset + 3) % 4;
 
     // First fetch returns after the invalidate and the second misses
-    line = case_line(4, 33);
+    line = case_line(4, 33 + 1000 * offset);
     fabric_hold_line[line] = 1;
-    void'(push_lookup(0, line, 2'd0));
+    void'(push_lookup(a, line, 2'd0));
     repeat (30) @(posedge clk);
     if (u_model.fetch_count(line) != 1)
       fail("first miss not fetched");
     invalidate_everywhere(line);
-    void'(push_lookup(0, line, 2'd1));
-    void'(push_lookup(1, line, 2'd2));
+    void'(push_lookup(a, line, 2'd1));
+    void'(push_lookup(b, line, 2'd2));
     repeat (120) @(posedge clk);
     if (u_model.fetch_count(line) != 1)
       fail("second fetch sent while the first is still in flight");
@@ -1668,65 +1883,128 @@ module ctp_tb;
     // First fetch returns early; the invalidate swept across its fill
     fabric_latency_min = 6;
     fabric_latency_max = 6;
-    for (int d = 0; d < 12; d++) begin
-      line = case_line(4, 64 + d);
-      void'(push_lookup(0, line, 2'd3));
-      repeat (3 * d) @(posedge clk);
+    for (int step = 0; step < 12; step++) begin
+      line = case_line(4, 64 + step + 1000 * offset);
+      void'(push_lookup(a, line, 2'd3));
+      repeat (3 * step) @(posedge clk);
       invalidate_everywhere(line);
-      void'(push_lookup(0, line, 2'd3));
-      void'(push_lookup(2, line, 2'd1));
+      void'(push_lookup(a, line, 2'd3));
+      void'(push_lookup(c, line, 2'd1));
       drain(600);
     end
 
     // Invalidate of a present line
-    line = case_line(4, 100);
-    void'(push_lookup(3, line, 2'd0));
+    line = case_line(4, 100 + 1000 * offset);
+    void'(push_lookup(d, line, 2'd0));
     drain(600);
     invalidate_everywhere(line);
-    void'(push_lookup(3, line, 2'd0));
+    void'(push_lookup(d, line, 2'd0));
     drain(600);
     if (u_model.fetch_count(line) != 2)
-      fail($sformatf("lookup after invalidating a present line: %0d fetches, expected 2", u_model.fetch_count(line)));
+      fail($sformatf("slice %0d lookup after invalidating a present line: %0d fetches, expected 2",
+                     d, u_model.fetch_count(line)));
 
     // Invalidate on one slice and lookup on another in the same cycle
-    line = case_line(4, 120);
-    void'(push_lookup(0, line, 2'd0));
-    void'(push_lookup(1, line, 2'd0));
+    line = case_line(4, 120 + 1000 * offset);
+    void'(push_lookup(a, line, 2'd0));
+    void'(push_lookup(b, line, 2'd0));
     drain(600);
     void'(u_model.bump_version(line));
-    push_invalidate(0, line);
-    void'(push_lookup(1, line, 2'd1));
+    push_invalidate(a, line);
+    void'(push_lookup(b, line, 2'd1));
     repeat (4) @(posedge clk);
-    push_invalidate(1, line);
-    void'(push_lookup(0, line, 2'd2));
-    push_invalidate(2, line);
-    push_invalidate(3, line);
-    void'(push_lookup(1, line, 2'd3));
+    push_invalidate(b, line);
+    void'(push_lookup(a, line, 2'd2));
+    push_invalidate(c, line);
+    push_invalidate(d, line);
+    void'(push_lookup(b, line, 2'd3));
     drain(600);
     fabric_fast();
   endtask
 
   // Lines W0..W3 fill one set; a fill of a fifth line lands among lookups to all five.
-  task automatic case_lookup_during_install();
+  task automatic case_lookup_during_install(int s);
     logic [33:0] lines [5];
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int w = 0; w < 5; w++)
-        lines[w] = {4'hD, 6'(pass), 18'(w * 7 + 1), 6'(pass * 11 + 5)};
-      for (int w = 0; w < 4; w++) begin
-        void'(push_lookup(2 * pass, lines[w], 2'(w)));
-        drain(400);
-      end
-      fabric_latency_min = 20 + 3 * pass;
-      fabric_latency_max = 20 + 3 * pass;
-      for (int n = 0; n < 160; n++)
-        void'(push_lookup(2 * pass, lines[n == 0 ? 4 : n % 5], 2'(n / 5)));
-      drain(800);
+    for (int w = 0; w < 5; w++)
+      lines[w] = {4'hD, 6'(s), 18'(w * 7 + 1), 6'(s * 11 + 5)};
+    for (int w = 0; w < 4; w++) begin
+      void'(push_lookup(s, lines[w], 2'(w)));
+      drain(400);
     end
+    fabric_latency_min = 20 + 3 * (s % 2);
+    fabric_latency_max = 20 + 3 * (s % 2);
+    for (int n = 0; n < 160; n++)
+      void'(push_lookup(s, lines[n == 0 ? 4 : n % 5], 2'(n / 5)));
+    drain(800);
+    fabric_fast();
+  endtask
+
+  // Every way of every set in one slice: filled, invalidated and filled
+  // again, then each way replaced once with its new line looked up at full
+  // rate, so that a lookup meets every install between its tag write and
+  // its data write. The line touched just before an install is the most
+  // recently used, which no pseudo-LRU choice may evict.
+  localparam int SWEEP_BURST = 20;
+
+  task automatic sweep_slice(int s);
+    logic [33:0] line;
+    logic [33:0] kept;
+    logic [7:0] id;
+    longint since;
+
+    for (int set = 0; set < 64; set++) begin
+      wait_queue_below(s, 64);
+      for (int tag = 0; tag < 4; tag++)
+        void'(push_lookup(s, sweep_line(s, set, tag), 2'(tag)));
+    end
+    drain_slice(s, 8000);
+
+    for (int set = 0; set < 64; set++) begin
+      wait_queue_below(s, 64);
+      for (int tag = 0; tag < 4; tag++) begin
+        line = sweep_line(s, set, tag);
+        void'(u_model.bump_version(line));
+        push_invalidate(s, line);
+      end
+      for (int tag = 0; tag < 4; tag++)
+        void'(push_lookup(s, sweep_line(s, set, tag), 2'(tag + 1)));
+    end
+    drain_slice(s, 8000);
+
+    for (int round = 0; round < 4; round++)
+      for (int set = 0; set < 64; set++) begin
+        kept = sweep_line(s, set, round == 0 ? 3 : 3 + round);
+        since = u_model.cycle;
+        id = push_lookup(s, kept, 2'd0);
+        wait_answer(s, id, since, 400);
+        line = sweep_line(s, set, 4 + round);
+        for (int n = 0; n < SWEEP_BURST; n++)
+          void'(push_lookup(s, line, 2'(n)));
+        drain_slice(s, 800);
+        since = u_model.cycle;
+        id = push_lookup(s, kept, 2'd1);
+        wait_answer(s, id, since, 400);
+        if (u_model.response_latency(s, id) != 5)
+          fail($sformatf("slice %0d set %0d: most recently used line answered after %0d cycles, evicted by the install of another",
+                         s, set, u_model.response_latency(s, id)));
+      end
+  endtask
+
+  task automatic case_set_sweep();
+    fabric_latency_min = 2;
+    fabric_latency_max = 4;
+    fork
+      sweep_slice(0);
+      sweep_slice(1);
+      sweep_slice(2);
+      sweep_slice(3);
+    join
+    $display("set sweep: %0d fetches, longest wait %0d cycles", u_model.fetches_total, u_model.max_latency);
     fabric_fast();
   endtask
 
   task automatic case_bank_during_fills();
-    logic [7:0] ids [$];
+    logic [7:0] ids [4][$];
     logic [33:0] present [4];
     logic [7:0] id;
     longint worst;
@@ -1739,80 +2017,95 @@ module ctp_tb;
     fabric_latency_min = 20;
     fabric_latency_max = 40;
     for (int n = 0; n < 600; n++)
-      for (int s = 0; s < 4; s++)
+      for (int s = 0; s < 4; s++) begin
+        wait_queue_below(s, 128);
         if (n % 16 == 7) begin
           id = push_lookup(s, case_line(6, 1000 * (s + 1) + n), 2'd0);
-          if (s == 0)
-            ids.push_back(id);
+          ids[s].push_back(id);
         end else
           void'(push_lookup(s, present[s], 2'd0));
+      end
     drain(3000);
-    worst = 0;
-    foreach (ids[i])
-      if (u_model.response_latency(0, ids[i]) > worst)
-        worst = u_model.response_latency(0, ids[i]);
-    $display("bank 0 at full rate: longest miss took %0d cycles", worst);
-    if (worst > 600)
-      fail($sformatf("a miss under full-rate lookups to its bank took %0d cycles", worst));
+    for (int s = 0; s < 4; s++) begin
+      worst = 0;
+      foreach (ids[s][i])
+        if (u_model.response_latency(s, ids[s][i]) > worst)
+          worst = u_model.response_latency(s, ids[s][i]);
+      $display("bank 0 of slice %0d at full rate: longest miss took %0d cycles", s, worst);
+      if (worst > 600)
+        fail($sformatf("slice %0d: a miss under full-rate lookups to its bank took %0d cycles", s, worst));
+    end
     fabric_fast();
   endtask
 
-  task automatic case_fill_miss_entries();
+  task automatic case_fill_miss_entries(int s);
     logic [33:0] line;
+    int other;
+    other = (s + 1) % 4;
     fabric_latency_min = 150;
     fabric_latency_max = 250;
     for (int n = 0; n < 40; n++)
-      void'(push_lookup(1, case_line(7, 300 + n), 2'(n)));
-    line = case_line(7, 500);
+      void'(push_lookup(s, case_line(7, 1000 + 100 * s + n), 2'(n)));
+    line = case_line(7, 500 + s);
     fabric_hold_line[line] = 1;
     for (int n = 0; n < 40; n++)
-      void'(push_lookup(2, line, 2'(n)));
+      void'(push_lookup(other, line, 2'(n)));
     repeat (200) @(posedge clk);
     fabric_release(line);
     drain(3000);
     if (u_model.fetch_count(line) != 1)
-      fail($sformatf("40 lookups to one absent line caused %0d fetches", u_model.fetch_count(line)));
+      fail($sformatf("slice %0d: 40 lookups to one absent line caused %0d fetches", other, u_model.fetch_count(line)));
     apb_expect(REG_WALKER_FREE, 32'd32, "WALKER_FREE after filling the miss entries");
     fabric_fast();
   endtask
 
-  task automatic case_cancelled_prefetch();
+  task automatic case_cancelled_prefetch(int s);
     int region;
-    region = 81234;
+    region = 81234 + 16 * s;
     apb_write(REG_HOT_THRESHOLD, 32'd1);
     apb_write(REG_AGE_INTERVAL, 32'hFFFF);
     apb_write(REG_CONTROL, 32'h1);
     for (int n = 0; n < 200; n++)
-      void'(push_lookup(3, region_line(region, n % 2), 2'(n)));
+      void'(push_lookup(s, region_line(region, n % 2), 2'(n)));
     drain(1000);
     repeat (300) @(posedge clk);
     for (int i = 0; i < 8; i++)
       invalidate_everywhere(region_line(region, i));
-    for (int n = 0; n < 600; n++)
-      void'(push_lookup(3, region_line(region, n % 3 == 0 ? 2 + (n / 3) % 6 : n % 2), 2'(n)));
+    for (int n = 0; n < 600; n++) begin
+      wait_queue_below(s, 128);
+      void'(push_lookup(s, region_line(region, n % 3 == 0 ? 2 + (n / 3) % 6 : n % 2), 2'(n)));
+    end
     drain(3000);
     for (int i = 2; i < 8; i++)
       if (u_model.fetch_count(region_line(region, i)) < 1)
-        fail($sformatf("line %0d of the hot region never fetched", i));
+        fail($sformatf("slice %0d: line %0d of the hot region never fetched", s, i));
     apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
   endtask
 
   task automatic run_dr_cases();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 200000;
     fabric_fast();
     power_on();
     apb_write(REG_CONTROL, 32'h0);
     wait_discard_window();
-    case_hit_latency();
-    case_two_lookups_absent();
+    case_set_sweep();
+    for (int s = 0; s < 4; s++) begin
+      case_hit_latency(s);
+      case_two_lookups_absent(s);
+    end
     case_merge();
-    case_invalidate_between_misses();
-    case_lookup_during_install();
+    for (int offset = 0; offset < 4; offset++)
+      case_invalidate_between_misses(offset);
+    for (int s = 0; s < 4; s++)
+      case_lookup_during_install(s);
     case_bank_during_fills();
-    case_fill_miss_entries();
-    case_cancelled_prefetch();
+    for (int s = 0; s < 4; s++)
+      case_fill_miss_entries(s);
+    for (int s = 0; s < 4; s++)
+      case_cancelled_prefetch(s);
     drain(1000);
-    check_counters_after_drain(u_model.lookups_accepted, "dr_cases");
+    check_counters_after_drain(u_model.lookups_accepted - counted_from, "dr_cases");
   endtask
 
   // ==========================================================================
@@ -1847,3 +2140,4 @@ module ctp_tb;
   end
 
 endmodule
+
