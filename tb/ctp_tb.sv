@@ -511,7 +511,9 @@ module ctp_tb;
       fab_rsp_data <= '0;
       fab_rsp_last <= 1'b0;
     end
-    fab_req_ready <= urange(0, 99) < fabric_ready_percent;
+    // Requests are refused until a reset has acted, because a netlist that
+    // starts from a random state can raise fab_req_valid before its reset.
+    fab_req_ready <= u_model.armed && urange(0, 99) < fabric_ready_percent;
   end
 
   function automatic void fabric_fast();
@@ -743,7 +745,10 @@ module ctp_tb;
     return (40.0 * period_ns > RESET_MIN_NS) ? 40.0 * period_ns : RESET_MIN_NS;
   endfunction
 
+  // A reset that falls on a clk edge races the design's own sampling of it,
+  // so the pulse starts a third of a period later.
   task automatic core_reset_pulse();
+    #(period_ns * 0.3);
     rst_n = 1'b0;
     core_reset_fall_ns = $realtime;
     #(core_reset_ns());
