@@ -30,6 +30,7 @@ R6     ctp_top      placement   +31.5      0         -6.2      n/a        n/a   
 R7     ctp_slice    det. route  +124.1     0         +3.7      0          0      7,828        *Partition routed to GDS*
 R8     ctp_slice    det. route  +120.2     0         +9.2      0          0      7,855        *Partition routed to GDS*
 R9     ctp_slice    det. route  +76.2      0         +11.3     0          0      7,858        *Partition routed to GDS*
+R10    ctp_top      placement   +29.1      0         -6.5      n/a        n/a    2,917        *Mode timing at placement*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as

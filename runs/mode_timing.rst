@@ -44,6 +44,11 @@ ctp_top      capture   +31.5      0          -6.2       -717.5
 ctp_top      bist      +31.5      0          -6.2       -717.5
 ===========  ========  =========  =========  =========  =========
 
+The top was placed again once the partition's views came from its routed
+database (R10, commit b86f1d8). Its setup WNS is then +29.1 ps in ``func``,
+``capture`` and ``bist`` and +203.8 ps in ``shift``, with hold at -6.5 ps
+before repair.
+
 4 Not checked
 =============
 
