@@ -129,12 +129,16 @@ Layer  Direction   Width      Pitch      Use
 =====  ==========  =========  =========  ==================================
 M1     across      0.018 um   0.54 um    Cell rails
 M2     across      0.018 um   0.54 um    Cell rails
-M5     up          0.120 um   5.4 um     Straps, also over the macros
+M5     up          0.216 um   2.7 um     Straps, also over the macros
 M6     across      0.288 um   5.4 um     Straps, the partition's supply pins
 =====  ==========  =========  =========  ==================================
 
 The macros' supply rails run along M4 and are joined to the M5 straps that
-cross them.
+cross them. The sign-off drop analysis feeds each SRAM at one point of its M4
+rails, so the drop gathers in the V4 cuts beside that point. With M5 straps at
+0.120 um and 5.4 um the partition dropped 0.80% on VDD and 0.84% on VSS,
+against its 0.6% share. At half the pitch and nearly twice the width it drops
+0.33% and 0.39% (see *Run record: partition routed to GDS*).
 
 2.5 Scan
 --------
