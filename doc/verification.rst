@@ -208,6 +208,17 @@ Set sweep                             On each slice at once, from an empty cache
                                       install. The line used just before each install must still hit in
                                       5 cycles, since no pseudo-LRU choice evicts the most recently used
                                       way.
+Probe slot                            On each slice in turn, with a fabric latency of exactly 4 cycles. A
+                                      flood of hits to another set finds the request slot taken by the
+                                      probe of a fill (the first hit answered later than 5 cycles). A
+                                      request accepted in that slot is issued between the probe and the
+                                      tag write. Every set then takes four installs, each with an
+                                      invalidate of the incoming line accepted in that slot and a later
+                                      lookup of the line, which must be answered from a new fetch. A way
+                                      left valid under the tag of a dropped install fails on its data.
+                                      The run prints the invalidates placed and the installs dropped
+                                      (1,024 of 1,024), and fails if an invalidate is accepted away from
+                                      the slot.
 Hit latency                           On each slice: a hit is answered 5 edges after it is accepted, four
                                       hits to one line in order; ``EVT_LOOKUPS``, ``EVT_HITS``,
                                       ``EVT_INSTALLS`` exact (cleared before each slice).
@@ -253,8 +264,8 @@ Run                                     Cycles           Time
 ``bist``, without and with fault        17,495, 17,375   1.1 s, 1.0 s
 ``apb``                                 4,567            0.3 s
 ``prefetch_flood``                      25,145           1.5 s
-``dr_cases``                            49,720           2.8 s
-All twelve                                               about 10 s
+``dr_cases``                            162,373          9.2 s
+All twelve                                               about 16 s
 ======================================  ===============  ===========
 
 4 Readings of the specification
@@ -290,9 +301,15 @@ Prefetch progress under load                No time is stated within which a hot
                                             prefetches wait while the walker has no more than
                                             ``DEMAND_RESERVE`` entries free. Prefetch results are checked
                                             only after the traffic has stopped and the fabric is quiet.
-Choice of victim                            The form of the pseudo-LRU is not stated. The bench relies only
+Choice of victim                            The form of the pseudo-LRU is not stated. The checks rely only
                                             on an invalid way being taken first and on the most recently used
-                                            way never being the victim.
+                                            way never being the victim. The probe slot case assumes a tree
+                                            pseudo-LRU to reach every way, since four installs into a full
+                                            set then evict each way once. With another form its checks hold,
+                                            but some way may not be reached.
+Time from fill to probe                     Not stated. The probe slot case measures it once per slice and
+                                            takes it to be the same for every fill of a quiet slice and
+                                            walker at a fixed fabric latency.
 Order of fabric requests                    The specification states round robin for miss messages across
                                             partitions and for the fill bus, neither of which shows as an
                                             order at the ports, and no order among walker entries waiting for
@@ -313,25 +330,36 @@ covered only through lost responses; the aging sweep against counter updates
 which belong to the sign-off checks; the ``+macro_fault`` mapping for macros
 other than the filter, and for instance paths below a partition; the exact
 counts of the counter table and the exact order of the ranker, which depend
-on the sampling phase and the sweep position; an invalidate placed in the one
-request slot between an install's probe and its tag write.
+on the sampling phase and the sweep position; a lookup of the line that a fill
+evicts placed in the slot between the probe and the tag write, because the bench
+does not know which line the pseudo-LRU evicts.
 
 6 Mutation results
 ==================
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
-control logic. The figures before and after the runs of this document are
-given in the following table.
+control logic, with its default seed. It was run at the top and at the
+partition, where the mutants are placed in ``ctp_slice`` and the partition is
+tested through this bench in all four places. Each run took the lock, design,
+bench and mutant checks only, with 8 jobs (about 10 minutes at the top and 4
+at the partition). The figures before and after the probe slot case are given
+in the following table.
 
-==============  ==========  ==========  =========
-Draw            Before      After       Required
-==============  ==========  ==========  =========
-All modules     25 of 30    28 of 30    26
-Control logic   7 of 20     13 of 20    14
-==============  ==========  ==========  =========
+==============  ===========  ==========  =================  =========
+Draw            Top before   Top after   Partition (after)  Required
+==============  ===========  ==========  =================  =========
+All modules     28 of 30     27 of 30    24 of 30           26
+Control logic   13 of 20     15 of 20    12 of 20           14
+==============  ===========  ==========  =================  =========
 
-The control draw stays one short of its bar. The survivors that remain are
-given in the following table with the reason why no run catches them.
+The probe slot case catches mutants 92 and 104 of the top draw. Mutant 31 was
+caught before only by chance: the new case changed the order of the bench's
+random draws, and the run that caught it no longer does. The partition figures
+are the same as before the case, mutant for mutant, so the partition stays
+below both bars.
+
+The survivors of the top draw are given in the following table with the
+reason why no run catches them.
 
 =========  ==============================================  =========================================================
 Mutant     Change                                          Reason
@@ -342,16 +370,18 @@ Mutant     Change                                          Reason
                                                            that the table should hold is not known.
 5          Upper and lower pick of the fabric port's       No order among walker entries waiting for the fabric is
            round robin swapped                             stated (section 4).
+31         First stage of the APB request synchronizer     After each core reset the core side sees a request that
+           read inverted                                   the APB side never made, and repeats the last transfer.
+                                                           A register written just before the reset then keeps
+                                                           the written value. No run reads such a register back
+                                                           after the reset (worked out from the mutated netlist,
+                                                           not confirmed by a run).
 90         Pseudo-LRU bits of partition 2 not reset        Cannot change the ports. A set is full only after each of
                                                            its ways has been installed since the reset, and those
                                                            installs write all three bits.
 91         March address order of partition 2 reversed     The macro models hold no coupling faults, so March C-
                                                            gives the same result in either order, and the run length
                                                            is set by the slowest engine.
-92, 104    Valid bit of one way of one set not cleared     Seen only when an invalidate takes the one request slot
-           at the tag write (partitions 3 and 0)           between the probe and the tag write of an install into
-                                                           that way, so that the install is dropped after the tag is
-                                                           written. No run places it there for every way and set.
 93         Core-side copy of ``jtag_trst_n`` not cleared   The clear of the core half of the BIST start handshake
            at once                                         comes one ``clk`` edge late, while the request
                                                            synchronizer needs two edges to see the TCK half cleared.
@@ -360,6 +390,33 @@ Mutant     Change                                          Reason
            region on the wrong move (partitions 0 and 2)   showed a prefetch that the rule of 2.2 forbids or a hot
                                                            region that was not fetched.
 =========  ==============================================  =========================================================
+
+The survivors of the partition draw are given in the following table.
+
+=================  ===========================================  ======================================================
+Mutant             Change                                       Reason
+=================  ===========================================  ======================================================
+4, 22              Ranker entry count or issue flag taken on    As 101 and 109 of the top draw.
+                   the wrong move
+7                  Chip enable of data bank 1 held high         Adds reads that nothing uses, so the ports cannot
+                                                                change.
+12                 An invalidate hit also clears the same way   The lost line is fetched again with the same data.
+                   of one other set                             Only the latency of the next lookup of that line
+                                                                changes, and no run requires a hit there.
+13                 The clear at the tag write of one set        The tag writes of the set 4 apart clear its ways.
+                   aimed at the set 4 apart                     If that set is swept first, no way is left valid
+                                                                when its own probe slot case runs (likely, not
+                                                                confirmed by a run).
+18                 Priority among pending demand misses         No order of demand misses is stated.
+90, 96, 102        Pseudo-LRU update of one set lost or         Changes only which way is evicted. The one check on
+                   applied to every set                         the choice (the most recently used line stays) did
+                                                                not fail for the set affected.
+92                 Probe result taken outside the wait state    Only one probe is in flight, so ``l2_probe`` is never
+                                                                high in another state.
+94, 100, 107, 108  Age order of miss entries reset or updated   Matters only when two entries of one line are open,
+                   wrongly                                      and the fill then serves either of them with data
+                                                                that the rules of 2.1 accept.
+=================  ===========================================  ======================================================
 
 The first ``prefetch_flood`` run with aging showed one effect of the open
 phase between the filter's epoch and the sweep's pass. Line 2 of the region

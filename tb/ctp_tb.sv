@@ -1995,6 +1995,104 @@ module ctp_tb;
       end
   endtask
 
+  // Every way of every set in one slice meets an invalidate of the incoming
+  // line in the request slot between its probe and its tag write. The fill
+  // timing is fixed, so the slot is found once per slice from a flood of hits
+  // to another set: the first hit answered later than 5 cycles was displaced
+  // by the probe, and a request accepted in its place is issued right after
+  // the probe. The same flood then carries the invalidate at that position.
+  localparam int PROBE_FLOOD = 160;
+  localparam int PROBE_WINDOW = 4;
+
+  int probe_trials;
+  int probe_missed;
+
+  function automatic logic [33:0] probe_line(int s, int set, int tag);
+    return {4'hB, 2'(s), 22'(tag), 6'(set)};
+  endfunction
+
+  task automatic probe_flood(int s, logic [33:0] present, logic [33:0] line, int first, int last,
+                             int swap, output longint accepted, output logic [7:0] ids [PROBE_FLOOD]);
+    logic [7:0] id;
+    longint since;
+
+    drain_slice(s, 800);
+    repeat (16) @(posedge clk);
+    since = u_model.cycle;
+    id = push_lookup(s, line, 2'(first));
+    while (u_model.last_accept[s][id] < since)
+      @(posedge clk);
+    accepted = u_model.last_accept[s][id];
+    for (int k = 0; k <= last; k++) begin
+      if (k == swap) begin
+        void'(u_model.bump_version(line));
+        push_invalidate(s, line);
+      end else if (k >= first)
+        ids[k] = push_lookup(s, present, 2'(k));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic probe_slot_sweep(int s);
+    logic [33:0] present;
+    logic [33:0] line;
+    logic [7:0] ids [PROBE_FLOOD];
+    logic [7:0] id;
+    longint accepted;
+    longint since;
+    int slot;
+    int offset;
+
+    // Find the slot
+    present = sweep_line(s, 62, 7);
+    probe_flood(s, present, probe_line(s, 63, 1000), 0, PROBE_FLOOD - 1, -1, accepted, ids);
+    drain_slice(s, 800);
+    slot = -1;
+    for (int k = 0; k < PROBE_FLOOD && slot < 0; k++)
+      if (u_model.response_latency(s, ids[k]) > 5)
+        slot = k;
+    if (slot < PROBE_WINDOW) begin
+      fail($sformatf("slice %0d: no hit displaced by the probe of a fill", s));
+      return;
+    end
+    offset = int'(u_model.last_accept[s][ids[slot]] - accepted);
+
+    // Four installs in a full set evict each of its ways once. The hits go
+    // to a set not yet replaced, else to the newest line of a replaced one,
+    // so that they never touch the set under test.
+    for (int set = 0; set < 64; set++)
+      for (int n = 0; n < 4; n++) begin
+        present = set < 32 ? sweep_line(s, set + 32, 7) : probe_line(s, set - 32, 3);
+        line = probe_line(s, set, n);
+        probe_flood(s, present, line, slot - PROBE_WINDOW, slot + PROBE_WINDOW, slot, accepted, ids);
+        probe_trials++;
+        if (u_model.inv_cycle[{2'(s), line}] - accepted != longint'(offset))
+          probe_missed++;
+        drain_slice(s, 800);
+        since = u_model.cycle;
+        id = push_lookup(s, line, 2'(n));
+        wait_answer(s, id, since, 400);
+      end
+  endtask
+
+  task automatic case_probe_slot();
+    logic [31:0] installs;
+    fabric_latency_min = 4;
+    fabric_latency_max = 4;
+    clear_event_counters();
+    probe_trials = 0;
+    probe_missed = 0;
+    for (int s = 0; s < 4; s++)
+      probe_slot_sweep(s);
+    drain(800);
+    apb_read(REG_EVT_INSTALLS, installs);
+    $display("probe slot: %0d invalidates, %0d off the slot, %0d of %0d installs dropped",
+             probe_trials, probe_missed, 2 * probe_trials + 4 - int'(installs), probe_trials);
+    if (probe_missed != 0)
+      fail($sformatf("%0d invalidates accepted away from the probe slot found for their slice", probe_missed));
+    fabric_fast();
+  endtask
+
   task automatic case_set_sweep();
     fabric_latency_min = 2;
     fabric_latency_max = 4;
@@ -2089,12 +2187,13 @@ module ctp_tb;
   endtask
 
   task automatic run_dr_cases();
-    watchdog_cycles = 200000;
+    watchdog_cycles = 300000;
     fabric_fast();
     power_on();
     apb_write(REG_CONTROL, 32'h0);
     wait_discard_window();
     case_set_sweep();
+    case_probe_slot();
     for (int s = 0; s < 4; s++) begin
       case_hit_latency(s);
       case_two_lookups_absent(s);
