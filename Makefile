@@ -94,8 +94,9 @@ $(SLICE)/12_fill.stamp: $(SLICE)/11_route_eco.stamp FORCE
 	$(call stage,$@,$(SLICE)/12_fill.odb $(SLICE)/final.odb $(SLICE)/final.def,$(SLICE)/11_route_eco.odb flow/fill.tcl $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
 	  env $(SLICE_ENV) $(PNR_RUN) flow/fill.tcl > $(SLICE)/12_fill.log 2>&1)
 
-# The fake SRAMs have no layout in the kit, so their cells stay empty.
-STREAM_RUN = klayout -zz -r flow/stream_gds.py -rd layer_map=$(LAYER_MAP) -rd "cell_gds=$(CELL_GDS)" -rd "empty_cells=fakeram*"
+# The fake SRAMs and register files have no layout in the kit, so their
+# cells stay empty.
+STREAM_RUN = klayout -zz -r flow/stream_gds.py -rd layer_map=$(LAYER_MAP) -rd "cell_gds=$(CELL_GDS)" -rd "empty_cells=fakeram* fakeregfile*"
 
 $(SLICE)/13_gds.stamp: $(SLICE)/12_fill.stamp FORCE
 	$(call stage,$@,$(SLICE)/final.gds,$(SLICE)/final.def flow/stream_gds.py $(LAYER_MAP) $(CELL_GDS),\
@@ -122,6 +123,18 @@ include flow/ctp_top/top.mk
 # ============================================================================
 # Checks
 # ============================================================================
+
+# Final netlists for the netlist simulations and flat timing
+.PHONY: netlists
+netlists: $(SLICE)/final.v $(TOP)/7_detail.v
+
+$(SLICE)/final.v: $(SLICE)/12_fill.stamp FORCE
+	$(call stage,$(SLICE)/netlist_final.stamp,$@,$(SLICE)/final.odb flow/write_netlist.tcl,\
+	  env $(SLICE_ENV) FLOW_NETLIST_STAGE=final $(PNR_RUN) flow/write_netlist.tcl > $(SLICE)/netlist_final.log 2>&1)
+
+$(TOP)/7_detail.v: $(TOP)/7_detail.stamp FORCE
+	$(call stage,$(TOP)/netlist_7_detail.stamp,$@,$(TOP)/7_detail.odb flow/write_netlist.tcl,\
+	  env $(TOP_ENV) FLOW_NETLIST_STAGE=7_detail $(PNR_RUN) flow/write_netlist.tcl > $(TOP)/netlist_7_detail.log 2>&1)
 
 ci: ci-flow ci-flow-bad check-floorplan check-floorplan-bad
 
@@ -204,6 +217,7 @@ check-floorplan-bad:
 	@! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --lef $(FLOORPLAN_LEFS) \
 	  --settings flow/ctp_slice/settings.tcl --chains tests/cases/floorplan_bad/scan_chains.rpt
 	@echo "floorplan check rejected the bad case, as it must"
+
 
 # ============================================================================
 # Pictures

@@ -21,13 +21,18 @@ proc read_libraries {} {
 }
 
 # Setup is closed at the slow corner and hold at both. The SRAMs have a
-# typical view alone, which stands in at either corner.
+# typical view alone, which stands in at either corner. A hardened partition
+# has a view for each corner (FAST_MACRO_LIB_FILES).
 proc read_corner_libraries {} {
   define_corners slow fast
   foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  set fast_macros $::env(MACRO_LIB_FILES)
+  if {[info exists ::env(FAST_MACRO_LIB_FILES)]} {
+    set fast_macros $::env(FAST_MACRO_LIB_FILES)
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $fast_macros] {
     read_liberty -corner fast $lib
   }
 }

@@ -202,5 +202,114 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# scan_en tree
+# ----------------------------------------------------------------------------
+
+# scan_en reaches every scan flop, clock gate and partition, so it gets a
+# tree of its own: the loads are split in four by two cuts across the longer
+# side until a group fits one buffer. The gates at the chain ends stay on the
+# port's net, so that the path from scan_en to scan_out stays short.
+proc term_xy {term} {
+  lassign [$term getAvgXY] found x y
+  list $x $y
+}
+
+proc split_half {terms} {
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [term_xy $term] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach term $terms {
+    lappend keyed [list [lindex [term_xy $term] $axis] $term]
+  }
+  set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  set middle [expr {[llength $sorted] / 2}]
+  list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
+}
+
+proc enable_tree {terms} {
+  if {[llength $terms] <= $::scan_enable_fanout} {
+    return $terms
+  }
+  set inputs {}
+  foreach half [split_half $terms] {
+    foreach quarter [split_half $half] {
+      set children [enable_tree $quarter]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach term $children {
+        lassign [term_xy $term] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set index $::enable_index
+      incr ::enable_index
+      set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_enable_buffer] scan_enable_buffer_$index]
+      $buffer setLocation [expr {round($sum_x / [llength $children])}] [expr {round($sum_y / [llength $children])}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $::block scan_enable_$index]
+      [$buffer findITerm Y] connect $net
+      foreach term $children {
+        $term connect $net
+      }
+      lappend inputs [$buffer findITerm A]
+    }
+  }
+  return $inputs
+}
+
+# Buffers and inverter pairs that placement put on scan_en are taken out
+# first. Every load must see scan_en itself.
+proc enable_sinks {net inverted} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst   [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[enable_sinks $output [expr {$inverted ^ [string match INV* $master]}]]
+        foreach other [$output getITerms] {
+          $other disconnect
+        }
+        odb::dbNet_destroy $output
+      }
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+    } elseif {$inverted} {
+      error "scan_en reaches [$inst getName] inverted"
+    } else {
+      lappend sinks $term
+    }
+  }
+  return $sinks
+}
+
+set enable_loads {}
+foreach term [enable_sinks $enable 0] {
+  $term disconnect
+  if {[string match scan_gate_* [[$term getInst] getName]]} {
+    $term connect $enable
+  } else {
+    lappend enable_loads $term
+  }
+}
+set enable_index 0
+foreach term [enable_tree $enable_loads] {
+  $term connect $enable
+}
+puts "scan_en: [llength $enable_loads] loads under $enable_index buffers"
+
 global_connect
 save_stage 6_scan_stitch

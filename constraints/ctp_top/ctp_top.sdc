@@ -160,6 +160,10 @@ if {$ctp_scan_free} {
   # Scan outputs run at the shift rate, eight core cycles a shift
   set_multicycle_path 8 -setup -to $scan_outputs
   set_multicycle_path 7 -hold  -to $scan_outputs
+  # The one-period bound between the core and APB clocks below would
+  # override the shift multicycle on scan_en and scan_in into the APB
+  # chain's flops.
+  set_max_delay [expr {8 * $clk_period}] -from [get_ports {scan_en scan_in*}] -to [get_clocks apb_pclk]
 }
 
 # ----------------------------------------------------------------------------

@@ -48,6 +48,8 @@ set scan_port_offset      0
 set scan_balance          0.02
 set lockup_cell           DLLx1_ASAP7_75t_R
 set gate_cell             AND2x2_ASAP7_75t_R
+set scan_enable_buffer    BUFx4f_ASAP7_75t_R
+set scan_enable_fanout    24
 
 # Plain flop to scan flop of the same drive, threshold and clock edge
 proc scan_twin {master} {

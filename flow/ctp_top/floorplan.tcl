@@ -115,17 +115,30 @@ proc macro_named {pattern} {
   return [lindex $found 0]
 }
 
-# Filter and fill buffer stand upright in the centre channel against
-# u_slice2, so that their pin edges face the free side of the channel. The
-# fill buffer is lower, since most of its pins go down to the walker.
-set filter             [macro_named $filter_pattern]
-set fill_buffer        [macro_named $fill_buffer_pattern]
-set fill_buffer_master [[$block findInst $fill_buffer] getMaster]
-set channel_x     [snap [expr {[lindex $slice_x 2] - [microns [$fill_buffer_master getWidth]]}] $macro_grid_x]
-set fill_buffer_y $slice_y
-set filter_y      [snap_up [expr {$fill_buffer_y + [microns [$fill_buffer_master getHeight]] + $macro_gap}] 0.048]
-place_macro -macro_name $fill_buffer -location [list $channel_x $fill_buffer_y] -orientation R0
-place_macro -macro_name $filter      -location [list $channel_x $filter_y]      -orientation R0
+# The filter stands upright in the centre channel against u_slice2, so that
+# its pin edge faces the free side of the channel.
+set filter        [macro_named $filter_pattern]
+set filter_master [[$block findInst $filter] getMaster]
+set channel_x     [snap [expr {[lindex $slice_x 2] - [microns [$filter_master getWidth]]}] $macro_grid_x]
+place_macro -macro_name $filter -location [list $channel_x $slice_y] -orientation R0
+
+# The fill buffer's pins stand at a 0.144 um pitch, one on every M4 track,
+# and in the 3 um left free in the centre channel the router left markers
+# at nearly every pin. It stands upright in the east end zone instead, with
+# its pin edge facing u_slice3 across a free lane.
+set fill_buffer [macro_named $fill_buffer_pattern]
+set slice3_east [expr {[lindex $slice_x 3] + $slice_width}]
+set fill_buffer_x [snap_up [expr {$slice3_east + $fill_buffer_lane}] $macro_grid_x]
+place_macro -macro_name $fill_buffer -location [list $fill_buffer_x $slice_y] -orientation R0
+
+# The router reaches pins this dense from M5 straight above and then shorts
+# neighbouring pins on M5. With M5 blocked over the pin column, every pin is
+# reached on its M4 track from the lane.
+set tech [$db getTech]
+set fill_buffer_box [[$block findInst $fill_buffer] getBBox]
+odb::dbObstruction_create $block [$tech findLayer M5] \
+  [expr {[$fill_buffer_box xMin] - round($pin_column_keepout * $dbu)}] [$fill_buffer_box yMin] \
+  [expr {[$fill_buffer_box xMin] + round(3 * $pin_column_keepout * $dbu)}] [$fill_buffer_box yMax]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -26,6 +26,8 @@ set partitions            {u_slice0 u_slice1 u_slice2 u_slice3}
 set partition_orient      R0
 set filter_pattern        *u_filter*
 set fill_buffer_pattern   *u_fill_buffer*
+set fill_buffer_lane      17.28
+set pin_column_keepout    0.05
 
 set tap_cell              TAPCELL_ASAP7_75t_R
 set tap_distance          25
@@ -86,6 +88,8 @@ set scan_port_offset      32
 set scan_balance          0.02
 set lockup_cell           DLLx1_ASAP7_75t_R
 set gate_cell             AND2x2_ASAP7_75t_R
+set scan_enable_buffer    BUFx4f_ASAP7_75t_R
+set scan_enable_fanout    24
 
 proc scan_twin {master} {
   if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
@@ -126,3 +130,27 @@ set ir_macro_power {
   fakeram7_256x32     0.0012
   fakeregfile_128x64  0.0015
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_wire_layer      M5
+set clock_root_buffer     BUFx16f_ASAP7_75t_R
+set clock_trunk_buffer    BUFx16f_ASAP7_75t_R
+set clock_tap_buffer      BUFx12f_ASAP7_75t_R
+set clock_buffers         {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_delay_buffer    BUFx4f_ASAP7_75t_R
+set clock_balance_step    12
+set clock_max_skew        25
+set setup_margin          15
+set hold_margin           10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set clock_layers          M4-M7
+set layer_adjustment      0.25
+set route_threads         8
+set filler_cells          {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                           FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

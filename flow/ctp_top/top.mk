@@ -7,18 +7,20 @@ TOP_RTL       ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*
 TOP_SDCS      := $(sort $(wildcard constraints/ctp_top/*.sdc))
 TOP_SDC       ?= $(firstword $(wildcard constraints/ctp_top/flow.sdc) build/flow/ctp_top.func.sdc)
 SYNTH_TOP_SDC ?= $(firstword $(wildcard constraints/ctp_top/func.sdc) build/flow/ctp_top.func.sdc)
-SLICE_VIEWS   := $(SLICE)/ctp_slice.lef $(SLICE)/ctp_slice_slow.lib
+SLICE_VIEWS   := $(SLICE)/ctp_slice.lef $(SLICE_CORNER_VIEWS)
 TOP_LIBS       = $(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_slow.lib
 TOP_LEFS       = $(call macro_lefs,$(TOP_MACROS)) $(SLICE)/ctp_slice.lef
 TOP_ENV        = $(call FLOW_ENV,ctp_top,$(TOP_LIBS),$(TOP_LEFS)) \
+                 FAST_MACRO_LIB_FILES="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_fast.lib" \
                  FLOW_RESULTS=$(TOP) FLOW_REPORTS=$(TOP)/reports \
                  FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP)/synth/ctp_top.v
 TOP_FLOW      := flow/common.tcl flow/ctp_top/settings.tcl
 TOP_PICTURE   ?= doc/top_placement.png
 
-.PHONY: top top-route top-picture top-ir
+.PHONY: top top-placed top-route top-picture top-ir
 
-top: $(TOP)/7_detail.stamp
+top: $(TOP)/14_abstract.stamp
+top-placed: $(TOP)/7_detail.stamp
 
 $(TOP)/rtl.f: FORCE
 	@mkdir -p $(dir $@)
@@ -63,6 +65,42 @@ $(TOP)/6_scan_stitch.stamp: $(TOP)/5_global.stamp FORCE
 $(TOP)/7_detail.stamp: $(TOP)/6_scan_stitch.stamp FORCE
 	$(call top_stage,7_detail,$(TOP)/6_scan_stitch.odb flow/place_detail.tcl,flow/place_detail.tcl)
 
+$(TOP)/8_clock.stamp: $(TOP)/7_detail.stamp FORCE
+	$(call top_stage,8_clock,$(TOP)/7_detail.odb flow/ctp_top/clock_tree.tcl,flow/ctp_top/clock_tree.tcl)
+
+$(TOP)/9_route_global.stamp: $(TOP)/8_clock.stamp FORCE
+	$(call top_stage,9_route_global,$(TOP)/8_clock.odb flow/route_global.tcl,flow/route_global.tcl)
+
+$(TOP)/10_route_detail.stamp: $(TOP)/9_route_global.stamp FORCE
+	$(call top_stage,10_route_detail,$(TOP)/9_route_global.odb flow/route_detail.tcl,flow/route_detail.tcl)
+
+$(TOP)/11_route_eco.stamp: $(TOP)/10_route_detail.stamp FORCE
+	$(call top_stage,11_route_eco,$(TOP)/10_route_detail.odb flow/route_eco.tcl,flow/route_eco.tcl)
+
+$(TOP)/12_fill.stamp: $(TOP)/11_route_eco.stamp FORCE
+	$(call top_stage,12_fill,$(TOP)/11_route_eco.odb flow/fill.tcl,flow/fill.tcl,$(TOP)/final.odb $(TOP)/final.def)
+
+# The partitions' cells come from their own GDS.
+$(TOP)/13_gds.stamp: $(TOP)/12_fill.stamp $(SLICE)/13_gds.stamp FORCE
+	$(call stage,$@,$(TOP)/final.gds,$(TOP)/final.def $(SLICE)/final.gds flow/stream_gds.py $(LAYER_MAP) $(CELL_GDS),\
+	  $(STREAM_RUN) -rd def_file=$(TOP)/final.def -rd gds_file=$(TOP)/final.gds \
+	    -rd "cell_gds=$(CELL_GDS) $(SLICE)/final.gds" \
+	    -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)" > $(TOP)/13_gds.log 2>&1)
+
+# Views of the routed top for chip integration, one session for each corner
+TOP_CORNER_VIEWS := $(foreach corner,slow typical fast,$(TOP)/ctp_top_$(corner).lib)
+VIEWS_TOP_SDC    ?= $(firstword $(wildcard constraints/ctp_top/views.sdc) $(TOP_SDC))
+
+$(TOP)/14_abstract.stamp: $(TOP)/13_gds.stamp FORCE
+	$(call stage,$@,$(TOP)/ctp_top.lef $(TOP_CORNER_VIEWS),$(TOP)/final.odb flow/abstract.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  env $(TOP_ENV) VIEWS_SDC=$(VIEWS_TOP_SDC) FLOW_CORNER=slow $(PNR_RUN) flow/abstract.tcl > $(TOP)/14_abstract.log 2>&1 && \
+	  env $(TOP_ENV) VIEWS_SDC=$(VIEWS_TOP_SDC) FLOW_CORNER=typical LIB_FILES="$(LIB_FILES_typical)" \
+	    MACRO_LIB_FILES="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_typical.lib" \
+	    $(PNR_RUN) flow/abstract.tcl >> $(TOP)/14_abstract.log 2>&1 && \
+	  env $(TOP_ENV) VIEWS_SDC=$(VIEWS_TOP_SDC) FLOW_CORNER=fast LIB_FILES="$(LIB_FILES_fast)" \
+	    MACRO_LIB_FILES="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_fast.lib" \
+	    $(PNR_RUN) flow/abstract.tcl >> $(TOP)/14_abstract.log 2>&1)
+
 # ----------------------------------------------------------------------------
 # Checks on the placed top
 # ----------------------------------------------------------------------------
@@ -88,3 +126,10 @@ top-ir: $(TOP)/ir_estimate.stamp
 $(TOP)/ir_estimate.stamp: $(TOP)/7_detail.stamp FORCE
 	$(call stage,$@,$(TOP)/reports/ir_power.rpt,$(TOP)/7_detail.odb flow/ctp_top/ir_estimate.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
 	  env $(TOP_ENV) FLOW_SDC=$(SYNTH_TOP_SDC) $(PNR_RUN) flow/ctp_top/ir_estimate.tcl > $(TOP)/ir_estimate.log 2>&1)
+
+# A script of one's own on the databases, with the stage environment
+run-top:
+	env $(TOP_ENV) $(PNR_RUN) $(SCRIPT)
+
+run-slice:
+	env $(SLICE_ENV) $(PNR_RUN) $(SCRIPT)

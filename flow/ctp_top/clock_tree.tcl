@@ -1,0 +1,277 @@
+# ============================================================================
+# clock_tree.tcl  Top clock trunk, register trees and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage 7_detail both
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_wire_rc -clock -layer $clock_wire_layer
+
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc place_cell {master_name name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc connect {inst pin net} {
+  [$inst findITerm $pin] connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of the core clock
+# ----------------------------------------------------------------------------
+
+# Every load of clk is taken off the port's net here. Partition clock pins go
+# to a tap of their own under each partition, all other loads to the tap of
+# their quarter of the strip.
+set clock_net  [$block findNet clk]
+set port_x     [microns [[[lindex [$clock_net getBTerms] 0] getBBox] xCenter]]
+set partition_pins {}
+set register_pins  {}
+foreach term [$clock_net getITerms] {
+  set inst [$term getInst]
+  if {[lsearch -exact $partitions [$inst getName]] >= 0} {
+    lappend partition_pins $term
+  } else {
+    lappend register_pins $term
+  }
+  $term disconnect
+}
+if {[llength $partition_pins] != [llength $partitions]} {
+  error "found [llength $partition_pins] partition clock pins on clk"
+}
+
+# Quarter borders lie halfway between neighbouring partition clock pins.
+set pin_x {}
+foreach name $partitions {
+  lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+  lappend pin_x [microns $x]
+  set pin_y [microns $y]
+}
+set borders {}
+for {set index 1} {$index < [llength $pin_x]} {incr index} {
+  lappend borders [expr {([lindex $pin_x [expr {$index - 1}]] + [lindex $pin_x $index]) / 2.0}]
+}
+
+proc quarter_of {x} {
+  set quarter 0
+  foreach border $::borders {
+    if {$x >= $border} {
+      incr quarter
+    }
+  }
+  return $quarter
+}
+
+foreach quarter {0 1 2 3} {
+  set quarter_pins($quarter) {}
+  set quarter_sum($quarter)  0.0
+}
+foreach term $register_pins {
+  lassign [$term getAvgXY] found x y
+  set quarter [quarter_of [microns $x]]
+  lappend quarter_pins($quarter) $term
+  set quarter_sum($quarter) [expr {$quarter_sum($quarter) + [microns $x]}]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The trunk runs along the middle of the strip: a root beside the port, one
+# branch buffer for each half between its two partitions, and under it the
+# partition taps and the quarter taps of the strip.
+set trunk_y [expr {$core_margin + $strip_height / 2.0}]
+set tap_y   [expr {$core_margin + $strip_height - 2.0}]
+
+set root [place_cell $clock_root_buffer clk_trunk_root $port_x [expr {$core_margin + 1.0}]]
+connect $root A $clock_net
+set root_net [new_net clk_trunk_root]
+connect $root Y $root_net
+
+set quarter_taps {}
+set partition_taps {}
+foreach half {0 1} {
+  set left  [expr {2 * $half}]
+  set right [expr {2 * $half + 1}]
+  set branch_x [expr {([lindex $pin_x $left] + [lindex $pin_x $right]) / 2.0}]
+  set branch [place_cell $clock_trunk_buffer clk_trunk_branch_$half $branch_x $trunk_y]
+  connect $branch A $root_net
+  set branch_net [new_net clk_trunk_branch_$half]
+  connect $branch Y $branch_net
+
+  foreach quarter [list $left $right] {
+    set name [lindex $partitions $quarter]
+    set tap [place_cell $clock_tap_buffer clk_tap_$name [lindex $pin_x $quarter] $tap_y]
+    connect $tap A $branch_net
+    set tap_net [new_net clk_tap_$name]
+    connect $tap Y $tap_net
+    [[$block findInst $name] findITerm clk] connect $tap_net
+    lappend partition_taps $tap
+
+    set count [llength $quarter_pins($quarter)]
+    set centre_x [expr {$count ? $quarter_sum($quarter) / $count : [lindex $pin_x $quarter]}]
+    set tap [place_cell $clock_tap_buffer clk_tap_quarter_$quarter $centre_x $trunk_y]
+    connect $tap A $branch_net
+    set tap_net [new_net clk_tap_quarter_$quarter]
+    connect $tap Y $tap_net
+    foreach term $quarter_pins($quarter) {
+      $term connect $tap_net
+    }
+    lappend quarter_taps $tap
+    puts [format "quarter %d: %4d clock pins, tap at x %.1f um" $quarter $count $centre_x]
+  }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# The tree builder works only on the nets it is given. The nets behind the
+# clock gates are built first, so that the second pass, over the quarter taps
+# and the two slow clocks, counts their delay as the gates' insertion and
+# balances gated against free registers.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_tap_buffer \
+  -max_skew $clock_max_skew
+puts "[llength [get_cells -quiet clkbuf*]] tree buffers behind [llength $gated_nets] clock gates"
+
+set tree_nets {}
+foreach tap $quarter_taps {
+  lappend tree_nets [[[$tap findITerm Y] getNet] getName]
+}
+lappend tree_nets apb_pclk jtag_tck
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_tap_buffer \
+  -max_skew $clock_max_skew
+puts "[llength [get_cells -quiet clkbuf*]] tree buffers in all"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Balance against the partitions
+# ----------------------------------------------------------------------------
+
+# The partition's own tree stands in its timing view as the insertion delay
+# of its clock pin (max_clock_tree_path), which depends on the pin's slew.
+proc view_insertion {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set arc [string first max_clock_tree_path $text [string first {pin("clk")} $text]]
+  regexp -start $arc {cell_rise\((\w+)\)\s*.\s*values\("([^"]*)"\)} $text -> template values
+  set table [string first "lu_table_template($template)" $text]
+  regexp -start $table {index_1\("([^"]*)"\)} $text -> slews
+  list [split $slews ,] [split $values ,]
+}
+
+proc interpolate {table x} {
+  lassign $table xs ys
+  for {set index 1} {$index < [llength $xs]} {incr index} {
+    if {$x <= [lindex $xs $index] || $index == [llength $xs] - 1} {
+      set x0 [lindex $xs [expr {$index - 1}]]
+      set x1 [lindex $xs $index]
+      set y0 [lindex $ys [expr {$index - 1}]]
+      set y1 [lindex $ys $index]
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
+set view_table [view_insertion [lindex [lsearch -all -inline $::env(MACRO_LIB_FILES) *ctp_slice_slow.lib] 0]]
+
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Mean clock arrival at the core registers of each quarter, and at the
+# registers inside each partition, at the slow corner (the later of the two
+# loaded)
+proc arrivals {} {
+  estimate_parasitics -placement
+  foreach quarter {0 1 2 3} {
+    set sum($quarter)   0.0
+    set count($quarter) 0
+  }
+  foreach pin [all_registers -clock clk -clock_pins] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set quarter [quarter_of [microns $x]]
+    set sum($quarter) [expr {$sum($quarter) + [get_property $pin arrival_max_rise]}]
+    incr count($quarter)
+  }
+  set result {}
+  foreach quarter {0 1 2 3} {
+    set pin    [get_pins [lindex $::partitions $quarter]/clk]
+    set slew   [get_property $pin slew_max_rise]
+    set inside [expr {[get_property $pin arrival_max_rise] + [interpolate $::view_table $slew]}]
+    lappend result [expr {$count($quarter) ? $sum($quarter) / $count($quarter) : $inside}] $inside
+  }
+  return $result
+}
+
+# The earlier side of each quarter is delayed by buffers ahead of its tap
+# until the two differ by less than one buffer.
+set delay_index 0
+for {set round 0} {$round < 12} {incr round} {
+  set changed 0
+  foreach {registers inside} [arrivals] quarter {0 1 2 3} {
+    set difference [expr {$inside - $registers}]
+    puts [format "round %d quarter %d: registers %.1f ps, partition %.1f ps" $round $quarter $registers $inside]
+    if {abs($difference) < $clock_balance_step} {
+      continue
+    }
+    set tap [expr {$difference > 0 ? [lindex $quarter_taps $quarter] : [lindex $partition_taps $quarter]}]
+    lassign [$tap getLocation] x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$tap getName]/A] \
+      -buffer_name clk_delay_$delay_index -net_name clk_delay_$delay_index \
+      -location [list [microns $x] [microns $y]]
+    incr delay_index
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+}
+puts "$delay_index delay buffers balance the quarters against the partitions"
+
+report_to clock_skew.rpt    {report_clock_skew}
+report_to clock_latency.rpt {report_clock_latency -include_internal_latency}
+report_to clock_tree_wns_before.rpt {report_worst_slack -max; report_worst_slack -min}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_to clock_timing.rpt {report_checks -path_delay max -group_path_count 10 -format full -fields {fanout cap slew}}
+report_to clock_hold.rpt   {report_checks -path_delay min -group_path_count 10 -format full -fields {fanout cap slew}}
+report_corner_slack clock_slack.rpt
+report_to clock_area.rpt   {report_design_area}
+report_to clock_checks.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+save_stage 8_clock
