@@ -126,11 +126,15 @@ include flow/ctp_top/top.mk
 
 # Final netlists for the netlist simulations and flat timing
 .PHONY: netlists
-netlists: $(SLICE)/final.v $(TOP)/7_detail.v
+netlists: $(SLICE)/final.v $(TOP)/final.v $(TOP)/7_detail.v
 
 $(SLICE)/final.v: $(SLICE)/12_fill.stamp FORCE
 	$(call stage,$(SLICE)/netlist_final.stamp,$@,$(SLICE)/final.odb flow/write_netlist.tcl,\
 	  env $(SLICE_ENV) FLOW_NETLIST_STAGE=final $(PNR_RUN) flow/write_netlist.tcl > $(SLICE)/netlist_final.log 2>&1)
+
+$(TOP)/final.v: $(TOP)/12_fill.stamp FORCE
+	$(call stage,$(TOP)/netlist_final.stamp,$@,$(TOP)/final.odb flow/write_netlist.tcl,\
+	  env $(TOP_ENV) FLOW_NETLIST_STAGE=final $(PNR_RUN) flow/write_netlist.tcl > $(TOP)/netlist_final.log 2>&1)
 
 $(TOP)/7_detail.v: $(TOP)/7_detail.stamp FORCE
 	$(call stage,$(TOP)/netlist_7_detail.stamp,$@,$(TOP)/7_detail.odb flow/write_netlist.tcl,\
@@ -218,6 +222,7 @@ check-floorplan-bad:
 	  --settings flow/ctp_slice/settings.tcl --chains tests/cases/floorplan_bad/scan_chains.rpt
 	@echo "floorplan check rejected the bad case, as it must"
 
+include tools/netsim.mk
 
 # ============================================================================
 # Pictures

@@ -2,13 +2,19 @@
 # ctp_top.toml  Sign-off configuration of the top
 # ============================================================================
 
-include = "signoff/ctp_top.limits.toml"
+include = ["signoff/ctp_top.limits.toml", "signoff/ctp_top.power.toml"]
 design  = "designs/ctp_top.json"
 
 [files]
 synth = "build/flow/ctp_top/synth/ctp_top.v"
 def   = "build/flow/ctp_top/final.def"
 gds   = "build/flow/ctp_top/final.gds"
+
+# The bump feed points are written by the power grid step, and the
+# committed copy must equal them.
+[[rebuilt]]
+committed = "signoff/ctp_top.power.toml"
+built     = "build/flow/ctp_top/power_sources.toml"
 
 # ----------------------------------------------------------------------------
 # Modes

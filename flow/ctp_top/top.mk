@@ -133,3 +133,7 @@ run-top:
 
 run-slice:
 	env $(SLICE_ENV) $(PNR_RUN) $(SCRIPT)
+
+# Bump feed points for sign-off, committed beside its configuration
+signoff/ctp_top.power.toml: $(TOP)/3_power.stamp
+	cp $(TOP)/power_sources.toml $@
