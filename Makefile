@@ -145,6 +145,7 @@ ci: ci-flow ci-flow-bad check-floorplan check-floorplan-bad
 include tools/equiv.mk
 include tools/xcheck.mk
 include model/model.mk
+include checks/checks.mk
 
 # Placed timing in each sign-off mode, with that mode's own constraints
 MODES := func shift capture bist
@@ -169,12 +170,12 @@ SIGNOFF      = signoff run -j $(SIGNOFF_CORES)
 SIGNOFF_CORES ?= 8
 CI_OUT       := build/ci
 
-# Sources alone: lock, design and bench, then the mutants
+# Sources alone: lock, design and bench, then the mutants and coverage
 bench-top:
-	$(SIGNOFF) signoff/ctp_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
+	$(SIGNOFF) signoff/ctp_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
 
 bench-slice:
-	$(SIGNOFF) signoff/ctp_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice
+	$(SIGNOFF) signoff/ctp_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice
 
 # Constraints and taps before routing
 early-slice: $(SLICE)/5_global.stamp
@@ -223,6 +224,47 @@ check-floorplan-bad:
 	@echo "floorplan check rejected the bad case, as it must"
 
 include tools/netsim.mk
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+
+# Both levels are rebuilt from the sources, each is judged by the sign-off
+# command in full, the top after its partition, and then the project's own
+# checks run on the final netlists, each beside its case that must fail.
+# Only SIGNOFF PASS counts as passed.
+SIGNOFF_LEVELS := signoff-slice signoff-top
+OWN_CHECKS     := scan-slice scan-top bist-netlist xcheck check-floorplan check-top-floorplan \
+                  flat-timing clock-levels vt-share
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: signoff signoff-build $(SIGNOFF_LEVELS)
+
+signoff-build: slice top netlists
+
+signoff-slice: $(SLICE)/14_abstract.stamp
+	@$(SIGNOFF) signoff/ctp_slice.toml --out $(SIGNOFF_OUT)/ctp_slice > $(SIGNOFF_OUT)/ctp_slice.log 2>&1 || true
+	@tail -1 $(SIGNOFF_OUT)/ctp_slice.log
+	@tail -1 $(SIGNOFF_OUT)/ctp_slice.log | grep -q "^SIGNOFF PASS"
+
+signoff-top: $(TOP)/14_abstract.stamp signoff/ctp_top.power.toml
+	@$(SIGNOFF) signoff/ctp_top.toml --out $(SIGNOFF_OUT)/ctp_top > $(SIGNOFF_OUT)/ctp_top.log 2>&1 || true
+	@tail -1 $(SIGNOFF_OUT)/ctp_top.log
+	@tail -1 $(SIGNOFF_OUT)/ctp_top.log | grep -q "^SIGNOFF PASS"
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory signoff-build
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_LEVELS) $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ============================================================================
 # Pictures

@@ -174,6 +174,19 @@ Ports                                                                Budget     
 ``scan_in``, ``scan_out``                                            4.6 ns          ``shift``
 ===================================================================  ==============  =========
 
+5.3 Clock latency at the links
+------------------------------
+
+The budgets above count both ends of a link from the mean clock arrival of
+their own level, so they hold in the assembled block only while the top's
+tree clocks each partition's pin so that its port registers arrive with the
+top's registers on the same links. The difference of the two mean latencies
+must stay within 5% of the clock period (59 ps in ``func``, ``capture`` and
+``bist``, 500 ps in ``shift``) at each corner. This is the share that
+sign-off allows port registers around their own mean at either level, and
+it stays well inside the 296 ps that the top's 706 ps share leaves after its
+register and the wire along the row. The flat check of section 8 judges it.
+
 6 Exceptions
 ============
 
@@ -286,3 +299,144 @@ partition's placed LEF and timing views     exceptions
 Not yet checked are the crossings, which need a routed layout, the slack of
 any mode, and the reference pins that ``at_mean_arrival`` picks once the
 clock tree is built.
+
+8 Flat timing and clock skew across the levels
+==============================================
+
+8.1 Method
+----------
+
+The top netlist is linked with the partition's netlist under each of
+``u_slice0`` to ``u_slice3``, and each instance reads the partition's
+extracted parasitics. The top's own mode file is read for each of the four
+modes, one session for each mode and corner, with the slow corner's Liberty
+for SS and the fast corner's for FF. The 5% derate and the 10% derate on the
+top's SRAMs come from that file. The partition's SRAM derate and its BIST
+select case analysis are not named by the top's files, so the session repeats
+them for each instance. The scripts are in ``checks/`` and the
+targets are listed in the following table.
+
+=============================  ================================================================
+Target                         Check
+=============================  ================================================================
+``make flat-timing``           Setup and hold WNS and TNS per mode and corner, the worst paths
+                               through the partitions' pins, and the unconstrained ends.
+                               Fails on a negative slack, an unconstrained end or a missing
+                               input.
+``make clock-levels``          Clock latency per level and the gap of section 5.3 for each
+                               partition. Fails over the budget, or where the top has no tree.
+``make vt-share``              Cells by threshold over the top and four partitions. Fails
+                               above 32% SLVT.
+``make check-top-floorplan``   Outline, partition row and channels, pin edges and slice order,
+                               routing layers, and the partition's utilization and aspect.
+=============================  ================================================================
+
+The floorplan check holds the outline to within 0.5% of 6:1, every channel
+to 12 um, and the placed partition to within 2 points of 53% utilization, the
+tolerance of the partition's own check, with no side more than 1.5 times the
+other. On the placed top it passed with an outline of 803.52 x 133.92 um
+(6.000:1), channels of 4.32, 11.66 and 4.32 um, and the partition at
+146.02 x 105.84 um (aspect 1.38) and 53.7%. SLVT cells were 0.4% of 127,658
+cells (the top and four copies of the partition).
+
+Each has a ``-bad`` twin that passes only when the check rejects a bad input
+from ``tests/cases/``. The twins use a fabric budget of 1100 ps, a netlist
+with 71% SLVT cells, a partition clocked 91 ps after the top's link registers,
+and two top DEFs made from the placed top with the APB select pin on the east
+edge and a 12.32 um channel.
+
+The inputs are chosen by path. The partition comes from the newest full
+sign-off run and the top from its routed sign-off run once that exists.
+Before that, the top's netlist and parasitics are written from one placed
+database (``FLAT_TOP_STAGE``, ``7_detail`` by default), with the parasitics
+estimated from the placement. Without the top's tree its clocks are ideal,
+and each partition's latency is measured from the input of its root buffer,
+whose slew is set to 30 ps. Once the tree is built, the clocks are
+propagated and the port budgets count from the mean arrival as in sign-off.
+
+The partition's parasitics were checked in the flat session after the top's
+tree. The worst setup path inside ``u_slice0`` at SS had 102.9 ps of slack,
+against 105.7 ps in the partition's own sign-off, and the worst hold path at
+FF 10.8 ps, as in its sign-off.
+
+An end that ``check_setup`` calls unconstrained is not counted when the clock of
+every register that feeds it, or its own clock, is held by case analysis, or
+when it is an input that nothing reads. Those ends are listed apart in each
+session's ``unconstrained_ends.txt``.
+
+8.2 Results
+-----------
+
+The results below rest on the partition of its latest sign-off run and on
+the top's databases of one placement, taken at the detailed placement
+(``7_detail``, no tree) and after the clock tree (``8_clock``), both with
+parasitics estimated from the placement. They are estimates, and the SRAM
+views are typical only. The results of the placed top are given in the
+following table, in ps. The last column counts the unconstrained ends.
+
+=========  ======  ==========  ==========  =========  =========  ===========
+Mode       Corner  Setup WNS   Setup TNS   Hold WNS   Hold TNS   Open ends
+=========  ======  ==========  ==========  =========  =========  ===========
+func       SS      0.0         0.0         0.0        0.0        40
+func       FF      0.0         0.0         0.0        0.0        40
+shift      SS      0.0         0.0         -2.1       -2.1       0
+shift      FF      0.0         0.0         -7.0       -11.9      0
+capture    SS      0.0         0.0         0.0        0.0        40
+capture    FF      0.0         0.0         0.0        0.0        40
+bist       SS      0.0         0.0         0.0        0.0        40
+bist       FF      0.0         0.0         0.0        0.0        40
+=========  ======  ==========  ==========  =========  =========  ===========
+
+The hold misses in ``shift`` run from ``scan_in`` to the first flop of the
+top's chains, which placement does not repair. The 40 open ends are the
+first flop of each scan chain, whose ``SI`` is fed from ``scan_in``, which
+carries a one-period bound but no input delay outside ``shift``. In ``bist``
+a further 1,168 ends are fed only from walker registers whose clock gates the
+BIST select holds off.
+
+The same sessions on the top after its clock tree are given in the following
+table.
+
+=========  ======  ==========  ==========  =========  =========  ===========
+Mode       Corner  Setup WNS   Setup TNS   Hold WNS   Hold TNS   Open ends
+=========  ======  ==========  ==========  =========  =========  ===========
+func       SS      0.0         0.0         0.0        0.0        40
+func       FF      0.0         0.0         0.0        0.0        40
+shift      SS      0.0         0.0         -172.8     -5640.3    0
+shift      FF      0.0         0.0         -123.0     -8134.5    0
+capture    SS      0.0         0.0         0.0        0.0        40
+capture    FF      0.0         0.0         0.0        0.0        40
+bist       SS      0.0         0.0         0.0        0.0        40
+bist       FF      0.0         0.0         0.0        0.0        40
+=========  ======  ==========  ==========  =========  =========  ===========
+
+The least setup slack of a path through the partitions' pins is 28.8 ps and
+the least hold slack 12.8 ps. Every hold miss in ``shift`` (66 ends at SS)
+runs from an ``apb_pclk`` register of the APB bridge to a ``clk`` register,
+since ``apb_pclk`` reaches its registers about 270 ps before ``clk`` reaches
+the core's, and the two clocks are timed together in that mode.
+
+The clock latency of the same run is given in the following table, as the
+mean and range over every register and SRAM clock pin of each level, and as
+the gap of section 5.3.
+
+=========  ======  ===============  ===============  ===============
+Level      Corner  Latency (ps)     Range (ps)       Link gap (ps)
+=========  ======  ===============  ===============  ===============
+top        SS      428.7            404.8 to 463.6   --
+u_slice0   SS      395.7            390.9 to 410.3   -20.6
+u_slice1   SS      396.6            391.8 to 411.2   -19.7
+u_slice2   SS      452.6            447.8 to 467.1   +36.6
+u_slice3   SS      407.3            402.5 to 421.8   -8.6
+top        FF      259.7            240.6 to 289.8   --
+u_slice0   FF      239.6            235.1 to 247.6   -10.0
+u_slice1   FF      240.8            236.3 to 248.8   -8.7
+u_slice2   FF      272.9            268.4 to 280.8   +23.6
+u_slice3   FF      250.2            245.7 to 258.2   +1.0
+=========  ======  ===============  ===============  ===============
+
+Every gap is within the 59 ps of section 5.3, the largest being 36.6 ps at
+``u_slice2``. Without the top's tree, each partition's port registers sit
+172 ps (SS) and 99 ps (FF) after the input of its root buffer, which is the
+latency that the top's tree must subtract at each partition's pin. The
+routed top's netlist and parasitics have not been timed yet.

@@ -102,8 +102,8 @@ prefetcher: protocol models*).
    * - DR-14
      - medium
      - The top's macros cannot face the walker in the strip when rotated.
-     - Superseded by R2-4: the macros stay upright and stand in the centre channel.
-     - Top placement picture and global route (81 overflowed tracks at a 21.6 um strip). *Open*: the top is not yet routed.
+     - Superseded by R2-4: the macros stay upright. The filter stands in the centre channel against ``u_slice2``. The fill buffer stands in the east end zone with a 17.28 um lane before its pin edge, since in the centre channel the router left about 300 markers at its pins (0.144 um pitch, 3 um of free channel).
+     - Routed top, run R11: no global route overflow at a 21.6 um strip and 0 router markers.
    * - R2-1
      - high
      - A prefetch in flight installs a line invalidated before it returns, because a prefetch had no pending entry.
@@ -122,7 +122,7 @@ prefetcher: protocol models*).
    * - R2-4
      - high
      - Six SRAMs were to be rotated by 90 degrees, which a FinFET process does not allow.
-     - Macros only in R0, R180, MX and MY. The counter table stands upright at the partition's south edge. The filter and fill buffer stand upright in the centre channel of the top.
+     - Macros only in R0, R180, MX and MY. The counter table stands upright at the partition's south edge. The filter stands upright in the centre channel of the top. The fill buffer stands upright in the east end zone, where a 17.28 um lane before its pins and an M5 blockage over its pin column let the router reach pins at a 0.144 um pitch without markers.
      - Floorplan check script (macro orientation), seen to fail on a bad input.
    * - R2-5
      - high

@@ -38,6 +38,10 @@ APB                    APB slave on the west edge, clocked by ``apb_pclk`` at up
 JTAG                   IEEE 1149.1 port on the west edge. TMS must be high, or TCK
                        stopped, while ``jtag_trst_n`` or ``rst_n`` ends.
 Clock                  ``clk`` at 850 MHz, entering at the centre of the south edge.
+                       The block's own trunk and trees are balanced against the
+                       partitions' trees inside it. The insertion from the ``clk``
+                       pin is in the top's Liberty views (at a sharp input edge
+                       434 ps slow, 320 ps typical, 254 ps fast).
 Resets                 ``rst_n``, ``apb_presetn`` and ``jtag_trst_n``, each
                        asynchronous in assertion, with the minimum lengths of the
                        port specification, section 2.
@@ -51,18 +55,29 @@ Power                  VDD and VSS bumps on a 50 um pitch in two rows, alternati
 3 Views
 =======
 
-The flow builds the views that integration needs under ``build/``. Their
-state in this release is given in the following table.
+The flow builds the views that integration needs under ``build/``. Each
+level's LEF and Liberty views are written from its routed and filled
+database with extracted wires, and each corner's Liberty view in a session of
+its own. Their state in this release is given in the following table.
 
 ====================  ==============================  ==================================
 View                  Made by                         State
 ====================  ==============================  ==================================
-Netlist               synthesis and placement         built for both levels
-Partition LEF         the partition's abstract stage  built from the placed partition
+Netlist               synthesis and the flow          built for both levels from the
+                                                      filled database (``final.v``)
+Partition LEF         the partition's abstract stage  built from the routed partition
 Partition Liberty     the abstract stage, one         built for the slow, typical and
                       session a corner                fast corners
+Top LEF               the top's abstract stage        ``build/flow/ctp_top/ctp_top.lef``,
+                                                      built from the routed top
+Top Liberty           the abstract stage, one         ``ctp_top_slow.lib``,
+                      session a corner                ``ctp_top_typical.lib`` and
+                                                      ``ctp_top_fast.lib``
+GDS                   the GDS merge                   built for both levels, the top's
+                                                      with the partition's GDS merged in
 SDC                   ``constraints/``                committed, one file a mode
-GDS, SPEF, top LEF    routing and extraction          not built yet
+SPEF                  extraction                      extracted in each view session,
+                                                      not yet kept as a view
 ====================  ==============================  ==================================
 
 4 Estimates
@@ -70,4 +85,5 @@ GDS, SPEF, top LEF    routing and extraction          not built yet
 
 The kit's SRAM views are typical-only, so every timing and power figure that
 rests on a macro is an estimate. The top's timing rests on the partition's
-abstract, which is written from the placed partition before its clock tree.
+timing views, which are written from the routed partition with its built
+clock tree and extracted wires.

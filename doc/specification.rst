@@ -217,10 +217,18 @@ where it passes from one to the other. The APB, TAP and BIST start crossings
 are the only clock-domain crossings. Each is a two-flop synchronizer or a
 toggle handshake behind a wrapper.
 
-``clk`` enters at the centre of the south edge and runs along the south strip
-on a designed trunk, with one branch up into each partition. The partitions'
-internal clock latency is balanced against the top's registers that talk to
-them.
+``clk`` enters at the centre of the south edge. A root buffer beside the pin
+drives one branch buffer for each half of the block, placed midway between the
+clock pins of its two partitions in the south strip. Each branch buffer drives
+a tap under the clock pin of each of its partitions and a tap for each of
+their two quarters of the strip, whose borders lie halfway between
+neighbouring partition clock pins. The register trees are built behind the
+clock gates first and behind the quarter taps second, so that gated and free
+registers are balanced. Delay buffers ahead of the earlier side's tap then
+bring the mean arrival at each quarter's registers to within 12 ps of the
+insertion of its partition, which is the arrival at the partition's clock pin
+plus the clock tree delay in the partition's slow timing view. The tree as
+built is given in *Compression-tag prefetcher: floorplan*, section 3.8.
 
 5 Test
 ======

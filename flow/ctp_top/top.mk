@@ -17,7 +17,7 @@ TOP_ENV        = $(call FLOW_ENV,ctp_top,$(TOP_LIBS),$(TOP_LEFS)) \
 TOP_FLOW      := flow/common.tcl flow/ctp_top/settings.tcl
 TOP_PICTURE   ?= doc/top_placement.png
 
-.PHONY: top top-placed top-route top-picture top-ir
+.PHONY: top top-placed top-route top-picture top-ir top-layout-picture
 
 top: $(TOP)/14_abstract.stamp
 top-placed: $(TOP)/7_detail.stamp
@@ -137,3 +137,11 @@ run-slice:
 # Bump feed points for sign-off, committed beside its configuration
 signoff/ctp_top.power.toml: $(TOP)/3_power.stamp
 	cp $(TOP)/power_sources.toml $@
+
+# Picture of the routed top for the README
+TOP_LAYOUT_PICTURE ?= doc/top_layout.png
+
+top-layout-picture: $(TOP)/12_fill.stamp flow/layout_picture.tcl
+	@env $(TOP_ENV) PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(abspath $(TOP))/top_layout.png PICTURE_WIDTH=1400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/layout_picture.tcl > $(TOP)/top_layout_picture.log 2>&1
+	@cp $(TOP)/top_layout.png $(TOP_LAYOUT_PICTURE)
