@@ -67,8 +67,21 @@ proc load_stage {name {corners single}} {
     read_libraries
   }
   read_db $::result_dir/$name.odb
-  read_constraints
+  if {[info exists ::env(MODE_SDC)]} {
+    read_mode_constraints $::env(MODE_SDC)
+  } else {
+    read_constraints
+  }
   set_dont_use $::dont_use_cells
+}
+
+# A sign-off mode's own constraints, with its case analysis kept
+proc read_mode_constraints {sdc} {
+  read_sdc $sdc
+  source $::env(RC_SCRIPT)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Weak cells and flops without a scan twin stay out of repair.

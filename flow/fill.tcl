@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] $level settings.tcl]
 
 set ::clock_tree_built 1
-load_stage 11_route_eco
+load_stage [expr {[info exists ::env(FILL_FROM)] ? $::env(FILL_FROM) : "11_route_eco"}]
 
 filler_placement $filler_cells
 check_placement -verbose

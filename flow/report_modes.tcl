@@ -1,5 +1,5 @@
 # ============================================================================
-# report_modes.tcl  Placed setup and hold in one sign-off mode
+# report_modes.tcl  Setup and hold in one sign-off mode
 # ============================================================================
 
 source flow/common.tcl
@@ -9,11 +9,20 @@ source flow/common.tcl
 set stage $::env(MODE_STAGE)
 set mode  $::env(MODE_NAME)
 
+# A routed stage is timed on its built tree and extracted wires, at the
+# corner whose libraries are given.
+set routed [expr {[info exists ::env(MODE_ROUTED)] && $::env(MODE_ROUTED)}]
+set ::clock_tree_built $routed
 read_libraries
 read_db $result_dir/$stage.odb
 read_sdc constraints/$level/$mode.sdc
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_routed
+} else {
+  estimate_parasitics -placement
+}
 
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
@@ -24,3 +33,4 @@ set summary [open $report_dir/modes_${stage}_$mode.txt w]
 puts $summary [format "%-8s %10.1f %12.1f %10.1f %12.1f" $mode $setup_wns $setup_tns $hold_wns $hold_tns]
 close $summary
 report_checks -path_delay max -group_path_count 3 > $report_dir/modes_${stage}_$mode.rpt
+report_checks -path_delay min -group_path_count 3 > $report_dir/modes_${stage}_${mode}_hold.rpt

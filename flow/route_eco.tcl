@@ -5,11 +5,20 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] $level settings.tcl]
 
+# The stage reads the database named by ECO_FROM and writes ECO_TO, so that
+# the top can repeat it with each sign-off mode's constraints (MODE_SDC).
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "10_route_detail"}]
+set to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "11_route_eco"}]
+set report [expr {$to eq "11_route_eco" ? "route_eco" : $to}]
+# With several corners loaded, the port budgets count from one register for
+# both, while sign-off picks one for each corner. A hold ECO at the fast
+# corner alone (ECO_CORNERS single, fast libraries) sees what sign-off sees.
+set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "both"}]
 set ::clock_tree_built 1
-load_stage 10_route_detail both
+load_stage $from $corners
 set_thread_count $route_threads
 extract_routed
-report_corner_slack route_eco_slack_before.rpt
+report_corner_slack ${report}_slack_before.rpt
 
 # ----------------------------------------------------------------------------
 # Repair where extraction shows a miss
@@ -57,10 +66,10 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   global_route -end_incremental
 
   lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $report_dir/route_eco_drc.rpt \
+  detailed_route -output_drc $report_dir/${report}_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 }
 
-save_stage 11_route_eco
+save_stage $to
 
-report_routed_timing route_eco
+report_routed_timing $report

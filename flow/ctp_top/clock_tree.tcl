@@ -255,6 +255,47 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "$delay_index delay buffers balance the quarters against the partitions"
 
+# In shift the tester pulses apb_pclk with clk, and the APB registers feed
+# core registers and the west quarter's chains. Their tree is delayed at its
+# root to the west quarter's mean arrival, so that hold holds across them.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+set west_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {[quarter_of [microns $x]] == 0} {
+    lappend west_pins $pin
+  }
+}
+set apb_pins [all_registers -clock apb_pclk -clock_pins]
+set apb_root [get_pins -of_objects [get_nets apb_pclk] -filter "direction == input"]
+set apb_delays 0
+for {set round 0} {$round < 20} {incr round} {
+  estimate_parasitics -placement
+  set west [mean_arrival $west_pins]
+  set apb  [mean_arrival $apb_pins]
+  puts [format "round %d: apb_pclk registers %.1f ps, west quarter %.1f ps" $round $apb $west]
+  if {$west - $apb < $clock_balance_step} {
+    break
+  }
+  set location [lrange [[sta::sta_to_db_pin [lindex $apb_root 0]] getAvgXY] 1 2]
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins $apb_root \
+    -buffer_name apb_delay_$apb_delays -net_name apb_delay_$apb_delays \
+    -location [lmap value $location {microns $value}]
+  # The new buffer, named with a number appended, now drives the old root.
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $apb_root 0]] -filter "direction == output"]
+  set apb_root [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  incr apb_delays
+}
+detailed_placement
+puts "$apb_delays delay buffers bring apb_pclk to the west quarter"
+
 report_to clock_skew.rpt    {report_clock_skew}
 report_to clock_latency.rpt {report_clock_latency -include_internal_latency}
 report_to clock_tree_wns_before.rpt {report_worst_slack -max; report_worst_slack -min}

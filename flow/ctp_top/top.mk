@@ -17,7 +17,7 @@ TOP_ENV        = $(call FLOW_ENV,ctp_top,$(TOP_LIBS),$(TOP_LEFS)) \
 TOP_FLOW      := flow/common.tcl flow/ctp_top/settings.tcl
 TOP_PICTURE   ?= doc/top_placement.png
 
-.PHONY: top top-placed top-route top-picture top-ir top-layout-picture
+.PHONY: top top-placed top-route top-picture top-ir top-layout-picture report-modes-routed
 
 top: $(TOP)/14_abstract.stamp
 top-placed: $(TOP)/7_detail.stamp
@@ -77,8 +77,25 @@ $(TOP)/10_route_detail.stamp: $(TOP)/9_route_global.stamp FORCE
 $(TOP)/11_route_eco.stamp: $(TOP)/10_route_detail.stamp FORCE
 	$(call top_stage,11_route_eco,$(TOP)/10_route_detail.odb flow/route_eco.tcl,flow/route_eco.tcl)
 
-$(TOP)/12_fill.stamp: $(TOP)/11_route_eco.stamp FORCE
-	$(call top_stage,12_fill,$(TOP)/11_route_eco.odb flow/fill.tcl,flow/fill.tcl,$(TOP)/final.odb $(TOP)/final.def)
+# The routed ECO runs again with the constraints of the two modes that the
+# flow's own constraints leave out: shift times APB against the core clock,
+# and BIST holds walker clock gates off, which moves the mean clock arrival
+# that the port budgets count from. The BIST pass is a hold ECO at the fast
+# corner alone.
+$(TOP)/11_eco_shift.stamp: $(TOP)/11_route_eco.stamp FORCE
+	$(call stage,$@,$(TOP)/11_eco_shift.odb,$(TOP)/11_route_eco.odb flow/route_eco.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  env $(TOP_ENV) MODE_SDC=constraints/ctp_top/shift.sdc ECO_FROM=11_route_eco ECO_TO=11_eco_shift \
+	    $(PNR_RUN) flow/route_eco.tcl > $(TOP)/11_eco_shift.log 2>&1)
+
+$(TOP)/11_eco_bist.stamp: $(TOP)/11_eco_shift.stamp FORCE
+	$(call stage,$@,$(TOP)/11_eco_bist.odb,$(TOP)/11_eco_shift.odb flow/route_eco.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  env $(TOP_ENV) MODE_SDC=constraints/ctp_top/bist.sdc ECO_FROM=11_eco_shift ECO_TO=11_eco_bist ECO_CORNERS=single \
+	    LIB_FILES="$(LIB_FILES_fast)" MACRO_LIB_FILES="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_fast.lib" \
+	    $(PNR_RUN) flow/route_eco.tcl > $(TOP)/11_eco_bist.log 2>&1)
+
+$(TOP)/12_fill.stamp: $(TOP)/11_eco_bist.stamp FORCE
+	$(call stage,$@,$(TOP)/12_fill.odb $(TOP)/final.odb $(TOP)/final.def,$(TOP)/11_eco_bist.odb flow/fill.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  env $(TOP_ENV) FILL_FROM=11_eco_bist $(PNR_RUN) flow/fill.tcl > $(TOP)/12_fill.log 2>&1)
 
 # The partitions' cells come from their own GDS.
 $(TOP)/13_gds.stamp: $(TOP)/12_fill.stamp $(SLICE)/13_gds.stamp FORCE
@@ -145,3 +162,20 @@ top-layout-picture: $(TOP)/12_fill.stamp flow/layout_picture.tcl
 	@env $(TOP_ENV) PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(abspath $(TOP))/top_layout.png PICTURE_WIDTH=1400 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/layout_picture.tcl > $(TOP)/top_layout_picture.log 2>&1
 	@cp $(TOP)/top_layout.png $(TOP_LAYOUT_PICTURE)
+
+# Routed timing in each sign-off mode at both corners, one session each
+report-modes-routed: $(SLICE)/12_fill.stamp $(TOP)/12_fill.stamp
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  libs="$(LIB_FILES)"; macros="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_slow.lib"; \
+	  if [ $$corner = fast ]; then libs="$(LIB_FILES_fast)"; macros="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_fast.lib"; fi; \
+	  env $(SLICE_ENV) LIB_FILES="$$libs" MACRO_LIB_FILES="$(call macro_libs,$(SLICE_MACROS))" MODE_ROUTED=1 \
+	    MODE_STAGE=final MODE_NAME=$$mode FLOW_REPORTS=$(SLICE)/reports/$$corner $(PNR_RUN) flow/report_modes.tcl \
+	    > $(SLICE)/report_modes_$${mode}_$$corner.log 2>&1 || { tail -20 $(SLICE)/report_modes_$${mode}_$$corner.log; exit 1; }; \
+	  env $(TOP_ENV) LIB_FILES="$$libs" MACRO_LIB_FILES="$$macros" MODE_ROUTED=1 \
+	    MODE_STAGE=final MODE_NAME=$$mode FLOW_REPORTS=$(TOP)/reports/$$corner $(PNR_RUN) flow/report_modes.tcl \
+	    > $(TOP)/report_modes_$${mode}_$$corner.log 2>&1 || { tail -20 $(TOP)/report_modes_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@for level in $(SLICE) $(TOP); do for corner in slow fast; do \
+	  echo "$$(basename $$level) $$corner: mode, setup WNS, setup TNS, hold WNS, hold TNS (ps)"; \
+	  cat $(addprefix $$level/reports/$$corner/modes_final_,$(addsuffix .txt,$(MODES))); \
+	done; done
