@@ -23,6 +23,7 @@ proc place_cell {master_name name x y} {
   return $inst
 }
 
+# Nets and cells share no name, since a Verilog netlist cannot hold both.
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
@@ -102,7 +103,7 @@ set tap_y   [expr {$core_margin + $strip_height - 2.0}]
 
 set root [place_cell $clock_root_buffer clk_trunk_root $port_x [expr {$core_margin + 1.0}]]
 connect $root A $clock_net
-set root_net [new_net clk_trunk_root]
+set root_net [new_net clknet_trunk_root]
 connect $root Y $root_net
 
 set quarter_taps {}
@@ -113,14 +114,14 @@ foreach half {0 1} {
   set branch_x [expr {([lindex $pin_x $left] + [lindex $pin_x $right]) / 2.0}]
   set branch [place_cell $clock_trunk_buffer clk_trunk_branch_$half $branch_x $trunk_y]
   connect $branch A $root_net
-  set branch_net [new_net clk_trunk_branch_$half]
+  set branch_net [new_net clknet_trunk_branch_$half]
   connect $branch Y $branch_net
 
   foreach quarter [list $left $right] {
     set name [lindex $partitions $quarter]
     set tap [place_cell $clock_tap_buffer clk_tap_$name [lindex $pin_x $quarter] $tap_y]
     connect $tap A $branch_net
-    set tap_net [new_net clk_tap_$name]
+    set tap_net [new_net clknet_tap_$name]
     connect $tap Y $tap_net
     [[$block findInst $name] findITerm clk] connect $tap_net
     lappend partition_taps $tap
@@ -129,7 +130,7 @@ foreach half {0 1} {
     set centre_x [expr {$count ? $quarter_sum($quarter) / $count : [lindex $pin_x $quarter]}]
     set tap [place_cell $clock_tap_buffer clk_tap_quarter_$quarter $centre_x $trunk_y]
     connect $tap A $branch_net
-    set tap_net [new_net clk_tap_quarter_$quarter]
+    set tap_net [new_net clknet_tap_quarter_$quarter]
     connect $tap Y $tap_net
     foreach term $quarter_pins($quarter) {
       $term connect $tap_net
@@ -243,7 +244,7 @@ for {set round 0} {$round < 12} {incr round} {
     set tap [expr {$difference > 0 ? [lindex $quarter_taps $quarter] : [lindex $partition_taps $quarter]}]
     lassign [$tap getLocation] x y
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$tap getName]/A] \
-      -buffer_name clk_delay_$delay_index -net_name clk_delay_$delay_index \
+      -buffer_name clk_delay_$delay_index -net_name clknet_delay_$delay_index \
       -location [list [microns $x] [microns $y]]
     incr delay_index
     set changed 1
@@ -286,7 +287,7 @@ for {set round 0} {$round < 20} {incr round} {
   }
   set location [lrange [[sta::sta_to_db_pin [lindex $apb_root 0]] getAvgXY] 1 2]
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $apb_root \
-    -buffer_name apb_delay_$apb_delays -net_name apb_delay_$apb_delays \
+    -buffer_name apb_delay_$apb_delays -net_name clknet_apb_delay_$apb_delays \
     -location [lmap value $location {microns $value}]
   # The new buffer, named with a number appended, now drives the old root.
   set driver [get_pins -of_objects [get_nets -of_objects [lindex $apb_root 0]] -filter "direction == output"]
