@@ -80,9 +80,37 @@ what   = "latch"
 names  = ["*lockup*"]
 reason = "negative-level lockup latches join top chains where they pass between clock branches"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the bridge takes each transfer from its setup phase, so PENABLE carries nothing it needs; registers are word addressed and none has a writable bit above bit 15"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+
+# The synchronized core reset asserts at once through the synchronizer's
+# clear, so its assertion reaches the first register of the reset pipeline
+# without a clock edge.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.slice_rst_q"]
+modes  = ["func", "bist"]
+reason = "the partitions' reset register samples the synchronizer's output, which falls at once with rst_n and rises only on a clk edge; a sample taken while it falls only decides whether the partitions enter reset one edge earlier or later, the L2 ports are already closed by then, and the release is synchronous"
+
+# scan_en is low outside shift, so no partition's first scan flop takes
+# anything from scan_in there.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func", "capture", "bist"]
+reason = "outside shift scan_en holds every partition's scan flops on their functional input, so scan_in reaches no register; in shift scan_in is timed against clk"
 
 # Synchronizers that take a reset from the other side clear through their
 # first stage, so the synchronized resets of both domains may gate them.

@@ -12,6 +12,16 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set_wire_rc -clock -layer $clock_wire_layer
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, also where it only passes to
+# a partition's pin. The rows lie in the strip alone, so the buffers of the
+# north ports stand there too.
+buffer_ports -inputs -outputs
+detailed_placement
+
 proc microns {value} {
   expr {$value / double($::dbu)}
 }

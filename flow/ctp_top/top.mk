@@ -80,8 +80,8 @@ $(TOP)/11_route_eco.stamp: $(TOP)/10_route_detail.stamp FORCE
 # The routed ECO runs again with the constraints of the two modes that the
 # flow's own constraints leave out: shift times APB against the core clock,
 # and BIST holds walker clock gates off, which moves the mean clock arrival
-# that the port budgets count from. The BIST pass is a hold ECO at the fast
-# corner alone.
+# that the port budgets count from. The BIST passes run at each corner alone,
+# as sign-off times them.
 $(TOP)/11_eco_shift.stamp: $(TOP)/11_route_eco.stamp FORCE
 	$(call stage,$@,$(TOP)/11_eco_shift.odb,$(TOP)/11_route_eco.odb flow/route_eco.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
 	  env $(TOP_ENV) MODE_SDC=constraints/ctp_top/shift.sdc ECO_FROM=11_route_eco ECO_TO=11_eco_shift \
@@ -93,9 +93,14 @@ $(TOP)/11_eco_bist.stamp: $(TOP)/11_eco_shift.stamp FORCE
 	    LIB_FILES="$(LIB_FILES_fast)" MACRO_LIB_FILES="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_fast.lib" \
 	    $(PNR_RUN) flow/route_eco.tcl > $(TOP)/11_eco_bist.log 2>&1)
 
-$(TOP)/12_fill.stamp: $(TOP)/11_eco_bist.stamp FORCE
-	$(call stage,$@,$(TOP)/12_fill.odb $(TOP)/final.odb $(TOP)/final.def,$(TOP)/11_eco_bist.odb flow/fill.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
-	  env $(TOP_ENV) FILL_FROM=11_eco_bist $(PNR_RUN) flow/fill.tcl > $(TOP)/12_fill.log 2>&1)
+$(TOP)/11_eco_bist_slow.stamp: $(TOP)/11_eco_bist.stamp FORCE
+	$(call stage,$@,$(TOP)/11_eco_bist_slow.odb,$(TOP)/11_eco_bist.odb flow/route_eco.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  env $(TOP_ENV) MODE_SDC=constraints/ctp_top/bist.sdc ECO_FROM=11_eco_bist ECO_TO=11_eco_bist_slow ECO_CORNERS=single \
+	    $(PNR_RUN) flow/route_eco.tcl > $(TOP)/11_eco_bist_slow.log 2>&1)
+
+$(TOP)/12_fill.stamp: $(TOP)/11_eco_bist_slow.stamp FORCE
+	$(call stage,$@,$(TOP)/12_fill.odb $(TOP)/final.odb $(TOP)/final.def,$(TOP)/11_eco_bist_slow.odb flow/fill.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  env $(TOP_ENV) FILL_FROM=11_eco_bist_slow $(PNR_RUN) flow/fill.tcl > $(TOP)/12_fill.log 2>&1)
 
 # The partitions' cells come from their own GDS.
 $(TOP)/13_gds.stamp: $(TOP)/12_fill.stamp $(SLICE)/13_gds.stamp FORCE
