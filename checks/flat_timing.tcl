@@ -161,8 +161,9 @@ set boundary_hold  [least_slack $out_dir/boundary_hold.rpt]
 
 # Unconstrained ends, each listed by check_setup -verbose. An end whose own
 # clock, or the clock of every register that feeds it, is held by case
-# analysis cannot change in the mode, and an input that nothing reads starts
-# no path, so both are listed apart and not counted.
+# analysis cannot change in the mode, an input that nothing reads starts no
+# path, and a scan input outside shift is read by nothing, so these are
+# listed apart and not counted.
 check_setup -verbose -unconstrained_endpoints > $out_dir/unconstrained.rpt
 check_setup -verbose > $out_dir/check_setup.rpt
 
@@ -187,6 +188,10 @@ proc stopped {pin} {
   return 1
 }
 
+# Outside shift scan_en is held low, so a scan flop's SI, which only
+# scan_in feeds at the head of a chain, is read by nothing.
+set scan_held [expr {$::env(FLAT_MODE) ne "shift"}]
+
 set listed 0
 set unconstrained 0
 set held_ends 0
@@ -203,6 +208,9 @@ foreach line [split [read $file] "\n"] {
     if {[llength $pin] && ![get_property $pin is_port] && [stopped $pin]} {
       incr held_ends
       puts $ends "held      $name"
+    } elseif {$scan_held && [llength $pin] && ![get_property $pin is_port] && [get_name $pin] eq "SI"} {
+      incr held_ends
+      puts $ends "scan      $name"
     } elseif {[llength $pin] && [get_property $pin is_port] && [get_property $pin direction] eq "input"
               && [llength [get_fanout -from $pin -pin_levels 1]] == 1} {
       incr held_ends
