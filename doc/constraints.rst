@@ -359,84 +359,61 @@ tree. The worst setup path inside ``u_slice0`` at SS had 102.9 ps of slack,
 against 105.7 ps in the partition's own sign-off, and the worst hold path at
 FF 10.8 ps, as in its sign-off.
 
-An end that ``check_setup`` calls unconstrained is not counted when the clock of
-every register that feeds it, or its own clock, is held by case analysis, or
-when it is an input that nothing reads. Those ends are listed apart in each
-session's ``unconstrained_ends.txt``.
+An end that ``check_setup`` calls unconstrained is not counted when the clock
+of every register that feeds it, or its own clock, is held by case analysis,
+when it is an input that nothing reads, or when it is a scan flop's ``SI``
+outside ``shift``, where ``scan_en`` is held low. Those ends are listed apart
+in each session's ``unconstrained_ends.txt``.
 
 8.2 Results
 -----------
 
-The results below rest on the partition of its latest sign-off run and on
-the top's databases of one placement, taken at the detailed placement
-(``7_detail``, no tree) and after the clock tree (``8_clock``), both with
-parasitics estimated from the placement. They are estimates, and the SRAM
-views are typical only. The results of the placed top are given in the
-following table, in ps. The last column counts the unconstrained ends.
+The results below rest on the routed top of sign-off run R13 and the
+partition of run R14, each with the netlist and parasitics that its sign-off
+run extracted. The SRAM views are typical only, so the figures that include
+them are estimates. The results are given in the following table, in ps. WNS
+and TNS count negative slack only, the link columns give the least slack of
+any path through the partitions' pins, and the last column counts the
+unconstrained ends.
 
-=========  ======  ==========  ==========  =========  =========  ===========
-Mode       Corner  Setup WNS   Setup TNS   Hold WNS   Hold TNS   Open ends
-=========  ======  ==========  ==========  =========  =========  ===========
-func       SS      0.0         0.0         0.0        0.0        40
-func       FF      0.0         0.0         0.0        0.0        40
-shift      SS      0.0         0.0         -2.1       -2.1       0
-shift      FF      0.0         0.0         -7.0       -11.9      0
-capture    SS      0.0         0.0         0.0        0.0        40
-capture    FF      0.0         0.0         0.0        0.0        40
-bist       SS      0.0         0.0         0.0        0.0        40
-bist       FF      0.0         0.0         0.0        0.0        40
-=========  ======  ==========  ==========  =========  =========  ===========
+=========  ======  =========  =========  ========  ========  ==========  =========  ==========
+Mode       Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Link setup  Link hold  Open ends
+=========  ======  =========  =========  ========  ========  ==========  =========  ==========
+func       SS      0.0        0.0        0.0       0.0       +27.4       +89.1      0
+func       FF      0.0        0.0        0.0       0.0       +360.5      +38.9      0
+shift      SS      0.0        0.0        0.0       0.0       +213.7      +56.1      0
+shift      FF      0.0        0.0        0.0       0.0       +320.0      +8.3       0
+capture    SS      0.0        0.0        0.0       0.0       +27.4       +89.1      0
+capture    FF      0.0        0.0        0.0       0.0       +360.5      +38.9      0
+bist       SS      0.0        0.0        0.0       0.0       +27.3       +89.1      0
+bist       FF      0.0        0.0        0.0       0.0       +360.5      +38.9      0
+=========  ======  =========  =========  ========  ========  ==========  =========  ==========
 
-The hold misses in ``shift`` run from ``scan_in`` to the first flop of the
-top's chains, which placement does not repair. The 40 open ends are the
-first flop of each scan chain, whose ``SI`` is fed from ``scan_in``, which
-carries a one-period bound but no input delay outside ``shift``. In ``bist``
-a further 1,168 ends are fed only from walker registers whose clock gates the
+Outside ``shift`` the 40 scan inputs at the heads of the chains are listed
+apart, since ``scan_en`` is held low and nothing reads them. In ``bist`` a
+further 1,168 ends are fed only from walker registers whose clock gates the
 BIST select holds off.
 
-The same sessions on the top after its clock tree are given in the following
-table.
-
-=========  ======  ==========  ==========  =========  =========  ===========
-Mode       Corner  Setup WNS   Setup TNS   Hold WNS   Hold TNS   Open ends
-=========  ======  ==========  ==========  =========  =========  ===========
-func       SS      0.0         0.0         0.0        0.0        40
-func       FF      0.0         0.0         0.0        0.0        40
-shift      SS      0.0         0.0         -172.8     -5640.3    0
-shift      FF      0.0         0.0         -123.0     -8134.5    0
-capture    SS      0.0         0.0         0.0        0.0        40
-capture    FF      0.0         0.0         0.0        0.0        40
-bist       SS      0.0         0.0         0.0        0.0        40
-bist       FF      0.0         0.0         0.0        0.0        40
-=========  ======  ==========  ==========  =========  =========  ===========
-
-The least setup slack of a path through the partitions' pins is 28.8 ps and
-the least hold slack 12.8 ps. Every hold miss in ``shift`` (66 ends at SS)
-runs from an ``apb_pclk`` register of the APB bridge to a ``clk`` register,
-since ``apb_pclk`` reaches its registers about 270 ps before ``clk`` reaches
-the core's, and the two clocks are timed together in that mode.
-
-The clock latency of the same run is given in the following table, as the
-mean and range over every register and SRAM clock pin of each level, and as
-the gap of section 5.3.
+The clock latency of the same runs in ``func`` is given in the following
+table, as the mean and range over every register of each level, and as the
+gap of section 5.3.
 
 =========  ======  ===============  ===============  ===============
 Level      Corner  Latency (ps)     Range (ps)       Link gap (ps)
 =========  ======  ===============  ===============  ===============
-top        SS      428.7            404.8 to 463.6   --
-u_slice0   SS      395.7            390.9 to 410.3   -20.6
-u_slice1   SS      396.6            391.8 to 411.2   -19.7
-u_slice2   SS      452.6            447.8 to 467.1   +36.6
-u_slice3   SS      407.3            402.5 to 421.8   -8.6
-top        FF      259.7            240.6 to 289.8   --
-u_slice0   FF      239.6            235.1 to 247.6   -10.0
-u_slice1   FF      240.8            236.3 to 248.8   -8.7
-u_slice2   FF      272.9            268.4 to 280.8   +23.6
-u_slice3   FF      250.2            245.7 to 258.2   +1.0
+top        SS      394.8            358.6 to 433.3   --
+u_slice0   SS      359.7            354.8 to 374.2   -22.3
+u_slice1   SS      361.4            356.5 to 375.9   -21.0
+u_slice2   SS      409.7            404.9 to 424.3   +27.7
+u_slice3   SS      381.5            376.7 to 396.0   -0.5
+top        FF      233.0            208.7 to 267.6   --
+u_slice0   FF      211.3            206.8 to 219.3   -10.7
+u_slice1   FF      213.0            208.5 to 220.9   -9.3
+u_slice2   FF      244.7            240.2 to 252.6   +22.6
+u_slice3   FF      228.9            224.4 to 236.8   +6.9
 =========  ======  ===============  ===============  ===============
 
-Every gap is within the 59 ps of section 5.3, the largest being 36.6 ps at
-``u_slice2``. Without the top's tree, each partition's port registers sit
-172 ps (SS) and 99 ps (FF) after the input of its root buffer, which is the
-latency that the top's tree must subtract at each partition's pin. The
-routed top's netlist and parasitics have not been timed yet.
+Every gap is within the 59 ps of section 5.3, the largest being 27.7 ps at
+``u_slice2``. The ``apb_pclk`` registers arrive at 390.5 ps (SS), within 5 ps
+of the west quarter's core registers, to which their tree is delayed for
+``shift``.

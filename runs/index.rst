@@ -31,8 +31,16 @@ R7     ctp_slice    det. route  +124.1     0         +3.7      0          0     
 R8     ctp_slice    det. route  +120.2     0         +9.2      0          0      7,855        *Partition routed to GDS*
 R9     ctp_slice    det. route  +76.2      0         +11.3     0          0      7,858        *Partition routed to GDS*
 R10    ctp_top      placement   +29.1      0         -6.5      n/a        n/a    2,917        *Mode timing at placement*
+R11    ctp_top      det. route  +44.0      0         +8.1      0          317    n/a          *Top routed to GDS*
+R12    ctp_top      sign-off    n/a        n/a       n/a       0          n/a    n/a          *Top routed to GDS*
+R13    ctp_top      sign-off    +90.8      0         +7.4      0          0      4,137        *Top routed to GDS*
+R14    ctp_slice    sign-off    +105.7     0         +10.8     0          0      3,935        *Partition routed to GDS*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
 the floorplan report gives it. R5 is the walker's own worst path, not the
-whole top.
+whole top. R11 gives the flow's own slack and the router's markers, which
+were all at the fill buffer's pins. R12 could not read the netlist. R13 ran
+every check but DRC, mutants, coverage and the record, on the top of commit
+41ec9f5. R14 is the partition's full run with the scan_en tree, in which only
+the mutants and the record were not passed.

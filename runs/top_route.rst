@@ -95,12 +95,12 @@ sdc, exceptions, routing, LVS and equivalence, and failed the following.
 Check              Finding                                                    Fix
 =================  =========================================================  ==============================
 structure          19 APB inputs that the bridge never reads                  Listed with their reason
-crossings          ``scan_in`` into the partitions outside shift, and the     Listed as ``other`` with
-                   partitions' reset register sampling the synchronized      their reasons
+crossings          ``scan_in`` into the partitions outside shift, and the     Listed as ``other`` with their
+                   partitions' reset register sampling the synchronized       reasons
                    reset, whose assertion is immediate
-electrical         132 ports that pass straight to a partition's pin have     ``buffer_ports`` on every port
-                   no buffer                                                 (710 buffers)
-gatesim            The workload answers 3,497 lookups per 1,000 cycles on     Open (section 3)
+electrical         132 ports that pass straight to a partition's pin have no  ``buffer_ports`` on every port
+                   buffer                                                     (710 buffers)
+gatesim            The workload answers 3,497 lookups per 1,000 cycles on     Open
                    the final netlist, 3,517 on the synthesized one
 power, ir          Not run, since the workload failed on the final netlist    Open
 =================  =========================================================  ==============================
