@@ -43,6 +43,8 @@ module ctp_miss_table (
   output logic [1:0]  answer_word,
   output logic        answer_line_buffer,
   input  logic        answer_taken,
+  output logic        answer_more,
+  output logic        answer_many,
 
   output logic        miss_valid,
   output logic [1:0]  miss_kind,
@@ -348,6 +350,18 @@ module ctp_miss_table (
       end else if (answer_taken) begin
         answer_valid <= 1'b0;
       end
+    end
+  end
+
+  // Answers still to be picked for the active entry, a cycle late, so that
+  // the request port can clear a run of response slots for a long wait list
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_more <= 1'b0;
+      answer_many <= 1'b0;
+    end else begin
+      answer_more <= answer_active & (count[active_entry] > 6'd1);
+      answer_many <= answer_active & (count[active_entry] > 6'd2);
     end
   end
 

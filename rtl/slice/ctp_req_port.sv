@@ -28,6 +28,9 @@ module ctp_req_port (
   input  logic        slot_buffer,
   input  logic [3:0]  slot_entry,
   input  logic        answer_waiting,
+  input  logic        answer_more,
+  input  logic        answer_many,
+  input  logic        l2_hit,
 
   output logic        l0_lookup,
   output logic        l0_invalidate,
@@ -104,10 +107,24 @@ module ctp_req_port (
 
   // An answer held back by a hit in L3 gets a free L3 slot by holding the
   // next lookup back for a cycle, because otherwise back-to-back hits could
-  // keep the response register busy indefinitely.
+  // keep the response register busy indefinitely. A long wait list gets one
+  // such slot for each answer not yet covered by a free slot in L1 or L2, so
+  // that its line buffer slot is freed in about as many cycles as it has
+  // answers, and later fills are not held at the top.
+  logic hole_l1;
+  logic hole_l2;
+  logic bubble_one;
+  logic bubble_two;
+  logic bubble_three;
+
   assign buffer_empty = buffer_count == 3'd0;
   assign next_lookup  = buffer_empty ? port_lookup : ~buffer_invalidate[0];
-  assign bubble       = answer_waiting & l1_lookup & l2_lookup & next_lookup;
+  assign hole_l1      = ~l1_lookup;
+  assign hole_l2      = ~l2_lookup | ~l2_hit;
+  assign bubble_one   = answer_waiting & ~hole_l1 & ~hole_l2;
+  assign bubble_two   = answer_waiting & answer_more & ~(hole_l1 & hole_l2);
+  assign bubble_three = answer_waiting & answer_many;
+  assign bubble       = next_lookup & (bubble_one | bubble_two | bubble_three);
   assign take_slot    = slot_valid | bubble;
   assign from_buffer  = ~take_slot & ~buffer_empty;
   assign push         = port_valid & (take_slot | ~buffer_empty);

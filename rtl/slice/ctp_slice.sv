@@ -123,6 +123,8 @@ module ctp_slice #(
   logic         l2_hit;
   logic [1:0]   l2_victim;
   logic         l2_buffer;
+  logic         answer_more;
+  logic         answer_many;
 
   logic [15:0]  entry_open;
   logic [255:0] install_data;
@@ -197,6 +199,9 @@ module ctp_slice #(
     .slot_buffer     (slot_buffer),
     .slot_entry      (slot_entry),
     .answer_waiting  (answer_valid & ~answer_taken),
+    .answer_more     (answer_more),
+    .answer_many     (answer_many),
+    .l2_hit          (l2_hit),
     .l0_lookup       (l0_lookup),
     .l0_invalidate   (l0_invalidate),
     .l0_probe        (l0_probe),
@@ -292,6 +297,8 @@ module ctp_slice #(
     .answer_word        (answer_word),
     .answer_line_buffer (answer_line_buffer),
     .answer_taken       (answer_taken),
+    .answer_more        (answer_more),
+    .answer_many        (answer_many),
     .miss_valid         (miss_valid),
     .miss_kind          (miss_kind),
     .miss_addr          (miss_addr),
