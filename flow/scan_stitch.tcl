@@ -274,12 +274,13 @@ proc enable_sinks {net inverted} {
     if {![$term isInputSignal]} {
       continue
     }
-    set inst   [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    set inst      [$term getInst]
+    set master    [[$inst getMaster] getName]
+    set inverting [regexp {^(CK)?INV} $master]
+    if {$inverting || [regexp {^(BUF|HB)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend sinks {*}[enable_sinks $output [expr {$inverted ^ [string match INV* $master]}]]
+        lappend sinks {*}[enable_sinks $output [expr {$inverted ^ $inverting}]]
         foreach other [$output getITerms] {
           $other disconnect
         }

@@ -77,30 +77,33 @@ $(TOP)/10_route_detail.stamp: $(TOP)/9_route_global.stamp FORCE
 $(TOP)/11_route_eco.stamp: $(TOP)/10_route_detail.stamp FORCE
 	$(call top_stage,11_route_eco,$(TOP)/10_route_detail.odb flow/route_eco.tcl,flow/route_eco.tcl)
 
-# The routed ECO runs again with the constraints of the two modes that the
-# flow's own constraints leave out: shift times APB against the core clock,
-# and BIST holds walker clock gates off, which moves the mean clock arrival
-# that the port budgets count from. The BIST passes run at each corner alone,
-# as sign-off times them.
-$(TOP)/11_eco_shift.stamp: $(TOP)/11_route_eco.stamp FORCE
-	$(call stage,$@,$(TOP)/11_eco_shift.odb,$(TOP)/11_route_eco.odb flow/route_eco.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
-	  env $(TOP_ENV) MODE_SDC=constraints/ctp_top/shift.sdc ECO_FROM=11_route_eco ECO_TO=11_eco_shift \
-	    $(PNR_RUN) flow/route_eco.tcl > $(TOP)/11_eco_shift.log 2>&1)
+# The routed ECO runs again with each sign-off mode's constraints, one
+# corner at a time, as sign-off times them. With both corners in a session
+# the port budgets count from one register for both, and the modes differ:
+# shift times APB against the core clock, and BIST holds walker clock gates
+# off, which moves the mean clock arrival that the port budgets count from.
+TOP_ECO_PASSES := func_fast func_slow shift_fast shift_slow bist_fast bist_slow
+top_eco_mode    = $(word 1,$(subst _, ,$(1)))
+top_eco_corner  = $(word 2,$(subst _, ,$(1)))
+top_eco_libs    = $(if $(filter fast,$(call top_eco_corner,$(1))),LIB_FILES="$(LIB_FILES_fast)" \
+                  MACRO_LIB_FILES="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_fast.lib")
 
-$(TOP)/11_eco_bist.stamp: $(TOP)/11_eco_shift.stamp FORCE
-	$(call stage,$@,$(TOP)/11_eco_bist.odb,$(TOP)/11_eco_shift.odb flow/route_eco.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
-	  env $(TOP_ENV) MODE_SDC=constraints/ctp_top/bist.sdc ECO_FROM=11_eco_shift ECO_TO=11_eco_bist ECO_CORNERS=single \
-	    LIB_FILES="$(LIB_FILES_fast)" MACRO_LIB_FILES="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_fast.lib" \
-	    $(PNR_RUN) flow/route_eco.tcl > $(TOP)/11_eco_bist.log 2>&1)
+define top_eco_rule
+$(TOP)/11_eco_$(2).stamp: $(TOP)/$(1).stamp FORCE
+	$$(call stage,$$@,$(TOP)/11_eco_$(2).odb,$(TOP)/$(1).odb flow/route_eco.tcl $$(TOP_FLOW) $$(TOP_SDCS) $$(SLICE_VIEWS),\
+	  env $$(TOP_ENV) MODE_SDC=constraints/ctp_top/$(call top_eco_mode,$(2)).sdc ECO_FROM=$(1) ECO_TO=11_eco_$(2) \
+	    ECO_CORNERS=single $(call top_eco_libs,$(2)) $$(PNR_RUN) flow/route_eco.tcl > $(TOP)/11_eco_$(2).log 2>&1)
+endef
+# Each pass reads the database of the one before it.
+top_eco_chain := 11_route_eco $(addprefix 11_eco_,$(TOP_ECO_PASSES))
+$(foreach index,$(shell seq 1 $(words $(TOP_ECO_PASSES))),\
+  $(eval $(call top_eco_rule,$(word $(index),$(top_eco_chain)),$(word $(index),$(TOP_ECO_PASSES)))))
 
-$(TOP)/11_eco_bist_slow.stamp: $(TOP)/11_eco_bist.stamp FORCE
-	$(call stage,$@,$(TOP)/11_eco_bist_slow.odb,$(TOP)/11_eco_bist.odb flow/route_eco.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
-	  env $(TOP_ENV) MODE_SDC=constraints/ctp_top/bist.sdc ECO_FROM=11_eco_bist ECO_TO=11_eco_bist_slow ECO_CORNERS=single \
-	    $(PNR_RUN) flow/route_eco.tcl > $(TOP)/11_eco_bist_slow.log 2>&1)
+TOP_ECO_LAST := 11_eco_$(lastword $(TOP_ECO_PASSES))
 
-$(TOP)/12_fill.stamp: $(TOP)/11_eco_bist_slow.stamp FORCE
-	$(call stage,$@,$(TOP)/12_fill.odb $(TOP)/final.odb $(TOP)/final.def,$(TOP)/11_eco_bist_slow.odb flow/fill.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
-	  env $(TOP_ENV) FILL_FROM=11_eco_bist_slow $(PNR_RUN) flow/fill.tcl > $(TOP)/12_fill.log 2>&1)
+$(TOP)/12_fill.stamp: $(TOP)/$(TOP_ECO_LAST).stamp FORCE
+	$(call stage,$@,$(TOP)/12_fill.odb $(TOP)/final.odb $(TOP)/final.def,$(TOP)/$(TOP_ECO_LAST).odb flow/fill.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  env $(TOP_ENV) FILL_FROM=$(TOP_ECO_LAST) $(PNR_RUN) flow/fill.tcl > $(TOP)/12_fill.log 2>&1)
 
 # The partitions' cells come from their own GDS.
 $(TOP)/13_gds.stamp: $(TOP)/12_fill.stamp $(SLICE)/13_gds.stamp FORCE
