@@ -202,23 +202,29 @@ order given in the following table.
 Case                                  Check
 ====================================  ===================================================================
 Set sweep                             On each slice at once, from an empty cache: every way of every set
-                                      filled, all 256 lines invalidated and looked up again (a stale hit
-                                      fails on its data), then each set takes four more lines in turn,
+                                      filled. The four lines of set 0 are invalidated and every line of
+                                      sets 1 to 63 must then hit in 5 cycles, and after set 0 is filled
+                                      again the same holds for set 0 against an invalidate of set 1. All
+                                      256 lines are then invalidated and looked up again (a stale hit
+                                      fails on its data), and each set takes four more lines in turn,
                                       each looked up 20 times back to back so that lookups meet its
-                                      install. The line used just before each install must still hit in
-                                      5 cycles, since no pseudo-LRU choice evicts the most recently used
-                                      way.
+                                      install. The line used last in the set before each install must
+                                      still hit in 5 cycles, since no pseudo-LRU choice evicts the most
+                                      recently used way of a set. In the first of the four rounds the
+                                      four lines of the next set are looked up between that use and the
+                                      install, which must not change the choice.
 Probe slot                            On each slice in turn, with a fabric latency of exactly 4 cycles. A
                                       flood of hits to another set finds the request slot taken by the
                                       probe of a fill (the first hit answered later than 5 cycles). A
                                       request accepted in that slot is issued between the probe and the
-                                      tag write. Every set then takes four installs, each with an
-                                      invalidate of the incoming line accepted in that slot and a later
-                                      lookup of the line, which must be answered from a new fetch. A way
-                                      left valid under the tag of a dropped install fails on its data.
-                                      The run prints the invalidates placed and the installs dropped
-                                      (1,024 of 1,024), and fails if an invalidate is accepted away from
-                                      the slot.
+                                      tag write. Every set is then filled by lookups of four of its
+                                      lines and takes four installs, each with an invalidate of the
+                                      incoming line accepted in that slot and a later lookup of the
+                                      line, which must be answered from a new fetch. Since the set is
+                                      full, the victim is a valid way, and a way left valid under the tag
+                                      of a dropped install fails on its data. The run prints the
+                                      invalidates placed and the installs dropped (1,024 of 1,024), and
+                                      fails if an invalidate is accepted away from the slot.
 Hit latency                           On each slice: a hit is answered 5 edges after it is accepted, four
                                       hits to one line in order; ``EVT_LOOKUPS``, ``EVT_HITS``,
                                       ``EVT_INSTALLS`` exact (cleared before each slice).
@@ -231,6 +237,16 @@ Invalidate between two misses         Four times, with the slice roles rotated. 
                                       from the second. Then the invalidate swept over the first fill's
                                       return in 3-cycle steps, an invalidate of a present line (exactly
                                       two fetches), and invalidate and lookup on two slices in one cycle.
+Two entries of one line               210 times, on the four slices in turn, with fetches of 4 to 8
+                                      cycles. A miss is fetched and held at the fabric, an invalidate
+                                      of its line closes its entry, and a lookup after it opens a second
+                                      entry: no second fetch while the first is held, the first lookup
+                                      answered from the first fill and the second from a fetch sent
+                                      after the invalidate (exactly two fetches). From 0 to 14 misses
+                                      of other lines, held at the fabric, go ahead of each of the two,
+                                      and one of them is released between the two where the second
+                                      is to land lower. With entries taken lowest first, the pair then
+                                      takes every ordered pair of the first 15 places of the miss table.
 Lookup during install                 On each slice: a fifth line installed into a full set among
                                       full-rate lookups to all five lines (DR-5, lookup against a fill in
                                       the same set).
@@ -242,6 +258,11 @@ Miss entries and waiter slots full    For each slice, 40 back-to-back misses on 
 Cancelled prefetch with waiters       On each slice, prefetch on, threshold 1: a hot region is fetched,
                                       invalidated, and looked up again; every lookup answered from a new
                                       fetch.
+Prefetch once per pass                After a core reset, with aging stopped and threshold 4, on each
+                                      slice in turn: 300 lookups to line 0 of three regions, with the
+                                      favoured region changed every 100 lookups so that the three pass
+                                      each other in the ranker. Lines 1 to 7 of each region prefetched,
+                                      and ``EVT_PREFETCHES`` no more than 24.
 ====================================  ===================================================================
 
 The sign-off configuration runs the bench with the following plusargs:
@@ -249,24 +270,28 @@ The sign-off configuration runs the bench with the following plusargs:
 ``+test=reset_core``,
 ``+test=reset_apb``, ``+test=reset_jtag``, ``+test=reset_all``, ``+test=bist``,
 ``+test=bist +macro_fault=fakeram7_256x32``, ``+test=apb``,
-``+test=prefetch_flood`` and ``+test=dr_cases``. Their lengths and times in
-Verilator are given in the following table.
+``+test=prefetch_flood`` and ``+test=dr_cases``. Their lengths and wall-clock
+times in Verilator, from the bench check of the partition's sign-off run with
+4 jobs, are given in the following table.
 
 ======================================  ===============  ===========
 Run                                     Cycles           Time
 ======================================  ===============  ===========
-``workload``                            5,545            0.3 s
-``random``, seed 1 and seed 7           7,067, 6,582     0.4 s each
-``reset_core``                          4,099            0.2 s
-``reset_apb``                           2,925            0.2 s
-``reset_jtag``                          11,454           0.7 s
-``reset_all``                           18,356           1.0 s
-``bist``, without and with fault        17,495, 17,375   1.1 s, 1.0 s
-``apb``                                 4,567            0.3 s
-``prefetch_flood``                      25,145           1.5 s
-``dr_cases``                            162,373          9.2 s
-All twelve                                               about 16 s
+``workload``                            5,545            0.2 s
+``random``, seed 1 and seed 7           7,067, 6,582     0.3 s each
+``reset_core``                          4,073            0.1 s
+``reset_apb``                           2,925            0.1 s
+``reset_jtag``                          11,454           0.4 s
+``reset_all``                           18,258           0.5 s
+``bist``, without and with fault        17,495, 17,375   0.6 s, 0.7 s
+``apb``                                 4,567            0.2 s
+``prefetch_flood``                      25,145           0.8 s
+``dr_cases``                            214,618          6.6 s
+All twelve                                               10.5 s
 ======================================  ===============  ===========
+
+The same check of the bench before the cases added for the partition's
+mutants took 9.4 s, with 162,373 cycles for ``dr_cases``.
 
 4 Readings of the specification
 ===============================
@@ -303,10 +328,20 @@ Prefetch progress under load                No time is stated within which a hot
                                             only after the traffic has stopped and the fabric is quiet.
 Choice of victim                            The form of the pseudo-LRU is not stated. The checks rely only
                                             on an invalid way being taken first and on the most recently used
-                                            way never being the victim. The probe slot case assumes a tree
-                                            pseudo-LRU to reach every way, since four installs into a full
-                                            set then evict each way once. With another form its checks hold,
-                                            but some way may not be reached.
+                                            way of a set never being the victim, whatever is used in other
+                                            sets. The probe slot case assumes a tree pseudo-LRU to reach
+                                            every way, since four installs into a full set then evict each
+                                            way once. With another form its checks hold, but some way may not
+                                            be reached.
+Prefetches of a region in one pass          The ranker clears its issued marks only when the sweep completes
+                                            a pass (specification, section 2.4). A region that stays in the
+                                            top four is therefore prefetched at most once in a pass, eight
+                                            lines. Fewer are allowed, since no lower bound is stated.
+Lines known to be present                   A line stays in its partition until it is invalidated or is the
+                                            victim of an install into its set. A line of a set that has taken
+                                            no install since the line was installed or last used is present,
+                                            and a lookup of it is a hit, answered in exactly 5 cycles while
+                                            no fill is installed in the partition.
 Time from fill to probe                     Not stated. The probe slot case measures it once per slice and
                                             takes it to be the same for every fill of a quiet slice and
                                             walker at a fixed fabric latency.
@@ -332,7 +367,11 @@ other than the filter, and for instance paths below a partition; the exact
 counts of the counter table and the exact order of the ranker, which depend
 on the sampling phase and the sweep position; a lookup of the line that a fill
 evicts placed in the slot between the probe and the tag write, because the bench
-does not know which line the pseudo-LRU evicts.
+does not know which line the pseudo-LRU evicts; that ``l2_req_ready`` rises
+while exactly one miss entry of a partition is free and no request is
+undecided. The partition keeps its port closed in that state, which is not
+among the reasons for a low ready in the specification, section 4.1. The bench
+therefore fills at most 15 entries of a partition with demand misses.
 
 6 Mutation results
 ==================
@@ -341,22 +380,42 @@ The sign-off mutation check draws 30 mutants over all modules and 20 in
 control logic, with its default seed. It was run at the top and at the
 partition, where the mutants are placed in ``ctp_slice`` and the partition is
 tested through this bench in all four places. Each run took the lock, design,
-bench and mutant checks only, with 8 jobs (about 10 minutes at the top and 4
-at the partition). The figures before and after the probe slot case are given
-in the following table.
+bench and mutant checks only, with 4 jobs (about 15 minutes at the top and 5
+at the partition). The figures before and after the cases added for the
+partition's survivors are given in the following table. "Before" is the bench
+with the probe slot case, which caught mutants 92 and 104 of the top draw.
 
-==============  ===========  ==========  =================  =========
-Draw            Top before   Top after   Partition (after)  Required
-==============  ===========  ==========  =================  =========
-All modules     28 of 30     27 of 30    24 of 30           26
-Control logic   13 of 20     15 of 20    12 of 20           14
-==============  ===========  ==========  =================  =========
+==============  ===========  ==========  ================  ===============  =========
+Draw            Top before   Top after   Partition before  Partition after  Required
+==============  ===========  ==========  ================  ===============  =========
+All modules     27 of 30     27 of 30    24 of 30          27 of 30         26
+Control logic   15 of 20     15 of 20    12 of 20          17 of 20         14
+==============  ===========  ==========  ================  ===============  =========
 
-The probe slot case catches mutants 92 and 104 of the top draw. Mutant 31 was
-caught before only by chance: the new case changed the order of the bench's
-random draws, and the run that caught it no longer does. The partition figures
-are the same as before the case, mutant for mutant, so the partition stays
-below both bars.
+The partition's mutants that the added cases catch, all in ``dr_cases``, are
+given in the following table.
+
+=================  ===========================================  ======================================================
+Mutant             Change                                       Caught by
+=================  ===========================================  ======================================================
+12                 An invalidate hit also clears the same way   Set sweep: lines of set 49 answered after 36 cycles
+                   of set 49                                    once set 0 is invalidated.
+13                 The tag writes of set 11 clear set 15, and   Probe slot: set 15 is full before its installs, so the
+                   those of set 15 clear nothing                dropped install leaves its victim valid under the new
+                                                                tag, and the next lookup returns the old line's word.
+94, 107            Entry 8, or entry 12, marked older than      Two entries of one line: neither entry is taken as
+                   entry 11 whenever it is in use               the oldest, the fill serves none and both lookups wait
+                                                                forever.
+100, 108           Age order not written when entry 7 is        Two entries of one line: the first fill serves both
+                   allocated, or entry 14 never marked older    entries, so the lookup after the invalidate gets data
+                   than entry 7                                 fetched before it, or is never answered.
+96                 The pseudo-LRU state of set 49 taken from    Set sweep, first round: the kept line of set 49 is
+                   every use of any set                         evicted after the lookups of set 50.
+22                 The issued mark of ranker position 2 copied  Prefetch once per pass: 83 or 84 line prefetches in
+                   from position 3 on every other move         place of at most 24.
+=================  ===========================================  ======================================================
+
+The top's figures and survivors are the same as before, mutant for mutant.
 
 The survivors of the top draw are given in the following table with the
 reason why no run catches them.
@@ -370,12 +429,14 @@ Mutant     Change                                          Reason
                                                            that the table should hold is not known.
 5          Upper and lower pick of the fabric port's       No order among walker entries waiting for the fabric is
            round robin swapped                             stated (section 4).
-31         First stage of the APB request synchronizer     After each core reset the core side sees a request that
-           read inverted                                   the APB side never made, and repeats the last transfer.
-                                                           A register written just before the reset then keeps
-                                                           the written value. No run reads such a register back
-                                                           after the reset (worked out from the mutated netlist,
-                                                           not confirmed by a run).
+31         First stage of the APB request synchronizer     The core half then sees each request inverted. A core
+           read inverted                                   reset clears the APB half with it, so the access that
+                                                           the core half makes when it leaves reset is a read of
+                                                           ``ID``, which changes nothing. Each later transfer
+                                                           completes one ``apb_pclk`` cycle sooner, with the core's
+                                                           result already in place, and no transfer time is
+                                                           stated. A trial in which a completed write was followed
+                                                           by a core reset and read back did not catch it.
 90         Pseudo-LRU bits of partition 2 not reset        Cannot change the ports. A set is full only after each of
                                                            its ways has been installed since the reset, and those
                                                            installs write all three bits.
@@ -396,26 +457,21 @@ The survivors of the partition draw are given in the following table.
 =================  ===========================================  ======================================================
 Mutant             Change                                       Reason
 =================  ===========================================  ======================================================
-4, 22              Ranker entry count or issue flag taken on    As 101 and 109 of the top draw.
-                   the wrong move
-7                  Chip enable of data bank 1 held high         Adds reads that nothing uses, so the ports cannot
-                                                                change.
-12                 An invalidate hit also clears the same way   The lost line is fetched again with the same data.
-                   of one other set                             Only the latency of the next lookup of that line
-                                                                changes, and no run requires a hit there.
-13                 The clear at the tag write of one set        The tag writes of the set 4 apart clear its ways.
-                   aimed at the set 4 apart                     If that set is swept first, no way is left valid
-                                                                when its own probe slot case runs (likely, not
-                                                                confirmed by a run).
-18                 Priority among pending demand misses         No order of demand misses is stated.
-90, 96, 102        Pseudo-LRU update of one set lost or         Changes only which way is evicted. The one check on
-                   applied to every set                         the choice (the most recently used line stays) did
-                                                                not fail for the set affected.
+4                  Ranker entry 11 takes the count of entry 10  As 101 and 109 of the top draw. The region's next
+                   in every cycle in which it takes no new      update also restores its count.
+                   region
+7                  Chip enable of data bank 1 held high         Equivalent. It adds reads that nothing uses, so the
+                                                                ports cannot change.
+18                 Bit 0 of the two's complement in the pick    Equivalent. Bit 0 of the negation of a number equals
+                   of the first pending demand miss stuck at 1  bit 0 of the number, so the pick is unchanged. The
+                                                                check's proof did not settle it in its time.
+90, 102            The pseudo-LRU bit that picks between ways   The most recently used way of the set is still never
+                   2 and 3 of set 22, or between ways 0 and 1   the victim, which is the one rule on the choice that
+                   of set 33, never updated                     the specification gives. Only the choice among the
+                                                                other ways changes, which a check could see only
+                                                                against a stated form of pseudo-LRU.
 92                 Probe result taken outside the wait state    Only one probe is in flight, so ``l2_probe`` is never
                                                                 high in another state.
-94, 100, 107, 108  Age order of miss entries reset or updated   Matters only when two entries of one line are open,
-                   wrongly                                      and the fill then serves either of them with data
-                                                                that the rules of 2.1 accept.
 =================  ===========================================  ======================================================
 
 The first ``prefetch_flood`` run with aging showed one effect of the open
@@ -424,3 +480,133 @@ hot in partition 3 alone was not fetched in any of the four counted periods,
 while lines 3 to 7 were fetched four times each. The first lines that the
 ranker sends after each pass reach the filter before its epoch advances, are
 dropped, and are not sent again in that pass.
+
+7 Netlist simulations
+=====================
+
+The scan chains and the memory BIST are also simulated on the netlists that
+layout writes. The partition's netlist is that of its routed database after
+fill, the last layout stage. The top's netlist is that of its detailed
+placement (chains stitched, no clock tree yet), and the runs take the top's
+routed netlist instead as soon as it exists, since it has the same ports and
+chains. The top holds four instances of the partition's routed netlist. Each
+run is in four states from an unknown start, with zero delay, the kit's cell
+models and the macro models of ``tb/macros``. The kit models its RVT cells
+only, so renamed copies of those models stand in for the LVT and SLVT cells,
+and filler cells have empty models. ``make netlists`` writes both netlists,
+``make netsim`` runs the three checks and ``make netsim-bad`` their bad cases
+(section 7.4).
+
+7.1 Scan shift
+--------------
+
+The bench ``ctp_scan_tb`` (``tb/netlist/ctp_scan_tb.sv``) drives the partition
+or the top with ``scan_mode`` and ``scan_en`` high, ``rst_n`` low, the TAP in
+reset and ``clk`` and ``apb_pclk`` from one 10 ns clock. Each chain gets its
+own input stream, shifted one bit against its neighbour's, and ``scan_out`` is
+sampled 1 ns before each rising edge, while the lockup latch at the end of
+the chain is transparent. From the chain's length on, every sample must equal
+the input of that many edges before, inverted where the chain inverts, and
+never be unknown.
+
+The chain lengths are taken from the chain report of the scan stitching stage
+by ``scripts/scan_chain_include.py``, which writes the bench's chain table
+into the run folder. At the top, the partition's report is placed once for
+each partition, at ports 8p to 8p+7. Every scan flop of the kit drives the
+next scan input from QN, and the lockup latches and the output gate do not
+invert, so a chain inverts exactly when its length is odd.
+
+The bench runs the steps given in the following table.
+
+===================  ==========================================================================
+Step                 Check
+===================  ==========================================================================
+Start                ``scan_out`` 0 with ``scan_en`` low, before any state is known
+Flush                0011 repeating, 16 cycles longer than the longest chain
+Walking one          A single 1 among zeros. The edge on which it leaves the chain must equal
+                     the reported length, with 8 equal samples on each side of it, and the
+                     level around it gives the chain's polarity
+Walking zero         A single 0 among ones, checked sample by sample
+Fill and gating      Every chain is filled so that ``scan_out`` shows 1, then ``scan_en``
+                     falls. Every ``scan_out`` must be 0 within 0.5 ns and stay 0 for 16
+                     cycles with ``scan_mode`` high and 16 with it low
+===================  ==========================================================================
+
+7.2 Memory BIST
+---------------
+
+The bench ``ctp_bist_tb`` (``tb/netlist/ctp_bist_tb.sv``) applies all three
+resets together, sends no lookups and no fabric responses, reads IDCODE and
+starts a run with BIST_START from the TAP. 300 cycles later it checks that
+``BIST_STATUS`` shows running and that the fail bits read 0, and then it
+polls ``BIST_STATUS`` over APB until done. The length of
+the run is counted in ``clk`` cycles from the TCK edge into Update-DR to the
+edge on which every ``l2_req_ready`` is high again, and must be at most
+10,000. The fail bits are then read over APB (``BIST_STATUS``,
+``BIST_FAIL_LO``, ``BIST_FAIL_HI``) and over the TAP (BIST_STATUS, 40 bits),
+and each must equal the expected set exactly. A run with ``+macro_fault``
+and ``+macro_fault_path`` sticks bit 0 of every read in one macro, and
+``+expect_fail_bit`` gives the bit that must fail. The top-level testbench's
+``bist`` run (section 3) is also run on the same netlists, with traffic
+around both of its runs and the reference model's checks.
+
+7.3 Runs and results
+--------------------
+
+The runs and their figures on the netlists named above are given in the
+following table. Times are wall-clock with three simulator threads.
+
+=======================  ====================================================  ==============================================
+Target                   Checks                                                Result
+=======================  ====================================================  ==============================================
+``scan-slice``           The 8 chains of the partition                         Lengths 579 (chains 0 to 6) and 580 (chain 7),
+                                                                               7 inverting, as reported, 2,456 cycles, 1.0 s
+``scan-top``             The 8 chains of the top and the 32 partition chains   Partition chains as above at every partition,
+                         at the top's ports                                    top chains 618 (32, 36) and 619 (33 to 35,
+                                                                               37 to 39), 6 inverting, as reported, 2,676
+                                                                               cycles, 2.5 s
+``bist-netlist``         March C- on all 38 macros from the TAP, all pass      Ports closed at +40, reopened at +2,630, done
+                                                                               seen over APB at +2,678 cycles, 1.9 s
+                         The same with a stuck bit in the tag array of way 1   Exactly bit 24 (0x0001000000) over APB and the
+                         in partition 2                                        TAP, any fail set, 2,630 cycles, 2.5 s
+                         The bench's ``bist`` run                              Passes, ports reopened at +2,716 cycles from
+                                                                               the bench's start count, 17,313 cycles
+                                                                               simulated, 4.2 s
+``bist-netlist-macros``  One run for each macro with a stuck bit in it alone   All 38 read exactly their own bit over APB and
+                                                                               the TAP, about 90 s in all
+=======================  ====================================================  ==============================================
+
+7.4 Bad cases
+-------------
+
+Each check is shown failing on a bad input by a target that passes only when
+the bench rejects that input for the expected reason. The cases are given in
+the following table.
+
+====================  =========================================================  ===========================================
+Target                Bad input                                                  Rejection
+====================  =========================================================  ===========================================
+``scan-slice-bad``    A copy of the partition's netlist, made by                 Exactly chains 3 and 6. Chain 3 loses the
+                      ``scripts/cut_scan_link.py``, which traces chain 3 from    walking one (928 mismatching samples), and
+                      its port and ties the scan input of its middle flop        chain 6 shows 1 with ``scan_en`` low
+                      (290th of 579) to 0, and ties the ``scan_en`` input of
+                      chain 6's output gate to 1
+``scan-top-bad``      ``tests/cases/scan_chains_bad/ctp_slice.rpt``, the         Exactly chains 5, 13, 21 and 29: the walking
+                      partition's chain report with chain 5 one flop short       one leaves after 579 edges, and the chains
+                      (578)                                                      invert where 578 says they do not
+``bist-netlist-bad``  The stuck bit of ``bist-netlist``, with all pass expected  Fail bits 0x0001000000 over APB and the TAP
+====================  =========================================================  ===========================================
+
+7.5 Limits
+----------
+
+The runs are in zero delay, so they show the chains' connections, order,
+polarity and gating but no setup or hold time on the shift paths, which the
+sign-off timing of the ``shift`` mode covers. The top's placed netlist has no
+clock tree, and the lockup latch between its clock branches is exercised
+only with ``clk`` and ``apb_pclk`` in phase. No capture cycle is checked
+against expected values, because no test patterns are generated. The macro
+models stick bit 0 of every read, so a fault in the write path or the
+address decoder of a macro is not modelled. The BIST bench's own runs have no
+traffic, so their drain is empty. The drain under traffic is covered by the
+bench's ``bist`` run.

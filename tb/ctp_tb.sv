@@ -1927,6 +1927,85 @@ module ctp_tb;
     fabric_fast();
   endtask
 
+  // Two miss entries of one line in one partition: the first closed by an
+  // invalidate while its fetch is held at the fabric, the second opened by a
+  // lookup after it. The first fill must serve the first entry, and the
+  // second entry waits for a fetch sent after the invalidate. Misses of lines
+  // held at the fabric fill the table ahead of each of the two, so that the
+  // pair lands in many places; when the second is to land below the first,
+  // one of those lines is let go between them.
+  task automatic pair_trial(int s, int first, int second, int number);
+    logic [33:0] line;
+    logic [33:0] held [16];
+    logic [7:0]  held_id [16];
+    int waited;
+
+    line = case_line(8, number);
+    for (int k = 0; k < 16; k++)
+      held[k] = case_line(9, 16 * number + k);
+
+    for (int k = 0; k < first; k++) begin
+      fabric_hold_line[held[k]] = 1;
+      held_id[k] = push_lookup(s, held[k], 2'(k));
+    end
+    fabric_hold_line[line] = 1;
+    void'(push_lookup(s, line, 2'd0));
+    waited = 0;
+    while (u_model.fetch_count(line) == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400)
+      fail($sformatf("slice %0d: miss behind %0d held lines not fetched", s, first));
+
+    if (second > first)
+      for (int k = first + 1; k < second; k++) begin
+        fabric_hold_line[held[k]] = 1;
+        held_id[k] = push_lookup(s, held[k], 2'(k));
+      end
+    else begin
+      fabric_release(held[second]);
+      waited = 0;
+      while (u_model.is_pending(s, held_id[second]) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (12) @(posedge clk);
+    end
+
+    void'(u_model.bump_version(line));
+    push_invalidate(s, line);
+    void'(push_lookup(s, line, 2'd1));
+    repeat (40) @(posedge clk);
+    if (u_model.fetch_count(line) != 1)
+      fail($sformatf("slice %0d: second fetch of a line sent while the first is held", s));
+    fabric_release(line);
+    for (int k = 0; k < 16; k++)
+      fabric_release(held[k]);
+    drain_slice(s, 1000);
+    if (u_model.fetch_count(line) != 2)
+      fail($sformatf("slice %0d, entries after %0d and %0d held lines: %0d fetches of the line, expected 2",
+                     s, first, second, u_model.fetch_count(line)));
+  endtask
+
+  // Fifteen places, because a partition keeps its port closed while only
+  // one of its entries is free
+  localparam int PAIR_HELD = 15;
+
+  task automatic case_entry_pairs();
+    int number;
+    fabric_latency_min = 4;
+    fabric_latency_max = 8;
+    number = 0;
+    for (int first = 0; first < PAIR_HELD; first++)
+      for (int second = 0; second < PAIR_HELD; second++)
+        if (second != first) begin
+          pair_trial(number % 4, first, second, number);
+          number++;
+        end
+    fabric_fast();
+  endtask
+
   // Lines W0..W3 fill one set; a fill of a fifth line lands among lookups to all five.
   task automatic case_lookup_during_install(int s);
     logic [33:0] lines [5];
@@ -1947,9 +2026,51 @@ module ctp_tb;
   // Every way of every set in one slice: filled, invalidated and filled
   // again, then each way replaced once with its new line looked up at full
   // rate, so that a lookup meets every install between its tag write and
-  // its data write. The line touched just before an install is the most
-  // recently used, which no pseudo-LRU choice may evict.
+  // its data write. The line touched last in its set before an install is
+  // the set's most recently used, which no pseudo-LRU choice may evict.
   localparam int SWEEP_BURST = 20;
+
+  // In the first round the four lines of the next set, which are all
+  // present, are looked up between the touch of the kept line and the
+  // install. They start with the kept line's counterpart and its neighbour,
+  // so that a tree pseudo-LRU state shared between sets would point at the
+  // kept line's way.
+  localparam int SWEEP_OTHER_ORDER [4] = '{3, 2, 0, 1};
+
+  // With every set full, the four lines of one set are invalidated. Every
+  // line of the sets that are checked must still hit in 5 cycles, because an
+  // invalidate removes only its own line. The invalidated lines are looked up
+  // again, so that the set is full once more.
+  task automatic sweep_keep_others(int s, int removed, int only);
+    logic [7:0] ids [$];
+    logic [33:0] line;
+
+    repeat (16) @(posedge clk);
+    for (int tag = 0; tag < 4; tag++) begin
+      line = sweep_line(s, removed, tag);
+      void'(u_model.bump_version(line));
+      push_invalidate(s, line);
+    end
+    // Checked in groups of 16 sets, so that no request ID is used twice
+    for (int set = 0; set < 64; set++) begin
+      if (set != removed && (only < 0 || set == only))
+        for (int tag = 0; tag < 4; tag++)
+          ids.push_back(push_lookup(s, sweep_line(s, set, tag), 2'(tag)));
+      if (set % 16 == 15) begin
+        drain_slice(s, 800);
+        foreach (ids[k])
+          if (u_model.response_latency(s, ids[k]) != 5) begin
+            fail($sformatf("slice %0d: a present line answered after %0d cycles, lost by the invalidate of set %0d",
+                           s, u_model.response_latency(s, ids[k]), removed));
+            break;
+          end
+        ids.delete();
+      end
+    end
+    for (int tag = 0; tag < 4; tag++)
+      void'(push_lookup(s, sweep_line(s, removed, tag), 2'(tag)));
+    drain_slice(s, 800);
+  endtask
 
   task automatic sweep_slice(int s);
     logic [33:0] line;
@@ -1963,6 +2084,8 @@ module ctp_tb;
         void'(push_lookup(s, sweep_line(s, set, tag), 2'(tag)));
     end
     drain_slice(s, 8000);
+    sweep_keep_others(s, 0, -1);
+    sweep_keep_others(s, 1, 0);
 
     for (int set = 0; set < 64; set++) begin
       wait_queue_below(s, 64);
@@ -1982,6 +2105,9 @@ module ctp_tb;
         since = u_model.cycle;
         id = push_lookup(s, kept, 2'd0);
         wait_answer(s, id, since, 400);
+        if (round == 0 && set < 63)
+          foreach (SWEEP_OTHER_ORDER[k])
+            void'(push_lookup(s, sweep_line(s, set + 1, SWEEP_OTHER_ORDER[k]), 2'(k)));
         line = sweep_line(s, set, 4 + round);
         for (int n = 0; n < SWEEP_BURST; n++)
           void'(push_lookup(s, line, 2'(n)));
@@ -2059,9 +2185,14 @@ module ctp_tb;
 
     // Four installs in a full set evict each of its ways once. The hits go
     // to a set not yet replaced, else to the newest line of a replaced one,
-    // so that they never touch the set under test.
+    // so that they never touch the set under test. Four lines of the set are
+    // looked up first, so that it is full even if a fault elsewhere has
+    // removed some of its lines and the victim is then a valid way.
     for (int set = 0; set < 64; set++)
       for (int n = 0; n < 4; n++) begin
+        if (n == 0)
+          for (int tag = 4; tag < 8; tag++)
+            void'(push_lookup(s, sweep_line(s, set, tag), 2'(tag)));
         present = set < 32 ? sweep_line(s, set + 32, 7) : probe_line(s, set - 32, 3);
         line = probe_line(s, set, n);
         probe_flood(s, present, line, slot - PROBE_WINDOW, slot + PROBE_WINDOW, slot, accepted, ids);
@@ -2186,6 +2317,59 @@ module ctp_tb;
     wait_fabric_quiet(3000);
   endtask
 
+  // Three regions hot on one slice, with aging stopped so that no pass ends.
+  // Each is prefetched at most once, eight lines, because the ranker keeps a
+  // region marked as issued until the pass ends and none of the three leaves
+  // the top four. Once all three have been sent, each in turn is left out
+  // while the other two are looked up, so that they pass it or rise further
+  // above it.
+  localparam int ONCE_LOOKUPS = 120;
+
+  task automatic case_prefetch_once(int s);
+    logic [31:0] sent;
+    int region [3];
+
+    for (int k = 0; k < 3; k++)
+      region[k] = 700000 + 4096 * s + 97 * k;
+    clear_event_counters();
+    for (int n = 0; n < ONCE_LOOKUPS; n++) begin
+      wait_queue_below(s, 8);
+      void'(push_lookup(s, region_line(region[n % 3], 0), 2'(n)));
+    end
+    drain(1000);
+    wait_fabric_quiet(3000);
+    for (int left_out = 0; left_out < 3; left_out++) begin
+      for (int n = 0; n < ONCE_LOOKUPS; n++) begin
+        wait_queue_below(s, 8);
+        void'(push_lookup(s, region_line(region[(left_out + 1 + n % 2) % 3], 0), 2'(n)));
+      end
+      drain(1000);
+    end
+    wait_fabric_quiet(3000);
+    apb_read(REG_EVT_PREFETCHES, sent);
+    $display("slice %0d: three hot regions, %0d line prefetches sent", s, sent);
+    if (sent > 24)
+      fail($sformatf("slice %0d: %0d line prefetches for three hot regions in one aging pass, at most 24",
+                     s, sent));
+    for (int k = 0; k < 3; k++)
+      for (int i = 1; i < 8; i++)
+        if (u_model.fetch_count(region_line(region[k], i)) < 1)
+          fail($sformatf("slice %0d: line %0d of hot region %0d never prefetched", s, i, k));
+  endtask
+
+  // From a core reset, so that the ranker and the counters start empty and
+  // prefetch is enabled again
+  task automatic case_prefetch_once_all();
+    core_reset_pulse();
+    wait_ports_open(40, "after the core reset of the prefetch case");
+    apb_write(REG_AGE_INTERVAL, 32'h0);
+    apb_write(REG_HOT_THRESHOLD, 32'd4);
+    wait_discard_window();
+    for (int s = 0; s < 4; s++)
+      case_prefetch_once(s);
+    apb_write(REG_CONTROL, 32'h0);
+  endtask
+
   task automatic run_dr_cases();
     watchdog_cycles = 300000;
     fabric_fast();
@@ -2201,6 +2385,7 @@ module ctp_tb;
     case_merge();
     for (int offset = 0; offset < 4; offset++)
       case_invalidate_between_misses(offset);
+    case_entry_pairs();
     for (int s = 0; s < 4; s++)
       case_lookup_during_install(s);
     case_bank_during_fills();
@@ -2210,6 +2395,7 @@ module ctp_tb;
       case_cancelled_prefetch(s);
     drain(1000);
     check_counters_after_drain(u_model.lookups_accepted - counted_from, "dr_cases");
+    case_prefetch_once_all();
   endtask
 
   // ==========================================================================
