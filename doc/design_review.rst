@@ -68,7 +68,7 @@ prefetcher: protocol models*).
      - high
      - The throughput floor ignored merged fills and the install probe.
      - A demand fill needs no probe, the workload uses disjoint slice streams, and the bench prints installs beside lookups. R2-3 later put a probe before every install, which the floor of two cycles per install already allows.
-     - Bench run ``workload``: 3,517 lookups and 218 installs per 1,000 cycles.
+     - Bench run ``workload``: 3,540 lookups and 221 installs per 1,000 cycles.
    * - DR-8
      - high
      - The top's M8 mesh cannot reach the partitions' M6 supply pins, since both layers run horizontally.

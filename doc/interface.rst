@@ -180,10 +180,13 @@ may hold the line.
 
 ``l2_req_ready[s]`` is registered. It is low in reset, while BIST runs or
 drains (section 8), while the register ``CONTROL.hold`` is set, and while the
-free miss entries or the free waiter slots of the partition are no more than
-the requests already accepted and not yet decided. It can also fall for a few
-cycles while a fill is installed. A slice may drop or change a request while
-ready is low.
+partition lacks room for the lookups already accepted and not yet decided
+(``n``). Room means at least ``n + 2`` free miss entries, at least ``n + 1``
+free waiter slots, and one free place in the invalidate queue for each
+invalidate accepted and not yet decided, plus one. While ``l2_req_ready[s]``
+is high, each bound is one higher, for the request that may be taken in that
+cycle. It can also fall for a few cycles while a fill is installed. A slice
+may drop or change a request while ready is low.
 
 4.2 Responses
 -------------
