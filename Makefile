@@ -235,7 +235,7 @@ include tools/netsim.mk
 # Only SIGNOFF PASS counts as passed.
 SIGNOFF_LEVELS := signoff-slice signoff-top
 OWN_CHECKS     := scan-slice scan-top bist-netlist xcheck check-floorplan check-top-floorplan \
-                  flat-timing clock-levels vt-share
+                  flat-timing clock-levels vt-share drc-black-boxes
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 SIGNOFF_OUT    := build/signoff
 

@@ -154,3 +154,29 @@ check-top-floorplan-bad: $(TOP)/7_detail.def
 	  found="$$found, $$case ($$(grep -m1 "$$expect" $$bad.log | cut -c7-))"; \
 	done; \
 	echo "check-top-floorplan-bad: rejected$${found#,}, as it must be"
+
+# ----------------------------------------------------------------------------
+# Top DRC markers inside the partitions' SRAMs
+# ----------------------------------------------------------------------------
+
+# Sign-off's DRC of the top takes the fake SRAMs inside a partition's GDS as
+# drawn, while the partition's own run takes them as black boxes. Every
+# marker of the rules below must lie in such an SRAM's footprint.
+DRC_TOP_DIR        ?= build/signoff/ctp_top/drc
+DRC_BLACK_BOX_RULES := M4.W.3
+DRC_BLACK_BOX_ARGS  = --top-def $(TOP)/final.def --partition-def $(SLICE)/final.def \
+                      --lef $(call macro_lefs,$(SLICE_MACROS)) $(SLICE)/ctp_slice.lef \
+                      $(addprefix --rule ,$(DRC_BLACK_BOX_RULES))
+
+.PHONY: drc-black-boxes drc-black-boxes-bad
+
+drc-black-boxes:
+	@python3 checks/drc_black_boxes.py --drc $(DRC_TOP_DIR) $(DRC_BLACK_BOX_ARGS)
+
+# A marker in the top's strip must be rejected.
+drc-black-boxes-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@! python3 checks/drc_black_boxes.py --drc tests/cases/drc_black_boxes_bad $(DRC_BLACK_BOX_ARGS) \
+	  > $(CHECKS_DIR)/drc_black_boxes_bad.log
+	@grep -q "^FAIL: 1 markers" $(CHECKS_DIR)/drc_black_boxes_bad.log
+	@echo "drc-black-boxes-bad: $$(grep '^FAIL' $(CHECKS_DIR)/drc_black_boxes_bad.log | cut -c7-), as it must be"
