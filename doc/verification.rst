@@ -369,9 +369,18 @@ on the sampling phase and the sweep position; a lookup of the line that a fill
 evicts placed in the slot between the probe and the tag write, because the bench
 does not know which line the pseudo-LRU evicts; that ``l2_req_ready`` rises
 while exactly one miss entry of a partition is free and no request is
-undecided. The partition keeps its port closed in that state, which is not
-among the reasons for a low ready in the specification, section 4.1. The bench
-therefore fills at most 15 entries of a partition with demand misses.
+undecided. The specification, section 4.1, now states that the port stays
+closed then (it needs two free entries more than the undecided lookups), but
+no case checks the bound, and the bench fills at most 15 entries of a
+partition with demand misses.
+
+The L2 request drivers and the fabric model draw from one random stream on
+the same clock edge, and the simulator may run the two blocks in a different
+order for another netlist of the same design. A gate-level run can then get
+other fabric latencies than the RTL run with the same seed: on the routed
+top's netlist of the first sign-off, the workload's first difference at the
+ports was a fabric latency of 31 cycles where the synthesized netlist got 21,
+at cycle 753. The figures of such runs are comparable only as statistics.
 
 6 Mutation results
 ==================
