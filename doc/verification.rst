@@ -421,7 +421,7 @@ Mutant             Change                                       Caught by
 96                 The pseudo-LRU state of set 49 taken from    Set sweep, first round: the kept line of set 49 is
                    every use of any set                         evicted after the lookups of set 50.
 22                 The issued mark of ranker position 2 copied  Prefetch once per pass: 83 or 84 line prefetches in
-                   from position 3 on every other move         place of at most 24.
+                   from position 3 on every other move          place of at most 24.
 =================  ===========================================  ======================================================
 
 The top's figures and survivors are the same as before, mutant for mutant.
