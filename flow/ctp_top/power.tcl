@@ -79,9 +79,16 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 # ----------------------------------------------------------------------------
 # Channel macros
 # ----------------------------------------------------------------------------
+
+# Sign-off's drop analysis feeds each SRAM at one point of its M4 rails, so
+# the drop gathers in the V4 cuts beside it. With the core's M5 straps alone
+# the fill buffer's VSS dropped 2.02% against the top's 1.8%. Its own M5
+# straps, at half the pitch and nearly twice the width, multiply the cuts.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_strap_width -spacing 0.072 -pitch $macro_m5_strap_pitch -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -65,6 +65,8 @@ set west_port_order {
 # Power grid
 # ----------------------------------------------------------------------------
 set m5_strap_pitch        5.4
+set macro_m5_strap_width  0.216
+set macro_m5_strap_pitch  2.7
 set m6_strap_pitch        5.4
 set m7_strap_width        0.544
 set m7_strap_pitch        10.8
