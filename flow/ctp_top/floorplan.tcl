@@ -38,7 +38,7 @@ set slice_master [$db findMaster ctp_slice]
 set slice_width  [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
-set die_height [snap_up [expr {2 * $core_margin + $strip_height + $partition_gap + $slice_height}] $macro_grid_y]
+set die_height [snap_up [expr {2 * $core_margin + $strip_height + 2 * $partition_gap + $slice_height + $north_strip_height}] $macro_grid_y]
 set die_width  [expr {$outline_ratio * $die_height}]
 set row_width  [expr {4 * $slice_width + 2 * $channel_width + $centre_channel_width}]
 set end_zone   [snap [expr {($die_width - $row_width) / 2.0}] $macro_grid_x]
@@ -74,10 +74,14 @@ initialize_floorplan \
 source $::env(TRACKS_SCRIPT)
 set_routing_layers -signal $signal_layers
 
-# The top's cells stand only in the strip, so rows above it are removed.
-set strip_top [expr {$core_margin + $strip_height}]
+# The top's cells stand in the strip and in a few rows along the north edge,
+# which take the buffers of the L2 ports beside their pins, so that their
+# wires do not cross the partitions. Rows between the two are removed.
+set strip_top    [expr {$core_margin + $strip_height}]
+set north_bottom [expr {$die_height - $core_margin - $north_strip_height}]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > round($strip_top * $dbu)} {
+  set box [$row getBBox]
+  if {[$box yMax] > round($strip_top * $dbu) && [$box yMin] < round($north_bottom * $dbu)} {
     odb::dbRow_destroy $row
   }
 }
@@ -88,7 +92,7 @@ foreach row [$block getRows] {
 
 # One row along the north edge, u_slice0 at the west end. All stand in R0, so
 # that every copy has its L2 pins in ascending bit order under the top's.
-set slice_y [expr {$die_height - $core_margin - $slice_height}]
+set slice_y [expr {$north_bottom - $partition_gap - $slice_height}]
 set slice_x {}
 set x $end_zone
 foreach name $partitions {
@@ -125,10 +129,19 @@ place_macro -macro_name $filter -location [list $channel_x $slice_y] -orientatio
 # The fill buffer's pins stand at a 0.144 um pitch, one on every M4 track,
 # and in the 3 um left free in the centre channel the router left markers
 # at nearly every pin. It stands upright in the east end zone instead, with
-# its pin edge facing u_slice3 across a free lane.
-set fill_buffer [macro_named $fill_buffer_pattern]
-set slice3_east [expr {[lindex $slice_x 3] + $slice_width}]
-set fill_buffer_x [snap_up [expr {$slice3_east + $fill_buffer_lane}] $macro_grid_x]
+# its pin edge facing u_slice3 across a free lane. Sign-off feeds an SRAM at
+# one point, so it is centred under the east end's lower VSS bump (the bump
+# plan is the power step's): between two VSS bumps its VSS dropped 2.0%.
+set fill_buffer        [macro_named $fill_buffer_pattern]
+set fill_buffer_master [[$block findInst $fill_buffer] getMaster]
+set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set bump_x0      [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
+set vss_column   [expr {$bump_columns - 1 - (($bump_columns - 1) % 2 ? 0 : 1)}]
+set fill_buffer_x [snap [expr {$bump_x0 + $vss_column * $bump_pitch - [microns [$fill_buffer_master getWidth]] / 2.0}] $macro_grid_x]
+set slice3_east  [expr {[lindex $slice_x 3] + $slice_width}]
+if {$fill_buffer_x < $slice3_east + $fill_buffer_lane} {
+  error [format "the fill buffer at %.3f um leaves less than %.2f um before u_slice3" $fill_buffer_x $fill_buffer_lane]
+}
 place_macro -macro_name $fill_buffer -location [list $fill_buffer_x $slice_y] -orientation R0
 
 # The router reaches pins this dense from M5 straight above and then shorts

@@ -42,18 +42,25 @@ for {set row 0} {$row < $bump_rows} {incr row} {
 # Strip grid and mesh
 # ----------------------------------------------------------------------------
 
-# Every bump column gets a VDD and VSS pair of M9 straps, centred under it.
+# Every bump column gets a VDD and VSS pair of M9 straps, centred under it,
+# and three more pairs stand between the columns.
 # The offset counts from the core edge to the first strap's centre line.
-set m9_offset [expr {$bump_x0 - ($m9_strap_width + $m9_strap_spacing) / 2.0 - $core_margin}]
+set m9_offset [expr {fmod($bump_x0 - ($m9_strap_width + $m9_strap_spacing) / 2.0 - $core_margin, $m9_strap_pitch)}]
+
+# The north rows are only 2.16 um high, so the M6 pairs are set to put one
+# pair on their centre line. Without it their VSS rails found M6 only at the
+# die's ends, and dropped 2.1%.
+set m6_pair_centre 0.336
+set m6_offset [expr {fmod($die_height - 2 * $core_margin - $north_strip_height / 2.0 - $m6_pair_centre, $m6_strap_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.128 -pitch $m7_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing 1.0 -pitch $m8_strap_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $bump_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_strap_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -69,10 +76,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # ----------------------------------------------------------------------------
 
 # M6 and M8 both run across, so upright M7 straps over each partition join
-# its M6 supply pins to the mesh.
+# its M6 supply pins to the mesh. Sign-off draws each partition's current
+# from a line of its M6 pins at the partition's centre, and with straps at
+# 10.8 um that line dropped 2.9%; at 2.7 um each M6 pin carries it at most
+# 1.35 um to a strap.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $partitions \
   -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
-add_pdn_stripe -grid partitions -layer M7 -width $m7_strap_width -spacing 0.128 -pitch $m7_strap_pitch -offset 2.0
+add_pdn_stripe -grid partitions -layer M7 -width $m7_strap_width -spacing 0.128 -pitch $partition_m7_strap_pitch -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid partitions -layers {M7 M8}
 
@@ -100,8 +110,9 @@ foreach net {VDD VSS} {
 # Bump feed points
 # ----------------------------------------------------------------------------
 
-# Each bump is a pad of points along its own net's M9 strap, one a micron
-# over the pad's height, for the drop analysis of sign-off.
+# Each bump is a pad of points along every strap of its own net that lies
+# wholly under the pad, one a micron over the pad's height, for the drop
+# analysis of sign-off.
 proc m9_straps {net_name} {
   set straps {}
   foreach swire [[$::block findNet $net_name] getSWires] {
@@ -117,17 +128,19 @@ proc m9_straps {net_name} {
 set points [dict create VDD {} VSS {}]
 set straps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]
 foreach {net x y} $bumps {
-  set strap ""
+  set under {}
   foreach strap_x [dict get $straps $net] {
-    if {abs($strap_x - $x) <= $bump_pad / 2.0 && ($strap eq "" || abs($strap_x - $x) < abs($strap - $x))} {
-      set strap $strap_x
+    if {abs($strap_x - $x) <= ($bump_pad - $m9_strap_width) / 2.0} {
+      lappend under $strap_x
     }
   }
-  if {$strap eq ""} {
+  if {![llength $under]} {
     error [format "no %s strap on M9 under the bump at %.2f, %.2f" $net $x $y]
   }
-  for {set step [expr {-$bump_pad / 2.0}]} {$step <= $bump_pad / 2.0} {set step [expr {$step + $bump_point_step}]} {
-    dict lappend points $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step}]]
+  foreach strap $under {
+    for {set step [expr {-$bump_pad / 2.0}]} {$step <= $bump_pad / 2.0} {set step [expr {$step + $bump_point_step}]} {
+      dict lappend points $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step}]]
+    }
   }
 }
 

@@ -13,6 +13,7 @@ set strip_height          21.60
 set strip_utilization     0.40
 
 set partition_gap         2.16
+set north_strip_height    2.16
 set channel_width         4.32
 set centre_channel_width  11.664
 set macro_grid_x          0.432
@@ -70,10 +71,12 @@ set macro_m5_strap_pitch  2.7
 set m6_strap_pitch        5.4
 set m7_strap_width        0.544
 set m7_strap_pitch        10.8
-set m8_strap_width        1.6
-set m8_strap_pitch        12.5
-set m9_strap_width        1.6
+set partition_m7_strap_pitch 2.7
+set m8_strap_width        2.0
+set m8_strap_pitch        6.0
+set m9_strap_width        2.0
 set m9_strap_spacing      1.0
+set m9_strap_pitch        6.25
 set m6_m7_cut_pitch       0.078
 set m8_m9_cut_pitch       0.114
 
