@@ -53,13 +53,18 @@ set m9_offset [expr {fmod($bump_x0 - ($m9_strap_width + $m9_strap_spacing) / 2.0
 set m6_pair_centre 0.336
 set m6_offset [expr {fmod($die_height - 2 * $core_margin - $north_strip_height / 2.0 - $m6_pair_centre, $m6_strap_pitch)}]
 
+# Likewise the M8 pairs are set so that a VSS strap runs over the north
+# rows: with the pair that would have stood there cut at the core's edge,
+# their VSS dropped 1.9%.
+set m8_offset [expr {fmod($die_height - 2 * $core_margin - $north_strip_height / 2.0 - 1.5 * $m8_strap_width - $m8_strap_spacing, $m8_strap_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.128 -pitch $m7_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing 1.0 -pitch $m8_strap_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing -pitch $m8_strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_strap_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -74,6 +74,7 @@ set m7_strap_pitch        10.8
 set partition_m7_strap_pitch 2.7
 set m8_strap_width        2.0
 set m8_strap_pitch        6.0
+set m8_strap_spacing      1.0
 set m9_strap_width        2.0
 set m9_strap_spacing      1.0
 set m9_strap_pitch        6.25
