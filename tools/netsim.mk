@@ -34,7 +34,7 @@ BIST_TOP_MACROS   := fakeram7_256x32:u_walker.u_filter.:36 fakeregfile_128x64:u_
 # Bad cases
 SCAN_BAD_CUT_CHAIN   := 3
 SCAN_BAD_OPEN_GATE   := 6
-SCAN_BAD_CHAINS      := tests/cases/scan_chains_bad/ctp_slice.rpt
+SCAN_BAD_CHAINS      := $(NETSIM_DIR)/scan_chains_bad.rpt
 SCAN_BAD_TOP_FAILS   := 5 13 21 29
 netsim_comma         := ,
 
@@ -183,7 +183,13 @@ scan-slice-bad: $(NETSIM_COPIES)
 	     "and chain $(SCAN_BAD_OPEN_GATE) (scan_out 1 with scan_en low), $$(cat $(NETSIM_DIR)/scan_slice_bad/seconds) s"
 
 # The top with a partition chain report that gives chain 5 one flop too few
-scan-top-bad: $(NETSIM_COPIES)
+# The partition's own report with chain 5 one flop short, made afresh from
+# the report of each stitch
+$(SCAN_BAD_CHAINS): $(NETSIM_SLICE_CHAINS) tests/cases/scan_chains_bad/make_bad.py
+	@mkdir -p $(dir $@)
+	@python3 tests/cases/scan_chains_bad/make_bad.py $< $@
+
+scan-top-bad: $(NETSIM_COPIES) $(SCAN_BAD_CHAINS)
 	@$(call chain_table,scan_top_bad,$(NETSIM_TOP_CHAINS) $(SCAN_BAD_CHAINS):0$(netsim_comma)8$(netsim_comma)16$(netsim_comma)24,40)
 	@if $(call netsim_sim,scan_top_bad,ctp_scan_tb,$(SCAN_TOP_SOURCES),+incdir+$(NETSIM_DIR)/scan_top_bad +define+SCAN_LEVEL_TOP); then \
 	  echo "scan-top-bad: FAIL, the bench passed a wrong chain length"; exit 1; \
