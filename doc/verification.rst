@@ -600,9 +600,9 @@ Target                Bad input                                                 
                       its port and ties the scan input of its middle flop        chain 6 shows 1 with ``scan_en`` low
                       (290th of 579) to 0, and ties the ``scan_en`` input of
                       chain 6's output gate to 1
-``scan-top-bad``      ``tests/cases/scan_chains_bad/ctp_slice.rpt``, the         Exactly chains 5, 13, 21 and 29: the walking
-                      partition's chain report with chain 5 one flop short       one leaves after 579 edges, and the chains
-                      (578)                                                      invert where 578 says they do not
+``scan-top-bad``      The partition's chain report with chain 5 one flop short,  Exactly chains 5, 13, 21 and 29: the walking
+                      made from each stitch's report by                          one leaves one edge later than the report
+                      ``tests/cases/scan_chains_bad/make_bad.py``                says, and the polarity differs
 ``bist-netlist-bad``  The stuck bit of ``bist-netlist``, with all pass expected  Fail bits 0x0001000000 over APB and the TAP
 ====================  =========================================================  ===========================================
 
