@@ -160,12 +160,14 @@ check-top-floorplan-bad: $(TOP)/7_detail.def
 # ----------------------------------------------------------------------------
 
 # Sign-off's DRC of the top takes the fake SRAMs inside a partition's GDS as
-# drawn, while the partition's own run takes them as black boxes. Every
-# marker of the rules below must lie in such an SRAM's footprint.
+# drawn, while the partition's own run takes them as black boxes, and it
+# judges M4.S.2 at the top, which it does not judge at the partition, where
+# the kit's SRAM views put a signal pin 0.024 um from a supply rail. Every
+# marker of the rules below must lie in an SRAM's footprint.
 DRC_TOP_DIR        ?= build/signoff/ctp_top/drc
-DRC_BLACK_BOX_RULES := M4.W.3
+DRC_BLACK_BOX_RULES := M4.W.3 M4.S.2
 DRC_BLACK_BOX_ARGS  = --top-def $(TOP)/final.def --partition-def $(SLICE)/final.def \
-                      --lef $(call macro_lefs,$(SLICE_MACROS)) $(SLICE)/ctp_slice.lef \
+                      --lef $(call macro_lefs,$(SLICE_MACROS) $(TOP_MACROS)) $(SLICE)/ctp_slice.lef \
                       $(addprefix --rule ,$(DRC_BLACK_BOX_RULES))
 
 .PHONY: drc-black-boxes drc-black-boxes-bad

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# drc_black_boxes.py  Top DRC markers inside the partitions' fake SRAMs
+# drc_black_boxes.py  Top DRC markers inside the fake SRAMs
 # ============================================================================
 
 import argparse
@@ -64,6 +64,12 @@ def main():
             boxes.append((px + x - MARGIN_UM, py + y - MARGIN_UM,
                           px + x + width + MARGIN_UM, py + y + height + MARGIN_UM))
 
+    # The top's own SRAMs, which both runs take as black boxes
+    own = placements(args.top_def, macros)
+    for _, master, x, y, _ in own:
+        width, height = sizes[master]
+        boxes.append((x - MARGIN_UM, y - MARGIN_UM, x + width + MARGIN_UM, y + height + MARGIN_UM))
+
     files = sorted(glob.glob(os.path.join(args.drc, "window*.lyrdb")))
     if not files:
         print(f"FAIL: no marker database in {args.drc}")
@@ -91,12 +97,12 @@ def main():
                 outside.append((category.group(1), x, y))
 
     rules = ", ".join(args.rule)
-    print(f"{len(files)} windows, {inside} markers of {rules} inside the partitions' "
-          f"{len(inner)} x {len(outer)} SRAM footprints, {len(outside)} outside")
+    print(f"{len(files)} windows, {inside} markers of {rules} inside the footprints of the "
+          f"{len(inner)} x {len(outer)} SRAMs in the partitions and the top's {len(own)}, {len(outside)} outside")
     for rule, x, y in outside[:10]:
         print(f"  outside: {rule} at ({x:.3f}, {y:.3f})")
     if outside:
-        print(f"FAIL: {len(outside)} markers of {rules} lie outside the partitions' SRAMs")
+        print(f"FAIL: {len(outside)} markers of {rules} lie outside the SRAMs")
         return 1
     print("drc black boxes: passed" if inside else f"drc black boxes: no marker of {rules}, passed")
     return 0

@@ -17,8 +17,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ----------------------------------------------------------------------------
 
 # Every switching port gets a buffer of its own, also where it only passes to
-# a partition's pin. The rows lie in the strip alone, so the buffers of the
-# north ports stand there too.
+# a partition's pin. The L2 ports' buffers stand in the north rows beside
+# their pins.
 buffer_ports -inputs -outputs
 detailed_placement
 

@@ -53,9 +53,9 @@ set m9_offset [expr {fmod($bump_x0 - ($m9_strap_width + $m9_strap_spacing) / 2.0
 set m6_pair_centre 0.336
 set m6_offset [expr {fmod($die_height - 2 * $core_margin - $north_strip_height / 2.0 - $m6_pair_centre, $m6_strap_pitch)}]
 
-# Likewise the M8 pairs are set so that a VSS strap runs over the north
-# rows: with the pair that would have stood there cut at the core's edge,
-# their VSS dropped 1.9%.
+# Likewise the M8 pairs are set so that the topmost pair lies wholly inside
+# the core, its upper strap over the north rows: with the pair that stood
+# there before cut at the core's edge, the north rows' VSS dropped 1.9%.
 set m8_offset [expr {fmod($die_height - 2 * $core_margin - $north_strip_height / 2.0 - 1.5 * $m8_strap_width - $m8_strap_spacing, $m8_strap_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
