@@ -72,8 +72,8 @@ prefetcher: protocol models*).
    * - DR-8
      - high
      - The top's M8 mesh cannot reach the partitions' M6 supply pins, since both layers run horizontally.
-     - Vertical M7 straps over each partition join its M6 pins to M8, with a V6 cut pitch that meets the spacing rule.
-     - Top power grid check at placement (every shape on VDD and VSS connected). *Open*: sign-off ``grid``, ``ir`` and ``drc`` need the routed top.
+     - Vertical M7 straps over each partition, 0.544 um at a 2.7 um pitch, join its M6 pins to the M8 mesh, with a V6 cut pitch that meets the spacing rule.
+     - Top power grid check at placement (every shape on VDD and VSS connected). Sign-off ``ir`` on the routed top of run R15: 1.354% on VDD and 1.577% on VSS against the top's 1.8%, the worst point on ``u_slice2``'s line of M6 pins. *Open*: sign-off ``grid`` on that top, in its full sign-off run. ``drc`` is listed as a fault of the command, with the own check ``make drc-black-boxes`` standing in (every M4.W.3 marker must lie in a fake SRAM inside a partition).
    * - DR-9
      - high
      - The 4.5 ns scan and APB budgets cannot close against the 1.176 ns clock.
@@ -102,8 +102,8 @@ prefetcher: protocol models*).
    * - DR-14
      - medium
      - The top's macros cannot face the walker in the strip when rotated.
-     - Superseded by R2-4: the macros stay upright. The filter stands in the centre channel against ``u_slice2``. The fill buffer stands in the east end zone with a 17.28 um lane before its pin edge, since in the centre channel the router left about 300 markers at its pins (0.144 um pitch, 3 um of free channel).
-     - Routed top, run R11: no global route overflow at a 21.6 um strip and 0 router markers.
+     - Superseded by R2-4: the macros stay upright. The filter stands in the centre channel against ``u_slice2``. The fill buffer stands in the east end zone, centred under the east end's lower VSS bump, with a lane of at least 17.28 um (44.5 um) before its pin edge, since in the centre channel the router left about 300 markers at its pins (0.144 um pitch, 3 um of free channel).
+     - Routed top, runs R11 and R15: no global route overflow at a 21.6 um strip and 0 router markers.
    * - R2-1
      - high
      - A prefetch in flight installs a line invalidated before it returns, because a prefetch had no pending entry.
@@ -122,7 +122,7 @@ prefetcher: protocol models*).
    * - R2-4
      - high
      - Six SRAMs were to be rotated by 90 degrees, which a FinFET process does not allow.
-     - Macros only in R0, R180, MX and MY. The counter table stands upright at the partition's south edge. The filter stands upright in the centre channel of the top. The fill buffer stands upright in the east end zone, where a 17.28 um lane before its pins and an M5 blockage over its pin column let the router reach pins at a 0.144 um pitch without markers.
+     - Macros only in R0, R180, MX and MY. The counter table stands upright at the partition's south edge. The filter stands upright in the centre channel of the top. The fill buffer stands upright in the east end zone under the east end's lower VSS bump, where a lane of at least 17.28 um before its pins and an M5 blockage over its pin column let the router reach pins at a 0.144 um pitch without markers.
      - Floorplan check script (macro orientation), seen to fail on a bad input.
    * - R2-5
      - high

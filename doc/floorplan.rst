@@ -10,18 +10,20 @@ Compression-tag prefetcher: floorplan
 ========
 
 The block lies in one row between the L2 slices to the north and the fabric
-to the south. The four partitions ``u_slice0`` to ``u_slice3`` stand along the
-north edge of the top, and the top's own logic fills a strip along the south
-edge with the walker at its centre. Every size below is derived from the
-synthesized netlist of the RTL at the time of writing, at the slow corner.
+to the south. The four partitions ``u_slice0`` to ``u_slice3`` stand in a row
+under the north edge of the top, and the top's own logic fills a strip along
+the south edge with the walker at its centre. Eight rows along the north edge
+hold the buffers of the L2 ports beside their pins. Every size below is
+derived from the synthesized netlist of the RTL at the time of writing, at
+the slow corner.
 The floorplan scripts compute the partition core from the netlist in the same
 way, so the figures follow the RTL when it changes. The top takes its sizes
 from the abstract of the routed partition.
 
 All figures rest on the kit's fake SRAMs, whose Liberty views are typical
 only, so timing figures that include them are estimates. Placed and routed
-figures are those of the partition and top built for run R11 (first routed
-top), and each names the report it comes from.
+figures are those of the partition and top built for run R15 (the routed top
+with the north rows), and each names the report it comes from.
 
 2 Partition
 ===========
@@ -37,13 +39,13 @@ figures of the current synthesis, as the floorplan step prints them in
 ===================================  ============
 Item                                 Area (um2)
 ===================================  ============
-Standard cells after synthesis       3,325.3
-Scan flops over plain flops (4,633)  337.7
+Standard cells after synthesis       3,313.6
+Scan flops over plain flops (4,635)  337.9
 Lockup latches and scan-out gates    2.4
 Taps and end caps (estimate)         76.7
 Macros (5 x 702.2, 4 x 87.8)         3,862.3
-Total                                7,604.4
-Core at 53%                          14,347.9
+Total                                7,592.9
+Core at 53%                          14,326.2
 ===================================  ============
 
 The core height is the square root of the core area over the aspect ratio of
@@ -57,12 +59,12 @@ utilization from ``reports/placed_area.rpt`` and ``reports/route_eco_area.rpt``.
 =====================  ===================
 Item                   Value
 =====================  ===================
-Core                   141.696 x 101.520 um
-Core aspect            1.396
+Core                   141.264 x 101.520 um
+Core aspect            1.391
 Core margin            2.16 um on each side
-Die                    146.016 x 105.840 um
-Utilization, placed    53.8% (7,732 um2)
-Utilization, routed    54.5% (7,845 um2)
+Die                    145.584 x 105.840 um
+Utilization, placed    53.8% (7,719 um2)
+Utilization, routed    54.6% (7,828 um2)
 Routing layers         M2 to M6
 Supply pins            M6 straps
 =====================  ===================
@@ -70,8 +72,10 @@ Supply pins            M6 straps
 The placed utilization includes the buffers of placement repair, and is held
 to 53% within 2 points by the floorplan check. The clock tree and timing
 repair add less than one point more. The tap estimate counts a tap every
-25 um in every row and comes to 76.7 um2, while the tap step places 638 taps
-and 752 end caps, so the core is slightly larger than it needs to be.
+25 um in every row and comes to 76.7 um2, while the routed partition holds
+638 taps and 1,032 end caps (``final.def``), so the core is slightly larger
+than it needs to be. The
+routed utilization of 54.6% is also the one that sign-off reports.
 
 2.2 Macros
 ----------
@@ -86,18 +90,18 @@ Macro          Instance             Orient  Lower left (um)  Reason
 =============  ===================  ======  ===============  ===========================
 Data bank 0    ``g_bank[0]``        MY      2.160, 2.160     West column, pins east
 Data bank 1    ``g_bank[1]``        MY      2.160, 61.680    West column, pins east
-Data bank 2    ``g_bank[2]``        R0      127.008, 2.160   East column, pins west
-Data bank 3    ``g_bank[3]``        R0      127.008, 61.680  East column, pins west
-Tag array 0    ``g_tag[0]``         MY      49.680, 89.040   North half, pins to channel
+Data bank 2    ``g_bank[2]``        R0      126.576, 2.160   East column, pins west
+Data bank 3    ``g_bank[3]``        R0      126.576, 61.680  East column, pins west
+Tag array 0    ``g_tag[0]``         MY      49.248, 89.040   North half, pins to channel
 Tag array 1    ``g_tag[1]``         R0      81.648, 89.040   North half, pins to channel
-Tag array 2    ``g_tag[2]``         MY      49.680, 80.400   North half, pins to channel
+Tag array 2    ``g_tag[2]``         MY      49.248, 80.400   North half, pins to channel
 Tag array 3    ``g_tag[3]``         R0      81.648, 80.400   North half, pins to channel
 Counter table  ``u_counter_table``  MY      22.896, 2.160    South edge, pins east
 =============  ===================  ======  ===============  ===========================
 
 The banks are flush with the core edges, since a row piece shorter than
 14 um beside a macro gets no tap. The tag arrays stand in a 2 x 2 block whose
-pin edges face a channel at the centre line, set to 17.28 um and 17.34 um
+pin edges face a channel at the centre line, set to 17.28 um and 17.77 um
 wide after the grid rounding. That channel holds rows of its own, so the tag
 compare and the hit way register sit between the four arrays and under the
 north pins. The top of the block is 8.64 um below the core edge, which leaves
@@ -147,8 +151,10 @@ The macros' supply rails run along M4 and are joined to the M5 straps that
 cross them. The sign-off drop analysis feeds each SRAM at one point of its M4
 rails, so the drop gathers in the V4 cuts beside that point. With M5 straps at
 0.120 um and 5.4 um the partition dropped 0.80% on VDD and 0.84% on VSS,
-against its 0.6% share. At half the pitch and nearly twice the width it drops
-0.33% and 0.39% (see *Run record: partition routed to GDS*).
+against its 0.6% share. At half the pitch and nearly twice the width it
+dropped 0.33% and 0.39% on the partition before its request port change (see
+*Run record: partition routed to GDS*). The partition of run R16 drops 0.254%
+on VDD and 0.255% on VSS (1.78 mV) in its own sign-off, fed over its M6 pins.
 
 2.5 Scan
 --------
@@ -160,39 +166,49 @@ global placement, the flops are cut into 8 bands of equal count from west to
 east. Each chain climbs the west half of its band and comes back down the east
 half, so that it starts and ends near the south pins. Each chain ends in a
 negative-level latch (DLLx1) and an AND gate with ``scan_en`` that drives its
-``scan_out``. The 4,633 scan flops form chains of 579 and 580 flops
+``scan_out``. The 4,635 scan flops form chains of 579 and 580 flops
 (``reports/scan_chains.rpt``), within 0.2% of each other.
 
-``scan_en`` reaches all 4,633 scan flops, and placement had driven it
+``scan_en`` reaches all 4,635 scan flops, and placement had driven it
 through 33-load buffers in series. The stitch step therefore removes every
 buffer and inverter pair that placement put on it and builds a tree of its own
 with BUFx4f buffers. The loads are split in four by two cuts across the longer
 side of their spread, and each group is split again until it has at most 24
 loads, with its buffer at the centre of its loads. The AND gates at the chain
 ends stay on the port's net, so that the path from ``scan_en`` to
-``scan_out`` stays short. In the current run the tree has four levels, with
-4,633 loads under 340 buffers (``6_scan_stitch.log``).
+``scan_out`` stays short. In the current run the tree has 4,635 loads under
+340 buffers (``6_scan_stitch.log``).
 
 2.6 Placement and routing
 -------------------------
 
 The partition is placed, given its clock tree, routed on M2 to M6 and
 repaired on extracted wires at both corners. The figures of the partition
-built for run R11 are given in the following table. Slack is the flow's own
-on extracted wires, with its constraints and the scan controls left free, from
-``reports/route_eco_slack.rpt``.
+built for run R15 are given in the following table. The flow's column gives
+the flow's own slack on extracted wires, with its constraints and the scan
+controls left free (``reports/route_eco_slack.rpt``,
+``reports/placed_vt.rpt``, ``1_synth.log`` and ``final.def``). The sign-off
+column gives the partition's own sign-off run, every mode at each corner.
 
-=======================================  ==========================
-Item                                     Value
-=======================================  ==========================
-Cells after synthesis                    24,513 (4,633 registers)
-Standard cells placed                    26,061 (2.0% SLVT)
-Taps and end caps                        1,390
-Setup WNS and TNS, slow corner           +89.9 ps, 0
-Setup WNS, fast corner                   +177.3 ps
-Worst hold, slow and fast corners        +29.8 ps, +11.4 ps
-Router markers after detailed routing    0
-=======================================  ==========================
+=======================================  ==========================  ==========================
+Item                                     Flow                        Sign-off
+=======================================  ==========================  ==========================
+Cells after synthesis                    24,428 (4,635 registers)    24,419
+Standard cells, placed and routed        25,982 placed (0.7% SLVT)   27,013 routed
+Taps and end caps                        1,670                       n/a
+Utilization, routed                      54.6%                       54.6%
+Setup WNS, slow corner                   +87.7 ps (TNS 0)            +102.7 ps
+Setup WNS, fast corner                   +165.6 ps                   +286.5 ps
+Worst hold, slow and fast corners        +29.6 ps, +10.0 ps          +29.6 ps, +5.9 ps
+Router markers after detailed routing    0                           0
+Static IR drop, VDD and VSS              n/a                         0.254%, 0.255%
+=======================================  ==========================  ==========================
+
+Sign-off's worst fast-corner hold (+5.9 ps) is a ``scan_in`` input in the
+shift mode, which the flow's constraints leave free. Sign-off's DRC ran on 36
+of the partition's 165 windows and found no marker in a judged rule; 26,595
+markers lie in 8 rules that the kit's own blocks break too, which it does not
+judge.
 
 3 Top
 =====
@@ -200,13 +216,14 @@ Router markers after detailed routing    0
 3.1 Outline
 -----------
 
-The four partitions stand in one row along the north edge, ``u_slice0`` at
+The four partitions stand in one row under the north edge, ``u_slice0`` at
 the west end, all in R0, so that every copy has its L2 pins in ascending bit
 order. The top's own logic fills a strip along the south edge with the walker
-at its centre. The die height is the sum of the margins, the strip, the gap
-above it and the partition, and the width is six times the height. The
-floorplan script reads the partition's size from its abstract and derives the
-rest.
+at its centre, and eight rows along the north edge hold the L2 port buffers
+(section 3.2). The die height is the sum of the margins, the strip, the gap
+above it, the partition, the gap above the partition and the north rows, and
+the width is six times the height. The floorplan script reads the
+partition's size from its abstract and derives the rest.
 
 The die outline follows from the partition's utilization and the outline
 rules alone. The derivation from the current synthesis is given in the
@@ -215,55 +232,62 @@ following table, step by step.
 ====  =============================================================  ===================
 Step  Rule                                                           Result
 ====  =============================================================  ===================
-1     Partition cells after the scan swap, chain ends, taps and      7,604.4 um2
+1     Partition cells after the scan swap, chain ends, taps and      7,592.9 um2
       macros (section 2.1)
-2     Partition core at 53% utilization                              14,347.9 um2
-3     Core height, square root of the area over 1.45 (99.474 um),    101.520 um
+2     Partition core at 53% utilization                              14,326.2 um2
+3     Core height, square root of the area over 1.45 (99.399 um),    101.520 um
       rounded up to 47 x 2.16 um
-4     Core width, area over height (141.331 um), rounded up to       141.696 um
-      328 x 0.432 um
-5     Partition die, core plus 2.16 um on each side                  146.016 x 105.840 um
-6     Top die height, 2.16 + 21.60 + 2.16 + 105.84 + 2.16 um         133.920 um
-      (south margin, strip, gap, partition, north margin)
-7     Top die width, 6 x 133.920 um                                  803.520 um
-8     Top die area                                                   107,607.4 um2
-                                                                     (0.1076 mm2)
+4     Core width, area over height (141.117 um), rounded up to       141.264 um
+      327 x 0.432 um
+5     Partition die, core plus 2.16 um on each side                  145.584 x 105.840 um
+6     Top die height, 2.16 + 21.60 + 2.16 + 105.84 + 2.16 + 2.16     138.240 um
+      + 2.16 um (south margin, strip, gap, partition, gap, north
+      rows, north margin)
+7     Top die width, 6 x 138.240 um                                  829.440 um
+8     Top die area                                                   114,661.8 um2
+                                                                     (0.1147 mm2)
 ====  =============================================================  ===================
 
-The goal on the top's die area is therefore 803.520 x 133.920 um, that is
-107,607.4 um2 or 0.1076 mm2, at exactly 6.00:1. The height already lies on the
+The goal on the top's die area is therefore 829.440 x 138.240 um, that is
+114,661.8 um2 or 0.1147 mm2, at exactly 6.00:1. The height already lies on the
 2.16 um grid, so step 6 needs no rounding. The built top has this outline
-(``reports/floorplan_sizes.rpt``).
+(``reports/floorplan_sizes.rpt``). The north rows and the second gap add
+4.32 um to the height and 25.92 um to the width, 7,054 um2 in all, over the
+outline of 803.520 x 133.920 um that the partition of the same size would
+have had without them.
 
 The partition row holds the four partitions, two channels of 4.32 um and the
 centre channel of 11.664 um. The row is centred on the die and the end zones
 are snapped to the 0.432 um grid, so that the partitions' pins stay on the M5
-tracks. The sizes along the die are given in the following table, from
-``reports/floorplan_sizes.rpt``.
+tracks. The sizes across the die are given in the following table, from
+``reports/floorplan_sizes.rpt`` and ``final.def``.
 
-=========================================  ===========
+=========================================  ====================
 Item                                       Value (um)
-=========================================  ===========
-Partition width                            146.016
-Partition row                              604.368
-West end zone                              99.360
-East end zone                              99.792
-Partition row bottom (y)                   25.920
-=========================================  ===========
+=========================================  ====================
+Partition width                            145.584
+Partition row                              602.640
+West end zone                              113.184
+East end zone                              113.616
+Partition row bottom and top (y)           25.920, 131.760
+North rows (y)                             133.920 to 136.080
+Core                                       825.120 x 133.920
+=========================================  ====================
 
 The end zones follow from the outline and not from area. They hold no rows
-above the strip, and the east one holds the fill buffer (section 3.3).
+between the strip and the north rows, and the east one holds the fill buffer
+(section 3.3).
 
-3.2 Strip
----------
+3.2 Strip and north rows
+------------------------
 
 The strip carries every link between the partitions and the walker along its
 length. At the busiest cut, beside the centre channel, these are about 300
 wires: two miss ports of 40 wires, the shared fill bus of about 104 and the
 configuration, event and BIST links of two partitions. Its height is set by
-these horizontal wires, not by area. The top's cells take 2,563.2 um2 after
-synthesis and 360.9 um2 more after the scan swap, which is 16.9% of the
-strip's 17,262.7 um2 (``reports/floorplan_sizes.rpt``).
+these horizontal wires, not by area. The top's cells take 2,556.2 um2 after
+synthesis and 360.9 um2 more after the scan swap, which is 16.4% of the
+strip's 17,822.6 um2 (``reports/floorplan_sizes.rpt``).
 
 Global routing of the placed top (M2 to M7, a layer adjustment of 0.25)
 decided the height in runs R3 and R4 (see *Run record: top strip height*),
@@ -287,6 +311,19 @@ that the horizontal layers overflowed in the 60 um east of the centre
 channel. The strip is therefore 21.60 um (80 rows), for 26 um of die width,
 and the placement density stays at 0.55.
 
+Every switching port of the top has a buffer of its own. Until run R15 the
+top had rows only in the strip, so the buffers of the L2 ports stood there,
+and each L2 wire ran from its north pin down across a partition to the strip
+and back up to the partition's own pin. With the M7 straps over the
+partitions at 2.7 um (section 3.5), M7 was too full for them and the router
+left 7 shorts. The top therefore has 8 rows (2.16 um)
+along its north edge, above a gap of 2.16 um over the partition row, and
+placement puts the L2 port buffers and the hold buffers of the L2 paths
+there, beside their pins. The rows between the strip and the north rows are
+removed. In the routed top the north rows hold 806 cells besides taps and
+fill: the 556 buffers of the L2 ports, 239 hold buffers and 11 others
+(``final.def``).
+
 3.3 Channels and macros
 -----------------------
 
@@ -307,10 +344,10 @@ following table, in um from the die origin.
 =============  ===========  ===========================  ======  ================  =================================
 Macro          Size (um)    Instance                     Orient  Lower left (um)   Place
 =============  ===========  ===========================  ======  ================  =================================
-Filter         8.36 x 42.0  ``u_walker.u_filter``        R0      398.736, 25.920   Centre channel, against
+Filter         8.36 x 42.0  ``u_walker.u_filter``        R0      411.696, 25.920   Centre channel, against
                                                                                    ``u_slice2``
-Fill buffer    8.36 x 33.6  ``u_walker.u_fill_buffer``   R0      721.008, 25.920   East end zone, 17.28 um east
-                                                                                   of ``u_slice3``
+Fill buffer    8.36 x 33.6  ``u_walker.u_fill_buffer``   R0      760.320, 25.920   East end zone, under the east
+                                                                                   end's lower VSS bump
 =============  ===========  ===========================  ======  ================  =================================
 
 The filter stands in the centre channel against ``u_slice2``, on the
@@ -320,19 +357,25 @@ The filter stands in the centre channel against ``u_slice2``, on the
 The fill buffer's pins lie at a pitch of 0.144 um, one on every M4 track.
 In the centre channel, below the filter and with only 3.0 um of free channel
 before its pins, the router left about 300 markers at them. The fill buffer
-therefore stands in the east end zone, with a lane
-of 17.28 um between the east edge of ``u_slice3`` (x = 703.728 um) and its pin
-edge, and its bottom flush with the partition row. Its wires to the walker run
-along the strip from there. M5 is blocked over its pin column, from 0.05 um
+therefore stands in the east end zone, with its bottom flush with the
+partition row, and the floorplan script stops if the lane between the east
+edge of ``u_slice3`` and its pin edge is narrower than 17.28 um. Sign-off's
+drop analysis feeds an SRAM at one point of its supply rails, and standing
+17.28 um east of ``u_slice3``, between two VSS bumps, its VSS dropped 2.0%
+against the top's 1.8%. It is therefore centred under the lower VSS bump of
+the east end (x = 764.72 um, y = 44.12 um, section 3.6): its centre lies at
+x = 764.50 um after the grid rounding, and the lane before its pins is
+44.496 um wide (``u_slice3`` ends at x = 715.824 um). Its wires to the walker
+run along the strip from there. M5 is blocked over its pin column, from 0.05 um
 outside to 0.15 um inside its west edge, over its full height. Without that
 blockage the router reached the pins from M5 straight above and shorted
 neighbouring pins there, and with it every pin is reached along its M4 track
 from the lane. The routed top has no router markers (section 3.9).
 
 Upright in the strip, the 42 um filter would need a strip of 44.2 um and a
-die about 960 um wide. The top's rows exist only in the strip. Partitions
-keep a halo of 2.16 um and the channel macros one of 1.08 um, both as
-placement blockages.
+die about 960 um wide. The top's rows exist only in the strip and the north
+rows (section 3.2). Partitions keep a halo of 2.16 um and the channel macros
+one of 1.08 um, both as placement blockages.
 
 3.4 Pins
 --------
@@ -354,77 +397,109 @@ West       M4      ``jtag_*``, then ``apb_*``, at a pitch of 0.192 um beside
                    the strip
 =========  ======  =========================================================
 
-The L2 and partition scan wires are therefore straight. The APB and JTAG pins
+Each L2 wire therefore runs from its pin to its buffer in the north rows
+beside it and straight down to the partition's pin, and the partition scan
+wires are straight. The APB and JTAG pins
 stand beside the strip, where their logic is placed, and not along the empty
 end zone.
 
 3.5 Power grid
 --------------
 
-The top's grid is given in the following table.
+The top's grid is given in the following table. Each pair of straps holds a
+VDD and a VSS strap.
 
 =====  ==========  =========  =========  ============================================
 Layer  Direction   Width      Pitch      Use
 =====  ==========  =========  =========  ============================================
-M1     across      0.018 um   0.54 um    Cell rails in the strip
-M2     across      0.018 um   0.54 um    Cell rails in the strip
-M5     up          0.120 um   5.4 um     Straps in the strip and over the macros
-M6     across      0.288 um   5.4 um     Straps in the strip
-M7     up          0.544 um   10.8 um    Straps, also over each partition
-M8     across      1.6 um     12.5 um    Mesh, a VDD and VSS pair each pitch
-M9     up          1.6 um     50.0 um    Mesh, a VDD and VSS pair under each bump
-                                         column, the top's supply pins
+M1     across      0.018 um   0.54 um    Cell rails in the strip and north rows
+M2     across      0.018 um   0.54 um    Cell rails in the strip and north rows
+M5     up          0.120 um   5.4 um     Core straps
+M5     up          0.216 um   2.7 um     Over the two SRAMs, their own grid, joined
+                                         to their M4 rails and to M6
+M6     across      0.288 um   5.4 um     Core straps, one pair on the north rows'
+                                         centre line
+M7     up          0.544 um   10.8 um    Core straps
+M7     up          0.544 um   2.7 um     Over each partition, joining its M6 supply
+                                         pins to M8
+M8     across      2.0 um     6.0 um     Mesh, 1.0 um between VDD and VSS
+M9     up          2.0 um     6.25 um    Mesh, 1.0 um between VDD and VSS, a pair
+                                         centred under each bump column, the top's
+                                         supply pins
 =====  ==========  =========  =========  ============================================
 
 M6 and M8 both run across, so the M7 straps over each partition join its M6
 supply pins to the M8 mesh. The vias from M6 to M7 have a cut pitch of
 0.078 um and those from M8 to M9 one of 0.114 um, because the grid's own via
-arrays break the V6 and V8 spacing rules. The M8 pitch of 12.5 um puts two
-pairs over the strip, which M8 at 25 um crossed only once, near its bottom
-edge. Signals stop at M7, so M8 and M9 carry supply only.
+arrays break the V6 and V8 spacing rules. M8 is 2.0 um wide, the layer's
+widest, and 1.0 um apart, since 0.5 um broke the wide-metal spacing on every
+pair. Signals stop at M7, so M8 and M9 carry supply only.
+
+Sign-off's drop analysis feeds each SRAM at one point of its M4 rails and
+draws each partition's current from a line of its M6 pins at the
+partition's centre. The grid was set by that analysis on the routed top,
+against the top's 1.8%, step by step as follows.
+
+* The first analysis gave 2.02% on VSS at the fill buffer, whose M4 rails the
+  core's M5 straps cross with few cuts. The two SRAMs got M5 straps of their
+  own at half the pitch and nearly twice the width, as the partition's have.
+* With each partition's own power counted, the drop was 4.2% on VDD and 4.8%
+  on VSS at the partitions' lines. M8 at 2.0 um and 6.0 um, M9 at 2.0 um and
+  6.25 um and feed points on every strap under a pad (section 3.6) gave 2.9%
+  on both nets.
+* M7 over the partitions at 2.7 um instead of 10.8 um brings each M6 pin
+  within 1.35 um of a strap, and the partitions' lines reached 1.6%. This is
+  the change that filled M7 and brought the north rows (section 3.2).
+* The north rows found M6 only at the die's ends on VSS (2.1%), so the M6
+  pairs are set so that one pair runs along their centre line. The fill
+  buffer was moved under a VSS bump (section 3.3).
+* The M8 pair nearest the north edge was cut at the core's edge, and the
+  north rows' VSS dropped 1.9%. The M8 pairs are now offset so that the top
+  pair fits inside the core: in the routed top its VSS strap lies at
+  y = 130.0 to 132.0 um, over the top edge of the partitions, and its VDD
+  strap at y = 133.0 to 135.0 um, over the lower half of the north rows
+  (``final.def``).
+
+The sign-off figures of the routed top of run R15 are given in the following
+table. The analysis is static, at the workload's 182.8 mW (functional mode,
+typical corner), with each partition counted at the 41.6 mW of its own
+sign-off run, and is fed at the 578 points of each net (section 3.6).
+
+=====  ==========  ===========  ==========================================
+Net    Drop (%)    Drop (mV)    Worst point (um)
+=====  ==========  ===========  ==========================================
+VDD    1.354       9.48         ``u_slice2``, 493.128, 77.577
+VSS    1.577       11.04        ``u_slice2``, 493.128, 77.193
+=====  ==========  ===========  ==========================================
+
+Both nets are within the top's 1.8%. With the partition's own 0.255%
+(section 2.4), the drop from the bumps to a partition's cells comes to 1.83%,
+within the specification's 2.4% at the workload power. The power of the
+kit's SRAMs is only what their views and the specification state, so these
+figures are estimates. The flow's own estimate (``make top-ir``), with
+assumed resistances for M8 and M9, was last run on an earlier outline and
+grid and is superseded by these figures.
 
 3.6 Bumps
 ---------
 
-The bumps lie in two rows on a 50 um pitch, 25 um either side of the die's
-centre line (y = 41.96 and 91.96 um), in as many columns as fit the die,
-centred on it. On the current outline these are 16 columns from x = 26.76 to
-776.76 um (``reports/bumps.rpt``). VDD and VSS alternate along each row, and
-each bump of the north row has the other net from the bump below it, so that
-each net has 16 bumps. The M9 pair of each column is centred under its bumps,
-2.6 um apart, so that both straps lie under a 16 um pad. Each bump is
-modelled as 17 feed points, 1 um apart over the pad's height, on its own
-net's M9 strap.
+The bumps are 16 um pads in two rows on a 50 um pitch, 25 um either side of
+the die's centre line (y = 44.12 and 94.12 um), in as many columns as fit the
+die, centred on it. On the current outline these are 17 columns from
+x = 14.72 to 814.72 um (``reports/bumps.rpt``). VDD and VSS alternate along
+each row, and each bump of the north row has the other net from the bump
+below it, so that each net has 17 bumps. The M9 pairs are offset so that a
+pair is centred under each bump column. Each bump feeds every M9 strap of
+its own net that lies wholly under its pad, two straps at the M9 pitch of
+6.25 um, with 17 feed points 1 um apart over the pad's height on each. That
+gives 578 feed points for each net.
 
 The power grid step writes these points to
 ``build/flow/ctp_top/power_sources.toml`` as a ``[power]`` table with
 ``sources.VDD`` and ``sources.VSS``. The top's sign-off configuration
-includes a committed copy of them, which must equal the built one. ``reports/bumps.rpt`` beside it lists each bump's net and centre.
-
-An estimate of the static drop is made by ``make top-ir`` on the placed top.
-It gives M8 and M9 a resistance of 8.4e-3 and 8.9e-3 (the platform has none),
-loads each partition with 1.25 times 37 mW (12 mW of macros and about 25 mW of
-logic at default activity) and the channel macros with 1.25 times their
-specified power, and feeds each net from its pads. The results are given in
-the following table, the second row with the partitions unloaded. They were
-taken on the earlier outline of 816.48 x 136.08 um with 17 bump columns, and
-the estimate has not been repeated on the current outline.
-
-==========================  ===========  ==========  ==========
-Load                        Power (mW)   VDD (%)     VSS (%)
-==========================  ===========  ==========  ==========
-Partitions and top          196          3.99        4.05
-Top alone                   11           2.30        2.46
-==========================  ===========  ==========  ==========
-
-Both are above the top's share of 1.8%, so the drop is open. The analysis
-puts each partition's whole current (about 73 mA) into one node at its
-centre instead of spreading it over its M6 pins, so the first row is not yet
-the drop of the real load. The second row shows that the strip's own grid
-drops 14 mV with only 11 mW, evenly over its height, so the M5 to M7 straps
-of the strip are the next candidates to widen. With M8 at 25 um the two rows
-were 5.9% and 3.1%. Sign-off's drop check with the feed points above decides
-the figure.
+includes a committed copy of them, which must equal the built one, and does
+for run R15. ``reports/bumps.rpt`` beside it lists each bump's net and
+centre.
 
 3.7 Scan
 --------
@@ -441,7 +516,7 @@ one lockup latch between clocks (``reports/scan_chains.rpt``).
 ``scan_en`` gets the same tree as in the partition (section 2.5). At the top
 its loads are the 4,950 scan flops, the 83 clock gates and the four
 partitions' ``scan_en`` pins, and the tree has 5,037 loads under 340 buffers
-in four levels (``6_scan_stitch.log``). The AND gates at the ends of the
+(``6_scan_stitch.log``). The AND gates at the ends of the
 top's own chains stay on the port's net.
 
 3.8 Clock tree
@@ -461,29 +536,30 @@ Branch buffer, east    BUFx16f      Midway between the clock pins of ``u_slice2`
 Partition tap (4)      BUFx12f      Under the clock pin of its partition, driving only that pin
 Quarter tap (4)        BUFx12f      At the mean x of the clock pins of its quarter of the strip
 Delay buffer           BUFx4f       Ahead of a partition tap or a quarter tap, where balancing
-                                    needs it
+                                    needs it, and at the root of ``apb_pclk``
 =====================  ===========  ===========================================================
 
 The strip is cut into four quarters, with borders halfway between
 neighbouring partition clock pins, and each quarter tap drives every other
-load of ``clk`` in its quarter. Each branch buffer drives the two partition
-taps and the two quarter taps of its half. The quarters of the current run
-are given in the following table, from ``8_clock.log``.
+load of ``clk`` in its quarter. Each branch buffer
+drives the two partition taps and the two quarter taps of its half. The
+quarters of the current run are given in the following table, from
+``8_clock.log``.
 
 =======  ===========  ===========
 Quarter  Clock pins   Tap x (um)
 =======  ===========  ===========
-0        346          168.9
-1        547          341.5
-2        901          523.5
-3        200          603.5
+0        342          181.8
+1        572          358.1
+2        940          534.9
+3        140          635.4
 =======  ===========  ===========
 
 The register trees are built by the tree builder in two passes. The first
-pass builds the trees on the 83 nets behind the clock gates (510 buffers).
+pass builds the trees on the 83 nets behind the clock gates (498 buffers).
 The second builds them on the four quarter taps and on ``apb_pclk`` and
 ``jtag_tck``, and counts the gated trees as the gates' insertion, so that
-gated and free registers are balanced (682 tree buffers in all). Both passes
+gated and free registers are balanced (685 tree buffers in all). Both passes
 use BUFx12f and BUFx16f and a skew goal of 25 ps.
 
 Each quarter's registers are then balanced against the registers inside its
@@ -495,72 +571,93 @@ differ by less than 12 ps. The arrivals at the slow corner before the first
 delay buffer and after the last are given in the following table, from the
 round lines of ``8_clock.log``.
 
-=======  =======================  =======================  ==============
-Quarter  Round 0 (ps)             Round 2 (ps)             Delay buffers
+=======  =======================  =======================  ==================
+Quarter  Round 0 (ps)             Round 4 (ps)             Delay buffers
          registers, partition     registers, partition
-=======  =======================  =======================  ==============
-0        388.4, 436.7             435.9, 434.0             2 (quarter tap)
-1        447.6, 435.7             447.0, 435.2             0
-2        487.1, 447.7             485.3, 495.2             2 (partition tap)
-3        438.0, 446.9             437.4, 446.3             0
-=======  =======================  =======================  ==============
+=======  =======================  =======================  ==================
+0        338.2, 426.2             430.3, 423.0             4 (quarter tap)
+1        442.6, 425.6             439.4, 449.6             1 (partition tap)
+2        473.5, 436.0             470.9, 459.6             1 (partition tap)
+3        404.8, 436.2             428.5, 433.0             1 (quarter tap)
+=======  =======================  =======================  ==================
 
-Four delay buffers balance the quarters against the partitions. The latency
+Seven delay buffers balance the quarters against the partitions. In the
+shift mode one tester clock drives ``clk`` and ``apb_pclk``, and the APB
+registers feed core registers and the west quarter's chains. The tree of
+``apb_pclk`` is therefore delayed at its root until the mean arrival at its
+registers is within 12 ps of the west quarter's: 10 delay buffers bring it
+from 198.0 ps to 427.3 ps, against the west quarter's 430.3 ps. The latency
 of the built tree at the slow corner is given in the following table, from
-``reports/clock_latency.rpt`` after the tree step.
+``reports/clock_latency.rpt`` after the tree step (rising edges).
 
 =============  =============  =============
 Clock          Least (ps)     Most (ps)
 =============  =============  =============
-``clk``        223.1          498.9
-``apb_pclk``   84.3           171.4
-``jtag_tck``   100.7          202.1
+``clk``        218.3          484.0
+``apb_pclk``   198.5          428.8
+``jtag_tck``   103.8          206.4
 =============  =============  =============
 
 Note that both ``reports/clock_latency.rpt`` and ``reports/clock_skew.rpt``
 end at a partition's clock pin and leave out the partition's own tree, which
-is 193.7 to 253.0 ps over the slew range of its slow timing view. The ``clk`` setup skew of
-315.4 ps in ``reports/clock_skew.rpt`` (313.5 ps after routing, in
-``reports/route_eco_skew.rpt``) is therefore taken between the latest
-register of the walker's fill bus (489.1 ps) and the clock pin of
-``u_slice0`` (202.1 ps), not between two registers. The routed top meets
-setup and hold with the tree as built (section 3.9).
+is 184.1 to 252.8 ps over the slew range of its slow timing view. The ``clk``
+setup skew of 298.1 ps in ``reports/clock_skew.rpt`` (311.7 ps after
+routing, in ``reports/route_eco_skew.rpt``) is therefore taken between the
+latest register of the walker's fill bus (471.2 ps) and the clock pin of
+``u_slice0`` (201.4 ps), not between two registers.
+
+After routing, the flow repairs setup and hold on extracted wires with its
+own constraints at both corners, and then once for each of the functional,
+shift and BIST modes at the fast corner and then at the slow one, each in a
+session of its own with that mode's constraints and one corner, as sign-off
+times them. The routed top meets setup and hold in every mode at both
+corners with the tree as built (section 3.9).
 
 3.9 Placement and routing
 -------------------------
 
 The top is placed, given the clock tree above, routed on M2 to M7 (the clock
-on M4 to M7), repaired on extracted wires at both corners and filled. The
-figures of run R11 (first routed top) are given in the following table. Slack
-is the flow's own on extracted wires, with its constraints and the scan
-controls left free, from ``reports/route_eco_slack.rpt``. It rests on the
-partition's timing views and on the typical-only macro views, so it is an
+on M4 to M7), repaired on extracted wires at both corners and in each mode
+(section 3.8) and filled. The figures of run R15 are given in the following
+table. Slack is the flow's own on extracted wires, with its constraints and
+the scan controls left free, from ``reports/route_eco_slack.rpt``. It rests on
+the partition's timing views and on the typical-only macro views, so it is an
 estimate.
 
 =======================================  ==========================================
 Item                                     Value
 =======================================  ==========================================
-Cells after synthesis                    15,638 (5,019 registers)
-Standard cells placed                    19,086 (0.7% SLVT)
-Taps and end caps                        1,472
-Utilization (cells, taps, macros),       63.5% (65,738 um2)
+Cells after synthesis                    15,542 (5,019 registers)
+Standard cells placed                    18,807 (1.1% SLVT)
+Standard cells routed                    28,327
+Taps and end caps                        1,694
+Utilization (cells, taps, macros),       59.3% (65,539 um2)
 placed
-Utilization, routed                      64.3% (66,612 um2)
+Utilization, routed                      60.1% (66,432 um2)
 Global routing overflow                  None
-Setup WNS and TNS, slow corner           +44.0 ps, 0
-Setup WNS, fast corner                   +170.7 ps
-Worst hold, slow and fast corners        +13.3 ps, +8.1 ps
+Setup WNS and TNS, slow corner           +4.6 ps, 0
+Setup WNS, fast corner                   +145.9 ps
+Worst hold, slow and fast corners        +30.9 ps, +9.8 ps
 Router markers after detailed routing    0
 =======================================  ==========================================
 
-Utilization is taken over the core of 799.20 x 129.60 um
-(``reports/placed_area.rpt`` and ``reports/route_eco_area.rpt``). Global
-routing reports no overflow. Its tightest area lies in the strip near
-x = 445 um, east of the centre channel, and asks for 105% of the tracks that
-detailed routing fills with ease (``reports/route_global_overflow.rpt``). The routed top is
-shown below with M1 to M7 drawn. The partitions stand along the north edge,
-the filter between ``u_slice1`` and ``u_slice2``, and the fill buffer in the
-east end zone.
+Timed in each mode at one corner, as the ECO passes time it, the routed top
+has its worst setup slack in the functional, capture and BIST modes at the
+slow corner (+26.5 ps) and its worst hold at the fast corner (+9.8 ps in
+every mode), from ``reports/slow/modes_final_*.txt`` and
+``reports/fast/modes_final_*.txt``. None of the six mode passes found a path
+to repair.
+
+Utilization is taken over the core of 825.12 x 133.92 um
+(``reports/placed_area.rpt`` and ``reports/route_eco_area.rpt``). The routed
+cells include the port buffers, the clock trees and the hold buffers added
+after placement. Global routing reports no overflow. Its tightest area lies
+in the strip near x = 533 um, under ``u_slice2``, and asks for 105% of the
+tracks that detailed routing fills with ease
+(``reports/route_global_overflow.rpt``). The routed top is shown below with M1
+to M7 drawn. The partitions stand in a row under the north rows, the filter
+between ``u_slice1`` and ``u_slice2``, and the fill buffer in the east end
+zone.
 
 .. image:: top_layout.png
    :width: 100%

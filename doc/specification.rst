@@ -222,13 +222,27 @@ drives one branch buffer for each half of the block, placed midway between the
 clock pins of its two partitions in the south strip. Each branch buffer drives
 a tap under the clock pin of each of its partitions and a tap for each of
 their two quarters of the strip, whose borders lie halfway between
-neighbouring partition clock pins. The register trees are built behind the
-clock gates first and behind the quarter taps second, so that gated and free
-registers are balanced. Delay buffers ahead of the earlier side's tap then
-bring the mean arrival at each quarter's registers to within 12 ps of the
-insertion of its partition, which is the arrival at the partition's clock pin
-plus the clock tree delay in the partition's slow timing view. The tree as
-built is given in *Compression-tag prefetcher: floorplan*, section 3.8.
+neighbouring partition clock pins, so that the strip has four quarter taps.
+The register trees are built behind the clock gates first and behind the
+quarter taps second, so that gated and free registers are balanced. Delay
+buffers ahead of the earlier side's tap then bring the mean arrival at each
+quarter's registers to within 12 ps of the insertion of its partition, which
+is the arrival at the partition's clock pin plus the clock tree delay in the
+partition's slow timing view.
+
+In ``shift`` the APB registers feed core registers and the chains of the
+west quarter on the same tester clock. The tree of ``apb_pclk`` is therefore
+delayed at its root by buffers until the mean arrival at its registers is
+within 12 ps of the west quarter's.
+
+After routing, setup and hold are repaired on extracted wires with the
+flow's constraints (``func`` with the scan controls free) at both corners,
+and then in ``func``, ``shift`` and ``bist`` in turn, each at the fast corner
+and then at the slow corner, in a session of its own with that mode's
+constraints and one corner, as sign-off times them. ``capture`` has no pass
+of its own, and on the routed top its worst slacks equal those of ``func``.
+The tree as built and the slack of the routed top are given in
+*Compression-tag prefetcher: floorplan*, sections 3.8 and 3.9.
 
 5 Test
 ======
