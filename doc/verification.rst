@@ -401,6 +401,12 @@ All modules     27 of 30     27 of 30    24 of 30          27 of 30         26
 Control logic   15 of 20     15 of 20    12 of 20          17 of 20         14
 ==============  ===========  ==========  ================  ===============  =========
 
+The partition's request port then changed (one bubble for each answer of a
+long wait list), which moves the draws. The full sign-off runs of the final
+RTL gave 27 of 30 and 16 of 20 at the partition (run R16, one new survivor,
+103, in the new bubble logic) and 27 of 30 and 14 of 20 at the top (run R15),
+each above or at its bar. The top's control draw has no margin left.
+
 The partition's mutants that the added cases catch, all in ``dr_cases``, are
 given in the following table.
 
