@@ -35,6 +35,8 @@ R11    ctp_top      det. route  +44.0      0         +8.1      0          317   
 R12    ctp_top      sign-off    n/a        n/a       n/a       0          n/a    n/a          *Top routed to GDS*
 R13    ctp_top      sign-off    +90.8      0         +7.4      0          0      4,137        *Top routed to GDS*
 R14    ctp_slice    sign-off    +105.7     0         +10.8     0          0      3,935        *Partition routed to GDS*
+R15    ctp_top      sign-off    +36.4      0         +8.8      0          open   4,116        *Top routed to GDS*
+R16    ctp_slice    sign-off    +102.7     0         +5.9      0          0      3,917        *Partition routed to GDS*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -43,4 +45,7 @@ whole top. R11 gives the flow's own slack and the router's markers, which
 were all at the fill buffer's pins. R12 could not read the netlist. R13 ran
 every check but DRC, mutants, coverage and the record, on the top of commit
 41ec9f5. R14 is the partition's full run with the scan_en tree, in which only
-the mutants and the record were not passed.
+the mutants and the record were not passed. R15 and R16 are the full runs of
+the final RTL (commit 1b53223) and layout: the partition passes (SIGNOFF
+PASS), and the top is open only on the DRC item that ``signoff/pending``
+lists as a fault of the command, with its own check standing in.

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =================================================
-Run record: top routed to GDS (R11 to R13)
+Run record: top routed to GDS (R11 to R15)
 =================================================
 
 1 Cause
@@ -105,25 +105,53 @@ gatesim            The workload answers 3,497 lookups per 1,000 cycles on     Op
 power, ir          Not run, since the workload failed on the final netlist    Open
 =================  =========================================================  ==============================
 
+2.6 Drop from the bumps
+-----------------------
+
+With the partition's own power counted once its run passed, sign-off's drop
+analysis of the top gave 4.2% on VDD and 4.8% on VSS against the top's
+1.8%, at the line of each partition's M6 pins where it draws the partition's
+current. The steps that brought it within the share are given in the
+following table, each from a run of the power and IR checks alone.
+
+=================================================================  ==========  ==========
+Change                                                             VDD (%)     VSS (%)
+=================================================================  ==========  ==========
+Mesh of R13 (M8 and M9 1.6 um, one M9 pair a bump column)          4.22        4.81
+M8 2.0 um at 6.0 um, M9 2.0 um at 6.25 um, points on every strap   2.87        2.94
+M7 over the partitions at 2.7 um, north rows for the L2 buffers    within      2.26
+M6 pair on the north rows                                          within      2.07
+M8 pair wholly inside the core over the north rows                 within      1.58
+=================================================================  ==========  ==========
+
+M7 at 2.7 um over the partitions left no room for the 552 L2 wires that ran
+from the north pins down to their buffers in the strip and back (7 router
+shorts), so the top got 8 rows along its north edge for those buffers. The
+die grew to 829.44 x 138.24 um. The fill buffer, which had dropped 2.0% on
+VSS between two VSS bumps, now stands under one.
+
 3 Results
 =========
 
-The routed top's figures after the fixes, from the flow's own extraction in
-one session for each mode and corner, are given in the following table.
+The final runs R15 (top) and R16 (partition) on the RTL of commit 1b53223
+gave the figures in the following table.
 
-=======  ==============  ==============  ============  ============
-Mode     Setup SS (ps)   Setup FF (ps)   Hold SS (ps)  Hold FF (ps)
-=======  ==============  ==============  ============  ============
-func     +47.5           +290.0          +30.3         +7.8
-shift    +210.8          +319.1          +30.3         +7.8
-capture  +47.5           +290.0          +30.3         +7.8
-bist     +15.5           +291.6          +30.3         +7.8
-=======  ==============  ==============  ============  ============
+==========================  ===================  ===================
+Figure                      ``ctp_top`` (R15)    ``ctp_slice`` (R16)
+==========================  ===================  ===================
+Verdict                     OPEN (DRC, tool)     PASS
+Setup, worst mode, SS       +36.4 ps             +102.7 ps
+Hold, worst mode, FF        +8.8 ps              +5.9 ps
+Static drop                 1.58%                0.255%
+Power at the workload       182.8 mW             41.6 mW
+Placed cells                28,327               27,013
+Router markers              0                    0
+Mutants                     27/30, 14/20         27/30, 16/20
+==========================  ===================  ===================
 
-Global routing had no overflow, and detailed routing and every ECO pass
-ended with no router marker. The whole flow of both levels, from synthesis
-to the top's views, takes about two minutes on 8 threads.
-
-Not yet run on the routed top: DRC, the workload's power and the static IR
-drop by sign-off (blocked by the gatesim item above), mutants and coverage
-(run by CI on the sources).
+The top's DRC found M4.W.3 (3,645 markers) and M4.S.2 (42) in 233 of 1,134
+windows, all within the footprints of the fake SRAMs (own check
+``drc-black-boxes``), which ``signoff/pending`` lists with its reason. Flat
+timing on the netlists and parasitics of both runs passes in every mode at
+both corners, with at least +182.2 ps of setup and +21.5 ps of hold on
+paths through the partitions' pins.
