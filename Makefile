@@ -107,7 +107,7 @@ $(SLICE)/13_gds.stamp: $(SLICE)/12_fill.stamp FORCE
 SLICE_CORNER_VIEWS := $(foreach corner,slow typical fast,$(SLICE)/ctp_slice_$(corner).lib)
 
 $(SLICE)/14_abstract.stamp: $(SLICE)/13_gds.stamp FORCE
-	$(call stage,$@,$(SLICE)/ctp_slice.lef $(SLICE_CORNER_VIEWS),$(SLICE)/final.odb flow/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
+	$(call stage,$@,$(SLICE)/ctp_slice.lef $(SLICE)/ctp_slice.spef $(SLICE_CORNER_VIEWS),$(SLICE)/final.odb flow/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
 	  env $(SLICE_ENV) FLOW_CORNER=slow $(PNR_RUN) flow/abstract.tcl > $(SLICE)/14_abstract.log 2>&1 && \
 	  env $(SLICE_ENV) FLOW_CORNER=typical LIB_FILES="$(LIB_FILES_typical)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/14_abstract.log 2>&1 && \
 	  env $(SLICE_ENV) FLOW_CORNER=fast LIB_FILES="$(LIB_FILES_fast)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/14_abstract.log 2>&1)
@@ -224,6 +224,32 @@ check-floorplan-bad:
 	@echo "floorplan check rejected the bad case, as it must"
 
 include tools/netsim.mk
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, LEF, Liberty of each corner, netlist, parasitics and one SDC a mode
+# of each level, gathered in build/handoff.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(SLICE)/14_abstract.stamp $(TOP)/14_abstract.stamp $(SLICE)/final.v $(TOP)/final.v
+	@for mode in $(MODES); do \
+	  mkdir -p $(SLICE)/handoff $(TOP)/handoff; \
+	  env $(SLICE_ENV) MODE_NAME=$$mode $(PNR_RUN) flow/write_sdc.tcl > $(SLICE)/handoff_$$mode.log 2>&1 || \
+	    { tail -5 $(SLICE)/handoff_$$mode.log; exit 1; }; \
+	  env $(TOP_ENV) MODE_NAME=$$mode $(PNR_RUN) flow/write_sdc.tcl > $(TOP)/handoff_$$mode.log 2>&1 || \
+	    { tail -5 $(TOP)/handoff_$$mode.log; exit 1; }; \
+	done
+	@for level in ctp_slice ctp_top; do \
+	  dir=$(BUILD)/$$level; mkdir -p $(HANDOFF)/$$level; \
+	  cp $$dir/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$dir/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$dir/$$level.lef $$dir/$$level.spef $$dir/$${level}_slow.lib $$dir/$${level}_typical.lib \
+	     $$dir/$${level}_fast.lib $$dir/handoff/*.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls $(HANDOFF)/*
 
 # ============================================================================
 # Sign-off of every level

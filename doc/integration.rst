@@ -69,10 +69,12 @@ Power                  VDD and VSS bumps of 16 um on a 50 um pitch in two rows,
 3 Views
 =======
 
-The flow builds the views that integration needs under ``build/``. Each
-level's LEF and Liberty views are written from its routed and filled
-database with extracted wires, and each corner's Liberty view in a session of
-its own. Their state in this release is given in the following table.
+The flow builds the views that integration needs, and ``make handoff``
+gathers them in ``build/handoff/ctp_slice`` and ``build/handoff/ctp_top``.
+Each level's LEF and Liberty views are written from its routed and filled
+database with extracted wires, each corner's Liberty view in a session of its
+own and from constraints that set no driver on any pin. Their state in this
+release is given in the following table.
 
 ====================  ==============================  ==================================
 View                  Made by                         State
@@ -91,9 +93,12 @@ Top Liberty           the abstract stage, one         ``ctp_top_slow.lib``,
                                                       ``ctp_top_fast.lib``
 GDS                   the GDS merge                   built for both levels, the top's
                                                       with the partition's GDS merged in
-SDC                   ``constraints/``                committed, one file a mode
-SPEF                  extraction                      extracted in each view session,
-                                                      not yet kept as a view
+SDC                   ``constraints/``, resolved by   one file a mode and level, each
+                      ``flow/write_sdc.tcl``          written out on the final layout
+                                                      with its port budgets resolved
+SPEF                  extraction in the abstract      one file a level, from the slow
+                      stage                           session (one set of RC rules
+                                                      serves every corner)
 Bump feed points      the top's power grid step       ``power_sources.toml`` and
                                                       ``reports/bumps.rpt`` beside the
                                                       top's views, equal to the copy

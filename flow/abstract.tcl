@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl  Partition LEF and timing view of one corner
+# abstract.tcl  LEF, parasitics and timing view of one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -15,5 +15,6 @@ load_stage final
 extract_routed
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $result_dir/$level.lef
+  write_spef $result_dir/$level.spef
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $result_dir/${level}_$corner.lib

@@ -71,10 +71,10 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_64x28]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-# The timing views leave the clock's driver out, since the top's tree drives
-# the pin and the model would count the driver into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views are written without drivers, since the model would count
+# a driver into every arc of its pin, the clock pin's into all of them.
 if {!$ctp_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 5 [all_outputs]

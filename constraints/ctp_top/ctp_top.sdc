@@ -10,6 +10,9 @@ if {![info exists ctp_mode]} {
 if {![info exists ctp_scan_free]} {
   set ctp_scan_free 0
 }
+if {![info exists ctp_views]} {
+  set ctp_views 0
+}
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -72,8 +75,12 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_pclk jtag_tck}]
+# The timing views are written without drivers, since the model would count
+# a driver into every arc of its pin.
+if {!$ctp_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk apb_pclk jtag_tck}]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -153,17 +160,19 @@ if {$ctp_scan_free} {
   # here, its 4.5 ns budget meets the one-period reset bound and the flow
   # would repair a path that never toggles.
   set_false_path -from [get_ports scan_mode]
-  set scan_ports [get_ports {scan_en scan_in*}]
-  # Scan ports run at the shift rate, eight core cycles a shift
-  set_multicycle_path 8 -setup -from $scan_ports
-  set_multicycle_path 7 -hold  -from $scan_ports
-  # Scan outputs run at the shift rate, eight core cycles a shift
-  set_multicycle_path 8 -setup -to $scan_outputs
-  set_multicycle_path 7 -hold  -to $scan_outputs
-  # The one-period bound between the core and APB clocks below would
-  # override the shift multicycle on scan_en and scan_in into the APB
-  # chain's flops.
-  set_max_delay [expr {8 * $clk_period}] -from [get_ports {scan_en scan_in*}] -to [get_clocks apb_pclk]
+  if {!$ctp_views} {
+    set scan_ports [get_ports {scan_en scan_in*}]
+    # Scan ports run at the shift rate, eight core cycles a shift
+    set_multicycle_path 8 -setup -from $scan_ports
+    set_multicycle_path 7 -hold  -from $scan_ports
+    # Scan outputs run at the shift rate, eight core cycles a shift
+    set_multicycle_path 8 -setup -to $scan_outputs
+    set_multicycle_path 7 -hold  -to $scan_outputs
+    # The one-period bound between the core and APB clocks below would
+    # override the shift multicycle on scan_en and scan_in into the APB
+    # chain's flops.
+    set_max_delay [expr {8 * $clk_period}] -from [get_ports {scan_en scan_in*}] -to [get_clocks apb_pclk]
+  }
 }
 
 # ----------------------------------------------------------------------------
