@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: partition core at 53% utilization, 145.584 x 105.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 15409

@@ -87,3 +87,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min = 3500
+
+# Outline at RTL freeze: 6:1 from the partition row, 829.440 x 138.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 114662
