@@ -67,8 +67,8 @@ prefetcher: protocol models*).
    * - DR-7
      - high
      - The throughput floor ignored merged fills and the install probe.
-     - A demand fill needs no probe, the workload uses disjoint slice streams, and the bench prints installs beside lookups. R2-3 later put a probe before every install, which the floor of two cycles per install already allows.
-     - Bench run ``workload``: 3,540 lookups and 221 installs per 1,000 cycles.
+     - A demand fill needs no probe, the workload uses disjoint slice streams, and the bench prints installs beside lookups. R2-3 later put a probe before every install, which left no margin once the workload held the walker at 250 fills per 1,000 cycles (3,500 lookups at most, with no bubble). The probe is again taken by prefetch fills alone, as M6 of the tag pipeline model allows (R2-3).
+     - Bench run ``workload``: lookups and installs per 1,000 cycles (see the README). Tag pipeline model with demand fills unprobed.
    * - DR-8
      - high
      - The top's M8 mesh cannot reach the partitions' M6 supply pins, since both layers run horizontally.
@@ -117,8 +117,8 @@ prefetcher: protocol models*).
    * - R2-3
      - high
      - A demand fill without a probe can put one line in two ways.
-     - Every install probes the set first. A present line is not installed again.
-     - Tag pipeline model (no line in two ways, counterexample TP-4 without the probe).
+     - A prefetch opens no entry beside an open entry of its line, nor in a cycle in which a miss of its line is in L2, so a demand entry's line is absent until its own install. Prefetch fills probe the set first and install nothing if the line is present. Tag writes are spaced so that each victim sees the earlier installs.
+     - Tag pipeline model (no line in two ways, counterexamples TP-4 without the prefetch rule and TP-8 without the spacing). Partition unit bench (invalidates swept across a demand install).
    * - R2-4
      - high
      - Six SRAMs were to be rotated by 90 degrees, which a FinFET process does not allow.

@@ -272,7 +272,9 @@ M9     The tag write clears the way's valid bit. The victim is an invalid way, e
        pseudo-LRU way, chosen when the tag write is planned.
 M10    The fill port plans its tag-array cycle (probe or tag write) one edge ahead, so
        that ``l2_req_ready`` is low in the cycle before and L0 holds its request. A tag
-       write goes before a probe, and probes go in line buffer order.
+       write goes before a probe, and probes go in line buffer order. The fill of an
+       entry opened by a demand miss goes to its tag write without a probe. A tag write
+       is planned only while no other is planned, in L1 or in L2.
 M11    Waiters are answered from the line buffer as soon as the line is complete,
        before or after the install, one per cycle in L3 slots without a hit.
 M12    The counter SRAM reads only in a cycle without a write. A sampled update waits in
@@ -334,7 +336,12 @@ TP-3   spec   An invalidate of X closes X's entry after its probe. The tag write
               invalidate. Fixed by M8. Dropping either half of M8 fails the same way.
 TP-4   rule   A prefetch of X and a miss of X in L2 open two entries in one cycle. With a
               probe on every install this only costs a second fetch. Without the probe
-              on demand fills X is installed in both ways. Fixed by M6, and the probe stays.
+              on demand fills X is installed in both ways. Fixed by M6, which makes the
+              probe of demand fills unneeded (M10).
+TP-8   rule   A demand fill's tag write planned while a probed fill's tag write is in L1
+              picks the way that the other has just made invalid, and the first line's
+              valid bit is then set under the second line's tag. Fixed by the spacing of
+              tag writes in M10.
 TP-5   rule   Valid set at the tag write (DR-5): a lookup hits the new tag and reads the
               evicted line's word. Valid not cleared at the tag write: a valid way names
               another line than its tag.
@@ -362,5 +369,5 @@ following table. Times are wall time on four threads.
 Model          States        Rules fired   Time      Result
 =============  ============  ============  ========  ======
 line_fill      2,631,924     10,945,599    109 s     pass
-tag_pipeline   592,487       2,167,600     14 s      pass
+tag_pipeline   798,113       2,915,828     22 s      pass
 =============  ============  ============  ========  ======

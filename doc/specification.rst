@@ -90,11 +90,18 @@ requests in L0 to L2, so a request that misses always finds room.
 ----------------
 
 Every fill serves the oldest miss entry of its line. When the four beats of a
-line are in the line buffer, the fill port takes one request slot for a probe
-of the set. If the line is present, or the entry has been closed by an
-invalidate, nothing is installed. Otherwise a victim way is chosen (an invalid
-way first, then pseudo-LRU) and a second slot writes the tag. The tag write
-leaves the L3 slot two cycles later empty. All four data banks are written in
+line are in the line buffer, the fill port claims that entry. An entry closed
+by an invalidate installs nothing. The fill of an entry that a prefetch
+opened takes one request slot for a probe of the set, since a prefetch may
+name a line that is present, and a present line is not installed again. The
+fill of an entry that a demand miss opened needs no probe: that miss found
+the line absent, and every later miss of the line has joined its entry (a
+prefetch never opens an entry beside an open one of its line, nor in a cycle
+in which a miss of its line is in L2). A victim way is chosen (an invalid way
+first, then pseudo-LRU) and one slot writes the tag. A tag write waits while
+another is in L1 or L2, so that the victim is chosen with the valid bits of
+every earlier install. The tag write leaves the L3 slot two cycles later
+empty. All four data banks are written in
 that slot and the valid bit is set in the same cycle. A lookup of the line
 meanwhile misses and waits on the entry. No line is ever present in two ways
 of a set, and no hit returns a word that was not installed with its tag.
@@ -305,7 +312,9 @@ four slices at full lookup rate on disjoint address streams while the walker
 fills at its full rate of one line per 4 cycles (250 lines per 1,000 cycles),
 so each line is installed in one partition. Each install costs at most two
 lookup cycles, so the workload must answer at least 4,000 - 2 x 250 = 3,500
-lookups per 1,000 cycles across the four slices.
+lookups per 1,000 cycles across the four slices. A demand install costs one
+cycle (its tag write), so the demand workload has 250 cycles per 1,000 to
+spare at that rate.
 
 7.3 Power
 ---------

@@ -65,6 +65,7 @@ type
     line     : line_t;
     version  : version_t;
     has_slot : boolean;
+    demand   : boolean;
   end;
 
   waiter_rec_t : record
@@ -239,6 +240,7 @@ var
   joined     : entry_t;
   victim     : way_t;
   s          : slot_t;
+  write_free : boolean;
 begin
   old_valid := valid;
   old_waiter := waiter;
@@ -311,6 +313,7 @@ begin
                 entry[e].line     := l2.line;
                 entry[e].version  := memory[l2.line];
                 entry[e].has_slot := false;
+                entry[e].demand   := true;
                 waiter[k].entry   := e;
               end;
             end;
@@ -395,6 +398,7 @@ begin
         entry[e].line     := pf_line;
         entry[e].version  := memory[pf_line];
         entry[e].has_slot := false;
+        entry[e].demand   := false;
       end;
     end;
   end;
@@ -464,9 +468,24 @@ begin
     end;
   end;
 
-  -- fill port plans its tag-array cycle one edge ahead
+  -- A fill of an entry opened by a demand miss skips the probe: a closed
+  -- entry installs nothing, an open one goes straight to its tag write.
   for i : slot_t do
-    if next_plan.op = OP_NONE & slot[i].state = S_ABSENT then
+    if slot[i].state = S_READY & entry[slot[i].entry].demand then
+      if entry[slot[i].entry].state != E_OPEN then
+        slot[i].state := S_DONE;
+      else
+        slot[i].state := S_ABSENT;
+      end;
+    end;
+  end;
+
+  -- Fill port plans its tag-array cycle one edge ahead. A tag write waits
+  -- while another is in flight, so that its victim sees the valid bit of
+  -- the previous install.
+  write_free := plan.op != OP_TAG_WRITE & l1.op != OP_TAG_WRITE & l2.op != OP_TAG_WRITE;
+  for i : slot_t do
+    if next_plan.op = OP_NONE & write_free & slot[i].state = S_ABSENT then
       victim := lru;
       for w : way_t do
         if !valid[w] then victim := w; end;
@@ -480,7 +499,7 @@ begin
     end;
   end;
   for i : slot_t do
-    if next_plan.op = OP_NONE & slot[i].state = S_READY then
+    if next_plan.op = OP_NONE & slot[i].state = S_READY & !entry[slot[i].entry].demand then
       next_plan.op   := OP_PROBE;
       next_plan.slot := i;
       next_plan.line := slot[i].line;

@@ -17,6 +17,8 @@ module ctp_fill_port (
   input  logic         l2_hit,
   input  logic [1:0]   l2_victim,
   input  logic         l2_buffer,
+  input  logic [1:0]   fill_victim,
+  input  logic         tagwrite_busy,
 
   output logic         slot_valid,
   output logic         slot_probe,
@@ -32,6 +34,7 @@ module ctp_fill_port (
   input  logic         claim_found,
   input  logic [3:0]   claim_entry,
   input  logic         claim_open,
+  input  logic         claim_demand,
 
   output logic         seal_valid,
   output logic [3:0]   seal_entry,
@@ -61,7 +64,8 @@ module ctp_fill_port (
   typedef enum logic [1:0] {
     INSTALL_CLAIM,
     INSTALL_PROBE,
-    INSTALL_WAIT
+    INSTALL_WAIT,
+    INSTALL_WRITE
   } install_state_t;
 
   // --------------------------------------------------------------------------
@@ -123,10 +127,15 @@ module ctp_fill_port (
   // --------------------------------------------------------------------------
 
   // The next probe is issued at least two cycles after the previous tag
-  // write, so its compare sees the installed line as valid.
+  // write, so its compare sees the installed line as valid. A fill of an
+  // entry opened by a demand miss writes its tag without a probe, because
+  // that miss found the line absent and every later miss of the line has
+  // joined its entry. Prefetch entries are probed, since a prefetch may
+  // name a line that is present.
   logic install_ready;
   logic claimed_open;
   logic probe_result;
+  logic write_now;
 
   assign install_ready = (install_state == INSTALL_CLAIM) & (state[install_pointer] == SLOT_READY);
   assign claim_valid   = install_ready;
@@ -134,12 +143,13 @@ module ctp_fill_port (
   assign claim_line    = line[install_pointer];
   assign claimed_open  = install_ready & claim_found & ~cancel[install_pointer] & claim_open;
   assign probe_result  = (install_state == INSTALL_WAIT) & l2_probe;
+  assign write_now     = (install_state == INSTALL_WRITE) & ~tagwrite_busy;
 
-  assign slot_valid    = (install_state == INSTALL_PROBE) | (probe_result & ~l2_hit);
+  assign slot_valid    = (install_state == INSTALL_PROBE) | (probe_result & ~l2_hit) | write_now;
   assign slot_probe    = install_state == INSTALL_PROBE;
-  assign slot_tagwrite = probe_result & ~l2_hit;
+  assign slot_tagwrite = (probe_result & ~l2_hit) | write_now;
   assign slot_line     = line[install_pointer];
-  assign slot_way      = l2_victim;
+  assign slot_way      = write_now ? fill_victim : l2_victim;
   assign slot_buffer   = install_pointer;
   assign slot_entry    = entry[install_pointer];
 
@@ -152,7 +162,7 @@ module ctp_fill_port (
         INSTALL_CLAIM: begin
           if (install_ready) begin
             if (claimed_open) begin
-              install_state <= INSTALL_PROBE;
+              install_state <= claim_demand ? INSTALL_WRITE : INSTALL_PROBE;
             end else begin
               install_pointer <= ~install_pointer;
             end
@@ -160,6 +170,12 @@ module ctp_fill_port (
         end
         INSTALL_PROBE: begin
           install_state <= INSTALL_WAIT;
+        end
+        INSTALL_WRITE: begin
+          if (write_now) begin
+            install_state   <= INSTALL_CLAIM;
+            install_pointer <= ~install_pointer;
+          end
         end
         default: begin
           if (l2_probe) begin
@@ -262,7 +278,7 @@ module ctp_fill_port (
             end
           end
           SLOT_INSTALL: begin
-            if (installing && probe_result) begin
+            if (installing && (probe_result || write_now)) begin
               state[b]      <= SLOT_SEAL;
               seal_count[b] <= 2'd2;
             end

@@ -29,6 +29,7 @@ module ctp_miss_table (
   output logic        claim_found,
   output logic [3:0]  claim_entry,
   output logic        claim_open,
+  output logic        claim_demand,
 
   input  logic        seal_valid,
   input  logic [3:0]  seal_entry,
@@ -67,6 +68,7 @@ module ctp_miss_table (
   logic [ENTRIES-1:0] unsent;
   logic [ENTRIES-1:0] claimed;
   logic [ENTRIES-1:0] sealed;
+  logic [ENTRIES-1:0] demand_origin;
   logic [5:0]         count [ENTRIES];
   logic [33:0]        line [ENTRIES];
 
@@ -289,6 +291,7 @@ module ctp_miss_table (
 
   assign claim_found   = |claim_eligible;
   assign claim_open    = open[claim_entry];
+  assign claim_demand  = demand_origin[claim_entry];
   assign claim_waiters = waiting_now[claim_entry];
   assign convert       = claim_valid & claim_found & claim_cancel & claim_waiters;
   assign cancel_free   = claim_valid & claim_found & claim_cancel & ~claim_waiters;
@@ -396,11 +399,12 @@ module ctp_miss_table (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_use   <= '0;
-      open     <= '0;
-      unsent   <= '0;
-      claimed  <= '0;
-      sealed   <= '0;
+      in_use        <= '0;
+      open          <= '0;
+      unsent        <= '0;
+      claimed       <= '0;
+      sealed        <= '0;
+      demand_origin <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         count[e] <= 6'd0;
         older[e] <= '0;
@@ -410,18 +414,20 @@ module ctp_miss_table (
 
         // allocation
         if (do_allocate && first_free[e]) begin
-          in_use[e]   <= 1'b1;
-          open[e]     <= 1'b1;
-          unsent[e]   <= 1'b1;
-          claimed[e]  <= 1'b0;
-          sealed[e]   <= 1'b0;
+          in_use[e]        <= 1'b1;
+          open[e]          <= 1'b1;
+          unsent[e]        <= 1'b1;
+          claimed[e]       <= 1'b0;
+          sealed[e]        <= 1'b0;
+          demand_origin[e] <= 1'b1;
         end
         if (pf_target[e]) begin
-          in_use[e]   <= 1'b1;
-          open[e]     <= 1'b1;
-          unsent[e]   <= 1'b0;
-          claimed[e]  <= 1'b0;
-          sealed[e]   <= 1'b0;
+          in_use[e]        <= 1'b1;
+          open[e]          <= 1'b1;
+          unsent[e]        <= 1'b0;
+          claimed[e]       <= 1'b0;
+          sealed[e]        <= 1'b0;
+          demand_origin[e] <= 1'b0;
         end
         if ((do_allocate && first_free[e]) || pf_target[e]) begin
           older[e] <= '0;

@@ -122,6 +122,8 @@ module ctp_slice #(
   logic [7:0]   l2_id;
   logic         l2_hit;
   logic [1:0]   l2_victim;
+  logic [1:0]   fill_victim;
+  logic         tagwrite_busy;
   logic         l2_buffer;
   logic         answer_more;
   logic         answer_many;
@@ -147,6 +149,7 @@ module ctp_slice #(
   logic         claim_found;
   logic [3:0]   claim_entry;
   logic         claim_open;
+  logic         claim_demand;
   logic         seal_valid;
   logic [3:0]   seal_entry;
 
@@ -241,6 +244,9 @@ module ctp_slice #(
     .l2_hit        (l2_hit),
     .l2_victim     (l2_victim),
     .l2_buffer     (l2_buffer),
+    .fill_set      (slot_line[5:0]),
+    .fill_victim   (fill_victim),
+    .tagwrite_busy (tagwrite_busy),
     .entry_open    (entry_open),
     .install_data  (install_data),
     .answer_valid  (answer_valid),
@@ -285,6 +291,7 @@ module ctp_slice #(
     .claim_found        (claim_found),
     .claim_entry        (claim_entry),
     .claim_open         (claim_open),
+    .claim_demand       (claim_demand),
     .seal_valid         (seal_valid),
     .seal_entry         (seal_entry),
     .answer_start       (answer_start),
@@ -320,6 +327,8 @@ module ctp_slice #(
     .l2_hit             (l2_hit),
     .l2_victim          (l2_victim),
     .l2_buffer          (l2_buffer),
+    .fill_victim        (fill_victim),
+    .tagwrite_busy      (tagwrite_busy),
     .slot_valid         (slot_valid),
     .slot_probe         (slot_probe),
     .slot_tagwrite      (slot_tagwrite),
@@ -333,6 +342,7 @@ module ctp_slice #(
     .claim_found        (claim_found),
     .claim_entry        (claim_entry),
     .claim_open         (claim_open),
+    .claim_demand       (claim_demand),
     .seal_valid         (seal_valid),
     .seal_entry         (seal_entry),
     .answer_start       (answer_start),

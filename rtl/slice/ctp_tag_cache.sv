@@ -29,6 +29,10 @@ module ctp_tag_cache (
   output logic [1:0]   l2_victim,
   output logic         l2_buffer,
 
+  input  logic [5:0]   fill_set,
+  output logic [1:0]   fill_victim,
+  output logic         tagwrite_busy,
+
   input  logic [15:0]  entry_open,
   input  logic [255:0] install_data,
 
@@ -207,6 +211,37 @@ module ctp_tag_cache (
       l2_victim = 2'd3;
     end else begin
       l2_victim = lru_way;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Victim of a fill without probe
+  // --------------------------------------------------------------------------
+
+  // A demand fill writes its tag without a probe, so its victim is taken
+  // from the flops of its set when the tag write enters L0. The fill port
+  // waits while a tag write is in L1 or L2, so that the valid bit set by
+  // that install is already seen here.
+  logic [3:0] fill_valid_row;
+  logic [2:0] fill_lru_row;
+  logic [1:0] fill_lru_way;
+
+  assign fill_valid_row = valid[fill_set];
+  assign fill_lru_row   = lru[fill_set];
+  assign fill_lru_way   = fill_lru_row[0] ? {1'b1, fill_lru_row[2]} : {1'b0, fill_lru_row[1]};
+  assign tagwrite_busy  = l1_tagwrite | l2_tagwrite;
+
+  always_comb begin
+    if (!fill_valid_row[0]) begin
+      fill_victim = 2'd0;
+    end else if (!fill_valid_row[1]) begin
+      fill_victim = 2'd1;
+    end else if (!fill_valid_row[2]) begin
+      fill_victim = 2'd2;
+    end else if (!fill_valid_row[3]) begin
+      fill_victim = 2'd3;
+    end else begin
+      fill_victim = fill_lru_way;
     end
   end
 

@@ -164,14 +164,14 @@ module ctp_slice_tb;
   logic [7:0] pending_id;
 
   // An invalidate and a lookup of one line can be sent a set number of
-  // cycles after the fill port claims the miss entry of that line.
+  // cycles after the last beat of that line reaches the partition.
   bit          inject_armed = 1'b0;
   logic [33:0] inject_line;
   int          inject_delay;
   int          inject_countdown = -1;
 
   always @(posedge clk) begin
-    if (inject_armed && dut.claim_valid && dut.claim_line == inject_line) begin
+    if (inject_armed && fill_valid && !fill_kind && fill_beat == 2'd3 && fill_addr == inject_line) begin
       inject_armed     = 1'b0;
       inject_countdown = inject_delay;
     end
@@ -497,6 +497,21 @@ module ctp_slice_tb;
 
   int miss_start;
   int install_start;
+  int cancelled_start;
+  int late_start;
+  int cancelled_seen;
+  int late_seen;
+
+  // rare cases, counted in the coverage section
+  int cover_convert = 0;
+  int cover_closed_claim = 0;
+  int cover_chain = 0;
+  int cover_cancelled_install = 0;
+  int cover_late_invalidate = 0;
+  int cover_shadowed = 0;
+  int cover_bubble = 0;
+  int cover_present = 0;
+
   int lookups_start;
   int window;
 
@@ -552,9 +567,16 @@ module ctp_slice_tb;
     expect_count("installs around the invalidate", installs - install_start, 1);
     fetch_latency = 20;
 
-    // invalidate between probe and data write, and right after the data write
-    for (int delay = 0; delay < 2; delay++) begin
+    // Invalidates swept across the install of a demand fill, from its claim
+    // to after its seal. The sweep must meet the tag write in flight (the
+    // install is cancelled) and the cycle after the data write (the line is
+    // cleared again).
+    cancelled_seen = 0;
+    late_seen      = 0;
+    for (int delay = 0; delay < 8; delay++) begin
       $display("test: invalidate during install, delay %0d", delay);
+      cancelled_start = cover_cancelled_install;
+      late_start      = cover_late_invalidate;
       for (int i = 0; i < 4; i++) begin
         lookup(line_of(22, 50 + i), 2'd0);
       end
@@ -569,10 +591,23 @@ module ctp_slice_tb;
       lookup(inject_line, 2'd1);
       drain(1000);
       expect_count("demand misses around the install", misses[0] - miss_start, 2);
-      expect_count("installs around the invalidate", installs - install_start, 1 + delay);
+      if (cover_cancelled_install != cancelled_start) begin
+        cancelled_seen++;
+      end
+      if (cover_late_invalidate != late_start) begin
+        late_seen++;
+      end
+      if (installs - install_start < 1 || installs - install_start > 2) begin
+        $error("installs around the invalidate: %0d, expected 1 or 2", installs - install_start);
+        errors++;
+      end
       if (dut.u_tag_cache.evt_hit) begin
         $error("unexpected hit");
       end
+    end
+    if (cancelled_seen == 0 || late_seen == 0) begin
+      $error("invalidate sweep: %0d cancelled installs, %0d late invalidates, both must occur", cancelled_seen, late_seen);
+      errors++;
     end
 
     // lookups at full rate while their line is installed
@@ -802,15 +837,6 @@ module ctp_slice_tb;
   // --------------------------------------------------------------------------
   // Coverage of rare cases
   // --------------------------------------------------------------------------
-
-  int cover_convert = 0;
-  int cover_closed_claim = 0;
-  int cover_chain = 0;
-  int cover_cancelled_install = 0;
-  int cover_late_invalidate = 0;
-  int cover_shadowed = 0;
-  int cover_bubble = 0;
-  int cover_present = 0;
 
   always @(posedge clk) begin
     if (dut.u_miss_table.convert) cover_convert++;
