@@ -508,8 +508,10 @@ Every plain flop of the top except those of the TAP is replaced after the
 floorplan by its scan twin, and the first stage of each synchronizer stays a
 plain flop. In the current run 4,950 flops are swapped and 3 are left plain
 (``reports/scan_swap.rpt``). The 8 chains are stitched by placement like the
-partition's. A chain keeps the flops of one clock together and a lockup latch
-joins the two clocks where it passes from ``apb_pclk`` to ``clk``. The
+partition's, and once the clock tree is built each chain is put in order
+again, leaf buffer by leaf buffer, with its ends kept (section 3.10). A
+chain keeps the flops of one clock together and a lockup latch joins the two
+clocks where it passes from ``apb_pclk`` to ``clk``. The
 current run has chains of 618 and 619 flops, within 0.2% of each other, and
 one lockup latch between clocks (``reports/scan_chains.rpt``).
 
@@ -661,3 +663,119 @@ zone.
 
 .. image:: top_layout.png
    :width: 100%
+
+3.10 Cell count
+---------------
+
+The top synthesizes to 15,536 cells, and the routed top of run R15 holds
+28,327, against the requirements' estimate of 16,000. ``make top-cells``
+counts the cells of the built top by class, from their instance names and
+masters, and gives what each stage added, removed and resized
+(``reports/cell_classes.rpt``). A cell that no class names is counted as
+unclassified. The cells of R15 at the end of each stage are given in the
+following table.
+
+==================  ========  ==========================================================
+Stage               Cells     Main cells added or removed
+==================  ========  ==========================================================
+Floorplan           15,536    Synthesized netlist (taps and macros not counted)
+Global placement    18,440    2,904 repeaters of timing-driven placement
+Scan stitching      18,524    340 ``scan_en`` tree buffers and 17 chain cells, less the
+                              264 repeaters and 8 buffers on ``scan_en`` and a tie cell
+Detailed placement  18,807    207 slew and wire buffers, 76 tie cells
+Clock tree          20,662    711 port buffers, 713 clock cells, 958 hold buffers, less
+                              595 repeaters and cells that repair removed
+Global routing      28,327    6,434 slew and wire buffers, 1,417 hold buffers
+Routing and fill    28,327    None
+==================  ========  ==========================================================
+
+Two classes make most of the growth, and both were traced to their nets in
+the R15 database.
+
+* The repair on global routes also buffers nets against crosstalk from
+  switching neighbours, which no limit of the requirements or of sign-off
+  asks for, and sign-off times no crosstalk. It buffered 5,308 nets with
+  6,434 cells. Of these nets 4,712 (89%) join only cells of the strip, most
+  of them 10 to 100 um long, 526 reach a partition's pins, 69 a port and one
+  the north rows. At placement the same repair had marked 34 nets.
+* Of the 2,375 hold buffers, 1,683 (71%) sit on scan links from a flop's QN
+  to the next flop's SI. The chains are stitched by place before the clock
+  tree exists, and only 816 of the 4,941 links joined two flops under the
+  same leaf buffer. No link under one leaf needed a hold buffer, while 1,164
+  of the 4,125 links between two leaves did.
+
+Two changes were tried on the netlist and partition of R15, from the
+floorplan to fill.
+
+* Scan chains in tree order. Once the register trees are built and
+  balanced, each run of a chain between its ends and its lockup latch is
+  ordered again, leaf by leaf and nearest first, with its first and last
+  flop kept, so that chain lengths, lockup latches and the chain report stay
+  as stitched. In Trial 1 the links under one leaf rise from 816 to 4,387
+  and the scan wiring falls from 46.1 mm to 11.8 mm, and in Trial 3 from
+  792 to 4,359 and from 41.7 mm to 11.9 mm (``reports/scan_reorder.rpt``).
+* No crosstalk buffering at the top. The layout tool's setting for it is
+  given in ``tools/`` and kept in the database from the floorplan on. On
+  the clock tree database of R15, with this setting alone changed, the
+  setup slack after the repair on global routes rose from -12.1 ps to
+  +14.8 ps.
+
+The classes of the routed top of R15 and of the three trial runs are given
+in the following table. Slack is the flow's own on extracted wires
+(``reports/route_eco_slack.rpt``) and the worst of the four modes, each
+timed at one corner (``reports/slow/modes_final_*.txt`` and
+``reports/fast/modes_final_*.txt``). Setup is at the slow corner and hold at
+the fast one.
+
+==============================  ========  ========  ========  ========
+Class                           R15       Trial 1   Trial 2   Trial 3
+==============================  ========  ========  ========  ========
+Chains in tree order            no        yes       no        yes
+Crosstalk buffering             yes       yes       no        no
+Synthesized logic               15,409    15,408    15,311    15,303
+Tie cells                       77        77        77        77
+Clock trunk and delay buffers   28        28        27        27
+Clock tree buffers              685       685       751       751
+Clock gates                     83        83        83        83
+``scan_en`` tree                338       331       301       293
+Lockup latches and chain ends   17        17        17        17
+Port buffers                    711       711       812       812
+Hold buffers                    2,375     799       2,234     786
+Repeaters                       1,974     1,966     2,416     2,386
+Restructured logic              21        23        67        91
+Slew and wire buffers           6,609     5,080     136       48
+Unclassified                    0         0         0         0
+Standard cells                  28,327    25,208    22,232    20,674
+Setup, flow                     +4.6 ps   +38.1 ps  +6.0 ps   +26.6 ps
+Hold, flow                      +9.8 ps   +9.0 ps   +5.1 ps   +8.8 ps
+Setup, worst mode               +26.5 ps  +8.6 ps   +43.0 ps  +75.3 ps
+Hold, worst mode                +9.8 ps   +9.0 ps   +5.1 ps   +8.8 ps
+Tightest global routing area    105%      103%      106%      102%
+Router markers                  0         0         0         0
+Routed area (with macros)       66,432    66,187    65,953    65,797
+                                um2       um2       um2       um2
+==============================  ========  ========  ========  ========
+
+Trial 3 is recommended. Every mode of it meets setup and hold at both
+corners in the flow's own timing, and it has 7,653 cells fewer than R15. In
+R15, 101 inputs take a repeater of placement as their port buffer, so that
+the port buffers count 711 there and 812 where placement put none. The worst
+mode setup of Trial 1 (+8.6 ps) is a fabric input into the walker's response
+register, whose capture clock comes 58 ps before the launch reference, and
+whose path carries six hold buffers. The trial runs were timed with the
+flow's own reports only, and sign-off and the views were not run on them.
+The scan shift simulation of the netlists (``make scan-top``) passes on
+Trial 3, with all 40 chains at the lengths of the chain report.
+
+Of the 5,138 cells that Trial 3 adds to synthesis, the following remain
+large.
+
+* 2,386 repeaters, most of them on the fill bus and the configuration
+  registers, which reach all four partitions over 400 to 560 um, and on
+  walker nets of 30 to 40 loads.
+* 812 port buffers, one for each switching port, which sign-off asks for.
+* 786 hold buffers. Of these 279 sit on the scan links that still join two
+  leaves, and 180 on the L2 request inputs, 135 of them into ``u_slice2``.
+  Its clock pin was delayed by two buffers to meet its quarter's registers,
+  so that its insertion at the slow corner (482.6 ps) lies 75 ps after the
+  register from which the port budgets count (407.7 ps).

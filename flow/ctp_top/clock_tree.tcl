@@ -307,6 +307,195 @@ for {set round 0} {$round < 20} {incr round} {
 detailed_placement
 puts "$apb_delays delay buffers bring apb_pclk to the west quarter"
 
+# ----------------------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by place before the tree existed, and most links
+# joined flops under different leaf buffers, whose skew then cost a hold
+# buffer on one link in four. Each run of a chain between its ends and
+# lockup latches is put in order again, leaf by leaf, with its first and last
+# flop kept, so that chain lengths, lockups and the chain report stay valid.
+proc scan_next {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set pin  [[$term getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+      return $term
+    }
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set found [scan_next [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Nearest neighbour through the flops of one leaf, from a place
+proc leaf_path {flops from} {
+  set path {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach flop $flops {
+      set gap [distance $from [centre_of $flop]]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend path $flop
+    set from [centre_of $flop]
+    set flops [lreplace $flops $best $best]
+  }
+  return $path
+}
+
+# A run keeps its first and last flop. Leaves are taken nearest first, and
+# the leaf of the last flop comes last.
+proc tree_order {run} {
+  set first [lindex $run 0]
+  set last  [lindex $run end]
+  set groups [dict create]
+  foreach flop [lrange $run 1 end-1] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set last_leaf [[[$last findITerm CLK] getNet] getName]
+  set order [list $first]
+  set from [centre_of $first]
+  set leaf [[[$first findITerm CLK] getNet] getName]
+  while {[dict size $groups]} {
+    if {![dict exists $groups $leaf] || ($leaf eq $last_leaf && [dict size $groups] > 1)} {
+      set leaf ""
+      set best_distance 1e30
+      dict for {name flops} $groups {
+        if {$name eq $last_leaf && [dict size $groups] > 1} {
+          continue
+        }
+        foreach flop $flops {
+          set gap [distance $from [centre_of $flop]]
+          if {$gap < $best_distance} {
+            set leaf $name
+            set best_distance $gap
+          }
+        }
+      }
+    }
+    set path [leaf_path [dict get $groups $leaf] $from]
+    lappend order {*}$path
+    set from [centre_of [lindex $path end]]
+    dict unset groups $leaf
+  }
+  lappend order $last
+  return $order
+}
+
+proc same_leaf_links {run} {
+  set count 0
+  set length 0
+  for {set index 1} {$index < [llength $run]} {incr index} {
+    set previous [lindex $run [expr {$index - 1}]]
+    set flop     [lindex $run $index]
+    if {[[$previous findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
+      incr count
+    }
+    incr length [distance [centre_of $previous] [centre_of $flop]]
+  }
+  list $count $length
+}
+
+set old_links {}
+set report [open $report_dir/scan_reorder.rpt w]
+puts $report [format "%-6s %6s %14s %14s %12s %12s" chain links "leaf before" "leaf after" "um before" "um after"]
+set totals {0 0 0 0 0}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [expr {$chain + $scan_port_offset}]
+  set term [scan_next [[$block findBTerm "scan_in\[$port\]"] getNet]]
+  set runs {}
+  set run  {}
+  while {$term ne ""} {
+    set inst [$term getInst]
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend runs $run
+      set run {}
+      set next [[$inst findITerm Q] getNet]
+    } else {
+      lappend run $inst
+      set next [[$inst findITerm QN] getNet]
+    }
+    set term [scan_next $next]
+  }
+  if {[llength $run]} {
+    error "chain $port does not end in its end latch"
+  }
+
+  set links 0
+  set before {0 0}
+  set after  {0 0}
+  foreach run $runs {
+    incr links [expr {[llength $run] - 1}]
+    set before [lmap a $before b [same_leaf_links $run] {expr {$a + $b}}]
+    if {[llength $run] < 4} {
+      set after [lmap a $after b [same_leaf_links $run] {expr {$a + $b}}]
+      continue
+    }
+    set order [tree_order $run]
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set input [[lindex $order $index] findITerm SI]
+      lappend old_links [[$input getNet] getName]
+      $input disconnect
+      $input connect [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    }
+    set after [lmap a $after b [same_leaf_links $order] {expr {$a + $b}}]
+  }
+  puts $report [format "%-6d %6d %14d %14d %12.1f %12.1f" $port $links [lindex $before 0] [lindex $after 0] \
+                  [microns [lindex $before 1]] [microns [lindex $after 1]]]
+  set totals [lmap a $totals b [list $links {*}$before {*}$after] {expr {$a + $b}}]
+}
+puts $report [format "%-6s %6d %14d %14d %12.1f %12.1f" all [lindex $totals 0] [lindex $totals 1] [lindex $totals 3] \
+                [microns [lindex $totals 2]] [microns [lindex $totals 4]]]
+close $report
+
+# Buffers and inverters left on an old link drive nothing now.
+set removed 0
+foreach name $old_links {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    [$driver findITerm Y] disconnect
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+}
+puts "scan chains in tree order, $removed cells of the old links removed"
+
 report_to clock_skew.rpt    {report_clock_skew}
 report_to clock_latency.rpt {report_clock_latency -include_internal_latency}
 report_to clock_tree_wns_before.rpt {report_worst_slack -max; report_worst_slack -min}

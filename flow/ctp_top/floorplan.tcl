@@ -315,4 +315,15 @@ puts $report [format "utilization        %8.1f%%" [expr {100 * ($cell_area + $sw
 close $report
 
 report_to floorplan.rpt {report_design_area}
+
+# ----------------------------------------------------------------------------
+# Tool settings
+# ----------------------------------------------------------------------------
+
+# Settings in the layout tool's own commands, given by the tool's make
+# include. The database keeps them for every later stage.
+if {[info exists ::env(FLOW_TOOL_SETTINGS)] && $::env(FLOW_TOOL_SETTINGS) ne ""} {
+  source $::env(FLOW_TOOL_SETTINGS)
+}
+
 save_stage 2_floorplan

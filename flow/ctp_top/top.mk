@@ -10,14 +10,16 @@ SYNTH_TOP_SDC ?= $(firstword $(wildcard constraints/ctp_top/func.sdc) build/flow
 SLICE_VIEWS   := $(SLICE)/ctp_slice.lef $(SLICE_CORNER_VIEWS)
 TOP_LIBS       = $(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_slow.lib
 TOP_LEFS       = $(call macro_lefs,$(TOP_MACROS)) $(SLICE)/ctp_slice.lef
+TOP_TOOL_SETTINGS ?=
 TOP_ENV        = $(call FLOW_ENV,ctp_top,$(TOP_LIBS),$(TOP_LEFS)) \
                  FAST_MACRO_LIB_FILES="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_fast.lib" \
                  FLOW_RESULTS=$(TOP) FLOW_REPORTS=$(TOP)/reports \
-                 FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP)/synth/ctp_top.v
+                 FLOW_SDC=$(TOP_SDC) FLOW_NETLIST=$(TOP)/synth/ctp_top.v \
+                 FLOW_TOOL_SETTINGS=$(TOP_TOOL_SETTINGS)
 TOP_FLOW      := flow/common.tcl flow/ctp_top/settings.tcl
 TOP_PICTURE   ?= doc/top_placement.png
 
-.PHONY: top top-placed top-route top-picture top-ir top-layout-picture report-modes-routed
+.PHONY: top top-placed top-route top-picture top-ir top-layout-picture report-modes-routed top-cells top-cells-bad
 
 top: $(TOP)/14_abstract.stamp
 top-placed: $(TOP)/7_detail.stamp
@@ -48,7 +50,7 @@ top_stage = $(call stage,$(TOP)/$(1).stamp,$(TOP)/$(1).odb $(TOP)/$(1).def $(4),
               env $(TOP_ENV) $(PNR_RUN) $(3) > $(TOP)/$(1).log 2>&1)
 
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.stamp FORCE
-	$(call top_stage,2_floorplan,$(TOP)/synth/ctp_top.v flow/ctp_top/floorplan.tcl,flow/ctp_top/floorplan.tcl)
+	$(call top_stage,2_floorplan,$(TOP)/synth/ctp_top.v flow/ctp_top/floorplan.tcl $(TOP_TOOL_SETTINGS),flow/ctp_top/floorplan.tcl)
 
 $(TOP)/3_power.stamp: $(TOP)/2_floorplan.stamp FORCE
 	$(call top_stage,3_power,$(TOP)/2_floorplan.odb flow/ctp_top/power.tcl,flow/ctp_top/power.tcl,$(TOP)/power_sources.toml)
@@ -187,3 +189,21 @@ report-modes-routed: $(SLICE)/12_fill.stamp $(TOP)/12_fill.stamp
 	  echo "$$(basename $$level) $$corner: mode, setup WNS, setup TNS, hold WNS, hold TNS (ps)"; \
 	  cat $(addprefix $$level/reports/$$corner/modes_final_,$(addsuffix .txt,$(MODES))); \
 	done; done
+
+# Cells of the built top by class, and what each stage added, removed and
+# resized, from the stages' DEFs
+TOP_CELL_STAGES := 2_floorplan 5_global 6_scan_stitch 7_detail 8_clock 9_route_global 10_route_detail \
+                   11_route_eco $(TOP_ECO_LAST) 12_fill
+
+top-cells:
+	@python3 scripts/cell_classes.py --reference $(TOP)/4_scan_swap.def $(TOP)/final.def > $(TOP)/reports/cell_classes.rpt
+	@echo >> $(TOP)/reports/cell_classes.rpt
+	@python3 scripts/cell_classes.py $(foreach stage,$(TOP_CELL_STAGES),$(stage)=$(TOP)/$(stage).def) >> $(TOP)/reports/cell_classes.rpt
+	@cat $(TOP)/reports/cell_classes.rpt
+
+# A DEF cut short must stop the count.
+top-cells-bad:
+	@mkdir -p $(TOP)
+	@! python3 scripts/cell_classes.py tests/cases/cell_classes_bad/cut_short.def > $(TOP)/cell_classes_bad.log 2>&1
+	@grep -q "declares 4 components and holds 3" $(TOP)/cell_classes_bad.log
+	@echo "top-cells-bad: $$(cat $(TOP)/cell_classes_bad.log), as it must be"
