@@ -31,22 +31,28 @@ with the north rows), and each names the report it comes from.
 2.1 Area
 --------
 
-The core is sized so that standard cells, taps and macros fill 53% of it,
-counting the cells as they stand after the scan flops are swapped in. The
-figures of the current synthesis, as the floorplan step prints them in
+The core was sized so that standard cells, taps and macros fill 53% of it,
+counting the cells as they stand after the scan flops are swapped in, and
+the outline was then frozen with the RTL. The figures of the synthesis at
+the freeze, and of the current one, as the floorplan step prints them in
 ``2_floorplan.log``, are given in the following table.
 
-===================================  ============
-Item                                 Area (um2)
-===================================  ============
-Standard cells after synthesis       3,313.6
-Scan flops over plain flops (4,635)  337.9
-Lockup latches and scan-out gates    2.4
-Taps and end caps (estimate)         76.7
-Macros (5 x 702.2, 4 x 87.8)         3,862.3
-Total                                7,592.9
-Core at 53%                          14,326.2
-===================================  ============
+===================================  ============  ============
+Item                                 Freeze (um2)  Current (um2)
+===================================  ============  ============
+Standard cells after synthesis       3,313.6       3,379.7
+Scan flops over plain flops          337.9         339.1
+Lockup latches and scan-out gates    2.4           2.4
+Taps and end caps (estimate)         76.7          76.5
+Macros (5 x 702.2, 4 x 87.8)         3,862.3       3,862.3
+Total                                7,592.9       7,660.0
+Core at 53%                          14,326.2      14,452.8
+===================================  ============  ============
+
+The current netlist holds the victim choice of demand installs, which take
+no probe (specification, section 2.3), and is 66 um2 larger. It is placed in
+the frozen core of 14,341.0 um2, which it fills at 53.4% before placement,
+within the floorplan check's 2 points of the target.
 
 The core height is the square root of the core area over the aspect ratio of
 1.45, rounded up to a multiple of 2.16 um, and the width follows from the area
@@ -63,8 +69,8 @@ Core                   141.264 x 101.520 um
 Core aspect            1.391
 Core margin            2.16 um on each side
 Die                    145.584 x 105.840 um
-Utilization, placed    53.8% (7,719 um2)
-Utilization, routed    54.6% (7,828 um2)
+Utilization, placed    54.2% (7,779 um2)
+Utilization, routed    55.2% (7,911 um2)
 Routing layers         M2 to M6
 Supply pins            M6 straps
 =====================  ===================
@@ -75,7 +81,7 @@ repair add less than one point more. The tap estimate counts a tap every
 25 um in every row and comes to 76.7 um2, while the routed partition holds
 638 taps and 1,032 end caps (``final.def``), so the core is slightly larger
 than it needs to be. The
-routed utilization of 54.6% is also the one that sign-off reports.
+routed utilization of 55.2% is also the one that sign-off reports.
 
 2.2 Macros
 ----------
@@ -226,8 +232,9 @@ the width is six times the height. The floorplan script reads the
 partition's size from its abstract and derives the rest.
 
 The die outline follows from the partition's utilization and the outline
-rules alone. The derivation from the current synthesis is given in the
-following table, step by step.
+rules alone. The derivation from the synthesis at the RTL freeze, which set
+the outline that is now held (section 2.1), is given in the following table,
+step by step.
 
 ====  =============================================================  ===================
 Step  Rule                                                           Result

@@ -66,6 +66,19 @@ for {set round 0} {$round < 4} {incr round} {
   set tap_area [expr {$taps * [master_area $tap_master]}]
 }
 
+# The outline was frozen with the RTL, so a later netlist fills the frozen
+# core at a slightly different utilization, which the floorplan check holds
+# to its target.
+if {[info exists frozen_core_width]} {
+  puts [format "core at %.1f%% would be %.3f x %.3f um, frozen at %.3f x %.3f um" \
+          [expr {100 * $core_utilization}] $core_width $core_height $frozen_core_width $frozen_core_height]
+  set core_width  $frozen_core_width
+  set core_height $frozen_core_height
+  set rows [expr {int($core_height / $row_height)}]
+  set taps [expr {$rows * (2 + int($core_width / $tap_distance))}]
+  set tap_area [expr {$taps * [master_area $tap_master]}]
+}
+
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left   $core_margin
@@ -73,8 +86,9 @@ set core_bottom $core_margin
 set core_right  [expr {$core_margin + $core_width}]
 set core_top    [expr {$core_margin + $core_height}]
 
-puts [format "core %.3f x %.3f um, cells %.1f, scan swap %.1f, chain ends %.1f, taps %.1f, macros %.1f um2" \
-        $core_width $core_height $cell_area $swap_area $chain_area $tap_area $macro_area]
+puts [format "core %.3f x %.3f um, cells %.1f, scan swap %.1f, chain ends %.1f, taps %.1f, macros %.1f um2, utilization %.1f%%" \
+        $core_width $core_height $cell_area $swap_area $chain_area $tap_area $macro_area \
+        [expr {100 * ($cell_area + $swap_area + $chain_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -9,6 +9,8 @@ set core_utilization      0.53
 set core_aspect           1.45
 set core_margin           2.16
 set least_core_height     92.0
+set frozen_core_width     141.264
+set frozen_core_height    101.520
 set macro_grid_x          0.432
 set macro_grid_y          2.16
 set macro_halo            2.0
