@@ -108,7 +108,7 @@ prefetcher: protocol models*).
      - high
      - A prefetch in flight installs a line invalidated before it returns, because a prefetch had no pending entry.
      - A prefetch opens a miss entry in the partition, which an invalidate closes like a demand entry, so its fill installs nothing. The walker sends a cancel for each prefetch that it does not fetch.
-     - Line-fill model (no stale data, with prefetches). Partition unit bench (prefetch, cancel and a lookup that meets the cancel). The top-level bench does not yet aim an invalidate at a prefetch in flight.
+     - Line-fill model (no stale data, with prefetches). Partition unit bench (prefetch, cancel and a lookup that meets the cancel). Bench run ``dr_cases``, case invalidate of a prefetch in flight (8 of 8 invalidates met the prefetch in flight).
    * - R2-2
      - high
      - Two fills of one line cannot be told apart, so an older fill can answer the newer miss.

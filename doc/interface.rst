@@ -101,6 +101,62 @@ latency bound of section 5 plus 128 beats), and accepts and discards every
 response in that time. A response never fills a miss entry opened after the
 reset.
 
+2.1 Resets against open transfers
+---------------------------------
+
+A reset can meet a transfer that is open at a port or in a handshake between
+two clocks. The outcome of each case is given in the following table, with
+the bench run and check that covers it (*Compression-tag prefetcher:
+top-level verification*, section 3.1).
+
+=====================  ================  ================================================  ==================================================
+Transfer               Reset             Outcome                                           Bench check
+=====================  ================  ================================================  ==================================================
+Lookup accepted        ``rst_n``         Answered in the first four cycles of the reset    Every core reset, the model's ``check_response``
+                                         or not at all.                                    ("response with ID N that no waiting lookup has")
+Lookup offered         ``rst_n``         Not taken while the core is in reset, and taken   The model ("l2 request accepted while rst_n is
+                                         once the port is open again. It misses, since     low"); ``reset_core``, ``first_access_after``
+                                         the tag caches are empty.                         ("lookup accepted N cycles after the release",
+                                                                                           "answered inside the discard window")
+Lookup offered         ``apb_presetn``,  Not affected. A lookup offered from the first     ``reset_apb``, ``reset_jtag``,
+                       ``jtag_trst_n``   cycle after the reset is taken at once, and one   ``first_access_after`` ("line present before the
+                                         of a line present before the reset hits in 5      reset answered after N cycles")
+                                         cycles.
+Fabric request         ``rst_n``         Withdrawn. No request is sent for 640 cycles      The model ("fab_req_valid not low while the core
+                                         after the reset.                                  is in reset", "fabric request N cycles after rst_n
+                                                                                           rose, inside the discard window")
+Fabric line in flight  ``rst_n``         Its beats are taken, also those offered from the  ``reset_core`` with ``check_response``;
+                                         first cycle after the reset, and discarded. They  ``first_access_after`` ("beats offered from the
+                                         never fill an entry opened after the reset.       release not all taken within 20 cycles")
+Fabric request, beats  ``apb_presetn``,  Not affected. A waiting request is taken on the   ``reset_apb``, ``reset_jtag``,
+                       ``jtag_trst_n``   first edge after the reset at which               ``first_access_after`` ("waiting fabric request
+                                         ``fab_req_ready`` is high.                        not taken when fab_req_ready rose")
+APB transfer           ``rst_n``         ``apb_pready`` stays low until the core has left  ``reset_core`` ("APB write started during the core
+                                         reset. The transfer then completes and is         reset did not complete cleanly"),
+                                         carried out exactly once, so a write leaves its   ``apb_handshake_cut`` ("rst_n in step N of the APB
+                                         value and a read returns the register as it is    handshake"); ``reset_all``, ``apb_cut``. "Exactly
+                                         after the reset.                                  once" is not checked.
+APB transfer           ``apb_presetn``   Abandoned by the master. A write has taken        ``reset_apb``, ``apb_handshake_cut`` ("apb_presetn
+                                         effect at most once, and a read changes nothing.  in step N of the APB handshake"); ``reset_all``,
+                                                                                           ``apb_cut`` ("APB reset cut N")
+APB transfer           ``jtag_trst_n``   Not affected.                                     ``reset_all``, ``apb_cut`` ("TAP reset cut N")
+TAP scan               ``jtag_trst_n``,  The TAP is in Test-Logic-Reset with IDCODE        ``reset_jtag`` ("after a BIST_START scan cut by
+                       ``rst_n``         selected, and the first TCK cycle after the       jtag_trst_n"), ``first_access_after`` ("TAP DR
+                                         reset is a TAP cycle. A BIST_START scan cut       scan gave N"). A BIST_START scan cut by ``rst_n``
+                                         before Update-DR starts nothing.                  before Update-DR is not checked.
+BIST start             ``jtag_trst_n``   Taken once or not at all. It is not taken if the  ``reset_jtag``, ``bist_start_cut`` ("started a
+                                         reset comes before the TCK edge that leaves       run", "lost the run", "runs seen at the ports,
+                                         Update-DR, and it is taken if the reset comes 4   expected 1")
+                                         ``clk`` cycles or more after that edge. A run
+                                         taken goes on to done.
+BIST start             ``rst_n``         No run is left, and ``BIST_STATUS`` reads 0.      ``reset_core``, ``bist_start_cut`` ("rst_n at N of
+                                                                                           the BIST start")
+BIST run               ``rst_n``         Aborted. ``BIST_STATUS`` reads 0.                 ``reset_core``, ``bist_start_cut`` ("rst_n during
+                                                                                           March C-")
+BIST run               ``jtag_trst_n``   Goes on, and ends once.                           ``reset_jtag`` ("BIST runs seen at the ports,
+                                                                                           expected 1")
+=====================  ================  ================================================  ==================================================
+
 3 Top ports
 ===========
 
@@ -217,48 +273,57 @@ per 1,000 cycles.
 -----------------
 
 The following table gives the outcome wherever two requests meet on one line
-or one resource.
+or walker entry, with the bench run and check that covers it. Register
+accesses against BIST are given in section 8, and resets against open
+transfers in section 2.1.
 
-=====================================================  ============================================================
-Case                                                   Outcome
-=====================================================  ============================================================
-Two lookups to one present line                        Both hit, answered in the order accepted.
-Two lookups to one absent line                         The first opens a miss entry and sends one demand miss.
-                                                       The second waits on the same entry and sends nothing. Both
-                                                       are answered from the same fill, in any order.
-Lookup to a line whose fill is being installed         Misses and waits on the line's miss entry. It is answered
-                                                       from the fill.
-Lookup against a fill in the same set                  Order is free. No lookup ever sees a line before all four
-                                                       of its words are written, and a line evicted by the fill is
-                                                       returned whole to a lookup that hit it before the tag write.
-Lookup to a line with a prefetch pending               Waits on the prefetch's miss entry. If the walker drops the
-                                                       prefetch, the partition sends a demand miss for the line.
-Invalidate of a present line                           The line is no longer valid for any later request.
-Invalidate of a line with a pending miss entry         The entry is closed. Its fill answers the requests that
-                                                       waited on it before the invalidate, and installs nothing. A
-                                                       later lookup opens a new entry and a new fetch.
-Invalidate of a line with a prefetch in flight         The prefetch entry is closed and its fill installs nothing.
-Invalidate and lookup to one line, same cycle          Cannot happen on one slice. On two slices each slice follows
-                                                       its own order.
-Fill of a line already present (prefetch or demand)    Installs nothing. Waiting requests are answered from the
-                                                       fill's data.
-Two fetches of one line in flight                      The walker sends the second only after the first has been
-                                                       delivered, and each fill goes to the oldest entry of the
-                                                       line in each partition that it serves.
-Miss from a second slice to a line in flight           Merged into the fetch, so that one fill serves both slices,
-                                                       unless an invalidate of the line has reached the walker from
-                                                       any slice since the fetch was sent.
-Demand miss against prefetches for a walker entry      Prefetches take an entry only while more than
-                                                       ``DEMAND_RESERVE`` entries are free, and wait in their own
-                                                       queue, so a demand miss never waits behind a prefetch.
-Prefetch of a region already fetched for this slice    Dropped by the filter until the aging period ends. A
-                                                       prefetch of the same region from another slice is fetched.
-APB access during a core reset                         ``apb_pready`` stays low until the core has left reset. The
-                                                       access is then carried out once.
-APB write and TAP BIST start in the same cycle         Order is free.
-BIST start during traffic                              Ports close, pending misses drain, and BIST runs. The tag
-                                                       caches are empty afterwards. See section 8.
-=====================================================  ============================================================
+===================================================  ==========================================================  ==================================================
+Case                                                 Outcome                                                     Bench check
+===================================================  ==========================================================  ==================================================
+Two lookups to one present line                      Both hit, answered in the order accepted.                   ``dr_cases``, ``case_hit_latency`` ("hits to one
+                                                                                                                 line answered out of order")
+Two lookups to one absent line                       The first opens a miss entry and sends one demand miss.     ``dr_cases``, ``case_two_lookups_absent`` ("two
+                                                     The second waits on the same entry and sends nothing. Both  lookups to one absent line caused N fetches")
+                                                     are answered from the same fill, in any order.
+Lookup to a line whose fill is being installed       Misses and waits on the line's miss entry. It is answered   ``dr_cases``, ``case_lookup_during_install`` and
+                                                     from the fill.                                              ``case_probe_slot``, with the model's tag word
+                                                                                                                 check in ``check_response``
+Lookup against a fill in the same set                Order is free. No lookup ever sees a line before all four   ``dr_cases``, ``case_set_sweep``,
+                                                     of its words are written, and a line evicted by the fill    ``case_probe_slot`` and
+                                                     is returned whole to a lookup that hit it before the tag    ``case_lookup_during_install``, with
+                                                     write.                                                      ``check_response``
+Lookup to a line with a prefetch pending             Waits on the prefetch's miss entry. If the walker drops     ``dr_cases``, ``case_cancelled_prefetch`` ("line N
+                                                     the prefetch, the partition sends a demand miss for the     of the hot region never fetched") and
+                                                     line.                                                       ``case_invalidate_prefetch``. A wait on a dropped
+                                                                                                                 prefetch is not seen at the ports.
+Invalidate of a present line                         The line is no longer valid for any later request.          ``dr_cases``, ``case_invalidate_between_misses``
+                                                                                                                 ("lookup after invalidating a present line")
+Invalidate of a line with a pending miss entry       The entry is closed. Its fill answers the requests that     ``dr_cases``, ``case_invalidate_between_misses``
+                                                     waited on it before the invalidate, and installs nothing.   ("second fetch sent while the first is still in
+                                                     A later lookup opens a new entry and a new fetch.           flight"), ``pair_trial`` ("N fetches of the line,
+                                                                                                                 expected 2")
+Invalidate of a line with a prefetch in flight       The prefetch entry is closed and its fill installs          ``dr_cases``, ``case_invalidate_prefetch`` ("its
+                                                     nothing.                                                    invalidated prefetch installed")
+Invalidate and lookup to one line, same cycle        Cannot happen on one slice. On two slices each slice        ``dr_cases``, ``case_invalidate_between_misses``,
+                                                     follows its own order.                                      with ``check_response``
+Fill of a line already present (prefetch or demand)  Installs nothing. Waiting requests are answered from the    ``random`` (seeds 1 and 7), with
+                                                     fill's data.                                                ``check_response``
+Two fetches of one line in flight                    The walker sends the second only after the first has been   Every run, the model ("second fetch of line N sent
+                                                     delivered, and each fill goes to the oldest entry of the    while an earlier one is in flight"); ``dr_cases``,
+                                                     line in each partition that it serves.                      ``pair_trial``
+Miss from a second slice to a line in flight         Merged into the fetch, so that one fill serves both         ``dr_cases``, ``case_merge`` ("expected one merged
+                                                     slices, unless an invalidate of the line has reached the    fetch") and ``case_invalidate_between_misses``
+                                                     walker from any slice since the fetch was sent.
+Demand miss against prefetches for a walker entry    Prefetches take an entry only while more than               ``apb``, ``case_demand_reserve`` ("prefetches in
+                                                     ``DEMAND_RESERVE`` entries are free, and wait in their own  flight with DEMAND_RESERVE", "WALKER_FREE N below
+                                                     queue, so a demand miss never waits behind a prefetch.      DEMAND_RESERVE", "lookup ID N not answered within
+                                                                                                                 300 cycles")
+Prefetch of a region already fetched for this slice  Dropped by the filter until the aging period ends. A        ``prefetch_flood`` ("fetched N times, hot in N
+                                                     prefetch of the same region from another slice is fetched.  slices within one aging period")
+BIST start during traffic                            Ports close, pending misses drain, and BIST runs. The tag   ``bist`` ("l2_req_ready N while BIST runs"), the
+                                                     caches are empty afterwards. See section 8.                 model ("lookups still waiting when the ports
+                                                                                                                 reopened after BIST")
+===================================================  ==========================================================  ==================================================
 
 5 Fabric port
 =============
@@ -365,9 +430,27 @@ Step  Action
 The SRAMs hold zeros after the run, which the filter and counter table read as
 empty. The drain is complete when every partition and the walker have been
 idle for 16 consecutive cycles. Done is set when the clear ends and the ports
-reopen. A start while a run is in progress is ignored. From a start until done
-is set again the fail bits read as 0. The results stay until the next start or
-``rst_n``. ``rst_n`` aborts a run, and ``jtag_trst_n`` does not.
+reopen. From a start until done is set again the fail bits read as 0. The
+results stay until the next start or ``rst_n``. ``rst_n`` aborts a run, and
+``jtag_trst_n`` does not.
+
+A start is taken on the rising edge of TCK that leaves Update-DR. Register
+accesses and BIST starts meet as given in the following table, and resets
+against a start or a run as given in section 2.1.
+
+======================================  ==========================================================  ==================================================
+Case                                    Outcome                                                     Bench check
+======================================  ==========================================================  ==================================================
+Register access while a run goes on     Carried out as at any other time. ``BIST_STATUS`` reads     ``bist`` ("expected running", "BIST_FAIL_LO during
+                                        running and the fail bits read 0. A write to ``CONTROL``    the second run"); ``reset_jtag``,
+                                        is stored at once and acts when the run ends, so with       ``bist_start_cut_at`` ("write while BIST runs",
+                                        ``hold`` set the ports stay closed after the run.           "after BIST while CONTROL.hold is set")
+BIST start while an APB access is open  Order is free, also in the same cycle. The access           ``reset_jtag``, ``bist_start_cut_at`` ("APB write
+                                        completes once, and a read of ``BIST_STATUS`` returns its   open across the BIST start", "APB read of
+                                        value from before the start or running.                     BIST_STATUS open across the BIST start")
+BIST start while a run goes on          Ignored.                                                    ``bist`` ("BIST runs seen at the ports, expected
+                                                                                                    1")
+======================================  ==========================================================  ==================================================
 
 9 Scan
 ======

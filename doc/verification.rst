@@ -39,12 +39,21 @@ APB master          Drives on the falling edge of ``apb_pclk`` and samples 1 ns 
                     rising edge. It drops the transfer when ``apb_presetn`` falls.
 JTAG driver         Drives TMS and TDI on the falling edge of TCK, samples TDO on the
                     rising edge, and walks the TAP states from Run-Test/Idle.
+Random streams      Each process that draws has its own stream, seeded from ``+seed``:
+                    the request fields and the idle cycles of each slice, the traffic of
+                    each slice, the invalidates of the traffic, the fabric's latencies,
+                    its beat order and its ``fab_req_ready``, and the test sequence with
+                    its reset times. What one draws does not depend on when the others
+                    draw.
 Watchdog            Every run ends with ``BENCH FAIL`` after a cycle limit set per run.
 ==================  ===========================================================================
 
 A run is chosen with ``+test=NAME`` and seeded with ``+seed=N``. It ends with
 the line ``BENCH PASS``, or with ``BENCH FAIL`` and the first error. It stops
-after 20 errors. Each run also prints ``FIGURE cycles N``.
+after 20 errors. Each run also prints ``FIGURE cycles N`` and a ``STIMULUS``
+line, which holds a digest of every request accepted on each slice and of
+every fabric latency drawn, each with its cycle. Two runs took the same
+stimulus when their ``STIMULUS`` lines are equal.
 
 2 Reference model
 =================
@@ -134,30 +143,39 @@ and the cases of the specification, section 4.4, that they cover.
 ====================  ==========================================================  ==========  ==========================================
 Run                   Checks                                                      Findings    Section 4.4 cases
 ====================  ==========================================================  ==========  ==========================================
-``workload``          Four disjoint streams at full rate, prefetch off. Each      DR-7        Two lookups to one present line
-                      line gets one early lookup that misses and 15 that hit.
-                      Window of 4,000 cycles after the discard window. Prints
-                      ``lookups_per_kcycle`` and ``installs_per_kcycle``; fails
-                      below 3,500. Each line fetched once, ``EVT_INSTALLS``
-                      equals the fetches, ``EVT_LOOKUPS`` the accepted lookups.
+``workload``          Four disjoint streams, prefetch off, a request offered on   DR-7        Two lookups to one present line
+                      every slice in every cycle, fabric latency 16 to 40
+                      cycles. Lines take 14 and 15 lookups in turn, one early
+                      lookup that misses, 16 lines ahead, and the rest hits.
+                      Window of 4,000 cycles from 1,500 cycles after the
+                      streams start. Prints ``lookups_per_kcycle``,
+                      ``installs_per_kcycle`` (lines filled through the
+                      fabric port), ``fabric_busy_percent`` and the window's
+                      bounds (``window_start_ns``, ``window_end_ns``). Fails
+                      below 3,500 lookups or 248 fills per 1,000 cycles, or
+                      if a slice offers no request in a cycle of the window.
+                      Each line fetched once, ``EVT_INSTALLS`` equals the
+                      fetches, ``EVT_LOOKUPS`` the accepted lookups.
 ``random``            Shared pool of three regions and six lines of one set,      DR-3, DR-6  Merges, invalidates of present and
                       invalidates, idle cycles, fabric back-pressure and                      pending lines, fill of a present line
                       out-of-order beats, prefetch on with threshold 3.
                       Counters and ``WALKER_FREE`` after drain.
-``reset_core``        ``rst_n`` in mid-traffic with long fabric latencies, an     DR-1        APB access during a core reset
+``reset_core``        ``rst_n`` in mid-traffic with long fabric latencies, an     DR-1
                       APB write started inside the reset, a second reset
                       inside the discard window. Register reset values, the
                       write carried out after the reset, stale beats never
-                      used.
+                      used. Then the tasks of section 3.1.
 ``reset_apb``         ``apb_presetn`` cutting reads in six successive cycles      DR-1
                       and one write; a read in the first cycle after each
-                      reset; register file kept.
+                      reset; register file kept. Then the tasks of section 3.1.
 ``reset_jtag``        ``jtag_trst_n`` with TCK stopped in mid-scan, then a scan   DR-1        BIST start during traffic
                       on the first TCK cycle; reset during a BIST_START scan
                       (no run); reset during a run (run goes on, once).
+                      Then the tasks of section 3.1.
 ``reset_all``         Resets together from the start state, staggered both        DR-1
                       ways, together in mid-traffic; each reset swept over
                       every cycle of an APB read and an APB write.
+                      Then the task of section 3.1.
 ``bist``              Start from the TAP during traffic, second start ignored,    DR-2        BIST start during traffic
                       ports closed, status over TAP and APB, done within
                       10,000 cycles, all pass, results kept, lookups after
@@ -166,11 +184,16 @@ Run                   Checks                                                    
                       done, the same results, two runs seen at the ports.
 ``bist`` with         Fault in ``fakeram7_256x32``: exactly bit 36 over APB and   DR-2
 fault                 the TAP, any-fail set, in both runs.
-``apb``               Every register: reset value, read and write of each         DR-1
-                      field, low address bits ignored, read-only registers,
-                      six unmapped addresses with ``pslverr``, counters
-                      counted and cleared, ``WALKER_FREE`` with one held
-                      fetch, ``CONTROL.hold``.
+``apb``               Every register: reset value, read and write of each field,  DR-1        Demand miss against prefetches
+                      low address bits ignored, read-only registers, six
+                      unmapped addresses with ``pslverr``, counters counted and
+                      cleared, ``WALKER_FREE`` with one held fetch,
+                      ``CONTROL.hold``. Then ``case_demand_reserve``: threshold
+                      1, ``DEMAND_RESERVE`` 20, four regions made hot on each
+                      slice and every line that they prefetch held at the
+                      fabric. At most 12 prefetches in flight and
+                      ``WALKER_FREE`` at least 20 while they wait, and a demand
+                      miss on each slice answered within 300 cycles meanwhile.
 ``prefetch_flood``    Threshold 2, four hot regions per slice: four regions       DR-10,      Demand miss against prefetches,
                       shared by two to four slices, each with one slice that      DR-12       prefetch of a region already fetched
                       joins 1,500 cycles late, and one region per slice alone.
@@ -192,8 +215,42 @@ fault                 the TAP, any-fail set, in both runs.
                       slice.
                                                                                   DR-5,
                                                                                   DR-6,
-                                                                                  DR-11
+                                                                                  DR-11,
+                                                                                  R2-1
 ====================  ==========================================================  ==========  ==========================================
+
+The workload's stream follows from the request slots. The four partitions
+take 4,000 requests per 1,000 cycles. With F lines filled per 1,000 cycles, N
+lookups per line and c request slots per install, the workload answers N x F
+lookups and needs N x F + c x F <= 4,000 slots. The fabric port moves one line
+per 4 cycles, so F is at most 250, and 3,500 lookups need N of at least 14. A
+demand install takes one slot, its tag write (specification, section 7.2), so
+c = 1. Lines of 14 and 15 lookups in turn give N = 14.5, which at F = 250 asks
+for 3,625 lookups and 3,875 slots. The slots could carry 4,000 / 15.5 = 258
+lines, so the fabric port sets the rate, with 125 slots to spare. With c = 2,
+only N = 14 gives both 250 fills and 3,500 lookups, and then with no slot to
+spare.
+
+The port moves a beat in every cycle only while some line is due at the
+fabric. By Little's law the fetches in flight equal the fill rate times the
+time from request to last beat, so at 250 fills and the longest latency of 40
+cycles at least 0.25 x 44 = 11 fetches must be in flight, and the walker's 32
+entries allow up to 128 cycles for each. Each slice sends its miss 16 lines
+ahead of its hits, so up to 64 lines are asked for (at most 16 in a
+partition, the size of its miss table), and a queue of due lines forms at the
+fabric during the 1,500 cycles before the window.
+
+The workload gave the figures in the following table on the RTL. The
+synthesized and the final netlists of the top gave the same (section 5).
+
+=========================  ==================================================
+Figure                     Value
+=========================  ==================================================
+Lookups                    3,628 per 1,000 cycles
+Fills                      250 per 1,000 cycles
+Fabric port busy           100%, 4,000 beats in the window of 4,000 cycles
+Fetches in flight          18.4 on average, 74 cycles from request to last beat
+=========================  ==================================================
 
 The directed cases of ``dr_cases`` run with prefetch off unless stated, in the
 order given in the following table.
@@ -213,18 +270,20 @@ Set sweep                             On each slice at once, from an empty cache
                                       recently used way of a set. In the first of the four rounds the
                                       four lines of the next set are looked up between that use and the
                                       install, which must not change the choice.
-Probe slot                            On each slice in turn, with a fabric latency of exactly 4 cycles. A
+Install slot                          On each slice in turn, with a fabric latency of exactly 4 cycles. A
                                       flood of hits to another set finds the request slot taken by the
-                                      probe of a fill (the first hit answered later than 5 cycles). A
-                                      request accepted in that slot is issued between the probe and the
-                                      tag write. Every set is then filled by lookups of four of its
-                                      lines and takes four installs, each with an invalidate of the
-                                      incoming line accepted in that slot and a later lookup of the
-                                      line, which must be answered from a new fetch. Since the set is
-                                      full, the victim is a valid way, and a way left valid under the tag
-                                      of a dropped install fails on its data. The run prints the
-                                      invalidates placed and the installs dropped (1,024 of 1,024), and
-                                      fails if an invalidate is accepted away from the slot.
+                                      tag write of a demand fill (the first hit answered later than 5
+                                      cycles). A request accepted in that slot is issued right after the
+                                      tag write and meets the compare in the cycle after the data write,
+                                      and one accepted in the slot before closes the entry while the tag
+                                      write is in flight. Every set is then filled by lookups of four of
+                                      its lines and takes four installs, each with an invalidate of the
+                                      incoming line accepted in one of the two slots in turn, and a later
+                                      lookup of the line, which must be answered from a new fetch. Since
+                                      the set is full, the victim is a valid way, and a way left valid
+                                      under the tag of a cancelled install fails on its data. The run
+                                      prints the invalidates placed and the installs cancelled (508 of
+                                      1,024), and fails if an invalidate is accepted away from its slot.
 Hit latency                           On each slice: a hit is answered 5 edges after it is accepted, four
                                       hits to one line in order; ``EVT_LOOKUPS``, ``EVT_HITS``,
                                       ``EVT_INSTALLS`` exact (cleared before each slice).
@@ -263,6 +322,16 @@ Prefetch once per pass                After a core reset, with aging stopped and
                                       favoured region changed every 100 lookups so that the three pass
                                       each other in the ranker. Lines 1 to 7 of each region prefetched,
                                       and ``EVT_PREFETCHES`` no more than 24.
+Invalidate of a prefetch in flight    Then on each slice in turn: a region made hot by 40 lookups of its
+                                      lines 0 and 1 while the fabric holds lines 2 to 7, so that their
+                                      prefetches stay in flight. Line 4 is invalidated and looked up at
+                                      once on the slice and the next: no second fetch while the prefetch
+                                      is held, and both answered from a fetch sent after the invalidate.
+                                      Line 6 is invalidated, and looked up after its prefetched fill has
+                                      returned: it must miss and be fetched again, since the fill
+                                      installs nothing. Line 3 must then hit in 5 cycles. The run prints
+                                      the invalidates that met their line's prefetch in flight (8 of 8)
+                                      and fails if one did not (R2-1).
 ====================================  ===================================================================
 
 The sign-off configuration runs the bench with the following plusargs:
@@ -277,21 +346,145 @@ times in Verilator, from the bench check of the partition's sign-off run with
 ======================================  ===============  ===========
 Run                                     Cycles           Time
 ======================================  ===============  ===========
-``workload``                            5,545            0.2 s
-``random``, seed 1 and seed 7           7,067, 6,582     0.3 s each
-``reset_core``                          4,073            0.1 s
-``reset_apb``                           2,925            0.1 s
-``reset_jtag``                          11,454           0.4 s
-``reset_all``                           18,258           0.5 s
-``bist``, without and with fault        17,495, 17,375   0.6 s, 0.7 s
-``apb``                                 4,567            0.2 s
-``prefetch_flood``                      25,145           0.8 s
-``dr_cases``                            214,618          6.6 s
-All twelve                                               10.5 s
+``workload``                            6,718            0.3 s
+``random``, seed 1 and seed 7           6,684, 6,675     0.2 s, 0.3 s
+``reset_core``                          52,803           1.5 s
+``reset_apb``                           13,402           0.4 s
+``reset_jtag``                          78,011           2.4 s
+``reset_all``                           20,332           0.6 s
+``bist``, without and with fault        17,419, 17,379   0.5 s, 0.5 s
+``apb``                                 5,910            0.2 s
+``prefetch_flood``                      25,000           0.8 s
+``dr_cases``                            213,232          6.9 s
+All twelve                                               14.6 s
 ======================================  ===============  ===========
 
 The same check of the bench before the cases added for the partition's
-mutants took 9.4 s, with 162,373 cycles for ``dr_cases``.
+mutants took 9.4 s, with 162,373 cycles for ``dr_cases``. The tasks of
+section 3.1 add 3.8 s, nearly all in ``reset_core`` and ``reset_jtag``.
+
+3.1 Resets
+----------
+
+The reset rules of the requirements and of the specification, sections 2
+and 2.1, are covered by the runs given in the following table. Every reset
+pulse lasts exactly its minimum length of 64 ns, which for ``rst_n`` is 54
+``clk`` cycles, more than its 40. The tasks named beside a run continue that
+run after the steps given in section 3, because the sign-off configuration
+takes twelve runs at most. The last column tells whether the row was also
+run on the synthesized and the final netlists of the top by the sign-off
+gate simulation, which starts every run from three random states and from
+all ones.
+
+==============================  =========================  ============================================  ============================================  ========
+Rule                            Run and task               Stimulus                                      Checks                                        Netlists
+==============================  =========================  ============================================  ============================================  ========
+``rst_n`` in mid-traffic        ``reset_core``             ``rst_n`` at a random point of a stream of    Ports closed and reopened as in section 2.3,  yes
+                                                           lookups and invalidates with long fabric      register reset values, the write carried out
+                                                           latencies, an APB write started inside the    after the reset, no answer to an earlier
+                                                           reset, and a second reset inside the discard  lookup after the fourth cycle of the reset,
+                                                           window.                                       stale beats never used.
+``apb_presetn`` in mid-traffic  ``reset_apb``              Lookups on every slice, and the reset         Register file and core untouched, a read in   yes
+                                                           cutting APB reads in six successive cycles    the first cycle after each reset, the cut
+                                                           and one write.                                write done at most once.
+``jtag_trst_n`` in mid-traffic  ``reset_jtag``             Lookups on every slice, and the reset with    IDCODE on the first scan after each reset,    yes
+                                                           TCK stopped in mid-scan, in a BIST_START      no run from the cut scan, the run going on
+                                                           scan before Update-DR and during a run.       once.
+First access, ``rst_n``         ``reset_core``,            A line present on every slice, BYPASS in the  Lookups taken within 16 cycles and answered   yes
+                                ``first_access_after``     TAP, ``HOT_THRESHOLD`` written, one fetch     after the discard window, the read gives the
+                                                           held at the fabric and one request waiting    reset value, the scan gives IDCODE, the four
+                                                           for ``fab_req_ready``. The reset ends 2 ns    beats taken within 20 cycles and discarded,
+                                                           after a falling edge of TCK. From then each   no fabric request in the window.
+                                                           slice offers a lookup, the APB master reads,
+                                                           the TAP shifts 32 bits with TMS low on the
+                                                           first TCK edge, and the fabric offers the
+                                                           held line's beats and raises
+                                                           ``fab_req_ready``.
+First access, ``apb_presetn``   ``reset_apb``,             As for ``rst_n``.                             Lookups taken on the second edge after the    yes
+                                ``first_access_after``                                                   release, and those of slices 0, 2 and 3 hit
+                                                                                                         in 5 cycles (slice 1 takes the held line's
+                                                                                                         fill then). The read gives the value written
+                                                                                                         before, the scan shows BYPASS, the beats are
+                                                                                                         taken, and the waiting request is taken on
+                                                                                                         the first edge with ``fab_req_ready`` high.
+First access, ``jtag_trst_n``   ``reset_jtag``,            As for ``rst_n``.                             As for ``apb_presetn``, with IDCODE from the  yes
+                                ``first_access_after``                                                   scan.
+First access, all three         ``reset_all``,             As for ``rst_n``, with the three resets       As for ``rst_n``.                             yes
+                                ``first_access_after``     asserted and released together.
+Minimum length, alone           ``reset_core``,            Each reset alone at its minimum length,       As in the rows above.                         yes
+                                ``reset_apb``,             after a random history of traffic in every
+                                ``reset_jtag``             domain.
+Minimum length, together        Every run, ``reset_all``   All three at their minimum length from the    Every port open within 16 cycles, IDCODE,     yes
+                                                           start state at time 0, and in ``reset_all``   register reset values. Each random start
+                                                           also staggered both ways and together in      passed.
+                                                           mid-traffic. The four reset runs and ``apb``
+                                                           were also run on the RTL from five random
+                                                           two-state starts of ``ctp_top``.
+APB handshake, ``rst_n``        ``reset_core``,            A read and a write of ``HOT_THRESHOLD``, cut  In the ``clk`` steps the transfer is still    yes
+                                ``apb_handshake_cut``;     0.3 cycle after each ``clk`` edge from 2      open, so it must complete after the reset, a
+                                ``reset_all``,             before to 9 after the first edge that         write must leave its value and a read must
+                                ``apb_cut``                samples the request toggle (24 cuts).         return the reset value. A read of ``ID``
+                                                           ``apb_cut`` cuts 2 ns after each              from the release completes. ``apb_cut`` also
+                                                           ``apb_pclk`` edge of a read and a write, to   takes the value from before the reset.
+                                                           one edge past the transfer.
+APB handshake, ``apb_presetn``  ``reset_apb``,             As for ``rst_n``.                             A write leaves the old or the new value, a    yes
+                                ``apb_handshake_cut``;                                                   read changes nothing, ``AGE_INTERVAL`` is
+                                ``reset_all``,                                                           kept, and a read of ``ID`` from the release
+                                ``apb_cut``                                                              completes.
+APB handshake, ``jtag_trst_n``  ``reset_all``,             Cuts 2 ns after each ``apb_pclk`` edge of a   The transfer completes unchanged.             yes
+                                ``apb_cut``                read and a write.
+BIST start, ``jtag_trst_n``     ``reset_jtag``,            A BIST_START scan, cut 0.3 cycle after each   IDCODE on the first scan after the reset. No  yes
+                                ``bist_start_cut``         ``clk`` edge from 3 before to 10 after the    run when the reset came before the TCK edge,
+                                                           first edge behind the TCK edge that leaves    a run when it came 4 cycles or more after
+                                                           Update-DR (14 cuts), then 2 ns before and     it. Each run done within 10,000 cycles with
+                                                           after each of the next three rising edges of  all pass, seen once at the ports, and
+                                                           TCK (6 cuts). An APB write of                 ``BIST_STATUS`` unchanged 300 cycles later.
+                                                           ``HOT_THRESHOLD`` or a read of                The APB access completes.
+                                                           ``BIST_STATUS`` is open across the start.
+BIST start, ``rst_n``           ``reset_core``,            The same 20 cuts, then ``rst_n`` 1,200        ``BIST_STATUS`` 0 after each reset and 300    yes
+                                ``bist_start_cut``         cycles into a run, then one more start.       cycles later. The last start runs once, with
+                                                                                                         all pass.
+==============================  =========================  ============================================  ============================================  ========
+
+A sweep places each cut 0.3 cycle after a ``clk`` edge, found from the
+clock's phase, so that every cut lands in a cycle of its own and none races
+an edge. The ``clk`` half of the APB handshake changes state only in the
+cycles that ``apb_handshake_cut`` sweeps, and its ``apb_pclk`` half only at
+the edges that ``apb_cut`` sweeps. In the same way the ``clk`` half of the
+BIST start handshake changes only in the ``clk`` steps of
+``bist_start_cut``, and its TCK half only at the TCK edges around which it
+cuts. Together the cuts therefore meet every state of both handshakes.
+
+With ``jtag_trst_n`` the start was lost at the four cuts up to 0.3 cycle
+after the first ``clk`` edge behind the TCK edge, and taken at every later
+cut, on the RTL and on both netlists. With ``rst_n`` no cut left a run.
+
+The four reset runs and ``apb`` were also run by hand on the RTL with the
+simulator's random two-state start of ``ctp_top``, seeds 1 to 5, and all 25
+runs passed. CI does not run them.
+
+The checks of these tasks were tried on copies of the RTL with one fault
+each. The faults and what the runs gave are given in the following table.
+
+===============================================  ==============================================================
+Fault                                            Result
+===============================================  ==============================================================
+``rst_n`` does not clear the TAP                 ``reset_core``, ``first_access_after`` ("TAP DR scan gave
+                                                 00000000, expected IDCODE") and ``bist_start_cut``
+                                                 ("BIST_STATUS 00000002, expected no run and no result")
+APB side of the bridge not cleared by ``rst_n``  ``reset_core``, ``apb_handshake_cut`` ("read returned
+                                                 00000000, HOT_THRESHOLD 00000010, expected the reset value")
+                                                 from step 5, and "APB transfer completed while the core is in
+                                                 reset". The run's own steps before the task passed.
+Prefetches take entries whatever is free         ``apb``, ``case_demand_reserve`` ("13 prefetches in flight
+                                                 with DEMAND_RESERVE 20")
+``apb_presetn`` does not clear the ``clk`` half  Not caught. The ``clk`` half then makes one read of ``ID``
+                                                 after the reset, and the halves agree again before the next
+                                                 transfer.
+``jtag_trst_n`` does not clear the ``clk`` half  Not caught. The start is then taken at one more cut (step 0),
+                                                 and the acknowledge that follows is too short for the TCK half
+                                                 to see, so no start is lost or repeated.
+===============================================  ==============================================================
 
 4 Readings of the specification
 ===============================
@@ -307,11 +500,15 @@ Assertion of the core reset                 Fabric outputs checked low from the 
                                             since the delay through the reset pipeline is not stated.
 BIST clear and ``fab_rsp_ready``            ``fab_rsp_ready`` may fall while BIST has the ports closed
                                             (the 4-cycle clear is taken as a reset).
-Workload stream                             One new line every 16 lookups per slice. The stated figure of
-                                            3,500 assumes 250 installs per 1,000 cycles, which a stream
-                                            of 14 lookups per line would ask for with no margin.
+Workload stream                             Only 250 fills and 3,500 lookups per 1,000 cycles are stated.
+                                            The bench takes lines of 14 and 15 lookups in turn (section
+                                            3), so that the fabric port, not the request slots, sets the
+                                            rate.
 Write cut by a reset                        Either the old or the new value is accepted. A read cut by the
-                                            core reset may return the old or the reset value.
+                                            core reset may return the old or the reset value. Only where the
+                                            transfer is surely still open, in the ``clk`` steps of
+                                            ``apb_handshake_cut``, must a core reset leave the new value and
+                                            a read return the reset value.
 Unused register bits                        Read as 0. Writes to read-only registers change nothing and
                                             return no ``pslverr``.
 Aging period of the filter                  ``AGE_INTERVAL`` of 0xFFFF keeps a run inside one period. The
@@ -329,7 +526,7 @@ Prefetch progress under load                No time is stated within which a hot
 Choice of victim                            The form of the pseudo-LRU is not stated. The checks rely only
                                             on an invalid way being taken first and on the most recently used
                                             way of a set never being the victim, whatever is used in other
-                                            sets. The probe slot case assumes a tree pseudo-LRU to reach
+                                            sets. The install slot case assumes a tree pseudo-LRU to reach
                                             every way, since four installs into a full set then evict each
                                             way once. With another form its checks hold, but some way may not
                                             be reached.
@@ -342,7 +539,7 @@ Lines known to be present                   A line stays in its partition until 
                                             no install since the line was installed or last used is present,
                                             and a lookup of it is a hit, answered in exactly 5 cycles while
                                             no fill is installed in the partition.
-Time from fill to probe                     Not stated. The probe slot case measures it once per slice and
+Time from fill to tag write                 Not stated. The install slot case measures it once per slice and
                                             takes it to be the same for every fill of a quiet slice and
                                             walker at a fixed fabric latency.
 Order of fabric requests                    The specification states round robin for miss messages across
@@ -358,8 +555,7 @@ The following is not checked by any run: counter wrap at 2^32 and a count
 meeting a clearing write in the same cycle; that an APB access during a core
 reset is carried out exactly once (a repeated write of the same value cannot
 be seen at the ports); whether a lookup ever waited on a prefetch that the
-walker cancelled, and an invalidate meeting a prefetch in flight, which the
-ports do not show; fill and miss credits inside the block (DR-3), which are
+walker cancelled, which the ports do not show; fill and miss credits inside the block (DR-3), which are
 covered only through lost responses; the aging sweep against counter updates
 (DR-13); scan, and the budgets and floorplan findings (DR-8, DR-9, DR-14),
 which belong to the sign-off checks; the ``+macro_fault`` mapping for macros
@@ -374,13 +570,15 @@ closed then (it needs two free entries more than the undecided lookups), but
 no case checks the bound, and the bench fills at most 15 entries of a
 partition with demand misses.
 
-The L2 request drivers and the fabric model draw from one random stream on
-the same clock edge, and the simulator may run the two blocks in a different
-order for another netlist of the same design. A gate-level run can then get
-other fabric latencies than the RTL run with the same seed: on the routed
-top's netlist of the first sign-off, the workload's first difference at the
-ports was a fabric latency of 31 cycles where the synthesized netlist got 21,
-at cycle 753. The figures of such runs are comparable only as statistics.
+Of the reset rules, a BIST_START scan cut by ``rst_n`` before Update-DR is
+not checked, and the runs from random two-state starts (section 3.1) are not
+part of CI or of the sign-off configuration.
+
+Each random user of the bench draws from its own stream (section 1), so one
+seed gives the same stimulus on RTL and on netlists: in the sign-off command's
+gate simulations of the top and of the partition, every run printed on the
+synthesized and the final netlist, from each of the four starts, the same
+``STIMULUS`` line as on the RTL.
 
 6 Mutation results
 ==================

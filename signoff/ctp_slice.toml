@@ -10,6 +10,12 @@ synth = "build/flow/ctp_slice/synth/ctp_slice.v"
 def   = "build/flow/ctp_slice/final.def"
 gds   = "build/flow/ctp_slice/final.gds"
 
+# The workload's window is its steady state, after the warm-up and before
+# the drain.
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

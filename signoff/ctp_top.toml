@@ -16,6 +16,12 @@ gds   = "build/flow/ctp_top/final.gds"
 committed = "signoff/ctp_top.power.toml"
 built     = "build/flow/ctp_top/power_sources.toml"
 
+# The workload's window is its steady state, after the warm-up and before
+# the drain.
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

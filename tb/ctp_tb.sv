@@ -171,6 +171,73 @@ module ctp_tb;
     cycle <= cycle + 1;
 
   // ==========================================================================
+  // Random streams
+  // ==========================================================================
+
+  // Every process that draws has a stream of its own, seeded from +seed, and
+  // each slice has its own traffic, pace and request streams. The simulator
+  // may run the processes of one edge in another order for a netlist, and
+  // with one shared stream each would then draw other values.
+  localparam int RANDOM_SEQUENCE   = 0;
+  localparam int RANDOM_TRAFFIC    = 1;
+  localparam int RANDOM_INVALIDATE = 5;
+  localparam int RANDOM_LATENCY    = 6;
+  localparam int RANDOM_BEAT_ORDER = 7;
+  localparam int RANDOM_READY      = 8;
+  localparam int RANDOM_PACE       = 9;
+  localparam int RANDOM_REQUEST    = 13;
+  localparam int RANDOM_STREAMS    = 17;
+
+  logic [63:0] random_state [RANDOM_STREAMS];
+
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    logic [63:0] x;
+    x = value;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  function automatic void seed_random(int value);
+    for (int k = 0; k < RANDOM_STREAMS; k++)
+      random_state[k] = mix64({32'(value), 32'(k)});
+  endfunction
+
+  function automatic int unsigned draw(int stream);
+    random_state[stream] = random_state[stream] + 64'h9E37_79B9_7F4A_7C15;
+    return mix64(random_state[stream]) >> 32;
+  endfunction
+
+  function automatic int random_range(int stream, int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(draw(stream) % (high - low + 1));
+  endfunction
+
+  // Test steps of the main thread and its forks
+  function automatic int urange(int low, int high);
+    return random_range(RANDOM_SEQUENCE, low, high);
+  endfunction
+
+  // Digest of the stimulus, printed at the end of each run
+  logic [63:0] digest_slice  [4];
+  logic [63:0] digest_fabric;
+  longint      digest_requests;
+  longint      digest_latencies;
+
+  function automatic void digest_reset();
+    for (int s = 0; s < 4; s++)
+      digest_slice[s] = 64'(s);
+    digest_fabric = 64'd4;
+    digest_requests = 0;
+    digest_latencies = 0;
+  endfunction
+
+  function automatic logic [63:0] digest_add(logic [63:0] digest, logic [63:0] value);
+    return mix64(digest ^ mix64(value));
+  endfunction
+
+  // ==========================================================================
   // Run control and errors
   // ==========================================================================
 
@@ -178,12 +245,6 @@ module ctp_tb;
   int     seed;
   longint watchdog_cycles;
   bit     finished;
-
-  function automatic int urange(int low, int high);
-    if (high <= low)
-      return low;
-    return low + int'($urandom % (high - low + 1));
-  endfunction
 
   function automatic void fail(string message);
     u_model.fail(message);
@@ -193,6 +254,11 @@ module ctp_tb;
     if (finished)
       return;
     finished = 1;
+    $display("STIMULUS %016h slices %016h %016h %016h %016h fabric %016h, %0d requests, %0d latencies",
+             digest_add(digest_add(digest_add(digest_add(digest_fabric, digest_slice[0]), digest_slice[1]),
+                                   digest_slice[2]), digest_slice[3]),
+             digest_slice[0], digest_slice[1], digest_slice[2], digest_slice[3], digest_fabric,
+             digest_requests, digest_latencies);
     $display("FIGURE cycles %0d", cycle);
     if (u_model.errors == 0) begin
       $display("BENCH PASS");
@@ -262,15 +328,15 @@ module ctp_tb;
     return id;
   endfunction
 
-  function automatic logic [46:0] line_address(logic [33:0] line, logic [1:0] word);
-    return {line, word, 11'($urandom)};
+  function automatic logic [46:0] line_address(int s, logic [33:0] line, logic [1:0] word);
+    return {line, word, 11'(draw(RANDOM_REQUEST + s))};
   endfunction
 
   function automatic logic [7:0] push_lookup(int s, logic [33:0] line, logic [1:0] word);
     request_t request;
     request.invalidate = 1'b0;
     request.id = allocate_id(s);
-    request.addr = line_address(line, word);
+    request.addr = line_address(s, line, word);
     slice_queue[s].push_back(request);
     return request.id;
   endfunction
@@ -279,7 +345,7 @@ module ctp_tb;
     request_t request;
     request.invalidate = 1'b1;
     request.id = allocate_id(s);
-    request.addr = line_address(line, 2'($urandom));
+    request.addr = line_address(s, line, 2'(draw(RANDOM_REQUEST + s)));
     slice_queue[s].push_back(request);
   endfunction
 
@@ -295,8 +361,10 @@ module ctp_tb;
       if (slot_busy[s] && l2_req_valid[s] === 1'b1 && l2_req_ready[s] === 1'b1) begin
         slot_busy[s] = 0;
         id_queued[s][slot[s].id] = 0;
+        digest_slice[s] = digest_add(digest_slice[s], {cycle[7:0], slot[s]});
+        digest_requests++;
       end
-      if (!slot_busy[s] && slice_queue[s].size() > 0 && urange(0, 99) >= idle_percent[s]) begin
+      if (!slot_busy[s] && slice_queue[s].size() > 0 && random_range(RANDOM_PACE + s, 0, 99) >= idle_percent[s]) begin
         slot[s] = slice_queue[s].pop_front();
         slot_busy[s] = 1;
       end
@@ -387,11 +455,13 @@ module ctp_tb;
   int fabric_gap_percent;
   int fabric_ready_percent;
   int fabric_switch_percent;
+  longint fabric_beats;
 
   initial begin
     for (int i = 0; i < 32; i++)
       fabric_busy[i] = 0;
     fabric_current = -1;
+    fabric_beats = 0;
     fabric_latency_min = 8;
     fabric_latency_max = 40;
     fabric_long_percent = 0;
@@ -437,11 +507,12 @@ module ctp_tb;
 
     // Beat taken on this edge
     if (fab_rsp_valid === 1'b1 && fab_rsp_ready === 1'b1 && fabric_current >= 0) begin
+      fabric_beats++;
       fabric_beat[fabric_current]++;
       if (fabric_beat[fabric_current] == 4) begin
         fabric_busy[fabric_current] = 0;
         fabric_current = -1;
-      end else if (urange(0, 99) < fabric_switch_percent) begin
+      end else if (random_range(RANDOM_BEAT_ORDER, 0, 99) < fabric_switch_percent) begin
         fabric_current = -1;
       end
     end
@@ -451,12 +522,14 @@ module ctp_tb;
       int id;
       int latency;
       id = fab_req_id;
-      if (urange(0, 99) < fabric_long_percent)
-        latency = urange(fabric_long_min, fabric_long_max);
+      if (random_range(RANDOM_LATENCY, 0, 99) < fabric_long_percent)
+        latency = random_range(RANDOM_LATENCY, fabric_long_min, fabric_long_max);
       else
-        latency = urange(fabric_latency_min, fabric_latency_max);
+        latency = random_range(RANDOM_LATENCY, fabric_latency_min, fabric_latency_max);
       if (latency < 2)
         latency = 2;
+      digest_fabric = digest_add(digest_fabric, {cycle[7:0], 5'(id), fab_req_addr, 17'(latency)});
+      digest_latencies++;
       fabric_busy[id] = 1;
       fabric_line[id] = fab_req_addr;
       fabric_beat[id] = 0;
@@ -486,8 +559,8 @@ module ctp_tb;
         if (eligible > 0) begin
           if (earliest - cycle < 160) begin
             fabric_current = urgent;
-          end else if (urange(0, 99) >= fabric_gap_percent) begin
-            pick = urange(0, eligible - 1);
+          end else if (random_range(RANDOM_BEAT_ORDER, 0, 99) >= fabric_gap_percent) begin
+            pick = random_range(RANDOM_BEAT_ORDER, 0, eligible - 1);
             count = 0;
             for (int i = 0; i < 32; i++)
               if (fabric_busy[i] && !fabric_held[i] && fabric_due[i] <= cycle) begin
@@ -513,7 +586,7 @@ module ctp_tb;
     end
     // Requests are refused until a reset has acted, because a netlist that
     // starts from a random state can raise fab_req_valid before its reset.
-    fab_req_ready <= u_model.armed && urange(0, 99) < fabric_ready_percent;
+    fab_req_ready <= u_model.armed && random_range(RANDOM_READY, 0, 99) < fabric_ready_percent;
   end
 
   function automatic void fabric_fast();
@@ -836,10 +909,11 @@ module ctp_tb;
   always @(posedge clk)
     if (traffic_on) begin
       for (int s = 0; s < 4; s++)
-        if (traffic_slices[s] && slice_queue[s].size() < 2 && urange(0, 99) < traffic_percent)
-          void'(push_lookup(s, pool[urange(0, pool.size() - 1)], 2'(urange(0, 3))));
-      if (urange(0, 999) < invalidate_per_mille)
-        invalidate_everywhere(pool[urange(0, pool.size() - 1)]);
+        if (traffic_slices[s] && slice_queue[s].size() < 2 && random_range(RANDOM_TRAFFIC + s, 0, 99) < traffic_percent)
+          void'(push_lookup(s, pool[random_range(RANDOM_TRAFFIC + s, 0, pool.size() - 1)],
+                            2'(random_range(RANDOM_TRAFFIC + s, 0, 3))));
+      if (random_range(RANDOM_INVALIDATE, 0, 999) < invalidate_per_mille)
+        invalidate_everywhere(pool[random_range(RANDOM_INVALIDATE, 0, pool.size() - 1)]);
     end
 
   function automatic bit fabric_idle();
@@ -884,7 +958,8 @@ module ctp_tb;
   // workload
   // ==========================================================================
 
-  localparam int STREAM_LEAD = 6;
+  localparam int STREAM_LEAD  = 16;
+  localparam int STREAM_SHORT = 14;
 
   int stream_line [4];
   int stream_step [4];
@@ -896,15 +971,16 @@ module ctp_tb;
     return {4'(s + 1), 30'(index)};
   endfunction
 
-  // Each line gets one early lookup that misses, STREAM_LEAD lines ahead,
-  // then fifteen lookups that hit: one new line for every 16 lookups.
+  // Lines take 14 and 15 lookups in turn: one early lookup that misses,
+  // STREAM_LEAD lines ahead, and the rest hits. That asks for more lines
+  // than the fabric port moves, so the port sets the rate.
   function automatic void stream_push(int s);
     if (stream_step[s] == 0)
       void'(push_lookup(s, stream_address(s, stream_line[s] + STREAM_LEAD), 2'd0));
     else
       void'(push_lookup(s, stream_address(s, stream_line[s]), 2'(stream_step[s])));
     stream_step[s]++;
-    if (stream_step[s] == 16) begin
+    if (stream_step[s] == STREAM_SHORT + stream_line[s] % 2) begin
       stream_step[s] = 0;
       stream_line[s]++;
     end
@@ -923,6 +999,10 @@ module ctp_tb;
     longint window;
     longint answers;
     longint lines;
+    longint start_beats;
+    longint beats;
+    longint in_flight;
+    longint short_cycles;
     logic [31:0] value;
 
     watchdog_cycles = 20000;
@@ -940,22 +1020,39 @@ module ctp_tb;
         void'(push_lookup(s, stream_address(s, k), 2'd0));
     end
     stream_on = 1;
-    repeat (400) @(posedge clk);
+    repeat (1500) @(posedge clk);
 
+    $display("FIGURE window_start_ns %0.1f", $realtime);
     start_cycle = cycle;
     start_answers = u_model.responses;
     start_lines = u_model.lines_delivered;
-    repeat (4000) @(posedge clk);
+    start_beats = fabric_beats;
+    in_flight = 0;
+    short_cycles = 0;
+    repeat (4000) begin
+      @(posedge clk);
+      in_flight += u_model.fetches_total - u_model.lines_delivered;
+      if (l2_req_valid !== 4'hF)
+        short_cycles++;
+    end
+    $display("FIGURE window_end_ns %0.1f", $realtime);
     window = cycle - start_cycle;
     answers = u_model.responses - start_answers;
     lines = u_model.lines_delivered - start_lines;
+    beats = fabric_beats - start_beats;
     stream_on = 0;
 
     $display("FIGURE lookups_per_kcycle %0d", answers * 1000 / window);
     $display("FIGURE installs_per_kcycle %0d", lines * 1000 / window);
-    $display("window %0d cycles, %0d lookups answered, %0d lines installed", window, answers, lines);
+    $display("FIGURE fabric_busy_percent %0d", beats * 100 / window);
+    $display("window %0d cycles, %0d lookups answered, %0d lines filled, %0d beats, %0.1f fetches in flight on average",
+             window, answers, lines, beats, real'(in_flight) / real'(window));
+    if (short_cycles != 0)
+      fail($sformatf("workload: some slice offered no request in %0d cycles of the window", short_cycles));
     if (answers * 1000 / window < 3500)
       fail($sformatf("workload answered %0d lookups per 1,000 cycles, below 3,500", answers * 1000 / window));
+    if (lines * 1000 / window < 248)
+      fail($sformatf("workload filled %0d lines per 1,000 cycles, below 248", lines * 1000 / window));
 
     drain(2000);
     foreach (u_model.fetches_of_line[line])
@@ -1612,21 +1709,22 @@ module ctp_tb;
   always @(posedge clk)
     if (flood_on)
       for (int s = 0; s < 4; s++)
-        if (slice_queue[s].size() < 2 && urange(0, 99) < flood_percent) begin
-          if (flood_cold_on && urange(0, 7) == 0) begin
+        if (slice_queue[s].size() < 2 && random_range(RANDOM_TRAFFIC + s, 0, 99) < flood_percent) begin
+          if (flood_cold_on && random_range(RANDOM_TRAFFIC + s, 0, 7) == 0) begin
             // Cold demand miss, one line per region so that it never ranks.
             // Regions that share a counter with a hot region are skipped,
             // since they would take its count and push it out of the top four.
             while (cold_shares_counter(500000 + 1000 * s + flood_cold[s]))
               flood_cold[s]++;
-            void'(push_lookup(s, region_line(500000 + 1000 * s + flood_cold[s], 0), 2'(urange(0, 3))));
+            void'(push_lookup(s, region_line(500000 + 1000 * s + flood_cold[s], 0), 2'(random_range(RANDOM_TRAFFIC + s, 0, 3))));
             flood_cold[s]++;
           end else begin
             int r;
-            r = urange(0, 7);
+            r = random_range(RANDOM_TRAFFIC + s, 0, 7);
             while (!flood_active(r, s))
               r = (r + 1) % 8;
-            void'(push_lookup(s, region_line(flood_region[r], urange(0, 1)), 2'(urange(0, 3))));
+            void'(push_lookup(s, region_line(flood_region[r], random_range(RANDOM_TRAFFIC + s, 0, 1)),
+                              2'(random_range(RANDOM_TRAFFIC + s, 0, 3))));
           end
         end
 
@@ -1657,13 +1755,13 @@ module ctp_tb;
         if (slice_queue[s].size() < 2) begin
           int pick;
           int k;
-          pick = urange(0, 299);
+          pick = random_range(RANDOM_TRAFFIC + s, 0, 299);
           k = 0;
           while (pick >= k + 1) begin
             pick -= k + 1;
             k++;
           end
-          void'(push_lookup(s, region_line(900000 + 64 * s + k, 0), 2'(urange(0, 3))));
+          void'(push_lookup(s, region_line(900000 + 64 * s + k, 0), 2'(random_range(RANDOM_TRAFFIC + s, 0, 3))));
         end
 
   task automatic run_prefetch_flood();
@@ -2122,11 +2220,13 @@ module ctp_tb;
   endtask
 
   // Every way of every set in one slice meets an invalidate of the incoming
-  // line in the request slot between its probe and its tag write. The fill
-  // timing is fixed, so the slot is found once per slice from a flood of hits
-  // to another set: the first hit answered later than 5 cycles was displaced
-  // by the probe, and a request accepted in its place is issued right after
-  // the probe. The same flood then carries the invalidate at that position.
+  // line next to the tag write of its install. The fill timing is fixed, so
+  // the slot is found once per slice from a flood of hits to another set: the
+  // first hit answered later than 5 cycles was displaced by the tag write, and
+  // a request accepted in its place is issued right after it. The same flood
+  // then carries the invalidate in that slot, which reaches the compare in
+  // the cycle after the data write, or in the slot before, which closes the
+  // entry while the tag write is in flight.
   localparam int PROBE_FLOOD = 160;
   localparam int PROBE_WINDOW = 4;
 
@@ -2168,6 +2268,7 @@ module ctp_tb;
     longint since;
     int slot;
     int offset;
+    int swap;
 
     // Find the slot
     present = sweep_line(s, 62, 7);
@@ -2178,7 +2279,7 @@ module ctp_tb;
       if (u_model.response_latency(s, ids[k]) > 5)
         slot = k;
     if (slot < PROBE_WINDOW) begin
-      fail($sformatf("slice %0d: no hit displaced by the probe of a fill", s));
+      fail($sformatf("slice %0d: no hit displaced by the tag write of a fill", s));
       return;
     end
     offset = int'(u_model.last_accept[s][ids[slot]] - accepted);
@@ -2195,9 +2296,10 @@ module ctp_tb;
             void'(push_lookup(s, sweep_line(s, set, tag), 2'(tag)));
         present = set < 32 ? sweep_line(s, set + 32, 7) : probe_line(s, set - 32, 3);
         line = probe_line(s, set, n);
-        probe_flood(s, present, line, slot - PROBE_WINDOW, slot + PROBE_WINDOW, slot, accepted, ids);
+        swap = slot - (n % 2);
+        probe_flood(s, present, line, slot - PROBE_WINDOW, slot + PROBE_WINDOW, swap, accepted, ids);
         probe_trials++;
-        if (u_model.inv_cycle[{2'(s), line}] - accepted != longint'(offset))
+        if (u_model.inv_cycle[{2'(s), line}] - accepted != longint'(offset - (slot - swap)))
           probe_missed++;
         drain_slice(s, 800);
         since = u_model.cycle;
@@ -2217,10 +2319,94 @@ module ctp_tb;
       probe_slot_sweep(s);
     drain(800);
     apb_read(REG_EVT_INSTALLS, installs);
-    $display("probe slot: %0d invalidates, %0d off the slot, %0d of %0d installs dropped",
+    $display("install slot: %0d invalidates, %0d off the slot, %0d of %0d installs dropped",
              probe_trials, probe_missed, 2 * probe_trials + 4 - int'(installs), probe_trials);
     if (probe_missed != 0)
-      fail($sformatf("%0d invalidates accepted away from the probe slot found for their slice", probe_missed));
+      fail($sformatf("%0d invalidates accepted away from the slot found for their slice", probe_missed));
+    fabric_fast();
+  endtask
+
+  // Every install of this sweep is cancelled by an invalidate of its line in
+  // the slot before its tag write, so that its victim, a valid way, loses
+  // its line and takes no new one. The lookup that follows must miss, and
+  // its own install refills that way, so the next victim of a tree
+  // pseudo-LRU is another way and four installs in turn cancel on each way.
+  // A way left valid under the cancelled tag returns the old line's word.
+  int cancel_trials;
+  int cancel_missed;
+  longint cancel_fetches;
+
+  function automatic logic [33:0] cancel_line(int s, int set, int tag);
+    return {4'hB, 2'(s), 22'(2000 + tag), 6'(set)};
+  endfunction
+
+  task automatic cancel_sweep(int s);
+    logic [33:0] present;
+    logic [33:0] line;
+    logic [7:0] ids [PROBE_FLOOD];
+    logic [7:0] id;
+    longint accepted;
+    int slot;
+    int offset;
+
+    // Find the slot
+    present = probe_line(s, 62, 3);
+    void'(push_lookup(s, present, 2'd0));
+    probe_flood(s, present, cancel_line(s, 63, 100), 0, PROBE_FLOOD - 1, -1, accepted, ids);
+    drain_slice(s, 800);
+    slot = -1;
+    for (int k = 0; k < PROBE_FLOOD && slot < 0; k++)
+      if (u_model.response_latency(s, ids[k]) > 5)
+        slot = k;
+    if (slot < PROBE_WINDOW) begin
+      fail($sformatf("slice %0d: no hit displaced by the tag write of a fill", s));
+      return;
+    end
+    offset = int'(u_model.last_accept[s][ids[slot]] - accepted);
+
+    // The set is made full first, and the hits go to a set not yet swept,
+    // else to the line swept last in a swept one.
+    for (int set = 0; set < 64; set++)
+      for (int n = 0; n < 4; n++) begin
+        present = set < 32 ? probe_line(s, set + 32, 3) : cancel_line(s, set - 32, 3);
+        if (n == 0) begin
+          for (int tag = 0; tag < 4; tag++)
+            void'(push_lookup(s, probe_line(s, set, tag), 2'(tag)));
+          void'(push_lookup(s, present, 2'd0));
+        end
+        line = cancel_line(s, set, n);
+        probe_flood(s, present, line, slot - PROBE_WINDOW, slot + PROBE_WINDOW, slot - 1, accepted, ids);
+        id = push_lookup(s, line, 2'(n));
+        cancel_trials++;
+        if (u_model.inv_cycle[{2'(s), line}] - accepted != longint'(offset - 1))
+          cancel_missed++;
+        drain_slice(s, 800);
+        if (u_model.response_latency(s, id) == 5)
+          fail($sformatf("slice %0d set %0d: line of a cancelled install hit", s, set));
+      end
+  endtask
+
+  task automatic case_cancel_every_way();
+    logic [31:0] installs;
+    fabric_latency_min = 4;
+    fabric_latency_max = 4;
+    drain(800);
+    clear_event_counters();
+    cancel_trials = 0;
+    cancel_missed = 0;
+    cancel_fetches = u_model.fetches_total;
+    for (int s = 0; s < 4; s++)
+      cancel_sweep(s);
+    drain(800);
+    apb_read(REG_EVT_INSTALLS, installs);
+    cancel_fetches = u_model.fetches_total - cancel_fetches;
+    $display("cancel sweep: %0d invalidates, %0d off the slot, %0d of %0d installs cancelled",
+             cancel_trials, cancel_missed, cancel_fetches - longint'(installs), cancel_trials);
+    if (cancel_missed != 0)
+      fail($sformatf("%0d invalidates accepted away from the slot before the tag write", cancel_missed));
+    if (cancel_fetches - longint'(installs) != longint'(cancel_trials))
+      fail($sformatf("%0d of %0d installs cancelled, the sweep no longer meets every way",
+                     cancel_fetches - longint'(installs), cancel_trials));
     fabric_fast();
   endtask
 
@@ -2357,6 +2543,95 @@ module ctp_tb;
           fail($sformatf("slice %0d: line %0d of hot region %0d never prefetched", s, i, k));
   endtask
 
+  // A region made hot on one slice while the fabric holds lines 2 to 7, so
+  // that their prefetches stay in flight. Line 4 is invalidated and looked up
+  // at once, line 6 invalidated and looked up only after its prefetched fill
+  // has returned. Neither may be answered from the prefetch, and line 6 must
+  // miss, since its fill installs nothing.
+  int inflight_trials;
+  int inflight_met;
+
+  function automatic bit prefetch_in_flight(int s, logic [33:0] line);
+    longint at;
+    if (!u_model.inv_cycle.exists({2'(s), line}) || u_model.fetch_count(line) == 0)
+      return 0;
+    at = u_model.inv_cycle[{2'(s), line}];
+    for (int k = 0; k < u_model.fetch_count(line); k++) begin
+      int f;
+      f = u_model.fetches_of_line[line][k];
+      if (u_model.fetch_req[f] < at && (u_model.fetch_done[f] < 0 || u_model.fetch_done[f] > at))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic case_invalidate_prefetch(int s);
+    int region;
+    int waited;
+    logic [33:0] early;
+    logic [33:0] late;
+    logic [33:0] kept;
+    logic [7:0] id;
+    longint since;
+
+    region = 760000 + 4096 * s;
+    early = region_line(region, 4);
+    late = region_line(region, 6);
+    kept = region_line(region, 3);
+    for (int i = 2; i < 8; i++)
+      fabric_hold_line[region_line(region, i)] = 1;
+    for (int n = 0; n < 40; n++) begin
+      wait_queue_below(s, 8);
+      void'(push_lookup(s, region_line(region, n % 2), 2'(n)));
+    end
+    waited = 0;
+    while ((u_model.fetch_count(early) == 0 || u_model.fetch_count(late) == 0) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 1000)
+      fail($sformatf("slice %0d: hot region not prefetched within 1,000 cycles", s));
+    if (u_model.line_seen.exists(early) || u_model.line_seen.exists(late))
+      fail($sformatf("slice %0d: lines 4 and 6 of the hot region were looked up before their prefetch", s));
+
+    // Lookup meets the closed prefetch entry
+    invalidate_everywhere(early);
+    void'(push_lookup(s, early, 2'd1));
+    void'(push_lookup((s + 1) % 4, early, 2'd2));
+    invalidate_everywhere(late);
+    repeat (40) @(posedge clk);
+    if (u_model.fetch_count(early) != 1)
+      fail($sformatf("slice %0d: second fetch of line 4 sent while its prefetch is held", s));
+    inflight_trials += 2;
+    inflight_met += int'(prefetch_in_flight(s, early)) + int'(prefetch_in_flight(s, late));
+    if (!prefetch_in_flight(s, early) || !prefetch_in_flight(s, late))
+      fail($sformatf("slice %0d: invalidate accepted outside the prefetch's flight", s));
+    for (int i = 2; i < 8; i++)
+      fabric_release(region_line(region, i));
+    drain(1000);
+    wait_fabric_quiet(1000);
+    if (u_model.fetch_count(early) < 2)
+      fail($sformatf("slice %0d: line 4 fetched %0d times, but not again after the invalidate",
+                     s, u_model.fetch_count(early)));
+
+    // Lookup after the prefetched fill has returned
+    since = u_model.cycle;
+    id = push_lookup(s, late, 2'd3);
+    wait_answer(s, id, since, 600);
+    if (u_model.response_latency(s, id) <= 5 || u_model.fetch_count(late) != 2)
+      fail($sformatf("slice %0d: line 6 answered after %0d cycles with %0d fetches, its invalidated prefetch installed",
+                     s, u_model.response_latency(s, id), u_model.fetch_count(late)));
+
+    // Lines not invalidated were installed by their prefetch
+    since = u_model.cycle;
+    id = push_lookup(s, kept, 2'd0);
+    wait_answer(s, id, since, 600);
+    if (u_model.response_latency(s, id) != 5)
+      fail($sformatf("slice %0d: prefetched line 3 answered after %0d cycles, not installed", s,
+                     u_model.response_latency(s, id)));
+    drain(600);
+  endtask
+
   // From a core reset, so that the ranker and the counters start empty and
   // prefetch is enabled again
   task automatic case_prefetch_once_all();
@@ -2367,17 +2642,170 @@ module ctp_tb;
     wait_discard_window();
     for (int s = 0; s < 4; s++)
       case_prefetch_once(s);
+    inflight_trials = 0;
+    inflight_met = 0;
+    for (int s = 0; s < 4; s++)
+      case_invalidate_prefetch(s);
+    $display("invalidate against a prefetch: %0d of %0d invalidates met the line's prefetch in flight",
+             inflight_met, inflight_trials);
+    if (inflight_met == 0)
+      fail("no invalidate met a prefetch in flight");
     apb_write(REG_CONTROL, 32'h0);
   endtask
 
+  // A prefetch fill and a demand fill of one empty set, sent back to back on
+  // the fill bus. The prefetch is probed before its tag write, so the demand
+  // fill is ready to write its tag while that one is still in the pipeline.
+  // Each install must take an invalid way, so both lines stay present.
+  localparam int PAIR_DELAY [6] = '{1, 2, 3, 4, 1, 2};
+
+  task automatic fill_pair_slice(int s);
+    int region;
+    int waited;
+    logic [33:0] prefetched [6];
+    logic [33:0] demanded [6];
+    logic [7:0] ids [6];
+    logic [7:0] id;
+    longint since;
+
+    region = 820000 + 4096 * s;
+    for (int i = 0; i < 6; i++) begin
+      prefetched[i] = region_line(region, 2 + i);
+      demanded[i] = region_line(region + ((i + 1) << 24), 2 + i);
+      fabric_hold_line[prefetched[i]] = 1;
+      fabric_hold_line[demanded[i]] = 1;
+    end
+    for (int n = 0; n < 24; n++) begin
+      wait_queue_below(s, 8);
+      void'(push_lookup(s, region_line(region, n % 2), 2'(n)));
+    end
+    waited = 0;
+    while (u_model.fetch_count(prefetched[0]) == 0 || u_model.fetch_count(prefetched[5]) == 0) begin
+      if (waited++ >= 1000) begin
+        fail($sformatf("slice %0d: hot region not prefetched within 1,000 cycles", s));
+        break;
+      end
+      @(posedge clk);
+    end
+    for (int i = 0; i < 6; i++)
+      ids[i] = push_lookup(s, demanded[i], 2'(i));
+    repeat (60) @(posedge clk);
+
+    // Prefetch released first, the demand miss of its set right behind it
+    for (int i = 0; i < 6; i++) begin
+      since = u_model.cycle;
+      fabric_release(prefetched[i]);
+      repeat (PAIR_DELAY[i]) @(posedge clk);
+      fabric_release(demanded[i]);
+      wait_answer(s, ids[i], since, 600);
+      repeat (16) @(posedge clk);
+    end
+    wait_fabric_quiet(1000);
+
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < 2; k++) begin
+        since = u_model.cycle;
+        id = push_lookup(s, k == 0 ? prefetched[i] : demanded[i], 2'd0);
+        wait_answer(s, id, since, 600);
+        if (u_model.response_latency(s, id) != 5)
+          fail($sformatf("slice %0d set %0d: %s line answered after %0d cycles, lost to the other install of the set",
+                         s, 2 + i, k == 0 ? "prefetched" : "demand", u_model.response_latency(s, id)));
+      end
+  endtask
+
+  task automatic case_fill_pair_all();
+    core_reset_pulse();
+    wait_ports_open(40, "after the core reset of the fill pair case");
+    apb_write(REG_AGE_INTERVAL, 32'h0);
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    apb_write(REG_CONTROL, 32'h1);
+    wait_discard_window();
+    for (int s = 0; s < 4; s++)
+      fill_pair_slice(s);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+  endtask
+
+  // Fifteen regions of twelve samples each are ranked above one of ten, and
+  // the threshold is 11. The hot regions' counters share two rows of the
+  // counter table. Once the sweep has halved those rows, each hot region is
+  // sampled again and placed at its new count, below the cold region, which
+  // so passes every place of the list on its way up. Its count stays below
+  // the threshold, so none of its lines may be prefetched.
+  localparam int RANKED_HOT = 15;
+  localparam int RANKED_COLD = 896;
+
+  // Counter index k ^ 800 ^ s puts the hot regions in rows 100 and 101 and
+  // the cold one in row 20.
+  function automatic int ranked_region(int s, int k);
+    return (s << 22) + (800 << 11) + k;
+  endfunction
+
+  // Four lookups in a row take exactly one sample
+  function automatic void ranked_sample(int s, int k);
+    for (int n = 0; n < 4; n++)
+      void'(push_lookup(s, region_line(ranked_region(s, k), 0), 2'(n)));
+  endfunction
+
+  task automatic ranked_build(int s);
+    for (int round = 0; round < 12; round++)
+      for (int k = 0; k < RANKED_HOT; k++) begin
+        wait_queue_below(s, 8);
+        ranked_sample(s, k);
+      end
+    for (int round = 0; round < 10; round++)
+      ranked_sample(s, RANKED_COLD);
+    drain_slice(s, 2000);
+  endtask
+
+  task automatic ranked_age(int s, longint stop_cycle);
+    while (u_model.cycle < stop_cycle) begin
+      for (int k = 0; k < RANKED_HOT; k++)
+        ranked_sample(s, k);
+      repeat (300) @(posedge clk);
+    end
+  endtask
+
+  task automatic case_cold_region();
+    longint stop_cycle;
+    core_reset_pulse();
+    wait_ports_open(40, "after the core reset of the ranking case");
+    apb_write(REG_AGE_INTERVAL, 32'h0);
+    apb_write(REG_HOT_THRESHOLD, 32'd11);
+    wait_discard_window();
+    fork
+      ranked_build(0);
+      ranked_build(1);
+      ranked_build(2);
+      ranked_build(3);
+    join
+    wait_fabric_quiet(3000);
+    apb_write(REG_AGE_INTERVAL, 32'd4);
+    stop_cycle = u_model.cycle + 4000;
+    fork
+      ranked_age(0, stop_cycle);
+      ranked_age(1, stop_cycle);
+      ranked_age(2, stop_cycle);
+      ranked_age(3, stop_cycle);
+    join
+    drain(1000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+    for (int s = 0; s < 4; s++)
+      for (int i = 1; i < 8; i++)
+        if (u_model.fetch_count(region_line(ranked_region(s, RANKED_COLD), i)) != 0)
+          fail($sformatf("slice %0d: line %0d of a region of ten samples was prefetched at threshold 11", s, i));
+  endtask
+
   task automatic run_dr_cases();
-    watchdog_cycles = 300000;
+    watchdog_cycles = 400000;
     fabric_fast();
     power_on();
     apb_write(REG_CONTROL, 32'h0);
     wait_discard_window();
     case_set_sweep();
     case_probe_slot();
+    case_cancel_every_way();
     for (int s = 0; s < 4; s++) begin
       case_hit_latency(s);
       case_two_lookups_absent(s);
@@ -2396,6 +2824,562 @@ module ctp_tb;
     drain(1000);
     check_counters_after_drain(u_model.lookups_accepted - counted_from, "dr_cases");
     case_prefetch_once_all();
+    case_fill_pair_all();
+    case_cold_region();
+  endtask
+
+  // ==========================================================================
+  // Reset edges
+  // ==========================================================================
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB  = 1;
+  localparam int RESET_TAP  = 2;
+  localparam int RESET_ALL  = 3;
+
+  int reset_case_number;
+
+  initial reset_case_number = 0;
+
+  function automatic string reset_name(int which);
+    case (which)
+      RESET_CORE: return "rst_n";
+      RESET_APB:  return "apb_presetn";
+      RESET_TAP:  return "jtag_trst_n";
+      default:    return "all three resets";
+    endcase
+  endfunction
+
+  function automatic real reset_length(int which);
+    return (which == RESET_CORE || which == RESET_ALL) ? core_reset_ns() : RESET_MIN_NS;
+  endfunction
+
+  function automatic logic [33:0] reset_case_line(int index);
+    return {4'h6, 6'(reset_case_number), 24'(index)};
+  endfunction
+
+  function automatic real clk_edge_after(real time_ns);
+    int k;
+    k = int'($floor((time_ns - period_ns / 2.0) / period_ns)) + 1;
+    return period_ns / 2.0 + k * period_ns;
+  endfunction
+
+  // Every reset that clears the TAP ends with TMS high
+  task automatic reset_pulse_of(int which);
+    if (which != RESET_APB)
+      jtag_tms = 1'b1;
+    if (which == RESET_CORE || which == RESET_ALL) begin
+      rst_n = 1'b0;
+      core_reset_fall_ns = $realtime;
+    end
+    if (which == RESET_APB || which == RESET_ALL)
+      apb_presetn = 1'b0;
+    if (which == RESET_TAP || which == RESET_ALL)
+      jtag_trst_n = 1'b0;
+    #(reset_length(which));
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    jtag_trst_n = 1'b1;
+  endtask
+
+  // Quiet block: no traffic, fabric idle, prefetch off
+  task automatic quiet_block();
+    traffic_on = 0;
+    drain(3000);
+    for (int s = 0; s < 4; s++)
+      idle_percent[s] = 0;
+    fabric_fast();
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+    wait_discard_window();
+  endtask
+
+  // ==========================================================================
+  // First access after a reset
+  // ==========================================================================
+
+  // The release falls 2 ns after a falling edge of TCK. From it, each slice
+  // offers a lookup, the APB master a read, the TAP a DR scan with TMS low
+  // on the first rising edge, and the fabric the beats of a held line.
+  task automatic first_access_after(int which);
+    logic [33:0] present    [4];
+    logic [7:0]  present_id [4];
+    logic [33:0] held;
+    logic [33:0] waiting;
+    logic [63:0] scan;
+    logic [63:0] pattern;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit          slverr;
+    bit          completed;
+    bit          clears_core;
+    bit          clears_tap;
+    int          held_entry;
+    int          waited;
+    longint      latency;
+    longint      release_cycle;
+    real         length;
+    real         release_ns;
+    string       name;
+
+    reset_case_number++;
+    name = reset_name(which);
+    clears_core = which == RESET_CORE || which == RESET_ALL;
+    clears_tap = which != RESET_APB;
+    watchdog_cycles = cycle + 15000;
+    pattern = 64'h0000_0000_A5C3_0F69;
+    held_entry = -1;
+    release_cycle = 0;
+
+    // Known state in every domain
+    quiet_block();
+    fabric_latency_min = 20;
+    fabric_latency_max = 30;
+    apb_write(REG_HOT_THRESHOLD, 32'h5C);
+    tap_reset();
+    tap_instruction(IR_BYPASS);
+    for (int s = 0; s < 4; s++) begin
+      present[s] = reset_case_line(s);
+      present_id[s] = push_lookup(s, present[s], 2'(s));
+    end
+    drain(1000);
+
+    // One fetch held at the fabric, one request waiting for fab_req_ready
+    held = reset_case_line(4);
+    waiting = reset_case_line(5);
+    fabric_hold_line[held] = 1;
+    void'(push_lookup(1, held, 2'd1));
+    waited = 0;
+    while (u_model.fetch_count(held) == 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    fabric_ready_percent = 0;
+    repeat (3) @(posedge clk);
+    void'(push_lookup(2, waiting, 2'd2));
+    waited = 0;
+    while (fab_req_valid !== 1'b1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_model.fetch_count(held) != 1 || fab_req_valid !== 1'b1)
+      fail($sformatf("%s, first access: no held fetch or no waiting fabric request before the reset", name));
+    for (int i = 0; i < 32; i++)
+      if (fabric_busy[i] && fabric_line[i] == held)
+        held_entry = i;
+
+    // Reset at its minimum length; lookups wait on the port through a core
+    // reset. The release is kept off the clk edges, since the checks count
+    // cycles from it.
+    length = reset_length(which);
+    @(negedge jtag_tck);
+    release_ns = $realtime + 40.0 * $ceil(length / 40.0) + 2.0 + 0.8 * period_ns * urange(0, 99) / 100.0;
+    if (clk_edge_after(release_ns - 0.2) < release_ns + 0.2)
+      release_ns = release_ns + 0.4;
+    #(release_ns - length - $realtime);
+    fork
+      reset_pulse_of(which);
+      begin
+        #3.0;
+        if (clears_core)
+          for (int s = 0; s < 4; s++)
+            present_id[s] = push_lookup(s, present[s], 2'(s));
+      end
+    join
+    release_cycle = u_model.cycle;
+
+    fork
+      begin
+        if (!clears_core)
+          for (int s = 0; s < 4; s++)
+            present_id[s] = push_lookup(s, present[s], 2'(s));
+      end
+
+      begin
+        apb_access(0, REG_HOT_THRESHOLD, 32'h0, 1, value, slverr, completed);
+        expected = clears_core ? 32'h10 : 32'h5C;
+        if (!completed || slverr || value !== expected)
+          fail($sformatf("%s, first access: APB read of HOT_THRESHOLD gave %h (completed %0d), expected %h",
+                         name, value, completed, expected));
+      end
+
+      begin
+        if (clears_tap) begin
+          jtag_tms = 1'b0;
+          @(posedge jtag_tck);
+        end
+        tap_dr(32, pattern, scan);
+        expected = clears_tap ? IDCODE_VALUE : {pattern[30:0], 1'b0};
+        if (scan[31:0] !== expected)
+          fail($sformatf("%s, first access: TAP DR scan gave %h, expected %s %h",
+                         name, scan[31:0], clears_tap ? "IDCODE" : "BYPASS", expected));
+      end
+
+      begin
+        fabric_release(held);
+        fabric_ready_percent = 100;
+        repeat (20) @(posedge clk);
+        if (held_entry >= 0 && fabric_busy[held_entry] && fabric_line[held_entry] == held)
+          fail($sformatf("%s, first access: beats offered from the release not all taken within 20 cycles", name));
+        if (!clears_core && u_model.fetches_between(waiting, release_cycle, release_cycle + 3) != 1)
+          fail($sformatf("%s, first access: waiting fabric request not taken when fab_req_ready rose", name));
+      end
+    join
+
+    // A core reset empties the tag caches; another reset keeps them. Slice 1
+    // takes the held line's fill in those cycles, so its latency is not fixed.
+    drain(3000);
+    for (int s = 0; s < 4; s++) begin
+      latency = u_model.response_latency(s, present_id[s]);
+      if (clears_core) begin
+        if (u_model.last_accept[s][present_id[s]] - u_model.rst_rise_cycle > 16)
+          fail($sformatf("%s, first access: slice %0d lookup accepted %0d cycles after the release",
+                         name, s, u_model.last_accept[s][present_id[s]] - u_model.rst_rise_cycle));
+        if (u_model.last_answer[s][present_id[s]] - u_model.rst_rise_cycle <= 640)
+          fail($sformatf("%s, first access: slice %0d answered inside the discard window, so a line was kept",
+                         name, s));
+      end else begin
+        if (u_model.last_accept[s][present_id[s]] - release_cycle > 2)
+          fail($sformatf("%s, first access: slice %0d lookup accepted %0d cycles after the release",
+                         name, s, u_model.last_accept[s][present_id[s]] - release_cycle));
+        if (s != 1 && latency != 5)
+          fail($sformatf("%s, first access: slice %0d line present before the reset answered after %0d cycles",
+                         name, s, latency));
+      end
+    end
+    $display("%s, first access: lookups, APB read, TAP scan and fabric beats checked", name);
+    fabric_fast();
+  endtask
+
+  // ==========================================================================
+  // Resets across the APB handshake
+  // ==========================================================================
+
+  // A reset edge in each clk cycle from 2 before to 9 after the first clk
+  // edge that samples the request toggle. In that window the transfer is
+  // still open, so a core reset must let it complete afterwards and an APB
+  // reset must leave a write done at most once.
+  task automatic apb_handshake_cut(int which);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] age;
+    bit          slverr;
+    bit          completed;
+    bit          cut_completed;
+    real         edge0;
+    string       name;
+
+    name = reset_name(which);
+    watchdog_cycles = cycle + 40000;
+    quiet_block();
+    age = (which == RESET_CORE) ? 32'h40 : 32'h1357;
+
+    for (int write = 0; write < 2; write++)
+      for (int step = -2; step <= 9; step++) begin
+        apb_write(REG_AGE_INTERVAL, 32'h1357);
+        apb_read(REG_HOT_THRESHOLD, old_value);
+        new_value = {24'd0, 8'(urange(0, 255))};
+        if (new_value == old_value || new_value == 32'h10)
+          new_value = new_value ^ 32'h81;
+        rdata = '0;
+        cut_completed = 0;
+        fork
+          apb_access(write[0], REG_HOT_THRESHOLD, new_value, 0, rdata, slverr, cut_completed);
+          begin
+            @(negedge apb_pclk);
+            edge0 = clk_edge_after($realtime + 5.0);
+            #(edge0 + (step + 0.3) * period_ns - $realtime);
+            reset_pulse_of(which);
+          end
+        join
+
+        apb_access(0, REG_ID, 32'h0, 1, value, slverr, completed);
+        if (!completed || value !== ID_VALUE)
+          fail($sformatf("%s in step %0d of the APB handshake: first read after the reset gave %h (completed %0d)",
+                         name, step, value, completed));
+        apb_expect(REG_AGE_INTERVAL, age, $sformatf("%s in step %0d of the APB handshake", name, step));
+        apb_read(REG_HOT_THRESHOLD, value);
+        if (which == RESET_CORE) begin
+          if (!cut_completed)
+            fail($sformatf("rst_n in step %0d of the APB handshake: transfer never completed", step));
+          if (write && value !== new_value)
+            fail($sformatf("rst_n in step %0d of the APB handshake: write of %h not carried out after the reset, HOT_THRESHOLD %h",
+                           step, new_value, value));
+          if (!write && (rdata !== 32'h10 || value !== 32'h10))
+            fail($sformatf("rst_n in step %0d of the APB handshake: read returned %h, HOT_THRESHOLD %h, expected the reset value",
+                           step, rdata, value));
+        end else begin
+          if (write && !(value === old_value || value === new_value))
+            fail($sformatf("apb_presetn in step %0d of the APB handshake: HOT_THRESHOLD %h, expected %h or %h",
+                           step, value, old_value, new_value));
+          if (!write && value !== old_value)
+            fail($sformatf("apb_presetn in step %0d of the APB handshake: HOT_THRESHOLD %h changed by a read",
+                           step, value));
+        end
+      end
+    $display("%s swept over the clk half of the APB handshake, %0d cuts", name, 24);
+  endtask
+
+  // ==========================================================================
+  // Resets across the BIST start handshake
+  // ==========================================================================
+
+  logic [31:0] bist_status_before;
+
+  // One start cut by a reset. With tck_cycles 0 the cut lands step clk
+  // cycles after the first clk edge behind the TCK edge that leaves
+  // Update-DR; otherwise 2 ns before (side -1) or after (side 1) the TCK
+  // edge that many cycles later. A TAP cut is met by an open APB access.
+  task automatic bist_start_cut_at(int which, int step, int tck_cycles, int side, output bit started);
+    logic [63:0] value;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [31:0] meet_value;
+    bit          tdo;
+    bit          slverr;
+    bit          apb_done;
+    real         leave_ns;
+    real         cut_ns;
+    longint      start_cycle;
+    int          runs_before;
+    string       where;
+
+    started = 0;
+    apb_done = 0;
+    rdata = '0;
+    meet_value = {24'd0, 8'(urange(17, 250))};
+    runs_before = u_model.bist_runs;
+    tap_leave_reset();
+    tap_instruction(IR_BIST_START);
+    tck_step(1, 0, tdo);
+    tck_step(0, 0, tdo);
+    tck_step(0, 0, tdo);
+    tck_step(1, 1, tdo);
+    tck_step(1, 0, tdo);
+
+    // Now in Update-DR; the next rising edge of TCK leaves it
+    leave_ns = $realtime + 40.0;
+    if (tck_cycles == 0)
+      cut_ns = clk_edge_after(leave_ns) + (step + 0.3) * period_ns;
+    else
+      cut_ns = leave_ns + 40.0 * tck_cycles + 2.0 * side;
+    where = (tck_cycles == 0) ? $sformatf("clk step %0d", step)
+                              : $sformatf("%0s TCK edge %0d", side < 0 ? "before" : "after", tck_cycles);
+    u_model.note_bist_start();
+    start_cycle = cycle;
+    fork
+      tck_step(0, 0, tdo);
+      begin
+        #(cut_ns - $realtime);
+        reset_pulse_of(which);
+      end
+      begin
+        if (which == RESET_TAP) begin
+          #10.0;
+          if (step % 2 == 0)
+            apb_access(1, REG_HOT_THRESHOLD, meet_value, 0, rdata, slverr, apb_done);
+          else
+            apb_access(0, REG_BIST_STATUS, 32'h0, 0, rdata, slverr, apb_done);
+        end
+      end
+    join
+
+    // First scans after the reset: IDCODE selected
+    tap_leave_reset();
+    tap_dr(8, 64'h0, value);
+    if (value[7:0] !== IDCODE_VALUE[7:0])
+      fail($sformatf("%s at %s of the BIST start: TAP scan gave %h, not the IDCODE", reset_name(which), where, value[7:0]));
+
+    apb_read(REG_BIST_STATUS, status);
+    if (which == RESET_CORE) begin
+      if (status !== 32'h0)
+        fail($sformatf("rst_n at %s of the BIST start: BIST_STATUS %h, expected no run and no result", where, status));
+      repeat (300) @(posedge clk);
+      apb_expect(REG_BIST_STATUS, 32'h0, $sformatf("rst_n at %s of the BIST start, 300 cycles later", where));
+      return;
+    end
+
+    // TAP reset: the start taken once or not at all, and any APB access met
+    started = status[1];
+    if (!started && status !== bist_status_before)
+      fail($sformatf("jtag_trst_n at %s of the BIST start: BIST_STATUS %h without a run, was %h",
+                     where, status, bist_status_before));
+    if (started && status !== 32'h2)
+      fail($sformatf("jtag_trst_n at %s of the BIST start: BIST_STATUS %h while the run goes on", where, status));
+    if (cut_ns < leave_ns && started)
+      fail($sformatf("jtag_trst_n at %s, before the TAP left Update-DR, started a run", where));
+    if (cut_ns >= leave_ns + 4.0 * period_ns && !started)
+      fail($sformatf("jtag_trst_n at %s, 4 clk cycles or more after the start, lost the run", where));
+    if (!apb_done)
+      fail($sformatf("APB access open across the BIST start (%s) did not complete", where));
+    else if (step % 2 == 0)
+      apb_expect(REG_HOT_THRESHOLD, meet_value, $sformatf("APB write open across the BIST start (%s)", where));
+    else if (!(rdata === bist_status_before || rdata === 32'h2))
+      fail($sformatf("APB read of BIST_STATUS open across the BIST start (%s) gave %h", where, rdata));
+    if (!started)
+      return;
+
+    // Register access while the run goes on; hold keeps the ports closed after it
+    apb_write(REG_HOT_THRESHOLD, meet_value ^ 32'h3C);
+    apb_expect(REG_HOT_THRESHOLD, meet_value ^ 32'h3C, $sformatf("write while BIST runs (%s)", where));
+    apb_expect(REG_BIST_FAIL_LO, 32'h0, $sformatf("BIST_FAIL_LO while BIST runs (%s)", where));
+    apb_write(REG_CONTROL, 32'h2);
+    wait_bist_done(start_cycle, $sformatf("BIST cut by jtag_trst_n at %s", where), status);
+    if (status !== 32'h1)
+      fail($sformatf("jtag_trst_n at %s of the BIST start: BIST_STATUS %h after the run", where, status));
+    repeat (100) begin
+      @(posedge clk);
+      if (l2_req_ready !== 4'h0)
+        fail($sformatf("l2_req_ready %b after BIST while CONTROL.hold is set (%s)", l2_req_ready, where));
+    end
+    apb_write(REG_CONTROL, 32'h0);
+    wait_ports_open(100, $sformatf("CONTROL.hold cleared after BIST (%s)", where));
+    repeat (300) @(posedge clk);
+    apb_expect(REG_BIST_STATUS, 32'h1, $sformatf("jtag_trst_n at %s of the BIST start, 300 cycles after the run", where));
+    if (u_model.bist_runs != runs_before + 1)
+      fail($sformatf("jtag_trst_n at %s of the BIST start: %0d runs seen at the ports, expected 1",
+                     where, u_model.bist_runs - runs_before));
+    bist_status_before = 32'h1;
+  endtask
+
+  // Sweep: each clk cycle while the clk half takes the start, then both
+  // sides of each TCK edge until the TCK half holds the acknowledge and one
+  // cycle more. A core reset also meets a run in March C-.
+  task automatic bist_start_cut(int which);
+    logic [31:0] status;
+    longint start_cycle;
+    bit started;
+    string runs;
+
+    watchdog_cycles = cycle + 150000;
+    quiet_block();
+    apb_read(REG_BIST_STATUS, bist_status_before);
+    runs = "";
+    for (int step = -3; step <= 10; step++) begin
+      bist_start_cut_at(which, step, 0, 0, started);
+      runs = {runs, started ? "1" : "0"};
+    end
+    runs = {runs, " "};
+    for (int tck_cycles = 1; tck_cycles <= 3; tck_cycles++)
+      for (int side = -1; side <= 1; side += 2) begin
+        bist_start_cut_at(which, 0, tck_cycles, side, started);
+        runs = {runs, started ? "1" : "0"};
+      end
+    $display("%s across the BIST start handshake, runs taken: %s", reset_name(which), runs);
+    if (which != RESET_CORE)
+      return;
+
+    tap_leave_reset();
+    tap_bist_start();
+    u_model.note_bist_start();
+    repeat (1200) @(posedge clk);
+    apb_read(REG_BIST_STATUS, status);
+    if (status !== 32'h2)
+      fail($sformatf("BIST_STATUS %h 1,200 cycles after a start, expected running", status));
+    #(period_ns * 0.3);
+    reset_pulse_of(RESET_CORE);
+    apb_expect(REG_BIST_STATUS, 32'h0, "rst_n during March C-");
+    repeat (300) @(posedge clk);
+    apb_expect(REG_BIST_STATUS, 32'h0, "rst_n during March C-, 300 cycles later");
+
+    // A start after all of these resets runs once
+    tap_leave_reset();
+    tap_bist_start();
+    start_cycle = cycle;
+    u_model.note_bist_start();
+    wait_bist_done(start_cycle, "BIST after the cut starts", status);
+    if (status !== 32'h1)
+      fail($sformatf("BIST_STATUS %h after the run that follows the cut starts", status));
+    repeat (100) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Demand reserve
+  // ==========================================================================
+
+  // Every prefetched line is held at the fabric, so prefetches keep their
+  // entries. They must leave DEMAND_RESERVE entries free, and a demand miss
+  // must then pass the prefetches that wait.
+  localparam int RESERVE_CASE = 20;
+
+  task automatic case_demand_reserve();
+    int          region [4][4];
+    logic [33:0] demand    [4];
+    logic [7:0]  demand_id [4];
+    logic [31:0] value;
+    bit          watching;
+    int          most_held;
+    longint      since;
+
+    watchdog_cycles = cycle + 20000;
+    reset_case_number++;
+    quiet_block();
+    apb_write(REG_DEMAND_RESERVE, RESERVE_CASE);
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 4; r++) begin
+        region[s][r] = 800000 + 16 * reset_case_number + 4 * s + r;
+        for (int i = 1; i < 8; i++)
+          fabric_hold_line[region_line(region[s][r], i)] = 1;
+      end
+    apb_write(REG_CONTROL, 32'h1);
+
+    // Prefetches held at the fabric, counted on every edge
+    most_held = 0;
+    watching = 1;
+    fork
+      while (watching) begin
+        int held;
+        @(posedge clk);
+        held = 0;
+        for (int i = 0; i < 32; i++)
+          held += fabric_busy[i] && fabric_held[i];
+        if (held > most_held)
+          most_held = held;
+      end
+      begin
+        // Each region sampled once: four lookups of line 0 in a row
+        for (int r = 0; r < 4; r++)
+          for (int k = 0; k < 4; k++)
+            for (int s = 0; s < 4; s++)
+              void'(push_lookup(s, region_line(region[s][r], 0), 2'(k)));
+        drain(1000);
+        repeat (300) @(posedge clk);
+        apb_read(REG_WALKER_FREE, value);
+        $display("demand reserve: WALKER_FREE %0d with prefetches held, %0d held at most", value, most_held);
+        if (value < RESERVE_CASE)
+          fail($sformatf("WALKER_FREE %0d below DEMAND_RESERVE %0d with prefetches only", value, RESERVE_CASE));
+
+        // Demand misses with the prefetches waiting
+        since = u_model.cycle;
+        for (int s = 0; s < 4; s++) begin
+          demand[s] = reset_case_line(100 + s);
+          demand_id[s] = push_lookup(s, demand[s], 2'd0);
+        end
+        for (int s = 0; s < 4; s++)
+          wait_answer(s, demand_id[s], since, 300);
+        watching = 0;
+      end
+    join
+    if (most_held > 32 - RESERVE_CASE)
+      fail($sformatf("%0d prefetches in flight with DEMAND_RESERVE %0d", most_held, RESERVE_CASE));
+    if (most_held == 0)
+      fail("no prefetch in flight, so the demand reserve was not tried");
+
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 4; r++)
+        for (int i = 1; i < 8; i++)
+          fabric_release(region_line(region[s][r], i));
+    drain(2000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+    apb_expect(REG_WALKER_FREE, 32'd32, "demand reserve, all walker entries free after the prefetches");
+    apb_write(REG_DEMAND_RESERVE, 32'h8);
+    apb_write(REG_HOT_THRESHOLD, 32'h10);
+    apb_write(REG_AGE_INTERVAL, 32'h40);
   endtask
 
   // ==========================================================================
@@ -2408,17 +3392,38 @@ module ctp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    seed_random(seed);
+    digest_reset();
     $display("test %s, seed %0d", test_name, seed);
 
     case (test_name)
       "workload":       run_workload();
       "random":         run_random();
-      "reset_core":     run_reset_core();
-      "reset_apb":      run_reset_apb();
-      "reset_jtag":     run_reset_jtag();
-      "reset_all":      run_reset_all();
+      "reset_core": begin
+        run_reset_core();
+        first_access_after(RESET_CORE);
+        apb_handshake_cut(RESET_CORE);
+        bist_start_cut(RESET_CORE);
+      end
+      "reset_apb": begin
+        run_reset_apb();
+        first_access_after(RESET_APB);
+        apb_handshake_cut(RESET_APB);
+      end
+      "reset_jtag": begin
+        run_reset_jtag();
+        first_access_after(RESET_TAP);
+        bist_start_cut(RESET_TAP);
+      end
+      "reset_all": begin
+        run_reset_all();
+        first_access_after(RESET_ALL);
+      end
       "bist":           run_bist();
-      "apb":            run_apb();
+      "apb": begin
+        run_apb();
+        case_demand_reserve();
+      end
       "prefetch_flood": run_prefetch_flood();
       "dr_cases":       run_dr_cases();
       default:          fail($sformatf("unknown test %s", test_name));
