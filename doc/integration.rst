@@ -10,12 +10,12 @@ Compression-tag prefetcher: integration notes
 =======
 
 The block is one hard macro, ``ctp_top``, which holds four placed copies of
-the partition ``ctp_slice``. It sits beside the four L2 slices of one GPU
-memory partition, with the slices to the north and the fabric to the south.
-Its ports, registers and ordering rules are given in *Compression-tag
-prefetcher: ports and registers*, and its outline and pin plan in
-*Compression-tag prefetcher: floorplan*. Its sizes are given in the
-following table.
+the partition ``ctp_slice`` (``u_slice0`` to ``u_slice3``, west to east). It
+sits beside the four L2 slices of one GPU memory partition, with the slices
+to the north and the fabric to the south. Its ports, registers and ordering
+rules are given in *Compression-tag prefetcher: ports and registers*, and its
+outline and pin plan are derived in *Compression-tag prefetcher: floorplan*.
+Its sizes are given in the following table.
 
 =========================  ==============================================
 Item                       Value
@@ -25,120 +25,630 @@ Core of ``ctp_top``        825.120 x 133.920 um, 2.16 um margin
 Die of ``ctp_slice``       145.584 x 105.840 um, 4 copies in R0
 Signal layers              M2 to M7 in the top, M2 to M6 in a partition
 Supply layers              M8 and M9 mesh over the whole core
+Obstruction                M1 to M9 over the whole die in the abstract
+Macros                     38 of the kit's abstract SRAMs
 =========================  ==============================================
 
-2 Connection
-============
+The block is not signed off. The partition's sign-off run R16 gives SIGNOFF
+PASS, and the top's run R15 gives SIGNOFF OPEN on its DRC item alone
+(section 10). The pin places, timing views and reports quoted below are
+those of the build of commit 546a72f, whose layouts are those of runs R15
+and R16 in *Compression-tag prefetcher: run table*. A figure that the next
+runs can change (timing, clock insertion, power, IR drop) names the run it
+comes from.
 
-The connections that the integrating team must provide are given in the
-following table.
+2 Ports and pins
+================
 
-=====================  =============================================================
-Item                   Requirement
-=====================  =============================================================
-L2 slice ports         Slice ``s`` uses bit ``s`` of each valid and ready and the
-                       ``s``-th 64-bit or 8-bit field of the data and ID buses. The
-                       pins lie on M5 on the north edge, each straight above the
-                       same pin of the partition of that slice. Each has a buffer
-                       of its own in the rows along the north edge. The slice
-                       always accepts a response (there is no response ready).
-Fabric port            One request and one response channel, each valid and ready,
-                       on the south edge at the centre. The fabric must return the
-                       last beat of a line within 512 core cycles of the request.
-APB                    APB slave on the west edge, clocked by ``apb_pclk`` at up to
-                       100 MHz, asynchronous to ``clk``.
-JTAG                   IEEE 1149.1 port on the west edge. TMS must be high, or TCK
-                       stopped, while ``jtag_trst_n`` or ``rst_n`` ends.
-Clock                  ``clk`` at 850 MHz, entering at the centre of the south edge.
-                       The block's own trunk and trees are balanced against the
-                       partitions' trees inside it. The insertion from the ``clk``
-                       pin is in the top's Liberty views (at a sharp input edge,
-                       rising and falling, 418 and 433 ps slow, 314 and 328 ps
-                       typical, 255 and 267 ps fast).
-Resets                 ``rst_n``, ``apb_presetn`` and ``jtag_trst_n``, each
-                       asynchronous in assertion, with the minimum lengths of the
-                       port specification, section 2.
-Scan                   40 chains on the south edge, each partition's 8 under it and
-                       the top's 8 beside the fabric pins. Shift at up to 100 MHz
-                       with ``clk`` and ``apb_pclk`` driven from one tester clock.
-Power                  VDD and VSS bumps of 16 um on a 50 um pitch in two rows,
-                       alternating along each row and between the rows, on the
-                       M9 straps (section 4).
-=====================  =============================================================
+2.1 Pin plan
+------------
 
-3 Views
-=======
+The top has 843 pins: 556 on the north edge, 197 on the south edge, 88 on
+the west edge and the two supply nets on M9. The east edge has none. Each
+signal pin is a 0.024 x 0.5 um shape on a routing track, flush with the die
+edge. The pins are given by interface in the following table, as placed in
+the routed top of run R15 (``final.def``). Places are in um from the die
+origin at the south-west corner, and buses run in ascending bit order.
 
-The flow builds the views that integration needs, and ``make handoff``
-gathers them in ``build/handoff/ctp_slice`` and ``build/handoff/ctp_top``.
-Each level's LEF and Liberty views are written from its routed and filled
-database with extracted wires, each corner's Liberty view in a session of its
-own and from constraints that set no driver on any pin. Their state in this
-release is given in the following table.
+=================  ====================================================  =====  =====  ======================  ==========
+Interface          Ports, in order along the edge                        Edge   Layer  Span (um)               Pitch (um)
+=================  ====================================================  =====  =====  ======================  ==========
+L2 slice ``s``     ``l2_req_valid[s]``, ``l2_req_ready[s]``,             North  M5     x, section 2.2          0.768
+                   ``l2_req_data[64s+63:64s]``, ``l2_rsp_valid[s]``,
+                   ``l2_rsp_id[8s+7:8s]``, ``l2_rsp_data[64s+63:64s]``,
+                   west to east, 139 pins a slice
+Fabric request     ``fab_req_valid``, ``fab_req_ready``,                 South  M5     x = 392.460 to 407.820  0.384
+                   ``fab_req_addr``, ``fab_req_id``
+Core clock, reset  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,       South  M5     x = 408.204 to 409.356  0.384
+and scan control   between the two fabric groups
+Fabric response    ``fab_rsp_valid``, ``fab_rsp_ready``,                 South  M5     x = 409.740 to 437.004  0.384
+                   ``fab_rsp_data``, ``fab_rsp_id``, ``fab_rsp_last``
+Scan, partition    ``scan_in[8p+7:8p]``, then ``scan_out[8p+7:8p]``      South  M5     x, section 2.2          0.384
+``p``
+Scan, top          ``scan_in[32]``, ``scan_out[32]`` and so on to        South  M5     x = 441.372 to 447.132  0.384
+                   ``scan_out[39]``, in pairs
+JTAG               ``jtag_tck``, ``jtag_trst_n``, ``jtag_tms``,          West   M4     y = 4.620 to 5.388      0.192
+                   ``jtag_tdi``, ``jtag_tdo``, south to north
+APB                ``apb_pclk``, ``apb_presetn``, ``apb_psel``,          West   M4     y = 5.580 to 21.324     0.192
+                   ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+                   ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+                   ``apb_pslverr``, south to north
+Supplies           ``VDD``, ``VSS``                                      Top    M9     whole core, section 5   6.25
+=================  ====================================================  =====  =====  ======================  ==========
 
-====================  ==============================  ==================================
-View                  Made by                         State
-====================  ==============================  ==================================
-Netlist               synthesis and the flow          built for both levels from the
-                                                      filled database (``final.v``)
-Partition LEF         the partition's abstract stage  built from the routed partition
-Partition Liberty     the abstract stage, one         built for the slow, typical and
-                      session a corner                fast corners
-Top LEF               the top's abstract stage        ``build/flow/ctp_top/ctp_top.lef``,
-                                                      built from the routed top,
-                                                      829.44 x 138.24 um, supply pins
-                                                      on M9
-Top Liberty           the abstract stage, one         ``ctp_top_slow.lib``,
-                      session a corner                ``ctp_top_typical.lib`` and
-                                                      ``ctp_top_fast.lib``
-GDS                   the GDS merge                   built for both levels, the top's
-                                                      with the partition's GDS merged in
-SDC                   ``constraints/``, resolved by   one file a mode and level, each
-                      ``flow/write_sdc.tcl``          written out on the final layout
-                                                      with its port budgets resolved
-SPEF                  extraction in the abstract      one file a level, from the slow
-                      stage                           session (one set of RC rules
-                                                      serves every corner)
-Bump feed points      the top's power grid step       ``power_sources.toml`` and
-                                                      ``reports/bumps.rpt`` beside the
-                                                      top's views, equal to the copy
-                                                      in the top's sign-off
-                                                      configuration
-====================  ==============================  ==================================
+The clock and reset pins lie in the groups above. They are given alone in
+the following table.
 
-4 Supply and bumps
+=================  =====  =====  ================  ============================
+Pin                Edge   Layer  Place (um)        Domain
+=================  =====  =====  ================  ============================
+``clk``            South  M5     x = 408.204       Core, 850 MHz
+``rst_n``          South  M5     x = 408.588       Core reset
+``apb_pclk``       West   M4     y = 5.580         APB, up to 100 MHz
+``apb_presetn``    West   M4     y = 5.772         APB reset
+``jtag_tck``       West   M4     y = 4.620         TAP, 25 MHz
+``jtag_trst_n``    West   M4     y = 4.812         TAP reset
+=================  =====  =====  ================  ============================
+
+2.2 Pins by partition
+---------------------
+
+Each L2 pin stands straight above the same pin of its partition, and each
+partition scan pin straight below it, so that the wires inside the block are
+straight. For example ``l2_req_valid[0]`` lies at x = 132.924 um, 19.740 um
+east of the west edge of ``u_slice0``. The spans of each partition's pins
+are given in the following table.
+
+============  ==================  ======================  ======================
+Partition     West edge x (um)    L2 pins, north (um)     Scan pins, south (um)
+============  ==================  ======================  ======================
+``u_slice0``  113.184             132.924 to 238.908      158.124 to 163.884
+``u_slice1``  263.088             282.828 to 388.812      308.028 to 313.788
+``u_slice2``  420.336             440.076 to 546.060      465.276 to 471.036
+``u_slice3``  570.240             589.980 to 695.964      615.180 to 620.940
+============  ==================  ======================  ======================
+
+The partitions stand at y = 25.920 um. Each switching port of the top has a
+buffer beside its pin, in the rows along the north edge for the
+L2 ports and in the south strip for the others.
+
+2.3 Connection rules
+--------------------
+
+The rules that the integrating team must keep at each interface are given in
+the following table. The protocols themselves are given in *Compression-tag
+prefetcher: ports and registers*, sections 4 to 7.
+
+===============  =============================================================
+Interface        Rule
+===============  =============================================================
+L2 slice ports   Slice ``s`` uses bit ``s`` of each valid and ready and the
+                 ``s``-th 64-bit or 8-bit field of the data and ID buses. The
+                 slice must take every response, since there is no response
+                 ready. A slice may drop or change a request while its ready
+                 is low.
+Fabric port      The fabric must return the last beat of a line within 512
+                 ``clk`` cycles of the request, and must not reuse a request
+                 ID before all four beats of its last use have been taken.
+                 ``fab_rsp_ready`` is high at all times outside reset.
+APB              APB slave in ``apb_pclk`` at up to 100 MHz, asynchronous to
+                 ``clk``. An access takes several ``apb_pclk`` cycles
+                 because of the handshake to the register file.
+JTAG             IEEE 1149.1 port at up to 25 MHz. TMS must be high, or TCK
+                 stopped, while ``jtag_trst_n`` or ``rst_n`` ends.
+Scan             ``scan_en`` and ``scan_mode`` are held low in use.
+===============  =============================================================
+
+3 Timing at the ports
+=====================
+
+3.1 Clocks and modes
+--------------------
+
+The block is timed in four modes, each at the slow corner (SS, 0.63 V,
+100 C) for setup and at the slow and fast corners for hold, with 5% OCV.
+Each clock has 35 ps of setup and 8 ps of hold uncertainty in all modes,
+and the kit's SRAM cells are derated by 10% each way. The clocks and test
+controls of each mode are given in the following table, from the top's
+constraints and the specification, section 4.
+
+=============  ==========  ==============  ============  ===========  =============  ============
+Mode           ``clk``     ``apb_pclk``    ``jtag_tck``  ``scan_en``  ``scan_mode``  BIST select
+=============  ==========  ==============  ============  ===========  =============  ============
+``func``       1.176 ns    10 ns           40 ns         0            0              0
+``shift``      10 ns       10 ns, same     40 ns         1            1              free
+                           tester clock
+                           as ``clk``
+``capture``    1.176 ns    10 ns           40 ns         0            1              free
+``bist``       1.176 ns    10 ns           40 ns         0            0              1
+=============  ==========  ==============  ============  ===========  =============  ============
+
+The three clocks are asynchronous to each other in all modes except
+``shift``, where ``clk`` and ``apb_pclk`` come from one tester clock and are
+timed together. There is no test clock mux.
+
+3.2 Port budgets
+----------------
+
+Each budget is the time that logic outside the block may take of the cycle
+before an input pin, or after an output pin. It is set as a maximum delay
+with a minimum of 0, so an input must not change before the clock edge, and
+the outside needs no hold time on an output. The inputs are assumed to be
+driven by a ``BUFx4_ASAP7_75t_R`` each, and the outputs to drive 5 fF each.
+The budgets of each mode, which are those of the specification, section
+7.1, are given in the following table.
+
+================================  ============  ==========  ==========  ===========  ==========
+Ports                             Clock         ``func``    ``shift``   ``capture``  ``bist``
+================================  ============  ==========  ==========  ===========  ==========
+``l2_*``, in and out              ``clk``       470 ps      470 ps      470 ps       470 ps
+``fab_*``, in and out             ``clk``       590 ps      590 ps      590 ps       590 ps
+``apb_psel`` to ``apb_pslverr``   ``apb_pclk``  4.5 ns      4.5 ns      4.5 ns       4.5 ns
+``jtag_tms``, ``jtag_tdi``        TCK rise      20 ns       20 ns       20 ns        20 ns
+``jtag_tdo``                      TCK fall      20 ns       20 ns       20 ns        20 ns
+``scan_in``                       ``clk``       bound       4.5 ns      bound        bound
+                                                1,176 ps                1,176 ps     1,176 ps
+``scan_out``                      ``clk``       not timed   4.5 ns      not timed    not timed
+``scan_en``, ``scan_mode``        none          constant    constant    constant     constant
+``rst_n``, ``apb_presetn``,       none          bound       bound       bound        bound
+``jtag_trst_n``                                 1,176 ps    10 ns       1,176 ps     1,176 ps
+``rst_n`` to ``l2_req_ready``     none          2 ns        2 ns        2 ns         2 ns
+================================  ============  ==========  ==========  ===========  ==========
+
+A bound is a maximum delay from the pin that ignores clock latency, with
+hold not checked. ``jtag_tdo`` is launched on the falling edge of TCK, so
+its budget counts from that edge and the board and the TAP each get half of
+the 40 ns period. Outside ``shift`` the chain outputs are held at 0 by
+``scan_en``, so ``scan_out`` is not timed there.
+
+Inside the block the crossings between ``apb_pclk`` and ``clk`` and between
+``jtag_tck`` and ``clk`` are bounded to one ``clk`` period, with hold not
+checked. In ``shift`` the APB crossing is timed as a synchronous one.
+
+The budgets count from the mean arrival of its clock at the block's
+registers, not from the clock pin. The resolved constraints of each mode
+name the register that stands for that mean: ``u_walker.u_entries``
+``.g_entry[13].entry_line_q[0]`` for ``clk``, ``u_apb_bridge.busy_q`` for
+``apb_pclk`` and ``u_tap.dr_q[1]`` for ``jtag_tck``. The chip's clock must
+therefore reach the registers on the far side of each port at that mean
+(section 3.3), or the budgets move by the difference.
+
+3.3 Clock insertion and skew
+----------------------------
+
+The top's Liberty views carry the insertion from each clock pin to the
+earliest and latest register behind it, the partitions' trees included.
+The figures of the slow and fast views for a rising edge with a sharp input
+edge (0 ps) are given in the following table. They grow by 6 to 7 ps at a
+20 ps input slew. The views were written from the routed top of run R15.
+
+============  ======  ==============  ============  ============  ===========
+Clock pin     Corner  Pin cap (fF)    Earliest      Latest        Minimum
+                                      (ps)          (ps)          period (ps)
+============  ======  ==============  ============  ============  ===========
+``clk``       SS      2.59            314.3         418.0         1,083.4
+``clk``       FF      3.01            186.0         255.5         638.5
+``apb_pclk``  SS      7.85            323.7         347.0         528.7
+``apb_pclk``  FF      7.99            175.7         187.7         275.8
+``jtag_tck``  SS      9.54            119.9         129.1         795.6
+``jtag_tck``  FF      9.96            72.6          78.1          418.8
+============  ======  ==============  ============  ============  ===========
+
+On a falling edge of ``clk`` the insertion is 328.9 to 432.9 ps at SS and
+192.9 to 266.9 ps at FF. The views of ``jtag_tck`` also hold the arcs to
+the TDO register, which is clocked on the falling edge (118.6 to 135.1 ps
+at SS).
+
+The mean arrival at the registers and the skew at the port registers, as
+the top's sign-off run R15 measured them, are given in the following table.
+The skew is the largest distance of a port register's clock arrival from
+the mean, and its limit is 5% of the period. The ``bist`` mode differs from
+``func`` by less than 0.2 ps.
+
+========================  ======  =============  =============  ===========  ===========
+Clock and modes           Corner  Mean arrival   Skew at port   Limit (ps)   Port
+                                  (ps)           registers                   registers
+                                                 (ps)
+========================  ======  =============  =============  ===========  ===========
+``clk``, ``func``,        SS      384.0          32.3           58.8         145
+``capture``, ``bist``
+``clk``, ``func``,        FF      225.7          24.5           58.8         145
+``capture``, ``bist``
+``clk``, ``shift``        SS      384.0          39.7           500          159
+``clk``, ``shift``        FF      225.7          34.5           500          159
+``apb_pclk``, all         SS      369.5          1.2            500          63
+``apb_pclk``, all         FF      195.8          1.0            500          63
+``jtag_tck``, all         SS      155.1          4.6            2,000        9
+``jtag_tck``, all         FF      86.4           2.0            2,000        9
+========================  ======  =============  =============  ===========  ===========
+
+Inside the block, each partition's port registers must arrive within 59 ps
+of the top's registers on the same links (*Compression-tag prefetcher:
+timing constraints*, section 5.3). The flat timing check of the same
+document, section 8, on the netlists and parasitics of runs R15 and R16
+gave the mean arrivals and gaps in the following table, in ``func`` (equal
+in ``shift``). The top's link registers arrive at 369.4 to 370.1 ps at SS
+and 215.3 to 216.1 ps at FF.
+
+============  ===============  ===========  ===============  ===========
+Partition     SS, port         SS gap (ps)  FF, port         FF gap (ps)
+              registers (ps)                registers (ps)
+============  ===============  ===========  ===============  ===========
+``u_slice0``  345.8            -23.7        203.4            -12.0
+``u_slice1``  372.0            +2.4         217.5            +2.0
+``u_slice2``  398.2            +28.1        238.5            +22.5
+``u_slice3``  368.4            -1.7         221.3            +5.2
+============  ===============  ===========  ===============  ===========
+
+The partition's sign-off run R16 gives a skew of 7.5 ps at its port
+registers at SS and 7.4 ps at FF, against 58.8 ps.
+
+4 Resets
+========
+
+Each clock domain has one active-low reset, asserted asynchronously. The core
+and APB resets are released through synchronizers, and the TAP's at once.
+The resets may be asserted and released in
+any order and at any time, also together. A reset shorter than its minimum
+length leaves the block undefined. The resets are given in the following
+table, from *Compression-tag prefetcher: ports and registers*, section 2.
+
+===============  ====================  =============================  ==========================
+Reset            Minimum length        Clears                         Release
+===============  ====================  =============================  ==========================
+``rst_n``        64 ns, and at least   All ``clk`` registers, both    All ``clk`` registers
+                 40 ``clk`` cycles     halves of each handshake and   leave reset on the fourth
+                 with ``clk`` running  the TAP. SRAM contents are     ``clk`` edge after the
+                                       kept and not trusted           release
+``apb_presetn``  64 ns, and at least   The APB side of the bridge     2 ``apb_pclk`` edges after
+                 4 ``apb_pclk``        and the ``clk`` half of its    both ``apb_presetn`` and
+                 cycles                handshake. The register file   ``rst_n`` have ended
+                                       is kept
+``jtag_trst_n``  64 ns, with no        The TAP (Test-Logic-Reset,     At once, when both
+                 ``jtag_tck`` edge     IDCODE selected) and both      ``jtag_trst_n`` and
+                 needed                halves of the BIST start       ``rst_n`` have ended
+                                       handshake. A BIST run goes on
+===============  ====================  =============================  ==========================
+
+A port accepts no transfer while the logic behind it is in reset. The
+events around a core reset are given in the following table, in the order
+in which they occur.
+
+=================================  ======================================================
+Time                               Event
+=================================  ======================================================
+Within 2 ns of ``rst_n`` falling   Each ``l2_req_ready`` falls, without a clock edge
+First 4 cycles of the reset        Responses to lookups accepted before it may still
+                                   appear
+Third edge of the reset            The walker's fabric ports close
+Fourth ``clk`` edge after          The core leaves reset, all ``clk`` registers on the
+``rst_n`` rises                    same edge
+One cycle later                    ``fab_rsp_ready`` rises and the discard window starts
+First 256 cycles out of reset      Counter table and prefetch filter are cleared. Samples
+                                   are dropped and no prefetch is taken
+640 cycles from ``fab_rsp_ready``  No fabric request. Each response is accepted and
+rising                             discarded
+=================================  ======================================================
+
+``apb_pready`` stays low while ``apb_presetn`` is asserted or the core is in
+reset. An APB transfer that is in progress during a core reset completes
+after it. The TAP leaves reset without a TCK edge, so the first TCK cycle
+after a reset is a TAP cycle.
+
+Note that ``rst_n`` also clears the TAP. A chip that reaches the TAP during a
+core reset loses the TAP state and any BIST start that was being shifted in.
+At power-up the three resets can be asserted together with ``clk`` and
+``apb_pclk`` running, held for at least 64 ns, 40 ``clk`` cycles and 4
+``apb_pclk`` cycles, and released together with TMS high. The testbench
+covers each reset alone, in mid-traffic and together in its runs
+``reset_core``, ``reset_apb``, ``reset_jtag`` and ``reset_all``
+(*Compression-tag prefetcher: top-level verification*, section 3).
+
+5 Supply and bumps
 ==================
 
-The top's supply pins are its M9 straps, 2.0 um wide at a pitch of 6.25 um
-with 1.0 um between VDD and VSS, over the full height of the core. The bumps
-are given in the following table, from the power grid step's
-``reports/bumps.rpt``. Sign-off feeds each bump at every M9 strap of its net
-that lies wholly under its pad, two straps a bump, at 17 points 1 um apart
-over the pad's height: 578 points a net.
+5.1 Supply pins
+---------------
 
-=======================  ==================================================
-Item                     Value
-=======================  ==================================================
-Pad                      16 um
-Rows                     y = 44.12 and 94.12 um, 25 um either side of the
-                         die's centre line
-Columns                  17, x = 14.72 to 814.72 um at a 50 um pitch
-Nets                     VDD at the south row's even columns (the first at
-                         x = 14.72 um) and the north row's odd ones, VSS at
-                         the others: 17 bumps a net
-=======================  ==================================================
+The top's supply pins are its M9 straps, which run over the full height of
+the core. They are given in the following table, from the top's LEF of run
+R15.
 
-The static drop of the routed top from these bumps at the workload's
-182.8 mW is 1.354% on VDD (9.48 mV) and 1.577% on VSS (11.04 mV), against
-the top's 1.8%. Inside a partition the drop from its M6 pins is 0.255% at
-most, so the two levels together drop 1.83% against the specification's
-2.4% at the workload power. The chip's package and its grid above M9 are not
-counted, so the integrating team's own drop adds to these figures.
+=======  =====  =======  ==========  ==========  =====================  ====================
+Net      Layer  Straps   Width (um)  Pitch (um)  x (um)                 y (um)
+=======  =====  =======  ==========  ==========  =====================  ====================
+``VDD``  M9     131      2.0         6.25        8.97 to 823.47         2.151 to 136.089
+``VSS``  M9     132      2.0         6.25        5.97 to 826.72         2.151 to 136.089
+=======  =====  =======  ==========  ==========  =====================  ====================
 
-5 Estimates
-===========
+Each VDD strap has its VSS strap 1.0 um beside it. M8 carries the mesh
+below at 2.0 um and 6.0 um, and signals stop at M7.
 
-The kit's SRAM views are typical-only, so every timing and power figure that
-rests on a macro is an estimate. The top's timing rests on the partition's
-timing views, which are written from the routed partition with its built
-clock tree and extracted wires.
+5.2 Bumps
+---------
+
+The block is fed from 16 um bumps on a 50 um pitch in two rows, 25 um
+either side of the die's centre line, in 17 columns centred on the die. VDD
+and VSS alternate along each row, and each bump of the north row has the
+other net from the bump below it, so that each net has 17 bumps. An M9 pair
+is centred under each bump column. The map is given in the following table,
+from the power grid step's ``reports/bumps.rpt``.
+
+=======  ========  ======================  ======================
+Column   x (um)    South row, y = 44.12    North row, y = 94.12
+=======  ========  ======================  ======================
+0        14.72     VDD                     VSS
+1        64.72     VSS                     VDD
+2        114.72    VDD                     VSS
+3        164.72    VSS                     VDD
+4        214.72    VDD                     VSS
+5        264.72    VSS                     VDD
+6        314.72    VDD                     VSS
+7        364.72    VSS                     VDD
+8        414.72    VDD                     VSS
+9        464.72    VSS                     VDD
+10       514.72    VDD                     VSS
+11       564.72    VSS                     VDD
+12       614.72    VDD                     VSS
+13       664.72    VSS                     VDD
+14       714.72    VDD                     VSS
+15       764.72    VSS                     VDD
+16       814.72    VDD                     VSS
+=======  ========  ======================  ======================
+
+Sign-off feeds each bump at the two M9 straps of its net that lie wholly
+under its pad, at 17 points 1 um apart over the pad's height, which gives
+578 feed points a net. The points are written by the power grid step to
+``power_sources.toml`` beside the top's views, and the top's sign-off
+configuration holds a committed copy that equals it.
+
+5.3 Static IR drop
+------------------
+
+The specification, section 7.3, allows 3% per rail at 1.25 times the
+workload power, which is 2.4% at the workload power, and shares it as 0.6%
+inside a partition and 1.8% at the top. The shares and the measured drops
+at the workload power are given in the following table.
+
+===========================  =====  ================  =================  ========
+Level                        Share  VDD               VSS                Run
+===========================  =====  ================  =================  ========
+Partition, from its M6 pins  0.6%   0.254% (1.78 mV)  0.255% (1.78 mV)   R16
+Top, from the bumps          1.8%   1.354% (9.48 mV)  1.577% (11.04 mV)  R15
+Both levels                  2.4%   1.61%             1.83%              R15, R16
+===========================  =====  ================  =================  ========
+
+The analysis is static, in the functional mode at the typical corner, at the
+workload's 182.8 mW for the block (R15), with each partition counted at the
+41.6 mW of the partition's run (R16). The worst points of the top lie in
+``u_slice2`` at x = 493.128 um. Drop scales with current, so both levels
+together come to about 2.29% at 1.25 times the workload power, against 3%.
+The SRAMs' power is what the specification, section 6, states, so these
+figures are estimates. The package and the chip's grid above M9 are not
+counted, and their drop adds to these figures.
+
+6 Scan
+======
+
+The block has 40 scan chains, 8 in each partition and 8 at the top, each
+on a pair of ports. The plain flops are replaced by scan flops after the
+floorplan, and the chains are stitched in placement order. The
+chains of the build of commit 546a72f are given in the following table,
+from the scan stitch reports (*Compression-tag prefetcher: floorplan*,
+sections 2.5 and 3.7).
+
+==========  ===============  ===============  ====================  ===============================
+Chains      Level            Ports            Length (flops)        Lockup latches
+==========  ===============  ===============  ====================  ===============================
+8p to 8p+7  Partition ``p``  ``scan_in`` and  579 (8p, 8p+1, 8p+3,  One ``DLLx1`` at the end of
+                             ``scan_out``     8p+4, 8p+6), 580      each chain, ahead of its output
+                             bits 8p to 8p+7  (8p+2, 8p+5, 8p+7),   gate
+                                              4,635 a partition
+32 to 39    Top              ``scan_in`` and  618 (32, 36), 619     One at the end of each chain,
+                             ``scan_out``     (33 to 35, 37 to      and one in chain 32 where it
+                             bits 32 to 39    39), 4,950 in all     passes from ``apb_pclk`` to
+                                                                    ``clk``
+==========  ===============  ===============  ====================  ===============================
+
+The chains are within 0.2% of each other at each level, and hold 23,490
+flops in all with 41 lockup latches. The kit's scan flops drive the next
+stage from QN, so a chain inverts the shifted data when its length is odd.
+Chain 32 starts in the APB bridge. Each chain's output is gated by
+``scan_en``, so ``scan_out`` is 0 while ``scan_en`` is low. The first stage
+of each synchronizer and the TAP are not scanned, so BIST stays reachable
+during test.
+
+The settings for test are given in the following table.
+
+===============  ==============================================================
+Item             Setting
+===============  ==============================================================
+Shift            ``scan_en`` 1, ``scan_mode`` 1, ``clk`` and ``apb_pclk`` from
+                 one tester clock at up to 100 MHz, ``rst_n`` low and the TAP
+                 in reset, as in the scan shift simulation
+Capture          ``scan_en`` 0, ``scan_mode`` 1, ``clk`` at up to 850 MHz
+Resets           ``scan_mode`` bypasses the reset synchronizers, so the tester
+                 drives the resets straight into the reset pipeline
+Chain ports      4.5 ns budgets against ``clk`` in ``shift`` (section 3.2)
+===============  ==============================================================
+
+The shift simulation on the final netlists of both levels passed on all 40
+chains, with lengths and polarity as reported and all ``scan_out`` bits at 0
+once ``scan_en`` fell (*Compression-tag prefetcher: top-level verification*,
+section 7.1).
+
+7 Memory BIST
+=============
+
+A BIST run tests all 38 macros with March C- in parallel. It is started from
+the TAP alone, and its results can be read over the TAP and over APB. The
+accesses are given in the following table.
+
+=============  ============================================  ===============================================
+Action         TAP                                           APB
+=============  ============================================  ===============================================
+Start          IR ``0100`` (BIST_START), then a 1-bit DR     Not available
+               scan of 1. The run starts at Update-DR
+Running        Not visible                                   ``BIST_STATUS`` (0x014) bit 1
+Done           IR ``0101`` (BIST_STATUS), 40-bit DR scan,    ``BIST_STATUS`` bit 0
+               bit 0, which leaves TDO first
+Any fail       BIST_STATUS bit 1                             ``BIST_STATUS`` bit 2
+Fail bits      BIST_STATUS bits 39 to 2, macros 37 to 0      ``BIST_FAIL_LO`` (0x018) macros 0 to 31,
+                                                             ``BIST_FAIL_HI`` (0x01C) macros 32 to 37
+=============  ============================================  ===============================================
+
+From a start until done is set again the fail bits read as 0. A start while
+a run is in progress is ignored. The results stay until the next start or
+``rst_n``, which also aborts a run, and ``jtag_trst_n`` does not. The bit of
+each macro is given in *Compression-tag prefetcher: ports and registers*,
+section 6. After a run the SRAMs hold zeros and the tag caches are empty.
+
+The steps of a run and their lengths are given in the following table, in
+``clk`` cycles. The measured figures are those of the BIST simulation of the
+final netlists, counted from the TCK edge into Update-DR (*Compression-tag
+prefetcher: top-level verification*, section 7.2).
+
+==============================  =======================  ========================
+Step                            Bound                    Measured
+==============================  =======================  ========================
+Ports close, prefetching stops  n/a                      +40
+Drain of lookups and misses     512 + 400                empty, no traffic
+March C- on the largest macros  about 2,560 (256 words)  n/a
+Clear of the functional state   4                        n/a
+Ports open again                n/a                      +2,630
+Done seen over APB              n/a                      +2,678
+Whole run, from the start       10,000                   2,630, and 2,716 in the
+                                                         testbench's ``bist`` run
+                                                         with traffic
+==============================  =======================  ========================
+
+8 Test access port
+==================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register whose
+Capture-IR value is ``0001``. It is reset by ``jtag_trst_n`` or ``rst_n``
+without a TCK edge, and by five TCK cycles with TMS high. ``jtag_tdo``
+changes on the falling edge of TCK and is driven low outside Shift-IR and
+Shift-DR, with no output enable. The instructions are given in the following
+table, from *Compression-tag prefetcher: ports and registers*, section 7, and
+the TAP's RTL. All other codes select BYPASS.
+
+===============  ======  ==========  ======================================================
+Instruction      Code    DR length   Capture and function
+===============  ======  ==========  ======================================================
+IDCODE           0001    32          0x1C7D_5A4B, selected after reset
+BIST_START       0100    1           Capture loads 0. Update-DR with a 1 starts a run
+BIST_STATUS      0101    40          Capture loads {fail[37:0], any fail, done} once done
+                                     is set, and 0 before
+BYPASS           1111    1           Capture loads 0
+===============  ======  ==========  ======================================================
+
+The fields of the IDCODE in the standard's layout are given in the
+following table. The value is the constant ``IDCODE_VALUE`` of ``ctp_tap``.
+
+=======  ============  ======
+Bits     Field         Value
+=======  ============  ======
+[31:28]  Version       0x1
+[27:12]  Part number   0xC7D5
+[11:1]   Manufacturer  0x525
+[0]      Fixed 1       1
+=======  ============  ======
+
+9 Hand-off views
+================
+
+``make handoff`` gathers each level's views in ``build/handoff/ctp_top``
+and ``build/handoff/ctp_slice``. The LEF and Liberty views are written from
+the routed and filled database with extracted wires, each corner's Liberty
+view in a session of its own, from constraints that set no driver on any
+pin. The views of the top are given in the following table.
+
+==========================  ==================================================  ==========
+File                        Use                                                 Estimate
+==========================  ==================================================  ==========
+``ctp_top.gds``             Layout, with the four partitions' GDS merged in     no
+``ctp_top.lef``             Abstract: pins, M9 supply straps, M1 to M9          no
+                            obstructed over the die
+``ctp_top_slow.lib``,       Timing and clock insertion at SS, TT and FF, with   yes
+``ctp_top_typical.lib``,    the functional clocks and the scan controls free
+``ctp_top_fast.lib``
+``ctp_top.v``               Netlist of the filled top, partitions as instances  no
+``ctp_top.spef``            Extracted parasitics of the top, one set for all    no
+                            corners
+``ctp_top_MODE.sdc``        Constraints of each of the four modes, with the     no
+                            port budgets resolved to reference registers
+``power_sources.toml``      Bump feed points, in ``build/flow/ctp_top``         no
+==========================  ==================================================  ==========
+
+The partition's folder holds the same views of ``ctp_slice``, which a flat
+analysis of the block needs. The Liberty views are estimates because the
+kit's SRAM views are typical-only.
+
+10 Known limits
+===============
+
+The limits of this release are given in the following table, from the
+README, section 2, and the documents named in it.
+
+==============  ===============================================================
+Item            State
+==============  ===============================================================
+Sign-off        Not signed off. The top's DRC item is open as a fault of the
+                sign-off command: M4.W.3 (3,645 markers) and M4.S.2 (42) in 233
+                of 1,134 windows, all in the footprints of the fake SRAMs,
+                which the partition's run takes as black boxes and the top's as
+                drawn. ``make drc-black-boxes`` stands in and fails on any
+                such marker outside an SRAM (R15)
+SRAMs           The kit's abstract SRAMs with typical-only views. The timing
+                and power figures that rest on them are estimates, and the GDS
+                holds no real memory
+Margins         Hold at FF is +8.8 ps at the top (R15) and +5.9 ps in the
+                partition (R16), with the 8 ps of hold uncertainty counted. The
+                top's control mutants are caught at the bar (14 of 20)
+Top cell count  28,327 placed for 15,536 synthesized, from routing repair on
+                nets over the partitions and about 3,000 hold buffers
+Size limits     The locked limits plan 48,000 cells for the partition and
+                32,000 for the top, twice the requirements' estimates, so the
+                synthesized counts are held to the estimates instead
+TAP             No boundary-scan register, and neither EXTEST nor
+                SAMPLE/PRELOAD, so the TAP is not a chip-level TAP by itself.
+                ``rst_n`` also resets it, and ``jtag_tdo`` has no output enable
+APB             ``apb_penable``, ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]``
+                are not read. A transfer is taken from its setup phase
+Power           Activity comes from a simulation without cell delays, so glitch
+                power is left out. The package is not in the IR analysis
+==============  ===============================================================
+
+The items that the testbench and the netlist simulations do not check are given in the following table, from
+*Compression-tag prefetcher: top-level verification*, sections 5 and 7.5.
+
+===================================  ================================================================
+Item                                 Note
+===================================  ================================================================
+Counter wrap at 2^32, and a count    No run reaches them
+meeting a clearing write
+APB access during a core reset       A repeated write of the same value cannot be seen at the
+carried out exactly once             ports
+Lookup waiting on a cancelled        Not visible at the ports
+prefetch, invalidate meeting a
+prefetch in flight
+Fill and miss credits inside the     Covered only through lost responses
+block
+Aging sweep against counter          No run checks it
+updates
+Exact counter values and ranker      They depend on the sampling phase and the sweep position
+order
+Lookup of an evicted line between    The testbench does not know which line the pseudo-LRU evicts
+probe and tag write
+``l2_req_ready`` with one free miss  Stated in the specification, but the testbench fills at most
+entry and no undecided request       15 entries of a partition with demand misses
+Scan capture                         No test patterns are generated
+Shift timing in simulation           The netlist runs are zero-delay, and the lockup latch between
+                                     clock branches runs only with ``clk`` and ``apb_pclk`` in phase.
+                                     Sign-off times ``shift`` instead
+Macro faults in BIST                 The macro models stick bit 0 of a read, so write path and
+                                     address decoder faults are not modelled
+Gate-level workload figures          A netlist run can see other fabric latencies than the RTL run
+                                     with the same seed, so such figures compare only as statistics
+===================================  ================================================================
