@@ -25,7 +25,7 @@ define stage
 	    { echo "$(1) failed, see $(basename $(1)).log"; tail -5 $(basename $(1)).log; exit 1; }; }
 endef
 
-.PHONY: all slice slice-placed top ci ci-all ci-flow ci-flow-bad check-floorplan check-floorplan-bad pictures bench-top bench-slice early-slice early-top FORCE
+.PHONY: all slice slice-placed top ci ci-all ci-flow ci-flow-bad check-floorplan check-floorplan-bad pictures slice-layout-picture bench-top bench-slice early-slice early-top FORCE
 all: slice top
 
 # ============================================================================
@@ -301,3 +301,9 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
 pictures: $(SLICE)/7_detail.stamp top-picture
 	@env $(SLICE_ENV) PICTURE_DEF=$(SLICE)/7_detail.def PICTURE_PNG=$(abspath $(SLICE))/placed.png \
 	  $(PICTURE_RUN) flow/picture.tcl > $(SLICE)/picture.log 2>&1
+
+# Routed partition, M1 to M6, beside the top's picture in doc/
+slice-layout-picture: $(SLICE)/12_fill.stamp flow/layout_picture.tcl
+	@env $(SLICE_ENV) PICTURE_DEF=$(SLICE)/final.def PICTURE_PNG=$(abspath $(SLICE))/slice_layout.png PICTURE_WIDTH=1000 \
+	  $(PICTURE_RUN) flow/layout_picture.tcl > $(SLICE)/slice_layout_picture.log 2>&1
+	@cp $(SLICE)/slice_layout.png doc/slice_layout.png
