@@ -146,6 +146,7 @@ include tools/equiv.mk
 include tools/xcheck.mk
 include model/model.mk
 include checks/checks.mk
+include checks/views.mk
 
 # Placed timing in each sign-off mode, with that mode's own constraints
 MODES := func shift capture bist
@@ -261,7 +262,7 @@ handoff: $(SLICE)/14_abstract.stamp $(TOP)/14_abstract.stamp $(SLICE)/final.v $(
 # Only SIGNOFF PASS counts as passed.
 SIGNOFF_LEVELS := signoff-slice signoff-top
 OWN_CHECKS     := scan-slice scan-top bist-netlist xcheck check-floorplan check-top-floorplan \
-                  flat-timing clock-levels vt-share drc-black-boxes
+                  flat-timing clock-levels vt-share drc-black-boxes check-views
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 SIGNOFF_OUT    := build/signoff
 
