@@ -37,6 +37,9 @@ R13    ctp_top      sign-off    +90.8      0         +7.4      0          0     
 R14    ctp_slice    sign-off    +105.7     0         +10.8     0          0      3,935        *Partition routed to GDS*
 R15    ctp_top      sign-off    +36.4      0         +8.8      0          open   4,116        *Top routed to GDS*
 R16    ctp_slice    sign-off    +102.7     0         +5.9      0          0      3,917        *Partition routed to GDS*
+R17    ctp_slice    sign-off    +106.9     0         +7.9      0          0      4,020        *Closure runs R17 to R19*
+R18    ctp_slice    sign-off    +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
+R18    ctp_top      sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -49,3 +52,9 @@ the mutants and the record were not passed. R15 and R16 are the full runs of
 the final RTL (commit 1b53223) and layout: the partition passes (SIGNOFF
 PASS), and the top is open only on the DRC item that ``signoff/pending``
 lists as a fault of the command, with its own check standing in.
+
+R17 is the partition's full run after demand installs lost their probe; it
+failed the outline goal and the record. R18 is the full run of both levels
+on the frozen partition outline, with the top's crosstalk buffering off and
+its chains in tree order: the partition fails only the record, and the top
+fails IR (VSS 2.46%), the levels and the record, and is open on DRC.
