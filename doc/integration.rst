@@ -585,6 +585,13 @@ The partition's folder holds the same views of ``ctp_slice``, which a flat
 analysis of the block needs. The Liberty views are estimates because the
 kit's SRAM views are typical-only.
 
+``make check-views`` holds the views of each level to its database: the
+LEF's pins, directions, layers, shapes, supplies and size to the DEF, each
+Liberty view's pins to the netlist's ports and its clock-to-output delays
+to its own corner (falling from slow to typical to fast), and the SPEF's
+nets and ports to the netlist. Both levels of run R18 pass, and
+``make check-views-bad`` shows each rule rejecting a bad view.
+
 10 Known limits
 ===============
 
