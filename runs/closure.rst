@@ -184,22 +184,22 @@ The project's own checks were run on the netlists and databases of R18 (the
 flat and clock checks on the run's own netlists and parasitics). Their
 results are given in the following table.
 
-======================  ======  ==================================================================
-Check                   Result  Figures
-======================  ======  ==================================================================
-``flat-timing``         fail    setup WNS 0 in all 8 sessions; hold -8.3 ps at SS, -3.7 ps at FF,
-                                ``fab_rsp_id`` into ``u_walker.u_fabric.rsp_select_q``
-``clock-levels``        pass    worst link gap 47.9 ps (``u_slice2`` at SS) against 58.8 ps
-``vt-share``            pass    SLVT 1.1% of 132,452 cells (top 4.9%, partitions 0.4%)
-``check-top-floorplan`` pass    829.44 x 138.24 um, channels 4.32, 11.66, 4.32 um, partition 54.2%
-``check-floorplan``     pass    54.2% placed, 8 chains of 581 to 582 flops
-``drc-black-boxes``     pass    M4.W.3 and M4.S.2 markers all in SRAM footprints, 0 outside
-``scan-slice``          pass    8 chains of 581 to 582, 2,464 cycles
-``scan-top``            pass    40 chains of 581 to 619, 2,676 cycles
-``bist-netlist``        pass    38 macros, 2,630 cycles; stuck bit 24 read alone; reopened at
-                                2,687 cycles in the run with traffic
-``xcheck``              pass    8 runs on RTL
-======================  ======  ==================================================================
+=========================  ======  ==================================================================
+Check                      Result  Figures
+=========================  ======  ==================================================================
+``flat-timing``            fail    setup WNS 0 in all 8 sessions; hold -8.3 ps at SS, -3.7 ps at FF,
+                                   ``fab_rsp_id`` into ``u_walker.u_fabric.rsp_select_q``
+``clock-levels``           pass    worst link gap 47.9 ps (``u_slice2`` at SS) against 58.8 ps
+``vt-share``               pass    SLVT 1.1% of 132,452 cells (top 4.9%, partitions 0.4%)
+``check-top-floorplan``    pass    829.44 x 138.24 um, channels 4.32, 11.66, 4.32 um, partition 54.2%
+``check-floorplan``        pass    54.2% placed, 8 chains of 581 to 582 flops
+``drc-black-boxes``        pass    M4.W.3 and M4.S.2 markers all in SRAM footprints, 0 outside
+``scan-slice``             pass    8 chains of 581 to 582, 2,464 cycles
+``scan-top``               pass    40 chains of 581 to 619, 2,676 cycles
+``bist-netlist``           pass    38 macros, 2,630 cycles; stuck bit 24 read alone; reopened at
+                                   2,687 cycles in the run with traffic
+``xcheck``                 pass    8 runs on RTL
+=========================  ======  ==================================================================
 
 The flat session takes its port reference from the mean clock arrival of
 all registers, the partitions' included, which lies earlier than that of
