@@ -28,12 +28,17 @@ section 3.10). R18 is the full run of both levels on this layout. The
 partition passes every check but the record, whose figures were written
 before the workload changed. The top fails IR: VSS drops 2.46% (17.2 mV)
 against its 1.8% share, in the north rows over ``u_slice0`` and
-``u_slice1``. Those rows now hold 758 hold buffers on the L2 request inputs
-(239 in R15), which draw 0.24 mW of the rows' 0.35 mW, and the worst drop in
-the rows rose from 8.1 mV to 17.2 mV while the rest of the die stayed at
-11.1 mV. The hold padding comes from the partitions' input hold at their L2
-pins against the mean clock arrival of the top's registers, from which the
-port budgets count. It is listed in ``signoff/pending`` and not yet mended.
+``u_slice1``. Those rows now hold 758 hold buffers (239 in R15), which draw
+0.24 mW of the rows' 0.35 mW, and the worst drop in the rows rose from
+8.1 mV to 17.2 mV while the rest of the die stayed at 11.1 mV. Of these
+buffers 659 sit on the L2 response outputs and 99 on the request inputs.
+In sign-off's own session at FF the response outputs keep at least +101 ps
+of hold slack, and the worst point's path (``u_slice0/l2_rsp_data[47]``
+through ``hold4659``, ``hold4660``, ``hold5177`` and ``hold5540``) +119.9 ps,
+so the buffers were added by a repair session of the flow that judges those
+outputs' hold otherwise than sign-off. The partition's fast view gives the
+output 170 ps from its clock, as sign-off reads it. The session that adds
+them has not yet been found, and the miss is listed in ``signoff/pending``.
 
 The figures before and after are given in the following table.
 
