@@ -707,11 +707,12 @@ def fmt_span(span):
 
 SPEF_DIRECTIONS = {"I": "input", "O": "output", "B": "inout"}
 
-# Nets that a complete SPEF leaves out, by name, each with its reason. The
-# supplies are extracted by the grid checks and not as signal nets.
+# Nets that a complete SPEF leaves out, by name, each with its reason. A
+# constant (1'b0) or an open pin is no net of the netlist, and a net without
+# a driver or without a load needs no parasitics, so neither is listed.
 NET_EXCEPTIONS = {
-    "VDD": "supply net",
-    "VSS": "supply net",
+    "VDD": "supply net, extracted with the grid and not as a signal net",
+    "VSS": "supply net, extracted with the grid and not as a signal net",
 }
 
 

@@ -18,6 +18,7 @@ import sys
 MODES = ("func", "shift", "capture", "bist")
 CORNERS = ("SS", "TT", "FF")
 TEXT_LIMIT = 240
+ITEMS_SHOWN = 3
 
 
 class RunError(Exception):
@@ -51,10 +52,12 @@ def verdict_line(report):
     """The run's last line, rebuilt from report.json."""
     groups = {"pass": [], "fail": [], "open": [], "n/a": []}
     for name, check in report["checks"].items():
-        groups.setdefault(check["status"], []).append(name)
-    unknown = set(groups) - {"pass", "fail", "open", "n/a"}
-    if unknown:
-        raise RunError(f"report.json: check status {', '.join(sorted(unknown))} is not read by this script")
+
+        # A check that could not run counts as failed
+        status = "fail" if check["status"] == "error" else check["status"]
+        if status not in groups:
+            raise RunError(f"report.json: check status {status} is not read by this script")
+        groups[status].append(name)
     verdict = report["verdict"]
     parts = [f"{len(groups['pass'])} passed"]
     for label, names in (("failed", groups["fail"]), ("open", groups["open"]),
@@ -86,13 +89,14 @@ def deciding_checks(report, classes):
         if name not in classes:
             raise RunError(f"check {name} has no class in the sign-off command's list")
         rows.append((f"``{name}``", classes[name], check["status"], figure_text(check)))
-        for item in check.get("items", []):
-            if item["status"] == "pass":
-                continue
+        failed = [item for item in check.get("items", []) if item["status"] != "pass"]
+        for item in failed[:ITEMS_SHOWN]:
             line = f"``{name}`` {item['name']}: {shorten(item['text'])}"
             if item.get("pending"):
                 line += f" (open: {shorten(item['pending'])})"
             lines.append(line)
+        if len(failed) > ITEMS_SHOWN:
+            lines.append(f"``{name}``: {len(failed) - ITEMS_SHOWN} more failing items")
     return rows, lines
 
 
