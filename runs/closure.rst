@@ -37,8 +37,17 @@ of hold slack, and the worst point's path (``u_slice0/l2_rsp_data[47]``
 through ``hold4659``, ``hold4660``, ``hold5177`` and ``hold5540``) +119.9 ps,
 so the buffers were added by a repair session of the flow that judges those
 outputs' hold otherwise than sign-off. The partition's fast view gives the
-output 170 ps from its clock, as sign-off reads it. The session that adds
-them has not yet been found, and the miss is listed in ``signoff/pending``.
+output 170 ps from its clock, as sign-off reads it. Most of them (1,175)
+were added by the hold repair on global routes. A trial that left hold to
+the single-corner passes after routing still placed 1,134 hold buffers, 497
+of them in the north rows, because the flow's own fast session takes a
+different register as the reference of the port budgets: at FF its
+reference is ``u_walker.u_entries.g_entry[9].entry_prev_q[0]`` at 261.4 ps,
+where sign-off's is ``u_walker.u_fill_bus.fill_data_q[51]`` at 210.9 ps. The
+flow's repair therefore asks the L2 response and fabric request outputs for
+about 50 ps more hold delay than sign-off does. Giving the flow sign-off's
+reference registers is the next fix; the trial was not taken into the flow.
+The miss is listed in ``signoff/pending``.
 
 The figures before and after are given in the following table.
 
