@@ -224,5 +224,105 @@ select register, clocked 104 ps after that reference, miss hold there by
 3 R19
 =====
 
-R19 is the release run of both levels (``signoff run --release --record``)
-on the layout of R18, with the workload's window taken for power.
+R19 is the full run of both levels on the layout of R18 with ``--record``,
+which wrote ``runs/signoff.csv``, and with the power check's activity taken
+from the workload's window (``window_start_ns`` to ``window_end_ns``). The
+partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN on its IR and DRC
+items, both listed in ``signoff/pending``. In the workload's steady state the
+top draws 184.6 mW and VSS drops 3.03% (21.2 mV) at the same north-row hold
+buffer as in R18, against the top's 1.8%; the partition drops 0.255% at
+41.9 mW. The mutation draws gave 28 of 30 and 17 of 20 at the partition and
+28 of 30 and 15 of 20 at the top.
+
+3.1 Partition
+-------------
+
+::
+
+  SIGNOFF PASS ctp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that applies passed.
+
+The worst setup and hold paths of each mode at each corner are given in the following table.
+
+=======  ======  =====  ======================================  =========================================  ==========
+Mode     Corner  Check  Start point                             End point                                  Slack (ps)
+=======  ======  =====  ======================================  =========================================  ==========
+func     SS      setup  ``u_fill_port.line[1][3]$_DFFE_PP_``    ``u_tag_cache.g_tag[2].u_tag.u_macro``          106.8
+func     SS      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         26.7
+func     TT      setup  ``u_miss_table.miss_valid$_SDFF_PP0_``  ``miss_valid``                                  270.2
+func     TT      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         15.7
+func     FF      setup  ``u_miss_table.miss_valid$_SDFF_PP0_``  ``miss_valid``                                  320.1
+func     FF      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         10.1
+shift    SS      setup  ``scan_lockup_2_end``                   ``scan_out[2]``                                 211.0
+shift    SS      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         26.7
+shift    TT      setup  ``scan_lockup_2_end``                   ``scan_out[2]``                                 261.6
+shift    TT      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         15.7
+shift    FF      setup  ``scan_lockup_2_end``                   ``scan_out[2]``                                 289.5
+shift    FF      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         10.1
+capture  SS      setup  ``u_fill_port.line[1][3]$_DFFE_PP_``    ``u_tag_cache.g_tag[2].u_tag.u_macro``          106.8
+capture  SS      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         26.7
+capture  TT      setup  ``u_miss_table.miss_valid$_SDFF_PP0_``  ``miss_valid``                                  270.2
+capture  TT      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         15.7
+capture  FF      setup  ``u_miss_table.miss_valid$_SDFF_PP0_``  ``miss_valid``                                  320.1
+capture  FF      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         10.1
+bist     SS      setup  ``u_fill_port.line[1][3]$_DFFE_PP_``    ``u_tag_cache.valid[52][1]$_SDFFE_PP0P_``       112.1
+bist     SS      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         26.7
+bist     TT      setup  ``u_miss_table.miss_valid$_SDFF_PP0_``  ``miss_valid``                                  270.2
+bist     TT      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         15.7
+bist     FF      setup  ``u_miss_table.miss_valid$_SDFF_PP0_``  ``miss_valid``                                  320.1
+bist     FF      hold   ``u_tag_cache.l2_line[2]$_DFF_P_``      ``u_tag_cache.l2_invalidate$_SDFF_PP0_``         10.1
+=======  ======  =====  ======================================  =========================================  ==========
+
+3.2 Top
+-------
+
+::
+
+  SIGNOFF OPEN ctp_top (not signed off): 28 passed; open: ir, drc; not applicable: frozen, antenna, faults, record
+
+The checks that decided the verdict are given in the following table.
+
+=======  ======  ======  =================================================
+Check    Class   Status  Figure
+=======  ======  ======  =================================================
+``ir``   layout  open    ir_drop_pct = 3.03457, ir_drop_mv = 21.242
+``drc``  decks   open    drc_violations = 3709, drc_stock_markers = 379665
+=======  ======  ======  =================================================
+
+Their failing items are as follows.
+
+- ``ir`` drop/VSS: 3.0346 % (at most 1.8), 21.2 mV at hold5540 (226.611, 135.54) (open: VSS 2.46% (17.2 mV) against the top's 1.8% share, VDD within it, at 183.1 mW (run R18): the worst points lie in the north rows over u_slice0 and u_slice1, which now hold 758 hold buffers (239 in run R15, where VSS was 1.58%), 659 of the ...)
+- ``drc`` rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm' at (546.94, 28.14) in ctp_top, (546.96, 28.14) in ctp_top, (389.69, 28.14) in ctp_top and 39 more; stock blocks have none (open: tool: at the top the deck takes the fake SRAMs inside each partition's GDS as drawn, where the partition's own run takes them as black boxes, and judges M4.S.2, which the partition's earlier run counted among the rules that stock blocks ...)
+- ``drc`` rule/M4.W.3: 3667 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (549.59, 28.13) in ctp_top, (546.96, 28.13) in ctp_top, (547.10, 28.13) in ctp_top and 3664 more; stock blocks have none (open: tool: at the top the deck takes the fake SRAMs inside each partition's GDS as drawn, where the partition's own run takes them as black boxes, and judges M4.S.2, which the partition's earlier run counted among the rules that stock blocks ...)
+
+The worst setup and hold paths of each mode at each corner are given in the following table.
+
+=======  ======  =====  =========================================  ==============================================  ==========
+Mode     Corner  Check  Start point                                End point                                       Slack (ps)
+=======  ======  =====  =========================================  ==============================================  ==========
+func     SS      setup  ``u_regfile.counter_q[32]$_DFF_P_``        ``u_regfile.counter_q[63]$_DFF_P_``                  135.0
+func     SS      hold   ``fab_rsp_id[2]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         1.1
+func     TT      setup  ``u_walker.u_fabric.rsp_ready_q$_DFF_P_``  ``fab_rsp_ready``                                    307.4
+func     TT      hold   ``fab_rsp_id[2]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         0.4
+func     FF      setup  ``fab_rsp_data[14]``                       ``u_walker.u_fabric.rsp_data_q[14]$_DFF_P_``         365.4
+func     FF      hold   ``fab_rsp_id[3]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         0.1
+shift    SS      setup  ``u_slice2``                               ``scan_out[18]``                                     218.4
+shift    SS      hold   ``fab_rsp_id[2]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         1.1
+shift    TT      setup  ``scan_lockup_7_end``                      ``scan_out[39]``                                     287.0
+shift    TT      hold   ``fab_rsp_id[2]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         0.4
+shift    FF      setup  ``scan_lockup_7_end``                      ``scan_out[39]``                                     325.9
+shift    FF      hold   ``fab_rsp_id[3]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         0.1
+capture  SS      setup  ``u_regfile.counter_q[32]$_DFF_P_``        ``u_regfile.counter_q[63]$_DFF_P_``                  135.0
+capture  SS      hold   ``fab_rsp_id[2]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         1.1
+capture  TT      setup  ``u_walker.u_fabric.rsp_ready_q$_DFF_P_``  ``fab_rsp_ready``                                    307.4
+capture  TT      hold   ``fab_rsp_id[2]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         0.4
+capture  FF      setup  ``fab_rsp_data[14]``                       ``u_walker.u_fabric.rsp_data_q[14]$_DFF_P_``         365.4
+capture  FF      hold   ``fab_rsp_id[3]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         0.1
+bist     SS      setup  ``u_regfile.counter_q[32]$_DFF_P_``        ``u_regfile.counter_q[63]$_DFF_P_``                  135.0
+bist     SS      hold   ``fab_rsp_id[2]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         1.1
+bist     TT      setup  ``u_walker.u_fabric.rsp_ready_q$_DFF_P_``  ``fab_rsp_ready``                                    307.8
+bist     TT      hold   ``fab_rsp_id[2]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         0.1
+bist     FF      setup  ``fab_rsp_data[14]``                       ``u_walker.u_fabric.rsp_data_q[14]$_DFF_P_``         365.3
+bist     FF      hold   ``fab_rsp_id[3]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         0.2
+=======  ======  =====  =========================================  ==============================================  ==========

@@ -40,6 +40,8 @@ R16    ctp_slice    sign-off    +102.7     0         +5.9      0          0     
 R17    ctp_slice    sign-off    +106.9     0         +7.9      0          0      4,020        *Closure runs R17 to R19*
 R18    ctp_slice    sign-off    +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
 R18    ctp_top      sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
+R19    ctp_slice    sign-off    +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
+R19    ctp_top      sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -58,3 +60,6 @@ failed the outline goal and the record. R18 is the full run of both levels
 on the frozen partition outline, with the top's crosstalk buffering off and
 its chains in tree order: the partition fails only the record, and the top
 fails IR (VSS 2.46%), the levels and the record, and is open on DRC.
+R19 repeats R18 with ``--record`` and the workload's window for power: the
+partition gives SIGNOFF PASS and the top SIGNOFF OPEN on IR (VSS 3.03% in
+that window) and DRC.
