@@ -603,7 +603,18 @@ The partition's request port then changed (one bubble for each answer of a
 long wait list), which moves the draws. The full sign-off runs of the final
 RTL gave 27 of 30 and 16 of 20 at the partition (run R16, one new survivor,
 103, in the new bubble logic) and 27 of 30 and 14 of 20 at the top (run R15),
-each above or at its bar. The top's control draw has no margin left.
+each above or at its bar. The top's control draw had no margin left.
+
+Demand installs then lost their probe, which moves the draws again, and the
+bench gained its own random streams, the install slot case, the invalidate
+of a prefetch in flight and the reset and meeting-rule cases. On the bench
+of commit eaeda5e the full sign-off runs R19 gave 28 of 30 and 17 of 20 at
+the partition (survivors 7, 18, 90, 93 and 104) and 28 of 30 and 15 of 20 at
+the top (survivors 1, 5, 90, 91, 93, 95 and 102). A mutation run of the top
+alone on the same bench and RTL, with 4 jobs, caught 93, 95 and 102 as well
+(18 of 20), so the catch of those three varies between runs, and no reason
+for that has been found. The survivors' tables below are those of the
+earlier draws and have not been gone through again for the new draws.
 
 The partition's mutants that the added cases catch, all in ``dr_cases``, are
 given in the following table.
