@@ -610,10 +610,11 @@ bench gained its own random streams, the install slot case, the invalidate
 of a prefetch in flight and the reset and meeting-rule cases. On the bench
 of commit eaeda5e the full sign-off runs R19 gave 28 of 30 and 17 of 20 at
 the partition (survivors 7, 18, 90, 93 and 104) and 28 of 30 and 15 of 20 at
-the top (survivors 1, 5, 90, 91, 93, 95 and 102). A mutation run of the top
-alone on the same bench and RTL, with 4 jobs, caught 93, 95 and 102 as well
-(18 of 20), so the catch of those three varies between runs, and no reason
-for that has been found. The survivors' tables below are those of the
+the top (survivors 1, 5, 90, 91, 93, 95 and 102). An earlier mutation run of
+the top alone, with 4 jobs, on the same RTL and on the bench as it stood
+while its last cases were being added, caught 93, 95 and 102 as well (18 of
+20). Whether the difference comes from the bench or varies between runs has
+not been found. The survivors' tables below are those of the
 earlier draws and have not been gone through again for the new draws.
 
 The partition's mutants that the added cases catch, all in ``dr_cases``, are
