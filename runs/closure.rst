@@ -326,3 +326,16 @@ bist     TT      hold   ``fab_rsp_id[2]``                          ``u_walker.u_
 bist     FF      setup  ``fab_rsp_data[14]``                       ``u_walker.u_fabric.rsp_data_q[14]$_DFF_P_``         365.3
 bist     FF      hold   ``fab_rsp_id[3]``                          ``u_walker.u_fabric.rsp_select_q[13]$_DFF_P_``         0.2
 =======  ======  =====  =========================================  ==============================================  ==========
+
+4 R20
+=====
+
+R20 is the release run of both levels (``signoff run --release``) on the
+same layout and tree as R19, with the record of R19 in ``runs/signoff.csv``.
+The partition gives SIGNOFF PASS (29 passed, the record's 20 figures within
+2%). The top gives SIGNOFF FAIL (29 passed, the record's 21 figures within
+2%), since a release allows no open item and IR and DRC are open. The lines
+that closed the two runs are::
+
+  SIGNOFF PASS ctp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL ctp_top (not signed off): 29 passed; failed: ir, drc; not applicable: frozen, antenna, faults

@@ -42,6 +42,8 @@ R18    ctp_slice    sign-off    +106.8     0         +10.1     0          0     
 R18    ctp_top      sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
 R19    ctp_slice    sign-off    +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
 R19    ctp_top      sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
+R20    ctp_slice    release     +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
+R20    ctp_top      release     +135.0     0         +0.1      0          fail   3,548        *Closure runs R17 to R19*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -63,3 +65,5 @@ fails IR (VSS 2.46%), the levels and the record, and is open on DRC.
 R19 repeats R18 with ``--record`` and the workload's window for power: the
 partition gives SIGNOFF PASS and the top SIGNOFF OPEN on IR (VSS 3.03% in
 that window) and DRC.
+R20 is the release run of both levels on the same layout: the partition
+passes, and the top fails on its open IR and DRC items.
