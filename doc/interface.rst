@@ -264,7 +264,8 @@ with data no older than any invalidate that came before them on that slice.
 --------------
 
 A partition accepts one request per cycle while it hits. Each line installed
-in a partition costs two request cycles (probe and tag write). With all four
+in a partition costs one request cycle (its tag write) for a demand miss and
+two (probe and tag write) for a prefetch. With all four
 slices at full lookup rate on disjoint addresses and the walker filling at its
 full rate of one line every 4 cycles, the block answers at least 3,500 lookups
 per 1,000 cycles.

@@ -284,6 +284,16 @@ Install slot                          On each slice in turn, with a fabric laten
                                       under the tag of a cancelled install fails on its data. The run
                                       prints the invalidates placed and the installs cancelled (508 of
                                       1,024), and fails if an invalidate is accepted away from its slot.
+Cancel on every way                   After the install slot case, on each slice in turn at the same fabric
+                                      latency. The slot before the tag write is found again, and every set,
+                                      made full by lookups of four of its lines, takes four installs, each
+                                      with an invalidate of the incoming line in that slot. Each install is
+                                      cancelled and leaves its victim, a valid way, invalid. The lookup of
+                                      the line that follows must miss, and its install refills that way, so
+                                      a tree pseudo-LRU picks each way of the set once. A way left valid
+                                      under the cancelled tag fails on its data. The run prints the installs
+                                      cancelled (1,024 of 1,024), and fails if an invalidate is accepted
+                                      away from the slot or an install is not cancelled.
 Hit latency                           On each slice: a hit is answered 5 edges after it is accepted, four
                                       hits to one line in order; ``EVT_LOOKUPS``, ``EVT_HITS``,
                                       ``EVT_INSTALLS`` exact (cleared before each slice).
@@ -332,6 +342,22 @@ Invalidate of a prefetch in flight    Then on each slice in turn: a region made 
                                       installs nothing. Line 3 must then hit in 5 cycles. The run prints
                                       the invalidates that met their line's prefetch in flight (8 of 8)
                                       and fails if one did not (R2-1).
+Prefetch and demand fill of one set   After a core reset, prefetch on, threshold 2, on each slice in turn.
+                                      A region is made hot by lookups of its lines 0 and 1 while the fabric
+                                      holds lines 2 to 7, and a demand miss of another line in each of
+                                      those six sets is held as well. Each pair is released, the prefetch
+                                      first and the demand line 1 to 4 cycles later, so that the two fills
+                                      reach the partition back to back and the demand fill's tag write
+                                      follows the probed one at once. Each set was empty, so both lines
+                                      must then hit in 5 cycles.
+Cold region in the ranker             After a core reset, threshold 11, aging stopped, on all slices at
+                                      once. Fifteen regions take exactly 12 samples each (blocks of four
+                                      lookups in a row), with their counters in rows 100 and 101 of the
+                                      counter table, and one region takes exactly 10. ``AGE_INTERVAL`` is
+                                      then set to 4 and each of the 15 regions is sampled once every 300
+                                      cycles for 4,000 cycles. Once their rows are halved they are placed
+                                      below the cold region, which so passes every place of the list. None
+                                      of its lines 1 to 7 may be fetched.
 ====================================  ===================================================================
 
 The sign-off configuration runs the bench with the following plusargs:
@@ -355,13 +381,15 @@ Run                                     Cycles           Time
 ``bist``, without and with fault        17,419, 17,379   0.5 s, 0.5 s
 ``apb``                                 5,910            0.2 s
 ``prefetch_flood``                      25,000           0.8 s
-``dr_cases``                            213,232          6.9 s
-All twelve                                               14.6 s
+``dr_cases``                            331,060          10.1 s
+All twelve                                               17.2 s
 ======================================  ===============  ===========
 
 The same check of the bench before the cases added for the partition's
 mutants took 9.4 s, with 162,373 cycles for ``dr_cases``. The tasks of
 section 3.1 add 3.8 s, nearly all in ``reset_core`` and ``reset_jtag``.
+The three cases added for the survivors of section 6 add 118,000 cycles and
+3.2 s to ``dr_cases``, nearly all in the cancel sweep.
 
 3.1 Resets
 ----------
@@ -526,10 +554,10 @@ Prefetch progress under load                No time is stated within which a hot
 Choice of victim                            The form of the pseudo-LRU is not stated. The checks rely only
                                             on an invalid way being taken first and on the most recently used
                                             way of a set never being the victim, whatever is used in other
-                                            sets. The install slot case assumes a tree pseudo-LRU to reach
-                                            every way, since four installs into a full set then evict each
-                                            way once. With another form its checks hold, but some way may not
-                                            be reached.
+                                            sets. The install slot and cancel cases assume a tree pseudo-LRU
+                                            to reach every way, since four installs into a full set then
+                                            evict each way once. With another form their checks hold, but
+                                            some way may not be reached.
 Prefetches of a region in one pass          The ranker clears its issued marks only when the sweep completes
                                             a pass (specification, section 2.4). A region that stays in the
                                             top four is therefore prefetched at most once in a pass, eight
@@ -614,8 +642,7 @@ the top (survivors 1, 5, 90, 91, 93, 95 and 102). An earlier mutation run of
 the top alone, with 4 jobs, on the same RTL and on the bench as it stood
 while its last cases were being added, caught 93, 95 and 102 as well (18 of
 20). Whether the difference comes from the bench or varies between runs has
-not been found. The survivors' tables below are those of the
-earlier draws and have not been gone through again for the new draws.
+not been found. The draws of this RTL are gone through in section 6.1.
 
 The partition's mutants that the added cases catch, all in ``dr_cases``, are
 given in the following table.
@@ -642,6 +669,56 @@ Mutant             Change                                       Caught by
 
 The top's figures and survivors are the same as before, mutant for mutant.
 
+6.1 Draws of the current RTL
+----------------------------
+
+On the RTL in which demand fills install without a probe, the check was run
+at both levels before and after the three cases added for the survivors
+(section 3, cancel on every way, prefetch and demand fill of one set, cold
+region in the ranker), each with the lock, design, bench and mutant checks
+only and 4 jobs (about 14 minutes at the top and 6 at the partition). The
+"after" runs give the figures and survivors of runs R19. The figures are
+given in the following table.
+
+==============  ===========  ==========  ================  ===============  =========
+Draw            Top before   Top after   Partition before  Partition after  Required
+==============  ===========  ==========  ================  ===============  =========
+All modules     27 of 30     28 of 30    27 of 30          28 of 30         26
+Control logic   15 of 20     15 of 20    16 of 20          17 of 20         14
+==============  ===========  ==========  ================  ===============  =========
+
+The changes are given mutant by mutant in the following table. Between the
+two top runs the bench also gained the reset tasks of section 3.1 and a new
+workload stream, which account for mutants 31 and 95.
+
+=========  =========  ========  ========  ===========================================
+Level      Mutant     Before    After     Caught by
+=========  =========  ========  ========  ===========================================
+Top        31         survived  caught    ``reset_core``
+Top        95         caught    survived  (was ``workload``)
+Top        105        survived  caught    ``dr_cases``, cancel on every way
+Partition  4          survived  caught    ``dr_cases``, cold region in the ranker
+Partition  94         survived  caught    ``dr_cases``, prefetch and demand fill of
+                                          one set
+=========  =========  ========  ========  ===========================================
+
+The mutants that the added cases catch are given in the following table.
+
+=================  ===========================================  ======================================================
+Mutant             Change                                       Caught by
+=================  ===========================================  ======================================================
+Top 105            The tag write into way 0 of set 23 in        Cancel on every way: the line of the cancelled install
+                   partition 0 leaves the way valid             in set 23 hits and returns the evicted line's word.
+Partition 94       A demand fill writes its tag while another   Prefetch and demand fill of one set: the demand fill
+                   tag write is in L1 or L2                     takes the way that the prefetch has just taken, and
+                                                                the prefetched line of set 2 is answered after 57
+                                                                cycles.
+Partition 4        Ranker entry 11 never takes the count of     Cold region in the ranker: the cold region moves into
+                   entry 12 when the list moves up              place 11 with the count of the hot region that held
+                                                                it, rises to the top four and is prefetched at
+                                                                threshold 11 with 10 samples.
+=================  ===========================================  ======================================================
+
 The survivors of the top draw are given in the following table with the
 reason why no run catches them.
 
@@ -652,29 +729,31 @@ Mutant     Change                                          Reason
                                                            sweep read it. The count then misses one halving. The
                                                            sweep position is not seen at the ports, so the count
                                                            that the table should hold is not known.
-5          Upper and lower pick of the fabric port's       No order among walker entries waiting for the fabric is
-           round robin swapped                             stated (section 4).
-31         First stage of the APB request synchronizer     The core half then sees each request inverted. A core
-           read inverted                                   reset clears the APB half with it, so the access that
-                                                           the core half makes when it leaves reset is a read of
-                                                           ``ID``, which changes nothing. Each later transfer
-                                                           completes one ``apb_pclk`` cycle sooner, with the core's
-                                                           result already in place, and no transfer time is
-                                                           stated. A trial in which a completed write was followed
-                                                           by a core reset and read back did not catch it.
-90         Pseudo-LRU bits of partition 2 not reset        Cannot change the ports. A set is full only after each of
-                                                           its ways has been installed since the reset, and those
-                                                           installs write all three bits.
-91         March address order of partition 2 reversed     The macro models hold no coupling faults, so March C-
-                                                           gives the same result in either order, and the run length
-                                                           is set by the slowest engine.
-93         Core-side copy of ``jtag_trst_n`` not cleared   The clear of the core half of the BIST start handshake
-           at once                                         comes one ``clk`` edge late, while the request
-                                                           synchronizer needs two edges to see the TCK half cleared.
-                                                           No start is made or lost.
-101, 109   Ranker entries 13 and 15 take a count or a      Only an entry deep in the list is disturbed, and no run
-           region on the wrong move (partitions 0 and 2)   showed a prefetch that the rule of 2.2 forbids or a hot
-                                                           region that was not fetched.
+5          Upper and lower pick of the fabric port's       The pick becomes a fixed priority from entry 0. No order
+           round robin swapped                             among walker entries waiting for the fabric is stated
+                                                           (section 4), and no entry waits long, because an entry
+                                                           is picked every 2 cycles and freed at most every 4.
+90         Pseudo-LRU bits of partition 2 not reset        Equivalent. A set is full only after each of its ways
+                                                           has been installed since the reset, and those installs
+                                                           write all three bits before the bits choose a victim.
+91         March address order of partition 2 reversed     Each element of partition 2 then visits only its first
+                                                           and last address. The macro models stick one read bit at
+                                                           every address, so the same faults are found. A fault at
+                                                           one address alone is not modelled.
+93         Core-side copy of ``jtag_trst_n`` not cleared   Equivalent. The clear of the core half of the BIST start
+           at once                                         handshake comes one ``clk`` edge late, while the request
+                                                           synchronizer needs two edges to see the TCK half
+                                                           cleared. No start is made or lost.
+95         Answers waiting in partition 0 always treated   Each waiting answer then holds a lookup back even when a
+           as a long wait list                             free slot in L1 or L2 would carry it. That costs lookup
+                                                           cycles only while the requests have gaps. The workload
+                                                           gives 3,624 lookups per 1,000 cycles with it and 3,628
+                                                           without, and no bound for one partition is stated.
+102        Ranker entry 13 takes half its own count when   The region that moves up into place 13 gets a lower
+           the list moves up (partition 0)                 count, so it can only be prefetched later or not at
+                                                           all. No time is stated within which a region in the top
+                                                           four is prefetched, and the ranker halves every count
+                                                           when the pass ends.
 =========  ==============================================  =========================================================
 
 The survivors of the partition draw are given in the following table.
@@ -682,20 +761,18 @@ The survivors of the partition draw are given in the following table.
 =================  ===========================================  ======================================================
 Mutant             Change                                       Reason
 =================  ===========================================  ======================================================
-4                  Ranker entry 11 takes the count of entry 10  As 101 and 109 of the top draw. The region's next
-                   in every cycle in which it takes no new      update also restores its count.
-                   region
 7                  Chip enable of data bank 1 held high         Equivalent. It adds reads that nothing uses, so the
                                                                 ports cannot change.
 18                 Bit 0 of the two's complement in the pick    Equivalent. Bit 0 of the negation of a number equals
                    of the first pending demand miss stuck at 1  bit 0 of the number, so the pick is unchanged. The
                                                                 check's proof did not settle it in its time.
-90, 102            The pseudo-LRU bit that picks between ways   The most recently used way of the set is still never
+90, 104            The pseudo-LRU bit that picks between ways   The most recently used way of the set is still never
                    2 and 3 of set 22, or between ways 0 and 1   the victim, which is the one rule on the choice that
                    of set 33, never updated                     the specification gives. Only the choice among the
                                                                 other ways changes, which a check could see only
                                                                 against a stated form of pseudo-LRU.
-92                 Probe result taken outside the wait state    Only one probe is in flight, so ``l2_probe`` is never
+93                 Probe result taken outside the wait state    Equivalent. Only one probe is in flight, and the fill
+                                                                port waits for its result, so ``l2_probe`` is never
                                                                 high in another state.
 =================  ===========================================  ======================================================
 
