@@ -47,16 +47,12 @@ proc read_physical {} {
 # The flow times the functional mode with scan_en and scan_mode free, so that
 # shift paths also get hold repair. Case analysis on them is dropped here.
 proc read_constraints {} {
-  read_sdc $::env(FLOW_SDC)
+  read_on_wires $::env(FLOW_SDC)
   foreach name {scan_en scan_mode} {
     set port [get_ports -quiet $name]
     if {[llength $port]} {
       catch {unset_case_analysis $port}
     }
-  }
-  source $::env(RC_SCRIPT)
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
   }
 }
 
@@ -77,11 +73,45 @@ proc load_stage {name {corners single}} {
 
 # A sign-off mode's own constraints, with its case analysis kept
 proc read_mode_constraints {sdc} {
+  read_on_wires $sdc
+}
+
+# Once the tree stands, the port budgets count from the register nearest the
+# mean clock arrival, and the constraints pick it as they are read. Without
+# wire parasitics that pick was 50 ps late at the top's fast corner, and hold
+# repair then padded the ports. The constraints are therefore read on ideal
+# clocks first, the wires estimated (or extracted once routed), and read again.
+proc read_on_wires {sdc} {
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {$built} {
+    set ::clock_tree_built 0
+    read_sdc $sdc
+    source $::env(RC_SCRIPT)
+    set_propagated_clock [all_clocks]
+    if {[has_wires]} {
+      extract_routed
+    } else {
+      if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+      }
+      estimate_parasitics -placement
+    }
+    set ::clock_tree_built 1
+  }
   read_sdc $sdc
   source $::env(RC_SCRIPT)
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {$built} {
     set_propagated_clock [all_clocks]
   }
+}
+
+proc has_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Weak cells and flops without a scan twin stay out of repair.

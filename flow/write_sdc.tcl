@@ -5,10 +5,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The mode files source shared ones and place their port budgets against
-# the built tree, so each mode is written out resolved, one session a mode.
+# the built tree on extracted wires, so each mode is written out resolved,
+# one session a mode.
 set mode $::env(MODE_NAME)
 set ::clock_tree_built 1
 read_libraries
 read_db $result_dir/final.odb
-read_sdc constraints/$level/$mode.sdc
+read_mode_constraints constraints/$level/$mode.sdc
 write_sdc -no_timestamp $result_dir/handoff/${level}_$mode.sdc
