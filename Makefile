@@ -105,9 +105,10 @@ $(SLICE)/13_gds.stamp: $(SLICE)/12_fill.stamp FORCE
 
 # Views of the routed partition for the top, one session for each corner
 SLICE_CORNER_VIEWS := $(foreach corner,slow typical fast,$(SLICE)/ctp_slice_$(corner).lib)
+SLICE_CORNER_SPEFS := $(foreach corner,slow typical fast,$(SLICE)/ctp_slice_$(corner).spef)
 
 $(SLICE)/14_abstract.stamp: $(SLICE)/13_gds.stamp FORCE
-	$(call stage,$@,$(SLICE)/ctp_slice.lef $(SLICE)/ctp_slice.spef $(SLICE_CORNER_VIEWS),$(SLICE)/final.odb flow/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
+	$(call stage,$@,$(SLICE)/ctp_slice.lef $(SLICE_CORNER_SPEFS) $(SLICE_CORNER_VIEWS),$(SLICE)/final.odb flow/abstract.tcl $(SLICE_FLOW) $(SLICE_SDC) $(SLICE_SDCS),\
 	  env $(SLICE_ENV) FLOW_CORNER=slow $(PNR_RUN) flow/abstract.tcl > $(SLICE)/14_abstract.log 2>&1 && \
 	  env $(SLICE_ENV) FLOW_CORNER=typical LIB_FILES="$(LIB_FILES_typical)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/14_abstract.log 2>&1 && \
 	  env $(SLICE_ENV) FLOW_CORNER=fast LIB_FILES="$(LIB_FILES_fast)" $(PNR_RUN) flow/abstract.tcl >> $(SLICE)/14_abstract.log 2>&1)
@@ -247,8 +248,9 @@ handoff: $(SLICE)/14_abstract.stamp $(TOP)/14_abstract.stamp $(SLICE)/final.v $(
 	  dir=$(BUILD)/$$level; mkdir -p $(HANDOFF)/$$level; \
 	  cp $$dir/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$dir/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$dir/$$level.lef $$dir/$$level.spef $$dir/$${level}_slow.lib $$dir/$${level}_typical.lib \
-	     $$dir/$${level}_fast.lib $$dir/handoff/*.sdc $(HANDOFF)/$$level/; \
+	  cp $$dir/$$level.lef $$dir/$${level}_slow.spef $$dir/$${level}_typical.spef $$dir/$${level}_fast.spef \
+	     $$dir/$${level}_slow.lib $$dir/$${level}_typical.lib $$dir/$${level}_fast.lib \
+	     $$dir/handoff/*.sdc $(HANDOFF)/$$level/; \
 	done
 	@ls $(HANDOFF)/*
 

@@ -19,9 +19,10 @@ define views_inputs
 VIEWS_LEF_$(1)     ?= $$(VIEWS_DIR_$(1))/$(1).lef
 VIEWS_DEF_$(1)     ?= $$(VIEWS_DIR_$(1))/final.def
 VIEWS_NETLIST_$(1) ?= $$(VIEWS_DIR_$(1))/final.v
-VIEWS_SPEF_$(1)    ?= $$(VIEWS_DIR_$(1))/$(1).spef
+VIEWS_SPEF_$(1)    ?= $$(VIEWS_DIR_$(1))/$(1)_slow.spef
 $(foreach corner,$(VIEWS_CORNERS),
-VIEWS_LIB_$(1)_$(corner) ?= $$(VIEWS_DIR_$(1))/$(1)_$(corner).lib)
+VIEWS_LIB_$(1)_$(corner) ?= $$(VIEWS_DIR_$(1))/$(1)_$(corner).lib
+VIEWS_SPEF_$(1)_$(corner) ?= $$(VIEWS_DIR_$(1))/$(1)_$(corner).spef)
 endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_inputs,$(level))))
 
@@ -34,8 +35,8 @@ VIEWS_KIT_LIB_slow    = $(firstword $(filter %.lib,$(LIB_FILES)))
 VIEWS_KIT_LIB_typical = $(firstword $(filter %.lib,$(LIB_FILES_typical)))
 VIEWS_KIT_LIB_fast    = $(firstword $(filter %.lib,$(LIB_FILES_fast)))
 
-views_files = $(VIEWS_LEF_$(1)) $(VIEWS_DEF_$(1)) $(VIEWS_NETLIST_$(1)) $(VIEWS_SPEF_$(1)) \
-              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LIB_$(1)_$(corner)) $(VIEWS_KIT_LIB_$(corner))) \
+views_files = $(VIEWS_LEF_$(1)) $(VIEWS_DEF_$(1)) $(VIEWS_NETLIST_$(1)) \
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LIB_$(1)_$(corner)) $(VIEWS_KIT_LIB_$(corner)) $(VIEWS_SPEF_$(1)_$(corner))) \
               $(VIEWS_CELL_LEFS_$(1))
 
 # $(1) level, $(2) LEF, $(3) folder of the three Liberty views or empty, $(4) SPEF
@@ -49,8 +50,9 @@ views_spef    = spef --spef $(4) --netlist $(VIEWS_NETLIST_$(1)) --cell-lef $(VI
 # Views of both levels
 # ----------------------------------------------------------------------------
 
-# Each level's LEF, Liberty and SPEF are read against its own DEF and
-# netlist. Every check runs, and the target fails if any of them fails.
+# Each level's LEF, Liberty and the SPEF of each corner are read against its
+# own DEF and netlist. Every check runs, and the target fails if any of them
+# fails.
 check-views:
 	@mkdir -p $(VIEWS_OUT)
 	@missing=""; \
@@ -64,10 +66,11 @@ check-views:
 	    > $(VIEWS_OUT)/$(level)_lef.log || failed="$$failed $(level)/lef"; \
 	  python3 checks/check_views.py $(call views_liberty,$(level),,) \
 	    > $(VIEWS_OUT)/$(level)_liberty.log || failed="$$failed $(level)/liberty"; \
-	  python3 checks/check_views.py $(call views_spef,$(level),,,$(VIEWS_SPEF_$(level))) \
-	    > $(VIEWS_OUT)/$(level)_spef.log || failed="$$failed $(level)/spef"; \
+	  $(foreach corner,$(VIEWS_CORNERS), \
+	    python3 checks/check_views.py $(call views_spef,$(level),,,$(VIEWS_SPEF_$(level)_$(corner))) \
+	      > $(VIEWS_OUT)/$(level)_spef_$(corner).log || failed="$$failed $(level)/spef_$(corner)";) \
 	  sed 's/^/$(level) /' $(VIEWS_OUT)/$(level)_lef.log $(VIEWS_OUT)/$(level)_liberty.log \
-	    $(VIEWS_OUT)/$(level)_spef.log;) \
+	    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(level)_spef_$(corner).log);) \
 	test -z "$$failed" || { echo "check-views: failed:$$failed"; exit 1; }; \
 	echo "check-views: LEF, Liberty and SPEF of $(VIEWS_LEVELS) agree with their databases"
 

@@ -15,6 +15,9 @@ load_stage final
 extract_routed
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $result_dir/$level.lef
-  write_spef $result_dir/$level.spef
 }
+
+# The kit has one set of extraction rules, so the three corners' files carry
+# the same parasitics.
+write_spef $result_dir/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $result_dir/${level}_$corner.lib

@@ -116,10 +116,11 @@ $(TOP)/13_gds.stamp: $(TOP)/12_fill.stamp $(SLICE)/13_gds.stamp FORCE
 
 # Views of the routed top for chip integration, one session for each corner
 TOP_CORNER_VIEWS := $(foreach corner,slow typical fast,$(TOP)/ctp_top_$(corner).lib)
+TOP_CORNER_SPEFS := $(foreach corner,slow typical fast,$(TOP)/ctp_top_$(corner).spef)
 VIEWS_TOP_SDC    ?= $(firstword $(wildcard constraints/ctp_top/views.sdc) $(TOP_SDC))
 
 $(TOP)/14_abstract.stamp: $(TOP)/13_gds.stamp FORCE
-	$(call stage,$@,$(TOP)/ctp_top.lef $(TOP)/ctp_top.spef $(TOP_CORNER_VIEWS),$(TOP)/final.odb flow/abstract.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	$(call stage,$@,$(TOP)/ctp_top.lef $(TOP_CORNER_SPEFS) $(TOP_CORNER_VIEWS),$(TOP)/final.odb flow/abstract.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
 	  env $(TOP_ENV) VIEWS_SDC=$(VIEWS_TOP_SDC) FLOW_CORNER=slow $(PNR_RUN) flow/abstract.tcl > $(TOP)/14_abstract.log 2>&1 && \
 	  env $(TOP_ENV) VIEWS_SDC=$(VIEWS_TOP_SDC) FLOW_CORNER=typical LIB_FILES="$(LIB_FILES_typical)" \
 	    MACRO_LIB_FILES="$(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_typical.lib" \
