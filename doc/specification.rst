@@ -106,6 +106,22 @@ that slot and the valid bit is set in the same cycle. A lookup of the line
 meanwhile misses and waits on the entry. No line is ever present in two ways
 of a set, and no hit returns a word that was not installed with its tag.
 
+The pseudo-LRU state of a set is held in three bits, which reset clears. A
+lookup that hits touches its way in L2, and an install touches its way in the
+tag write's L2 slot. Probes, invalidates and installs cancelled by an
+invalidate touch nothing. The victim of a set with an invalid way is the
+lowest invalid way. The victim of a full set is way 2 + bit 2 when bit 0 is
+set, else way bit 1. A touch sets the bits given in the following table and
+leaves the others unchanged.
+
+=====  ======================================  =========  =========  =========  =========
+Bit    Selects                                 Way 0      Way 1      Way 2      Way 3
+=====  ======================================  =========  =========  =========  =========
+0      Pair of the victim (1: ways 2 and 3)    1          1          0          0
+1      Victim within ways 0 and 1              1          0          unchanged  unchanged
+2      Victim within ways 2 and 3              unchanged  unchanged  1          0
+=====  ======================================  =========  =========  =========  =========
+
 Waiting requests are answered from the line buffer through the response
 register, in cycles in which L3 carries no hit. Each missing lookup leaves one
 such cycle behind it, and each install leaves two, so the answers keep pace
@@ -195,7 +211,12 @@ Hold-back                  Each entry points to the older entry of its line, and
                            delivered only once that entry is freed
 Cancel                     One beat with ``fill_kind`` 1, beat 0 and data 0. It spends a fill
                            credit
-Fabric requests            At most one every 2 cycles
+Fabric requests            At most one every 2 cycles. Entries that wait to be fetched are taken
+                           in round robin by entry number: a request carries the lowest entry
+                           above that of the request before it, else the lowest entry, among those
+                           waiting when it is picked. The pick is made up to 2 cycles ahead of
+                           the request. While ``fab_req_ready`` is low, one more entry is picked
+                           behind the waiting request
 Fill bus                   Round robin among complete entries whose targets all hold a credit,
                            lines sent back to back
 Discard window             ``fab_rsp_ready`` rises 1 cycle after reset, and the 640 cycles count

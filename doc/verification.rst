@@ -133,6 +133,11 @@ The model also holds the register map of section 6 (reset values and field
 masks) and the mapping of BIST fail bits to macros. A fault given with
 ``+macro_fault`` maps to the bits of every macro of that name, or, with
 ``+macro_fault_path``, only to those of the partition named in the path.
+Without ``+macro_fault_path``, the macro models also stick bit 0 of the read
+at one address of data bank p and of tag array p in partition p (set
+49 + 2p, and way p in the data bank), which adds fail bits 10p + 1 and
+10p + 5. A March element finds such a fault only when it visits every
+address, because the address is neither its first nor its last.
 
 3 Runs
 ======
@@ -182,8 +187,11 @@ Run                   Checks                                                    
                       the run fetched anew. Then a second run in the same
                       simulation: running after its start, fail bits 0 until
                       done, the same results, two runs seen at the ports.
-``bist`` with         Fault in ``fakeram7_256x32``: exactly bit 36 over APB and   DR-2
-fault                 the TAP, any-fail set, in both runs.
+``bist`` with         Fault in ``fakeram7_256x32`` and the eight address faults   DR-2
+fault                 of section 2.3: exactly bits 1, 5, 11, 15, 21, 25, 31, 35
+                      and 36 over APB and the TAP, any-fail set, in both runs.
+                      The traffic's regions are placed so that its lines never
+                      use sets 48 to 55.
 ``apb``               Every register: reset value, read and write of each field,  DR-1        Demand miss against prefetches
                       low address bits ignored, read-only registers, six
                       unmapped addresses with ``pslverr``, counters counted and
@@ -258,6 +266,14 @@ order given in the following table.
 ====================================  ===================================================================
 Case                                  Check
 ====================================  ===================================================================
+Pseudo-LRU order                      On each slice at once, from an empty cache, the same 19 lookups in
+                                      each of the 64 sets, one step at a time in all sets. Four lines fill
+                                      ways 0 to 3, and each later step hits or installs into the victim
+                                      that the pseudo-LRU bits of the specification, section 2.3, give.
+                                      The steps decide a victim with bit 1 and with bit 2, each at both
+                                      values, and the lookup after each such install must miss on the
+                                      evicted line. A hit must be answered in 5 cycles and a miss later.
+                                      The lines are then invalidated, so the set sweep starts empty.
 Set sweep                             On each slice at once, from an empty cache: every way of every set
                                       filled. The four lines of set 0 are invalidated and every line of
                                       sets 1 to 63 must then hit in 5 cycles, and after set 0 is filled
@@ -327,6 +343,14 @@ Miss entries and waiter slots full    For each slice, 40 back-to-back misses on 
 Cancelled prefetch with waiters       On each slice, prefetch on, threshold 1: a hot region is fetched,
                                       invalidated, and looked up again; every lookup answered from a new
                                       fetch.
+Fabric request order                  Twenty misses on the four slices are fetched and held at the
+                                      fabric, and ``fab_req_ready`` is then held low while ten more
+                                      misses wait in entries 20 to 29. The first twenty are released and
+                                      delivered, and 16 more misses take the freed entries. Once the
+                                      port opens, each of the 26 requests from the third on must carry
+                                      the lowest waiting entry above the entry of the one before it,
+                                      else the lowest (specification, section 3). The first two were
+                                      picked before the stall.
 Prefetch once per pass                After a core reset, with aging stopped and threshold 4, on each
                                       slice in turn: 300 lookups to line 0 of three regions, with the
                                       favoured region changed every 100 lookups so that the three pass
@@ -367,29 +391,31 @@ The sign-off configuration runs the bench with the following plusargs:
 ``+test=bist +macro_fault=fakeram7_256x32``, ``+test=apb``,
 ``+test=prefetch_flood`` and ``+test=dr_cases``. Their lengths and wall-clock
 times in Verilator, from the bench check of the partition's sign-off run with
-4 jobs, are given in the following table.
+4 jobs, are given in the following table. The top's run shared the machine
+with it, which roughly doubles the times against a run alone.
 
 ======================================  ===============  ===========
 Run                                     Cycles           Time
 ======================================  ===============  ===========
-``workload``                            6,718            0.3 s
-``random``, seed 1 and seed 7           6,684, 6,675     0.2 s, 0.3 s
-``reset_core``                          52,803           1.5 s
-``reset_apb``                           13,402           0.4 s
-``reset_jtag``                          78,011           2.4 s
-``reset_all``                           20,332           0.6 s
-``bist``, without and with fault        17,419, 17,379   0.5 s, 0.5 s
-``apb``                                 5,910            0.2 s
-``prefetch_flood``                      25,000           0.8 s
-``dr_cases``                            331,060          10.1 s
-All twelve                                               17.2 s
+``workload``                            6,718            0.5 s
+``random``, seed 1 and seed 7           6,684, 6,675     0.6 s, 0.6 s
+``reset_core``                          52,803           3.0 s
+``reset_apb``                           13,402           0.8 s
+``reset_jtag``                          78,011           5.4 s
+``reset_all``                           20,332           1.1 s
+``bist``, without and with fault        17,419, 17,546   1.0 s, 0.9 s
+``apb``                                 5,910            0.4 s
+``prefetch_flood``                      25,000           1.4 s
+``dr_cases``                            346,868          21.2 s
+All twelve                                               37.0 s
 ======================================  ===============  ===========
 
 The same check of the bench before the cases added for the partition's
 mutants took 9.4 s, with 162,373 cycles for ``dr_cases``. The tasks of
 section 3.1 add 3.8 s, nearly all in ``reset_core`` and ``reset_jtag``.
 The three cases added for the survivors of section 6 add 118,000 cycles and
-3.2 s to ``dr_cases``, nearly all in the cancel sweep.
+3.2 s to ``dr_cases``, nearly all in the cancel sweep. The pseudo-LRU order
+and fabric request order cases add 15,808 cycles (5%) to ``dr_cases``.
 
 3.1 Resets
 ----------
@@ -719,6 +745,47 @@ Partition 4        Ranker entry 11 never takes the count of     Cold region in t
                                                                 threshold 11 with 10 samples.
 =================  ===========================================  ======================================================
 
+Seven of the survivors of runs R19 change the behaviour at the ports, but
+broke no rule that the specification stated. The specification has since
+stated the pseudo-LRU tree of the tag cache (section 2.3) and the round-robin
+order of fabric requests (section 3), and the bench gained the address faults
+of section 2.3 and two directed cases (pseudo-LRU order and fabric request
+order, section 3). With these, the check was run again at both levels with
+the bench and mutant checks only and 4 jobs, the two levels at the same time.
+The figures are given in the following table.
+
+==============  ===========  ================  =========
+Draw            Top          Partition         Required
+==============  ===========  ================  =========
+All modules     28 of 30     28 of 30          26
+Control logic   16 of 20     19 of 20          14
+==============  ===========  ================  =========
+
+The mutants that the new checks catch and runs R19 did not are given in the
+following table.
+
+=============  ===========================================  ======================================================
+Mutant         Change                                       Caught by
+=============  ===========================================  ======================================================
+Top 91         March address order of partition 2           ``bist`` with fault. Each element of partition 2 visits
+               reversed                                     only its first and last address and misses the address
+                                                            fault at set 53 of data bank 2 and tag array 2, so fail
+                                                            bits 21 and 25 stay clear.
+Top 5          The pointer bit of entry 28 in the fabric    ``dr_cases``, fabric request order, in a local run with
+               port's round robin inverted (entry 28        the change written into a copy of the round robin.
+               counts as above the last pick only when it   Entry 29 is sent before entry 28 after entry 27. The
+               is not)
+                                                            sign-off runs above used the first form of the case
+                                                            (12, 8 and 8 misses), which reached entries 0 to 19
+                                                            only, and the top's run still lists 5 as a survivor.
+Partition 90   The pseudo-LRU bit that picks between ways   ``dr_cases``, pseudo-LRU order. In set 22 the install of
+               2 and 3 of set 22 never updated              step 6 evicts way 2 instead of way 3, so line 3 still
+                                                            hits at step 7.
+Partition 104  The pseudo-LRU bit that picks between ways   ``dr_cases``, pseudo-LRU order. In set 33 a later
+               0 and 1 of set 33 never updated              install evicts the wrong way of the lower pair, so lines
+                                                            6 and 3 miss at steps 16 and 17.
+=============  ===========================================  ======================================================
+
 The survivors of the top draw are given in the following table with the
 reason why no run catches them.
 
@@ -729,17 +796,9 @@ Mutant     Change                                          Reason
                                                            sweep read it. The count then misses one halving. The
                                                            sweep position is not seen at the ports, so the count
                                                            that the table should hold is not known.
-5          Upper and lower pick of the fabric port's       The pick becomes a fixed priority from entry 0. No order
-           round robin swapped                             among walker entries waiting for the fabric is stated
-                                                           (section 4), and no entry waits long, because an entry
-                                                           is picked every 2 cycles and freed at most every 4.
 90         Pseudo-LRU bits of partition 2 not reset        Equivalent. A set is full only after each of its ways
                                                            has been installed since the reset, and those installs
                                                            write all three bits before the bits choose a victim.
-91         March address order of partition 2 reversed     Each element of partition 2 then visits only its first
-                                                           and last address. The macro models stick one read bit at
-                                                           every address, so the same faults are found. A fault at
-                                                           one address alone is not modelled.
 93         Core-side copy of ``jtag_trst_n`` not cleared   Equivalent. The clear of the core half of the BIST start
            at once                                         handshake comes one ``clk`` edge late, while the request
                                                            synchronizer needs two edges to see the TCK half
@@ -766,11 +825,6 @@ Mutant             Change                                       Reason
 18                 Bit 0 of the two's complement in the pick    Equivalent. Bit 0 of the negation of a number equals
                    of the first pending demand miss stuck at 1  bit 0 of the number, so the pick is unchanged. The
                                                                 check's proof did not settle it in its time.
-90, 104            The pseudo-LRU bit that picks between ways   The most recently used way of the set is still never
-                   2 and 3 of set 22, or between ways 0 and 1   the victim, which is the one rule on the choice that
-                   of set 33, never updated                     the specification gives. Only the choice among the
-                                                                other ways changes, which a check could see only
-                                                                against a stated form of pseudo-LRU.
 93                 Probe result taken outside the wait state    Equivalent. Only one probe is in flight, and the fill
                                                                 port waits for its result, so ``l2_probe`` is never
                                                                 high in another state.

@@ -95,6 +95,14 @@ module ctp_ref_model (
       if (macro_name == "fakeram7_64x28")
         mask[9*p+5 +: 4] = 4'hF;
     end
+
+    // Address faults of a run without a path: data bank p and tag array p of
+    // partition p
+    if (path_filter.len() == 0)
+      for (p = 0; p < 4; p++) begin
+        mask[9*p+1+p] = 1'b1;
+        mask[9*p+5+p] = 1'b1;
+      end
     if (path_selects_top(path_filter)) begin
       if (macro_name == "fakeram7_256x32")
         mask[36] = 1'b1;

@@ -1479,7 +1479,13 @@ module ctp_tb;
     tap_check_idcode("IDCODE");
     tap_instruction(IR_IDCODE);
     tap_check_idcode("IDCODE selected by its code");
-    make_pool(urange(1000, 90000));
+
+    // The address faults lie in sets 48 to 55. A base region that is a
+    // multiple of 8 keeps the pool in sets 0 to 7, 16 to 23 and 40 to 47.
+    if (fault_macro.len() > 0 && fault_path.len() == 0)
+      make_pool(urange(125, 11250) * 8);
+    else
+      make_pool(urange(1000, 90000));
     traffic_percent = 80;
     invalidate_per_mille = 4;
     traffic_on = 1;
@@ -2410,6 +2416,79 @@ module ctp_tb;
     fabric_fast();
   endtask
 
+  // Pseudo-LRU order
+  // Every set of a slice takes the same lookups, one step at a time. Lines
+  // 0 to 3 fill the empty set in ways 0 to 3, and each later step either hits
+  // or installs into the victim that the tree bits give. Steps 6, 8, 11 and
+  // 13 install with each of bits 1 and 2 deciding, at both values, and the
+  // lookup after each of them checks the evicted line.
+  localparam int LRU_STEPS [19] = '{0, 1, 2, 3, 2, 0, 4, 3, 5, 2, 4, 6, 3, 7, 2, 7, 6, 3, 2};
+
+  task automatic lru_slice(int s);
+    logic [7:0] ids [64];
+    int ways [4];
+    logic [2:0] bits;
+    bit hit;
+    int way;
+    longint latency;
+
+    ways = '{-1, -1, -1, -1};
+    bits = 3'd0;
+    foreach (LRU_STEPS[step]) begin
+      hit = 0;
+      for (int w = 0; w < 4; w++)
+        if (ways[w] == LRU_STEPS[step]) begin
+          hit = 1;
+          way = w;
+        end
+      if (!hit) begin
+        way = bits[0] ? 2 + bits[2] : bits[1];
+        for (int w = 3; w >= 0; w--)
+          if (ways[w] < 0)
+            way = w;
+        ways[way] = LRU_STEPS[step];
+      end
+      if (way >= 2) begin
+        bits[0] = 1'b0;
+        bits[2] = way == 2;
+      end else begin
+        bits[0] = 1'b1;
+        bits[1] = way == 0;
+      end
+
+      for (int set = 0; set < 64; set++)
+        ids[set] = push_lookup(s, sweep_line(s, set, 100 + LRU_STEPS[step]), 2'(step));
+      drain_slice(s, 3000);
+      for (int set = 0; set < 64; set++) begin
+        latency = u_model.response_latency(s, ids[set]);
+        if (hit ? latency != 5 : latency <= 5) begin
+          fail($sformatf("slice %0d set %0d step %0d: line %0d answered after %0d cycles, expected %s of way %0d",
+                         s, set, step, LRU_STEPS[step], latency, hit ? "a hit" : "an install", way));
+          break;
+        end
+      end
+    end
+
+    for (int set = 0; set < 64; set++)
+      foreach (ways[w]) begin
+        void'(u_model.bump_version(sweep_line(s, set, 100 + ways[w])));
+        push_invalidate(s, sweep_line(s, set, 100 + ways[w]));
+      end
+    drain_slice(s, 4000);
+  endtask
+
+  task automatic case_lru_order();
+    fabric_latency_min = 2;
+    fabric_latency_max = 4;
+    fork
+      lru_slice(0);
+      lru_slice(1);
+      lru_slice(2);
+      lru_slice(3);
+    join
+    fabric_fast();
+  endtask
+
   task automatic case_set_sweep();
     fabric_latency_min = 2;
     fabric_latency_max = 4;
@@ -2797,12 +2876,75 @@ module ctp_tb;
           fail($sformatf("slice %0d: line %0d of a region of ten samples was prefetched at threshold 11", s, i));
   endtask
 
+  // Fabric request order
+  // The first group is fetched and its responses held, so the next group is
+  // placed in higher entries behind a stalled port. The first group is then
+  // delivered and the third group takes the freed entries. When the port
+  // opens, every request must carry the lowest waiting entry above the one
+  // before it. The first two requests were picked before the port stalled.
+  int fabric_order [$];
+  bit fabric_order_on;
+
+  initial fabric_order_on = 0;
+
+  always @(posedge clk)
+    if (fabric_order_on && fab_req_valid === 1'b1 && fab_req_ready === 1'b1)
+      fabric_order.push_back(int'(fab_req_id));
+
+  task automatic case_fabric_order();
+    int expected;
+    int lowest;
+
+    for (int k = 0; k < 20; k++) begin
+      fabric_hold_line[case_line(40, k)] = 1;
+      void'(push_lookup(k % 4, case_line(40, k), 2'd0));
+    end
+    repeat (200) @(posedge clk);
+    fabric_ready_percent = 0;
+    for (int k = 0; k < 10; k++)
+      void'(push_lookup(k % 4, case_line(41, k), 2'd1));
+    repeat (200) @(posedge clk);
+    for (int k = 0; k < 20; k++)
+      fabric_release(case_line(40, k));
+    repeat (400) @(posedge clk);
+    for (int k = 0; k < 16; k++)
+      void'(push_lookup(k % 4, case_line(42, k), 2'd2));
+    repeat (200) @(posedge clk);
+
+    fabric_order.delete();
+    fabric_order_on = 1;
+    fabric_ready_percent = 100;
+    drain(3000);
+    fabric_order_on = 0;
+    $display("fabric order: %p", fabric_order);
+    if (fabric_order.size() != 26)
+      fail($sformatf("%0d fabric requests after the port opened, expected 26", fabric_order.size()));
+    for (int k = 2; k < fabric_order.size(); k++) begin
+      expected = -1;
+      lowest = -1;
+      for (int j = k; j < fabric_order.size(); j++) begin
+        if (lowest < 0 || fabric_order[j] < lowest)
+          lowest = fabric_order[j];
+        if (fabric_order[j] > fabric_order[k-1] && (expected < 0 || fabric_order[j] < expected))
+          expected = fabric_order[j];
+      end
+      if (expected < 0)
+        expected = lowest;
+      if (fabric_order[k] != expected) begin
+        fail($sformatf("fabric request %0d carries entry %0d after entry %0d, expected entry %0d",
+                       k, fabric_order[k], fabric_order[k-1], expected));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_dr_cases();
     watchdog_cycles = 400000;
     fabric_fast();
     power_on();
     apb_write(REG_CONTROL, 32'h0);
     wait_discard_window();
+    case_lru_order();
     case_set_sweep();
     case_probe_slot();
     case_cancel_every_way();
@@ -2823,6 +2965,7 @@ module ctp_tb;
       case_cancelled_prefetch(s);
     drain(1000);
     check_counters_after_drain(u_model.lookups_accepted - counted_from, "dr_cases");
+    case_fabric_order();
     case_prefetch_once_all();
     case_fill_pair_all();
     case_cold_region();
