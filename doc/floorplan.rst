@@ -786,3 +786,43 @@ large.
   Its clock pin was delayed by two buffers to meet its quarter's registers,
   so that its insertion at the slow corner (482.6 ps) lies 75 ps after the
   register from which the port budgets count (407.7 ps).
+
+Trial 3 was taken into the flow, and the routed top of run R19 held 21,328
+cells. Its hold buffers still numbered 1,509, of which 758 stood in the north
+rows over ``u_slice0`` and ``u_slice1``, most of them on the L2 response
+outputs. Sign-off times those outputs at FF with over 100 ps of hold slack.
+The constraints count the port budgets from the register nearest the mean
+clock arrival and choose it as they are read, and the flow read them before
+any wire parasitics were known, so at the fast corner it chose a register
+50 ps later than the mean. The flow now reads the constraints on ideal
+clocks, estimates the wires (or extracts them once routed) and reads the
+constraints again. The classes before and after this change are given in
+the following table, from ``make top-cells`` on the builds of commits
+ade9de5 (R19) and 1d8ccb0 (R21).
+
+==============================  ========  ========
+Class                           R19       R21
+==============================  ========  ========
+Synthesized logic               15,380    16,214
+Tie cells                       77        77
+Clock trunk and delay buffers   28        25
+Clock tree buffers              691       636
+Clock gates                     83        83
+``scan_en`` tree                332       303
+Lockup latches and chain ends   17        17
+Port buffers                    811       813
+Hold buffers                    1,509     747
+Repeaters                       2,316     2,381
+Restructured logic              17        25
+Slew and wire buffers           67        58
+Unclassified                    0         0
+Standard cells                  21,328    21,379
+Hold buffers in the north rows  758       168
+==============================  ========  ========
+
+The hold buffers fell by half. Synthesis of the top reads the partition's
+timing views, which changed with the partition's own layout, and mapped the
+same logic into 884 more cells at equal area (34,153 um2 against
+34,140 um2, the partitions included), so the placed count is almost
+unchanged. The top's own logic therefore stands at 16,439 synthesized cells
+in R21, against the requirements' estimate of 16,000.
