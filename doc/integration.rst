@@ -29,13 +29,13 @@ Obstruction                M1 to M9 over the whole die in the abstract
 Macros                     38 of the kit's abstract SRAMs
 =========================  ==============================================
 
-The block is not signed off. The partition's sign-off run R16 gives SIGNOFF
-PASS, and the top's run R15 gives SIGNOFF OPEN on its DRC item alone
-(section 10). The pin places, timing views and reports quoted below are
-those of the build of commit 546a72f, whose layouts are those of runs R15
-and R16 in *Compression-tag prefetcher: run table*. A figure that the next
-runs can change (timing, clock insertion, power, IR drop) names the run it
-comes from.
+The block is not signed off. The partition's sign-off run R21 gives SIGNOFF
+PASS, and the top's gives SIGNOFF OPEN on its DRC item alone (section 10).
+The pin places, timing views and reports quoted below are those of the
+build of commit 1d8ccb0, whose layouts are those of run R21 in
+*Compression-tag prefetcher: run table*. A figure that the next runs can
+change (timing, clock insertion, power, IR drop) names the run it comes
+from.
 
 2 Ports and pins
 ================
@@ -47,7 +47,7 @@ The top has 843 pins: 556 on the north edge, 197 on the south edge, 88 on
 the west edge and the two supply nets on M9. The east edge has none. Each
 signal pin is a 0.024 x 0.5 um shape on a routing track, flush with the die
 edge. The pins are given by interface in the following table, as placed in
-the routed top of run R15 (``final.def``). Places are in um from the die
+the routed top of run R21 (``final.def``). Places are in um from the die
 origin at the south-west corner, and buses run in ascending bit order.
 
 =================  ====================================================  =====  =====  ======================  ==========
@@ -220,27 +220,27 @@ The top's Liberty views carry the insertion from each clock pin to the
 earliest and latest register behind it, the partitions' trees included.
 The figures of the slow and fast views for a rising edge with a sharp input
 edge (0 ps) are given in the following table. They grow by 6 to 7 ps at a
-20 ps input slew. The views were written from the routed top of run R15.
+20 ps input slew. The views were written from the routed top of run R21.
 
 ============  ======  ==============  ============  ============  ===========
 Clock pin     Corner  Pin cap (fF)    Earliest      Latest        Minimum
                                       (ps)          (ps)          period (ps)
 ============  ======  ==============  ============  ============  ===========
-``clk``       SS      2.59            314.3         418.0         1,083.4
-``clk``       FF      3.01            186.0         255.5         638.5
-``apb_pclk``  SS      7.85            323.7         347.0         528.7
-``apb_pclk``  FF      7.99            175.7         187.7         275.8
-``jtag_tck``  SS      9.54            119.9         129.1         795.6
-``jtag_tck``  FF      9.96            72.6          78.1          418.8
+``clk``       SS      2.53            323.9         409.7         1,060.8
+``clk``       FF      2.95            191.3         247.8         665.9
+``apb_pclk``  SS      1.35            357.4         379.4         480.2
+``apb_pclk``  FF      1.49            192.5         203.7         268.3
+``jtag_tck``  SS      9.24            122.2         131.2         780.2
+``jtag_tck``  FF      9.66            74.8          80.3          406.3
 ============  ======  ==============  ============  ============  ===========
 
-On a falling edge of ``clk`` the insertion is 328.9 to 432.9 ps at SS and
-192.9 to 266.9 ps at FF. The views of ``jtag_tck`` also hold the arcs to
-the TDO register, which is clocked on the falling edge (118.6 to 135.1 ps
+On a falling edge of ``clk`` the insertion is 336.2 to 420.7 ps at SS and
+198.2 to 259.9 ps at FF. The views of ``jtag_tck`` also hold the arcs to
+the TDO register, which is clocked on the falling edge (120.6 to 137.4 ps
 at SS).
 
 The mean arrival at the registers and the skew at the port registers, as
-the top's sign-off run R15 measured them, are given in the following table.
+the top's sign-off run R21 measured them, are given in the following table.
 The skew is the largest distance of a port register's clock arrival from
 the mean, and its limit is 5% of the period. The ``bist`` mode differs from
 ``func`` by less than 0.2 ps.
@@ -250,38 +250,38 @@ Clock and modes           Corner  Mean arrival   Skew at port   Limit (ps)   Por
                                   (ps)           registers                   registers
                                                  (ps)
 ========================  ======  =============  =============  ===========  ===========
-``clk``, ``func``,        SS      384.0          32.3           58.8         145
+``clk``, ``func``,        SS      382.4          28.2           58.8         145
 ``capture``, ``bist``
-``clk``, ``func``,        FF      225.7          24.5           58.8         145
+``clk``, ``func``,        FF      225.1          19.3           58.8         145
 ``capture``, ``bist``
-``clk``, ``shift``        SS      384.0          39.7           500          159
-``clk``, ``shift``        FF      225.7          34.5           500          159
-``apb_pclk``, all         SS      369.5          1.2            500          63
-``apb_pclk``, all         FF      195.8          1.0            500          63
-``jtag_tck``, all         SS      155.1          4.6            2,000        9
-``jtag_tck``, all         FF      86.4           2.0            2,000        9
+``clk``, ``shift``        SS      382.4          35.7           500          160
+``clk``, ``shift``        FF      225.1          26.9           500          160
+``apb_pclk``, all         SS      380.1          1.1            500          63
+``apb_pclk``, all         FF      203.8          0.5            500          63
+``jtag_tck``, all         SS      151.1          5.3            2,000        9
+``jtag_tck``, all         FF      85.4           2.0            2,000        9
 ========================  ======  =============  =============  ===========  ===========
 
 Inside the block, each partition's port registers must arrive within 59 ps
 of the top's registers on the same links (*Compression-tag prefetcher:
 timing constraints*, section 5.3). The flat timing check of the same
-document, section 8, on the netlists and parasitics of runs R15 and R16
-gave the mean arrivals and gaps in the following table, in ``func`` (equal
-in ``shift``). The top's link registers arrive at 369.4 to 370.1 ps at SS
-and 215.3 to 216.1 ps at FF.
+document, section 8, on the netlists and parasitics of run R21 gave the
+mean arrivals and gaps in the following table, in ``func`` (equal in
+``shift``). The top's link registers arrive at 368.2 to 370.1 ps at SS and
+216.6 to 218.0 ps at FF.
 
 ============  ===============  ===========  ===============  ===========
 Partition     SS, port         SS gap (ps)  FF, port         FF gap (ps)
               registers (ps)                registers (ps)
 ============  ===============  ===========  ===============  ===========
-``u_slice0``  345.8            -23.7        203.4            -12.0
-``u_slice1``  372.0            +2.4         217.5            +2.0
-``u_slice2``  398.2            +28.1        238.5            +22.5
-``u_slice3``  368.4            -1.7         221.3            +5.2
+``u_slice0``  349.7            -18.5        207.1            -9.6
+``u_slice1``  375.9            +6.2         221.1            +3.4
+``u_slice2``  403.1            +33.2        242.1            +24.3
+``u_slice3``  374.6            +4.5         226.5            +8.5
 ============  ===============  ===========  ===============  ===========
 
-The partition's sign-off run R16 gives a skew of 7.5 ps at its port
-registers at SS and 7.4 ps at FF, against 58.8 ps.
+The partition's sign-off run R21 gives a skew of 4.6 ps at its port
+registers at SS and 4.7 ps at FF, against 58.8 ps.
 
 4 Resets
 ========
@@ -352,7 +352,7 @@ covers each reset alone, in mid-traffic and together in its runs
 
 The top's supply pins are its M9 straps, which run over the full height of
 the core. They are given in the following table, from the top's LEF of run
-R15.
+R21.
 
 =======  =====  =======  ==========  ==========  =====================  ====================
 Net      Layer  Straps   Width (um)  Pitch (um)  x (um)                 y (um)
@@ -413,16 +413,17 @@ at the workload power are given in the following table.
 ===========================  =====  ================  =================  ========
 Level                        Share  VDD               VSS                Run
 ===========================  =====  ================  =================  ========
-Partition, from its M6 pins  0.6%   0.254% (1.78 mV)  0.255% (1.78 mV)   R16
-Top, from the bumps          1.8%   1.354% (9.48 mV)  1.577% (11.04 mV)  R15
-Both levels                  2.4%   1.61%             1.83%              R15, R16
+Partition, from its M6 pins  0.6%   0.254% (1.78 mV)  0.255% (1.78 mV)   R21
+Top, from the bumps          1.8%   1.366% (9.56 mV)  1.591% (11.14 mV)  R21
+Both levels                  2.4%   1.62%             1.85%              R21
 ===========================  =====  ================  =================  ========
 
 The analysis is static, in the functional mode at the typical corner, at the
-workload's 182.8 mW for the block (R15), with each partition counted at the
-41.6 mW of the partition's run (R16). The worst points of the top lie in
-``u_slice2`` at x = 493.128 um. Drop scales with current, so both levels
-together come to about 2.29% at 1.25 times the workload power, against 3%.
+workload's steady state (2,605 to 7,309 ns of the workload run), at
+184.6 mW for the block (R21), with each partition counted at the 41.9 mW
+of the partition's run. The worst points of the top lie over ``u_slice2``
+at x = 493.128 um. Drop scales with current, so both levels together come
+to about 2.31% at 1.25 times the workload power, against 3%.
 The SRAMs' power is what the specification, section 6, states, so these
 figures are estimates. The package and the chip's grid above M9 are not
 counted, and their drop adds to these figures.
@@ -574,8 +575,10 @@ File                        Use                                                 
 ``ctp_top_typical.lib``,    the functional clocks and the scan controls free
 ``ctp_top_fast.lib``
 ``ctp_top.v``               Netlist of the filled top, partitions as instances  no
-``ctp_top.spef``            Extracted parasitics of the top, one set for all    no
-                            corners
+``ctp_top_slow.spef``,      Extracted parasitics of the top, one file a         no
+``ctp_top_typical.spef``,   corner, each written in that corner's view session.
+``ctp_top_fast.spef``       The kit has one set of extraction rules, so the
+                            three carry the same values
 ``ctp_top_MODE.sdc``        Constraints of each of the four modes, with the     no
                             port budgets resolved to reference registers
 ``power_sources.toml``      Bump feed points, in ``build/flow/ctp_top``         no
@@ -588,8 +591,8 @@ kit's SRAM views are typical-only.
 ``make check-views`` holds the views of each level to its database: the
 LEF's pins, directions, layers, shapes, supplies and size to the DEF, each
 Liberty view's pins to the netlist's ports and its clock-to-output delays
-to its own corner (falling from slow to typical to fast), and the SPEF's
-nets and ports to the netlist. Both levels of run R18 pass, and
+to its own corner (falling from slow to typical to fast), and each corner's
+SPEF's nets and ports to the netlist. Both levels of run R21 pass, and
 ``make check-views-bad`` shows each rule rejecting a bad view.
 
 10 Known limits
@@ -602,19 +605,20 @@ README, section 2, and the documents named in it.
 Item            State
 ==============  ===============================================================
 Sign-off        Not signed off. The top's DRC item is open as a fault of the
-                sign-off command: M4.W.3 (3,645 markers) and M4.S.2 (42) in 233
+                sign-off command: M4.W.3 (3,667 markers) and M4.S.2 (42) in 233
                 of 1,134 windows, all in the footprints of the fake SRAMs,
                 which the partition's run takes as black boxes and the top's as
                 drawn. ``make drc-black-boxes`` stands in and fails on any
-                such marker outside an SRAM (R15)
+                such marker outside an SRAM (R21)
 SRAMs           The kit's abstract SRAMs with typical-only views. The timing
                 and power figures that rest on them are estimates, and the GDS
                 holds no real memory
-Margins         Hold at FF is +8.8 ps at the top (R15) and +5.9 ps in the
-                partition (R16), with the 8 ps of hold uncertainty counted. The
-                top's control mutants are caught at the bar (14 of 20)
-Top cell count  28,327 placed for 15,536 synthesized, from routing repair on
-                nets over the partitions and about 3,000 hold buffers
+Margins         Hold at FF is +9.4 ps at the top and +10.1 ps in the
+                partition (R21), with the 8 ps of hold uncertainty counted.
+                Setup at SS is +45.4 ps at the top, on the fabric response
+                inputs
+Top cell count  21,379 placed for 16,439 synthesized (R21), against the
+                requirements' estimate of 16,000
 Size limits     The locked limits plan 48,000 cells for the partition and
                 32,000 for the top, twice the requirements' estimates, so the
                 synthesized counts are held to the estimates instead
