@@ -751,15 +751,20 @@ stated the pseudo-LRU tree of the tag cache (section 2.3) and the round-robin
 order of fabric requests (section 3), and the bench gained the address faults
 of section 2.3 and two directed cases (pseudo-LRU order and fabric request
 order, section 3). With these, the check was run again at both levels with
-the bench and mutant checks only and 4 jobs, the two levels at the same time.
-The figures are given in the following table.
+the bench and mutant checks only and 4 jobs, the two levels at the same time,
+and then in the full runs of the final bench (partition run R22, top run
+R23). The figures are given in the following table.
 
-==============  ===========  ================  =========
-Draw            Top          Partition         Required
-==============  ===========  ================  =========
-All modules     28 of 30     28 of 30          26
-Control logic   16 of 20     19 of 20          14
-==============  ===========  ================  =========
+==============  ==============  ===========  ================  =========
+Draw            Top, bench and  Top, R23     Partition, bench  Required
+                mutants only                 and mutants, R22
+==============  ==============  ===========  ================  =========
+All modules     28 of 30        29 of 30     28 of 30          26
+Control logic   16 of 20        16 of 20     19 of 20          14
+==============  ==============  ===========  ================  =========
+
+The first top run used an earlier form of the fabric request order case,
+which reached walker entries 0 to 19 only; R23 ran the final form.
 
 The mutants that the new checks catch and runs R19 did not are given in the
 following table.
@@ -771,13 +776,10 @@ Top 91         March address order of partition 2           ``bist`` with fault.
                reversed                                     only its first and last address and misses the address
                                                             fault at set 53 of data bank 2 and tag array 2, so fail
                                                             bits 21 and 25 stay clear.
-Top 5          The pointer bit of entry 28 in the fabric    ``dr_cases``, fabric request order, in a local run with
-               port's round robin inverted (entry 28        the change written into a copy of the round robin.
-               counts as above the last pick only when it   Entry 29 is sent before entry 28 after entry 27. The
+Top 5          The pointer bit of entry 28 in the fabric    ``dr_cases``, fabric request order (R23). Entry 29 is
+               port's round robin inverted (entry 28        sent before entry 28 after entry 27.
+               counts as above the last pick only when it
                is not)
-                                                            sign-off runs above used the first form of the case
-                                                            (12, 8 and 8 misses), which reached entries 0 to 19
-                                                            only, and the top's run still lists 5 as a survivor.
 Partition 90   The pseudo-LRU bit that picks between ways   ``dr_cases``, pseudo-LRU order. In set 22 the install of
                2 and 3 of set 22 never updated              step 6 evicts way 2 instead of way 3, so line 3 still
                                                             hits at step 7.

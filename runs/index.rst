@@ -44,6 +44,14 @@ R19    ctp_slice    sign-off    +106.8     0         +10.1     0          0     
 R19    ctp_top      sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
 R20    ctp_slice    release     +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
 R20    ctp_top      release     +135.0     0         +0.1      0          fail   3,548        *Closure runs R17 to R19*
+R21    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
+R21    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
+R22    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
+R22    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
+R23    ctp_slice    release     +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
+R23    ctp_top      release     +45.4      0         +9.4      0          fail   3,508        *Release runs R21 to R24*
+R24    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
+R24    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -67,3 +75,10 @@ partition gives SIGNOFF PASS and the top SIGNOFF OPEN on IR (VSS 3.03% in
 that window) and DRC.
 R20 is the release run of both levels on the same layout: the partition
 passes, and the top fails on its open IR and DRC items.
+R21 is the full run of both levels after the flow took its port reference
+register on wired clock arrivals: the partition passes, and the top passes
+IR (VSS 1.59%) and fails only on the pending row that IR no longer needs and
+on the record. R22 repeats it with ``--record``: the partition gives SIGNOFF
+PASS and the top SIGNOFF OPEN on its DRC item alone. R23 is the release run
+of both levels: the partition passes, and the top fails on its DRC item
+alone. R24 is ``make signoff`` from a clean checkout with an empty HOME.
