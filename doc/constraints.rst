@@ -58,8 +58,14 @@ typical views only, so their cells are derated by 10% each way instead
 The constraints leave the clocks ideal. Sign-off propagates them through the
 built tree, and every port budget is then counted from the mean arrival of
 the clock at the registers, through the reference pin that the sign-off
-helper chooses (``at_mean_arrival``). The flow sources the same file again
-after the clock tree is built, to get the same reference.
+helper chooses (``at_mean_arrival``). The choice is made as the constraints
+are read, on the parasitics known then. After the clock tree is built, every
+stage of the flow therefore reads the constraints on ideal clocks, estimates
+the wires (or extracts them once the layout is routed) and reads the
+constraints again, so that it takes the register that sign-off takes on its
+extracted wires. Read without parasitics, the choice at the top's fast corner
+lay 50 ps after the mean (*Compression-tag prefetcher: release runs R21 to
+R24*, section 1).
 
 3 Case analysis
 ===============
