@@ -125,8 +125,13 @@ Bit    Selects                                 Way 0      Way 1      Way 2      
 Waiting requests are answered from the line buffer through the response
 register, in cycles in which L3 carries no hit. Each missing lookup leaves one
 such cycle behind it, and each install leaves two, so the answers keep pace
-with the misses. The line buffer slot is freed, and a fill credit returned,
-when the install is done and every waiter has been answered.
+with the misses. Answers start when the fill port claims the entry, and the
+request port holds the next lookup back for one cycle for each waiting answer
+that no free slot in L1 or L2 will carry (a tag write counts as free, since
+it leaves its L3 slot empty). A demand fill with n waiting lookups therefore
+takes n request slots from a stream of back-to-back hits. The line buffer
+slot is freed, and a fill credit returned, when the install is done and every
+waiter has been answered.
 
 2.4 Counter update and aging
 ----------------------------
@@ -155,6 +160,8 @@ Aging rate                 One row every ``AGE_INTERVAL`` cycles, or as often as
                            allows for intervals of 1 and 2. ``AGE_INTERVAL`` of 0 stops aging
 Ranker order               An update is placed after the entries with an equal count. A new
                            region whose count is below the last entry is dropped
+Ranker count               An entry keeps its count while other entries move past it. Only its
+                           own update and the halving at the end of a pass change it
 Prefetch issue             Clearing prefetch enable drops the rest of a region being sent
 =========================  ======================================================================
 

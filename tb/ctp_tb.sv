@@ -300,12 +300,14 @@ module ctp_tb;
   request_t   slot        [4];
   bit         slot_busy   [4];
   int         idle_percent[4];
+  int         pace_period [4];
   logic [7:0] next_id     [4];
 
   initial begin
     for (int s = 0; s < 4; s++) begin
       slot_busy[s] = 0;
       idle_percent[s] = 0;
+      pace_period[s] = 0;
       next_id[s] = 8'(17 * s);
     end
     l2_req_valid = 4'h0;
@@ -364,7 +366,11 @@ module ctp_tb;
         digest_slice[s] = digest_add(digest_slice[s], {cycle[7:0], slot[s]});
         digest_requests++;
       end
-      if (!slot_busy[s] && slice_queue[s].size() > 0 && random_range(RANDOM_PACE + s, 0, 99) >= idle_percent[s]) begin
+      // A pace period leaves the slot empty on every edge that is a multiple
+      // of it, so that a stream that is never refused is accepted at an exact
+      // rate. The draw comes first to keep the pace stream unchanged.
+      if (!slot_busy[s] && slice_queue[s].size() > 0 && random_range(RANDOM_PACE + s, 0, 99) >= idle_percent[s]
+          && (pace_period[s] == 0 || cycle % pace_period[s] != 0)) begin
         slot[s] = slice_queue[s].pop_front();
         slot_busy[s] = 1;
       end
@@ -2938,6 +2944,219 @@ module ctp_tb;
     end
   endtask
 
+  // Answer slots
+  // A demand fill takes one request slot for its tag write, and the L3 slot
+  // that the tag write leaves empty carries its first answer. Each further
+  // answer holds one lookup back. A stream of back-to-back hits must
+  // therefore lose no more slots than the fill has waiting lookups.
+  localparam int ANSWER_HITS = 90;
+
+  longint answer_taken_most [3];
+
+  task automatic answer_trial(int s, int waiters, int number);
+    logic [33:0] present;
+    logic [33:0] absent;
+    logic [7:0] missed;
+    logic [7:0] first;
+    logic [7:0] last;
+    longint taken;
+
+    present = case_line(50, s);
+    absent = case_line(51, 16 * s + number);
+    void'(push_lookup(s, present, 2'd0));
+    drain_slice(s, 800);
+    repeat (8) @(posedge clk);
+    for (int w = 0; w < waiters; w++)
+      missed = push_lookup(s, absent, 2'(w));
+    for (int n = 0; n < ANSWER_HITS; n++) begin
+      last = push_lookup(s, present, 2'(n));
+      if (n == 0)
+        first = last;
+    end
+    drain_slice(s, 1000);
+
+    if (u_model.last_answer[s][missed] > u_model.last_answer[s][last] - 8) begin
+      fail($sformatf("slice %0d: the fill waited on by %0d lookups came after the stream of hits", s, waiters));
+      return;
+    end
+    taken = u_model.last_answer[s][last] - u_model.last_accept[s][first] - (ANSWER_HITS - 1) - 5;
+    if (taken > answer_taken_most[waiters])
+      answer_taken_most[waiters] = taken;
+    if (taken > waiters)
+      fail($sformatf("slice %0d: a demand fill waited on by %0d lookups took %0d request slots from back-to-back hits, at most %0d",
+                     s, waiters, taken, waiters));
+  endtask
+
+  task automatic answer_slots_slice(int s);
+    for (int waiters = 1; waiters <= 2; waiters++)
+      answer_trial(s, waiters, waiters);
+  endtask
+
+  task automatic case_answer_slots();
+    fabric_latency_min = 10;
+    fabric_latency_max = 10;
+    for (int w = 0; w < 3; w++)
+      answer_taken_most[w] = 0;
+    fork
+      answer_slots_slice(0);
+      answer_slots_slice(1);
+      answer_slots_slice(2);
+      answer_slots_slice(3);
+    join
+    $display("answer slots: fills with 1 and 2 waiting lookups took at most %0d and %0d request slots from back-to-back hits",
+             answer_taken_most[1], answer_taken_most[2]);
+    fabric_fast();
+  endtask
+
+  // Aging bound
+  // Eight regions fill the eight bytes of one counter row on each slice and
+  // are sampled in turn, one sample every 5 cycles, with AGE_INTERVAL 6. A
+  // pass then takes 1,536 cycles and brings at most 308 samples, 39 to each
+  // counter, so a counter halved once in every pass stays at or below 78 and
+  // never reaches the threshold of 96. An update that reads the row in the
+  // cycle after the sweep must take the halved word, or the row misses its
+  // halving and the counters climb past the threshold.
+  localparam int         AGING_ROW    = 128;
+  localparam int         AGING_CYCLES = 9000;
+  localparam logic [8:0] AGING_HIGH   = {4'h7, 5'd5};
+
+  // Counter index (AGING_ROW + s) x 8 + byte
+  function automatic int aging_region(int s, int byte_index);
+    return (int'(AGING_HIGH) << 22) | (((AGING_ROW + s) * 8 + byte_index) ^ int'(AGING_HIGH));
+  endfunction
+
+  // Blocks of four lookups take one sample each
+  task automatic aging_stream(int s, longint stop_cycle);
+    int block;
+    block = 0;
+    while (u_model.cycle < stop_cycle) begin
+      wait_queue_below(s, 8);
+      for (int n = 0; n < 4; n++)
+        void'(push_lookup(s, region_line(aging_region(s, block % 8), 0), 2'(n)));
+      block++;
+    end
+  endtask
+
+  task automatic case_aging_bound();
+    longint stop_cycle;
+
+    core_reset_pulse();
+    wait_ports_open(40, "after the core reset of the aging case");
+    apb_write(REG_AGE_INTERVAL, 32'h0);
+    apb_write(REG_HOT_THRESHOLD, 32'd96);
+    apb_write(REG_CONTROL, 32'h1);
+    wait_discard_window();
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < 8; b++)
+        void'(push_lookup(s, region_line(aging_region(s, b), 0), 2'(b)));
+    drain(1000);
+
+    // Every lookup hits, so the port never refuses one and exactly four are
+    // accepted in every 5 cycles.
+    for (int s = 0; s < 4; s++)
+      pace_period[s] = 5;
+    apb_write(REG_AGE_INTERVAL, 32'd6);
+    stop_cycle = u_model.cycle + AGING_CYCLES;
+    fork
+      aging_stream(0, stop_cycle);
+      aging_stream(1, stop_cycle);
+      aging_stream(2, stop_cycle);
+      aging_stream(3, stop_cycle);
+    join
+    drain(1000);
+    for (int s = 0; s < 4; s++)
+      pace_period[s] = 0;
+    apb_write(REG_CONTROL, 32'h0);
+    apb_write(REG_AGE_INTERVAL, 32'h0);
+    wait_fabric_quiet(3000);
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < 8; b++)
+        for (int i = 1; i < 8; i++)
+          if (u_model.fetch_count(region_line(aging_region(s, b), i)) != 0) begin
+            fail($sformatf("slice %0d: line %0d of the region of counter %0d prefetched, its count passed 78 with a sample every 5 cycles and AGE_INTERVAL 6",
+                           s, i, (AGING_ROW + s) * 8 + b));
+            return;
+          end
+  endtask
+
+  // Warm region in the ranker
+  // Fifteen regions of twelve samples each are ranked above one of eleven,
+  // with the threshold at 11. The sweep halves the fifteen counters, which
+  // lie in rows 0 and 1 where it starts after a reset, and aging is stopped
+  // again long before the pass ends. Each of the fifteen is then sampled
+  // once and placed at its new count below the warm region, which so climbs
+  // through every place of the list with its count kept and must then be
+  // prefetched.
+  localparam int         WARM_HOT  = 15;
+  localparam logic [8:0] WARM_HIGH = {4'h7, 5'd9};
+
+  // Counter index k ^ s for the hot regions (rows 0 and 1), 1000 ^ s for
+  // the warm one (row 125)
+  function automatic int warm_region(int s, int k);
+    int index;
+    index = (k < WARM_HOT) ? k ^ s : 1000 ^ s;
+    return (int'(WARM_HIGH) << 22) | (index ^ int'(WARM_HIGH));
+  endfunction
+
+  function automatic void warm_sample(int s, int k);
+    for (int n = 0; n < 4; n++)
+      void'(push_lookup(s, region_line(warm_region(s, k), 0), 2'(n)));
+  endfunction
+
+  task automatic warm_build(int s);
+    for (int round = 0; round < 12; round++)
+      for (int k = 0; k < WARM_HOT; k++) begin
+        wait_queue_below(s, 8);
+        warm_sample(s, k);
+      end
+    for (int round = 0; round < 11; round++) begin
+      wait_queue_below(s, 8);
+      warm_sample(s, WARM_HOT);
+    end
+    drain_slice(s, 2000);
+  endtask
+
+  task automatic warm_climb(int s);
+    for (int k = 0; k < WARM_HOT; k++) begin
+      wait_queue_below(s, 8);
+      warm_sample(s, k);
+    end
+    drain_slice(s, 2000);
+  endtask
+
+  task automatic case_warm_region();
+    core_reset_pulse();
+    wait_ports_open(40, "after the core reset of the warm region case");
+    apb_write(REG_AGE_INTERVAL, 32'h0);
+    apb_write(REG_HOT_THRESHOLD, 32'd11);
+    wait_discard_window();
+    fork
+      warm_build(0);
+      warm_build(1);
+      warm_build(2);
+      warm_build(3);
+    join
+    wait_fabric_quiet(3000);
+
+    // Rows 0 and 1 are swept within 8 cycles of the write
+    apb_write(REG_AGE_INTERVAL, 32'd4);
+    repeat (40) @(posedge clk);
+    apb_write(REG_AGE_INTERVAL, 32'h0);
+    fork
+      warm_climb(0);
+      warm_climb(1);
+      warm_climb(2);
+      warm_climb(3);
+    join
+    wait_fabric_quiet(3000);
+    apb_write(REG_CONTROL, 32'h0);
+    for (int s = 0; s < 4; s++)
+      for (int i = 1; i < 8; i++)
+        if (u_model.fetch_count(region_line(warm_region(s, WARM_HOT), i)) == 0)
+          fail($sformatf("slice %0d: line %0d of a region of eleven samples not prefetched at threshold 11 from the top of the list",
+                         s, i));
+  endtask
+
   task automatic run_dr_cases();
     watchdog_cycles = 400000;
     fabric_fast();
@@ -2969,6 +3188,9 @@ module ctp_tb;
     case_prefetch_once_all();
     case_fill_pair_all();
     case_cold_region();
+    case_answer_slots();
+    case_aging_bound();
+    case_warm_region();
   endtask
 
   // ==========================================================================
