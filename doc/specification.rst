@@ -124,8 +124,8 @@ Bit    Selects                                 Way 0      Way 1      Way 2      
 
 Waiting requests are answered from the line buffer through the response
 register, in cycles in which L3 carries no hit. Each missing lookup leaves one
-such cycle behind it, and each install leaves two, so the answers keep pace
-with the misses. Answers start when the fill port claims the entry, and the
+such cycle behind it, each prefetch install two (its probe and its tag write)
+and each demand install one, so the answers keep pace with the misses. Answers start when the fill port claims the entry, and the
 request port holds the next lookup back for one cycle for each waiting answer
 that no free slot in L1 or L2 will carry (a tag write counts as free, since
 it leaves its L3 slot empty). A demand fill with n waiting lookups therefore

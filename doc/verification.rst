@@ -224,6 +224,7 @@ fault                 of section 2.3: exactly bits 1, 5, 11, 15, 21, 25, 31, 35
                                                                                   DR-5,
                                                                                   DR-6,
                                                                                   DR-11,
+                                                                                  DR-13,
                                                                                   R2-1
 ====================  ==========================================================  ==========  ==========================================
 
@@ -382,6 +383,30 @@ Cold region in the ranker             After a core reset, threshold 11, aging st
                                       cycles for 4,000 cycles. Once their rows are halved they are placed
                                       below the cold region, which so passes every place of the list. None
                                       of its lines 1 to 7 may be fetched.
+Answer slots of a demand fill         On all slices at once, with a fabric latency of 10 cycles. One lookup
+                                      of an absent line, and in a second trial two, each followed by 90
+                                      back-to-back hits to a present line, so that the fill returns during
+                                      the hits. The hits may lose no more request slots than the fill has
+                                      waiting lookups (specification, section 2.3), so with n of them the
+                                      last hit is answered at most 94 + n cycles after the first is
+                                      accepted. The run prints the slots taken (1 and 2), and fails if the
+                                      fill returns after the hits.
+Aging bound                           After a core reset, prefetch on, threshold 96, on all slices at once.
+                                      Eight regions, whose counters fill row 128 + s of the counter table
+                                      and whose line 0 is present, are looked up in blocks of four, region
+                                      after region. The driver leaves every fifth cycle empty and every
+                                      lookup hits, so one sample is taken every 5 cycles. With
+                                      ``AGE_INTERVAL`` 6 a pass takes 1,536 cycles and brings at most 308
+                                      samples, 39 to each counter, so no count exceeds 78. After 9,000
+                                      cycles none of lines 1 to 7 of the 32 regions may have been fetched.
+Warm region in the ranker             After a core reset, threshold 11, aging stopped, on all slices at
+                                      once. Fifteen regions take exactly 12 samples each, with their
+                                      counters in rows 0 and 1, and one region then takes 11.
+                                      ``AGE_INTERVAL`` is set to 4 and, about 100 cycles later, to 0 again,
+                                      so that the sweep halves rows 0 and 1 and stops far from the end of
+                                      its pass. Each of the 15 is then sampled once and placed at count 7,
+                                      below the warm region, which so climbs through every place of the
+                                      list with its count of 11. Lines 1 to 7 of it must then be prefetched.
 ====================================  ===================================================================
 
 The sign-off configuration runs the bench with the following plusargs:
@@ -390,24 +415,27 @@ The sign-off configuration runs the bench with the following plusargs:
 ``+test=reset_apb``, ``+test=reset_jtag``, ``+test=reset_all``, ``+test=bist``,
 ``+test=bist +macro_fault=fakeram7_256x32``, ``+test=apb``,
 ``+test=prefetch_flood`` and ``+test=dr_cases``. Their lengths and wall-clock
-times in Verilator, from the bench check of the partition's sign-off run with
-4 jobs, are given in the following table. The top's run shared the machine
-with it, which roughly doubles the times against a run alone.
+times in Verilator, from the bench check of the top's sign-off run with 4
+jobs, are given in the following table. The machine was shared with other
+jobs, and every run took about twice as long as in the previous measurement,
+which gave 37.0 s in all (``dr_cases`` of the bench before the cases of
+section 6.1 took 43.5 s on it, against 21.2 s then). The same check of the
+partition's run gave 85 s in all.
 
 ======================================  ===============  ===========
 Run                                     Cycles           Time
 ======================================  ===============  ===========
-``workload``                            6,718            0.5 s
-``random``, seed 1 and seed 7           6,684, 6,675     0.6 s, 0.6 s
-``reset_core``                          52,803           3.0 s
-``reset_apb``                           13,402           0.8 s
-``reset_jtag``                          78,011           5.4 s
-``reset_all``                           20,332           1.1 s
-``bist``, without and with fault        17,419, 17,546   1.0 s, 0.9 s
-``apb``                                 5,910            0.4 s
-``prefetch_flood``                      25,000           1.4 s
-``dr_cases``                            346,868          21.2 s
-All twelve                                               37.0 s
+``workload``                            6,718            0.8 s
+``random``, seed 1 and seed 7           6,684, 6,675     1.1 s, 0.7 s
+``reset_core``                          52,803           6.7 s
+``reset_apb``                           13,402           1.7 s
+``reset_jtag``                          78,011           10.4 s
+``reset_all``                           20,332           2.3 s
+``bist``, without and with fault        17,419, 17,546   2.6 s, 2.0 s
+``apb``                                 5,910            0.6 s
+``prefetch_flood``                      25,000           3.4 s
+``dr_cases``                            360,255          49.7 s
+All twelve                                               82 s
 ======================================  ===============  ===========
 
 The same check of the bench before the cases added for the partition's
@@ -416,6 +444,12 @@ section 3.1 add 3.8 s, nearly all in ``reset_core`` and ``reset_jtag``.
 The three cases added for the survivors of section 6 add 118,000 cycles and
 3.2 s to ``dr_cases``, nearly all in the cancel sweep. The pseudo-LRU order
 and fabric request order cases add 15,808 cycles (5%) to ``dr_cases``.
+
+The answer slot, aging bound and warm region cases add 13,268 cycles (4%) to
+``dr_cases``, nearly all in the aging bound. Run at the same time on the same
+machine, the bench without them took 42.1 s for ``dr_cases`` (346,987 cycles)
+and the bench with them 44.6 s. Under the conditions of the previous
+measurement that is an estimated 1.3 s more, or about 38 s for the twelve.
 
 3.1 Resets
 ----------
@@ -611,7 +645,7 @@ reset is carried out exactly once (a repeated write of the same value cannot
 be seen at the ports); whether a lookup ever waited on a prefetch that the
 walker cancelled, which the ports do not show; fill and miss credits inside the block (DR-3), which are
 covered only through lost responses; the aging sweep against counter updates
-(DR-13); scan, and the budgets and floorplan findings (DR-8, DR-9, DR-14),
+(DR-13) other than through the bound of the aging case; scan, and the budgets and floorplan findings (DR-8, DR-9, DR-14),
 which belong to the sign-off checks; the ``+macro_fault`` mapping for macros
 other than the filter, and for instance paths below a partition; the exact
 counts of the counter table and the exact order of the ranker, which depend
@@ -623,6 +657,16 @@ undecided. The specification, section 4.1, now states that the port stays
 closed then (it needs two free entries more than the undecided lookups), but
 no case checks the bound, and the bench fills at most 15 entries of a
 partition with demand misses.
+
+Two weaknesses were found while the aging bound and answer slot cases were
+written, and neither is checked. A cycle model of the counter port (not run
+on the RTL) gives the sweep 0.75 rows per interval at ``AGE_INTERVAL`` 3 with
+a sample every 4 cycles, and 0.8 with one every 5, since a sweep request that
+waits past the next interval is lost. The specification's aging rate names
+only intervals 1 and 2 as limited by the port. With three or more answers
+left, the request port holds a lookup back in every cycle in which an answer
+waits. The answer slot case measures that only with back-to-back hits (n
+slots for 1 to 4 waiting lookups), not with gaps in the stream.
 
 Of the reset rules, a BIST_START scan cut by ``rst_n`` before Update-DR is
 not checked, and the runs from random two-state starts (section 3.1) are not
@@ -788,16 +832,49 @@ Partition 104  The pseudo-LRU bit that picks between ways   ``dr_cases``, pseudo
                                                             6 and 3 miss at steps 16 and 17.
 =============  ===========================================  ======================================================
 
+Three survivors of the top draw (1, 95 and 102) changed the behaviour at
+the ports. The specification has since stated the request slots that a
+demand fill takes from a stream of hits (section 2.3) and that a ranker entry
+keeps its count while other entries move past it (section 2.4), and
+``dr_cases`` gained the answer slot, aging bound and warm region cases
+(section 3). With these, the check was run again at both levels with the
+lock, design, bench, mutant and coverage checks and 4 jobs, one level after
+the other. The figures are given in the following table.
+
+==============  ===========  ===========  =========
+Draw            Top          Partition    Required
+==============  ===========  ===========  =========
+All modules     30 of 30     28 of 30     26
+Control logic   18 of 20     19 of 20     14
+==============  ===========  ===========  =========
+
+The partition's figures and survivors are those of run R22. The full
+sign-off runs R26 of both levels on this bench gave the same figures and
+survivors. The mutants that the new cases catch are given in the following
+table.
+
+=========  ==============================================  =========================================================
+Mutant     Change                                          Caught by
+=========  ==============================================  =========================================================
+1          Counter bypass lost in partition 3              Aging bound. An update that reads row 131 in the cycle
+                                                           after the sweep writes the row back without its halving,
+                                                           the counters of partition 3 climb past the threshold of
+                                                           96, and line 1 of the region of counter 1,048 is
+                                                           prefetched.
+95         Answers waiting in partition 0 always treated   Answer slots of a demand fill. In partition 0 a fill
+           as a long wait list                             waited on by one lookup takes 2 request slots from the
+                                                           hits, and one waited on by two lookups takes 3.
+102        Ranker entry 13 takes half its own count when   Warm region in the ranker. The warm region takes half the
+           the list moves up (partition 0)                 count of the entry that held place 13 when it moves
+                                                           there, and none of its lines 1 to 7 is prefetched.
+=========  ==============================================  =========================================================
+
 The survivors of the top draw are given in the following table with the
 reason why no run catches them.
 
 =========  ==============================================  =========================================================
 Mutant     Change                                          Reason
 =========  ==============================================  =========================================================
-1          Counter bypass lost in partition 3              Used only when an update reads a row one cycle after the
-                                                           sweep read it. The count then misses one halving. The
-                                                           sweep position is not seen at the ports, so the count
-                                                           that the table should hold is not known.
 90         Pseudo-LRU bits of partition 2 not reset        Equivalent. A set is full only after each of its ways
                                                            has been installed since the reset, and those installs
                                                            write all three bits before the bits choose a victim.
@@ -805,16 +882,6 @@ Mutant     Change                                          Reason
            at once                                         handshake comes one ``clk`` edge late, while the request
                                                            synchronizer needs two edges to see the TCK half
                                                            cleared. No start is made or lost.
-95         Answers waiting in partition 0 always treated   Each waiting answer then holds a lookup back even when a
-           as a long wait list                             free slot in L1 or L2 would carry it. That costs lookup
-                                                           cycles only while the requests have gaps. The workload
-                                                           gives 3,624 lookups per 1,000 cycles with it and 3,628
-                                                           without, and no bound for one partition is stated.
-102        Ranker entry 13 takes half its own count when   The region that moves up into place 13 gets a lower
-           the list moves up (partition 0)                 count, so it can only be prefetched later or not at
-                                                           all. No time is stated within which a region in the top
-                                                           four is prefetched, and the ranker halves every count
-                                                           when the pass ends.
 =========  ==============================================  =========================================================
 
 The survivors of the partition draw are given in the following table.
