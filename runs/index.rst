@@ -52,6 +52,10 @@ R23    ctp_slice    release     +112.3     0         +10.1     0          0     
 R23    ctp_top      release     +45.4      0         +9.4      0          fail   3,508        *Release runs R21 to R24*
 R24    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
 R24    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
+R25    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R25 and R26*
+R25    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R25 and R26*
+R26    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R25 and R26*
+R26    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R25 and R26*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -82,3 +86,7 @@ on the record. R22 repeats it with ``--record``: the partition gives SIGNOFF
 PASS and the top SIGNOFF OPEN on its DRC item alone. R23 is the release run
 of both levels: the partition passes, and the top fails on its DRC item
 alone. R24 is ``make signoff`` from a clean checkout with an empty HOME.
+R25 repeats the full run of both levels with version 1.6d of the sign-off
+command on the release, and R26 on the bench that catches the last top
+mutants that were not equivalent; both give the verdicts and figures of
+R21.
