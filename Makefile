@@ -145,6 +145,7 @@ ci: ci-flow ci-flow-bad check-floorplan check-floorplan-bad
 
 include tools/equiv.mk
 include tools/xcheck.mk
+include tools/units.mk
 include model/model.mk
 include checks/checks.mk
 include checks/views.mk
