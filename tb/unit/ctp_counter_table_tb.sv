@@ -155,6 +155,33 @@ module ctp_counter_table_tb;
     end
   endtask
 
+  // Rows aged in a window of the given length at one interval, with one
+  // sample every `spacing` cycles, or every 4 to 8 cycles at random for a
+  // spacing of 0. The sweep restarts its interval at the window's start.
+  task automatic aging_rate(input int interval, input int spacing, input int phase,
+                            input int window, output int rows);
+    automatic int sweeps_before;
+    automatic int gap = phase;
+    age_interval = 16'd0;
+    repeat (8) @(negedge clk);
+    age_interval  = 16'(interval);
+    sweeps_before = sweeps;
+    for (int c = 0; c < window; c++) begin
+      sample_valid = 1'b0;
+      if (gap == 0) begin
+        sample_valid  = 1'b1;
+        sample_index  = 11'($urandom_range(0, 2047));
+        sample_region = {$urandom} [30:0];
+        samples_sent++;
+        gap = (spacing == 0) ? $urandom_range(4, 8) : spacing;
+      end
+      gap--;
+      @(negedge clk);
+    end
+    sample_valid = 1'b0;
+    rows = sweeps - sweeps_before;
+  endtask
+
   task automatic check_memory(input string name);
     for (int r = 0; r < 256; r++) begin
       for (int b = 0; b < 8; b++) begin
@@ -227,6 +254,46 @@ module ctp_counter_table_tb;
       if (sweeps - sweeps_before < 99 || sweeps - sweeps_before > 101) begin
         $error("%0d rows aged in 6,400 cycles at interval 64", sweeps - sweeps_before);
         errors++;
+      end
+    end
+    // Aging rate against the port (specification, section 2.4). The
+    // sampler gives at most one sample every 4 cycles. From AGE_INTERVAL 4
+    // up the sweep must age one row every interval at every spacing of 4 to
+    // 8 cycles and every phase. At 3 the port is short: the sweep must age
+    // 0.75 rows an interval with a sample every 4 cycles, and between 0.75
+    // and 1 at the other spacings; the fewest and most over the phases are
+    // printed.
+    for (int interval = 3; interval <= 8; interval++) begin
+      for (int spacing = 0; spacing <= 8; spacing = (spacing == 0) ? 4 : spacing + 1) begin
+        automatic int window = (spacing == 0) ? 24000 : 2400;
+        automatic int fewest = window;
+        automatic int most = 0;
+        automatic int low;
+        automatic int high;
+        if (interval >= 4) begin
+          low  = window / interval - 1;
+          high = window / interval + 1;
+        end else if (spacing == 4) begin
+          low  = window / 4 - 1;
+          high = window / 4 + 1;
+        end else begin
+          low  = window / 4 - 1;
+          high = window / 3 + 1;
+        end
+        for (int phase = 0; phase < ((spacing == 0) ? 1 : spacing); phase++) begin
+          automatic int rows;
+          aging_rate(interval, spacing, phase, window, rows);
+          fewest = (rows < fewest) ? rows : fewest;
+          most   = (rows > most) ? rows : most;
+          if (rows < low || rows > high) begin
+            $error("aging rate: %0d rows aged in %0d cycles at interval %0d, sample spacing %0d, phase %0d, expected %0d to %0d",
+                   rows, window, interval, spacing, phase, low, high);
+            errors++;
+          end
+        end
+        $display("FIGURE aging_rows_per_interval interval %0d spacing %s: %0.3f to %0.3f", interval,
+                 (spacing == 0) ? "4-8" : $sformatf("%0d", spacing),
+                 real'(fewest) * interval / window, real'(most) * interval / window);
       end
     end
     age_interval = 16'd0;
