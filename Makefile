@@ -189,7 +189,7 @@ early-top: $(TOP)/1_synth.stamp
 
 # Every step runs, and the closing line counts them
 CI_STEPS := bench-top bench-slice ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
-            equiv-slice early-slice early-top xcheck xcheck-bad
+            equiv-slice early-slice early-top xcheck xcheck-bad units units-bad
 
 ci-all:
 	@passed=0; failed=0; failures=""; \
@@ -265,7 +265,7 @@ handoff: $(SLICE)/14_abstract.stamp $(TOP)/14_abstract.stamp $(SLICE)/final.v $(
 # Only SIGNOFF PASS counts as passed.
 SIGNOFF_LEVELS := signoff-slice signoff-top
 OWN_CHECKS     := scan-slice scan-top bist-netlist xcheck check-floorplan check-top-floorplan \
-                  flat-timing clock-levels vt-share drc-black-boxes check-views
+                  flat-timing clock-levels vt-share drc-black-boxes check-views units
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 SIGNOFF_OUT    := build/signoff
 

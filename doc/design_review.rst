@@ -53,7 +53,7 @@ prefetcher: protocol models*).
      - high
      - Fill data writes that yield to lookups starve and stop the shared fill bus.
      - Data banks interleaved by word. All four banks are written in the L3 slot that the fill's own tag write leaves empty.
-     - Bench run ``dr_cases`` (full-rate lookups on one line's bank during fills). Partition unit bench (896 lookups and 52 installs per 1,000 cycles on one bank). Tag pipeline model.
+     - Bench run ``dr_cases`` (full-rate lookups on one line's bank during fills). Partition unit bench (946 lookups and 55 installs per 1,000 cycles on one bank in ``make units`` on commit 6d16f72). Tag pipeline model.
    * - DR-5
      - high
      - A line becomes valid before its data is in the bank, so a hit returns the evicted line's word.
@@ -98,7 +98,7 @@ prefetcher: protocol models*).
      - medium
      - The aging sweep can overwrite an update, or the other way round.
      - Every read of a counter row takes the value of any write to that row still in flight.
-     - Tag pipeline model (no lost count). Counter table unit bench (956 and 1,035 bypasses in each order on the row being swept).
+     - Tag pipeline model (no lost count). Counter table unit bench (1,054 and 1,237 bypasses in each order on the row being swept in ``make units`` on commit 6d16f72).
    * - DR-14
      - medium
      - The top's macros cannot face the walker in the strip when rotated.

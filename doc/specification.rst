@@ -156,8 +156,12 @@ Update schedule            Read, one increment and bypass cycle, write two cycle
                            Updates take priority over the sweep
 Clear after reset          The 256 rows are written with zeros in the 256 cycles after every
                            reset, also after the BIST clear. Samples in that time are dropped
-Aging rate                 One row every ``AGE_INTERVAL`` cycles, or as often as the single port
-                           allows for intervals of 1 and 2. ``AGE_INTERVAL`` of 0 stops aging
+Aging rate                 One row every ``AGE_INTERVAL`` cycles from an interval of 4 up, at any
+                           spacing of the samples. Below 4 the single port limits it: an update and
+                           a row of the sweep each take two port cycles, and a row still waiting
+                           when the next interval ends takes that interval's place. At 3 the sweep
+                           ages 0.75 rows an interval with a sample every 4 cycles and between 0.75
+                           and 1 with samples further apart. ``AGE_INTERVAL`` of 0 stops aging
 Ranker order               An update is placed after the entries with an equal count. A new
                            region whose count is below the last entry is dropped
 Ranker count               An entry keeps its count while other entries move past it. Only its

@@ -55,6 +55,58 @@ line, which holds a digest of every request accepted on each slice and of
 every fabric latency drawn, each with its cycle. Two runs took the same
 stimulus when their ``STIMULUS`` lines are equal.
 
+1.1 Unit benches
+----------------
+
+Six unit benches in ``tb/unit`` drive one unit, or the partition's lookup
+path, from its own ports and reach into it for their reference models.
+``make units`` runs each at seed 1 in the simulator. A bench passes when the
+simulator exits with 0, the log holds no error message and the bench's
+closing line is there; a missing closing line fails it. ``make units-bad``
+plants a fault in a copy of the counter table, whose aging interval then ends
+one cycle late, and must see the counter table bench fail on its aging rate
+check. Both are steps of CI and of ``make signoff``. The benches are given in
+the following table.
+
+=========================  ==================================================================
+Bench                      Scope
+=========================  ==================================================================
+``ctp_control_tb``         APB bridge, register file, TAP and BIST controller, with each reset
+                           at every offset of an APB write and of the BIST start handshake
+``ctp_counter_table_tb``   Counter table: clear after reset, saturation, updates against the
+                           sweep at intervals 1, 2, 3 and 7 with the bypass in both orders,
+                           interval 0 and 64, and the aging rate against the port
+``ctp_march_tb``           March C- engine and the macro wrappers, with a stuck output
+``ctp_ranker_tb``          Hot region ranker of 32 entries against a model of its order
+``ctp_slice_tb``           Partition lookup path: hits, waiters, evictions, invalidates across
+                           installs, prefetch and cancel, full-rate lookups during fills, full
+                           miss table and invalidate queue, random traffic and BIST
+``ctp_walker_tb``          Walker: discard window, merges, invalidates between fetches,
+                           out-of-order beats, prefetch reserve and filter, cancels, fill
+                           credits, random traffic, full fill rate and BIST
+=========================  ==================================================================
+
+The aging rate check sends one sample every 4 to 8 cycles, at each phase of
+the spacing, and at random spacings of 4 to 8 cycles, for intervals 3 to 8
+(specification, section 2.4). It requires one row every interval from
+interval 4 up, 0.75 rows an interval at interval 3 with a sample every 4
+cycles, and 0.75 to 1 at interval 3 otherwise. ``make units`` on commit
+6d16f72, which adds this check, gave the rows per interval in the following
+table, the fewest and the most over the phases.
+
+=========================  ===============  ===============  ===============
+Sample spacing (cycles)    Interval 3       Interval 4       Intervals 5-8
+=========================  ===============  ===============  ===============
+4                          0.749 to 0.750   0.998            0.997 to 0.998
+5                          0.799 to 0.800   0.998            0.997 to 0.998
+6                          0.833 to 0.999   0.998            0.997 to 0.998
+7, 8                       0.999            0.998            0.997 to 0.998
+4 to 8 at random           0.913            1.000            1.000
+=========================  ===============  ===============  ===============
+
+A figure just below 1 is the last row of the window, which is not reached
+before the window closes.
+
 2 Reference model
 =================
 
@@ -659,14 +711,16 @@ no case checks the bound, and the bench fills at most 15 entries of a
 partition with demand misses.
 
 Two weaknesses were found while the aging bound and answer slot cases were
-written, and neither is checked. A cycle model of the counter port (not run
-on the RTL) gives the sweep 0.75 rows per interval at ``AGE_INTERVAL`` 3 with
-a sample every 4 cycles, and 0.8 with one every 5, since a sweep request that
-waits past the next interval is lost. The specification's aging rate names
-only intervals 1 and 2 as limited by the port. With three or more answers
-left, the request port holds a lookup back in every cycle in which an answer
-waits. The answer slot case measures that only with back-to-back hits (n
-slots for 1 to 4 waiting lookups), not with gaps in the stream.
+written. A cycle model of the counter port gave the sweep 0.75 rows per
+interval at ``AGE_INTERVAL`` 3 with a sample every 4 cycles, since a sweep
+request that waits past the next interval is lost, where the specification
+named only intervals 1 and 2 as limited by the port. The counter table unit
+bench now measures the rate on the RTL (section 1.1), and the specification,
+section 2.4, states it; the top bench does not run interval 3. The other is
+not checked: with three or more answers left, the request port holds a
+lookup back in every cycle in which an answer waits. The answer slot case
+measures that only with back-to-back hits (n slots for 1 to 4 waiting
+lookups), not with gaps in the stream.
 
 Of the reset rules, a BIST_START scan cut by ``rst_n`` before Update-DR is
 not checked, and the runs from random two-state starts (section 3.1) are not
