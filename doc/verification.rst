@@ -502,6 +502,11 @@ The answer slot, aging bound and warm region cases add 13,268 cycles (4%) to
 machine, the bench without them took 42.1 s for ``dr_cases`` (346,987 cycles)
 and the bench with them 44.6 s. Under the conditions of the previous
 measurement that is an estimated 1.3 s more, or about 38 s for the twelve.
+That estimate did not hold. R30, the top's bench check alone with 4 jobs on
+commit 61dffff, while one other run used 8 of the machine's 15 cores, gave
+77 s in all, 51 s of them in ``dr_cases``. The time over the 40 s that the
+sign-off command asks for is therefore mostly the bench's own, not the
+load's; no run was made on an idle machine.
 
 3.1 Resets
 ----------
