@@ -506,7 +506,9 @@ That estimate did not hold. R30, the top's bench check alone with 4 jobs on
 commit 61dffff, while one other run used 8 of the machine's 15 cores, gave
 77 s in all, 51 s of them in ``dr_cases``. The time over the 40 s that the
 sign-off command asks for is therefore mostly the bench's own, not the
-load's; no run was made on an idle machine.
+load's. R31, the same check on an idle machine, gave 72 s in all, 47 s of
+them in ``dr_cases``; the bench of release 1.0, built with the same options,
+ran its ``dr_cases`` at the same rate of about 7,500 cycles a second.
 
 3.1 Resets
 ----------

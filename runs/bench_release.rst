@@ -1,9 +1,9 @@
 .. ============================================================================
-.. bench_release.rst  Runs R27 to R30: release and make signoff on the new bench
+.. bench_release.rst  Runs R27 to R31: release and make signoff on the new bench
 .. ============================================================================
 
 ==================================================================
-Compression-tag prefetcher: runs R27 to R30
+Compression-tag prefetcher: runs R27 to R31
 ==================================================================
 
 1 R27, the release runs on the new bench
@@ -132,8 +132,8 @@ chains of 581 to 582 in the partition and 40 of 581 to 619 at the top,
 BIST of the 38 macros on the final netlists, the four-state check 8 of 8,
 both floorplan checks, the views check and ``drc-black-boxes``.
 
-4 R30, the bench time
-=====================
+4 R30 and R31, the bench time
+=============================
 
 R30 is the bench check of the top alone (``signoff run --only bench`` with
 4 jobs) on commit 61dffff, while R29 used 8 of the machine's 15 cores. Its
@@ -144,16 +144,30 @@ closing lines are::
 
 The twelve runs started together after the bench was built; ``dr_cases``
 ended 51 s after them and every other run within 12 s. R27's bench checks,
-on a machine with every core busy, gave 82 s and 84 s. The time over the
-40 s is therefore mostly the bench's own.
+on a machine with every core busy, gave 82 s and 84 s.
+
+R31 is the same check on the same commit with nothing else on the machine
+(load average 0.17 at its start). It gave::
+
+  PASS  bench        17 of 17 items passed, 220 s
+          note: the runs took 72 s in all; over 40 s makes gatesim and mutants slow
+
+``dr_cases`` ended 47 s after the runs started and every other run within
+10 s. To see whether the new cases slowed the bench, the bench of release
+1.0 (commit ca45fcc) was built with the command's own simulator options
+from the same run, and its ``dr_cases`` run beside the new one on the idle
+machine: 346,987 cycles in 48.0 s for release 1.0, 360,255 cycles in 45.7 s
+for the new bench, about 7,500 cycles a second for both. The new cases
+therefore did not slow the bench, and the bench of release 1.0 is as far
+over the 40 s on this machine; the 37 s of R21 was not reproduced.
 
 5 Not run or open
 =================
 
 - The top's DRC item stays open as a fault of the command, so the top is
   SIGNOFF OPEN in full runs and SIGNOFF FAIL in release runs.
-- The bench time was not measured on an idle machine; with 8 of the 15
-  cores busy it is 77 s, about twice the 40 s that the command asks for.
+- The bench takes 72 s on an idle machine (R31), against the 40 s that the
+  command asks for; ``dr_cases`` alone takes 47 s.
 - The drop at 1.25 times the workload power was scaled from R21, not run.
 - The release tag ``v1.0`` stays on commit ca45fcc: the design and layout of
   R27 equal those of the release, and only the bench and the unit checks are

@@ -56,12 +56,12 @@ R25    ctp_slice    sign-off    +112.3     0         +10.1     0          0     
 R25    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R25 and R26*
 R26    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R25 and R26*
 R26    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R25 and R26*
-R27    ctp_slice    release     +112.3     0         +10.1     0          0      3,992        *Runs R27 to R30*
-R27    ctp_top      release     +45.4      0         +9.4      0          fail   3,508        *Runs R27 to R30*
-R28    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R27 to R30*
-R28    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R27 to R30*
-R29    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R27 to R30*
-R29    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R27 to R30*
+R27    ctp_slice    release     +112.3     0         +10.1     0          0      3,992        *Runs R27 to R31*
+R27    ctp_top      release     +45.4      0         +9.4      0          fail   3,508        *Runs R27 to R31*
+R28    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R27 to R31*
+R28    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R27 to R31*
+R29    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R27 to R31*
+R29    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R27 to R31*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -100,4 +100,5 @@ R27 is the release run of both levels on that bench: the partition passes,
 and the top fails on its DRC item alone. R28 is ``make signoff`` from a
 clean checkout of commit 64350a3 on the same bench, with the verdicts of
 R24, and R29 the same on commit 61dffff, whose ``make signoff`` also runs
-the unit benches. R30 is the top's bench check alone, for its time.
+the unit benches. R30 and R31 are the top's bench check alone, for its
+time, R31 on an idle machine.

@@ -105,7 +105,7 @@ above the 40 s that the command asks for.
   in these runs. R24 ran it on the bench of release 1.0; R26 ran every check
   of the command on the new bench, and the project's own checks do not run
   the bench. R28 and R29 ran it on the new bench (*Compression-tag
-  prefetcher: runs R27 to R30*).
+  prefetcher: runs R27 to R31*).
 - The top's DRC item stays open as a fault of the command.
 - No release run was made on the new bench in these runs, and the record of
   R22 stands. R27 is that release run.
