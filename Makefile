@@ -47,8 +47,7 @@ slice-placed: $(SLICE)/7_detail.stamp
 
 $(SLICE)/rtl.f: FORCE
 	@mkdir -p $(dir $@)
-	@printf '%s\n' $(SLICE_RTL) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@list=$@.$$$$; printf '%s\n' $(SLICE_RTL) > $$list; cmp -s $$list $@ && rm $$list || mv $$list $@
 
 $(SLICE)/1_synth.stamp: $(SLICE)/rtl.f FORCE
 	$(call stage,$@,$(SLICE)/synth/ctp_slice.v,$(SLICE_RTL) $(SLICE)/rtl.f $(SYNTH_SLICE_SDC) $(SLICE_SDCS) $(SYNTH_SCRIPT) flow/platform.mk,\
@@ -187,17 +186,55 @@ early-slice: $(SLICE)/5_global.stamp
 early-top: $(TOP)/1_synth.stamp
 	$(SIGNOFF) signoff/ctp_top.toml --early $(TOP)/synth/ctp_top.v
 
-# Every step runs, and the closing line counts them
+# ----------------------------------------------------------------------------
+# CI steps side by side
+# ----------------------------------------------------------------------------
+
+# Every step runs, and the closing line counts them.
 CI_STEPS := bench-top bench-slice ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
             equiv-slice early-slice early-top xcheck xcheck-bad units units-bad
+CI_LOGS  := $(CI_OUT)/steps
+CI_JOBS  := 6
+
+# Cores of each sign-off run, 15 in all. The bench checks spend their first
+# minutes building the simulator (four cores each), while the early checks
+# run beside them.
+bench-top:             SIGNOFF_CORES = 8
+bench-slice:           SIGNOFF_CORES = 7
+early-slice early-top: SIGNOFF_CORES = 2
+
+# Steps that reuse a flow stage wait for the step that builds it, so that no
+# stage is built by two steps at once.
+$(CI_LOGS)/ci-flow-bad.rc $(CI_LOGS)/check-floorplan.rc $(CI_LOGS)/early-slice.rc: $(CI_LOGS)/ci-flow.rc
+$(CI_LOGS)/equiv-slice.rc: $(CI_LOGS)/check-floorplan.rc
+$(CI_LOGS)/early-top.rc:   $(CI_LOGS)/equiv-slice.rc
+$(CI_LOGS)/xcheck-bad.rc:  $(CI_LOGS)/xcheck.rc
+$(CI_LOGS)/units-bad.rc:   $(CI_LOGS)/units.rc
+
+# Each step runs alone inside, as it would by hand, and leaves its log and a
+# line of exit code and seconds.
+$(CI_LOGS)/%.rc:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); code=0; \
+	  $(MAKE) --no-print-directory -j1 $* > $(CI_LOGS)/$*.log 2>&1 || code=$$?; \
+	  echo "$$code $$(( $$(date +%s) - start ))" > $@; \
+	  echo "---- $*: exit $$code after $$(( $$(date +%s) - start )) s"
 
 ci-all:
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix $(CI_LOGS)/,$(addsuffix .rc,$(CI_STEPS))) || true; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  cat $(CI_LOGS)/$$step.log 2>/dev/null || echo "no log of $$step"; \
+	  code=missing; seconds=0; \
+	  [ -f $(CI_LOGS)/$$step.rc ] && read code seconds < $(CI_LOGS)/$$step.rc; \
+	  echo "---- $$step: exit $$code after $$seconds s"; \
+	  if [ "$$code" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	echo "CI took $$(( $$(date +%s) - start )) s"; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -26,8 +26,7 @@ top-placed: $(TOP)/7_detail.stamp
 
 $(TOP)/rtl.f: FORCE
 	@mkdir -p $(dir $@)
-	@printf '%s\n' $(TOP_RTL) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@list=$@.$$$$; printf '%s\n' $(TOP_RTL) > $$list; cmp -s $$list $@ && rm $$list || mv $$list $@
 
 # ----------------------------------------------------------------------------
 # Synthesis
