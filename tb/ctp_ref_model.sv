@@ -196,6 +196,7 @@ module ctp_ref_model (
 
   // Lookups waiting for their response
   bit           pend_valid  [4][256];
+  int           pend_count  [4];
   logic [33:0]  pend_line   [4][256];
   logic [1:0]   pend_word   [4][256];
   longint       pend_floor  [4][256];
@@ -263,12 +264,14 @@ module ctp_ref_model (
       id_fetch[i] = -1;
       id_beats[i] = 0;
     end
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++) begin
+      pend_count[s] = 0;
       for (int i = 0; i < 256; i++) begin
         pend_valid[s][i] = 0;
         last_accept[s][i] = -1;
         last_answer[s][i] = -1;
       end
+    end
   end
 
   function automatic void fail(string message);
@@ -409,6 +412,7 @@ module ctp_ref_model (
                      s, id, line, word, pend_accept[s][id], data, detail));
     end
     pend_valid[s][id] = 0;
+    pend_count[s]--;
     pending--;
     responses++;
     last_answer[s][id] = cycle;
@@ -430,6 +434,8 @@ module ctp_ref_model (
     end
     if (pend_valid[s][id])
       fail($sformatf("bench reused ID %0d on slice %0d", id, s));
+    else
+      pend_count[s]++;
     floor = epoch_cycle;
     if (inv_cycle.exists({s[1:0], line}) && inv_cycle[{s[1:0], line}] > floor)
       floor = inv_cycle[{s[1:0], line}];
@@ -448,9 +454,11 @@ module ctp_ref_model (
   endfunction
 
   function automatic void drop_pending();
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++) begin
+      pend_count[s] = 0;
       for (int i = 0; i < 256; i++)
         pend_valid[s][i] = 0;
+    end
     pending = 0;
   endfunction
 

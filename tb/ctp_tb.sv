@@ -272,12 +272,15 @@ module ctp_tb;
   initial begin
     finished = 0;
     watchdog_cycles = 60000;
-    #1;
-    while (cycle < watchdog_cycles || watchdog_cycles == 0)
-      @(posedge clk);
-    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
-    finish_run();
   end
+
+  // Watchdog, in a clocked block so that no waiting process resumes on
+  // every edge
+  always @(posedge clk)
+    if (watchdog_cycles != 0 && cycle >= watchdog_cycles && !finished) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
 
   always @(posedge clk)
     if (u_model.errors >= 20 && !finished) begin
@@ -403,12 +406,10 @@ module ctp_tb;
     repeat (8) @(posedge clk);
   endtask
 
+  // The model keeps the count, because a drain of one slice asks for it on
+  // every edge.
   function automatic int slice_pending(int s);
-    int count;
-    count = 0;
-    for (int i = 0; i < 256; i++)
-      count += u_model.pend_valid[s][i];
-    return count;
+    return u_model.pend_count[s];
   endfunction
 
   task automatic drain_slice(int s, int timeout);
