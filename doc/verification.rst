@@ -510,6 +510,20 @@ load's. R31, the same check on an idle machine, gave 72 s in all, 47 s of
 them in ``dr_cases``; the bench of release 1.0, built with the same options,
 ran its ``dr_cases`` at the same rate of about 7,500 cycles a second.
 
+A profile of ``dr_cases`` (``perf record`` on the bench as the sign-off
+command builds it, at -O1) gave 83% of the time to the design's own logic
+(75% in the partitions), 7% to the simulator's scheduler, 3% to the
+bench's and model's containers, 2% to the bench's timed processes and the
+rest to the timing library and smaller items. Two costs of the bench were
+removed without changing what it drives or checks: the watchdog waited in
+a loop that resumed on every clock edge, and draining a slice counted its
+256 pending flags on every edge, which the model now keeps as a count.
+Every run prints the same lines as before apart from the simulator's time
+line, and ``dr_cases`` took 47.4 s instead of 53.4 s on the same loaded
+machine. Since the design's logic takes five sixths of the time and the
+simulator's options are the command's, the twelve runs stay above 40 s
+(*Compression-tag prefetcher: CI time, runs R32 to R34*).
+
 3.1 Resets
 ----------
 

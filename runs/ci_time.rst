@@ -1,0 +1,104 @@
+.. ============================================================================
+.. ci_time.rst  Runs R32 to R34: time of each CI step
+.. ============================================================================
+
+==================================================================
+Compression-tag prefetcher: CI time, runs R32 to R34
+==================================================================
+
+1 R32, the steps one after another
+==================================
+
+R32 is the thirteen steps of ``make ci-all`` of commit 34299bc, run one
+after another in the order of ``CI_STEPS`` as ``ci-all`` ran them, on a clean
+clone with an empty HOME and nothing else running on the machine (15
+cores), each step timed on its own. It took 2,513 s (42 minutes), 13 passed
+and 0 failed. Cores are the step's user and system time over its wall time.
+
+The time of each step is given in the following table.
+
+=======================  =========  ============  =======
+Step                     Wall (s)   CPU time (s)  Cores
+=======================  =========  ============  =======
+bench-top                1,134      6,869         6.1
+bench-slice              832        4,277         5.1
+ci-flow                  36         65            1.8
+ci-flow-bad              3          4             1.3
+check-floorplan          8          12            1.5
+check-floorplan-bad      0.4        0.4           1.0
+equiv-slice              18         40            2.3
+early-slice              242        846           3.5
+early-top                236        771           3.3
+xcheck                   1          2             1.5
+xcheck-bad               0.4        2             3.7
+units                    3          8             2.8
+units-bad                0.5        1             1.7
+=======================  =========  ============  =======
+
+The two bench steps are 78% of the time. Each runs the sign-off command's
+lock, design, bench, coverage and mutants checks with 8 jobs, and the
+command runs those checks side by side. Their folders' times give the
+phases in the following table (minutes from the start of the step).
+
+==============================================  ===========  =============
+Phase                                           bench-top    bench-slice
+==============================================  ===========  =============
+design read, mutants drawn and written          0 to 1.5     0 to 0.3
+bench check (build, then the twelve runs)       0 to 4.1     0 to 3.9
+coverage check                                  0 to 6.4     0 to 5.2
+simulator build of the mutated design           1.5 to 8.3   0.3 to 5.5
+twelve runs with no mutant on                   8.3 to 10.1  5.5 to 6.4
+runs of the 50 drawn mutants                    10.1 to 18.8 6.4 to 13.8
+==============================================  ===========  =============
+
+The simulator build is the sign-off command's own (Verilator at -O1, four
+compile jobs), so only the runs depend on the bench. The bench check's
+note gives the twelve runs 97 s at the top and 84 s in the partition,
+taken while the coverage and mutant builds ran beside them. Both sit well
+above the command's guidance of 40 s. On an idle machine the twelve runs
+had taken 72 s, 47 s of it in ``dr_cases`` (R31).
+
+2 Steps side by side
+====================
+
+Every step of R32 ran after the one before, although only the flow steps
+share stages. ``make ci-all`` now runs the steps in lanes, six at a time.
+A step that reuses a flow stage waits for the step that builds it:
+``ci-flow`` builds the partition through global placement,
+``check-floorplan`` then places it, ``equiv-slice`` reads the stitched
+netlist, and ``early-top`` routes the partition for the top's synthesis.
+Each step keeps its own log in ``build/ci/steps`` with its exit code and
+time, and the closing line counts all thirteen.
+
+The sign-off runs share out the 15 cores. The top's bench step has 8 jobs
+and the partition's 7, and each early check 2, which run while the two
+simulator builds use four cores each.
+
+3 R33, the steps side by side
+=============================
+
+R33 is ``bash .ci/run`` of commit dc7cd16 on a clean clone with an empty
+HOME. Other runs shared the machine (a layout run, a bench's mutants check
+with 4 jobs and simulator builds), and the load average stood at 12 to 18
+over the 15 cores. It took 1,451 s (24 minutes) and closed on ``13 passed,
+0 failed``. The time of each step is given in the following table.
+
+=======================  =========  =========
+Step                     R32 (s)    R33 (s)
+=======================  =========  =========
+bench-top                1,134      1,451
+bench-slice              832        1,208
+early-slice              242        910
+early-top                236        635
+ci-flow                  36         37
+equiv-slice              18         26
+check-floorplan          8          13
+the six other steps      8          10
+whole run                2,513      1,451
+=======================  =========  =========
+
+The top's bench step holds the run. Its mutants check spends about 8
+minutes of it drawing the mutants and building the mutated design, a
+build whose options and four compile jobs are the sign-off command's, and
+the rest in the runs. The early checks, with 2 jobs each, end well before
+it.
