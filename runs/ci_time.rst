@@ -1,9 +1,9 @@
 .. ============================================================================
-.. ci_time.rst  Runs R32 to R34: time of each CI step
+.. ci_time.rst  Runs R32 to R35: time of each CI step
 .. ============================================================================
 
 ==================================================================
-Compression-tag prefetcher: CI time, runs R32 to R34
+Compression-tag prefetcher: CI time, runs R32 to R35
 ==================================================================
 
 1 R32, the steps one after another
@@ -40,16 +40,16 @@ lock, design, bench, coverage and mutants checks with 8 jobs, and the
 command runs those checks side by side. Their folders' times give the
 phases in the following table (minutes from the start of the step).
 
-==============================================  ===========  =============
-Phase                                           bench-top    bench-slice
-==============================================  ===========  =============
-design read, mutants drawn and written          0 to 1.5     0 to 0.3
-bench check (build, then the twelve runs)       0 to 4.1     0 to 3.9
-coverage check                                  0 to 6.4     0 to 5.2
-simulator build of the mutated design           1.5 to 8.3   0.3 to 5.5
-twelve runs with no mutant on                   8.3 to 10.1  5.5 to 6.4
-runs of the 50 drawn mutants                    10.1 to 18.8 6.4 to 13.8
-==============================================  ===========  =============
+============================================  =============  =============
+Phase                                         bench-top      bench-slice
+============================================  =============  =============
+design read, mutants drawn and written        0 to 1.5       0 to 0.3
+bench check (build, then the twelve runs)     0 to 4.1       0 to 3.9
+coverage check                                0 to 6.4       0 to 5.2
+simulator build of the mutated design         1.5 to 8.3     0.3 to 5.5
+twelve runs with no mutant on                 8.3 to 10.1    5.5 to 6.4
+runs of the 50 drawn mutants                  10.1 to 18.8   6.4 to 13.8
+============================================  =============  =============
 
 The simulator build is the sign-off command's own (Verilator at -O1, four
 compile jobs), so only the runs depend on the bench. The bench check's
@@ -102,3 +102,75 @@ minutes of it drawing the mutants and building the mutated design, a
 build whose options and four compile jobs are the sign-off command's, and
 the rest in the runs. The early checks, with 2 jobs each, end well before
 it.
+
+4 R34, the faster bench
+=======================
+
+R34 is ``bash .ci/run`` of commit f123f5e, whose bench no longer waits on
+every edge in its watchdog and no longer counts a slice's pending flags on
+every edge, on a clean clone with an empty HOME. The machine was more
+loaded than in R33 (load average 18 to 25), and the run took 1,597 s (27
+minutes), 13 passed and 0 failed. The bench's verdicts are those of R33:
+every run passes with the figures of R29 (3,628 lookups and 250 fills per
+1,000 cycles), coverage is 99.5% of lines and 97.3% of branches at the
+top, and the mutants are caught as before (top 30 of 30 and 18 of 20,
+survivors 90 and 93; partition 28 of 30 and 19 of 20, survivors 7, 18 and
+93).
+
+The profile of ``dr_cases`` that led to the change is given in the
+following table, from ``perf record`` on the bench as the sign-off command
+builds it.
+
+======================================  =========
+Part                                    Share
+======================================  =========
+the partitions' logic                   74.9%
+the rest of the design                  7.8%
+the simulator's scheduler               6.7%
+the bench's and model's containers      2.7%
+the bench's timed processes             1.9%
+the timing library                      0.9%
+the bench and model, other              1.3%
+other (system calls, small items)       3.7%
+======================================  =========
+
+With the change, ``dr_cases`` took 47.4 s where it had taken 53.4 s, both
+on the same loaded machine, and every run printed the same lines apart from
+the simulator's time line. The design's logic keeps five sixths of the
+time, and the simulator's build options are the sign-off command's, so the
+twelve runs stay above the command's 40 s.
+
+An exact count by ``valgrind --tool=callgrind`` of the same build, which the
+machine's load does not change, gives ``dr_cases`` 44.0 G instructions
+before and 36.1 G after, and the twelve runs 69.6 G and 61.6 G (11% less).
+The design's own count is the same in every run.
+
+5 R35, side by side on an idle machine
+======================================
+
+R35 is ``bash .ci/run`` of commit 9f9838c, which holds the bench of R34, on
+a clean clone with an empty HOME. Nothing else ran on the machine but one
+single-threaded bench run for its first minutes. It took 1,261 s (21.0
+minutes) and closed on ``13 passed, 0 failed``, with the verdicts and
+figures of R34. The steps' times are given in the following table.
+
+=======================  =========  =========  =========  =========
+Step                     R32 (s)    R33 (s)    R34 (s)    R35 (s)
+=======================  =========  =========  =========  =========
+bench-top                1,134      1,451      1,597      1,260
+bench-slice              832        1,208      1,396      1,004
+early-slice              242        910        1,085      756
+early-top                236        635        807        516
+ci-flow                  36         37         52         41
+equiv-slice              18         26         49         32
+check-floorplan          8          13         19         12
+the six other steps      8          10         13         8
+whole run                2,513      1,451      1,597      1,261
+=======================  =========  =========  =========  =========
+
+The top's bench step holds the run. Its mutants check drew the mutants
+and built the mutated design in its first 9 minutes, ran the twelve runs
+with no mutant on until minute 12, and the runs of the 50 mutants until
+minute 21. The build is the sign-off command's own, with its options and
+four compile jobs, and five sixths of each run is the design's logic, so
+the aim of 20 minutes is missed by one minute without dropping a check.
