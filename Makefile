@@ -75,8 +75,11 @@ $(SLICE)/5_global.stamp: $(SLICE)/4_scan_swap.stamp FORCE
 $(SLICE)/6_scan_stitch.stamp: $(SLICE)/5_global.stamp FORCE
 	$(call slice_stage,6_scan_stitch,$(SLICE)/5_global.odb flow/scan_stitch.tcl,flow/scan_stitch.tcl)
 
-$(SLICE)/7_detail.stamp: $(SLICE)/6_scan_stitch.stamp FORCE
-	$(call slice_stage,7_detail,$(SLICE)/6_scan_stitch.odb flow/place_detail.tcl,flow/place_detail.tcl)
+$(SLICE)/6_spares.stamp: $(SLICE)/6_scan_stitch.stamp FORCE
+	$(call slice_stage,6_spares,$(SLICE)/6_scan_stitch.odb flow/spares.tcl,flow/spares.tcl)
+
+$(SLICE)/7_detail.stamp: $(SLICE)/6_spares.stamp FORCE
+	$(call slice_stage,7_detail,$(SLICE)/6_spares.odb flow/place_detail.tcl,flow/place_detail.tcl)
 
 $(SLICE)/8_clock.stamp: $(SLICE)/7_detail.stamp FORCE
 	$(call slice_stage,8_clock,$(SLICE)/7_detail.odb flow/clock_tree.tcl,flow/clock_tree.tcl)

@@ -679,7 +679,8 @@ The top synthesizes to 15,536 cells, and the routed top of run R15 holds
 counts the cells of the built top by class, from their instance names and
 masters, and gives what each stage added, removed and resized
 (``reports/cell_classes.rpt``). A cell that no class names is counted as
-unclassified. The cells of R15 at the end of each stage are given in the
+unclassified, and spare cells (section 4) are a class of their own, left out
+of the standard cells. The cells of R15 at the end of each stage are given in the
 following table.
 
 ==================  ========  ==========================================================
@@ -826,3 +827,205 @@ same logic into 884 more cells at equal area (34,153 um2 against
 34,140 um2, the partitions included), so the placed count is almost
 unchanged. The top's own logic therefore stands at 16,439 synthesized cells
 in R21, against the requirements' estimate of 16,000.
+
+4 Spare cells
+=============
+
+Release 1.1 adds spare cells to both levels, so that a later fix can be made
+in the metal layers alone. The RTL is unchanged. The spares stand in islands
+of one fixed mix and are inserted by the flow's spare stage, which follows
+scan stitching and comes before detailed placement, so that legalization,
+the clock tree, repair and routing treat them like any other cell. Every
+spare instance name begins with ``spare_`` and the island's name, and ends
+with the cell's function and an index (``spare_regfile0_ao22_1``). The tie
+nets of an island are named ``spare_<island>_low`` and ``spare_<island>_high``.
+
+4.1 Island
+----------
+
+The mix follows from what a register, a gate or a mux fix needs. A register
+bit takes a flop, an AO22 that holds or loads it, and a NAND2 that applies
+the synchronous reset and makes up for the flop's inverted output, and its
+read-back takes an AO21 into the read mux. The first planned metal-only
+change adds four such bits to the ``CONTROL`` register (bits 7 to 4, one
+prefetch disable for each partition), so an island holds two of each. The other gates cover a select, an enable or a
+polarity fix. The cells of one island are given in the following table, all
+RVT.
+
+================  =====  ===========  ==========================================
+Cell              Count  Inputs tied  Use
+================  =====  ===========  ==========================================
+``DFFHQNx1``      2      low          Register bit
+``AO22x1``        2      low          Hold or load mux of a register bit
+``NAND2x1``       2      high         Synchronous reset of a register bit, or an
+                                      inverter
+``AO21x1``        2      low          Read-back into a read mux
+``INVx1``         3      low          Write enable, disable bits, polarity
+``BUFx2``         1      low          Repeater
+``NOR2x1``        1      low          Select or enable
+``AND2x2``        2      high         Enable gating, or a buffer
+``OR2x2``         1      low          Read value bit, select
+``OA21x2``        1      low          Gated select
+``AOI21x1``       1      low          Inverted mux term
+``OAI21x1``       1      low          Inverted gated select
+``XOR2x1``        1      low          Compare, bit flip
+``TIELOx1``       1      n/a          Inputs tied low
+``TIEHIx1``       1      n/a          Inputs tied high
+Total             22                  2.35 um2
+================  =====  ===========  ==========================================
+
+The inputs of the NAND2 and AND2 gates are tied high, so that either gate
+serves as an inverter or a buffer once one input is rewired. All other
+inputs are tied low, and every output is left open. The gates and the tie
+cells are ``dont_touch``, so that repair never resizes or removes them. The
+flops are not, because a ``dont_touch`` flop stops the clock tree builder,
+so that neither level would reach routing. Their clock and data pins are tied low, so they lie
+on no clock tree and in no scan chain, and the tree of the partition still
+has its 4,659 sinks.
+
+The spare stage lays an island out in rows of at most 3.24 um, which gives
+three rows and a box of 3.24 x 0.81 um, snapped to the sites and rows. An
+island is placed only where rows cover its box and no placement blockage,
+macro or partition with its halo touches it. Detailed placement then moved
+the spares by 0.2 um on average and by 1.9 um at most.
+
+4.2 Count and spacing
+---------------------
+
+About 1% of each level's placed cells are spares. The count follows from the
+placed cells of release 1.0 and the island of 22 cells, as given in the
+following table.
+
+==================================  ==============  ==============
+Item                                Partition       Top
+==================================  ==============  ==============
+Placed cells, release 1.0           about 27,000    about 21,400
+Spares at 1%                        270             214
+Islands of 22 cells at 1%           12.3            9.7
+Islands placed                      12              11
+Spare cells                         264             242
+Share of the placed cells           0.98%           1.13%
+==================================  ==============  ==============
+
+The partition's islands stand on a grid over its core of 141.264 x
+101.520 um. The core is divided into 6 columns and 4 lines, whose widths
+(23.544 and 25.380 um) are rounded up to a multiple of 2.16 um, and the
+islands stand on the 5 x 3 inner points of that division, at a pitch of
+23.76 x 25.92 um centred on the core (x = 25.272 to 120.312 um, y = 27.000
+to 78.840 um). Three points fall on keep-outs and are dropped: the counter
+table's halo at 25.272, 27.000 um and the two tag array halos at 49.032 and
+96.552, 78.840 um. The remaining 12 islands stand two or three in each
+column, one of them in the tag channel. Of the partition's placed cells, 95%
+lie within 25.2 um (the sum of the x and y distances) of an island centre,
+and all within 44 um.
+
+The top's islands stand where the first planned change needs them and along
+the strip. Its needs at each place are given in the following table with the
+islands that serve them.
+
+============================  ================================================  ========
+Place                         Cells the first change needs                      Islands
+============================  ================================================  ========
+Register file                 4 flops with their AO22, NAND2 and read-back      2
+                              AO21, an inverter on the write enable, the AND2
+                              of ``prefetch_en_q`` and ``CONTROL[0]``, and two
+                              gates on bits 0 and 1 of the ID read value
+Walker                        None, kept for fixes in the walker, which holds   1
+                              most of the top's logic
+Below each partition's        One inverter and one AND2 on that partition's     1 each
+configuration pins            ``cfg_prefetch_en``
+Strip                         None, left for later fixes                        4
+============================  ================================================  ========
+
+Two islands at the register file give the four flops. Along the strip, four
+islands at a pitch of a quarter of the core width (206.28 um) give both end
+zones an island, whereas three would put the middle one beside the walker's
+own island. The places are found by query: the register file and the walker
+at the mean place of the cells whose names begin with ``u_regfile.`` and
+``u_walker.``, and each partition's island under the mean x of its ``cfg_*``
+pins, against the partition's halo at the top of the strip. The centres of
+the top's islands in the release 1.1 build (``reports/spares.rpt``) are
+given in the following table, in um from the die origin.
+
+======================  ===================  ==================================
+Island                  Centre (um)          Place
+======================  ===================  ==================================
+``strip0`` to           105.300, 311.580,    Strip centre line, y = 13.095
+``strip3``              517.860, 724.140
+``regfile0``,           184.464, 16.605;     Either side of the register
+``regfile1``            189.864, 16.605      file's mean place
+``walker``              429.678, 13.095      Walker's mean place
+``config_u_slice0``     174.042, 23.355      Under the ``cfg_*`` pins
+``config_u_slice1``     323.946, 23.355      Under the ``cfg_*`` pins
+``config_u_slice2``     481.194, 23.355      Under the ``cfg_*`` pins
+``config_u_slice3``     631.098, 23.355      Under the ``cfg_*`` pins
+======================  ===================  ==================================
+
+4.3 Counting
+------------
+
+``make top-cells`` counts the spares as a class of their own. Its standard
+cell count leaves them out and a second line adds them, so that the cell
+counts of sections 2 and 3 and their comparison with the size estimates of
+the requirements stay free of spares. The count stops with an error when a
+stage removes or resizes a spare that an earlier stage placed, and ``make
+top-cells-bad`` shows it doing so on a case with one spare removed and one
+resized. In the release 1.1 build every spare of both levels stands
+unchanged from the spare stage to fill.
+
+4.4 Results
+-----------
+
+Both levels were built from the sources to their final netlists with and
+without the spare stage, on the same commit. The build without spares
+reproduces the layout of release 1.0 (21,379 routed cells at the top, as in
+run R21). The figures are given in the following table. Slack is the flow's
+own on extracted wires with both corners loaded
+(``reports/route_eco_slack.rpt``), and for the top also the worst of its
+mode passes (``reports/11_eco_*_slack.rpt``), setup at the slow corner and
+hold at the fast one.
+
+=======================================  ==================  ==================
+Item                                     Release 1.0         Release 1.1
+=======================================  ==================  ==================
+Partition, placed cells                  26,634              26,634 and 264
+                                                             spares
+Partition, routed cells                  27,756              27,774 and 264
+                                                             spares
+Partition, setup at slow, fast corner    +84.5 ps, +177.3    +45.1 ps, +162.6
+                                         ps                  ps
+Partition, hold at slow, fast corner     +26.8 ps, +10.2 ps  +27.1 ps, +10.1 ps
+Partition, routed area                   7,903 um2           7,937 um2
+Partition, tightest global routing area  108%                107%
+Top, synthesized cells                   16,439              16,493
+Top, placed cells                        19,213              19,146 and 242
+                                                             spares
+Top, routed cells                        21,379              21,574 and 242
+                                                             spares
+Top, setup at slow corner, both          +25.7 ps            -6.5 ps (TNS
+corners loaded                                               -16.4 ps)
+Top, hold at fast corner, both loaded    +5.1 ps             +12.7 ps
+Top, worst mode setup, slow corner       +44.5 ps            +45.0 ps
+Top, worst mode hold, fast corner        +9.6 ps (shift)     +4.9 ps (shift)
+Top, tightest global routing area        104%                102%
+Router markers, both levels              0                   0
+=======================================  ==================  ==================
+
+The spares carry no timing arc into the logic, so the changes in slack come
+from the cells that detailed placement moved around the islands, and at the
+top also from synthesis, which reads the partition's new timing views. The
+top's one miss with both corners loaded is a shift path from ``scan_en``
+through the chain-end gate inside ``u_slice0`` to ``scan_out[7]``, which the
+flow's own constraints time against the core clock. The shift mode's own
+pass, which times it as sign-off does, finds no path under +150.2 ps at the
+slow corner.
+
+The sign-off command's size, structure, equivalence, RTL, placement and
+clocks checks pass on the release 1.1 build at both levels, and none of them
+names a spare. Structure finds no unlisted constant output, unread input or
+undriven pin, placement counts the spares among its 28,038 and 21,816 placed
+cells, and the partition's clock tree reaches 4,668 clock pins, its 4,659
+register sinks and 9 macros, without the 24 spare flops. On the partition
+the constrained and electrical checks pass too, so the unclocked spare flops
+leave no timing end unconstrained. The other checks of sign-off have not
+been run on release 1.1.

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] $level settings.tcl]
 
-load_stage 6_scan_stitch
+load_stage 6_spares
 
 estimate_parasitics -placement
 repair_design

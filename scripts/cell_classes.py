@@ -6,7 +6,8 @@
 
 Counts the components of each DEF by the step that made them, from their
 names and masters. Given several DEFs in flow order, it also prints what
-each stage added, removed and resized. Exits 1 when a DEF cannot be read.
+each stage added, removed and resized. Exits 1 when a DEF cannot be read,
+or when a stage removed or resized a spare cell that an earlier stage placed.
 """
 
 import argparse
@@ -19,6 +20,7 @@ RULES = [
     ("partitions and macros",   None,                                r"^(ctp_slice|fakeram\w*|fakeregfile\w*)$"),
     ("taps and end caps",       None,                                r"^TAPCELL_"),
     ("fill and decap",          None,                                r"^(FILLER|DECAP)"),
+    ("spare cells",             r"^spare_",                          None),
     ("clock trunk",             r"^clk_(trunk|tap)_",                None),
     ("clock delay buffers",     r"^(clk|apb)_delay_\d+$",            None),
     ("clock tree buffers",      r"^clkbuf_",                         None),
@@ -37,6 +39,8 @@ RULES = [
 UNCLASSIFIED = "unclassified"
 CLASSES = [rule[0] for rule in RULES] + [UNCLASSIFIED]
 NOT_CELLS = {"partitions and macros", "taps and end caps", "fill and decap"}
+# Spares are placed cells, but are kept out of the logic's count.
+SPARES = {"spare cells"}
 
 COMPILED = [(name, re.compile(pattern) if pattern else None,
              re.compile(master) if master else None) for name, pattern, master in RULES]
@@ -89,8 +93,9 @@ def counts_of(components):
     return counts
 
 
-def cell_total(counts):
-    return sum(count for label, count in counts.items() if label not in NOT_CELLS)
+def cell_total(counts, spares=False):
+    left_out = NOT_CELLS if spares else NOT_CELLS | SPARES
+    return sum(count for label, count in counts.items() if label not in left_out)
 
 
 def resized(before, after):
@@ -116,11 +121,25 @@ def print_final(path, components, reference):
             line += " %9d" % changed[label]
         print(line)
     print("%-26s %8d" % ("standard cells", cell_total(counts)))
+    print("%-26s %8d" % ("with spares", cell_total(counts, spares=True)))
     print("%-26s %8d" % ("components", len(components)))
+
+
+def spare_changes(previous, components):
+    changed = []
+    for name, master in previous.items():
+        if classify(name, master) not in SPARES:
+            continue
+        if name not in components:
+            changed.append("%s removed" % name)
+        elif components[name] != master:
+            changed.append("%s resized to %s" % (name, components[name]))
+    return changed
 
 
 def print_stages(stages):
     columns = []
+    faults = []
     previous = None
     for stage, path in stages:
         components = read_components(path)
@@ -133,6 +152,7 @@ def print_stages(stages):
             added = counts_of({name: master for name, master in components.items() if name not in previous})
             removed = counts_of({name: master for name, master in previous.items() if name not in components})
             changed = resized(previous, components)
+            faults += ["%s: %s" % (stage, change) for change in spare_changes(previous, components)]
         columns.append((stage, counts, added, removed, changed))
         previous = components
 
@@ -149,7 +169,13 @@ def print_stages(stages):
         if index == 1:
             print("%-26s" % "standard cells" +
                   "".join(" %*d" % (width, cell_total(column[1])) for column in columns))
+            print("%-26s" % "with spares" +
+                  "".join(" %*d" % (width, cell_total(column[1], spares=True)) for column in columns))
         print()
+
+    if faults:
+        sys.exit("spare cells changed after they were placed:\n  " + "\n  ".join(faults[:20]) +
+                 ("\n  and %d more" % (len(faults) - 20) if len(faults) > 20 else ""))
 
 
 def main():

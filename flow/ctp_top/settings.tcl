@@ -119,6 +119,18 @@ proc scan_excluded {name} {
 set place_density         0.55
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_places          {strip regfile walker config}
+set spare_island_width    3.24
+set spare_island_gap      2.16
+set spare_strip_islands   4
+set spare_regfile_islands 2
+set spare_regfile_pattern u_regfile.*
+set spare_walker_pattern  u_walker.*
+set spare_config_pins     cfg_*
+
+# ----------------------------------------------------------------------------
 # Global route estimate
 # ----------------------------------------------------------------------------
 set route_adjustment      0.25

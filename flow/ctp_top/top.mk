@@ -64,8 +64,11 @@ $(TOP)/5_global.stamp: $(TOP)/4_scan_swap.stamp FORCE
 $(TOP)/6_scan_stitch.stamp: $(TOP)/5_global.stamp FORCE
 	$(call top_stage,6_scan_stitch,$(TOP)/5_global.odb flow/scan_stitch.tcl,flow/scan_stitch.tcl)
 
-$(TOP)/7_detail.stamp: $(TOP)/6_scan_stitch.stamp FORCE
-	$(call top_stage,7_detail,$(TOP)/6_scan_stitch.odb flow/place_detail.tcl,flow/place_detail.tcl)
+$(TOP)/6_spares.stamp: $(TOP)/6_scan_stitch.stamp FORCE
+	$(call top_stage,6_spares,$(TOP)/6_scan_stitch.odb flow/spares.tcl,flow/spares.tcl)
+
+$(TOP)/7_detail.stamp: $(TOP)/6_spares.stamp FORCE
+	$(call top_stage,7_detail,$(TOP)/6_spares.odb flow/place_detail.tcl,flow/place_detail.tcl)
 
 $(TOP)/8_clock.stamp: $(TOP)/7_detail.stamp FORCE
 	$(call top_stage,8_clock,$(TOP)/7_detail.odb flow/ctp_top/clock_tree.tcl,flow/ctp_top/clock_tree.tcl)
@@ -193,7 +196,7 @@ report-modes-routed: $(SLICE)/12_fill.stamp $(TOP)/12_fill.stamp
 
 # Cells of the built top by class, and what each stage added, removed and
 # resized, from the stages' DEFs
-TOP_CELL_STAGES := 2_floorplan 5_global 6_scan_stitch 7_detail 8_clock 9_route_global 10_route_detail \
+TOP_CELL_STAGES := 2_floorplan 5_global 6_scan_stitch 6_spares 7_detail 8_clock 9_route_global 10_route_detail \
                    11_route_eco $(TOP_ECO_LAST) 12_fill
 
 top-cells:
@@ -202,9 +205,15 @@ top-cells:
 	@python3 scripts/cell_classes.py $(foreach stage,$(TOP_CELL_STAGES),$(stage)=$(TOP)/$(stage).def) >> $(TOP)/reports/cell_classes.rpt
 	@cat $(TOP)/reports/cell_classes.rpt
 
-# A DEF cut short must stop the count.
+# A DEF cut short must stop the count, and so must a stage that removes or
+# resizes a spare cell.
 top-cells-bad:
 	@mkdir -p $(TOP)
 	@! python3 scripts/cell_classes.py tests/cases/cell_classes_bad/cut_short.def > $(TOP)/cell_classes_bad.log 2>&1
 	@grep -q "declares 4 components and holds 3" $(TOP)/cell_classes_bad.log
 	@echo "top-cells-bad: $$(cat $(TOP)/cell_classes_bad.log), as it must be"
+	@! python3 scripts/cell_classes.py placed=tests/cases/cell_classes_bad/spares_placed.def \
+	  changed=tests/cases/cell_classes_bad/spares_changed.def > $(TOP)/cell_classes_spares_bad.log 2>&1
+	@grep -q "spare_walker_inv_0 removed" $(TOP)/cell_classes_spares_bad.log
+	@grep -q "spare_walker_nand2_0 resized" $(TOP)/cell_classes_spares_bad.log
+	@echo "top-cells-bad: a removed and a resized spare stop the count, as they must"
