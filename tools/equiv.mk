@@ -8,8 +8,9 @@ EQUIV_RUN         ?= eqcheck --config
 REF_RUN           ?= gatesyn ref
 
 # Unstitched scan inputs are refused as undriven pins, so the netlist is
-# taken after stitching, the stage that follows global placement.
-EQUIV_SLICE_STAGE ?= 6_scan_stitch
+# taken after stitching. The spare stage that follows it is taken, so that
+# the proof also covers the spare cells.
+EQUIV_SLICE_STAGE ?= 6_spares
 EQUIV_SLICE       ?= $(SLICE)/equiv
 EQUIV_WALL_S      ?= 600
 EQUIV_THREADS     ?= 4
