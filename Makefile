@@ -227,6 +227,7 @@ check-floorplan-bad:
 	@echo "floorplan check rejected the bad case, as it must"
 
 include tools/netsim.mk
+include eco/eco1.mk
 
 # ============================================================================
 # Hand-off views

@@ -275,8 +275,9 @@ per 1,000 cycles.
 
 The following table gives the outcome wherever two requests meet on one line
 or walker entry, with the bench run and check that covers it. Register
-accesses against BIST are given in section 8, and resets against open
-transfers in section 2.1.
+accesses against BIST are given in section 8, changes of the prefetch enables
+against prefetch traffic in section 6.1, and resets against open transfers in
+section 2.1.
 
 ===================================================  ==========================================================  ==================================================
 Case                                                 Outcome                                                     Bench check
@@ -357,9 +358,9 @@ hold read as 0. Any write value clears an event counter.
 ========  ====================  ======  ===========  =================================================
 Address   Name                  Access  Reset        Fields
 ========  ====================  ======  ===========  =================================================
-0x000     ``ID``                RO      0x4354_5001  Block identifier
-0x004     ``CONTROL``           RW      0x0000_0001  [0] prefetch enable, [1] hold (all
-                                                     ``l2_req_ready`` low)
+0x000     ``ID``                RO      0x4354_5002  Block identifier (0x4354_5001 in
+                                                     releases 1.0 and 1.1)
+0x004     ``CONTROL``           RW      0x0000_0001  Prefetch enables and hold (section 6.1)
 0x008     ``HOT_THRESHOLD``     RW      0x0000_0010  [7:0] count at which a ranked region in the top
                                                      four positions is prefetched
 0x00C     ``AGE_INTERVAL``      RW      0x0000_0040  [15:0] cycles between two aged counter rows;
@@ -390,6 +391,69 @@ Bit      Macro
 36       prefetch filter (``fakeram7_256x32``)
 37       fill buffer (``fakeregfile_128x64``)
 =======  ===================================================
+
+6.1 Prefetch control
+--------------------
+
+The fields of ``CONTROL`` (address 0x004) are given in the following table. Bits 7:4 exist
+from release 1.2 on and read as 0 in releases 1.0 and 1.1. They reset to 0,
+so software written for release 1.0, which writes them as 0, leaves every
+slice enabled.
+
+=======  ==================  =====  ===========================================================
+Bits     Field               Reset  Function
+=======  ==================  =====  ===========================================================
+[0]      prefetch enable     1      Prefetch in every slice whose disable bit is 0
+[1]      hold                0      Every ``l2_req_ready`` low
+[3:2]    reserved            0      Read as 0
+[7:4]    prefetch disable    0      Bit 4+n stops prefetch in slice n (``u_slice0`` to
+                                    ``u_slice3``). Release 1.2 only
+[31:8]   reserved            0      Read as 0
+=======  ==================  =====  ===========================================================
+
+Slice n sends prefetches while ``CONTROL[0]`` is 1, ``CONTROL[4+n]`` is 0 and
+no BIST run is in progress. A write of ``CONTROL`` takes effect at the ``clk``
+edge at which the register file stores it (edge W below), and a BIST start at
+the edge at which the start reaches the ``clk`` domain (edge S). The slice's
+issue unit then follows at the edges given in the following table. A region
+is the group of eight line prefetches that the slice sends for one ranked
+region, line 0 first.
+
+===========================================  ==========================================================
+Change                                       Edges
+===========================================  ==========================================================
+Disable bit set, or ``CONTROL[0]`` cleared   A region can still be taken at W+1. The slice's miss port
+                                             takes lines up to W+2 and none from W+3
+BIST start                                   The miss port takes lines up to S+3 and none from S+4
+Disable bit cleared while ``CONTROL[0]`` is  A region can be taken from W+2, and its first line handed
+1                                            over from W+3
+``CONTROL[0]`` set with the slice's disable  A region can be taken from W+3, and its first line handed
+bit 0                                        over from W+4
+===========================================  ==========================================================
+
+A write that clears ``CONTROL[0]`` and a disable bit together never enables
+that slice, in any cycle. The outcome wherever a change of the enables meets
+prefetch traffic is given in the following table. A change against a BIST
+start is given in section 8.
+
+===========================================  ==========================================================  ==================================================
+Case                                         Outcome                                                     Bench check
+===========================================  ==========================================================  ==================================================
+Enable falls while the slice sends a region  The lines that the miss port took go to the walker and      ``disable_during_send`` ("send did not stop at
+                                             are fetched, merged or dropped by the filter as any other   line 0", "expected a part of the region from line
+                                             prefetch, and installed after their probe. The rest of      1")
+                                             the region is dropped. The walker withdraws no prefetch.
+Enable rises again after a region was cut    The region is not resumed, since the ranker keeps it        ``disable_during_send`` ("line 7 not sent after an
+                                             marked as issued. It is sent again from line 0 after the    aging pass", "dropped line N fetched N times after
+                                             next aging pass, or after it has left the top four          the aging pass")
+                                             positions of the ranker and come back.
+Slice disabled while its regions are hot     No prefetch is sent. The slice goes on sampling and         ``slice_disable`` ("sent N line prefetches with its
+                                             ranking, and marks no region as issued, so its hottest      disable set", "sent no prefetch in N cycles with its
+                                             region is sent as soon as it is enabled. The other slices   disable clear"), each slice alone and in pairs
+                                             and every lookup are not affected.
+One write clears ``CONTROL[0]`` and disable  Every slice whose disable falls stays off. No prefetch is   ``dr16`` ("slice N sent N line prefetches after
+bits (0x0000_00E1 then 0x0000_0000)          sent.                                                       CONTROL N was written over N")
+===========================================  ==========================================================  ==================================================
 
 7 Test access port
 ==================
@@ -451,6 +515,15 @@ BIST start while an APB access is open  Order is free, also in the same cycle. T
                                         value from before the start or running.                     BIST_STATUS open across the BIST start")
 BIST start while a run goes on          Ignored.                                                    ``bist`` ("BIST runs seen at the ports, expected
                                                                                                     1")
+``CONTROL`` write and BIST start        Order is free, also in the same cycle. ``CONTROL`` takes    ``control_fields`` ("CONTROL written across the
+                                        the value written, and reads it back at once. From S+1      BIST start", "slice 1 sent N line prefetches after
+                                        until the ports reopen, hold is forced on and every         the BIST run", "sent N of 7 line prefetches after
+                                        slice's prefetch off, whatever ``CONTROL`` holds. The run   the BIST run"). Release 1.2
+                                        wins in every case, and the slices follow ``CONTROL`` as
+                                        it stands when the ports reopen. A write that lands
+                                        before S acts on the slices until the start reaches them
+                                        (section 6.1), and the lines that they take meanwhile are
+                                        fetched in the drain.
 ======================================  ==========================================================  ==================================================
 
 9 Scan
@@ -491,7 +564,9 @@ Port                   Dir     Width  Meaning
 ``fill_beat``          in      2      Beat (word) number
 ``fill_data``          in      64     Word of the line
 ``fill_credit``        out     1      A line buffer slot has been freed
-``cfg_prefetch_en``    in      1      ``CONTROL.prefetch enable``, forced 0 while BIST runs
+``cfg_prefetch_en``    in      1      ``CONTROL.prefetch enable``, and from release 1.2 not the
+                                      partition's ``CONTROL.prefetch disable`` bit. Forced 0
+                                      while BIST runs
 ``cfg_hold``           in      1      ``CONTROL.hold``, forced 1 while BIST runs
 ``cfg_hot_threshold``  in      8      ``HOT_THRESHOLD``
 ``cfg_age_interval``   in      16     ``AGE_INTERVAL``

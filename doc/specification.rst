@@ -166,7 +166,13 @@ Ranker order               An update is placed after the entries with an equal c
                            region whose count is below the last entry is dropped
 Ranker count               An entry keeps its count while other entries move past it. Only its
                            own update and the halving at the end of a pass change it
-Prefetch issue             Clearing prefetch enable drops the rest of a region being sent
+Prefetch issue             ``cfg_prefetch_en`` is registered once in the partition. The issue unit
+                           takes a region from the ranker only while the registered enable is
+                           high, and drops the rest of the region being sent at the first edge at
+                           which it is low. The miss port holds one prefetch line, which it sends
+                           whatever the enable unless an open miss entry has that line. The ranker
+                           marks a region as issued when the issue unit takes it, and keeps the
+                           mark until the pass ends or the region leaves the top four positions
 =========================  ======================================================================
 
 3 Top
@@ -188,7 +194,8 @@ Fill buffer        128x64 two-port register file at (entry, beat)
 Fill bus           One 64-bit bus along the row with a valid per partition and credit return
 APB bridge         APB slave in ``apb_pclk``; request and acknowledge toggle handshake to
                    the register file
-Register file      Control, configuration, event counters, BIST status, identification
+Register file      Control, configuration, event counters, BIST status, identification.
+                   From release 1.2, one prefetch enable for each partition
 BIST controller    Quiesces the block, starts the five engines, collects the 38 fail bits,
                    clears the functional state
 TAP                IEEE 1149.1 controller with BYPASS, IDCODE, BIST_START and BIST_STATUS
@@ -196,7 +203,9 @@ Reset control      Reset synchronizers with scan bypass, synchronous reset pipel
 =================  ============================================================================
 
 Every wire between the top and a partition is registered at both ends, since
-the walker is up to 300 um from an end partition.
+the walker is up to 300 um from an end partition. From release 1.2 the four
+``cfg_prefetch_en`` wires are driven at the top by one gate from three
+registers of the register file (section 8).
 
 The walker's rules that verification needs are given in the following table.
 
@@ -356,3 +365,34 @@ fed from bumps on a 50 um pitch in two rows. Drop scales linearly with
 current, so the limit is 2.4% at the workload power. It is shared as 0.6%
 inside a partition and 1.8% at the top, since the drops of the two levels add.
 The macro power for the analysis is that of section 6.
+
+8 Release 1.2
+=============
+
+Release 1.2 is the first metal-only ECO. It is built on release 1.1 from its
+spare cells and changes the register file of the top alone. The partitions,
+ports, pins, outline and base layers are those of release 1.1. The changes
+are given in the following table.
+
+=========================  ========================  =====================================================
+Item                       Releases 1.0 and 1.1      Release 1.2
+=========================  ========================  =====================================================
+``ID``                     0x4354_5001               0x4354_5002
+``CONTROL[7:4]``           Read as 0                 Prefetch disable of partitions 0 to 3, reset 0
+Partition n's              ``prefetch_en_q``         ``prefetch_en_q & CONTROL[0] & ~CONTROL[4+n]``
+``cfg_prefetch_en``
+Registers                  None                      Four disable flops (``prefetch_disable_q``)
+=========================  ========================  =====================================================
+
+``prefetch_en_q`` is ``CONTROL[0]`` registered with the BIST quiesce, so it
+carries the stop of a BIST run and lags ``CONTROL[0]`` by one cycle. The
+direct ``CONTROL[0]`` term keeps a partition off in the cycle after a write
+that clears bit 0 and that partition's disable bit together, while
+``prefetch_en_q`` still holds the old bit 0. The partitions are unchanged, so
+an enable that falls during a prefetch send acts as in every release
+(section 2.4). What this gives at the ports and registers, against prefetch
+traffic and against a BIST start, is given in the port specification,
+sections 6.1 and 8.
+
+The released RTL and testbench are kept as they are. Release 1.2 is a patch
+that the build applies to a copy of them.
