@@ -224,7 +224,7 @@ index 6cdd129..3962d55 100644
      .cfg_hot_threshold (cfg_hot_threshold),
      .cfg_age_interval  (cfg_age_interval),
 diff --git a/tb/ctp_ref_model.sv b/tb/ctp_ref_model.sv
-index 20d335b..8e5c05f 100644
+index aa49d37..c08e72e 100644
 --- a/tb/ctp_ref_model.sv
 +++ b/tb/ctp_ref_model.sv
 @@ -41,7 +41,7 @@ module ctp_ref_model (
@@ -246,7 +246,7 @@ index 20d335b..8e5c05f 100644
        REG_AGE_INTERVAL:   return 32'h0000_FFFF;
        REG_DEMAND_RESERVE: return 32'h0000_003F;
 diff --git a/tb/ctp_tb.sv b/tb/ctp_tb.sv
-index 157d104..fd48463 100644
+index f1f5074..6d2ec1b 100644
 --- a/tb/ctp_tb.sv
 +++ b/tb/ctp_tb.sv
 @@ -31,7 +31,7 @@ module ctp_tb;
@@ -258,7 +258,7 @@ index 157d104..fd48463 100644
    localparam logic [31:0] IDCODE_VALUE = 32'h1C7D_5A4B;
  
    // ==========================================================================
-@@ -1605,7 +1605,7 @@ module ctp_tb;
+@@ -1606,7 +1606,7 @@ module ctp_tb;
        apb_expect(addr, 32'hA5C3_96E1 & u_model.reg_field_mask(addr), "pattern written");
      end
      apb_write(REG_CONTROL, 32'hFFFF_FFFC);
@@ -267,7 +267,7 @@ index 157d104..fd48463 100644
  
      // Low address bits ignored
      apb_write(REG_HOT_THRESHOLD | 12'h3, 32'h77);
-@@ -1633,7 +1633,7 @@ module ctp_tb;
+@@ -1634,7 +1634,7 @@ module ctp_tb;
          fail($sformatf("write of unmapped %h: pslverr %0d", unknown[i], slverr));
      end
      apb_expect(REG_HOT_THRESHOLD, 32'h77, "HOT_THRESHOLD after writes to unmapped addresses");
@@ -276,7 +276,7 @@ index 157d104..fd48463 100644
      apb_expect(REG_DEMAND_RESERVE, 32'hA5C3_96E1 & 32'h3F, "DEMAND_RESERVE after writes to unmapped addresses");
  
      // Event counters: five lines, each one miss then three hits
-@@ -3747,6 +3747,352 @@ module ctp_tb;
+@@ -3748,6 +3748,352 @@ module ctp_tb;
      apb_write(REG_AGE_INTERVAL, 32'h40);
    endtask
  
@@ -629,7 +629,7 @@ index 157d104..fd48463 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -3791,6 +4137,10 @@ module ctp_tb;
+@@ -3792,6 +4138,10 @@ module ctp_tb;
        end
        "prefetch_flood": run_prefetch_flood();
        "dr_cases":       run_dr_cases();
