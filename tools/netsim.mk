@@ -6,7 +6,8 @@
         bist-netlist-bad
 
 NETSIM_RUN     ?= poppy sim
-NETSIM_OPTIONS ?= --timescale 1ns/1ps --threads 3 --build-threads 3 -nospecify
+NETSIM_THREADS ?= 3
+NETSIM_OPTIONS ?= --timescale 1ns/1ps --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) -nospecify
 NETSIM_DIR     ?= build/netsim
 
 # The partition's routed netlist, and the top's routed netlist once it is
@@ -94,6 +95,7 @@ SCAN_SLICE_SOURCES = $(NETSIM_SLICE_NETLIST) $(NETSIM_MACROS) tb/netlist/ctp_sca
 SCAN_TOP_SOURCES   = $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_MACROS) tb/netlist/ctp_scan_tb.sv
 SCAN_TOP_REPORTS   = $(NETSIM_TOP_CHAINS) $(NETSIM_SLICE_CHAINS):0,8,16,24
 BIST_SOURCES       = $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_MACROS)
+BIST_BENCH_SOURCES ?= tb/ctp_ref_model.sv tb/ctp_tb.sv
 
 netsim: scan-slice scan-top bist-netlist
 netsim-bad: scan-slice-bad scan-top-bad bist-netlist-bad
@@ -124,7 +126,7 @@ bist-netlist: $(NETSIM_COPIES)
 	$(call netsim_sim,bist_fault,ctp_bist_tb,$(BIST_SOURCES) tb/netlist/ctp_bist_tb.sv,\
 	  +macro_fault=$(BIST_FAULT_MACRO) '+macro_fault_path=$(BIST_FAULT_PATH)' +expect_fail_bit=$(BIST_FAULT_BIT)) \
 	  || failed="$$failed bist_fault"; \
-	$(call netsim_sim,bist_bench,ctp_tb,$(BIST_SOURCES) tb/ctp_ref_model.sv tb/ctp_tb.sv,+test=bist +seed=1) \
+	$(call netsim_sim,bist_bench,ctp_tb,$(BIST_SOURCES) $(BIST_BENCH_SOURCES),+test=bist +seed=1) \
 	  || failed="$$failed bist_bench"; \
 	for run in $$failed; do grep -E "^FAIL " $(NETSIM_DIR)/$$run/run.log | head -5; done; \
 	result=$$([ -z "$$failed" ] && echo PASS || echo FAIL); \

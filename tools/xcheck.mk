@@ -11,6 +11,7 @@ XCHECK_RTL      = $(TOP_RTL)
 XCHECK_MACROS  := $(sort $(wildcard tb/macros/*.sv))
 XCHECK_SEED    ?= 1
 XCHECK_OUTPUTS := 8
+XCHECK_THREADS ?=
 
 # Netlists of the top and of the partition, for example
 # XCHECK_NETLIST="build/flow/ctp_top/synth/ctp_top.v build/flow/ctp_slice/synth/ctp_slice.v"
@@ -23,6 +24,8 @@ XCHECK_BAD_RTL  = $(filter-out %/$(notdir $(XCHECK_BAD)),$(XCHECK_RTL)) $(XCHECK
 CELL_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
 GATE_MODEL     := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RVT_MODELS     := $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v))
+XCHECK_MORE_MODELS ?=
+NETLIST_MODELS  = $(RVT_MODELS) $(XCHECK_MORE_MODELS)
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -34,6 +37,7 @@ define xcheck_run
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(2) $(addprefix -v ,$(3)) $(4) > $(XCHECK_DIR)/$(1).f
 	@code=0; $(SIM_RUN) -f $(XCHECK_DIR)/$(1).f --top ctp_xcheck_tb --seed $(XCHECK_SEED) \
+	  $(if $(XCHECK_THREADS),--threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS)) \
 	  > $(XCHECK_DIR)/$(1).log 2>&1 || code=$$?; \
 	  grep -E "^FAIL " $(XCHECK_DIR)/$(1).log || true; \
 	  summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(XCHECK_DIR)/$(1).log | tail -1 || true); \
@@ -53,12 +57,12 @@ xcheck-rtl:
 xcheck-netlist:
 	@mkdir -p $(XCHECK_DIR)/cells
 	@for vt in L SL; do \
-	  for model in $(RVT_MODELS); do \
+	  for model in $(NETLIST_MODELS); do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(XCHECK_DIR)/cells/$$(basename $$model .v)_$$vt.v; \
 	  done; \
 	done
 	$(call xcheck_run,netlist,$(XCHECK_NETLIST) $(XCHECK_MACROS) $(XCHECK_BENCH),\
-	  $(RVT_MODELS) $(foreach vt,L SL,$(patsubst $(CELL_MODELS)/%.v,$(XCHECK_DIR)/cells/%_$(vt).v,$(RVT_MODELS))),-nospecify)
+	  $(NETLIST_MODELS) $(foreach vt,L SL,$(patsubst $(CELL_MODELS)/%.v,$(XCHECK_DIR)/cells/%_$(vt).v,$(NETLIST_MODELS))),-nospecify)
 
 # The check must find the unknown apb_pready of the bad case.
 xcheck-bad:
