@@ -301,18 +301,18 @@ handoff: $(SLICE)/14_abstract.stamp $(TOP)/14_abstract.stamp $(SLICE)/final.v $(
 # ============================================================================
 
 # Both levels are rebuilt from the sources, each is judged by the sign-off
-# command in full, the top after its partition, and then the project's own
-# checks run on the final netlists, each beside its case that must fail.
-# Only SIGNOFF PASS counts as passed.
-SIGNOFF_LEVELS := signoff-slice signoff-top
+# command in full, the top after its partition and the ECO's top after
+# both, and then the project's own checks run on the final netlists, each
+# beside its case that must fail. Only SIGNOFF PASS counts as passed.
+SIGNOFF_LEVELS := signoff-slice signoff-top signoff-top-eco1
 OWN_CHECKS     := scan-slice scan-top bist-netlist xcheck check-floorplan check-top-floorplan \
-                  flat-timing clock-levels vt-share drc-black-boxes check-views units
+                  flat-timing clock-levels vt-share drc-black-boxes check-views units eco1-checks
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: signoff signoff-build $(SIGNOFF_LEVELS)
+.PHONY: signoff signoff-build $(SIGNOFF_LEVELS) eco1-checks-bad
 
-signoff-build: slice top netlists
+signoff-build: slice top netlists eco1
 
 signoff-slice: $(SLICE)/14_abstract.stamp
 	@$(SIGNOFF) signoff/ctp_slice.toml --out $(SIGNOFF_OUT)/ctp_slice > $(SIGNOFF_OUT)/ctp_slice.log 2>&1 || true
@@ -323,6 +323,14 @@ signoff-top: $(TOP)/14_abstract.stamp signoff/ctp_top.power.toml
 	@$(SIGNOFF) signoff/ctp_top.toml --out $(SIGNOFF_OUT)/ctp_top > $(SIGNOFF_OUT)/ctp_top.log 2>&1 || true
 	@tail -1 $(SIGNOFF_OUT)/ctp_top.log
 	@tail -1 $(SIGNOFF_OUT)/ctp_top.log | grep -q "^SIGNOFF PASS"
+
+signoff-top-eco1: eco1 signoff/ctp_top.power.toml
+	@$(SIGNOFF) signoff/ctp_top_eco1.toml --out $(SIGNOFF_OUT)/ctp_top_eco1 > $(SIGNOFF_OUT)/ctp_top_eco1.log 2>&1 || true
+	@tail -1 $(SIGNOFF_OUT)/ctp_top_eco1.log
+	@tail -1 $(SIGNOFF_OUT)/ctp_top_eco1.log | grep -q "^SIGNOFF PASS"
+
+# The ECO's own failing case is its enable that lags CONTROL[0].
+eco1-checks-bad: eco1-dr16-bad
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)

@@ -60,14 +60,15 @@ $(FLAT_DIR)/ctp_top_placed.spef: $(TOP)/$(FLAT_TOP_STAGE).odb checks/placed_para
 	  $(PNR_RUN) checks/placed_parasitics.tcl > $(FLAT_DIR)/placed_parasitics.log 2>&1 || \
 	  { tail -5 $(FLAT_DIR)/placed_parasitics.log; exit 1; }
 
-FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF_SS) $(FLAT_SLICE_SPEF_FF) \
-              $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(TOP_SDCS) checks/flat_timing.tcl
+FLAT_SCRIPT ?= checks/flat_timing.tcl
+FLAT_INPUTS  = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF_SS) $(FLAT_SLICE_SPEF_FF) \
+               $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(TOP_SDCS) $(FLAT_SCRIPT)
 
 # $(1) mode, $(2) corner, $(3) output folder, $(4) constraint file or empty
 flat_session = env $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(4) \
                  FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
                  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(2)) \
-                 $(PNR_RUN) checks/flat_timing.tcl > $(3).log 2>&1
+                 $(PNR_RUN) $(FLAT_SCRIPT) > $(3).log 2>&1
 
 # A session reruns when the digest of its inputs changes. One that finds a
 # fault still writes its reports, and only a crash or a missing input stops
@@ -165,8 +166,9 @@ check-top-floorplan-bad: $(TOP)/7_detail.def
 # the kit's SRAM views put a signal pin 0.024 um from a supply rail. Every
 # marker of the rules below must lie in an SRAM's footprint.
 DRC_TOP_DIR        ?= build/signoff/ctp_top/drc
+DRC_TOP_DEF        ?= $(TOP)/final.def
 DRC_BLACK_BOX_RULES := M4.W.3 M4.S.2
-DRC_BLACK_BOX_ARGS  = --top-def $(TOP)/final.def --partition-def $(SLICE)/final.def \
+DRC_BLACK_BOX_ARGS  = --top-def $(DRC_TOP_DEF) --partition-def $(SLICE)/final.def \
                       --lef $(call macro_lefs,$(SLICE_MACROS) $(TOP_MACROS)) $(SLICE)/ctp_slice.lef \
                       $(addprefix --rule ,$(DRC_BLACK_BOX_RULES))
 

@@ -169,25 +169,45 @@ from   = ["rst_n", "apb_presetn", "jtag_trst_n"]
 modes  = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizers, and the tester drives the resets in step with its clock"
 
-# ============================================================================
-# Layout of release 1.2: to be completed with the metal-only ECO flow
-# ============================================================================
+# ----------------------------------------------------------------------------
+# Layout of release 1.2
+# ----------------------------------------------------------------------------
 
-# This section is open. It takes the views of the ECO's routed database in
-# [files], and in [frozen] the comparison with the routed top of release 1.1
-# (its start database, the items kept, the layers M1 to M7 that the ECO may
-# rewire, and the four CONTROL disable flops under except with their reason).
-# The bump feed points of the grid of release 1.1 are held by a [[rebuilt]]
-# entry, as in the top's configuration.
-#
-# [files]
-# synth = ...
-# def   = ...
-# gds   = ...
-#
-# [frozen]
-# start  = ...
-# keep   = [...]
-# layers = [...]
-# except = [...]
-# reason = ...
+# The ECO's routed top, and the synthesis of the patched RTL as the
+# reference of equivalence
+[files]
+synth = "build/eco1/synth/ctp_top.v"
+def   = "build/eco1/ctp_top_eco1.def"
+gds   = "build/eco1/ctp_top_eco1.gds"
+
+# The bump feed points of release 1.1's grid, which the ECO keeps
+[[rebuilt]]
+committed = "signoff/ctp_top.power.toml"
+built     = "build/flow/ctp_top/power_sources.toml"
+
+# A metal-only change on release 1.1's routed top. The M8 and M9 power mesh
+# and the vias to it stay as they were.
+[frozen]
+start  = "build/flow/ctp_top/final.def"
+keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+# The spare flops that hold prefetch_disable_q[3:0] leave their tie cells
+# for the leaf clock nets of the register file.
+except = ["spare_regfile0_dffhqn_0", "spare_regfile0_dffhqn_1",
+          "spare_regfile1_dffhqn_0", "spare_regfile1_dffhqn_1"]
+reason = "the four spare flops that ECO 1 makes prefetch_disable_q[3:0] (CONTROL bits 7:4) join the clock tree as new sinks on existing leaf nets of the register file, clkbuf_leaf_7 and clkbuf_leaf_9; no tree cell is added, moved or resized"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# The ECO changes the pins of 73 nets: 36 new nets, 25 nets of release 1.1
+# and 12 tie nets of the islands it draws on. The router may move some
+# neighbours to make way, and the bound leaves room for 27 of them.
+[[goal]]
+figure = "nets_rerouted"
+max    = 100
