@@ -1,9 +1,9 @@
 .. ============================================================================
-.. ci_time.rst  Runs R32 to R35: time of each CI step
+.. ci_time.rst  Runs R32 to R36: time of each CI step
 .. ============================================================================
 
 ==================================================================
-Compression-tag prefetcher: CI time, runs R32 to R35
+Compression-tag prefetcher: CI time, runs R32 to R36
 ==================================================================
 
 1 R32, the steps one after another
@@ -174,3 +174,33 @@ with no mutant on until minute 12, and the runs of the 50 mutants until
 minute 21. The build is the sign-off command's own, with its options and
 four compile jobs, and five sixths of each run is the design's logic, so
 the aim of 20 minutes is missed by one minute without dropping a check.
+
+6 R36, the same steps again on an idle machine
+==============================================
+
+R36 is ``bash .ci/run`` of commit 26fd223, whose CI is that of R35 (the
+commit adds only records), on a clean clone with an empty HOME and with
+nothing else running on the machine. It took 1,191 s (19.9 minutes) and
+closed on ``13 passed, 0 failed``, with the verdicts and figures of R34.
+The steps' times are given in the following table.
+
+=======================  =========  =========  =========
+Step                     R32 (s)    R35 (s)    R36 (s)
+=======================  =========  =========  =========
+bench-top                1,134      1,260      1,191
+bench-slice              832        1,004      871
+early-slice              242        756        677
+early-top                236        516        470
+ci-flow                  36         41         31
+equiv-slice              18         32         23
+check-floorplan          8          12         11
+the six other steps      8          8          7
+whole run                2,513      1,261      1,191
+=======================  =========  =========  =========
+
+The stray process of R35 accounts for the difference. The top's bench
+step still holds the run, and the run meets the aim of 20 minutes with a
+margin of only 9 s. A loaded machine takes it over the aim, as R33 and R34
+show. The twelve bench runs have not been timed again on their own, so
+their time after the change rests on the instruction counts of section 4.
+

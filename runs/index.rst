@@ -102,6 +102,6 @@ clean checkout of commit 64350a3 on the same bench, with the verdicts of
 R24, and R29 the same on commit 61dffff, whose ``make signoff`` also runs
 the unit benches. R30 and R31 are the top's bench check alone, for its
 time, R31 on an idle machine.
-R32 to R35 time the steps of CI, one after another and side by side, and
+R32 to R36 time the steps of CI, one after another and side by side, and
 build no new layout (*Compression-tag prefetcher: CI time, runs R32 to
-R35*).
+R36*). R36, on an idle machine, meets the aim of 20 minutes.
