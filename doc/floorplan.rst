@@ -1027,5 +1027,7 @@ undriven pin, placement counts the spares among its 28,038 and 21,816 placed
 cells, and the partition's clock tree reaches 4,668 clock pins, its 4,659
 register sinks and 9 macros, without the 24 spare flops. On the partition
 the constrained and electrical checks pass too, so the unclocked spare flops
-leave no timing end unconstrained. The other checks of sign-off have not
-been run on release 1.1.
+leave no timing end unconstrained. The full sign-off of release 1.1 gives
+SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, on its DRC
+item alone, with the checks seeing the spares as above (*Compression-tag
+prefetcher: releases 1.1 and 1.2, runs R37 to R42*, section 1).

@@ -5,34 +5,34 @@ ctp_slice,bench_installs_per_kcycle,250
 ctp_slice,bench_lookups_per_kcycle,3628
 ctp_slice,bench_window_end_ns,7309.4
 ctp_slice,bench_window_start_ns,2605.4
-ctp_slice,cell_area_um2,3992.05
+ctp_slice,cell_area_um2,4026.02
 ctp_slice,core_area_um2,14341.1
 ctp_slice,die_area_um2,15408.6
 ctp_slice,excepted_endpoints,24
 ctp_slice,exceptions,4
-ctp_slice,hold_slack_ns,0.010138
+ctp_slice,hold_slack_ns,0.009454
 ctp_slice,period_ns,1.176
-ctp_slice,power_mw,41.945
-ctp_slice,setup_slack_ns,0.112255
+ctp_slice,power_mw,41.9669
+ctp_slice,setup_slack_ns,0.055842
 ctp_slice,synth_cells,25077
 ctp_slice,timed_endpoints,39786
-ctp_slice,wire_length_um,202110
+ctp_slice,wire_length_um,201788
 ctp_top,bench_cycles,6718
 ctp_top,bench_fabric_busy_percent,100
 ctp_top,bench_installs_per_kcycle,250
 ctp_top,bench_lookups_per_kcycle,3628
 ctp_top,bench_window_end_ns,7309.4
 ctp_top,bench_window_start_ns,2605.4
-ctp_top,cell_area_um2,3508.2
+ctp_top,cell_area_um2,3534.76
 ctp_top,core_area_um2,110500
 ctp_top,die_area_um2,114662
 ctp_top,excepted_endpoints,3082
 ctp_top,exceptions,17
-ctp_top,hold_slack_ns,0.009424
+ctp_top,hold_slack_ns,0.010482
 ctp_top,max_delays_ns,13.176
 ctp_top,period_ns,1.176
-ctp_top,power_mw,184.629
-ctp_top,setup_slack_ns,0.045409
-ctp_top,synth_cells,16439
+ctp_top,power_mw,184.391
+ctp_top,setup_slack_ns,0.0437
+ctp_top,synth_cells,16493
 ctp_top,timed_endpoints,44309
-ctp_top,wire_length_um,285880
+ctp_top,wire_length_um,286463
