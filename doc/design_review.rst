@@ -13,6 +13,8 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. Each finding below was shown on
 a concrete case. A second reading of the plan and the requirements gave six
 more cases (R2-1 to R2-6), taken into the design before its RTL was written.
+The plan of releases 1.1 (spare cells) and 1.2 (the first metal-only ECO)
+was read in the same way and gave DR-15 to DR-17.
 The fix is the one now in the specification. The last column names the test,
 model property or run that covers the finding. A cover marked *open* has not
 been run yet.
@@ -104,6 +106,21 @@ prefetcher: protocol models*).
      - The top's macros cannot face the walker in the strip when rotated.
      - Superseded by R2-4: the macros stay upright. The filter stands in the centre channel against ``u_slice2``. The fill buffer stands in the east end zone, centred under the east end's lower VSS bump, with a lane of at least 17.28 um (44.5 um) before its pin edge, since in the centre channel the router left about 300 markers at its pins (0.144 um pitch, 3 um of free channel).
      - Routed top, runs R11 and R15: no global route overflow at a 21.6 um strip and 0 router markers.
+   * - DR-15
+     - high
+     - Spare flops marked ``dont_touch`` stop the clock tree builder, so neither level of release 1.1 reaches routing.
+     - Only the spare gates are ``dont_touch``. The spare flops are left free, and their clock pin, tied low, keeps them off the clock tree and the scan chains.
+     - Flow of release 1.1 to GDS at both levels, with the sign-off command's structure and clocks checks (runs R38 and R39).
+   * - DR-16
+     - medium
+     - With per-slice enable bits ANDed with the lagging ``prefetch_en_q``, one ``CONTROL`` write that clears bit 0 and sets a slice's enable (0x0000_00F0 over 0x0000_0011) enables that slice for one cycle, and a prefetch goes out.
+     - Each partition's ``cfg_prefetch_en`` also takes ``CONTROL[0]`` directly. Release 1.2 holds disables rather than enables, so 0x0000_00F0 over 0x0000_0011 sets slice 1's disable at the same edge and cannot show the hazard. Its form there is a write that clears bit 0 and a disable together (0x0000_0000 over 0x0000_00E1).
+     - Bench run ``dr16`` of release 1.2 (0x00 over 0xE1, and 0xD0 over 0x21, each with regions above threshold in the slices being enabled), seen to fail on an enable that lags ``CONTROL[0]`` (``make eco1-dr16-bad``). Runs R40 and R42.
+   * - DR-17
+     - medium
+     - Enables that reset to 1 are cleared by every write of 0x1 in the style of release 1.0, so all prefetching stops.
+     - The field holds per-slice disables that reset to 0, so ``CONTROL`` still resets to 0x0000_0001 and a write of 0x1 keeps every slice enabled.
+     - Every bench run of release 1.0 passes unchanged on the RTL of release 1.2, and run ``slice_disable`` sets each disable alone and in pairs. Runs R40 and R42.
    * - R2-1
      - high
      - A prefetch in flight installs a line invalidated before it returns, because a prefetch had no pending entry.

@@ -1110,3 +1110,45 @@ models stick bit 0 of every read, so a fault in the write path or the
 address decoder of a macro is not modelled. The BIST bench's own runs have no
 traffic, so their drain is empty. The drain under traffic is covered by the
 bench's ``bist`` run.
+
+8 Release 1.2
+=============
+
+The bench of release 1.2 is the released bench with the patch of ECO 1,
+applied to a copy together with the patched RTL and reference model. The
+model takes ``CONTROL[7:4]`` as the partitions' prefetch disables and reads
+``ID`` as 0x4354_5002. Every run of release 1.0 passes unchanged on the
+patched RTL, which covers review case DR-17, since each of them writes
+``CONTROL`` as 0x1. The runs added for the ECO are given in the following
+table.
+
+=======================  ==============================================================
+Run                      What it checks
+=======================  ==============================================================
+``slice_disable``        Each partition disabled alone and in pairs under the workload:
+                         a disabled partition sends no prefetch, the others go on, and
+                         every lookup is answered
+``control_fields``       Reset value, write and read back of ``CONTROL[7:4]``, the new
+                         ``ID``, and ``CONTROL`` writes across a BIST start
+``disable_during_send``  A disable set and cleared while a partition sends a region
+``dr16``                 A write that clears ``CONTROL[0]`` and disables together
+                         (0x0000_0000 over 0x0000_00E1, and 0x0000_00D0 over
+                         0x0000_0021) with regions above threshold in the partitions
+                         whose disables fall: none of them sends a prefetch
+=======================  ==============================================================
+
+The design description holds at most twelve runs, so the four stand in the
+ECO's sign-off configuration as an extra bench. The sign-off command runs
+them for coverage and mutants, not in its bench or gate-level checks and
+not at a release, so ``make eco1-bench`` runs every run on the patched RTL
+and ``make eco1-checks`` runs the four on the ECO's netlist. The write pair
+of review case DR-16 as first stated (0x0000_00F0 over 0x0000_0011) sets
+the disable of partition 1 at the same edge once bits 7:4 are disables, so
+it cannot show the hazard, and ``dr16`` uses the two pairs above. ``make
+eco1-dr16-bad`` builds a copy whose enables take only ``prefetch_en_q`` and
+the disable, without the direct ``CONTROL[0]`` term, and ``dr16`` must fail
+on it with a prefetch from partition 1.
+
+The four disable flops are not on a scan chain, so these runs stand in for
+scan test of their logic (*Compression-tag prefetcher: releases 1.1 and
+1.2, runs R37 to R42*, section 2.3).

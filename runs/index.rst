@@ -65,6 +65,7 @@ R29    ctp_top      sign-off    +45.4      0         +9.4      0          open  
 R37    ctp_slice    sign-off    +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
 R38    ctp_slice    sign-off    +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
 R39    ctp_top      sign-off    +43.7      0         +10.5     0          open   3,535        *Releases 1.1 and 1.2*
+R40    ctp_top_eco1 sign-off    +43.6      0         +11.2     0          open   3,535        *Releases 1.1 and 1.2*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -109,5 +110,7 @@ R32 to R36 time the steps of CI, one after another and side by side, and
 build no new layout (*Compression-tag prefetcher: CI time, runs R32 to
 R36*). R36, on an idle machine, meets the aim of 20 minutes.
 R37 to R39 sign off release 1.1, the layout with spare cells, R37 failing on
-its record of the slack alone, and R41 runs the project's own checks on it
-(*Compression-tag prefetcher: releases 1.1 and 1.2, runs R37 to R42*).
+its record of the slack alone, and R41 runs the project's own checks on it.
+R40 signs off release 1.2, the metal-only ECO 1 on the top of release 1.1,
+and R42 runs the own checks on it (*Compression-tag prefetcher: releases
+1.1 and 1.2, runs R37 to R42*).

@@ -36,3 +36,22 @@ ctp_top,setup_slack_ns,0.0437
 ctp_top,synth_cells,16493
 ctp_top,timed_endpoints,44309
 ctp_top,wire_length_um,286463
+ctp_top_eco1,bench_cycles,6718
+ctp_top_eco1,bench_fabric_busy_percent,100
+ctp_top_eco1,bench_installs_per_kcycle,250
+ctp_top_eco1,bench_lookups_per_kcycle,3628
+ctp_top_eco1,bench_window_end_ns,7309.4
+ctp_top_eco1,bench_window_start_ns,2605.4
+ctp_top_eco1,cell_area_um2,3534.76
+ctp_top_eco1,core_area_um2,110500
+ctp_top_eco1,die_area_um2,114662
+ctp_top_eco1,excepted_endpoints,3106
+ctp_top_eco1,exceptions,17
+ctp_top_eco1,hold_slack_ns,0.011178
+ctp_top_eco1,max_delays_ns,13.176
+ctp_top_eco1,period_ns,1.176
+ctp_top_eco1,power_mw,184.398
+ctp_top_eco1,setup_slack_ns,0.043592
+ctp_top_eco1,synth_cells,15621
+ctp_top_eco1,timed_endpoints,44325
+ctp_top_eco1,wire_length_um,287832
