@@ -199,11 +199,12 @@ CI_STEPS := bench-top bench-slice ci-flow ci-flow-bad check-floorplan check-floo
 CI_LOGS  := $(CI_OUT)/steps
 CI_JOBS  := 6
 
-# Cores of each sign-off run, 15 in all. The bench checks spend their first
-# minutes building the simulator (four cores each), while the early checks
-# run beside them.
-bench-top:             SIGNOFF_CORES = 8
-bench-slice:           SIGNOFF_CORES = 7
+# Cores of each sign-off run. The bench checks spend their first minutes
+# building the simulator (four cores each), while the early checks run
+# beside them, so the 20 cores given out use the 15 only once both benches
+# run their mutants. The top's bench ends last and gets the larger share.
+bench-top:             SIGNOFF_CORES = 10
+bench-slice:           SIGNOFF_CORES = 6
 early-slice early-top: SIGNOFF_CORES = 2
 
 # Steps that reuse a flow stage wait for the step that builds it, so that no
