@@ -522,7 +522,8 @@ Every run prints the same lines as before apart from the simulator's time
 line, and ``dr_cases`` took 47.4 s instead of 53.4 s on the same loaded
 machine. Since the design's logic takes five sixths of the time and the
 simulator's options are the command's, the twelve runs stay above 40 s
-(*Compression-tag prefetcher: CI time, runs R32 to R36*).
+(*Compression-tag prefetcher: CI time, runs R32 to R36, R43
+and R44*).
 
 3.1 Resets
 ----------

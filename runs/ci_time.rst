@@ -1,9 +1,9 @@
 .. ============================================================================
-.. ci_time.rst  Runs R32 to R36: time of each CI step
+.. ci_time.rst  Runs R32 to R36, R43 and R44: time of each CI step
 .. ============================================================================
 
 ==================================================================
-Compression-tag prefetcher: CI time, runs R32 to R36
+Compression-tag prefetcher: CI time, runs R32 to R36, R43 and R44
 ==================================================================
 
 1 R32, the steps one after another
@@ -204,3 +204,34 @@ margin of only 9 s. A loaded machine takes it over the aim, as R33 and R34
 show. The twelve bench runs have not been timed again on their own, so
 their time after the change rests on the instruction counts of section 4.
 
+7 R43 and R44, release 1.2 and a new share of the cores
+========================================================
+
+R43 is ``bash .ci/run`` of commit 49dbc3b, which adds releases 1.1 and 1.2,
+on a clean clone with an empty HOME and an idle machine. It took 1,252 s
+(20.9 minutes), 13 passed and 0 failed, with the verdicts of R34. The
+partition's bench step ended at 1,012 s and the early checks before it, so
+the top's mutant runs held the last four minutes alone on 8 of the 15
+cores. The top's bench step now gets 10 cores and the partition's 6
+(commit a4eb85c). R44 is the same run on that commit, and took 1,067 s
+(17.8 minutes), 13 passed and 0 failed, with the same verdicts, coverage
+and surviving mutants. The steps' times are given in the following table.
+
+=======================  =========  =========  =========
+Step                     R36 (s)    R43 (s)    R44 (s)
+=======================  =========  =========  =========
+bench-top                1,191      1,252      1,067
+bench-slice              871        1,012      1,002
+early-slice              677        786        690
+early-top                470        525        508
+ci-flow                  31         37         40
+equiv-slice              23         28         30
+check-floorplan          11         14         15
+the six other steps      7          8          7
+whole run                1,191      1,252      1,067
+=======================  =========  =========  =========
+
+R36 and R43 ran the same steps with the same shares of the cores and differ
+by 61 s, so a single run on an idle machine varies by about a minute. R44
+meets the aim of 20 minutes by 2.2 minutes. The twelve bench runs still
+take more than the command's 40 s.

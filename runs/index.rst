@@ -108,7 +108,8 @@ the unit benches. R30 and R31 are the top's bench check alone, for its
 time, R31 on an idle machine.
 R32 to R36 time the steps of CI, one after another and side by side, and
 build no new layout (*Compression-tag prefetcher: CI time, runs R32 to
-R36*). R36, on an idle machine, meets the aim of 20 minutes.
+R36, R43 and R44*). R36 and R44, on an idle machine, meet the aim of 20
+minutes, R44 with the cores shared out anew.
 R37 to R39 sign off release 1.1, the layout with spare cells, R37 failing on
 its record of the slack alone, and R41 runs the project's own checks on it.
 R40 signs off release 1.2, the metal-only ECO 1 on the top of release 1.1,
