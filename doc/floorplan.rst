@@ -1030,4 +1030,4 @@ the constrained and electrical checks pass too, so the unclocked spare flops
 leave no timing end unconstrained. The full sign-off of release 1.1 gives
 SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, on its DRC
 item alone, with the checks seeing the spares as above (*Compression-tag
-prefetcher: releases 1.1 and 1.2, runs R37 to R42*, section 1).
+prefetcher: releases 1.1 and 1.2, runs R37 to R45*, section 1).

@@ -1152,4 +1152,4 @@ on it with a prefetch from partition 1.
 
 The four disable flops are not on a scan chain, so these runs stand in for
 scan test of their logic (*Compression-tag prefetcher: releases 1.1 and
-1.2, runs R37 to R42*, section 2.3).
+1.2, runs R37 to R45*, section 2.3).

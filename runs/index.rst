@@ -66,6 +66,7 @@ R37    ctp_slice    sign-off    +55.8      0         +9.5      0          0     
 R38    ctp_slice    sign-off    +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
 R39    ctp_top      sign-off    +43.7      0         +10.5     0          open   3,535        *Releases 1.1 and 1.2*
 R40    ctp_top_eco1 sign-off    +43.6      0         +11.2     0          open   3,535        *Releases 1.1 and 1.2*
+R45    ctp_slice    release     +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
 =====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -113,5 +114,6 @@ minutes, R44 with the cores shared out anew.
 R37 to R39 sign off release 1.1, the layout with spare cells, R37 failing on
 its record of the slack alone, and R41 runs the project's own checks on it.
 R40 signs off release 1.2, the metal-only ECO 1 on the top of release 1.1,
-and R42 runs the own checks on it (*Compression-tag prefetcher: releases
-1.1 and 1.2, runs R37 to R42*).
+and R42 runs the own checks on it. R45 is the partition's release run of
+release 1.1 (*Compression-tag prefetcher: releases
+1.1 and 1.2, runs R37 to R45*).

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. releases.rst  Runs R37 to R42: releases 1.1 and 1.2
+.. releases.rst  Runs R37 to R45: releases 1.1 and 1.2
 .. ============================================================================
 
 ==================================================================
-Compression-tag prefetcher: releases 1.1 and 1.2, runs R37 to R42
+Compression-tag prefetcher: releases 1.1 and 1.2, runs R37 to R45
 ==================================================================
 
 1 Release 1.1
@@ -92,6 +92,10 @@ netlists, the four-state check, both floorplan checks, flat timing in 8
 sessions with no miss, clock levels (worst link gap 39.6 ps against 58.8),
 the SLVT share (1.0% of 133,968 cells), the views check,
 ``drc-black-boxes`` (0 markers outside the SRAMs) and the unit benches.
+
+R45 is the partition's release run (``--release``) on the same build. It
+gives SIGNOFF PASS (29 passed), its record check now matching the figures
+of R38.
 
 2 Release 1.2, ECO 1
 ====================
@@ -261,4 +265,5 @@ of these cells, and all four pass on the ECO's netlist in R42.
 - The four-state check of ``make signoff`` runs on the RTL of release 1.1
   alone; on release 1.2 it runs on the netlists (R42), not on the patched
   RTL.
-- No release run (``--release``) was made of either release.
+- No release run of the top was made for release 1.1 or 1.2. It would fail
+  on the open DRC item, since a release allows none.
