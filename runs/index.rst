@@ -18,56 +18,56 @@ standard-cell area. DRC is not counted before detailed routing. Routed runs
 give sign-off's slack on extracted wires with the built tree, except R8, which
 gives the flow's own.
 
-=====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
-Run    Level        Stage       WNS (ps)   TNS (ps)  Hold      Overflow   DRC    Area (um2)   Record
-=====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
-R1     ctp_slice    placement   +35        0         n/a       n/a        n/a    n/a          *Partition size*
-R2     ctp_slice    placement   +31.2      0         -6.4      n/a        n/a    7,715        *Partition size*
-R3     ctp_top      global rt.  -239.8     n/a       n/a       284        n/a    n/a          *Top strip height*
-R4     ctp_top      global rt.  -129.4     -3,630    n/a       81         n/a    n/a          *Top strip height*
-R5     ctp_top      global rt.  +106.4     n/a       n/a       n/a        n/a    n/a          *Walker pipelining*
-R6     ctp_top      placement   +31.5      0         -6.2      n/a        n/a    2,926        *Mode timing at placement*
-R7     ctp_slice    det. route  +124.1     0         +3.7      0          0      7,828        *Partition routed to GDS*
-R8     ctp_slice    det. route  +120.2     0         +9.2      0          0      7,855        *Partition routed to GDS*
-R9     ctp_slice    det. route  +76.2      0         +11.3     0          0      7,858        *Partition routed to GDS*
-R10    ctp_top      placement   +29.1      0         -6.5      n/a        n/a    2,917        *Mode timing at placement*
-R11    ctp_top      det. route  +44.0      0         +8.1      0          317    n/a          *Top routed to GDS*
-R12    ctp_top      sign-off    n/a        n/a       n/a       0          n/a    n/a          *Top routed to GDS*
-R13    ctp_top      sign-off    +90.8      0         +7.4      0          0      4,137        *Top routed to GDS*
-R14    ctp_slice    sign-off    +105.7     0         +10.8     0          0      3,935        *Partition routed to GDS*
-R15    ctp_top      sign-off    +36.4      0         +8.8      0          open   4,116        *Top routed to GDS*
-R16    ctp_slice    sign-off    +102.7     0         +5.9      0          0      3,917        *Partition routed to GDS*
-R17    ctp_slice    sign-off    +106.9     0         +7.9      0          0      4,020        *Closure runs R17 to R19*
-R18    ctp_slice    sign-off    +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
-R18    ctp_top      sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
-R19    ctp_slice    sign-off    +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
-R19    ctp_top      sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
-R20    ctp_slice    release     +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
-R20    ctp_top      release     +135.0     0         +0.1      0          fail   3,548        *Closure runs R17 to R19*
-R21    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
-R21    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
-R22    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
-R22    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
-R23    ctp_slice    release     +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
-R23    ctp_top      release     +45.4      0         +9.4      0          fail   3,508        *Release runs R21 to R24*
-R24    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
-R24    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
-R25    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R25 and R26*
-R25    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R25 and R26*
-R26    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R25 and R26*
-R26    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R25 and R26*
-R27    ctp_slice    release     +112.3     0         +10.1     0          0      3,992        *Runs R27 to R31*
-R27    ctp_top      release     +45.4      0         +9.4      0          fail   3,508        *Runs R27 to R31*
-R28    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R27 to R31*
-R28    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R27 to R31*
-R29    ctp_slice    sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R27 to R31*
-R29    ctp_top      sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R27 to R31*
-R37    ctp_slice    sign-off    +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
-R38    ctp_slice    sign-off    +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
-R39    ctp_top      sign-off    +43.7      0         +10.5     0          open   3,535        *Releases 1.1 and 1.2*
-R40    ctp_top_eco1 sign-off    +43.6      0         +11.2     0          open   3,535        *Releases 1.1 and 1.2*
-R45    ctp_slice    release     +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
-=====  ===========  ==========  =========  ========  ========  =========  =====  ===========  ==============================
+=====  ============  ==========  =========  ========  ========  =========  =====  ===========  ==============================
+Run    Level         Stage       WNS (ps)   TNS (ps)  Hold      Overflow   DRC    Area (um2)   Record
+=====  ============  ==========  =========  ========  ========  =========  =====  ===========  ==============================
+R1     ctp_slice     placement   +35        0         n/a       n/a        n/a    n/a          *Partition size*
+R2     ctp_slice     placement   +31.2      0         -6.4      n/a        n/a    7,715        *Partition size*
+R3     ctp_top       global rt.  -239.8     n/a       n/a       284        n/a    n/a          *Top strip height*
+R4     ctp_top       global rt.  -129.4     -3,630    n/a       81         n/a    n/a          *Top strip height*
+R5     ctp_top       global rt.  +106.4     n/a       n/a       n/a        n/a    n/a          *Walker pipelining*
+R6     ctp_top       placement   +31.5      0         -6.2      n/a        n/a    2,926        *Mode timing at placement*
+R7     ctp_slice     det. route  +124.1     0         +3.7      0          0      7,828        *Partition routed to GDS*
+R8     ctp_slice     det. route  +120.2     0         +9.2      0          0      7,855        *Partition routed to GDS*
+R9     ctp_slice     det. route  +76.2      0         +11.3     0          0      7,858        *Partition routed to GDS*
+R10    ctp_top       placement   +29.1      0         -6.5      n/a        n/a    2,917        *Mode timing at placement*
+R11    ctp_top       det. route  +44.0      0         +8.1      0          317    n/a          *Top routed to GDS*
+R12    ctp_top       sign-off    n/a        n/a       n/a       0          n/a    n/a          *Top routed to GDS*
+R13    ctp_top       sign-off    +90.8      0         +7.4      0          0      4,137        *Top routed to GDS*
+R14    ctp_slice     sign-off    +105.7     0         +10.8     0          0      3,935        *Partition routed to GDS*
+R15    ctp_top       sign-off    +36.4      0         +8.8      0          open   4,116        *Top routed to GDS*
+R16    ctp_slice     sign-off    +102.7     0         +5.9      0          0      3,917        *Partition routed to GDS*
+R17    ctp_slice     sign-off    +106.9     0         +7.9      0          0      4,020        *Closure runs R17 to R19*
+R18    ctp_slice     sign-off    +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
+R18    ctp_top       sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
+R19    ctp_slice     sign-off    +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
+R19    ctp_top       sign-off    +135.0     0         +0.1      0          open   3,548        *Closure runs R17 to R19*
+R20    ctp_slice     release     +106.8     0         +10.1     0          0      4,000        *Closure runs R17 to R19*
+R20    ctp_top       release     +135.0     0         +0.1      0          fail   3,548        *Closure runs R17 to R19*
+R21    ctp_slice     sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
+R21    ctp_top       sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
+R22    ctp_slice     sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
+R22    ctp_top       sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
+R23    ctp_slice     release     +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
+R23    ctp_top       release     +45.4      0         +9.4      0          fail   3,508        *Release runs R21 to R24*
+R24    ctp_slice     sign-off    +112.3     0         +10.1     0          0      3,992        *Release runs R21 to R24*
+R24    ctp_top       sign-off    +45.4      0         +9.4      0          open   3,508        *Release runs R21 to R24*
+R25    ctp_slice     sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R25 and R26*
+R25    ctp_top       sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R25 and R26*
+R26    ctp_slice     sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R25 and R26*
+R26    ctp_top       sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R25 and R26*
+R27    ctp_slice     release     +112.3     0         +10.1     0          0      3,992        *Runs R27 to R31*
+R27    ctp_top       release     +45.4      0         +9.4      0          fail   3,508        *Runs R27 to R31*
+R28    ctp_slice     sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R27 to R31*
+R28    ctp_top       sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R27 to R31*
+R29    ctp_slice     sign-off    +112.3     0         +10.1     0          0      3,992        *Runs R27 to R31*
+R29    ctp_top       sign-off    +45.4      0         +9.4      0          open   3,508        *Runs R27 to R31*
+R37    ctp_slice     sign-off    +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
+R38    ctp_slice     sign-off    +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
+R39    ctp_top       sign-off    +43.7      0         +10.5     0          open   3,535        *Releases 1.1 and 1.2*
+R40    ctp_top_eco1  sign-off    +43.6      0         +11.2     0          open   3,535        *Releases 1.1 and 1.2*
+R45    ctp_slice     release     +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
+=====  ============  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
 the floorplan report gives it. R5 is the walker's own worst path, not the

@@ -152,8 +152,10 @@ Spare                               Cell         Function
 ``spare_regfile1_buf_0``,
 ``spare_strip1_buf_0``,
 ``spare_config_u_slice0_buf_0``
-``spare_config_u_slice0_and2_0``    AND2x2       ``u_slice0/cfg_prefetch_en``
-to ``spare_config_u_slice3_and2_0``              to ``u_slice3/cfg_prefetch_en``
+``spare_config_u_slice0_and2_0``,   AND2x2       ``cfg_prefetch_en`` of ``u_slice0`` to
+``spare_config_u_slice1_and2_0``,                ``u_slice3``, one each
+``spare_config_u_slice2_and2_0``,
+``spare_config_u_slice3_and2_0``
 ==================================  ===========  ================================================
 
 The flops are clocked from the register file's existing leaf nets
