@@ -576,9 +576,9 @@ File                        Use                                                 
 ``ctp_top_fast.lib``
 ``ctp_top.v``               Netlist of the filled top, partitions as instances  no
 ``ctp_top_slow.spef``,      Extracted parasitics of the top, one file a         no
-``ctp_top_typical.spef``,   corner, each written in that corner's view session.
-``ctp_top_fast.spef``       The kit has one set of extraction rules, so the
-                            three carry the same values
+``ctp_top_typical.spef``,   corner, each written in that corner's view
+``ctp_top_fast.spef``       session. The kit has one set of extraction rules,
+                            so the three carry the same values
 ``ctp_top_MODE.sdc``        Constraints of each of the four modes, with the     no
                             port budgets resolved to reference registers
 ``power_sources.toml``      Bump feed points, in ``build/flow/ctp_top``         no

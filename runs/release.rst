@@ -20,13 +20,13 @@ mean, and the hold repair asked the L2 response outputs for 50 ps more delay
 than sign-off does. A session of the layout tool on the routed top showed
 the choice on each kind of parasitics:
 
-======================  ==============================================  ===================
-Parasitics              Register chosen at FF                           Arrival (ps)
-======================  ==============================================  ===================
+======================  =================================================  ===================
+Parasitics              Register chosen at FF                              Arrival (ps)
+======================  =================================================  ===================
 None                    ``u_walker.u_entries.g_entry[9].entry_prev_q[0]``  120.4 to 141.5
-Placement estimate      ``u_walker.u_fill_bus.fill_beat_q[1]``          200.8 to 230.8
-Extracted               ``u_walker.u_fill_bus.fill_data_q[12]``         205.4 to 236.3
-======================  ==============================================  ===================
+Placement estimate      ``u_walker.u_fill_bus.fill_beat_q[1]``             200.8 to 230.8
+Extracted               ``u_walker.u_fill_bus.fill_data_q[12]``            205.4 to 236.3
+======================  =================================================  ===================
 
 The flow now reads the constraints on ideal clocks, estimates the wires
 (extracts them once the layout is routed) and reads the constraints again,
@@ -141,7 +141,7 @@ Check       Class    Status  Figure
 
 Their failing items are as follows.
 
-- ``ir`` pending/*: nothing fails under the pending row ctp_top:ir: remove the row
+- ``ir`` ``pending/*``: nothing fails under the pending row ctp_top:ir: remove the row
 - ``drc`` rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm' at (546.96, 28.14) in ctp_top, (546.94, 28.14) in ctp_top, (389.71, 28.14) in ctp_top and 39 more; stock blocks have none (open: tool: at the top the deck takes the fake SRAMs inside each partition's GDS as drawn, where the partition's own run takes them as black boxes, and judges M4.S.2, which the partition's earlier run counted among the rules that stock blocks ...)
 - ``drc`` rule/M4.W.3: 3667 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (549.59, 28.13) in ctp_top, (546.96, 28.13) in ctp_top, (547.10, 28.13) in ctp_top and 3664 more; stock blocks have none (open: tool: at the top the deck takes the fake SRAMs inside each partition's GDS as drawn, where the partition's own run takes them as black boxes, and judges M4.S.2, which the partition's earlier run counted among the rules that stock blocks ...)
 - ``record`` setup_slack_ns: 0.045409, recorded as 0.13502 (within 0.0235)
