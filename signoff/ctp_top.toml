@@ -23,6 +23,17 @@ from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
 # ----------------------------------------------------------------------------
+# Bench runs of the per-slice disables
+# ----------------------------------------------------------------------------
+
+# The design description keeps the twelve runs of release 1.0, the most that
+# it may hold, so the runs of the per-slice disables stand here.
+[[extra_bench]]
+top      = "ctp_tb"
+files    = ["tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
+plusargs = ["+test=slice_disable", "+test=control_fields", "+test=disable_during_send", "+test=dr16"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -41,7 +41,7 @@ module ctp_ref_model (
   localparam logic [11:0] REG_EVT_PREFETCHES = 12'h02C;
   localparam logic [11:0] REG_WALKER_FREE    = 12'h030;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4354_5001;
+  localparam logic [31:0] ID_VALUE     = 32'h4354_5002;
   localparam logic [31:0] IDCODE_VALUE = 32'h1C7D_5A4B;
 
   function automatic bit reg_exists(logic [11:0] addr);
@@ -63,7 +63,7 @@ module ctp_ref_model (
   // Bits that a write sets in a configuration register
   function automatic logic [31:0] reg_field_mask(logic [11:0] addr);
     case ({addr[11:2], 2'b00})
-      REG_CONTROL:        return 32'h0000_0003;
+      REG_CONTROL:        return 32'h0000_00F3;
       REG_HOT_THRESHOLD:  return 32'h0000_00FF;
       REG_AGE_INTERVAL:   return 32'h0000_FFFF;
       REG_DEMAND_RESERVE: return 32'h0000_003F;

@@ -31,7 +31,7 @@ module ctp_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_BYPASS      = 4'b1111;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4354_5001;
+  localparam logic [31:0] ID_VALUE     = 32'h4354_5002;
   localparam logic [31:0] IDCODE_VALUE = 32'h1C7D_5A4B;
 
   // ==========================================================================
@@ -1606,7 +1606,7 @@ module ctp_tb;
       apb_expect(addr, 32'hA5C3_96E1 & u_model.reg_field_mask(addr), "pattern written");
     end
     apb_write(REG_CONTROL, 32'hFFFF_FFFC);
-    apb_expect(REG_CONTROL, 32'h0, "CONTROL with both fields written 0");
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFC & u_model.reg_field_mask(REG_CONTROL), "CONTROL with enable and hold written 0");
 
     // Low address bits ignored
     apb_write(REG_HOT_THRESHOLD | 12'h3, 32'h77);
@@ -1634,7 +1634,7 @@ module ctp_tb;
         fail($sformatf("write of unmapped %h: pslverr %0d", unknown[i], slverr));
     end
     apb_expect(REG_HOT_THRESHOLD, 32'h77, "HOT_THRESHOLD after writes to unmapped addresses");
-    apb_expect(REG_CONTROL, 32'h0, "CONTROL after writes to unmapped addresses");
+    apb_expect(REG_CONTROL, 32'hFFFF_FFFC & u_model.reg_field_mask(REG_CONTROL), "CONTROL after writes to unmapped addresses");
     apb_expect(REG_DEMAND_RESERVE, 32'hA5C3_96E1 & 32'h3F, "DEMAND_RESERVE after writes to unmapped addresses");
 
     // Event counters: five lines, each one miss then three hits
@@ -3749,6 +3749,352 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // Per-slice prefetch disables
+  // ==========================================================================
+
+  function automatic logic [31:0] control_value(bit enable, logic [3:0] disables);
+    return {24'd0, disables, 3'd0, enable};
+  endfunction
+
+  // Fetches of the lines of a region that no slice looked up, so prefetches
+  function automatic int lines_sent(int region, logic [7:0] lines, longint first, longint last);
+    int count;
+    count = 0;
+    for (int i = 0; i < 8; i++)
+      if (lines[i])
+        count += u_model.fetches_between(region_line(region, i), first, last);
+    return count;
+  endfunction
+
+  // Regions of a trial, one a slice, looked up on one line only
+  task automatic make_hot(logic [3:0] slices, int base, int line, int lookups);
+    for (int n = 0; n < lookups; n++)
+      for (int s = 0; s < 4; s++)
+        if (slices[s])
+          void'(push_lookup(s, region_line(base + 4096 * s, line), 2'(n)));
+    drain(1000);
+    repeat (50) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // slice_disable
+  // ==========================================================================
+
+  // Each slice keeps one region hot at full request rate, with a cold demand
+  // miss in one request of 32. Aging is fast, so that every pass of the sweep
+  // clears the issued marks and a slice that may prefetch sends its region
+  // again. A phase sets one mask of disables: none, each slice alone, then
+  // each pair. The grace at the start of a phase covers lines that a slice
+  // handed to its miss port before its disable was written.
+  localparam int DISABLE_PHASE = 2600;
+  localparam int DISABLE_GRACE = 400;
+  localparam int DISABLE_BASE  = 640000;
+  localparam int DISABLE_COLD  = 680000;
+  localparam int DISABLE_MASKS [11] = '{0, 1, 2, 4, 8, 3, 5, 9, 6, 10, 12};
+
+  bit disable_traffic_on;
+  int disable_cold [4];
+
+  initial disable_traffic_on = 0;
+
+  function automatic bit cold_shares_hot(int s, int region);
+    return u_model.counter_index(31'(region)) == u_model.counter_index(31'(DISABLE_BASE + 4096 * s));
+  endfunction
+
+  always @(posedge clk)
+    if (disable_traffic_on)
+      for (int s = 0; s < 4; s++)
+        if (slice_queue[s].size() < 2) begin
+          if (random_range(RANDOM_TRAFFIC + s, 0, 31) == 0) begin
+            while (cold_shares_hot(s, DISABLE_COLD + 8192 * s + disable_cold[s]))
+              disable_cold[s]++;
+            void'(push_lookup(s, region_line(DISABLE_COLD + 8192 * s + disable_cold[s], 0),
+                              2'(random_range(RANDOM_TRAFFIC + s, 0, 3))));
+            disable_cold[s]++;
+          end else begin
+            void'(push_lookup(s, region_line(DISABLE_BASE + 4096 * s, random_range(RANDOM_TRAFFIC + s, 0, 1)),
+                              2'(random_range(RANDOM_TRAFFIC + s, 0, 3))));
+          end
+        end
+
+  task automatic run_slice_disable();
+    logic [3:0] mask;
+    longint first;
+    longint last;
+    int sent [4];
+
+    watchdog_cycles = 40000;
+    fabric_fast();
+    power_on();
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    apb_write(REG_AGE_INTERVAL, 32'd4);
+    apb_write(REG_CONTROL, 32'h1);
+    wait_discard_window();
+    disable_cold = '{0, 0, 0, 0};
+    disable_traffic_on = 1;
+
+    foreach (DISABLE_MASKS[p]) begin
+      mask = 4'(DISABLE_MASKS[p]);
+      apb_write(REG_CONTROL, control_value(1, mask));
+      first = u_model.cycle + DISABLE_GRACE;
+      repeat (DISABLE_PHASE) @(posedge clk);
+      last = u_model.cycle;
+      for (int s = 0; s < 4; s++) begin
+        sent[s] = lines_sent(DISABLE_BASE + 4096 * s, 8'hFC, first, last);
+        if (mask[s] && sent[s] != 0)
+          fail($sformatf("slice_disable: slice %0d sent %0d line prefetches with its disable set (disables %b)",
+                         s, sent[s], mask));
+        if (!mask[s] && sent[s] == 0)
+          fail($sformatf("slice_disable: slice %0d sent no prefetch in %0d cycles with its disable clear (disables %b)",
+                         s, last - first, mask));
+      end
+      $display("slice_disable: disables %b, line prefetches per slice %0d %0d %0d %0d", mask,
+               sent[0], sent[1], sent[2], sent[3]);
+    end
+
+    disable_traffic_on = 0;
+    drain(3000);
+    check_counters_after_drain(u_model.lookups_accepted, "slice_disable");
+  endtask
+
+  // ==========================================================================
+  // control_fields
+  // ==========================================================================
+
+  // CONTROL fields and ID, then a CONTROL write against a BIST start: the
+  // run keeps every slice off whichever lands first, and the value written
+  // acts once the ports reopen.
+  localparam int FIELDS_BASE = 720000;
+
+  task automatic run_control_fields();
+    logic [31:0] patterns [6];
+    logic [31:0] status;
+    longint start_cycle;
+    longint written;
+    longint reopened;
+    int sent;
+
+    watchdog_cycles = 30000;
+    fabric_fast();
+    power_on();
+    apb_expect(REG_ID, ID_VALUE, "ID of release 1.2");
+    apb_expect(REG_CONTROL, 32'h1, "CONTROL after reset");
+    apb_write(REG_ID, 32'h0);
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+
+    // Only bits 7:4 and 1:0 are held
+    patterns = '{32'h0000_0011, 32'h0000_0021, 32'h0000_0041, 32'h0000_0081, 32'hFFFF_FFFF, 32'hFFFF_FF0C};
+    foreach (patterns[k]) begin
+      apb_write(REG_CONTROL, patterns[k]);
+      apb_expect(REG_CONTROL, patterns[k] & 32'h0000_00F3, "CONTROL read back");
+    end
+    apb_write(REG_CONTROL, 32'h0000_00A5);
+    apb_expect(REG_CONTROL, 32'h0000_00A1, "CONTROL read back");
+    apb_write(REG_CONTROL, 32'h0000_005A);
+    apb_expect(REG_CONTROL, 32'h0000_0052, "CONTROL read back");
+
+    // Regions wait hot with prefetch off. One write lands before the start
+    // and one while the run goes on. The run keeps every slice off, and its
+    // clear empties the rankers, so these regions are never sent.
+    apb_write(REG_CONTROL, 32'h0);
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    make_hot(4'hF, FIELDS_BASE, 3, 24);
+    tap_reset();
+    fork
+      begin
+        tap_bist_start();
+        start_cycle = cycle;
+        u_model.note_bist_start();
+      end
+      begin
+        repeat (urange(440, 480)) @(posedge clk);
+        apb_write(REG_CONTROL, control_value(0, 4'b0100));
+        written = cycle;
+      end
+    join
+    if (written >= start_cycle)
+      fail($sformatf("control_fields: the first CONTROL write completed %0d cycles after the BIST start, not before it",
+                     written - start_cycle));
+    apb_read(REG_BIST_STATUS, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("BIST_STATUS %h after the start, expected running", status));
+    apb_expect(REG_CONTROL, control_value(0, 4'b0100), "CONTROL written before the BIST start");
+    apb_write(REG_CONTROL, control_value(1, 4'b0010));
+    apb_expect(REG_CONTROL, control_value(1, 4'b0010), "CONTROL written while BIST runs");
+    wait_bist_done(start_cycle, "BIST with CONTROL writes", status);
+    if (status[2:0] !== 3'b001)
+      fail($sformatf("BIST_STATUS %h after the run, expected done", status));
+    reopened = u_model.bist_open_cycle;
+    if (reopened < start_cycle)
+      fail("ports not seen to reopen after the BIST run");
+
+    // New regions after the run follow the disables written during it
+    while (u_model.cycle - reopened < 700)
+      @(posedge clk);
+    make_hot(4'hF, FIELDS_BASE + 64, 3, 24);
+    wait_fabric_quiet(3000);
+    for (int s = 0; s < 4; s++) begin
+      sent = lines_sent(FIELDS_BASE + 4096 * s, 8'hF7, 0, u_model.cycle);
+      if (sent != 0)
+        fail($sformatf("slice %0d sent %0d line prefetches of a region that was hot when BIST started", s, sent));
+      sent = lines_sent(FIELDS_BASE + 64 + 4096 * s, 8'hF7, reopened, u_model.cycle);
+      if (s == 1 && sent != 0)
+        fail($sformatf("slice 1 sent %0d line prefetches after the BIST run, with its disable written while it ran", sent));
+      if (s != 1 && sent != 7)
+        fail($sformatf("slice %0d sent %0d of 7 line prefetches after the BIST run", s, sent));
+    end
+    apb_write(REG_CONTROL, 32'h0);
+    check_counters_after_drain(u_model.lookups_accepted, "control_fields");
+  endtask
+
+  // ==========================================================================
+  // disable_during_send
+  // ==========================================================================
+
+  // The fabric holds the region's lines and DEMAND_RESERVE leaves one entry
+  // to prefetches, so the partition's miss port fills and the region's send
+  // stops part way. The disable then drops the lines not yet handed over,
+  // and the region is sent again only after an aging pass.
+  localparam int SEND_SLICE = 2;
+  localparam int SEND_BASE  = 760000;
+
+  task automatic run_disable_during_send();
+    int region;
+    int handed;
+    int fetched;
+    int waited;
+    logic [31:0] value;
+
+    watchdog_cycles = 30000;
+    fabric_fast();
+    power_on();
+    apb_write(REG_CONTROL, 32'h0);
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_DEMAND_RESERVE, 32'd31);
+    wait_discard_window();
+    region = SEND_BASE + 4096 * SEND_SLICE;
+    make_hot(4'(1 << SEND_SLICE), SEND_BASE, 0, 32);
+    for (int i = 0; i < 8; i++)
+      fabric_hold_line[region_line(region, i)] = 1;
+
+    // Send starts, then stops at the full miss port
+    apb_write(REG_CONTROL, 32'h1);
+    repeat (200) @(posedge clk);
+    if (u_model.fetch_count(region_line(region, 0)) != 2 || lines_sent(region, 8'hFE, 0, u_model.cycle) != 0)
+      fail($sformatf("disable_during_send: send did not stop at line 0 (%0d fetches of line 0, %0d of lines 1 to 7)",
+                     u_model.fetch_count(region_line(region, 0)), lines_sent(region, 8'hFE, 0, u_model.cycle)));
+
+    // Disable during the send, release the fabric, enable again
+    apb_write(REG_CONTROL, control_value(1, 4'(1 << SEND_SLICE)));
+    repeat (50) @(posedge clk);
+    for (int i = 0; i < 8; i++)
+      fabric_release(region_line(region, i));
+    apb_write(REG_CONTROL, 32'h1);
+    wait_fabric_quiet(3000);
+    repeat (1500) @(posedge clk);
+
+    // Lines handed over went out, the rest of the region was dropped
+    handed = 0;
+    while (handed < 7 && u_model.fetch_count(region_line(region, handed + 1)) == 1)
+      handed++;
+    fetched = lines_sent(region, 8'hFE, 0, u_model.cycle);
+    $display("disable_during_send: lines 1 to %0d sent, lines %0d to 7 dropped", handed, handed + 1);
+    if (handed == 0 || handed == 7 || fetched != handed)
+      fail($sformatf("disable_during_send: %0d of lines 1 to 7 fetched, %0d of them in order from line 1; expected a part of the region from line 1",
+                     fetched, handed));
+
+    // An aging pass sends the region again from line 0
+    apb_write(REG_AGE_INTERVAL, 32'd4);
+    waited = 0;
+    while (u_model.fetch_count(region_line(region, 7)) == 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail("disable_during_send: line 7 not sent after an aging pass");
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+    for (int i = handed + 1; i < 8; i++)
+      if (u_model.fetch_count(region_line(region, i)) != 1)
+        fail($sformatf("disable_during_send: dropped line %0d fetched %0d times after the aging pass",
+                       i, u_model.fetch_count(region_line(region, i))));
+    apb_write(REG_DEMAND_RESERVE, 32'd8);
+    apb_read(REG_EVT_PREFETCHES, value);
+    $display("disable_during_send: %0d line prefetches sent in all", value);
+    check_counters_after_drain(u_model.lookups_accepted, "disable_during_send");
+  endtask
+
+  // ==========================================================================
+  // dr16
+  // ==========================================================================
+
+  // A write that clears CONTROL[0] and disable bits together. The slices
+  // whose disables fall hold a region above HOT_THRESHOLD, not yet sent,
+  // and must send nothing. The enable then proves that the regions were
+  // ready to go.
+  localparam int DR16_BASE = 800000;
+
+  longint dr16_counted_from;
+
+  task automatic dr16_trial(logic [31:0] first_write, logic [31:0] second_write, logic [3:0] hot, int trial);
+    longint trial_start;
+    logic [31:0] value;
+    int sent [4];
+    int enabled [4];
+    int base;
+
+    base = DR16_BASE + 64 * trial;
+    core_reset_pulse();
+    wait_ports_open(40, "after the core reset of a DR-16 trial");
+    dr16_counted_from = u_model.lookups_accepted;
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_CONTROL, first_write);
+    wait_discard_window();
+    trial_start = u_model.cycle;
+    make_hot(hot, base, 5, 16);
+    apb_expect(REG_EVT_PREFETCHES, 32'd0, $sformatf("DR-16 %h to %h, EVT_PREFETCHES before the write", first_write, second_write));
+
+    apb_write(REG_CONTROL, second_write);
+    repeat (300) @(posedge clk);
+    wait_fabric_quiet(1000);
+    apb_read(REG_EVT_PREFETCHES, value);
+    for (int s = 0; s < 4; s++) begin
+      sent[s] = lines_sent(base + 4096 * s, 8'hDF, trial_start, u_model.cycle);
+      if (hot[s] && sent[s] != 0)
+        fail($sformatf("DR-16: slice %0d sent %0d line prefetches after CONTROL %h was written over %h",
+                       s, sent[s], second_write, first_write));
+    end
+    if (value != 0)
+      fail($sformatf("DR-16: EVT_PREFETCHES %0d after CONTROL %h was written over %h", value, second_write, first_write));
+
+    apb_write(REG_CONTROL, 32'h1);
+    repeat (300) @(posedge clk);
+    wait_fabric_quiet(1000);
+    for (int s = 0; s < 4; s++) begin
+      enabled[s] = lines_sent(base + 4096 * s, 8'hDF, trial_start, u_model.cycle);
+      if (hot[s] && enabled[s] != 7)
+        fail($sformatf("DR-16: slice %0d sent %0d of 7 line prefetches once enabled", s, enabled[s]));
+    end
+    $display("DR-16: CONTROL %h then %h, line prefetches of slices 0 to 3: %0d %0d %0d %0d, then %0d %0d %0d %0d once enabled",
+             first_write, second_write, sent[0], sent[1], sent[2], sent[3],
+             enabled[0], enabled[1], enabled[2], enabled[3]);
+    apb_write(REG_CONTROL, 32'h0);
+  endtask
+
+  task automatic run_dr16();
+    watchdog_cycles = 20000;
+    fabric_fast();
+    power_on();
+    dr16_trial(control_value(1, 4'b1110), control_value(0, 4'b0000), 4'b1110, 0);
+    dr16_trial(control_value(1, 4'b0010), control_value(0, 4'b1101), 4'b0010, 1);
+    check_counters_after_drain(u_model.lookups_accepted - dr16_counted_from, "dr16");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3792,6 +4138,10 @@ module ctp_tb;
       end
       "prefetch_flood": run_prefetch_flood();
       "dr_cases":       run_dr_cases();
+      "slice_disable":  run_slice_disable();
+      "control_fields": run_control_fields();
+      "disable_during_send": run_disable_during_send();
+      "dr16":           run_dr16();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -21,7 +21,7 @@ module ctp_regfile (
   input  logic        bist_running,
   input  logic        bist_any_fail,
   input  logic [37:0] bist_fail,
-  output logic        cfg_prefetch_en,
+  output logic [3:0]  cfg_prefetch_en,
   output logic        cfg_hold,
   output logic [7:0]  cfg_hot_threshold,
   output logic [15:0] cfg_age_interval,
@@ -45,13 +45,15 @@ module ctp_regfile (
   localparam logic [9:0]  INDEX_EVT_PREFETCHES = 10'd11;
   localparam logic [9:0]  INDEX_WALKER_FREE    = 10'd12;
 
-  localparam logic [31:0] ID_VALUE             = 32'h4354_5001;
+  localparam logic [31:0] ID_VALUE             = 32'h4354_5002;
   localparam logic [1:0]  CONTROL_RESET        = 2'b01;
+  localparam logic [3:0]  DISABLE_RESET        = 4'h0;
   localparam logic [7:0]  HOT_THRESHOLD_RESET  = 8'h10;
   localparam logic [15:0] AGE_INTERVAL_RESET   = 16'h0040;
   localparam logic [5:0]  DEMAND_RESERVE_RESET = 6'd8;
 
   logic [1:0]       control_q;
+  logic [3:0]       prefetch_disable_q;
   logic [7:0]       hot_threshold_q;
   logic [15:0]      age_interval_q;
   logic [5:0]       demand_reserve_q;
@@ -72,13 +74,17 @@ module ctp_regfile (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      control_q        <= CONTROL_RESET;
-      hot_threshold_q  <= HOT_THRESHOLD_RESET;
-      age_interval_q   <= AGE_INTERVAL_RESET;
-      demand_reserve_q <= DEMAND_RESERVE_RESET;
+      control_q          <= CONTROL_RESET;
+      prefetch_disable_q <= DISABLE_RESET;
+      hot_threshold_q    <= HOT_THRESHOLD_RESET;
+      age_interval_q     <= AGE_INTERVAL_RESET;
+      demand_reserve_q   <= DEMAND_RESERVE_RESET;
     end else if (write_strobe) begin
       case (reg_index)
-        INDEX_CONTROL:        control_q        <= reg_wdata[1:0];
+        INDEX_CONTROL: begin
+          control_q          <= reg_wdata[1:0];
+          prefetch_disable_q <= reg_wdata[7:4];
+        end
         INDEX_HOT_THRESHOLD:  hot_threshold_q  <= reg_wdata[7:0];
         INDEX_AGE_INTERVAL:   age_interval_q   <= reg_wdata[15:0];
         INDEX_DEMAND_RESERVE: demand_reserve_q <= reg_wdata[5:0];
@@ -98,7 +104,11 @@ module ctp_regfile (
     end
   end
 
-  assign cfg_prefetch_en    = prefetch_en_q;
+  // Per-slice enables. CONTROL[0] is taken directly as well, because
+  // prefetch_en_q holds the old bit 0 for one cycle after a write, and a
+  // write that clears bit 0 and a disable bit together would otherwise
+  // enable that slice for that cycle.
+  assign cfg_prefetch_en    = {4{prefetch_en_q & control_q[0]}} & ~prefetch_disable_q;
   assign cfg_hold           = hold_q;
   assign cfg_hot_threshold  = hot_threshold_q;
   assign cfg_age_interval   = age_interval_q;
@@ -152,7 +162,7 @@ module ctp_regfile (
     reg_error = 1'b0;
     case (reg_index)
       INDEX_ID:             reg_rdata = ID_VALUE;
-      INDEX_CONTROL:        reg_rdata = {30'd0, control_q};
+      INDEX_CONTROL:        reg_rdata = {24'd0, prefetch_disable_q, 2'b00, control_q};
       INDEX_HOT_THRESHOLD:  reg_rdata = {24'd0, hot_threshold_q};
       INDEX_AGE_INTERVAL:   reg_rdata = {16'd0, age_interval_q};
       INDEX_DEMAND_RESERVE: reg_rdata = {26'd0, demand_reserve_q};

@@ -65,7 +65,7 @@ module ctp_top (
   logic [63:0]      fill_data;
   logic [3:0]       fill_credit;
 
-  logic             cfg_prefetch_en;
+  logic [3:0]       cfg_prefetch_en;
   logic             cfg_hold;
   logic [7:0]       cfg_hot_threshold;
   logic [15:0]      cfg_age_interval;
@@ -121,7 +121,7 @@ module ctp_top (
     .fill_beat         (fill_beat),
     .fill_data         (fill_data),
     .fill_credit       (fill_credit[0]),
-    .cfg_prefetch_en   (cfg_prefetch_en),
+    .cfg_prefetch_en   (cfg_prefetch_en[0]),
     .cfg_hold          (cfg_hold),
     .cfg_hot_threshold (cfg_hot_threshold),
     .cfg_age_interval  (cfg_age_interval),
@@ -158,7 +158,7 @@ module ctp_top (
     .fill_beat         (fill_beat),
     .fill_data         (fill_data),
     .fill_credit       (fill_credit[1]),
-    .cfg_prefetch_en   (cfg_prefetch_en),
+    .cfg_prefetch_en   (cfg_prefetch_en[1]),
     .cfg_hold          (cfg_hold),
     .cfg_hot_threshold (cfg_hot_threshold),
     .cfg_age_interval  (cfg_age_interval),
@@ -195,7 +195,7 @@ module ctp_top (
     .fill_beat         (fill_beat),
     .fill_data         (fill_data),
     .fill_credit       (fill_credit[2]),
-    .cfg_prefetch_en   (cfg_prefetch_en),
+    .cfg_prefetch_en   (cfg_prefetch_en[2]),
     .cfg_hold          (cfg_hold),
     .cfg_hot_threshold (cfg_hot_threshold),
     .cfg_age_interval  (cfg_age_interval),
@@ -232,7 +232,7 @@ module ctp_top (
     .fill_beat         (fill_beat),
     .fill_data         (fill_data),
     .fill_credit       (fill_credit[3]),
-    .cfg_prefetch_en   (cfg_prefetch_en),
+    .cfg_prefetch_en   (cfg_prefetch_en[3]),
     .cfg_hold          (cfg_hold),
     .cfg_hot_threshold (cfg_hot_threshold),
     .cfg_age_interval  (cfg_age_interval),
