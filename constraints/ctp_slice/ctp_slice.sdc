@@ -13,12 +13,24 @@ if {![info exists ctp_scan_free]} {
 if {![info exists ctp_views]} {
   set ctp_views 0
 }
+if {![info exists ctp_grade]} {
+  set ctp_grade 850
+}
 
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-set clk_period [expr {$ctp_mode eq "shift" ? 10000 : 1176}]
+# Core period, L2 budgets (input, output) and the core cycles that stand in
+# for one shift cycle in the flow, for each speed grade
+set grade_values {
+  850  {1176  520  520  8}
+  950  {1052  575  495  9}
+}
+lassign [dict get $grade_values $ctp_grade] core_period l2_input_budget l2_output_budget shift_cycles
+set shift_hold [expr {$shift_cycles - 1}]
+
+set clk_period [expr {$ctp_mode eq "shift" ? 10000 : $core_period}]
 
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -88,14 +100,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# L2 slice: the top's 470 ps and its port buffer and wire down to this edge
-set l2_budget  520
+# L2 slice: the top's budget and its port buffers and wire down to this edge
 set l2_inputs  [get_ports {l2_req_valid l2_req_data*}]
 set l2_outputs [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_data*}]
-set_input_delay  {*}$core_clock -max $l2_budget $l2_inputs
-set_input_delay  {*}$core_clock -min 0          $l2_inputs
-set_output_delay {*}$core_clock -max $l2_budget $l2_outputs
-set_output_delay {*}$core_clock -min 0          $l2_outputs
+set_input_delay  {*}$core_clock -max $l2_input_budget  $l2_inputs
+set_input_delay  {*}$core_clock -min 0                 $l2_inputs
+set_output_delay {*}$core_clock -max $l2_output_budget $l2_outputs
+set_output_delay {*}$core_clock -min 0                 $l2_outputs
 
 # Links to the top, registered at both ends: the top keeps 60% of the cycle
 # for its register and the wire along the row
@@ -128,7 +139,7 @@ if {$ctp_mode ne "shift" && !$ctp_scan_free && $scan_stitched} {
 
 if {$ctp_scan_free} {
   # Free scan controls change only between patterns and are timed at the
-  # shift period in sign-off. Eight core cycles stand in for one shift cycle.
+  # shift period in sign-off. A few core cycles stand in for one shift cycle.
   set_input_delay  {*}$core_clock -max 4500 [get_ports {scan_en scan_mode}]
   set_input_delay  {*}$core_clock -min 0    [get_ports {scan_en scan_mode}]
 }
@@ -136,10 +147,10 @@ if {$ctp_scan_free} {
 # The timing views take arcs alone, so they get no path exceptions
 if {$ctp_scan_free && !$ctp_views} {
   set scan_ports [get_ports {scan_en scan_mode scan_in*}]
-  # Scan ports run at the shift rate, eight core cycles a shift
-  set_multicycle_path 8 -setup -from $scan_ports
-  set_multicycle_path 7 -hold  -from $scan_ports
-  # Scan outputs run at the shift rate, eight core cycles a shift
-  set_multicycle_path 8 -setup -to $scan_outputs
-  set_multicycle_path 7 -hold  -to $scan_outputs
+  # Scan ports run at the shift rate
+  set_multicycle_path $shift_cycles -setup -from $scan_ports
+  set_multicycle_path $shift_hold   -hold  -from $scan_ports
+  # Scan outputs run at the shift rate
+  set_multicycle_path $shift_cycles -setup -to $scan_outputs
+  set_multicycle_path $shift_hold   -hold  -to $scan_outputs
 }

@@ -13,12 +13,24 @@ if {![info exists ctp_scan_free]} {
 if {![info exists ctp_views]} {
   set ctp_views 0
 }
+if {![info exists ctp_grade]} {
+  set ctp_grade 850
+}
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-set clk_period  [expr {$ctp_mode eq "shift" ? 10000 : 1176}]
+# Core period, L2 and fabric budgets, and the core cycles that stand in for
+# one shift cycle in the flow, for each speed grade
+set grade_values {
+  850  {1176  470  590  8}
+  950  {1052  420  528  9}
+}
+lassign [dict get $grade_values $ctp_grade] core_period l2_budget fabric_budget shift_cycles
+set shift_hold [expr {$shift_cycles - 1}]
+
+set clk_period  [expr {$ctp_mode eq "shift" ? 10000 : $core_period}]
 set apb_period  10000
 set tck_period  40000
 
@@ -97,18 +109,18 @@ set tap_clock  [at_mean_arrival jtag_tck]
 # L2 slices
 set l2_inputs  [get_ports {l2_req_valid* l2_req_data*}]
 set l2_outputs [get_ports {l2_req_ready* l2_rsp_valid* l2_rsp_id* l2_rsp_data*}]
-set_input_delay  {*}$core_clock -max 470 $l2_inputs
-set_input_delay  {*}$core_clock -min 0   $l2_inputs
-set_output_delay {*}$core_clock -max 470 $l2_outputs
-set_output_delay {*}$core_clock -min 0   $l2_outputs
+set_input_delay  {*}$core_clock -max $l2_budget $l2_inputs
+set_input_delay  {*}$core_clock -min 0          $l2_inputs
+set_output_delay {*}$core_clock -max $l2_budget $l2_outputs
+set_output_delay {*}$core_clock -min 0          $l2_outputs
 
 # Fabric
 set fabric_inputs  [get_ports {fab_req_ready fab_rsp_valid fab_rsp_data* fab_rsp_id* fab_rsp_last}]
 set fabric_outputs [get_ports {fab_req_valid fab_req_addr* fab_req_id* fab_rsp_ready}]
-set_input_delay  {*}$core_clock -max 590 $fabric_inputs
-set_input_delay  {*}$core_clock -min 0   $fabric_inputs
-set_output_delay {*}$core_clock -max 590 $fabric_outputs
-set_output_delay {*}$core_clock -min 0   $fabric_outputs
+set_input_delay  {*}$core_clock -max $fabric_budget $fabric_inputs
+set_input_delay  {*}$core_clock -min 0              $fabric_inputs
+set_output_delay {*}$core_clock -max $fabric_budget $fabric_outputs
+set_output_delay {*}$core_clock -min 0              $fabric_outputs
 
 # APB
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -152,7 +164,7 @@ if {$ctp_mode ne "shift" && !$ctp_scan_free && $scan_stitched} {
 
 if {$ctp_scan_free} {
   # Free scan controls change only between patterns and are timed at the
-  # shift period in sign-off. Eight core cycles stand in for one shift cycle.
+  # shift period in sign-off. A few core cycles stand in for one shift cycle.
   set_input_delay  {*}$core_clock -max 4500 [get_ports scan_en]
   set_input_delay  {*}$core_clock -min 0    [get_ports scan_en]
   # scan_mode only selects the raw resets into the synchronizers' clears and
@@ -162,16 +174,16 @@ if {$ctp_scan_free} {
   set_false_path -from [get_ports scan_mode]
   if {!$ctp_views} {
     set scan_ports [get_ports {scan_en scan_in*}]
-    # Scan ports run at the shift rate, eight core cycles a shift
-    set_multicycle_path 8 -setup -from $scan_ports
-    set_multicycle_path 7 -hold  -from $scan_ports
-    # Scan outputs run at the shift rate, eight core cycles a shift
-    set_multicycle_path 8 -setup -to $scan_outputs
-    set_multicycle_path 7 -hold  -to $scan_outputs
+    # Scan ports run at the shift rate
+    set_multicycle_path $shift_cycles -setup -from $scan_ports
+    set_multicycle_path $shift_hold   -hold  -from $scan_ports
+    # Scan outputs run at the shift rate
+    set_multicycle_path $shift_cycles -setup -to $scan_outputs
+    set_multicycle_path $shift_hold   -hold  -to $scan_outputs
     # The one-period bound between the core and APB clocks below would
     # override the shift multicycle on scan_en and scan_in into the APB
     # chain's flops.
-    set_max_delay [expr {8 * $clk_period}] -from [get_ports {scan_en scan_in*}] -to [get_clocks apb_pclk]
+    set_max_delay [expr {$shift_cycles * $clk_period}] -from [get_ports {scan_en scan_in*}] -to [get_clocks apb_pclk]
   }
 }
 

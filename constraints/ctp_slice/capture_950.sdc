@@ -1,0 +1,7 @@
+# ============================================================================
+# capture_950.sdc  Scan capture mode of the partition, 950 MHz grade
+# ============================================================================
+
+set ctp_grade 950
+set ctp_mode  capture
+source [file join [file dirname [info script]] ctp_slice.sdc]
