@@ -36,7 +36,9 @@ SLICE       := $(BUILD)/ctp_slice
 SLICE_RTL   ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 SLICE_SDCS  := $(sort $(wildcard constraints/ctp_slice/*.sdc))
 SLICE_SDC   ?= $(firstword $(wildcard constraints/ctp_slice/flow.sdc) build/flow/ctp_slice.func.sdc)
-SYNTH_SLICE_SDC ?= $(firstword $(wildcard constraints/ctp_slice/func.sdc) build/flow/ctp_slice.func.sdc)
+# The layout is closed at the 950 MHz grade and signed off at both grades.
+FLOW_GRADE  := _950
+SYNTH_SLICE_SDC ?= $(firstword $(wildcard constraints/ctp_slice/func$(FLOW_GRADE).sdc) build/flow/ctp_slice.func.sdc)
 VIEWS_SLICE_SDC ?= $(firstword $(wildcard constraints/ctp_slice/views.sdc) $(SLICE_SDC))
 SLICE_ENV    = $(call FLOW_ENV,ctp_slice,$(call macro_libs,$(SLICE_MACROS)),$(call macro_lefs,$(SLICE_MACROS))) FLOW_SDC=$(SLICE_SDC) VIEWS_SDC=$(VIEWS_SLICE_SDC) \
                FLOW_NETLIST=$(SLICE)/synth/ctp_slice.v
@@ -157,9 +159,9 @@ MODES := func shift capture bist
 
 report-modes: $(SLICE)/7_detail.stamp $(TOP)/7_detail.stamp
 	@for mode in $(MODES); do \
-	  env $(SLICE_ENV) MODE_STAGE=7_detail MODE_NAME=$$mode $(PNR_RUN) flow/report_modes.tcl \
+	  env $(SLICE_ENV) MODE_STAGE=7_detail MODE_NAME=$$mode MODE_GRADE=$(FLOW_GRADE) $(PNR_RUN) flow/report_modes.tcl \
 	    > $(SLICE)/report_modes_$$mode.log 2>&1 || { tail -20 $(SLICE)/report_modes_$$mode.log; exit 1; }; \
-	  env $(TOP_ENV) MODE_STAGE=7_detail MODE_NAME=$$mode $(PNR_RUN) flow/report_modes.tcl \
+	  env $(TOP_ENV) MODE_STAGE=7_detail MODE_NAME=$$mode MODE_GRADE=$(FLOW_GRADE) $(PNR_RUN) flow/report_modes.tcl \
 	    > $(TOP)/report_modes_$$mode.log 2>&1 || { tail -20 $(TOP)/report_modes_$$mode.log; exit 1; }; \
 	done
 	@for level in $(SLICE) $(TOP); do \

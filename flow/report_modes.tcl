@@ -8,6 +8,7 @@ source flow/common.tcl
 # of the mode before. Slack is in ps, the kit's Liberty time unit.
 set stage $::env(MODE_STAGE)
 set mode  $::env(MODE_NAME)
+set grade [expr {[info exists ::env(MODE_GRADE)] ? $::env(MODE_GRADE) : ""}]
 
 # A routed stage is timed on its built tree and extracted wires, at the
 # corner whose libraries are given.
@@ -15,7 +16,7 @@ set routed [expr {[info exists ::env(MODE_ROUTED)] && $::env(MODE_ROUTED)}]
 set ::clock_tree_built $routed
 read_libraries
 read_db $result_dir/$stage.odb
-read_sdc constraints/$level/$mode.sdc
+read_sdc constraints/$level/$mode$grade.sdc
 source $::env(RC_SCRIPT)
 if {$routed} {
   set_propagated_clock [all_clocks]

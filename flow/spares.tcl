@@ -239,6 +239,102 @@ proc required_island {name x y} {
 }
 
 # ----------------------------------------------------------------------------
+# Slack map
+# ----------------------------------------------------------------------------
+
+# Worst setup slack (ps) of the cells in each bin of the core, and of the
+# critical nets that cross it, from the timing-driven global placement. An
+# island placed where this is low would push apart the cells of a critical
+# path, as one in the partition's tag channel did at 850 MHz.
+proc slack_map {bin floor} {
+  estimate_parasitics -placement
+  set bin_dbu [expr {round($bin * $::dbu)}]
+  set map [dict create]
+  set ::bin_cells [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set worst 1e9
+    set critical_nets {}
+    foreach term [$inst getITerms] {
+      # Output pins alone: a driver's slack is the worst of the paths
+      # through its cell, and clock pins carry none.
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$term getMTerm] getName]]
+      if {![llength $pin]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF"} {
+        continue
+      }
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < $floor} {
+        lappend critical_nets [list [$term getNet] $slack]
+      }
+    }
+    if {$worst < 1e9} {
+      set box [$inst getBBox]
+      set key [list [expr {(([$box xMin] + [$box xMax]) / 2) / $bin_dbu}] \
+                    [expr {(([$box yMin] + [$box yMax]) / 2) / $bin_dbu}]]
+      if {![dict exists $map $key] || [dict get $map $key] > $worst} {
+        dict set map $key $worst
+      }
+      dict incr ::bin_cells $key
+    }
+    # A critical net's bounding box is its channel.
+    foreach entry $critical_nets {
+      lassign $entry net slack
+      set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+      foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+          set box [[$term getInst] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+      }
+      for {set bx [expr {int($x0) / $bin_dbu}]} {$bx <= int($x1) / $bin_dbu} {incr bx} {
+        for {set by [expr {int($y0) / $bin_dbu}]} {$by <= int($y1) / $bin_dbu} {incr by} {
+          set key [list $bx $by]
+          if {![dict exists $map $key] || [dict get $map $key] > $slack} {
+            dict set map $key $slack
+          }
+        }
+      }
+    }
+  }
+  set ::slack_bin_dbu $bin_dbu
+  return $map
+}
+
+# Worst slack of the bins under a box grown by the clearance, and the
+# number of cells in them
+proc box_slack {map x0 y0 x1 y1 clearance} {
+  set margin [expr {round($clearance * $::dbu)}]
+  set worst 1e9
+  set cells 0
+  for {set bx [expr {($x0 - $margin) / $::slack_bin_dbu}]} {$bx <= ($x1 + $margin) / $::slack_bin_dbu} {incr bx} {
+    for {set by [expr {($y0 - $margin) / $::slack_bin_dbu}]} {$by <= ($y1 + $margin) / $::slack_bin_dbu} {incr by} {
+      set key [list $bx $by]
+      if {[dict exists $map $key]} {
+        set worst [expr {min($worst, [dict get $map $key])}]
+      }
+      if {[dict exists $::bin_cells $key]} {
+        incr cells [dict get $::bin_cells $key]
+      }
+    }
+  }
+  list $worst $cells
+}
+
+# ----------------------------------------------------------------------------
 # Places
 # ----------------------------------------------------------------------------
 
@@ -264,6 +360,53 @@ foreach place $spare_places {
           place_island grid$index [expr {$start_x + $column * $spare_pitch_x}] [expr {$start_y + $line * $spare_pitch_y}]
           incr index
         }
+      }
+    }
+    slack {
+      # Candidate points on a fine grid among the logic, each scored by the
+      # worst slack under and around it. The core is cut into regions, and
+      # each region that holds a candidate with spare_min_slack or more gets
+      # one island, at its best candidate, the nearest to the region's
+      # centre among equals. Slack above spare_enough_slack counts as equal.
+      set map [slack_map $spare_bin $spare_min_slack]
+      set width  [expr {($core_x1 - $core_x0) / $spare_columns}]
+      set height [expr {($core_y1 - $core_y0) / $spare_lines}]
+      set best [dict create]
+      for {set x [expr {$core_x0 + [microns $island_width]}]} {$x < $core_x1 - [microns $island_width]} {set x [expr {$x + $spare_step}]} {
+        for {set y [expr {$core_y0 + 2 * $half_height}]} {$y < $core_y1 - 2 * $half_height} {set y [expr {$y + $spare_step}]} {
+          set x0 [expr {round(($x - [microns $island_width] / 2.0) * $dbu)}]
+          set y0 [expr {round(($y - $half_height) * $dbu)}]
+          set x0 [expr {$site_origin + round(double($x0 - $site_origin) / $site_width) * $site_width}]
+          set y0 [expr {$row_origin + round(double($y0 - $row_origin) / $row_height) * $row_height}]
+          set x1 [expr {$x0 + $island_width}]
+          set y1 [expr {$y0 + $island_height}]
+          lassign [box_slack $map $x0 $y0 $x1 $y1 $spare_clearance] score cells
+          if {$score < $spare_min_slack || $cells < $spare_min_cells} {
+            continue
+          }
+          if {![island_fits $x0 $y0 $x1 $y1]} {
+            continue
+          }
+          set column [expr {min($spare_columns - 1, int(($x - $core_x0) / $width))}]
+          set line   [expr {min($spare_lines - 1, int(($y - $core_y0) / $height))}]
+          set centre_x [expr {$core_x0 + ($column + 0.5) * $width}]
+          set centre_y [expr {$core_y0 + ($line + 0.5) * $height}]
+          set rank [list [expr {min($score, $spare_enough_slack)}] [expr {-hypot($x - $centre_x, $y - $centre_y)}]]
+          set region [list $column $line]
+          if {[dict exists $best $region]} {
+            lassign [lindex [dict get $best $region] 3] held_score held_distance
+            if {[lindex $rank 0] < $held_score || ([lindex $rank 0] == $held_score && [lindex $rank 1] <= $held_distance)} {
+              continue
+            }
+          }
+          dict set best $region [list $x $y $score $rank]
+        }
+      }
+      foreach region [lsort [dict keys $best]] {
+        lassign [dict get $best $region] x y score
+        set name slack[join $region _]
+        required_island $name $x $y
+        lappend ::island_slack [list $name $score]
       }
     }
     strip {
@@ -333,6 +476,11 @@ puts $report [format "island size %.3f x %.3f um, %d cells" \
                 [microns $island_width] [microns $island_height] [llength $island_layout]]
 foreach island $islands {
   puts $report [format "island %-18s centre %8.3f %8.3f um" {*}$island]
+}
+if {[info exists island_slack]} {
+  foreach entry $island_slack {
+    puts $report [format "island %-18s worst slack around it %8.1f ps" {*}$entry]
+  }
 }
 foreach point $dropped {
   puts $report [format "dropped %-17s at     %8.3f %8.3f um, on a keep-out" {*}$point]

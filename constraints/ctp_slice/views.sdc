@@ -4,6 +4,7 @@
 
 # Every pin keeps its arcs in the views, scan pins too, and the clock pin has
 # no driver. Write one view per corner, each in a session of its own.
+set ctp_grade     950
 set ctp_mode      func
 set ctp_scan_free 1
 set ctp_views     1

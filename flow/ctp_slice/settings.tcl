@@ -72,10 +72,17 @@ set place_density         0.62
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-set spare_places          {grid}
+# Islands go where global placement leaves slack and no critical net runs.
+set spare_places          {slack}
+set spare_columns         5
+set spare_lines           3
 set spare_island_width    3.24
-set spare_pitch_x         23.76
-set spare_pitch_y         25.92
+set spare_min_slack       150
+set spare_enough_slack    300
+set spare_min_cells       40
+set spare_clearance       4.32
+set spare_bin             2.16
+set spare_step            1.08
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -6,7 +6,7 @@ TOP           ?= $(BUILD)/ctp_top
 TOP_RTL       ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 TOP_SDCS      := $(sort $(wildcard constraints/ctp_top/*.sdc))
 TOP_SDC       ?= $(firstword $(wildcard constraints/ctp_top/flow.sdc) build/flow/ctp_top.func.sdc)
-SYNTH_TOP_SDC ?= $(firstword $(wildcard constraints/ctp_top/func.sdc) build/flow/ctp_top.func.sdc)
+SYNTH_TOP_SDC ?= $(firstword $(wildcard constraints/ctp_top/func$(FLOW_GRADE).sdc) build/flow/ctp_top.func.sdc)
 SLICE_VIEWS   := $(SLICE)/ctp_slice.lef $(SLICE_CORNER_VIEWS)
 TOP_LIBS       = $(call macro_libs,$(TOP_MACROS)) $(SLICE)/ctp_slice_slow.lib
 TOP_LEFS       = $(call macro_lefs,$(TOP_MACROS)) $(SLICE)/ctp_slice.lef
@@ -95,7 +95,7 @@ top_eco_libs    = $(if $(filter fast,$(call top_eco_corner,$(1))),LIB_FILES="$(L
 define top_eco_rule
 $(TOP)/11_eco_$(2).stamp: $(TOP)/$(1).stamp FORCE
 	$$(call stage,$$@,$(TOP)/11_eco_$(2).odb,$(TOP)/$(1).odb flow/route_eco.tcl $$(TOP_FLOW) $$(TOP_SDCS) $$(SLICE_VIEWS),\
-	  env $$(TOP_ENV) MODE_SDC=constraints/ctp_top/$(call top_eco_mode,$(2)).sdc ECO_FROM=$(1) ECO_TO=11_eco_$(2) \
+	  env $$(TOP_ENV) MODE_SDC=constraints/ctp_top/$(call top_eco_mode,$(2))$(FLOW_GRADE).sdc ECO_FROM=$(1) ECO_TO=11_eco_$(2) \
 	    ECO_CORNERS=single $(call top_eco_libs,$(2)) $$(PNR_RUN) flow/route_eco.tcl > $(TOP)/11_eco_$(2).log 2>&1)
 endef
 # Each pass reads the database of the one before it.
