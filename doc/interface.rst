@@ -407,7 +407,7 @@ Bits     Field               Reset  Function
 [1]      hold                0      Every ``l2_req_ready`` low
 [3:2]    reserved            0      Read as 0
 [7:4]    prefetch disable    0      Bit 4+n stops prefetch in slice n (``u_slice0`` to
-                                    ``u_slice3``). Release 1.2 only
+                                    ``u_slice3``). From release 1.2
 [31:8]   reserved            0      Read as 0
 =======  ==================  =====  ===========================================================
 

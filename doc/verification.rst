@@ -72,7 +72,9 @@ the following table.
 Bench                      Scope
 =========================  ==================================================================
 ``ctp_control_tb``         APB bridge, register file, TAP and BIST controller, with each reset
-                           at every offset of an APB write and of the BIST start handshake
+                           at every offset of an APB write and of the BIST start handshake,
+                           and the per-slice prefetch enables against their rule at every
+                           edge, with all 16 disable values and the DR-16 writes
 ``ctp_counter_table_tb``   Counter table: clear after reset, saturation, updates against the
                            sweep at intervals 1, 2, 3 and 7 with the bypass in both orders,
                            interval 0 and 64, and the aging rate against the port

@@ -73,7 +73,7 @@ module ctp_control_tb;
   logic [37:0]      bist_fail;
   logic             start_request;
   logic             start_acknowledge;
-  logic             cfg_prefetch_en;
+  logic [3:0]       cfg_prefetch_en;
   logic             cfg_hold;
   logic [7:0]       cfg_hot_threshold;
   logic [15:0]      cfg_age_interval;
@@ -286,6 +286,69 @@ module ctp_control_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Prefetch enable model
+  // ---------------------------------------------------------------------------
+  // CONTROL is stored at the edge that takes the write (edge W). The enable
+  // of slice n is CONTROL[0], that bit one cycle late without the BIST
+  // quiesce, and not CONTROL[4+n]. The model starts at the first edge out of
+  // reset, and every later edge is compared with it.
+  logic [7:0] control_model = 8'h01;
+  logic       enable_late_model = 1'b0;
+  logic       enable_model_on = 1'b0;
+  logic [3:0] enable_expected;
+  logic [3:0] enable_sample_q = '0;
+  int         clk_edge = 0;
+  int         control_write_edge = 0;
+  int         enable_edges_checked = 0;
+  int         enable_mismatches = 0;
+  int         enable_cycles [4] = '{default: 0};
+  int         enable_rise_edge [4] = '{default: -1};
+  int         enable_fall_edge [4] = '{default: -1};
+
+  assign enable_expected = {4{enable_late_model & control_model[0]}} & ~control_model[7:4];
+
+  always @(posedge clk) begin
+    clk_edge++;
+    if (enable_model_on) begin
+      enable_edges_checked++;
+      if (cfg_prefetch_en !== enable_expected) begin
+        enable_mismatches++;
+        if (enable_mismatches <= 10) begin
+          check(1'b0, $sformatf("cfg_prefetch_en 0x%0h after edge %0d, expected 0x%0h (CONTROL 0x%02h)",
+                                cfg_prefetch_en, clk_edge - 1, enable_expected, control_model));
+        end
+      end
+    end
+
+    // Edges after which each slice's enable rose or fell
+    for (int slice = 0; slice < 4; slice++) begin
+      if (cfg_prefetch_en[slice] === 1'b1) begin
+        enable_cycles[slice]++;
+      end
+      if (cfg_prefetch_en[slice] === 1'b1 && !enable_sample_q[slice]) begin
+        enable_rise_edge[slice] = clk_edge - 1;
+      end
+      if (cfg_prefetch_en[slice] === 1'b0 && enable_sample_q[slice]) begin
+        enable_fall_edge[slice] = clk_edge - 1;
+      end
+    end
+    enable_sample_q <= cfg_prefetch_en;
+
+    if (core_rst_n) begin
+      if (reg_valid && reg_write && reg_index == 10'd1) begin
+        control_model      <= reg_wdata[7:0] & 8'hF3;
+        control_write_edge  = clk_edge;
+      end
+      enable_late_model <= control_model[0] & ~bist_quiesce;
+      enable_model_on   <= 1'b1;
+    end else begin
+      control_model     <= 8'h01;
+      enable_late_model <= 1'b0;
+      enable_model_on   <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // APB master
   // ---------------------------------------------------------------------------
   // The master drops its transfer when apb_presetn is asserted, as an APB
@@ -458,6 +521,9 @@ module ctp_control_tb;
   int          writes_before;
   int          starts_before;
   int          accesses_before;
+  int          enabled_before [4];
+  logic [7:0]  control_before;
+  logic [7:0]  control_after;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -488,16 +554,16 @@ module ctp_control_tb;
           "control outputs unknown after reset");
 
     // ---- Register map ----
-    apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+    apb_read_check(12'h000, 32'h4354_5002, 1'b0);
     apb_read_check(12'h004, 32'h0000_0001, 1'b0);
     apb_read_check(12'h008, 32'h0000_0010, 1'b0);
     apb_read_check(12'h00C, 32'h0000_0040, 1'b0);
     apb_read_check(12'h010, 32'h0000_0008, 1'b0);
     apb_read_check(12'h014, 32'h0000_0000, 1'b0);
     apb_read_check(12'h030, 32'h0000_0020, 1'b0);
-    check(cfg_prefetch_en && !cfg_hold, "configuration outputs after reset");
+    check(cfg_prefetch_en == 4'hF && !cfg_hold, "configuration outputs after reset");
     apb_write(12'h004, 32'hFFFF_FFFE);
-    apb_read_check(12'h004, 32'h0000_0002, 1'b0);
+    apb_read_check(12'h004, 32'h0000_00F2, 1'b0);
     wait_clk(2);
     check(!cfg_prefetch_en && cfg_hold, "CONTROL drives cfg outputs");
     apb_write(12'h008, 32'h0000_00A5);
@@ -508,11 +574,81 @@ module ctp_control_tb;
     apb_read_check(12'h010, 32'h0000_003F, 1'b0);
     check(cfg_hot_threshold == 8'hA5 && cfg_age_interval == 16'h1234 && cfg_demand_reserve == 6'h3F, "cfg values");
     apb_write(12'h000, 32'h0);
-    apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+    apb_read_check(12'h000, 32'h4354_5002, 1'b0);
     apb_read_check(12'h034, 32'h0, 1'b1);
     apb_read_check(12'hFFC, 32'h0, 1'b1);
     apb_transfer(1'b1, 12'h040, 32'h1, rdata, error, abandoned);
     check(error, "write to an unmapped address gives pslverr");
+
+    // ---- Per-slice prefetch disables ----
+    // Every combination of the four disables, so each alone and in pairs
+    apb_write(12'h004, 32'h0000_0001);
+    wait_clk(4);
+    check(cfg_prefetch_en == 4'hF && !cfg_hold, "CONTROL 0x1 enables every slice");
+    for (int disables = 0; disables < 16; disables++) begin
+      apb_write(12'h004, {24'd0, 4'(disables), 4'h1});
+      apb_read_check(12'h004, {24'd0, 4'(disables), 4'h1}, 1'b0);
+      check(cfg_prefetch_en == ~4'(disables),
+            $sformatf("disables 0x%0h: cfg_prefetch_en 0x%0h", disables, cfg_prefetch_en));
+    end
+    apb_write(12'h004, 32'hFFFF_FF0D);
+    apb_read_check(12'h004, 32'h0000_0001, 1'b0);
+    check(cfg_prefetch_en == 4'hF, "reserved CONTROL bits act on no slice");
+    apb_write(12'h004, 32'h0000_00F3);
+    apb_read_check(12'h004, 32'h0000_00F3, 1'b0);
+    check(cfg_prefetch_en == 4'h0 && cfg_hold, "CONTROL 0xF3 stops every slice and holds the ports");
+
+    // Edges of each change against the write edge W
+    apb_write(12'h004, 32'h0000_0021);
+    wait_clk(4);
+    apb_write(12'h004, 32'h0000_0001);
+    wait_clk(4);
+    check(enable_rise_edge[1] == control_write_edge,
+          $sformatf("disable cleared under bit 0: slice 1 rose %0d edges after W", enable_rise_edge[1] - control_write_edge));
+    apb_write(12'h004, 32'h0000_0041);
+    wait_clk(4);
+    check(enable_fall_edge[2] == control_write_edge,
+          $sformatf("disable set: slice 2 fell %0d edges after W", enable_fall_edge[2] - control_write_edge));
+    apb_write(12'h004, 32'h0000_0040);
+    wait_clk(4);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice != 2) begin
+        check(enable_fall_edge[slice] == control_write_edge,
+              $sformatf("bit 0 cleared: slice %0d fell %0d edges after W", slice, enable_fall_edge[slice] - control_write_edge));
+      end
+    end
+    apb_write(12'h004, 32'h0000_0001);
+    wait_clk(4);
+    for (int slice = 0; slice < 4; slice++) begin
+      check(enable_rise_edge[slice] == control_write_edge + 1,
+            $sformatf("bit 0 set: slice %0d rose %0d edges after W", slice, enable_rise_edge[slice] - control_write_edge));
+    end
+
+    // One write that clears bit 0 and a disable bit together must leave that
+    // slice off in every cycle, although bit 0 one cycle late is still 1.
+    for (int pair = 0; pair < 4; pair++) begin
+      control_before = (pair < 2) ? 8'h21 : 8'hE1;
+      control_after  = (pair % 2 == 0) ? 8'h00 : 8'hD0;
+      apb_write(12'h004, {24'd0, control_before});
+      wait_clk(4);
+      check(cfg_prefetch_en == ~control_before[7:4],
+            $sformatf("CONTROL 0x%02h: cfg_prefetch_en 0x%0h", control_before, cfg_prefetch_en));
+      for (int slice = 0; slice < 4; slice++) begin
+        enabled_before[slice] = enable_cycles[slice];
+      end
+      apb_write(12'h004, {24'd0, control_after});
+      wait_clk(20);
+      for (int slice = 0; slice < 4; slice++) begin
+        if (control_before[4 + slice]) begin
+          check(enable_cycles[slice] == enabled_before[slice],
+                $sformatf("slice %0d enabled for %0d cycles by 0x%02h over 0x%02h", slice,
+                          enable_cycles[slice] - enabled_before[slice], control_after, control_before));
+        end
+      end
+      check(cfg_prefetch_en == 4'h0,
+            $sformatf("0x%02h over 0x%02h: cfg_prefetch_en 0x%0h", control_after, control_before, cfg_prefetch_en));
+    end
+    apb_write(12'h004, 32'h0000_0001);
 
     // ---- Event counters ----
     @(posedge clk);
@@ -576,11 +712,11 @@ module ctp_control_tb;
 
     // ---- Access in the first cycle after each reset ----
     pulse_rst_n(RESET_MIN);
-    apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+    apb_read_check(12'h000, 32'h4354_5002, 1'b0);
     pulse_presetn(RESET_MIN);
     apb_read_check(12'h008, 32'h0000_0010, 1'b0);
     pulse_trst(RESET_MIN);
-    apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+    apb_read_check(12'h000, 32'h4354_5002, 1'b0);
 
     // ---- rst_n alone in each clk cycle of a write ----
     for (int offset = 0; offset < 80; offset++) begin
@@ -664,7 +800,7 @@ module ctp_control_tb;
       end else begin
         check(rdata == 32'h55, $sformatf("presetn offset %0d: completed write lost", offset));
       end
-      apb_read_check(12'h000, 32'h4354_5001, 1'b0);
+      apb_read_check(12'h000, 32'h4354_5002, 1'b0);
     end
 
     // ---- All resets together in mid-transfer ----
@@ -744,7 +880,7 @@ module ctp_control_tb;
     check(start_count == starts_before + 1, $sformatf("%0d BIST starts for one run", start_count - starts_before));
     check(clear_runs == 1 && clear_cycles == 4, $sformatf("functional clear of %0d cycles in %0d runs", clear_cycles, clear_runs));
     check(walker_clear_cycles == 4, "walker clear length");
-    check(!cfg_hold && cfg_prefetch_en, "ports reopen after BIST");
+    check(!cfg_hold && cfg_prefetch_en == 4'hF, "ports reopen after BIST");
     apb_read_check(12'h014, 32'h0000_0005, 1'b0);
     apb_read_check(12'h018, 32'h0080_0001, 1'b0);
     apb_read_check(12'h01C, 32'h0000_0020, 1'b0);
@@ -839,11 +975,19 @@ module ctp_control_tb;
     tap_ir(4'b0101, ir_captured);
     tap_dr(40, 64'h0, captured);
     check(captured[39:0] == '0, "earlier results hidden over TAP while running");
+    apb_write(12'h004, 32'h0000_0051);
+    apb_read_check(12'h004, 32'h0000_0051, 1'b0);
+    check(bist_running && cfg_prefetch_en == 4'h0,
+          $sformatf("CONTROL 0x51 written while BIST runs: cfg_prefetch_en 0x%0h", cfg_prefetch_en));
     tap_start();
     tap_start();
     wait_bist_done();
-    wait_clk(300);
+    wait_clk(4);
+    check(cfg_prefetch_en == 4'b1010, $sformatf("after BIST with CONTROL 0x51: cfg_prefetch_en 0x%0h", cfg_prefetch_en));
+    wait_clk(296);
     check(start_count == starts_before + 1, "start while running not ignored");
+    check(enable_mismatches == 0 && enable_edges_checked > 0,
+          $sformatf("cfg_prefetch_en off the model at %0d of %0d edges", enable_mismatches, enable_edges_checked));
 
     $display("control: %0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
