@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: netsim netsim-bad scan-slice scan-top bist-netlist bist-netlist-macros scan-slice-bad scan-top-bad \
-        bist-netlist-bad
+        bist-netlist-bad disable-netlist-runs disable-netlist-runs-bad
 
 NETSIM_RUN     ?= poppy sim
 NETSIM_THREADS ?= 3
@@ -216,3 +216,57 @@ bist-netlist-bad: $(NETSIM_COPIES)
 	  { echo "bist-netlist-bad: FAIL, the stuck bit was not seen over both APB and the TAP"; exit 1; }; \
 	echo "bist-netlist-bad: PASS, rejected fail bits $$(grep -oE "fail bits [0-9a-f]+" $(NETSIM_DIR)/bist_bad/run.log | tail -1 | cut -d' ' -f3)" \
 	     "over APB and the TAP against all pass, $$(cat $(NETSIM_DIR)/bist_bad/seconds) s"
+
+# ----------------------------------------------------------------------------
+# Per-slice prefetch disables on the final netlists
+# ----------------------------------------------------------------------------
+
+# The four bench runs of the per-slice disables and the DR-16 writes stand
+# outside the design description's twelve, so the sign-off command runs them
+# on RTL alone. They run here on the final netlists at the period that the
+# layout is closed at.
+DISABLE_RUNS          := +test=slice_disable +test=control_fields +test=disable_during_send +test=dr16
+DISABLE_PERIOD_NS     ?= 1.052
+DISABLE_TOP_NETLIST   ?= $(TOP)/final.v
+DISABLE_SLICE_NETLIST ?= $(SLICE)/final.v
+DISABLE_BENCH         ?= tb/ctp_ref_model.sv tb/ctp_tb.sv
+DISABLE_BAD_DIR        = $(NETSIM_DIR)/disable_bad
+
+# $(1) top netlist
+disable_sources = $(1) $(DISABLE_SLICE_NETLIST) $(NETSIM_MACROS) $(DISABLE_BENCH)
+
+disable-netlist-runs: $(NETSIM_COPIES)
+	@passed=0; failed=""; \
+	for plusargs in $(DISABLE_RUNS); do \
+	  name=disable/$${plusargs#+test=}; \
+	  if $(call netsim_sim,$$name,ctp_tb,$(call disable_sources,$(DISABLE_TOP_NETLIST)),$$plusargs +period_ns=$(DISABLE_PERIOD_NS)); then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed="$$failed $${plusargs#+test=}"; { grep -E "^(ERROR|FAIL) " $(NETSIM_DIR)/$$name/run.log | head -3 || true; }; \
+	  fi; \
+	  echo "$$plusargs: $$(cat $(NETSIM_DIR)/$$name/summary)," \
+	       "$$(grep -oE '^FIGURE cycles [0-9]+' $(NETSIM_DIR)/$$name/run.log | cut -d' ' -f3) cycles, $$(cat $(NETSIM_DIR)/$$name/seconds) s"; \
+	done; \
+	echo "disable-netlist-runs: $$passed of $(words $(DISABLE_RUNS)) runs pass on $(DISABLE_TOP_NETLIST) and" \
+	     "$(DISABLE_SLICE_NETLIST) at $(DISABLE_PERIOD_NS) ns$${failed:+, failed:$$failed}"; \
+	[ -z "$$failed" ]
+
+# A copy of the final top whose slice 1 enable lags CONTROL[0] by a cycle.
+# The DR-16 run must fail on it with prefetches from slice 1 alone.
+disable-netlist-runs-bad: $(NETSIM_COPIES)
+	@mkdir -p $(DISABLE_BAD_DIR)
+	@python3 tests/cases/disable_netlist_bad/lagging_enable.py --netlist $(DISABLE_TOP_NETLIST) --slice u_slice1 \
+	  --out $(DISABLE_BAD_DIR)/ctp_top.v > $(DISABLE_BAD_DIR)/plant.log 2>&1 || \
+	  { cat $(DISABLE_BAD_DIR)/plant.log; echo "disable-netlist-runs-bad: FAIL, the fault could not be planted"; exit 1; }
+	@if $(call netsim_sim,disable_bad/dr16,ctp_tb,$(call disable_sources,$(DISABLE_BAD_DIR)/ctp_top.v),+test=dr16 +period_ns=$(DISABLE_PERIOD_NS)); then \
+	  echo "disable-netlist-runs-bad: FAIL, the DR-16 run passed an enable that lags CONTROL[0]"; exit 1; \
+	fi; \
+	log=$(NETSIM_DIR)/disable_bad/dr16/run.log; \
+	grep -qE "^ERROR .*DR-16: slice 1 sent [1-9][0-9]* line prefetches after CONTROL" $$log || \
+	  { echo "disable-netlist-runs-bad: FAIL, the run did not fail on a prefetch from slice 1"; \
+	    grep -E "^(ERROR|FAIL) " $$log | head -3; exit 1; }; \
+	! grep -qE "^ERROR .*DR-16: slice [023] " $$log || \
+	  { echo "disable-netlist-runs-bad: FAIL, the run blamed another slice"; grep -E "^ERROR .*DR-16" $$log | head -3; exit 1; }; \
+	echo "disable-netlist-runs-bad: PASS, the DR-16 run rejected the lagging enable of slice 1" \
+	     "($$(grep -cE '^ERROR .*DR-16' $$log) DR-16 errors, first: $$(grep -m1 -oE 'DR-16: slice 1 sent .*' $$log))," \
+	     "$$(cat $(NETSIM_DIR)/disable_bad/dr16/seconds) s"
