@@ -2,12 +2,13 @@
 # ============================================================================
 # check_views.py  Hand-off views against the level's database
 # ============================================================================
-"""check_views.py lef|liberty|spef ...
+"""check_views.py lef|liberty|spef|sdc ...
 
   lef      --lef VIEW --def FINAL_DEF
   liberty  --lib slow=VIEW --lib typical=VIEW --lib fast=VIEW
            --kit-lib slow=LIB ... --netlist FINAL_V --def FINAL_DEF --level NAME
   spef     --spef VIEW --netlist FINAL_V --cell-lef LEF..
+  sdc      --sdc LEVEL_MODE[_GRADE].sdc.. --def FINAL_DEF --level NAME
 
 Prints a FAIL line for each fault and exits 1 on any. An input that is
 missing or cannot be parsed is a fault.
@@ -15,6 +16,7 @@ missing or cannot be parsed is a fault.
 
 import argparse
 import gzip
+import os
 import re
 import sys
 
@@ -801,6 +803,176 @@ def check_spef(args):
 
 
 # ============================================================================
+# Hand-off SDC
+# ============================================================================
+
+# Core period and the budgets (input, output) of the port groups of each
+# level at each grade, in ps. The file name's suffix names its grade.
+GRADE_SUFFIXES = {"": "850", "_950": "950"}
+GRADE_VALUES = {
+    "850": {"period": 1176.0, "ctp_top": {"l2_": (470.0, 470.0), "fab_": (590.0, 590.0)},
+            "ctp_slice": {"l2_": (520.0, 520.0)}},
+    "950": {"period": 1052.0, "ctp_top": {"l2_": (420.0, 420.0), "fab_": (528.0, 528.0)},
+            "ctp_slice": {"l2_": (575.0, 495.0)}},
+}
+SHIFT_PERIOD = 10000.0
+OTHER_CLOCKS = {"ctp_top": {"apb_pclk": 10000.0, "jtag_tck": 40000.0}, "ctp_slice": {}}
+
+# Case analysis of each mode: scan_en, scan_mode, and the BIST select
+# register's QN (the inverse of the select), or None where it is free
+MODE_CASES = {
+    "func":    {"scan_en": "0", "scan_mode": "0", "bist_sel": "1"},
+    "shift":   {"scan_en": "1", "scan_mode": "1", "bist_sel": None},
+    "capture": {"scan_en": "0", "scan_mode": "1", "bist_sel": None},
+    "bist":    {"scan_en": "0", "scan_mode": "0", "bist_sel": "0"},
+}
+
+OBJECTS = re.compile(r"\[get_(ports|pins|clocks)\s+(?:\{([^}]*)\}|([^\]\s]+))\s*\]")
+
+
+def sdc_statements(path):
+    """Commands of a written SDC, each with its continuation lines joined."""
+    statements, pending = [], ""
+    with open(path) as stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if not pending and line.lstrip().startswith("#"):
+                continue
+            if line.endswith("\\"):
+                pending += line[:-1] + " "
+                continue
+            statement = (pending + line).strip()
+            pending = ""
+            if statement:
+                statements.append(statement)
+    if pending:
+        raise ParseError(f"{path}: the file ends inside a continued line")
+    return statements
+
+
+def sdc_objects(statement, kind):
+    names = []
+    for match in OBJECTS.finditer(statement):
+        if match.group(1) == kind:
+            names.extend((match.group(2) if match.group(2) is not None else match.group(3)).split())
+    return names
+
+
+def read_sdc(path):
+    """Clock periods, -max port delays by clock and case values of an SDC."""
+    clocks, delays, cases = {}, {"input": {}, "output": {}}, {}
+    for statement in sdc_statements(path):
+        words = statement.split()
+        command = words[0]
+        if command == "create_clock":
+            if "-name" not in words or "-period" not in words:
+                raise ParseError(f"{path}: create_clock without -name or -period: {statement[:80]}")
+            clocks[words[words.index("-name") + 1]] = float(words[words.index("-period") + 1])
+        elif command in ("set_input_delay", "set_output_delay"):
+            if "-min" in words and "-max" not in words:
+                continue
+            numbers = [word for word in OBJECTS.sub(" ", statement).split()[1:]
+                       if re.fullmatch(r"-?\d+(\.\d*)?", word)]
+            if len(numbers) != 1:
+                raise ParseError(f"{path}: no single delay value in: {statement[:80]}")
+            value = float(numbers[0])
+            clock = sdc_objects(statement, "clocks")
+            clock = clock[0] if clock else None
+            side = "input" if command == "set_input_delay" else "output"
+            for port in sdc_objects(statement, "ports"):
+                delays[side].setdefault(port, []).append((clock, value))
+        elif command == "set_case_analysis":
+            for name in sdc_objects(statement, "ports") + sdc_objects(statement, "pins"):
+                cases[name] = words[1]
+    return clocks, delays, cases
+
+
+def sdc_label(path, level):
+    """Mode and grade that the file's name gives it."""
+    name = os.path.basename(path)
+    for suffix, grade in GRADE_SUFFIXES.items():
+        for mode in MODE_CASES:
+            if name == f"{level}_{mode}{suffix}.sdc":
+                return mode, grade
+    return None, None
+
+
+def check_one_sdc(path, level, ports):
+    faults = []
+    label = os.path.basename(path)
+    mode, grade = sdc_label(path, level)
+    if mode is None:
+        return [f"{label}: the name gives no mode and grade of {level}"]
+    if not os.path.isfile(path):
+        return [f"{label}: missing (make handoff)"]
+    values = GRADE_VALUES[grade]
+    clocks, delays, cases = read_sdc(path)
+
+    # Clocks
+    period = SHIFT_PERIOD if mode == "shift" else values["period"]
+    expected = {"clk": period, **OTHER_CLOCKS[level]}
+    for clock, value in expected.items():
+        if clock not in clocks:
+            faults.append(f"{label}: no clock {clock}")
+        elif abs(clocks[clock] - value) > 0.01:
+            faults.append(f"{label}: {clock} period {clocks[clock]:g} ps, the {grade} MHz grade's {mode} mode "
+                          f"needs {value:g} ps")
+
+    # Port budgets against clk, on every bit of each group
+    counted = []
+    for prefix, budgets in values[level].items():
+        for side, budget in zip(("input", "output"), budgets):
+            group = sorted(name for name, port in ports.items()
+                           if name.startswith(prefix) and port["use"] == "SIGNAL"
+                           and port["direction"] == side.upper())
+            if not group:
+                faults.append(f"{label}: the DEF has no {prefix}* {side}")
+                continue
+            missing, wrong = [], {}
+            for name in group:
+                found = [value for clock, value in delays[side].get(name, []) if clock == "clk"]
+                if not found:
+                    missing.append(name)
+                for value in found:
+                    if abs(value - budget) > 0.01:
+                        wrong.setdefault(value, []).append(name)
+            if missing:
+                faults.append(f"{label}: {len(missing)} {prefix}* {side}s have no -max {side} delay on clk: "
+                              f"{show(missing)}")
+            for value, names in sorted(wrong.items()):
+                faults.append(f"{label}: {prefix}* {side} delay {value:g} ps on {len(names)} ports "
+                              f"({show(names)}), the {grade} MHz grade's is {budget:g} ps")
+            counted.append(f"{len(group)} {prefix}* {side}s against {budget:g}")
+
+    # Case analysis of the mode
+    for port in ("scan_en", "scan_mode"):
+        value = MODE_CASES[mode][port]
+        if cases.get(port) != value:
+            faults.append(f"{label}: {port} held at {cases.get(port, 'nothing')}, the {mode} mode holds it at {value}")
+    select = MODE_CASES[mode]["bist_sel"]
+    select_pins = {name: value for name, value in cases.items() if re.search(r"bist_sel[^/]*/QN$", name)}
+    if select is None and select_pins:
+        faults.append(f"{label}: BIST select held in the {mode} mode: {show(select_pins)}")
+    if select is not None:
+        if not select_pins:
+            faults.append(f"{label}: the BIST select is not held in the {mode} mode")
+        elif set(select_pins.values()) != {select}:
+            faults.append(f"{label}: BIST select QN held at {show(set(select_pins.values()))}, the {mode} mode "
+                          f"holds it at {select}")
+
+    print(f"sdc: {label}, {grade} MHz {mode}: clk {clocks.get('clk', 0):g} ps, {', '.join(counted)} ps")
+    return faults
+
+
+def check_sdc(args):
+    _, _, ports = read_def(args.def_file)
+    faults = []
+    for path in args.sdc:
+        faults.extend(check_one_sdc(path, args.level, ports))
+    return faults
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -820,9 +992,13 @@ def main():
     spef.add_argument("--spef", required=True)
     spef.add_argument("--netlist", required=True)
     spef.add_argument("--cell-lef", nargs="+", required=True)
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("--sdc", nargs="+", required=True)
+    sdc.add_argument("--def", dest="def_file", required=True)
+    sdc.add_argument("--level", required=True)
     args = parser.parse_args()
 
-    check = {"lef": check_lef, "liberty": check_liberty, "spef": check_spef}[args.command]
+    check = {"lef": check_lef, "liberty": check_liberty, "spef": check_spef, "sdc": check_sdc}[args.command]
     try:
         faults = check(args)
     except OSError as error:

@@ -5,8 +5,15 @@
 .PHONY: flat-timing flat-timing-bad clock-levels clock-levels-bad vt-share vt-share-bad \
         check-top-floorplan check-top-floorplan-bad
 
+# Speed grade of the flat sessions, as the suffix of its mode files and
+# sign-off runs (_950). Empty is the specification's 850 MHz.
+FLAT_GRADE   ?=
+FLAT_CORE_PERIOD     := 1176
+FLAT_CORE_PERIOD_950 := 1052
+flat_core_period      = $(or $(FLAT_CORE_PERIOD$(FLAT_GRADE)),$(error no core period for grade '$(FLAT_GRADE)'))
+
 CHECKS_DIR   ?= build/checks
-FLAT_DIR      = $(CHECKS_DIR)/flat
+FLAT_DIR      = $(CHECKS_DIR)/flat$(FLAT_GRADE)
 FLAT_MODES   ?= func shift capture bist
 FLAT_CORNERS ?= SS FF
 FLAT_PARTITIONS := u_slice0 u_slice1 u_slice2 u_slice3
@@ -17,15 +24,16 @@ FLAT_PARTITIONS := u_slice0 u_slice1 u_slice2 u_slice3
 
 # The partition from the newest full sign-off run that has written its
 # parasitics, the top from its routed sign-off run once there is one, else
-# from its placed database
-FLAT_SLICE_RUN     ?= $(firstword $(patsubst %/parasitics/FF.spef,%,$(wildcard build/signoff/ctp_slice/parasitics/FF.spef \
-                        build/signoff-full/ctp_slice/parasitics/FF.spef)) build/signoff/ctp_slice)
+# from its placed database. A grade is judged on its routed runs alone, so
+# a grade's run without parasitics fails the sessions on a missing input.
+FLAT_SLICE_RUN     ?= $(firstword $(patsubst %/parasitics/FF.spef,%,$(wildcard build/signoff/ctp_slice$(FLAT_GRADE)/parasitics/FF.spef \
+                        build/signoff-full/ctp_slice$(FLAT_GRADE)/parasitics/FF.spef)) build/signoff/ctp_slice$(FLAT_GRADE))
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_RUN)/layout/final.v
 FLAT_SLICE_SPEF_SS ?= $(FLAT_SLICE_RUN)/parasitics/SS.spef
 FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_RUN)/parasitics/FF.spef
 
-FLAT_TOP_RUN ?= build/signoff/ctp_top
-ifneq ($(wildcard $(FLAT_TOP_RUN)/parasitics/FF.spef),)
+FLAT_TOP_RUN ?= build/signoff/ctp_top$(FLAT_GRADE)
+ifneq ($(wildcard $(FLAT_TOP_RUN)/parasitics/FF.spef)$(FLAT_GRADE),)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_RUN)/parasitics/SS.spef
 FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_RUN)/parasitics/FF.spef
@@ -65,7 +73,7 @@ FLAT_INPUTS  = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF_SS) $
                $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) $(TOP_SDCS) $(FLAT_SCRIPT)
 
 # $(1) mode, $(2) corner, $(3) output folder, $(4) constraint file or empty
-flat_session = env $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(4) \
+flat_session = env $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(4) FLAT_GRADE=$(FLAT_GRADE) \
                  FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
                  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(2)) \
                  $(PNR_RUN) $(FLAT_SCRIPT) > $(3).log 2>&1
@@ -84,7 +92,7 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
 
 $(FLAT_DIR)/sessions.stamp: $(addprefix $(FLAT_DIR)/,$(addsuffix .stamp,$(FLAT_SESSIONS)))
-	@echo "top $(FLAT_TOP_NETLIST), partition $(FLAT_SLICE_NETLIST), top tree $(FLAT_TOP_TREE)" > $@
+	@echo "grade '$(FLAT_GRADE)', top $(FLAT_TOP_NETLIST), partition $(FLAT_SLICE_NETLIST), top tree $(FLAT_TOP_TREE)" > $@
 
 flat-timing: $(FLAT_DIR)/sessions.stamp
 	@echo "mode     cor setup WNS   setup TNS  hold WNS    hold TNS  bnd setup  bnd hold  open exempt verdict (ps)"
@@ -94,10 +102,11 @@ flat-timing: $(FLAT_DIR)/sessions.stamp
 	       END { printf "flat timing: %d of %d sessions pass, worst setup %.1f ps, worst hold %.1f ps, %d unconstrained ends, %d exempt (clock held or input unread)\n", p, n, ws, wh, u, h; \
 	             exit (p == n ? 0 : 1) }'
 
-# A fabric budget of 1100 ps, against the specification's 590, must fail setup.
+# A fabric budget of 1100 ps, against the specification's 590, must fail
+# setup, and at the grade one of 1000 ps against its 528.
 flat-timing-bad: $(filter $(FLAT_DIR)/ctp_top_placed.spef,$(FLAT_TOP_SPEF_SS))
 	@mkdir -p $(FLAT_DIR)/bad
-	@! $(call flat_session,func,SS,$(FLAT_DIR)/bad/func_SS,tests/cases/flat_timing_bad/func.sdc)
+	@! $(call flat_session,func,SS,$(FLAT_DIR)/bad/func_SS,tests/cases/flat_timing_bad/fabric$(FLAT_GRADE).sdc)
 	@grep -q "^FAULT: setup WNS" $(FLAT_DIR)/bad/func_SS.log
 	@echo "flat-timing-bad: $$(grep '^FAULT: setup WNS' $(FLAT_DIR)/bad/func_SS.log | cut -c8-), the tightened fabric budget was rejected, as it must be"
 
@@ -106,14 +115,19 @@ flat-timing-bad: $(filter $(FLAT_DIR)/ctp_top_placed.spef,$(FLAT_TOP_SPEF_SS))
 # ----------------------------------------------------------------------------
 
 clock-levels: $(FLAT_DIR)/sessions.stamp
-	@python3 checks/clock_levels.py $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS))
+	@python3 checks/clock_levels.py --period $(flat_core_period) $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS))
 
-# A partition clocked 90 ps after the top's link registers must fail.
+# A partition clocked 90 ps after the top's link registers must fail. The
+# grade's case is clocked 55 ps late, which only the grade's period rejects.
+CLOCK_LEVELS_BAD      := tests/cases/clock_levels_bad/func_SS
+CLOCK_LEVELS_BAD_950  := tests/cases/clock_levels_bad/grade_950/func_SS
+CLOCK_LEVELS_BAD_LOG   = $(CHECKS_DIR)/clock_levels_bad$(FLAT_GRADE).log
+
 clock-levels-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@! python3 checks/clock_levels.py tests/cases/clock_levels_bad/func_SS > $(CHECKS_DIR)/clock_levels_bad.log
-	@grep -q "^FAIL: .*u_slice2" $(CHECKS_DIR)/clock_levels_bad.log
-	@echo "clock-levels-bad: $$(grep -m1 '^FAIL' $(CHECKS_DIR)/clock_levels_bad.log | cut -c7-), as it must be"
+	@! python3 checks/clock_levels.py --period $(flat_core_period) $(CLOCK_LEVELS_BAD$(FLAT_GRADE)) > $(CLOCK_LEVELS_BAD_LOG)
+	@grep -q "^FAIL: .*u_slice2" $(CLOCK_LEVELS_BAD_LOG)
+	@echo "clock-levels-bad: $$(grep -m1 '^FAIL' $(CLOCK_LEVELS_BAD_LOG) | cut -c7-), as it must be"
 
 # ----------------------------------------------------------------------------
 # Threshold voltage share

@@ -2,7 +2,7 @@
 # ============================================================================
 # clock_levels.py  Clock insertion per level and skew across links
 # ============================================================================
-"""clock_levels.py SESSION_DIR..
+"""clock_levels.py [--period PS] SESSION_DIR..
 
 Exits 1 and names each partition whose links miss the clock budget.
 """
@@ -14,7 +14,7 @@ import sys
 # Mean latency of a partition's port registers against that of the top's
 # registers on the same links, as a share of the clock period
 SKEW_SHARE = 0.05
-CORE_PERIOD = {"func": 1176.0, "shift": 10000.0, "capture": 1176.0, "bist": 1176.0}
+SHIFT_PERIOD = 10000.0
 
 
 def read_session(path):
@@ -35,8 +35,13 @@ def read_session(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--period", type=float, default=1176.0,
+                        help="core period in func, capture and bist (ps), 1176 unless given")
     parser.add_argument("sessions", nargs="+")
     args = parser.parse_args()
+    if args.period <= 0:
+        parser.error(f"the core period must be positive, not {args.period:g}")
+    core_period = {"func": args.period, "shift": SHIFT_PERIOD, "capture": args.period, "bist": args.period}
 
     faults = []
     worst_gap = 0.0
@@ -57,7 +62,10 @@ def main():
             if clock == "clk":
                 span = insertion.setdefault(level, [least, most])
                 span[0], span[1] = min(span[0], least), max(span[1], most)
-        budget = SKEW_SHARE * CORE_PERIOD[mode]
+        if mode not in core_period:
+            faults.append(f"{session}: no mode {mode}, so no period to judge its links by")
+            continue
+        budget = SKEW_SHARE * core_period[mode]
         ideal = [(partition, float(mean)) for partition, clock, *figures, mean, least, most, gap, pair in links
                  if gap == "-"]
         if ideal:
@@ -80,8 +88,8 @@ def main():
     spans = ", ".join(f"{level} {span[0]:.0f} to {span[1]:.0f}" for level, span in sorted(insertion.items()))
     for fault in faults:
         print("FAIL:", fault)
-    print(f"clock levels: {len(args.sessions)} sessions, clk insertion (ps) {spans or 'none'}, "
-          f"worst link gap {worst_gap:.1f} ps, {'failed' if faults else 'passed'}")
+    print(f"clock levels: {len(args.sessions)} sessions at a core period of {args.period:g} ps, "
+          f"clk insertion (ps) {spans or 'none'}, worst link gap {worst_gap:.1f} ps, {'failed' if faults else 'passed'}")
     return 1 if faults else 0
 
 

@@ -37,7 +37,10 @@ proc held {pin} {
 # Inputs
 # ----------------------------------------------------------------------------
 
-set sdc_file [expr {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" ? $::env(FLAT_SDC) : "constraints/ctp_top/$mode.sdc"}]
+# A grade suffix (_950) picks that grade's mode file, and none the 850 MHz one
+set grade    [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
+set sdc_file [expr {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" ? $::env(FLAT_SDC) : "constraints/ctp_top/$mode$grade.sdc"}]
+puts "flat timing $mode $corner: constraints $sdc_file"
 set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_SLICE_SPEF) \
               $sdc_file {*}$::env(FLAT_LIBS)]
 if {$::env(FLAT_TOP_SPEF) ne ""} {

@@ -7,6 +7,12 @@
 VIEWS_OUT    ?= build/checks/views
 VIEWS_LEVELS := ctp_slice ctp_top
 VIEWS_CORNERS := slow typical fast
+VIEWS_MODES   := func shift capture bist
+
+# Hand-off constraints of both speed grades, by the suffix of their names
+VIEWS_GRADES     := 850 950
+VIEWS_SUFFIX_850 :=
+VIEWS_SUFFIX_950 := _950
 
 # ----------------------------------------------------------------------------
 # Inputs of each level
@@ -20,6 +26,8 @@ VIEWS_LEF_$(1)     ?= $$(VIEWS_DIR_$(1))/$(1).lef
 VIEWS_DEF_$(1)     ?= $$(VIEWS_DIR_$(1))/final.def
 VIEWS_NETLIST_$(1) ?= $$(VIEWS_DIR_$(1))/final.v
 VIEWS_SPEF_$(1)    ?= $$(VIEWS_DIR_$(1))/$(1)_slow.spef
+VIEWS_SDCS_$(1)    ?= $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),\
+                        $$(VIEWS_DIR_$(1))/handoff/$(1)_$(mode)$(VIEWS_SUFFIX_$(grade)).sdc))
 $(foreach corner,$(VIEWS_CORNERS),
 VIEWS_LIB_$(1)_$(corner) ?= $$(VIEWS_DIR_$(1))/$(1)_$(corner).lib
 VIEWS_SPEF_$(1)_$(corner) ?= $$(VIEWS_DIR_$(1))/$(1)_$(corner).spef)
@@ -45,14 +53,16 @@ views_liberty = liberty --level $(1) --netlist $(VIEWS_NETLIST_$(1)) --def $(VIE
                 $(foreach corner,$(VIEWS_CORNERS),--kit-lib $(corner)=$(VIEWS_KIT_LIB_$(corner)) \
                   --lib $(corner)=$(if $(3),$(3)/$(1)_$(corner).lib,$(VIEWS_LIB_$(1)_$(corner))))
 views_spef    = spef --spef $(4) --netlist $(VIEWS_NETLIST_$(1)) --cell-lef $(VIEWS_CELL_LEFS_$(1))
+views_sdc     = sdc --level $(1) --def $(VIEWS_DEF_$(1)) --sdc $(2)
 
 # ----------------------------------------------------------------------------
 # Views of both levels
 # ----------------------------------------------------------------------------
 
 # Each level's LEF, Liberty and the SPEF of each corner are read against its
-# own DEF and netlist. Every check runs, and the target fails if any of them
-# fails.
+# own DEF and netlist, and the SDC of each mode and grade against its DEF's
+# ports. A missing SDC is a fault of the SDC check. Every check runs, and
+# the target fails if any of them fails.
 check-views:
 	@mkdir -p $(VIEWS_OUT)
 	@missing=""; \
@@ -69,10 +79,13 @@ check-views:
 	  $(foreach corner,$(VIEWS_CORNERS), \
 	    python3 checks/check_views.py $(call views_spef,$(level),,,$(VIEWS_SPEF_$(level)_$(corner))) \
 	      > $(VIEWS_OUT)/$(level)_spef_$(corner).log || failed="$$failed $(level)/spef_$(corner)";) \
+	  python3 checks/check_views.py $(call views_sdc,$(level),$(VIEWS_SDCS_$(level))) \
+	    > $(VIEWS_OUT)/$(level)_sdc.log || failed="$$failed $(level)/sdc"; \
 	  sed 's/^/$(level) /' $(VIEWS_OUT)/$(level)_lef.log $(VIEWS_OUT)/$(level)_liberty.log \
-	    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(level)_spef_$(corner).log);) \
+	    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(level)_spef_$(corner).log) $(VIEWS_OUT)/$(level)_sdc.log;) \
 	test -z "$$failed" || { echo "check-views: failed:$$failed"; exit 1; }; \
-	echo "check-views: LEF, Liberty and SPEF of $(VIEWS_LEVELS) agree with their databases"
+	echo "check-views: LEF, Liberty, SPEF and the SDC of $(words $(VIEWS_MODES)) modes at $(words $(VIEWS_GRADES)) grades" \
+	     "of $(VIEWS_LEVELS) agree with their databases"
 
 # ----------------------------------------------------------------------------
 # Bad views
@@ -83,20 +96,26 @@ check-views:
 VIEWS_BAD_LEVEL ?= ctp_slice
 VIEWS_BAD_CASES := lef_shifted lef_layer lef_direction lef_no_supply lef_size \
                    lib_fast_is_slow lib_typical_is_slow lib_bus_width \
-                   spef_missing_net spef_unknown_net spef_missing_port
+                   spef_missing_net spef_unknown_net spef_missing_port \
+                   sdc_850_as_950 sdc_l2_output_850
 
 check-views-bad:
 	@mkdir -p $(VIEWS_OUT)/bad
 	@level=$(VIEWS_BAD_LEVEL); found=""; \
 	for case in $(VIEWS_BAD_CASES); do \
 	  bad=$(VIEWS_OUT)/bad/$$case; rm -rf $$bad; \
-	  python3 tests/cases/views_bad/make_bad.py $$case $$bad --level $$level \
-	    --lef $(VIEWS_LEF_$(VIEWS_BAD_LEVEL)) --spef $(VIEWS_SPEF_$(VIEWS_BAD_LEVEL)) \
-	    $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_LIB_$(VIEWS_BAD_LEVEL)_$(corner))) || exit 1; \
+	  case $$case in \
+	    sdc_*) python3 tests/cases/views_bad/make_bad_sdc.py $$case $$bad --level $$level \
+	             --sdc $(filter %_func.sdc %_func_950.sdc,$(VIEWS_SDCS_$(VIEWS_BAD_LEVEL))) || exit 1;; \
+	    *)     python3 tests/cases/views_bad/make_bad.py $$case $$bad --level $$level \
+	             --lef $(VIEWS_LEF_$(VIEWS_BAD_LEVEL)) --spef $(VIEWS_SPEF_$(VIEWS_BAD_LEVEL)) \
+	             $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_LIB_$(VIEWS_BAD_LEVEL)_$(corner))) || exit 1;; \
+	  esac; \
 	  case $$case in \
 	    lef_*)  args="$(call views_lef,$(VIEWS_BAD_LEVEL),$$bad/$(VIEWS_BAD_LEVEL).lef)";; \
 	    lib_*)  args="$(call views_liberty,$(VIEWS_BAD_LEVEL),,$$bad)";; \
 	    spef_*) args="$(call views_spef,$(VIEWS_BAD_LEVEL),,,$$bad/$(VIEWS_BAD_LEVEL).spef)";; \
+	    sdc_*)  args="$(call views_sdc,$(VIEWS_BAD_LEVEL),$$(ls $$bad/*.sdc))";; \
 	  esac; \
 	  ! python3 checks/check_views.py $$args > $$bad.log || { echo "$$case was not rejected"; exit 1; }; \
 	  expect="$$(cat $$bad/expect.txt)"; \
