@@ -25,7 +25,8 @@ define stage
 	    { echo "$(1) failed, see $(basename $(1)).log"; tail -5 $(basename $(1)).log; exit 1; }; }
 endef
 
-.PHONY: all slice slice-placed top ci ci-all ci-flow ci-flow-bad check-floorplan check-floorplan-bad pictures slice-layout-picture bench-top bench-slice early-slice early-top FORCE
+.PHONY: all slice slice-placed top ci ci-all ci-flow ci-flow-bad check-floorplan check-floorplan-bad pictures slice-layout-picture bench-top bench-slice early-slice early-top \
+        grade-configs early-slice-950 FORCE
 all: slice top
 
 # ============================================================================
@@ -191,13 +192,22 @@ early-slice: $(SLICE)/5_global.stamp
 early-top: $(TOP)/1_synth.stamp
 	$(SIGNOFF) signoff/ctp_top.toml --early $(TOP)/synth/ctp_top.v
 
+# The 950 MHz grade: its configurations and the placed partition against
+# the grade's limits
+grade-configs:
+	$(SIGNOFF) signoff/ctp_slice_950.toml --only lock,design --out $(CI_OUT)/slice_950
+	$(SIGNOFF) signoff/ctp_top_950.toml --only lock,design --out $(CI_OUT)/top_950
+
+early-slice-950: $(SLICE)/5_global.stamp
+	$(SIGNOFF) signoff/ctp_slice_950.toml --early $(SLICE)/5_global.def
+
 # ----------------------------------------------------------------------------
 # CI steps side by side
 # ----------------------------------------------------------------------------
 
 # Every step runs, and the closing line counts them.
 CI_STEPS := bench-top bench-slice ci-flow ci-flow-bad check-floorplan check-floorplan-bad \
-            equiv-slice early-slice early-top xcheck xcheck-bad units units-bad
+            equiv-slice early-slice early-top grade-configs early-slice-950 xcheck xcheck-bad units units-bad
 CI_LOGS  := $(CI_OUT)/steps
 CI_JOBS  := 6
 
@@ -205,13 +215,14 @@ CI_JOBS  := 6
 # building the simulator (four cores each), while the early checks run
 # beside them, so the 20 cores given out use the 15 only once both benches
 # run their mutants. The top's bench ends last and gets the larger share.
-bench-top:             SIGNOFF_CORES = 10
-bench-slice:           SIGNOFF_CORES = 6
-early-slice early-top: SIGNOFF_CORES = 2
+bench-top:                             SIGNOFF_CORES = 10
+bench-slice:                           SIGNOFF_CORES = 6
+early-slice early-top early-slice-950: SIGNOFF_CORES = 2
+grade-configs:                         SIGNOFF_CORES = 2
 
 # Steps that reuse a flow stage wait for the step that builds it, so that no
 # stage is built by two steps at once.
-$(CI_LOGS)/ci-flow-bad.rc $(CI_LOGS)/check-floorplan.rc $(CI_LOGS)/early-slice.rc: $(CI_LOGS)/ci-flow.rc
+$(CI_LOGS)/ci-flow-bad.rc $(CI_LOGS)/check-floorplan.rc $(CI_LOGS)/early-slice.rc $(CI_LOGS)/early-slice-950.rc: $(CI_LOGS)/ci-flow.rc
 $(CI_LOGS)/equiv-slice.rc: $(CI_LOGS)/check-floorplan.rc
 $(CI_LOGS)/early-top.rc:   $(CI_LOGS)/equiv-slice.rc
 $(CI_LOGS)/xcheck-bad.rc:  $(CI_LOGS)/xcheck.rc
@@ -270,24 +281,25 @@ check-floorplan-bad:
 	@echo "floorplan check rejected the bad case, as it must"
 
 include tools/netsim.mk
-include eco/eco1.mk
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
 # GDS, LEF, Liberty of each corner, netlist, parasitics and one SDC a mode
-# of each level, gathered in build/handoff.
+# of each level at each grade, gathered in build/handoff.
 HANDOFF := build/handoff
 
 .PHONY: handoff
 handoff: $(SLICE)/14_abstract.stamp $(TOP)/14_abstract.stamp $(SLICE)/final.v $(TOP)/final.v
-	@for mode in $(MODES); do \
-	  mkdir -p $(SLICE)/handoff $(TOP)/handoff; \
-	  env $(SLICE_ENV) MODE_NAME=$$mode $(PNR_RUN) flow/write_sdc.tcl > $(SLICE)/handoff_$$mode.log 2>&1 || \
-	    { tail -5 $(SLICE)/handoff_$$mode.log; exit 1; }; \
-	  env $(TOP_ENV) MODE_NAME=$$mode $(PNR_RUN) flow/write_sdc.tcl > $(TOP)/handoff_$$mode.log 2>&1 || \
-	    { tail -5 $(TOP)/handoff_$$mode.log; exit 1; }; \
+	@mkdir -p $(SLICE)/handoff $(TOP)/handoff
+	@for grade in '' $(FLOW_GRADE); do \
+	  for mode in $(MODES); do \
+	    env $(SLICE_ENV) MODE_NAME=$$mode MODE_GRADE=$$grade $(PNR_RUN) flow/write_sdc.tcl > $(SLICE)/handoff_$$mode$$grade.log 2>&1 || \
+	      { tail -5 $(SLICE)/handoff_$$mode$$grade.log; exit 1; }; \
+	    env $(TOP_ENV) MODE_NAME=$$mode MODE_GRADE=$$grade $(PNR_RUN) flow/write_sdc.tcl > $(TOP)/handoff_$$mode$$grade.log 2>&1 || \
+	      { tail -5 $(TOP)/handoff_$$mode$$grade.log; exit 1; }; \
+	  done; \
 	done
 	@for level in ctp_slice ctp_top; do \
 	  dir=$(BUILD)/$$level; mkdir -p $(HANDOFF)/$$level; \
@@ -303,47 +315,90 @@ handoff: $(SLICE)/14_abstract.stamp $(TOP)/14_abstract.stamp $(SLICE)/final.v $(
 # Sign-off of every level
 # ============================================================================
 
-# Both levels are rebuilt from the sources, each is judged by the sign-off
-# command in full, the top after its partition and the ECO's top after
-# both, and then the project's own checks run on the final netlists, each
-# beside its case that must fail. Only SIGNOFF PASS counts as passed.
-SIGNOFF_LEVELS := signoff-slice signoff-top signoff-top-eco1
+# Both levels are rebuilt from the sources and the one layout is judged by
+# the sign-off command in full at both grades: the 950 MHz grade that it is
+# closed at, and the specification's 850 MHz. The two grades' runs go side
+# by side, each top after its own partition. The project's own checks then
+# run on the final netlists, each beside its case that must fail. Only
+# SIGNOFF PASS counts as passed.
+SIGNOFF_LEVELS := signoff-slice-950 signoff-top-950 signoff-slice signoff-top
 OWN_CHECKS     := scan-slice scan-top bist-netlist xcheck check-floorplan check-top-floorplan \
-                  flat-timing clock-levels vt-share drc-black-boxes check-views units eco1-checks
-OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+                  flat-timing clock-levels flat-timing-950 clock-levels-950 vt-share \
+                  drc-black-boxes drc-black-boxes-950 check-views units disable-netlist-runs
+OWN_CHECKS_BAD := $(addsuffix -bad,$(filter-out drc-black-boxes-950,$(OWN_CHECKS)))
 SIGNOFF_OUT    := build/signoff
+SIGNOFF_STEPS  := $(SIGNOFF_OUT)/steps
 
-.PHONY: signoff signoff-build $(SIGNOFF_LEVELS) eco1-checks-bad
+.PHONY: signoff signoff-build signoff-levels $(SIGNOFF_LEVELS) flat-timing-950 clock-levels-950 \
+        flat-timing-950-bad clock-levels-950-bad drc-black-boxes-950
 
-signoff-build: slice top netlists eco1
+signoff-build: slice top netlists handoff
+
+# $(1) configuration
+define signoff_level
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(SIGNOFF) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 || true
+	@tail -1 $(SIGNOFF_OUT)/$(1).log
+	@tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "^SIGNOFF PASS"
+endef
+
+signoff-slice-950: $(SLICE)/14_abstract.stamp
+	$(call signoff_level,ctp_slice_950)
+
+signoff-top-950: $(TOP)/14_abstract.stamp signoff/ctp_top.power.toml
+	$(call signoff_level,ctp_top_950)
 
 signoff-slice: $(SLICE)/14_abstract.stamp
-	@$(SIGNOFF) signoff/ctp_slice.toml --out $(SIGNOFF_OUT)/ctp_slice > $(SIGNOFF_OUT)/ctp_slice.log 2>&1 || true
-	@tail -1 $(SIGNOFF_OUT)/ctp_slice.log
-	@tail -1 $(SIGNOFF_OUT)/ctp_slice.log | grep -q "^SIGNOFF PASS"
+	$(call signoff_level,ctp_slice)
 
 signoff-top: $(TOP)/14_abstract.stamp signoff/ctp_top.power.toml
-	@$(SIGNOFF) signoff/ctp_top.toml --out $(SIGNOFF_OUT)/ctp_top > $(SIGNOFF_OUT)/ctp_top.log 2>&1 || true
-	@tail -1 $(SIGNOFF_OUT)/ctp_top.log
-	@tail -1 $(SIGNOFF_OUT)/ctp_top.log | grep -q "^SIGNOFF PASS"
+	$(call signoff_level,ctp_top)
 
-signoff-top-eco1: eco1 signoff/ctp_top.power.toml
-	@$(SIGNOFF) signoff/ctp_top_eco1.toml --out $(SIGNOFF_OUT)/ctp_top_eco1 > $(SIGNOFF_OUT)/ctp_top_eco1.log 2>&1 || true
-	@tail -1 $(SIGNOFF_OUT)/ctp_top_eco1.log
-	@tail -1 $(SIGNOFF_OUT)/ctp_top_eco1.log | grep -q "^SIGNOFF PASS"
+# Each grade's runs share the cores with the other grade's.
+$(SIGNOFF_LEVELS): SIGNOFF_CORES = 7
 
-# The ECO's own failing case is its enable that lags CONTROL[0].
-eco1-checks-bad: eco1-dr16-bad
+# The grade's flat timing, clock levels and DRC read the grade's runs.
+GRADE_950_VARS = FLAT_GRADE=_950 CHECKS_DIR=build/checks/950 \
+                 FLAT_TOP_RUN=$(SIGNOFF_OUT)/ctp_top_950 FLAT_SLICE_RUN=$(SIGNOFF_OUT)/ctp_slice_950
+
+flat-timing-950 clock-levels-950 flat-timing-950-bad clock-levels-950-bad:
+	@$(MAKE) --no-print-directory $(subst -950,,$@) $(GRADE_950_VARS)
+
+drc-black-boxes-950:
+	@$(MAKE) --no-print-directory drc-black-boxes $(GRADE_950_VARS) DRC_TOP_DIR=$(SIGNOFF_OUT)/ctp_top_950/drc
+
+# A step runs alone and leaves its log and a line of exit code and seconds.
+$(SIGNOFF_STEPS)/signoff-top-950.rc: $(SIGNOFF_STEPS)/signoff-slice-950.rc
+$(SIGNOFF_STEPS)/signoff-top.rc:     $(SIGNOFF_STEPS)/signoff-slice.rc
+
+$(SIGNOFF_STEPS)/%.rc:
+	@mkdir -p $(SIGNOFF_STEPS)
+	@start=$$(date +%s); code=0; \
+	  $(MAKE) --no-print-directory -j1 $* > $(SIGNOFF_STEPS)/$*.log 2>&1 || code=$$?; \
+	  echo "$$code $$(( $$(date +%s) - start ))" > $@; \
+	  echo "---- $*: exit $$code after $$(( $$(date +%s) - start )) s, $$(tail -1 $(SIGNOFF_STEPS)/$*.log)"
+
+signoff-levels:
+	@$(MAKE) --no-print-directory -j 2 $(addprefix $(SIGNOFF_STEPS)/,$(addsuffix .rc,$(SIGNOFF_LEVELS))) || true
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	@$(MAKE) --no-print-directory signoff-build
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(SIGNOFF_STEPS)
+	@mkdir -p $(SIGNOFF_STEPS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-build && \
+	$(MAKE) --no-print-directory signoff-levels; \
+	for step in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_STEPS)/$$step.rc; \
+	done; \
+	passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_LEVELS) $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
 	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  cat $(SIGNOFF_STEPS)/$$step.log 2>/dev/null || echo "no log of $$step"; \
+	  code=missing; [ -f $(SIGNOFF_STEPS)/$$step.rc ] && read code seconds < $(SIGNOFF_STEPS)/$$step.rc; \
+	  if [ "$$code" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	echo "make signoff took $$(( $$(date +%s) - start )) s"; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -23,12 +23,15 @@ The files are listed in the following table.
 File                                     Use
 =======================================  ======================================================
 ``constraints/ctp_top/ctp_top.sdc``      Clocks, ports and crossings of the top
-``constraints/ctp_top/MODE.sdc``         Sign-off of the top in each mode
-``constraints/ctp_top/flow.sdc``         Layout of the top, ``func`` clocks, scan controls free
+``constraints/ctp_top/MODE.sdc``         Sign-off of the top in each mode, 850 MHz
+``constraints/ctp_top/MODE_950.sdc``     Sign-off of the top in each mode, 950 MHz grade
+``constraints/ctp_top/flow.sdc``         Layout of the top at the grade, scan controls free
+``constraints/ctp_top/views.sdc``        The top's timing views at the grade
 ``constraints/ctp_slice/ctp_slice.sdc``  Clock and port budgets of the partition
-``constraints/ctp_slice/MODE.sdc``       Sign-off of the partition in each mode
-``constraints/ctp_slice/flow.sdc``       Layout of the partition, scan controls free
-``constraints/ctp_slice/views.sdc``      The partition's timing views for the top
+``constraints/ctp_slice/MODE.sdc``       Sign-off of the partition in each mode, 850 MHz
+``constraints/ctp_slice/MODE_950.sdc``   Sign-off of the partition in each mode, 950 MHz grade
+``constraints/ctp_slice/flow.sdc``       Layout of the partition at the grade, scan controls free
+``constraints/ctp_slice/views.sdc``      The partition's timing views at the grade
 =======================================  ======================================================
 
 2 Clocks
@@ -66,6 +69,44 @@ constraints again, so that it takes the register that sign-off takes on its
 extracted wires. Read without parasitics, the choice at the top's fast corner
 lay 50 ps after the mean (*Compression-tag prefetcher: release runs R21 to
 R24*, section 1).
+
+2.1 Speed grades
+----------------
+
+Release 2.0 has one layout, closed at the 950 MHz grade and signed off at
+both the grade and the specification's 850 MHz. Each level's constraint
+file takes the grade from ``ctp_grade``, which the mode files of the grade
+set to 950 and which is 850 otherwise. The flow, its synthesis and the
+timing views read the grade's constraints. The values that differ between
+the grades are given in the following table. All others are the same.
+
+=================================  ===========  ===========
+Value                              850 MHz      950 MHz
+=================================  ===========  ===========
+``clk`` in func, capture, bist     1176 ps      1052 ps
+Top ``l2_*`` budget                470 ps       420 ps
+Top ``fab_*`` budget               590 ps       528 ps
+Partition ``l2_*`` input budget    520 ps       575 ps
+Partition ``l2_*`` output budget   520 ps       495 ps
+Core cycles for one shift (X7)     8            9
+=================================  ===========  ===========
+
+The partition's L2 budgets at the grade are the top's 420 ps plus the top's
+share of the path between its pin and the partition's, as measured on the
+routed top of release 1.1 at SS (section 5.1). An input passes the top's
+input buffer and three buffers that hold repair added for the fast corner,
+for 155 ps. An output passes an AND gate, which
+holds ``l2_req_ready`` low during BIST, and an output buffer, for 73 ps.
+The partition's budgets are therefore 575 ps in and 495 ps out, and it
+keeps 1052 - 575 - 35 = 442 ps from its pin to its port register and
+1052 - 495 - 35 = 522 ps from its register to its pin. An L2 path loses
+74 ps of the cycle at the grade, the period less the outside delay, and the
+top's wire does not shrink, so all of it comes out of the partition's
+share. A fabric path loses 62 ps. The 850 MHz budget of 520 ps allowed 50 ps
+for the top's wire and left out the hold buffers, so against it the
+partition's input share falls from 621 ps to 442 ps (74 ps for the grade
+and 105 ps for the measured wire) and its output share from 621 ps to
+522 ps (74 ps and 23 ps).
 
 3 Case analysis
 ===============
@@ -144,7 +185,9 @@ and a few microns of wire. The kit's ``BUFx4_ASAP7_75t_R`` takes 39 ps to
 45 ps at SS into 3 fF to 6 fF with a 20 ps input slew, which is 47 ps with the
 5% derate. With the wire this is rounded up to 50 ps, so the partition's L2
 budget is 520 ps each way. The partition keeps 1176 - 520 - 35 = 621 ps from
-its pin to its port register.
+its pin to its port register. The routed top has three hold buffers on each L2
+input as well (section 2.1). The 850 MHz budget is kept as it was, and flat
+timing across the levels (section 8) covers the whole path at both grades.
 
 The miss, fill, configuration, event and BIST ports, and the synchronous
 ``rst_n``, are registered inside the partition and at the top. The wire
@@ -236,10 +279,12 @@ X6    ``set_max_delay`` of one      all            The BIST start request and it
       hold cut                                     synchronizer. The fail bits are static
                                                    while the synchronized done selects
                                                    them.
-X7    Multicycle 8 (setup) and 7    flow files     Free scan controls and scan ports change  Not a sign-off exception. Sign-off times
-      (hold) on ``scan_en``,        only           at the shift rate. Eight core cycles      these ports at the real shift period in
-      ``scan_in`` and ``scan_out``                 (9.4 ns) stand in for one 10 ns shift     ``shift``.
-                                                   cycle.
+X7    Multicycle N (setup) and      flow files     Free scan controls and scan ports change  Not a sign-off exception. Sign-off times
+      N - 1 (hold) on ``scan_en``,  only           at the shift rate. N core cycles stand    these ports at the real shift period in
+      ``scan_in`` and ``scan_out``                 in for one 10 ns shift cycle: 8 (9.4 ns)  ``shift``.
+                                                   at 850 MHz and 9 (9.47 ns) at 1.052 ns,
+                                                   where 8 left ``scan_en`` to
+                                                   ``scan_out`` 977 ps short.
 X8    False path from               top flow file  ``scan_mode`` only selects the raw        Not a sign-off exception. Sign-off sets
       ``scan_mode``                 only           resets into the synchronizers' clears     ``scan_mode`` by case analysis in every
                                                    and is static in every mode. Timed with   mode.

@@ -14,7 +14,8 @@ were given only the requirements and the plan. Each finding below was shown on
 a concrete case. A second reading of the plan and the requirements gave six
 more cases (R2-1 to R2-6), taken into the design before its RTL was written.
 The plan of releases 1.1 (spare cells) and 1.2 (the first metal-only ECO)
-was read in the same way and gave DR-15 to DR-17.
+was read in the same way and gave DR-15 to DR-17, and the plan of release
+2.0, the 950 MHz speed grade, gave DR-18 to DR-20.
 The fix is the one now in the specification. The last column names the test,
 model property or run that covers the finding. A cover marked *open* has not
 been run yet.
@@ -114,13 +115,28 @@ prefetcher: protocol models*).
    * - DR-16
      - medium
      - With per-slice enable bits ANDed with the lagging ``prefetch_en_q``, one ``CONTROL`` write that clears bit 0 and sets a slice's enable (0x0000_00F0 over 0x0000_0011) enables that slice for one cycle, and a prefetch goes out.
-     - Each partition's ``cfg_prefetch_en`` also takes ``CONTROL[0]`` directly. Release 1.2 holds disables rather than enables, so 0x0000_00F0 over 0x0000_0011 sets slice 1's disable at the same edge and cannot show the hazard. Its form there is a write that clears bit 0 and a disable together (0x0000_0000 over 0x0000_00E1).
-     - Bench run ``dr16`` of release 1.2 (0x00 over 0xE1, and 0xD0 over 0x21, each with regions above threshold in the slices being enabled), seen to fail on an enable that lags ``CONTROL[0]`` (``make eco1-dr16-bad``). Runs R40 and R42.
+     - Each partition's ``cfg_prefetch_en`` also takes ``CONTROL[0]`` directly. From release 1.2 the field holds disables rather than enables, so 0x0000_00F0 over 0x0000_0011 sets slice 1's disable at the same edge and cannot show the hazard. With disables, the pairs that show it clear bit 0 and a slice's disable in one write, such as 0x0000_0000 or 0x0000_00D0 over 0x0000_0021 for slice 1.
+     - Bench run ``dr16`` (0x00 over 0xE1 for slices 1 to 3, and 0xD0 over 0x21 for slice 1, each with regions above threshold in the slices being enabled). Release 1.2: runs R40 and R42, seen to fail on an enable that lags ``CONTROL[0]``. Release 2.0: the same run on the RTL in every sign-off run, and on the final netlists in ``make disable-netlist-runs``, whose failing case ``disable-netlist-runs-bad`` plants a lagging enable in the netlist (DR-20).
    * - DR-17
      - medium
      - Enables that reset to 1 are cleared by every write of 0x1 in the style of release 1.0, so all prefetching stops.
      - The field holds per-slice disables that reset to 0, so ``CONTROL`` still resets to 0x0000_0001 and a write of 0x1 keeps every slice enabled.
      - Every bench run of release 1.0 passes unchanged on the RTL of release 1.2, and run ``slice_disable`` sets each disable alone and in pairs. Runs R40 and R42.
+   * - DR-18
+     - low
+     - The plan put an L2 port path's loss at the 950 MHz grade at 50 ps, where it is the period less the outside delay, 74 ps, all of it inside the partition, so a partition L2 path at +60 ps in the 850 MHz sign-off would miss by 14 ps.
+     - The loss is stated as 74 ps for ``l2_*`` and 62 ps for ``fab_*``, and the partition's L2 budgets at the grade are derived again from 420 ps and the top's wire as measured on the routed top: 575 ps in and 495 ps out (*Compression-tag prefetcher: timing constraints*, section 2.1).
+     - The port budget checks of the grade's partition and top runs (R47, R49), and flat timing across the levels in every mode at both corners and both grades (``make flat-timing`` and ``make flat-timing-950``, R51).
+   * - DR-19
+     - medium
+     - The lock of the 950 MHz grade, with the grade's limits and the bench of release 1.2, fails the lock check of releases 1.0 to 1.2 on their own commits, so their verdicts cannot be reproduced beside the current lock.
+     - The 850 MHz limits stay unchanged. An older release is rebuilt and judged from its own commit, and its verdicts stand in the runs of its time.
+     - The README's release table names the commit and the runs of each release, and says that an older release's lock check matches only the lock of its time.
+   * - DR-20
+     - low
+     - ECO 1's four runs stand outside the twelve of the design description, so the command runs them on the RTL alone, and none of the twelve exercises the disables, which release 2.0 synthesizes and scans, so a netlist fault in the DR-16 path would pass every release check.
+     - The project's own run of the four on the final netlists of release 2.0 is one of the checks of ``make signoff``, with a failing case.
+     - ``make disable-netlist-runs`` and ``make disable-netlist-runs-bad`` in ``make signoff`` (R51, R52).
    * - R2-1
      - high
      - A prefetch in flight installs a line invalidated before it returns, because a prefetch had no pending entry.
