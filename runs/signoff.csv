@@ -5,18 +5,36 @@ ctp_slice,bench_installs_per_kcycle,250
 ctp_slice,bench_lookups_per_kcycle,3628
 ctp_slice,bench_window_end_ns,7309.4
 ctp_slice,bench_window_start_ns,2605.4
-ctp_slice,cell_area_um2,4026.02
+ctp_slice,cell_area_um2,4041.53
 ctp_slice,core_area_um2,14341.1
 ctp_slice,die_area_um2,15408.6
 ctp_slice,excepted_endpoints,24
 ctp_slice,exceptions,4
-ctp_slice,hold_slack_ns,0.009454
+ctp_slice,hold_slack_ns,0.009349
 ctp_slice,period_ns,1.176
-ctp_slice,power_mw,41.9669
-ctp_slice,setup_slack_ns,0.055842
-ctp_slice,synth_cells,25077
+ctp_slice,power_mw,42.0068
+ctp_slice,setup_slack_ns,0.164707
+ctp_slice,synth_cells,24989
 ctp_slice,timed_endpoints,39786
-ctp_slice,wire_length_um,201788
+ctp_slice,wire_length_um,205236
+ctp_slice_950,bench_cycles,6759
+ctp_slice_950,bench_fabric_busy_percent,100
+ctp_slice_950,bench_installs_per_kcycle,250
+ctp_slice_950,bench_lookups_per_kcycle,3628
+ctp_slice_950,bench_window_end_ns,6546.1
+ctp_slice_950,bench_window_start_ns,2338.1
+ctp_slice_950,cell_area_um2,4041.53
+ctp_slice_950,core_area_um2,14341.1
+ctp_slice_950,die_area_um2,15408.6
+ctp_slice_950,excepted_endpoints,24
+ctp_slice_950,exceptions,4
+ctp_slice_950,hold_slack_ns,0.009349
+ctp_slice_950,period_ns,1.052
+ctp_slice_950,power_mw,46.8459
+ctp_slice_950,setup_slack_ns,0.06951
+ctp_slice_950,synth_cells,24989
+ctp_slice_950,timed_endpoints,39786
+ctp_slice_950,wire_length_um,205236
 ctp_top,bench_cycles,6718
 ctp_top,bench_fabric_busy_percent,100
 ctp_top,bench_installs_per_kcycle,250

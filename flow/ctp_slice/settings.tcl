@@ -73,6 +73,8 @@ set place_density         0.62
 # Spare cells
 # ----------------------------------------------------------------------------
 # Islands go where global placement leaves slack and no critical net runs.
+# Clock gate outputs count with the slack that the timer gives them before
+# the tree is built, so the islands also keep clear of the clock gates.
 set spare_places          {slack}
 set spare_columns         5
 set spare_lines           3
