@@ -1031,3 +1031,60 @@ leave no timing end unconstrained. The full sign-off of release 1.1 gives
 SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, on its DRC
 item alone, with the checks seeing the spares as above (*Compression-tag
 prefetcher: releases 1.1 and 1.2, runs R37 to R45*, section 1).
+
+4.5 Release 2.0: islands placed by slack
+----------------------------------------
+
+In release 1.1 one partition island stood on the grid point in the tag
+channel, and detailed placement pushed apart the cells of the path from
+``u_fill_port.line`` to the tag arrays' chip enable, which cost the
+partition 56 ps of setup slack. From release 2.0 the partition's islands are
+placed by the slack of the placed design. After the timing-driven global
+placement the spare stage times the design with placement parasitics and
+gives each 2.16 um bin of the core the worst slack of the cell outputs in
+it, and the worst slack of any net below 150 ps whose bounding box covers
+it. The core is cut into 5 x 3 regions. A place on a 1.08 um grid is a
+candidate when an island fits there, at least 40 cells stand within
+4.32 um of it, and every bin within 4.32 um has 150 ps of slack or more.
+Each region that has a candidate gets one island, at the candidate with the
+most slack (anything above 300 ps counts as equal), the nearest to the
+region's centre among equals. A clock gate's output reads about -1,600 ps
+before the tree is built, so the islands also keep clear of the clock
+gates.
+
+Twelve of the 15 regions get an island, 264 cells in all as before. The
+south-west region holds the counter table and a data bank, and the two
+middle regions hold the tag arrays, the tag channel and the lookup
+pipeline, so they get none. The islands of the release 2.0 build are given
+in the following table, with the worst slack around each at global
+placement and 1.052 ns.
+
+==============  ===================  ===================
+Island          Centre (um)          Slack around (ps)
+==============  ===================  ===================
+``slack0_1``    22.680, 61.425       246.2
+``slack0_2``    22.680, 77.625       258.8
+``slack1_0``    46.440, 7.425        268.5
+``slack1_1``    45.360, 59.265       304.8
+``slack1_2``    44.280, 84.105       497.7
+``slack2_0``    84.240, 11.745       152.9
+``slack2_2``    71.280, 93.825       327.6
+``slack3_0``    113.400, 10.665      228.8
+``slack3_2``    92.880, 98.145       311.3
+``slack4_0``    119.880, 10.665      228.8
+``slack4_1``    129.600, 58.185      416.2
+``slack4_2``    122.040, 87.345      154.4
+==============  ===================  ===================
+
+On the same commit with the grid of release 1.1, the partition's setup
+slack at 1.052 ns was +50.3 ps in sign-off's timing, against +69.5 ps with
+the islands placed by slack (*Compression-tag prefetcher: release 2.0*).
+
+The top's islands stay at the places of section 4.2. Moved by the same
+query to the best place within 12 um along the strip and 3.24 um across
+it, with the clock gates' outputs left out of the map, three of them moved
+by 8 to 11 um. The map of the placed top still reads from -7 ps to -401 ps
+around nine of the eleven places, where long nets below 150 ps cross the
+strip, so no better place lay within reach, and the trial's worst setup
+slack in the flow's mode passes fell from +49.0 ps to +27.0 ps. The top
+closes at the grade with its islands at the named places.

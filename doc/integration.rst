@@ -82,7 +82,7 @@ the following table.
 =================  =====  =====  ================  ============================
 Pin                Edge   Layer  Place (um)        Domain
 =================  =====  =====  ================  ============================
-``clk``            South  M5     x = 408.204       Core, 850 MHz
+``clk``            South  M5     x = 408.204       Core, 850 or 950 MHz
 ``rst_n``          South  M5     x = 408.588       Core reset
 ``apb_pclk``       West   M4     y = 5.580         APB, up to 100 MHz
 ``apb_presetn``    West   M4     y = 5.772         APB reset
@@ -176,7 +176,11 @@ with a minimum of 0, so an input must not change before the clock edge, and
 the outside needs no hold time on an output. The inputs are assumed to be
 driven by a ``BUFx4_ASAP7_75t_R`` each, and the outputs to drive 5 fF each.
 The budgets of each mode, which are those of the specification, section
-7.1, are given in the following table.
+7.1, are given in the following table. At the 950 MHz grade of release 2.0
+(specification, section 9) ``clk`` is 1.052 ns in ``func``, ``capture`` and
+``bist``, the ``l2_*`` budget is 420 ps, the ``fab_*`` budget 528 ps and the
+bounds of one core period are 1,052 ps. The hand-off holds the SDC of each
+mode at both grades.
 
 ================================  ============  ==========  ==========  ===========  ==========
 Ports                             Clock         ``func``    ``shift``   ``capture``  ``bist``
@@ -579,8 +583,10 @@ File                        Use                                                 
 ``ctp_top_typical.spef``,   corner, each written in that corner's view
 ``ctp_top_fast.spef``       session. The kit has one set of extraction rules,
                             so the three carry the same values
-``ctp_top_MODE.sdc``        Constraints of each of the four modes, with the     no
-                            port budgets resolved to reference registers
+``ctp_top_MODE.sdc``        Constraints of each of the four modes at 850 MHz,   no
+                            with the port budgets resolved to reference
+                            registers
+``ctp_top_MODE_950.sdc``    The same at the 950 MHz grade                       no
 ``power_sources.toml``      Bump feed points, in ``build/flow/ctp_top``         no
 ==========================  ==================================================  ==========
 
@@ -592,8 +598,10 @@ kit's SRAM views are typical-only.
 LEF's pins, directions, layers, shapes, supplies and size to the DEF, each
 Liberty view's pins to the netlist's ports and its clock-to-output delays
 to its own corner (falling from slow to typical to fast), and each corner's
-SPEF's nets and ports to the netlist. Both levels of run R21 pass, and
-``make check-views-bad`` shows each rule rejecting a bad view.
+SPEF's nets and ports to the netlist. It also holds each hand-off SDC to
+its mode and grade: the ``clk`` period, the L2 and fabric budgets of every
+port bit and the case analysis. ``make check-views-bad`` shows each rule
+rejecting a bad view.
 
 10 Known limits
 ===============

@@ -12,9 +12,10 @@ Compression-tag prefetcher: specification
 The compression-tag prefetcher (CTP) sits beside the four L2 slices of one GPU
 memory partition. It answers tag lookups from its own tag cache, counts
 accesses per 64 KB region, ranks the hot regions and fetches their tag lines
-from the fabric before they are needed. It is built in ASAP7 at 850 MHz as four
-placed copies of one hardened partition, ``ctp_slice`` (instances
-``u_slice0`` to ``u_slice3``, west to east), and a top, ``ctp_top``, which holds
+from the fabric before they are needed. It is built in ASAP7 at 850 MHz, and
+from release 2.0 also in a 950 MHz grade (section 9), as four placed copies
+of one hardened partition, ``ctp_slice`` (instances ``u_slice0`` to
+``u_slice3``, west to east), and a top, ``ctp_top``, which holds
 the shared walker, the fabric port, APB registers, memory BIST and the TAP.
 
 The ports, registers and ordering rules are given in *Compression-tag
@@ -394,5 +395,40 @@ an enable that falls during a prefetch send acts as in every release
 traffic and against a BIST start, is given in the port specification,
 sections 6.1 and 8.
 
-The released RTL and testbench are kept as they are. Release 1.2 is a patch
-that the build applies to a copy of them.
+Release 1.2 was built as a patch that the build applied to a copy of the
+released RTL and testbench. From release 2.0 the change stands in the RTL.
+
+9 Release 2.0: the 950 MHz grade
+================================
+
+Release 2.0 is a faster bin of the same block, for a product whose L2 runs at
+950 MHz. It is a new base-layer release with the function of release 1.2,
+and its units, sizes, macros, outline, pins, modes and test structures are
+those of the earlier releases. One layout is closed at the grade's period
+and signed off twice, against the grade's targets and against those of
+section 7, so that it meets every target of release 1.0 as well. The
+targets that differ are given in the following table. Every other target,
+BIST and the throughput included, is unchanged in cycles.
+
+======================================  ==========================  ==========================
+Target                                  850 MHz (section 7)         950 MHz grade
+======================================  ==========================  ==========================
+``clk`` in ``func``, ``capture``,       1.176 ns                    1.052 ns (950.6 MHz)
+``bist``
+``l2_*`` input and output delay         470 ps                      420 ps
+``fab_*`` input and output delay        590 ps                      528 ps
+Macro power for IR (256x64, 64x28,      2.0, 0.5, 1.2, 1.5 mW       2.24, 0.56, 1.35, 1.68 mW
+256x32, 128x64)
+Static IR at the workload power,        0.6% + 1.8% = 2.4%          0.4% + 2.0% = 2.4%
+partition + top
+======================================  ==========================  ==========================
+
+The top's drop carries the partitions' current, so the grade gives the top
+more of the 2.4%. Each level's drop grows with the frequency by about 12%.
+
+A register path loses 124 ps at the grade, an ``l2_*`` port path 74 ps and
+a ``fab_*`` port path 62 ps, each the period less the outside delay. The
+top's wire to a partition does not shrink, so an L2 path's loss comes out of
+the partition's own share, and its L2 budgets are derived again from 420 ps
+and the routed top's wire (*Compression-tag prefetcher: timing
+constraints*, section 2.1).

@@ -1114,16 +1114,17 @@ address decoder of a macro is not modelled. The BIST bench's own runs have no
 traffic, so their drain is empty. The drain under traffic is covered by the
 bench's ``bist`` run.
 
-8 Release 1.2
-=============
+8 Per-slice prefetch disables
+=============================
 
-The bench of release 1.2 is the released bench with the patch of ECO 1,
-applied to a copy together with the patched RTL and reference model. The
+ECO 1 (release 1.2) made ``CONTROL[7:4]`` the partitions' prefetch disables
+and changed ``ID`` to 0x4354_5002. Release 1.2 carried the change as a patch
+to a copy of the RTL, reference model and bench. From release 2.0 it stands
+in the RTL, and the bench and reference model are those of release 1.2. The
 model takes ``CONTROL[7:4]`` as the partitions' prefetch disables and reads
-``ID`` as 0x4354_5002. Every run of release 1.0 passes unchanged on the
-patched RTL, which covers review case DR-17, since each of them writes
-``CONTROL`` as 0x1. The runs added for the ECO are given in the following
-table.
+``ID`` as 0x4354_5002. Every run of release 1.0 passes unchanged on this
+RTL, which covers review case DR-17, since each of them writes ``CONTROL``
+as 0x1. The runs added for the disables are given in the following table.
 
 =======================  ==============================================================
 Run                      What it checks
@@ -1141,17 +1142,22 @@ Run                      What it checks
 =======================  ==============================================================
 
 The design description holds at most twelve runs, so the four stand in the
-ECO's sign-off configuration as an extra bench. The sign-off command runs
+top's sign-off configurations as an extra bench. The sign-off command runs
 them for coverage and mutants, not in its bench or gate-level checks and
-not at a release, so ``make eco1-bench`` runs every run on the patched RTL
-and ``make eco1-checks`` runs the four on the ECO's netlist. The write pair
-of review case DR-16 as first stated (0x0000_00F0 over 0x0000_0011) sets
-the disable of partition 1 at the same edge once bits 7:4 are disables, so
-it cannot show the hazard, and ``dr16`` uses the two pairs above. ``make
-eco1-dr16-bad`` builds a copy whose enables take only ``prefetch_en_q`` and
-the disable, without the direct ``CONTROL[0]`` term, and ``dr16`` must fail
-on it with a prefetch from partition 1.
+not at a release. ``make disable-netlist-runs`` therefore runs the four on
+the final netlists of both levels at 1.052 ns, as one of the checks of
+``make signoff`` (review case DR-20), and ``make disable-netlist-runs-bad``
+plants in a copy of the final top netlist an enable of partition 1 that
+takes only ``prefetch_en_q`` and the disable, without the direct
+``CONTROL[0]`` term, on which ``dr16`` must fail with a prefetch from
+partition 1 alone. The write pair of review case DR-16 as first stated
+(0x0000_00F0 over 0x0000_0011) sets the disable of partition 1 at the same
+edge once bits 7:4 are disables, so it cannot show the hazard, and ``dr16``
+uses the two pairs above. The control unit bench checks each partition's
+enable against its rule at every edge, with all 16 disable values and the
+same write pairs.
 
-The four disable flops are not on a scan chain, so these runs stand in for
-scan test of their logic (*Compression-tag prefetcher: releases 1.1 and
-1.2, runs R37 to R45*, section 2.3).
+In release 1.2 the four disable flops were not on a scan chain, so these
+runs stood in for scan test of their logic (*Compression-tag prefetcher:
+releases 1.1 and 1.2, runs R37 to R45*, section 2.3). In release 2.0 they
+are synthesized with the rest of the top and stitched into its chains.
