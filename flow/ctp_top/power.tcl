@@ -107,6 +107,74 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# North rows
+# ----------------------------------------------------------------------------
+
+# The north rows' M8 strap is VDD, and the core's short VSS M7 straps there
+# reach no VSS M8, so pdngen leaves none: above the partitions the rows' VSS
+# M6 strap met M7 only at the die's ends and in the centre channel, and with
+# the L2 port and hold buffers in those rows VSS dropped 2.6%. Each VSS M7
+# strap of the partitions' grid is therefore carried up to that M6 strap and
+# joined to it, where no other net's M7 stands within reach.
+set north_bottom_dbu [expr {round(($die_height - $core_margin - $north_strip_height) * $dbu)}]
+set vss [$block findNet VSS]
+set north_m6 {}
+set north_via NULL
+set m7_shapes {}
+foreach net [list $vss [$block findNet VDD]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {$net eq $vss && [$box getBlockVia] ne "NULL" && [string match via6_7_544_288* [[$box getBlockVia] getName]]} {
+          set north_via [$box getBlockVia]
+          lassign [$box getViaXY] via_x via_y
+          set via_dx [expr {$via_x - ([$box xMin] + [$box xMax]) / 2}]
+          set via_dy [expr {$via_y - ([$box yMin] + [$box yMax]) / 2}]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M7"} {
+        lappend m7_shapes [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      if {$net eq $vss && $layer eq "M6" && [$box yMin] >= $north_bottom_dbu} {
+        set north_m6 [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+if {![llength $north_m6] || $north_via eq "NULL"} {
+  error "no VSS M6 strap in the north rows, or no M6 to M7 via to copy"
+}
+lassign $north_m6 m6_y0 m6_y1
+set clearance [expr {round(0.2 * $dbu)}]
+set swire [lindex [$vss getSWires] 0]
+set joined 0
+foreach shape $m7_shapes {
+  lassign $shape net x0 y0 x1 y1
+  # A partition strap of VSS that stops below the north rows
+  if {$net ne $vss || $y1 >= $m6_y0 || $y1 < $north_bottom_dbu - round(3.0 * $dbu)} {
+    continue
+  }
+  set free 1
+  foreach other $m7_shapes {
+    lassign $other other_net ox0 oy0 ox1 oy1
+    if {$other_net ne $vss && $ox0 < $x1 + $clearance && $x0 < $ox1 + $clearance &&
+        $oy0 < $m6_y1 + $clearance && $y1 < $oy1 + $clearance} {
+      set free 0
+      break
+    }
+  }
+  if {!$free} {
+    continue
+  }
+  odb::dbSBox_create $swire [[$block getTech] findLayer M7] $x0 $y1 $x1 $m6_y1 STRIPE
+  odb::dbSBox_create $swire $north_via [expr {($x0 + $x1) / 2 + $via_dx}] [expr {($m6_y0 + $m6_y1) / 2 + $via_dy}] STRIPE
+  incr joined
+}
+puts "north rows: $joined VSS M7 straps joined to the M6 strap"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/grid_$net.rpt
 }
