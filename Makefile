@@ -334,10 +334,12 @@ SIGNOFF_STEPS  := $(SIGNOFF_OUT)/steps
 
 signoff-build: slice top netlists handoff
 
-# $(1) configuration
+# $(1) configuration. SIGNOFF_RECORD=--record writes a new layout's figures
+# to runs/signoff.csv in place of comparing them.
+SIGNOFF_RECORD ?=
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
-	@$(SIGNOFF) signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 || true
+	@$(SIGNOFF) signoff/$(1).toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 || true
 	@tail -1 $(SIGNOFF_OUT)/$(1).log
 	@tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "^SIGNOFF PASS"
 endef

@@ -41,19 +41,38 @@ ctp_top,bench_installs_per_kcycle,250
 ctp_top,bench_lookups_per_kcycle,3628
 ctp_top,bench_window_end_ns,7309.4
 ctp_top,bench_window_start_ns,2605.4
-ctp_top,cell_area_um2,3534.76
+ctp_top,cell_area_um2,3510.81
 ctp_top,core_area_um2,110500
 ctp_top,die_area_um2,114662
-ctp_top,excepted_endpoints,3082
+ctp_top,excepted_endpoints,3106
 ctp_top,exceptions,17
-ctp_top,hold_slack_ns,0.010482
+ctp_top,hold_slack_ns,0.006443
 ctp_top,max_delays_ns,13.176
 ctp_top,period_ns,1.176
-ctp_top,power_mw,184.391
-ctp_top,setup_slack_ns,0.0437
-ctp_top,synth_cells,16493
-ctp_top,timed_endpoints,44309
-ctp_top,wire_length_um,286463
+ctp_top,power_mw,184.665
+ctp_top,setup_slack_ns,0.122827
+ctp_top,synth_cells,15590
+ctp_top,timed_endpoints,44342
+ctp_top,wire_length_um,284642
+ctp_top_950,bench_cycles,6759
+ctp_top_950,bench_fabric_busy_percent,100
+ctp_top_950,bench_installs_per_kcycle,250
+ctp_top_950,bench_lookups_per_kcycle,3628
+ctp_top_950,bench_window_end_ns,6546.1
+ctp_top_950,bench_window_start_ns,2338.1
+ctp_top_950,cell_area_um2,3510.81
+ctp_top_950,core_area_um2,110500
+ctp_top_950,die_area_um2,114662
+ctp_top_950,excepted_endpoints,3106
+ctp_top_950,exceptions,17
+ctp_top_950,hold_slack_ns,0.006443
+ctp_top_950,max_delays_ns,13.052
+ctp_top_950,period_ns,1.052
+ctp_top_950,power_mw,205.955
+ctp_top_950,setup_slack_ns,0.060827
+ctp_top_950,synth_cells,15590
+ctp_top_950,timed_endpoints,44342
+ctp_top_950,wire_length_um,284642
 ctp_top_eco1,bench_cycles,6718
 ctp_top_eco1,bench_fabric_busy_percent,100
 ctp_top_eco1,bench_installs_per_kcycle,250
