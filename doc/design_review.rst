@@ -126,7 +126,7 @@ prefetcher: protocol models*).
      - low
      - The plan put an L2 port path's loss at the 950 MHz grade at 50 ps, where it is the period less the outside delay, 74 ps, all of it inside the partition, so a partition L2 path at +60 ps in the 850 MHz sign-off would miss by 14 ps.
      - The loss is stated as 74 ps for ``l2_*`` and 62 ps for ``fab_*``, and the partition's L2 budgets at the grade are derived again from 420 ps and the top's wire as measured on the routed top: 575 ps in and 495 ps out (*Compression-tag prefetcher: timing constraints*, section 2.1).
-     - The port budget checks of the grade's partition and top runs (R47, R49), and flat timing across the levels in every mode at both corners and both grades (``make flat-timing`` and ``make flat-timing-950``, R51).
+     - The port budget checks of the grade's partition and top runs (R47, R49, R52), and flat timing across the levels in every mode at both corners and both grades (``make flat-timing`` and ``make flat-timing-950``, R52).
    * - DR-19
      - medium
      - The lock of the 950 MHz grade, with the grade's limits and the bench of release 1.2, fails the lock check of releases 1.0 to 1.2 on their own commits, so their verdicts cannot be reproduced beside the current lock.
@@ -136,7 +136,7 @@ prefetcher: protocol models*).
      - low
      - ECO 1's four runs stand outside the twelve of the design description, so the command runs them on the RTL alone, and none of the twelve exercises the disables, which release 2.0 synthesizes and scans, so a netlist fault in the DR-16 path would pass every release check.
      - The project's own run of the four on the final netlists of release 2.0 is one of the checks of ``make signoff``, with a failing case.
-     - ``make disable-netlist-runs`` and ``make disable-netlist-runs-bad`` in ``make signoff`` (R51, R52).
+     - ``make disable-netlist-runs`` and ``make disable-netlist-runs-bad`` in ``make signoff`` (R52).
    * - R2-1
      - high
      - A prefetch in flight installs a line invalidated before it returns, because a prefetch had no pending entry.

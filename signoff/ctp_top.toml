@@ -75,12 +75,14 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name  = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# The hardened partition, placed four times
+# The hardened partition, placed four times, with its run at this grade,
+# named so that the grade's partition run beside it is not taken instead
 [[macro]]
 name = "ctp_slice"
 lef  = "build/flow/ctp_slice/ctp_slice.lef"
 gds  = "build/flow/ctp_slice/final.gds"
 lib  = { slow = "build/flow/ctp_slice/ctp_slice_slow.lib", typical = "build/flow/ctp_slice/ctp_slice_typical.lib", fast = "build/flow/ctp_slice/ctp_slice_fast.lib" }
+report = "build/signoff/ctp_slice/report.json"
 
 # ----------------------------------------------------------------------------
 # Test logic added in layout
