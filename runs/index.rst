@@ -67,6 +67,17 @@ R38    ctp_slice     sign-off    +55.8      0         +9.5      0          0    
 R39    ctp_top       sign-off    +43.7      0         +10.5     0          open   3,535        *Releases 1.1 and 1.2*
 R40    ctp_top_eco1  sign-off    +43.6      0         +11.2     0          open   3,535        *Releases 1.1 and 1.2*
 R45    ctp_slice     release     +55.8      0         +9.5      0          0      4,026        *Releases 1.1 and 1.2*
+R46    ctp_slice     slack       +69.5      0         +9.3      0          n/a    4,042        *Release 2.0*
+R46    ctp_top       slack       +60.8      0         +6.4      0          n/a    3,511        *Release 2.0*
+R47    slice_950     sign-off    +69.5      0         +9.3      0          0      4,042        *Release 2.0*
+R48    ctp_slice     sign-off    +164.7     0         +9.3      0          0      4,042        *Release 2.0*
+R49    top_950       sign-off    +60.8      0         +6.4      0          open   3,511        *Release 2.0*
+R50    ctp_top       sign-off    +122.8     0         +6.4      0          open   3,511        *Release 2.0*
+R51    ctp_top       ir only     n/a        n/a       n/a       n/a        n/a    3,511        *Release 2.0*
+R52    slice_950     sign-off    +69.5      0         +9.3      0          0      4,042        *Release 2.0*
+R52    ctp_slice     sign-off    +164.7     0         +9.3      0          0      4,042        *Release 2.0*
+R52    top_950       sign-off    +60.8      0         +6.4      0          open   3,511        *Release 2.0*
+R52    ctp_top       sign-off    +122.8     0         +6.4      0          open   3,511        *Release 2.0*
 =====  ============  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -117,3 +128,13 @@ R40 signs off release 1.2, the metal-only ECO 1 on the top of release 1.1,
 and R42 runs the own checks on it. R45 is the partition's release run of
 release 1.1 (*Compression-tag prefetcher: releases
 1.1 and 1.2, runs R37 to R45*).
+R46 is the first layout of release 2.0, closed at the 950 MHz grade's
+1.052 ns, with the sign-off command's slack and electrical checks alone;
+its slack is at the grade. R47 and R48 sign off its partition at the grade
+and at 850 MHz, and R49 and R50 its top, which failed IR on VSS in the
+north rows. R51 is two trials judged with the power and IR checks alone,
+the second of which, a grid change, took the top's VSS drop within both
+limits. R52 is ``make signoff`` in one piece from a clean checkout on that
+grid, and R53 and R54 are CI, R53 beside the end of R52 and R54 on an idle
+machine (*Compression-tag prefetcher: release 2.0, runs R46 to R54*). The level names ``slice_950`` and ``top_950`` stand for
+``ctp_slice_950`` and ``ctp_top_950``.
