@@ -1161,3 +1161,30 @@ In release 1.2 the four disable flops were not on a scan chain, so these
 runs stood in for scan test of their logic (*Compression-tag prefetcher:
 releases 1.1 and 1.2, runs R37 to R45*, section 2.3). In release 2.0 they
 are synthesized with the rest of the top and stitched into its chains.
+
+9 Mutants at the 950 MHz grade
+==============================
+
+The grade's top configuration runs the bench at 1.052 ns. In its full run
+R49 two top mutants survived that the 850 MHz run R50 catches: 31
+(``u_apb_bridge.u_request_sync.stage1_q`` inverted) and 104 (``state_q[e]
+== STATE_IDLE`` stuck at 1 in the walker's ``mergeable``, so that an idle
+miss entry counts as one to merge into). The bench places its reset cuts
+across the APB handshake, and the traffic of its ``bist`` run, in core
+cycles counted from ``apb_pclk`` edges, so each core period puts them at
+other phases of the 10 ns APB clock. Run by hand on the mutated design of
+R49 with the period alone changed, ``reset_core`` fails on mutant 31 at
+1.176 ns (a write lost after the cut of step 8) and passes at 1.052 ns, and
+``bist`` fails on mutant 104 at 1.176 ns (32 lookups unanswered in its
+drain) and passes at 1.052 ns.
+
+A part of the grade also runs at release 1.x's 1.176 ns, so the grade's
+top configuration runs ``reset_core`` and ``bist`` there as well, as two
+more runs of its extra bench; the bench itself is unchanged. The simulator
+takes the first ``+period_ns`` on the command line, so the period that the
+sign-off command adds last does not override 1.176. With them the grade's
+top gives 30 of 30 and 18 of 20 (run R55), as at 850 MHz; the survivors are
+90 and 93, the same as at 850 MHz (section 6.1). Like the disable runs, the
+two count for coverage and mutants only and not at a release, where the
+design description's twelve runs give 29 of 30 and 17 of 20, within the
+limits of 26 and 14.
