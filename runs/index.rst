@@ -78,11 +78,12 @@ R52    slice_950     sign-off    +69.5      0         +9.3      0          0    
 R52    ctp_slice     sign-off    +164.7     0         +9.3      0          0      4,042        *Release 2.0*
 R52    top_950       sign-off    +60.8      0         +6.4      0          open   3,511        *Release 2.0*
 R52    ctp_top       sign-off    +122.8     0         +6.4      0          open   3,511        *Release 2.0*
-R55    top_950       bench       n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.0, R55 to R58*
-R56    slice_950     release     +69.5      0         +9.3      0          0      4,042        *Release 2.0, R55 to R58*
-R56    ctp_slice     release     +164.7     0         +9.3      0          0      4,042        *Release 2.0, R55 to R58*
-R57    top_950       release     +60.8      0         +6.4      0          fail   3,511        *Release 2.0, R55 to R58*
-R57    ctp_top       release     +122.8     0         +6.4      0          fail   3,511        *Release 2.0, R55 to R58*
+R55    top_950       bench       n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.0, R55 to R60*
+R56    slice_950     release     +69.5      0         +9.3      0          0      4,042        *Release 2.0, R55 to R60*
+R56    ctp_slice     release     +164.7     0         +9.3      0          0      4,042        *Release 2.0, R55 to R60*
+R57    top_950       release     +60.8      0         +6.4      0          fail   3,511        *Release 2.0, R55 to R60*
+R57    ctp_top       release     +122.8     0         +6.4      0          fail   3,511        *Release 2.0, R55 to R60*
+R60    top_950       sign-off    +60.8      0         +6.4      0          open   3,511        *Release 2.0, R55 to R60*
 =====  ============  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -144,7 +145,8 @@ grid, and R53 and R54 are CI, R53 beside the end of R52 and R54 on an idle
 machine (*Compression-tag prefetcher: release 2.0, runs R46 to R54*). R55
 is the bench, coverage and mutant checks of the grade's top with two runs
 at 1.176 ns added, R56 the partition's release runs at both grades, which
-pass, R57 the top's release runs, which fail on their DRC item alone, and
-R58 CI on an idle machine (*Compression-tag prefetcher: release 2.0, runs
-R55 to R58*). The level names ``slice_950`` and ``top_950`` stand for
+pass, R57 the top's release runs, which fail on their DRC item alone, R58
+CI on an idle machine, R59 ``make signoff`` at the head, which stopped on a
+full disk, and R60 the grade's top in full with its new runs
+(*Compression-tag prefetcher: release 2.0, runs R55 to R60*). The level names ``slice_950`` and ``top_950`` stand for
 ``ctp_slice_950`` and ``ctp_top_950``.

@@ -78,7 +78,7 @@ where they need them, within the limit of 32%. After detailed placement
 the partition's cells are 4.2% SLVT (2.8% in release 1.1) and the top's
 1.9%. The final netlists hold 1.0% SLVT in each partition and 6.6% at the
 top (the fall from 4.2% in the partition is traced in *Compression-tag
-prefetcher: release 2.0, runs R55 to R58*, section 4), 1.9% of the
+prefetcher: release 2.0, runs R55 to R60*, section 4), 1.9% of the
 block's 133,369 cells against 1.0% in release 1.1 (own check
 ``vt-share``). Leakage at TT is 1.17 mW a partition in both grades' runs.
 Hold at FF stayed at +9.3 ps in the partition and +6.4 ps at the top, and
@@ -341,7 +341,7 @@ top in both releases.
 * The first IR trial and the partition's islands on the grid of release
   1.1 were judged with sign-off's checks alone, not in full runs.
 
-Runs R55 to R58 (*Compression-tag prefetcher: release 2.0, runs R55 to
-R58*) later took up the first, second and fourth of these items on the same
+Runs R55 to R60 (*Compression-tag prefetcher: release 2.0, runs R55 to
+R60*) later took up the first, second and fourth of these items on the same
 layout: the release runs of both levels, the two top mutants at the grade,
 and the partition's SLVT share.

@@ -1,14 +1,14 @@
 .. ============================================================================
-.. release_2_0_after.rst  Runs R55 to R58: release 2.0 after its sign-off
+.. release_2_0_after.rst  Runs R55 to R60: release 2.0 after its sign-off
 .. ============================================================================
 
 =====================================================================
-Compression-tag prefetcher: release 2.0, runs R55 to R58
+Compression-tag prefetcher: release 2.0, runs R55 to R60
 =====================================================================
 
 The runs of this record are made on the layout of release 2.0 (commit
 c6b1d94, built in R52), with version 1.6d of the sign-off command. They
-build no new layout. The partition's figures in every run equal those of
+build no new layout, apart from R59's rebuild, which was not compared. The partition's figures in every run equal those of
 R47, R48 and R52.
 
 1 Top mutants at the grade (R55)
@@ -183,18 +183,49 @@ Every long step is 9 to 16% faster than in R54, with the same commands
 and cores; the cause of the difference was not traced. The CI service's own run of commit 7b276ad, the head after
 R54, reported 1,096 s.
 
-6 Not run or not checked
+6 make signoff at the head (R59) and the grade's top in full (R60)
+==================================================================
+
+R59 is ``make signoff`` from a clean clone of commit efe5991 with an empty
+HOME. It rebuilt both levels from the sources to GDS, their views and the
+hand-off, and then stopped at the first sign-off steps, since the disk had
+filled with the scratch folders of earlier runs::
+
+  /bin/bash: line 3: echo: write error: No space left on device
+  make[2]: *** [Makefile:378: build/signoff/steps/signoff-slice.rc] Error 1
+  make: *** [Makefile:389: signoff] Error 2
+
+Its clone was removed with the scratch folders to free the disk, so its
+layout was not compared with R52's, and it was not repeated. It counts as
+failed.
+
+R60 is the full run of ``ctp_top_950`` (not a release run) with the two
+new runs of its extra bench, alone on the machine with 14 cores, on the
+layout of R52, with the partition's release run R56 as its partition run. It took 1,708
+s and closed on::
+
+  OPEN  drc          3 of 5 items passed, 1530 s
+  PASS  mutants      2 of 2 items passed, 1698 s
+        note: all: 96.7% by the design's own bench alone, which is what binds at a release
+        note: control: 85.0% by the design's own bench alone, which is what binds at a release
+        note: survivor 90 (control): rtl/slice/ctp_tag_cache.sv:293: 'lru[s] <= 3'd0' stuck at 0, in the logic of u_slice2.u_tag_cache.lru
+        note: survivor 93 (control): rtl/common/ctp_reset_sync.sv:16: u_reset_ctrl.u_trst_sync.stage2_q is never reset
+  SIGNOFF OPEN ctp_top_950 (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, faults
+
+Its figures equal R57's (setup +60.8 ps, hold +6.4 ps, 206.0 mW, VDD 1.53%
+and VSS 1.77%), with the mutants at 30 of 30 and 18 of 20 and the bench's
+17 runs passing in 65 s together.
+
+7 Not run or not checked
 ========================
 
 * The top is not signed off: its DRC item stays open at both grades as a
   ``tool:`` row, with ``drc-black-boxes`` in its place (section 3).
-* ``make signoff`` was not run again. The layout is R52's, so its own
-  checks (flat timing, clock levels, SLVT share, scan, BIST and the
-  disable runs on the final netlists, views, floorplans) stand from R52,
-  and only ``drc-black-boxes`` was run again, on R57's DRC folders. The
-  grade's top configuration with its two new runs was run with the bench,
-  coverage and mutant checks (R55) and at a release (R57), where extra runs
-  do not count, but not in a full run that is not a release.
+* ``make signoff`` did not complete at the head (R59). The layout is
+  R52's, so its own checks (flat timing, clock levels, SLVT share, scan,
+  BIST and the disable runs on the final netlists, views, floorplans) stand
+  from R52, and only ``drc-black-boxes`` was run again, on R57's DRC
+  folders.
 * The top's spare islands stand at their named places, beside the register
   file, the walker and each partition's configuration pins, where an ECO
   such as ECO 1 takes its cells; the slack map of the placed top reads
