@@ -130,10 +130,13 @@ L2 slice ports   Slice ``s`` uses bit ``s`` of each valid and ready and the
 Fabric port      The fabric must return the last beat of a line within 512
                  ``clk`` cycles of the request, and must not reuse a request
                  ID before all four beats of its last use have been taken.
-                 ``fab_rsp_ready`` is high at all times outside reset.
+                 ``fab_rsp_ready`` is high at all times outside reset and
+                 the 4-cycle BIST clear.
 APB              APB slave in ``apb_pclk`` at up to 100 MHz, asynchronous to
-                 ``clk``. An access takes several ``apb_pclk`` cycles
-                 because of the handshake to the register file.
+                 ``clk``. Because of the handshake to the register file,
+                 ``apb_pready`` rises at the third ``apb_pclk`` edge after
+                 the setup phase, and the access reaches the register file
+                 at the fourth or fifth ``clk`` edge after it.
 JTAG             IEEE 1149.1 port at up to 25 MHz. TMS must be high, or TCK
                  stopped, while ``jtag_trst_n`` or ``rst_n`` ends.
 Scan             ``scan_en`` and ``scan_mode`` are held low in use.
@@ -334,10 +337,13 @@ First 256 cycles out of reset      Counter table and prefetch filter are cleared
 rising                             discarded
 =================================  ======================================================
 
-``apb_pready`` stays low while ``apb_presetn`` is asserted or the core is in
-reset. An APB transfer that is in progress during a core reset completes
-after it. The TAP leaves reset without a TCK edge, so the first TCK cycle
-after a reset is a TAP cycle.
+``apb_pready`` falls at the first ``apb_pclk`` edge after ``apb_presetn`` or
+``rst_n`` is asserted, and stays low while either is asserted or the core is
+in reset. A transfer can still complete at that edge, and has then taken
+effect before the reset. Any other APB transfer in progress during a core
+reset completes after it, so that a write leaves its value and a read
+returns the register as it is after the reset. The TAP leaves reset without
+a TCK edge, so the first TCK cycle after a reset is a TAP cycle.
 
 Note that ``rst_n`` also clears the TAP. A chip that reaches the TAP during a
 core reset loses the TAP state and any BIST start that was being shifted in.

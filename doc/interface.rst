@@ -85,12 +85,15 @@ No port accepts a transfer while the logic behind it is in reset:
   before the reset may still appear in the first four cycles of the reset.
   The walker's fabric ports close at the third edge.
 * ``fab_rsp_ready`` and ``fab_req_valid`` are low while the core is in reset.
-* ``apb_pready`` is low while ``apb_presetn`` is asserted or the core is in
-  reset. A transfer that is in progress during a core reset completes after
-  the core has left reset, and is then carried out exactly once. A transfer
-  cut by ``apb_presetn`` is abandoned by the master, and has taken effect at
-  most once. The APB side leaves reset 2 ``apb_pclk`` edges after both resets
-  have ended.
+* ``apb_pready`` falls at the first ``apb_pclk`` edge after ``apb_presetn``
+  or ``rst_n`` is asserted, and stays low while either is asserted or the
+  core is in reset. A transfer whose ``apb_pready`` is already high completes
+  at that edge, and took effect before the reset. Any other transfer in
+  progress during a core reset completes after the core has left reset, so
+  that a write leaves its value and a read returns the register as it is
+  after the reset. Any other transfer cut by ``apb_presetn`` is abandoned by
+  the master, and has taken effect at most once. The APB side leaves reset 2
+  ``apb_pclk`` edges after both resets have ended.
 * The TAP leaves reset as soon as ``jtag_trst_n`` and ``rst_n`` have both
   ended, without a ``jtag_tck`` edge, so the first TCK cycle after a reset is
   a TAP cycle. TMS must be high, or TCK stopped, while a reset ends.
@@ -131,14 +134,18 @@ Fabric line in flight  ``rst_n``         Its beats are taken, also those offered
 Fabric request, beats  ``apb_presetn``,  Not affected. A waiting request is taken on the   ``reset_apb``, ``reset_jtag``,
                        ``jtag_trst_n``   first edge after the reset at which               ``first_access_after`` ("waiting fabric request
                                          ``fab_req_ready`` is high.                        not taken when fab_req_ready rose")
-APB transfer           ``rst_n``         ``apb_pready`` stays low until the core has left  ``reset_core`` ("APB write started during the core
-                                         reset. The transfer then completes and is         reset did not complete cleanly"),
-                                         carried out exactly once, so a write leaves its   ``apb_handshake_cut`` ("rst_n in step N of the APB
-                                         value and a read returns the register as it is    handshake"); ``reset_all``, ``apb_cut``. "Exactly
-                                         after the reset.                                  once" is not checked.
-APB transfer           ``apb_presetn``   Abandoned by the master. A write has taken        ``reset_apb``, ``apb_handshake_cut`` ("apb_presetn
-                                         effect at most once, and a read changes nothing.  in step N of the APB handshake"); ``reset_all``,
-                                                                                           ``apb_cut`` ("APB reset cut N")
+APB transfer           ``rst_n``         If ``apb_pready`` is already high, completes at   ``reset_core`` ("APB write started during the core
+                                         the first ``apb_pclk`` edge after the assertion,  reset did not complete cleanly"),
+                                         and took effect before the reset. Otherwise       ``apb_handshake_cut`` ("rst_n in step N of the APB
+                                         ``apb_pready`` stays low until the core has left  handshake"); ``reset_all``, ``apb_cut``. A
+                                         reset, and the transfer then completes, so a      completion at the edge after the assertion is
+                                         write leaves its value and a read returns the     not checked.
+                                         register as it is after the reset.
+APB transfer           ``apb_presetn``   If ``apb_pready`` is already high, completes at   ``reset_apb``, ``apb_handshake_cut`` ("apb_presetn
+                                         the first ``apb_pclk`` edge after the assertion,  in step N of the APB handshake"); ``reset_all``,
+                                         and took effect before the reset. Otherwise       ``apb_cut`` ("APB reset cut N")
+                                         abandoned by the master. A write has taken
+                                         effect at most once, and a read changes nothing.
 APB transfer           ``jtag_trst_n``   Not affected.                                     ``reset_all``, ``apb_cut`` ("TAP reset cut N")
 TAP scan               ``jtag_trst_n``,  The TAP is in Test-Logic-Reset with IDCODE        ``reset_jtag`` ("after a BIST_START scan cut by
                        ``rst_n``         selected, and the first TCK cycle after the       jtag_trst_n"), ``first_access_after`` ("TAP DR
@@ -198,7 +205,8 @@ Port                   Dir     Width  Meaning
 ``jtag_tms``           in      1      Test mode select
 ``jtag_tdi``           in      1      Test data in
 ``jtag_tdo``           out     1      Test data out, changes on the falling edge of TCK,
-                                      0 outside Shift-IR and Shift-DR
+                                      0 outside Shift-IR and Shift-DR. ``jtag_trst_n``
+                                      or ``rst_n`` drives it to 0 at once
 ``jtag_trst_n``        in      1      Test reset
 ``scan_in``            in      40     Scan chain inputs; bits 8p to 8p+7 feed partition p,
                                       bits 32 to 39 the top's chains
@@ -333,11 +341,12 @@ BIST start during traffic                            Ports close, pending misses
 The walker fetches one tag line (256 bits) with one request, transferred over
 valid and ready, with the line address and the walker's miss entry as ID. The
 fabric answers with exactly four beats of 64 bits for each request, word 0
-first, with ``fab_rsp_last`` on the fourth. Beats of different requests may
-interleave, and requests may be answered in any order. The walker holds
-``fab_rsp_ready`` high at all times outside reset, since each miss entry has
-room for its four beats. Response beats carry no address: the ID alone names
-the entry.
+first, with ``fab_rsp_last`` on the fourth. A request stays valid, with its
+address and ID unchanged, until it is taken or a core reset withdraws it.
+Beats of different requests may interleave, and requests may be answered in
+any order. The walker holds ``fab_rsp_ready`` high at all times outside reset
+and the 4-cycle BIST clear, since each miss entry has room for its four
+beats. Response beats carry no address: the ID alone names the entry.
 
 The fabric must return the last beat of a line within 512 ``clk`` cycles of
 the request's transfer. The BIST drain and the discard window after a core
@@ -348,12 +357,16 @@ its previous use have been accepted.
 ===========
 
 The register file sits in the ``clk`` domain and is reached over APB through
-the bridge. Every access takes several ``apb_pclk`` cycles because of the
-handshake. Addresses are byte addresses, and the low two bits are ignored. The
-registers are listed in the following table. An access at 0x034 or above
-reads 0, writes nothing and returns ``apb_pslverr`` high. A write to a
-read-only register is ignored without an error. Bits that a register does not
-hold read as 0. Any write value clears an event counter.
+the bridge. An access reaches the register file at the fourth ``clk`` edge
+after the ``apb_pclk`` edge that ends its setup phase, or at the fifth when
+the synchronizer misses the first. A write is stored at that edge (edge W),
+and a read takes the register as it stands just before it. ``apb_pready``
+rises at the third ``apb_pclk`` edge after the setup phase, and the transfer
+completes at the fourth. Addresses are byte addresses, and the low two bits
+are ignored. The registers are listed in the following table. An access at
+0x034 or above reads 0, writes nothing and returns ``apb_pslverr`` high. A
+write to a read-only register is ignored without an error. Bits that a
+register does not hold read as 0. Any write value clears an event counter.
 
 ========  ====================  ======  ===========  =================================================
 Address   Name                  Access  Reset        Fields
@@ -532,9 +545,11 @@ BIST start while a run goes on          Ignored.                                
 The block has 40 scan chains: chains 8p to 8p+7 lie in partition p and chains
 32 to 39 in the top. Each chain is shifted while ``scan_en`` is high, at up to
 100 MHz, with ``clk`` and ``apb_pclk`` driven from one tester clock.
-``scan_mode`` bypasses the reset synchronizers. Each chain's output is gated
-by ``scan_en``. The TAP is not on any chain, so BIST stays reachable during
-test. Chain lengths are given in the test section of the specification.
+``scan_mode`` bypasses the reset synchronizers, so that every ``clk`` register
+leaves reset at the second ``clk`` edge after ``rst_n`` rises, against the
+fourth in functional mode. Each chain's output is gated by ``scan_en``. The
+TAP is not on any chain, so BIST stays reachable during test. Chain lengths
+are given in the test section of the specification.
 
 10 Partition ports
 ==================
