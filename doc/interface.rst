@@ -245,12 +245,19 @@ may hold the line.
 ``l2_req_ready[s]`` is registered. It is low in reset, while BIST runs or
 drains (section 8), while the register ``CONTROL.hold`` is set, and while the
 partition lacks room for the lookups already accepted and not yet decided
-(``n``). Room means at least ``n + 2`` free miss entries, at least ``n + 1``
-free waiter slots, and one free place in the invalidate queue for each
-invalidate accepted and not yet decided, plus one. While ``l2_req_ready[s]``
-is high, each bound is one higher, for the request that may be taken in that
-cycle. It can also fall for a few cycles while a fill is installed. A slice
-may drop or change a request while ready is low.
+(``n``, those in the port register, the input buffer, L1 and L2). Room means
+at least ``n + 2`` free miss entries, at least ``n + 1`` free waiter slots,
+and one free place in the invalidate queue for each invalidate accepted and
+not yet decided, plus one. While ``l2_req_ready[s]`` is high, each bound is
+one higher, for the request that may be taken in that cycle. A slice
+therefore has at most 15 miss entries with waiting lookups and at most 32
+waiting lookups outstanding. When all 16 entries are in use, at least one
+holds a prefetch that no lookup waits on.
+``l2_req_ready[s]`` can also fall for a few cycles while a fill is installed.
+A slice may drop or change a request while ready is low.
+
+Request IDs may repeat, also while a lookup with the same ID is waiting. Each
+lookup still gets its own response.
 
 4.2 Responses
 -------------
@@ -272,11 +279,14 @@ with data no older than any invalidate that came before them on that slice.
 --------------
 
 A partition accepts one request per cycle while it hits. Each line installed
-in a partition costs one request cycle (its tag write) for a demand miss and
-two (probe and tag write) for a prefetch. With all four
-slices at full lookup rate on disjoint addresses and the walker filling at its
-full rate of one line every 4 cycles, the block answers at least 3,500 lookups
-per 1,000 cycles.
+in a partition takes request cycles from a stream of hits. A prefetch fill
+takes two (probe and tag write). A demand fill takes one for its tag write,
+which also carries one answer, and one more for each further lookup that
+waits on it, so a demand fill with ``n`` waiting lookups takes ``n``. With all
+four slices at full lookup rate on disjoint addresses, no more misses and
+prefetches offered than the walker fills at its full rate of one line every
+4 cycles, and at most two lookups waiting on each demand fill, the block
+answers at least 3,500 lookups per 1,000 cycles.
 
 4.4 Meeting rules
 -----------------

@@ -48,8 +48,8 @@ Unit                 Function
 ===================  ==========================================================================
 Request port         Registers the L2 request, splits lookups from invalidates, holds a short
                      input buffer and drives the registered ``l2_req_ready``
-Demand sampler       Takes every fourth accepted lookup and hashes its region number to an
-                     11-bit counter index
+Demand sampler       Takes the fourth, eighth and so on accepted lookup after a reset or a
+                     BIST clear, and hashes its region number to an 11-bit counter index
 Counter table        2,048 8-bit saturating counters in one 256x64 SRAM, updated by read,
                      increment and write, and halved by a background aging sweep
 Hot ranker           Sorted list of ``RANKER_ENTRIES`` (region, count) pairs in flops. Regions
@@ -83,9 +83,11 @@ L4     Word registered into the response register
 =====  ==========================================================================
 
 A lookup that misses looks up the miss table in L2. It waits on an open entry
-of its line, or opens a new entry and sends a demand miss. ``l2_req_ready``
-falls while the free entries, or the free waiter slots, are no more than the
-requests in L0 to L2, so a request that misses always finds room.
+of its line, or opens a new entry and sends a demand miss. ``l2_req_ready`` is
+high only while there are at least n + 2 free entries and n + 1 free waiter
+slots, each one more while it is high, where n counts the lookups in the port
+register, the input buffer, L1 and L2 (port specification, section 4.1). A
+request that misses therefore always finds room.
 
 2.3 Line install
 ----------------
@@ -352,11 +354,16 @@ APB and scan ports and 20 ns on JTAG.
 The stated throughput is one lookup per cycle per slice. The workload runs all
 four slices at full lookup rate on disjoint address streams while the walker
 fills at its full rate of one line per 4 cycles (250 lines per 1,000 cycles),
-so each line is installed in one partition. Each install costs at most two
-lookup cycles, so the workload must answer at least 4,000 - 2 x 250 = 3,500
-lookups per 1,000 cycles across the four slices. A demand install costs one
-cycle (its tag write), so the demand workload has 250 cycles per 1,000 to
-spare at that rate.
+so each line is installed in one partition. A prefetch install costs two
+lookup cycles, and a demand install one for each lookup waiting on it
+(section 2.3). With at most two lookups waiting on each demand fill, each
+install costs at most two lookup cycles, so the workload must answer at least
+4,000 - 2 x 250 = 3,500 lookups per 1,000 cycles across the four slices. This
+holds while the misses and prefetches offered are no more than the walker
+fills. Beyond that the miss tables fill, and fewer lookups may be answered. A
+demand install with one waiting lookup costs one cycle (its tag write, which
+carries the answer), so the demand workload has 250 cycles per 1,000 to spare
+at that rate.
 
 7.3 Power
 ---------
