@@ -401,7 +401,18 @@ Address   Name                  Access  Reset        Fields
 ========  ====================  ======  ===========  =================================================
 
 Event counters wrap at 2^32. A count and a clearing write in the same cycle
-give 0.
+give 0. An event is counted at the third ``clk`` edge after its pulse at the
+partition port (section 10), so a lookup accepted at edge ``n`` is counted at
+edge ``n+4``, and a hit at ``n+6``, one edge after its response. A read at
+edge W therefore includes the lookups accepted up to edge W-5.
+
+The walker takes an entry for each demand miss or prefetch that it does not
+merge, a cancelled prefetch included, at the edge at which it decides the
+message. The last beat of its line, or its cancel, goes out on the fill bus
+(section 10.3) at some edge F, and the entry is free from edge F+1.
+``WALKER_FREE`` shows it free from edge F+2, so a read at edge W counts it if
+F is W-3 or earlier. Once misses stop, ``WALKER_FREE`` reads 32 as soon as
+every line fetched and every cancel has gone out on the fill bus.
 
 The BIST fail bits are numbered by macro as given in the following table.
 
@@ -511,18 +522,23 @@ Step  Action
 3     March C- on all 38 macros in parallel, about 10 operations a word (2,560 cycles for
       256 words).
 4     Fail bits and done are stored. The functional state (valid bits, miss tables, rankers,
-      counters' pipelines, walker, filter) is reset by a 4-cycle synchronous clear.
+      counters' pipelines, walker, filter) is reset by a 4-cycle synchronous clear. The
+      registers and event counters keep their values.
 5     The ports reopen and prefetching resumes as ``CONTROL`` sets it.
 ====  ======================================================================================
 
 The SRAMs hold zeros after the run, which the filter and counter table read as
 empty. The drain is complete when every partition and the walker have been
-idle for 16 consecutive cycles. Done is set when the clear ends and the ports
-reopen. From a start until done is set again the fail bits read as 0. The
-results stay until the next start or ``rst_n``. ``rst_n`` aborts a run, and
-``jtag_trst_n`` does not.
+idle for 16 consecutive cycles. Done is set at the ``clk`` edge at which the
+clear ends (edge D), and ``l2_req_ready`` rises at edge D+5 unless
+``CONTROL.hold`` is set. From a start until done is set again the fail bits
+read as 0. The results stay until the next start or ``rst_n``. ``rst_n``
+aborts a run, and ``jtag_trst_n`` does not.
 
-A start is taken on the rising edge of TCK that leaves Update-DR. Register
+A start is taken on the rising edge of TCK that leaves Update-DR. While a run
+goes on, a start whose TCK edge comes before ``clk`` edge D-2 of that run is
+ignored, and one whose TCK edge comes after D-2 starts a new run. For a TCK
+edge within the setup and hold window of D-2 the outcome is free. Register
 accesses and BIST starts meet as given in the following table, and resets
 against a start or a run as given in section 2.1.
 
