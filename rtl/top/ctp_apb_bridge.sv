@@ -31,6 +31,7 @@ module ctp_apb_bridge (
   logic [9:0]  index_q;
   logic [31:0] wdata_q;
   logic        acknowledge_apb;
+  logic        launch;
 
   logic        request_clk;
   logic        seen_q;
@@ -51,6 +52,8 @@ module ctp_apb_bridge (
 
   // A transfer is launched from the setup phase, or from the access phase
   // when a reset has cleared the bridge after the setup phase was seen.
+  assign launch = !busy_q && !ready_q && apb_psel;
+
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
       request_q <= 1'b0;
@@ -58,20 +61,13 @@ module ctp_apb_bridge (
       ready_q   <= 1'b0;
       error_q   <= 1'b0;
       rdata_q   <= '0;
-      write_q   <= 1'b0;
-      index_q   <= '0;
-      wdata_q   <= '0;
     end else begin
       ready_q <= 1'b0;
       error_q <= 1'b0;
 
-      // launch
-      if (!busy_q && !ready_q && apb_psel) begin
+      if (launch) begin
         busy_q    <= 1'b1;
         request_q <= ~request_q;
-        write_q   <= apb_pwrite;
-        index_q   <= apb_paddr[11:2];
-        wdata_q   <= apb_pwdata;
       end
 
       // complete
@@ -81,6 +77,18 @@ module ctp_apb_bridge (
         error_q <= error_hold_q;
         rdata_q <= rdata_hold_q;
       end
+    end
+  end
+
+  // The command has no reset. apb_presetn would clear it on an apb_pclk edge
+  // while the clk half, which leaves its access only on a later clk edge, may
+  // still be taking it. A load while the bridge is in reset carries no
+  // request and is never used.
+  always_ff @(posedge apb_pclk) begin
+    if (launch) begin
+      write_q <= apb_pwrite;
+      index_q <= apb_paddr[11:2];
+      wdata_q <= apb_pwdata;
     end
   end
 
@@ -120,7 +128,11 @@ module ctp_apb_bridge (
     end
   end
 
-  assign reg_valid = access_q;
+  // A reset of the APB side clears request_q on its next apb_pclk edge, and
+  // clk_rst_n falls two or three clk edges after the reset. The toggle that
+  // the clear leaves can set access_q on the edge at which clk_rst_n falls,
+  // so no access is passed on while clk_rst_n is low.
+  assign reg_valid = access_q & clk_rst_n;
   assign reg_write = write_q;
   assign reg_index = index_q;
   assign reg_wdata = wdata_q;

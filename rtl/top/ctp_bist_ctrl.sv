@@ -38,6 +38,7 @@ module ctp_bist_ctrl (
   logic [4:0]  count_q;
   logic        start_sync;
   logic        seen_q;
+  logic        start_pulse_q;
   logic        start_event;
   logic [4:0]  idle_q;
   logic [4:0]  done_in_q;
@@ -56,7 +57,11 @@ module ctp_bist_ctrl (
   // Start handshake, clk half
   // ---------------------------------------------------------------------------
   // Cleared by rst_n or jtag_trst_n, together with the TCK half, so neither
-  // reset alone can turn a leftover toggle into a start.
+  // reset alone can turn a leftover toggle into a start. The TCK half clears
+  // at once and start_rst_n falls two or three edges later, by which time
+  // the toggle that the clear leaves may have passed u_start_sync. The start
+  // is therefore registered once more and taken only while start_rst_n is
+  // high.
   ctp_sync_2ff u_start_sync (
     .clk     (clk),
     .clear_n (start_rst_n),
@@ -66,13 +71,15 @@ module ctp_bist_ctrl (
 
   always_ff @(posedge clk) begin
     if (!start_rst_n) begin
-      seen_q <= 1'b0;
+      seen_q        <= 1'b0;
+      start_pulse_q <= 1'b0;
     end else begin
-      seen_q <= start_sync;
+      seen_q        <= start_sync;
+      start_pulse_q <= start_sync != seen_q;
     end
   end
 
-  assign start_event       = start_sync != seen_q;
+  assign start_event       = start_pulse_q & start_rst_n;
   assign start_acknowledge = seen_q;
 
   // ---------------------------------------------------------------------------

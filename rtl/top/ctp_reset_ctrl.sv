@@ -26,6 +26,10 @@ module ctp_reset_ctrl (
   logic apb_source_n;
   logic core_stage_q;
   logic core_rst_q;
+  logic presetn_stage_q;
+  logic presetn_rst_q;
+  logic trst_stage_q;
+  logic trst_rst_q;
   logic slice_rst_q;
   logic walker_rst_q;
 
@@ -78,9 +82,18 @@ module ctp_reset_ctrl (
     .rst_out_n (trst_sync_n)
   );
 
+  // Both resets pass two more clk stages, as the core reset does, so that
+  // every flop of a handshake's clk half takes its clear on the same edge.
+  always_ff @(posedge clk) begin
+    presetn_stage_q <= presetn_sync_n;
+    presetn_rst_q   <= presetn_stage_q;
+    trst_stage_q    <= trst_sync_n;
+    trst_rst_q      <= trst_stage_q;
+  end
+
   // Handshake halves in clk, cleared by either side's reset
-  assign bridge_rst_n = core_rst_q & presetn_sync_n;
-  assign start_rst_n  = core_rst_q & trst_sync_n;
+  assign bridge_rst_n = core_rst_q & presetn_rst_q;
+  assign start_rst_n  = core_rst_q & trst_rst_q;
 
   // ---------------------------------------------------------------------------
   // APB domain
