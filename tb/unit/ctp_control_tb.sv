@@ -285,6 +285,44 @@ module ctp_control_tb;
     apb_ok_q <= apb_presetn && rst_n && core_rst_n;
   end
 
+  // A clear that falls inside the setup window of a clk edge can be taken
+  // at that edge by one flop and missed by its neighbour, which takes its
+  // data input instead. While split_order is set, start_rst_n falling that
+  // late is taken by the last stage of u_start_sync alone (order 1) or by
+  // seen_q alone (order 2).
+  localparam realtime SETUP_WINDOW = 0.08;
+
+  int      split_order = 0;
+  int      split_edges = 0;
+  realtime start_clear_fell = -1.0;
+
+  always @(negedge start_rst_n) begin
+    start_clear_fell = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (split_order != 0 && start_clear_fell >= 0.0 && $realtime - start_clear_fell < SETUP_WINDOW) begin
+      split_edges++;
+      if (split_order == 1) begin
+        if (u_bist_ctrl.start_sync) begin
+          force u_bist_ctrl.seen_q = 1'b1;
+        end else begin
+          force u_bist_ctrl.seen_q = 1'b0;
+        end
+        @(negedge clk);
+        release u_bist_ctrl.seen_q;
+      end else begin
+        if (u_bist_ctrl.u_start_sync.stage1_q[0]) begin
+          force u_bist_ctrl.u_start_sync.stage2_q = 1'b1;
+        end else begin
+          force u_bist_ctrl.u_start_sync.stage2_q = 1'b0;
+        end
+        @(negedge clk);
+        release u_bist_ctrl.u_start_sync.stage2_q;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Prefetch enable model
   // ---------------------------------------------------------------------------
@@ -524,6 +562,9 @@ module ctp_control_tb;
   int          enabled_before [4];
   logic [7:0]  control_before;
   logic [7:0]  control_after;
+  realtime     pclk_edge;
+  realtime     split_leads [4] = '{0.02, 0.05, 0.3, 0.9};
+  realtime     trst_skews [3] = '{0.35, 0.7, 1.1};
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -962,6 +1003,124 @@ module ctp_control_tb;
         check(start_count == starts_before + 1, $sformatf("reset %0d offset %0d: next start lost", which, offset));
         wait_bist_done();
       end
+    end
+
+    // ---- Clear split across the clk half of the start handshake ----
+    // jtag_trst_n falls shortly before a clk edge while the TCK half holds a
+    // toggle of 1. In neither order may the clear start a run.
+    for (int order = 1; order <= 2; order++) begin
+      foreach (split_leads[lead]) begin
+        if (!u_tap.request_q) begin
+          tap_reset();
+          tap_start();
+          wait_bist_done();
+        end
+        check(u_tap.request_q && start_acknowledge, "TCK half left at 1");
+        starts_before = start_count;
+        split_edges = 0;
+        split_order = order;
+        @(posedge clk);
+        #(2 * CLK_HALF - split_leads[lead]);
+        pulse_trst(RESET_MIN);
+        wait_clk(300);
+        split_order = 0;
+        $display("jtag_trst_n %0.2f ns before a clk edge, order %0d: clear split at %0d edges, %0d starts",
+                 split_leads[lead], order, split_edges, start_count - starts_before);
+        check(start_count == starts_before,
+              $sformatf("jtag_trst_n %0.2f ns before a clk edge, clear split in order %0d: %0d starts",
+                        split_leads[lead], order, start_count - starts_before));
+        if (bist_running) begin
+          wait_bist_done();
+        end
+        starts_before = start_count;
+        tap_reset();
+        tap_start();
+        wait_clk(20);
+        check(start_count == starts_before + 1,
+              $sformatf("split clear %0.2f ns, order %0d: next start lost", split_leads[lead], order));
+        wait_bist_done();
+      end
+    end
+
+    // ---- jtag_trst_n reaching its synchronizer up to a cycle late ----
+    // The reset may reach the synchronizer up to one core cycle after the
+    // TAP. The TAP clears just before a clk edge and the synchronizer after
+    // it, so the toggle that the TAP's clear leaves runs one edge ahead of
+    // the clear of the clk half.
+    foreach (trst_skews[skew]) begin
+      if (!u_tap.request_q) begin
+        tap_reset();
+        tap_start();
+        wait_bist_done();
+      end
+      check(u_tap.request_q && start_acknowledge, "TCK half left at 1");
+      starts_before = start_count;
+      @(posedge clk);
+      #(2 * CLK_HALF - 0.3);
+      force u_reset_ctrl.u_trst_sync.stage1_q = 1'b1;
+      force u_reset_ctrl.u_trst_sync.stage2_q = 1'b1;
+      jtag_trst_n = 1'b0;
+      #(trst_skews[skew]);
+      force u_reset_ctrl.u_trst_sync.stage1_q = 1'b0;
+      force u_reset_ctrl.u_trst_sync.stage2_q = 1'b0;
+      #(RESET_MIN);
+      release u_reset_ctrl.u_trst_sync.stage1_q;
+      release u_reset_ctrl.u_trst_sync.stage2_q;
+      jtag_trst_n = 1'b1;
+      wait_clk(300);
+      check(start_count == starts_before,
+            $sformatf("jtag_trst_n %0.2f ns late at its synchronizer: %0d starts", trst_skews[skew],
+                      start_count - starts_before));
+      if (bist_running) begin
+        wait_bist_done();
+      end
+      starts_before = start_count;
+      tap_reset();
+      tap_start();
+      wait_clk(20);
+      check(start_count == starts_before + 1,
+            $sformatf("jtag_trst_n %0.2f ns late at its synchronizer: next start lost", trst_skews[skew]));
+      wait_bist_done();
+    end
+
+    // ---- apb_presetn reaching its synchronizer up to a cycle late ----
+    // As above for the bridge. The APB side clears its request toggle of 1
+    // on the apb_pclk edge inside the clk cycle before E1, and the reset
+    // reaches the synchronizer just after E1.
+    for (int trial = 0; trial < 2; trial++) begin
+      settle();
+      apb_write(12'h008, 32'h0000_0055);
+      if (!u_apb_bridge.request_q) begin
+        apb_write(12'h008, 32'h0000_0055);
+      end
+      wait_clk(10);
+      accesses_before = access_count;
+      @(posedge apb_pclk);
+      pclk_edge = $realtime + 2 * PCLK_HALF;
+      forever begin
+        @(posedge clk);
+        if (pclk_edge - $realtime > 0.1 && pclk_edge - $realtime < 2 * CLK_HALF) begin
+          break;
+        end
+      end
+      #0.05;
+      force u_reset_ctrl.u_presetn_sync.stage1_q = 1'b1;
+      force u_reset_ctrl.u_presetn_sync.stage2_q = 1'b1;
+      apb_presetn = 1'b0;
+      @(posedge clk);
+      #(0.01 + 0.02 * trial);
+      force u_reset_ctrl.u_presetn_sync.stage1_q = 1'b0;
+      force u_reset_ctrl.u_presetn_sync.stage2_q = 1'b0;
+      #(RESET_MIN);
+      release u_reset_ctrl.u_presetn_sync.stage1_q;
+      release u_reset_ctrl.u_presetn_sync.stage2_q;
+      apb_presetn = 1'b1;
+      settle();
+      wait_clk(200);
+      check(access_count == accesses_before,
+            $sformatf("apb_presetn late at its synchronizer, trial %0d: %0d accesses invented", trial,
+                      access_count - accesses_before));
+      apb_read_check(12'h008, 32'h0000_0055, 1'b0);
     end
 
     // ---- Start while running ----
