@@ -131,19 +131,35 @@ to     = ["u_slice*.scan_in"]
 modes  = ["func", "capture", "bist"]
 reason = "outside shift scan_en holds every partition's scan flops on their functional input, so scan_in reaches no register; in shift scan_in is timed against clk"
 
-# Synchronizers that take a reset from the other side clear through their
-# first stage, so the synchronized resets of both domains may gate them.
+# A synchronizer in the clk half of a handshake clears on a clk edge with
+# the rest of that half. Its clear comes from the core reset pipeline and
+# from the other side's reset after two more clk stages, so only those
+# registers gate it.
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_apb_bridge.request_q*", "u_apb_bridge.acknowledge_q*"]
-gated_by = ["u_reset_ctrl.core_rst_q*", "u_reset_ctrl.u_presetn_sync.stage2_q*", "u_reset_ctrl.u_apb_sync.stage2_q*"]
-reason   = "APB request and acknowledge toggles, each into a two-flop synchronizer"
+from     = ["u_apb_bridge.request_q*"]
+gated_by = ["u_reset_ctrl.core_rst_q*", "u_reset_ctrl.presetn_rst_q*"]
+reason   = "APB request toggle into a two-flop synchronizer in clk, cleared by the synchronous reset of the bridge's clk half"
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_tap.request_q*", "u_bist_ctrl.seen_q*", "u_bist_ctrl.done_q*"]
-gated_by = ["u_reset_ctrl.core_rst_q*", "u_reset_ctrl.u_trst_sync.stage2_q*"]
-reason   = "BIST start request and acknowledge toggles and the done level, each into a two-flop synchronizer"
+from     = ["u_tap.request_q*"]
+gated_by = ["u_reset_ctrl.core_rst_q*", "u_reset_ctrl.trst_rst_q*"]
+reason   = "BIST start toggle into a two-flop synchronizer in clk, cleared by the synchronous reset of the start handshake's clk half"
+
+# The APB side's synchronizer clears with the APB side from its own reset
+# synchronizer. The TCK side's synchronizers have an asynchronous clear from
+# jtag_trst_n and rst_n, as every TCK flop has.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_bridge.acknowledge_q*"]
+gated_by = ["u_reset_ctrl.u_apb_sync.stage2_q*"]
+reason   = "APB acknowledge toggle into a two-flop synchronizer in apb_pclk, cleared by the APB side's reset"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_bist_ctrl.seen_q*", "u_bist_ctrl.done_q*"]
+reason   = "BIST start acknowledge toggle and the done level, each into a two-flop synchronizer in jtag_tck"
 
 [[crossing]]
 scheme = "qualified"
