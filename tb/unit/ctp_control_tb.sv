@@ -1085,8 +1085,8 @@ module ctp_control_tb;
 
     // ---- apb_presetn reaching its synchronizer up to a cycle late ----
     // As above for the bridge. The APB side clears its request toggle of 1
-    // on the apb_pclk edge inside the clk cycle before E1, and the reset
-    // reaches the synchronizer just after E1.
+    // on an apb_pclk edge inside a clk cycle, and the reset reaches its
+    // synchronizer just after the clk edge that ends that cycle.
     for (int trial = 0; trial < 2; trial++) begin
       settle();
       apb_write(12'h008, 32'h0000_0055);
