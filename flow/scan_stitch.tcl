@@ -39,12 +39,22 @@ proc output_net {inst pin} {
   return $net
 }
 
-# The clock port behind a flop, through buffers, inverters and clock gates.
-# Gated branches of one clock are balanced by the tree and share a root.
-proc clock_root {net} {
+# Clock branch of a flop as the tree will be built. A branch is named by the
+# clock port behind the flop and the clock gate nearest to it, and a free
+# register of the core clock at the top by the quarter of the strip whose tap
+# will drive it.
+proc clock_branch {net x} {
+  set gate ""
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
+      set port [[lindex [$net getBTerms] 0] getName]
+      if {$gate ne ""} {
+        return [list $port gate $gate]
+      }
+      if {$port eq "clk" && [llength $::borders]} {
+        return [list $port quarter [quarter_of $x]]
+      }
+      return [list $port]
     }
     set driver ""
     foreach term [$net getITerms] {
@@ -54,6 +64,9 @@ proc clock_root {net} {
     }
     if {$driver eq ""} {
       break
+    }
+    if {$gate eq "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
     }
     set input "NULL"
     foreach pin {CLK A} {
@@ -68,7 +81,40 @@ proc clock_root {net} {
     }
     set net [$input getNet]
   }
-  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+  return [list [expr {$net eq "NULL" ? "" : [$net getName]}]]
+}
+
+# Quarter borders lie halfway between neighbouring partition clock pins, as
+# the top's clock tree draws them.
+set borders {}
+if {[info exists partitions]} {
+  set pin_x {}
+  foreach name $partitions {
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+    lappend pin_x $x
+  }
+  for {set index 1} {$index < [llength $pin_x]} {incr index} {
+    lappend borders [expr {([lindex $pin_x [expr {$index - 1}]] + [lindex $pin_x $index]) / 2}]
+  }
+}
+
+proc quarter_of {x} {
+  set quarter 0
+  foreach border $::borders {
+    if {$x >= $border} {
+      incr quarter
+    }
+  }
+  return $quarter
+}
+
+# Detailed placement may still move a register across a quarter border, so
+# the quarter chosen here is kept on the cell, and the top's tree hangs the
+# register on that quarter's tap.
+proc keep_quarter {inst branch} {
+  if {[lindex $branch 1] eq "quarter"} {
+    odb::dbIntProperty_create $inst clock_quarter [lindex $branch 2]
+  }
 }
 
 proc add_cell {master_name name near} {
@@ -87,8 +133,12 @@ foreach inst [$block getInsts] {
   # scan_en may already have a buffer tree, so flops are found by master.
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lassign [centre $inst] x y
-    set clock_net [[$inst findITerm CLK] getNet]
-    lappend flops [list $inst $x $y $clock_net [clock_root $clock_net]]
+    set clock_term [$inst findITerm CLK]
+    set clock_net  [$clock_term getNet]
+    lassign [$clock_term getAvgXY] found pin_x pin_y
+    set branch [clock_branch $clock_net $pin_x]
+    keep_quarter $inst $branch
+    lappend flops [list $inst $x $y $clock_net $branch]
   }
 }
 set count [llength $flops]
@@ -108,9 +158,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set half [expr {[llength $band] / 2}]
   set up   [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $band $half end]]
-  # Flops of one clock stay together, so a chain changes clock at most once
-  # in each band.
-  lappend chains [lsort -index 4 [concat $up $down]]
+
+  # The flops of one branch stay together, in the order of the path and
+  # with the branches in the order the path meets them, so that a chain
+  # crosses each branch of its band once.
+  set groups [dict create]
+  foreach member [concat $up $down] {
+    dict lappend groups [lindex $member 4] $member
+  }
+  set members {}
+  dict for {branch group} $groups {
+    lappend members {*}$group
+  }
+  lappend chains $members
   set start $end
 }
 
@@ -126,23 +186,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port     [expr {$chain + $scan_port_offset}]
   set previous [port_net "scan_in\[$port\]"]
   set clock    ""
-  set root     ""
+  set branch   ""
   set last     ""
+  set chain_lockups 0
   foreach member $members {
-    lassign $member inst x y flop_clock flop_root
-    # A latch joins two clocks, so the chain holds through their skew.
-    if {$last ne "" && $flop_root ne $root} {
+    lassign $member inst x y flop_clock flop_branch
+    # A negative-level latch on the launching flop's branch holds the data
+    # through the skew between the two branches.
+    if {$last ne "" && $flop_branch ne $branch} {
       set latch [add_cell $lockup_cell "scan_lockup_${chain}_$lockups" $last]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $clock
+      keep_quarter $latch $branch
       set previous [output_net $latch Q]
       incr lockups
+      incr chain_lockups
     }
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst QN]
-    set clock $flop_clock
-    set root  $flop_root
-    set last  $inst
+    set clock  $flop_clock
+    set branch $flop_branch
+    set last   $inst
   }
 
   # Every chain ends in a negative-level latch and an AND with scan_en, so its
@@ -150,6 +214,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set latch [add_cell $lockup_cell "scan_lockup_${chain}_end" $last]
   [$latch findITerm D] connect $previous
   [$latch findITerm CLK] connect $clock
+  keep_quarter $latch $branch
   set gate [add_cell $gate_cell "scan_gate_$chain" $last]
   [$gate findITerm A] connect [output_net $latch Q]
   [$gate findITerm B] connect $enable
@@ -173,8 +238,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   [$gate findITerm Y] connect $out_net
 
-  puts $report [format "chain %d length %d first %s last %s" $port [llength $members] \
-                  [[lindex $members 0 0] getName] [$last getName]]
+  puts $report [format "chain %d length %d lockups %d first %s last %s" $port [llength $members] \
+                  $chain_lockups [[lindex $members 0 0] getName] [$last getName]]
 }
 puts $report "lockups_between_branches $lockups"
 close $report

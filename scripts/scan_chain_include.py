@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+length\s+(\d+)\s+first\s+\S+\s+last\s+\S+$")
+CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+length\s+(\d+)\s+(?:lockups\s+\d+\s+)?first\s+\S+\s+last\s+\S+$")
 LOCKUP_LINE = re.compile(r"^lockups_between_branches\s+\d+$")
 
 

@@ -94,9 +94,15 @@ foreach quarter {0 1 2 3} {
   set quarter_pins($quarter) {}
   set quarter_sum($quarter)  0.0
 }
+# A scan flop or lockup latch keeps the quarter that the scan stitch chose,
+# since its chain has a lockup latch only where that quarter changes.
 foreach term $register_pins {
   lassign [$term getAvgXY] found x y
   set quarter [quarter_of [microns $x]]
+  set kept [odb::dbIntProperty_find [$term getInst] clock_quarter]
+  if {$kept ne "NULL"} {
+    set quarter [$kept getValue]
+  }
   lappend quarter_pins($quarter) $term
   set quarter_sum($quarter) [expr {$quarter_sum($quarter) + [microns $x]}]
 }
