@@ -154,15 +154,19 @@ check-top-floorplan:
 	@python3 scripts/check_top_floorplan.py --def $(FLAT_TOP_DEF) $(TOP_FLOORPLAN_ARGS)
 
 # Each bad top is made from the placed one by a committed script, and the
-# check must name its fault.
-TOP_FLOORPLAN_BAD := wrong_side wide_channel
+# check must name its fault. The scan cases take out a lockup latch between
+# two gated branches, move a free flop into another quarter of the strip
+# than its chain neighbours, and clock a latch from the branch after it.
+TOP_FLOORPLAN_BAD := top_floorplan_bad:wrong_side top_floorplan_bad:wide_channel \
+                     scan_lockup_bad:gate_no_latch scan_lockup_bad:quarter_moved scan_lockup_bad:gate_latch_late
 check-top-floorplan-bad: $(TOP)/7_detail.def
 	@mkdir -p $(CHECKS_DIR)/top_floorplan_bad
 	@found=""; \
-	for case in $(TOP_FLOORPLAN_BAD); do \
+	for entry in $(TOP_FLOORPLAN_BAD); do \
+	  maker=tests/cases/$${entry%%:*}/make_bad.py; case=$${entry#*:}; \
 	  bad=$(CHECKS_DIR)/top_floorplan_bad/$$case; \
-	  expect="$$(python3 tests/cases/top_floorplan_bad/make_bad.py $$case --expect)"; \
-	  python3 tests/cases/top_floorplan_bad/make_bad.py $$case $(TOP)/7_detail.def $$bad.def || exit 1; \
+	  expect="$$(python3 $$maker $$case --expect)"; \
+	  python3 $$maker $$case $(TOP)/7_detail.def $$bad.def || exit 1; \
 	  ! python3 scripts/check_top_floorplan.py --def $$bad.def $(TOP_FLOORPLAN_ARGS) > $$bad.log || \
 	    { echo "$$case was not rejected"; exit 1; }; \
 	  grep -q "$$expect" $$bad.log || { echo "$$case was rejected for another reason"; grep FAIL $$bad.log; exit 1; }; \
