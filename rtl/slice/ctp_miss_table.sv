@@ -223,7 +223,7 @@ module ctp_miss_table (
     end
   end
 
-  assign pf_conflict = (l2_lookup | l2_invalidate) & (l2_line == pf_held_line);
+  assign pf_conflict = (lookup_miss | l2_invalidate) & (l2_line == pf_held_line);
   assign pf_send     = pf_held & ~pf_drop & ~pf_conflict & entry_room & (credit[1] != 3'd0) & (queue_count == 4'd0) & ~send_demand;
   assign pf_consume  = pf_held & ~pf_conflict & (pf_drop | pf_send);
   assign pf_ready    = ~pf_held;
