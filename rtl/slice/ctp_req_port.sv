@@ -48,7 +48,7 @@ module ctp_req_port (
   output logic        busy
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
 
   // --------------------------------------------------------------------------
   // Port register
@@ -88,8 +88,10 @@ module ctp_req_port (
   // Input buffer
   // --------------------------------------------------------------------------
 
-  // Holds requests displaced by fill slots. Entry 0 is the oldest.
-  logic [2:0]  buffer_count;
+  // Holds requests displaced by fill slots. Entry 0 is the oldest. Two
+  // entries suffice, because ready admits a request only while the buffer
+  // and the port together hold at most one.
+  logic [1:0]  buffer_count;
   logic        buffer_invalidate [DEPTH];
   logic [33:0] buffer_line [DEPTH];
   logic [1:0]  buffer_word [DEPTH];
@@ -102,8 +104,8 @@ module ctp_req_port (
   logic        from_buffer;
   logic        push;
   logic        pop;
-  logic [2:0]  buffer_next;
-  logic [2:0]  push_index;
+  logic [1:0]  buffer_next;
+  logic [1:0]  push_index;
 
   // An answer held back by a hit in L3 gets a free L3 slot by holding the
   // next lookup back for a cycle, because otherwise back-to-back hits could
@@ -117,7 +119,7 @@ module ctp_req_port (
   logic bubble_two;
   logic bubble_three;
 
-  assign buffer_empty = buffer_count == 3'd0;
+  assign buffer_empty = buffer_count == 2'd0;
   assign next_lookup  = buffer_empty ? port_lookup : ~buffer_invalidate[0];
   assign hole_l1      = ~l1_lookup;
   assign hole_l2      = ~l2_lookup | ~l2_hit;
@@ -129,12 +131,12 @@ module ctp_req_port (
   assign from_buffer  = ~take_slot & ~buffer_empty;
   assign push         = port_valid & (take_slot | ~buffer_empty);
   assign pop          = from_buffer;
-  assign buffer_next  = buffer_count + {2'b00, push} - {2'b00, pop};
-  assign push_index   = pop ? buffer_count - 3'd1 : buffer_count;
+  assign buffer_next  = buffer_count + {1'b0, push} - {1'b0, pop};
+  assign push_index   = pop ? buffer_count - 2'd1 : buffer_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_count <= 3'd0;
+      buffer_count <= 2'd0;
     end else begin
       buffer_count <= buffer_next;
     end
@@ -142,7 +144,7 @@ module ctp_req_port (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && push_index == 3'(i)) begin
+      if (push && push_index == 2'(i)) begin
         buffer_invalidate[i] <= port_invalidate;
         buffer_line[i]       <= port_line;
         buffer_word[i]       <= port_word;
@@ -196,6 +198,11 @@ module ctp_req_port (
   // leaves room for a request accepted at the coming edge, and the entry
   // bound also for a prefetch that takes an entry in the same cycle.
   // Invalidates need room in their queue only.
+  //
+  // Ready falls unless the buffer will be empty when the next request that
+  // ready admits reaches the port, so each slot that displaces a request
+  // costs one refused cycle and the buffer drains behind it. A buffer left
+  // standing would delay every later hit of a back-to-back stream.
   logic [3:0] buffer_lookups;
   logic [3:0] buffer_invalidates;
   logic [3:0] undecided;
@@ -212,7 +219,7 @@ module ctp_req_port (
     buffer_lookups     = 4'd0;
     buffer_invalidates = 4'd0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (3'(i) < buffer_count) begin
+      if (2'(i) < buffer_count) begin
         if (buffer_invalidate[i]) begin
           buffer_invalidates = buffer_invalidates + 4'd1;
         end else begin
@@ -228,7 +235,7 @@ module ctp_req_port (
   assign need_waiters          = {2'd0, undecided} + {5'd0, ready_q} + 6'd1;
   assign need_invalidates      = {1'b0, undecided_invalidates} + {4'd0, ready_q} + 5'd1;
 
-  assign buffer_room     = ({1'b0, buffer_next} + {3'd0, ready_q} + 4'd1) <= 4'(DEPTH);
+  assign buffer_room     = ({1'b0, buffer_next} + {2'd0, ready_q}) <= 3'd1;
   assign entry_room      = {1'b0, free_entries} >= need;
   assign waiter_room     = free_waiters >= need_waiters;
   assign invalidate_room = {1'b0, free_invalidates} >= need_invalidates;
