@@ -197,7 +197,8 @@ module ctp_req_port (
   // Requests accepted and not yet decided, counted from registers. Each bound
   // leaves room for a request accepted at the coming edge, and the entry
   // bound also for a prefetch that takes an entry in the same cycle.
-  // Invalidates need room in their queue only.
+  // Invalidates need room in their queue only. A lookup in L2 is already
+  // decided when it hits, and takes no entry or waiter slot.
   //
   // Ready falls unless the buffer will be empty when the next request that
   // ready admits reaches the port, so each slot that displaces a request
@@ -229,7 +230,7 @@ module ctp_req_port (
     end
   end
 
-  assign undecided             = buffer_lookups + {3'd0, port_lookup} + {3'd0, l1_lookup} + {3'd0, l2_lookup};
+  assign undecided             = buffer_lookups + {3'd0, port_lookup} + {3'd0, l1_lookup} + {3'd0, l2_lookup & ~l2_hit};
   assign undecided_invalidates = buffer_invalidates + {3'd0, port_valid & port_invalidate} + {3'd0, l1_invalidate} + {3'd0, l2_invalidate};
   assign need                  = {2'd0, undecided} + {5'd0, ready_q} + 6'd2;
   assign need_waiters          = {2'd0, undecided} + {5'd0, ready_q} + 6'd1;
