@@ -372,11 +372,14 @@ module ctp_slice_tb;
   int           hits = 0;
   int           installs = 0;
   bit           strict_latency = 1'b0;
+  bit           settled_latency = 1'b0;
+  int           last_install = -1;
 
   always @(posedge clk) begin
     if (live && dut.u_tag_cache.install) begin
       installed[dut.u_tag_cache.l2_line] = dut.u_tag_cache.install_data;
       installs++;
+      last_install = cycle;
     end
     if (live && dut.u_tag_cache.l2_lookup && dut.u_tag_cache.l2_hit) begin
       logic [7:0] id;
@@ -417,7 +420,8 @@ module ctp_slice_tb;
             $error("id %0d: hit returned %h, last installed word is %h", id, l2_rsp_data, hit_expect[id]);
             errors++;
           end
-          if (cycle - id_accepted[id] < 5 || (strict_latency && cycle - id_accepted[id] != 5)) begin
+          if (cycle - id_accepted[id] < 5 || (strict_latency && cycle - id_accepted[id] != 5)
+              || (settled_latency && id_accepted[id] > last_install && cycle - id_accepted[id] != 5)) begin
             $error("id %0d: hit answered %0d cycles after acceptance", id, cycle - id_accepted[id]);
             errors++;
           end
@@ -514,6 +518,18 @@ module ctp_slice_tb;
 
   int lookups_start;
   int window;
+
+  // Request cycles refused while the port is offered a request
+  bit count_refused = 1'b0;
+  int refused = 0;
+  int prefetch_start;
+  int refused_start;
+
+  always @(posedge clk) begin
+    if (count_refused && l2_req_valid && !l2_req_ready) begin
+      refused++;
+    end
+  end
 
   initial begin
     wait_cycles(8);
@@ -791,6 +807,79 @@ module ctp_slice_tb;
     fetch_jitter   = 0;
     fetch_latency  = 20;
 
+    // a prefetch of a line that a stream of hits looks up
+    $display("test: prefetch during hits of its line");
+    lookup(line_of(3, 100), 2'd0);
+    drain(500);
+    prefetch_start = misses[1];
+    for (int i = 0; i < 300; i++) begin
+      lookup(line_of(3, 100), 2'(i));
+    end
+    wait_cycles(40);
+    prefetch(line_of(3, 100));
+    wait_cycles(40);
+    if (request_queue.size() == 0) begin
+      $error("hit stream ended before the prefetch was checked");
+      errors++;
+    end
+    expect_count("prefetches sent during hits of their line", misses[1] - prefetch_start, 1);
+    drain(1000);
+
+    // A demand fill and then a prefetch fill installed during a stream of
+    // hits. Every hit accepted after the install is answered in 5 cycles,
+    // and the port refuses one request cycle for each install slot.
+    $display("test: hits after an install");
+    for (int i = 0; i < 4; i++) begin
+      lookup(line_of(5, 300 + i), 2'd0);
+    end
+    drain(500);
+    for (int k = 0; k < 2; k++) begin
+      install_start   = installs;
+      refused_start   = refused;
+      count_refused   = 1'b1;
+      settled_latency = 1'b1;
+      for (int i = 0; i < 600; i++) begin
+        lookup(line_of(5, 300 + i % 4), 2'(i));
+        if (i == 100 && k == 0) begin
+          lookup(line_of(61, 77), 2'd1);
+        end
+      end
+      if (k == 1) begin
+        wait_cycles(100);
+        prefetch(line_of(62, 78));
+      end
+      drain(2000);
+      count_refused   = 1'b0;
+      settled_latency = 1'b0;
+      expect_count("installs during the hit stream", installs - install_start, 1);
+      expect_count("request cycles refused for the install", refused - refused_start, k + 1);
+    end
+
+    // Misses held at the walker leave exactly as many free entries as a
+    // stream of hits needs when its lookup in L2 is not counted.
+    $display("test: hits with the miss table near full");
+    walker_stall = 1'b1;
+    for (int i = 0; i < 11; i++) begin
+      lookup(line_of(40 + i, 5000 + i), 2'd0);
+    end
+    while (request_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(10);
+    expect_count("free miss entries", dut.u_miss_table.free_entries, 5);
+    refused_start = refused;
+    count_refused = 1'b1;
+    for (int i = 0; i < 200; i++) begin
+      lookup(line_of(5, 300 + i % 4), 2'(i));
+    end
+    while (request_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    count_refused = 1'b0;
+    expect_count("request cycles refused to hits with five free entries", refused - refused_start, 0);
+    walker_stall = 1'b0;
+    drain(3000);
+
     // BIST on the nine macros, then a reset and lookups that must all miss
     $display("test: bist");
     cfg_hold = 1'b1;
@@ -859,6 +948,10 @@ module ctp_slice_tb;
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
+    if (live && dut.u_req_port.push && !dut.u_req_port.pop && dut.u_req_port.buffer_count == dut.u_req_port.DEPTH) begin
+      $error("request pushed into a full input buffer");
+      errors++;
+    end
     if (live && dut.u_miss_table.free_entries > 5'd16) begin
       $error("entry count out of range");
       errors++;
