@@ -4095,6 +4095,322 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // Hit streams against prefetches and installs
+  // ==========================================================================
+
+  // One slice keeps two lookups queued, so that its port is offered a
+  // request on every edge. A slipped line is sent once, in the stream's
+  // place.
+  bit          hit_stream_on;
+  int          hit_stream_slice;
+  logic [33:0] hit_stream_lines [$];
+  int          hit_stream_next;
+  logic [33:0] hit_stream_slip [$];
+  logic [7:0]  slip_id;
+  bit          slip_waiting;
+
+  initial hit_stream_on = 0;
+
+  always @(posedge clk)
+    if (hit_stream_on)
+      while (slice_queue[hit_stream_slice].size() < 2) begin
+        if (hit_stream_slip.size() != 0) begin
+          slip_id = push_lookup(hit_stream_slice, hit_stream_slip.pop_front(), 2'd1);
+          slip_waiting = 1;
+        end else begin
+          void'(push_lookup(hit_stream_slice, hit_stream_lines[hit_stream_next], 2'(hit_stream_next)));
+          hit_stream_next = (hit_stream_next + 1) % hit_stream_lines.size();
+        end
+      end
+
+  // Latency of each answer and the edges on which the port refused the
+  // request offered, as seen at the stream slice's ports
+  bit      watch_on;
+  longint  watch_accept [256];
+  longint  watch_accepts [$];
+  int      watch_latencies [$];
+  longint  watch_refused [$];
+  longint  slip_answer;
+
+  initial watch_on = 0;
+
+  always @(posedge clk)
+    if (watch_on) begin
+      int s;
+      logic [7:0] id;
+      s = hit_stream_slice;
+      if (l2_rsp_valid[s] === 1'b1) begin
+        id = l2_rsp_id[8*s +: 8];
+        if (slip_waiting && id == slip_id) begin
+          slip_answer = cycle;
+          slip_waiting = 0;
+        end else begin
+          watch_accepts.push_back(watch_accept[id]);
+          watch_latencies.push_back(int'(cycle - watch_accept[id]));
+        end
+      end
+      if (l2_req_valid[s] === 1'b1 && l2_req_ready[s] === 1'b1)
+        watch_accept[l2_req_data[64*s+48 +: 8]] = cycle;
+      if (l2_req_valid[s] === 1'b1 && l2_req_ready[s] !== 1'b1)
+        watch_refused.push_back(cycle);
+    end
+
+  task automatic watch_start();
+    watch_accepts.delete();
+    watch_latencies.delete();
+    watch_refused.delete();
+    slip_waiting = 0;
+    slip_answer = -1;
+    watch_on = 1;
+  endtask
+
+  // The stream runs from edge start to edge stop, and the fills come after
+  // edge quiet. Hits accepted from edge settled on, when no fill is being
+  // installed, must each be answered in exactly 5 cycles. The port must
+  // refuse one request cycle for each slot of the installs and none while
+  // the slice only hits.
+  task automatic check_stream(string what, longint start, longint quiet, longint settled, longint stop, int slots);
+    int     hits;
+    int     late;
+    int     worst;
+    int     settled_hits;
+    int     settled_late;
+    int     first_late;
+    int     refused;
+    int     refused_early;
+
+    hits = 0;
+    late = 0;
+    worst = 0;
+    settled_hits = 0;
+    settled_late = 0;
+    first_late = -1;
+    foreach (watch_latencies[k]) begin
+      if (watch_accepts[k] < start || watch_accepts[k] >= stop)
+        continue;
+      hits++;
+      if (watch_latencies[k] != 5)
+        late++;
+      if (watch_latencies[k] > worst)
+        worst = watch_latencies[k];
+      if (watch_accepts[k] >= settled) begin
+        settled_hits++;
+        if (watch_latencies[k] != 5) begin
+          settled_late++;
+          if (first_late < 0)
+            first_late = k;
+        end
+      end
+    end
+    refused = 0;
+    refused_early = 0;
+    foreach (watch_refused[k]) begin
+      if (watch_refused[k] >= start && watch_refused[k] < stop)
+        refused++;
+      if (watch_refused[k] >= start && watch_refused[k] < quiet)
+        refused_early++;
+    end
+
+    $display("%s: %0d hits in %0d cycles, %0d not answered in 5 (at most %0d), %0d of the %0d accepted from cycle %0d, %0d refused request cycles for %0d install slots",
+             what, hits, stop - start, late, worst, settled_late, settled_hits, settled, refused, slots);
+    if (settled_late != 0)
+      fail($sformatf("%s: %0d of %0d hits accepted after the install not answered in 5 cycles, the first accepted at cycle %0d in %0d",
+                     what, settled_late, settled_hits, watch_accepts[first_late], watch_latencies[first_late]));
+    if (settled_hits < 400)
+      fail($sformatf("%s: only %0d hits accepted after the install", what, settled_hits));
+    if (refused_early != 0)
+      fail($sformatf("%s: %0d request cycles refused while the slice only hit", what, refused_early));
+    if (refused != slots)
+      fail($sformatf("%s: the port refused %0d request cycles for %0d install slots", what, refused, slots));
+  endtask
+
+  // hit_latency_after_fill
+  // Two lines are installed in each of 48 sets and looked up in turn. A
+  // demand miss in one of the other 16 sets is slipped into the stream, and
+  // later a region of 8 lines, hot in the slice, is prefetched during it.
+  // Its line 0 is present, so its fill probes only.
+  localparam int LATENCY_REGION    = 31'h2A5_0133;
+  localparam int LATENCY_THRESHOLD = 150;
+  localparam int LATENCY_SETTLE    = 40;
+
+  function automatic logic [33:0] latency_line(int set, int tag);
+    return {4'hA, 2'd0, 22'(tag), 6'(set)};
+  endfunction
+
+  // Edge of the last beat of a fetch of the line requested after edge
+  // after, or -1 while none has been delivered
+  function automatic longint delivered_after(logic [33:0] line, longint after);
+    int     fetches [$];
+    longint done;
+    done = -1;
+    if (u_model.fetches_of_line.exists(line)) begin
+      fetches = u_model.fetches_of_line[line];
+      foreach (fetches[k])
+        if (u_model.fetch_req[fetches[k]] > after && u_model.fetch_done[fetches[k]] >= 0)
+          done = u_model.fetch_done[fetches[k]];
+    end
+    return done;
+  endfunction
+
+  task automatic run_hit_latency_after_fill();
+    longint      start;
+    longint      quiet;
+    longint      settled;
+    longint      stop;
+    longint      last_beat;
+    logic [31:0] installs;
+    logic [31:0] prefetches;
+    int          fetched;
+    int          waited;
+
+    watchdog_cycles = 20000;
+    fabric_fast();
+    fabric_latency_min = 8;
+    fabric_latency_max = 57;
+    power_on();
+    apb_write(REG_CONTROL, 32'h0);
+    apb_write(REG_AGE_INTERVAL, 32'h0);
+    apb_write(REG_HOT_THRESHOLD, 32'd255);
+    wait_discard_window();
+
+    hit_stream_slice = 0;
+    hit_stream_lines.delete();
+    for (int set = 0; set < 48; set++)
+      for (int tag = 1; tag <= 2; tag++)
+        hit_stream_lines.push_back(latency_line(set, tag));
+    foreach (hit_stream_lines[k])
+      void'(push_lookup(0, hit_stream_lines[k], 2'd0));
+    drain(3000);
+    for (int k = 0; k < 4 * LATENCY_THRESHOLD + 200; k++) begin
+      wait_queue_below(0, 2);
+      void'(push_lookup(0, region_line(LATENCY_REGION, 0), 2'(k)));
+    end
+    drain(3000);
+    apb_write(REG_CONTROL, 32'h1);
+
+    // Demand fill
+    clear_event_counters();
+    watch_start();
+    hit_stream_next = 0;
+    hit_stream_on = 1;
+    repeat (200) @(posedge clk);
+    start = cycle - 190;
+    quiet = cycle;
+    hit_stream_slip.push_back(latency_line(52, 9));
+    waited = 0;
+    while (slip_answer < 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (slip_answer < 0)
+      fail("hit_latency_after_fill: the slipped miss was not answered within 1,000 cycles");
+    settled = slip_answer;
+    repeat (600) @(posedge clk);
+    stop = cycle;
+    hit_stream_on = 0;
+    drain(500);
+    watch_on = 0;
+    apb_expect(REG_EVT_INSTALLS, 32'd1, "hit_latency_after_fill, the demand fill");
+    check_stream("demand fill", start, quiet, settled, stop, 1);
+
+    // Prefetch of a hot region
+    clear_event_counters();
+    watch_start();
+    hit_stream_on = 1;
+    repeat (200) @(posedge clk);
+    start = cycle - 190;
+    quiet = cycle;
+    apb_write(REG_HOT_THRESHOLD, 32'(LATENCY_THRESHOLD));
+    waited = 0;
+    fetched = 0;
+    while (fetched < 8 && waited < 1500) begin
+      @(posedge clk);
+      waited++;
+      fetched = 0;
+      last_beat = 0;
+      for (int i = 0; i < 8; i++) begin
+        longint done;
+        done = delivered_after(region_line(LATENCY_REGION, i), quiet);
+        if (done >= 0)
+          fetched++;
+        if (done > last_beat)
+          last_beat = done;
+      end
+    end
+    if (fetched != 8)
+      fail($sformatf("hit_latency_after_fill: %0d of the 8 lines of the hot region fetched within 1,500 cycles", fetched));
+    settled = last_beat + LATENCY_SETTLE;
+    while (cycle < settled + 600)
+      @(posedge clk);
+    stop = cycle;
+    hit_stream_on = 0;
+    drain(500);
+    watch_on = 0;
+    apb_read(REG_EVT_PREFETCHES, prefetches);
+    apb_read(REG_EVT_INSTALLS, installs);
+    if (prefetches != 32'd8 || installs != 32'd7)
+      fail($sformatf("hit_latency_after_fill: %0d line prefetches and %0d installs, expected 8 and 7", prefetches, installs));
+    check_stream("8-line prefetch", start, quiet, settled, stop, int'(prefetches + installs));
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(2000);
+  endtask
+
+  // prefetch_hit_stream
+  // Line 0 of a region is installed and counted, then looked up on every
+  // edge while its threshold is lowered. The region's other lines must be
+  // fetched while the stream goes on, since hits of line 0 decide no miss.
+  localparam int HIT_STREAM_REGION = 31'h1F3_0241;
+
+  task automatic run_prefetch_hit_stream();
+    longint written;
+    longint stop;
+    int     soon;
+    int     count;
+    int     fetched;
+
+    watchdog_cycles = 12000;
+    fabric_fast();
+    power_on();
+    apb_write(REG_AGE_INTERVAL, 32'h0);
+    apb_write(REG_HOT_THRESHOLD, 32'd255);
+    apb_write(REG_CONTROL, 32'h1);
+    wait_discard_window();
+    for (int k = 0; k < 40; k++) begin
+      void'(push_lookup(0, region_line(HIT_STREAM_REGION, 0), 2'(k)));
+      repeat (3) @(posedge clk);
+    end
+    drain(1000);
+
+    fetched = 0;
+    hit_stream_slice = 0;
+    hit_stream_lines.delete();
+    hit_stream_lines.push_back(region_line(HIT_STREAM_REGION, 0));
+    hit_stream_next = 0;
+    hit_stream_on = 1;
+    repeat (100) @(posedge clk);
+    written = u_model.cycle;
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    while (u_model.cycle < written + 1500)
+      @(posedge clk);
+    stop = u_model.cycle;
+    hit_stream_on = 0;
+    drain(1000);
+
+    for (int i = 1; i < 8; i++) begin
+      soon = u_model.fetches_between(region_line(HIT_STREAM_REGION, i), written, written + 300);
+      count = u_model.fetches_between(region_line(HIT_STREAM_REGION, i), written, stop);
+      fetched += soon;
+      if (soon != 1 || count != 1)
+        fail($sformatf("prefetch_hit_stream: line %0d of the hot region fetched %0d times in the 300 cycles after the threshold write and %0d times in the stream of hits on line 0, expected once",
+                       i, soon, count));
+    end
+    $display("prefetch_hit_stream: %0d of lines 1 to 7 fetched within 300 cycles of the threshold write, with hits on line 0 on every edge",
+             fetched);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(2000);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4142,6 +4458,8 @@ module ctp_tb;
       "control_fields": run_control_fields();
       "disable_during_send": run_disable_during_send();
       "dr16":           run_dr16();
+      "prefetch_hit_stream":    run_prefetch_hit_stream();
+      "hit_latency_after_fill": run_hit_latency_after_fill();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
