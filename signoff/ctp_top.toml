@@ -27,11 +27,13 @@ to_ns   = "window_end_ns"
 # ----------------------------------------------------------------------------
 
 # The design description keeps the twelve runs of release 1.0, the most that
-# it may hold, so the runs of the per-slice disables stand here.
+# it may hold, so the runs of the per-slice disables stand here, with those
+# of a prefetch beside hits of its line and of hit latency after installs.
 [[extra_bench]]
 top      = "ctp_tb"
 files    = ["tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
-plusargs = ["+test=slice_disable", "+test=control_fields", "+test=disable_during_send", "+test=dr16"]
+plusargs = ["+test=slice_disable", "+test=control_fields", "+test=disable_during_send", "+test=dr16",
+            "+test=prefetch_hit_stream", "+test=hit_latency_after_fill"]
 
 # ----------------------------------------------------------------------------
 # Modes

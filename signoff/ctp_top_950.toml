@@ -27,12 +27,14 @@ to_ns   = "window_end_ns"
 # ----------------------------------------------------------------------------
 
 # The design description keeps the twelve runs of release 1.0, the most that
-# it may hold, so the runs of the per-slice disables stand here.
+# it may hold, so the runs of the per-slice disables stand here, with those
+# of a prefetch beside hits of its line and of hit latency after installs.
 #
-# A part of the grade also runs at release 1.x's 1.176 ns, and the last two
-# runs take the bench there. The bench places its reset cuts across the APB
-# handshake, and the traffic of its BIST run, in clk cycles from apb_pclk
-# edges, so each period puts them at other phases of the 10 ns APB clock.
+# A part of the grade also runs at release 1.x's 1.176 ns, and the runs of
+# reset_core and bist take the bench there. The bench places its reset cuts
+# across the APB handshake, and the traffic of its BIST run, in clk cycles
+# from apb_pclk edges, so each period puts them at other phases of the 10 ns
+# APB clock.
 # Two mutants show only at 1.176 ns: an inverted first stage of the APB
 # request synchronizer (a write is lost after a core reset cut), and an idle
 # miss entry taken as one to merge into (lookups left unanswered in the BIST
@@ -43,7 +45,8 @@ top      = "ctp_tb"
 files    = ["tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
 plusargs = ["+test=slice_disable +period_ns=1.052", "+test=control_fields +period_ns=1.052",
             "+test=disable_during_send +period_ns=1.052", "+test=dr16 +period_ns=1.052",
-            "+test=reset_core +period_ns=1.176", "+test=bist +period_ns=1.176"]
+            "+test=reset_core +period_ns=1.176", "+test=bist +period_ns=1.176",
+            "+test=prefetch_hit_stream +period_ns=1.052", "+test=hit_latency_after_fill +period_ns=1.052"]
 
 # ----------------------------------------------------------------------------
 # Modes
