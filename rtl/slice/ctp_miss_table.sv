@@ -69,6 +69,7 @@ module ctp_miss_table (
   logic [ENTRIES-1:0] claimed;
   logic [ENTRIES-1:0] sealed;
   logic [ENTRIES-1:0] demand_origin;
+  logic [ENTRIES-1:0] wanted;
   logic [5:0]         count [ENTRIES];
   logic [33:0]        line [ENTRIES];
 
@@ -198,6 +199,7 @@ module ctp_miss_table (
   logic [3:0]         queue_count;
   logic               send_invalidate;
   logic               send_demand;
+  logic               send_wanted;
   logic [ENTRIES-1:0] demand_pending;
   logic [ENTRIES-1:0] demand_first;
   logic [33:0]        demand_line;
@@ -405,6 +407,7 @@ module ctp_miss_table (
       claimed       <= '0;
       sealed        <= '0;
       demand_origin <= '0;
+      wanted        <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         count[e] <= 6'd0;
         older[e] <= '0;
@@ -429,6 +432,14 @@ module ctp_miss_table (
           sealed[e]        <= 1'b0;
           demand_origin[e] <= 1'b0;
         end
+        // The first lookup that joins a prefetch's entry asks the walker to
+        // take that prefetch as a demand miss.
+        if ((do_allocate && first_free[e]) || pf_target[e]) begin
+          wanted[e] <= 1'b0;
+        end else if (do_join && l2_join[e] && !demand_origin[e] && !unsent[e] && !claimed[e] && count[e] == 6'd0) begin
+          wanted[e] <= 1'b1;
+        end
+
         if ((do_allocate && first_free[e]) || pf_target[e]) begin
           older[e] <= '0;
           for (int f = 0; f < ENTRIES; f++) begin
@@ -474,8 +485,12 @@ module ctp_miss_table (
 
       // message sent
       for (int e = 0; e < ENTRIES; e++) begin
+        // A cancel can turn the entry of a wanted message into a demand miss in the same cycle
         if (send_demand && demand_first[e]) begin
-          unsent[e] <= 1'b0;
+          if (!send_wanted) begin
+            unsent[e] <= 1'b0;
+          end
+          wanted[e] <= 1'b0;
         end
       end
     end
@@ -523,9 +538,11 @@ module ctp_miss_table (
 
   // Invalidates leave in the order accepted. Demand misses and prefetches
   // wait while an invalidate is queued, so no miss overtakes an invalidate
-  // that was accepted before it.
-  assign demand_pending = in_use & unsent;
+  // that was accepted before it. A wanted message leaves by the demand path
+  // and spends no credit.
+  assign demand_pending = in_use & (unsent | wanted);
   assign demand_first   = demand_pending & (~demand_pending + 16'd1);
+  assign send_wanted    = send_demand & ~(|(demand_first & unsent));
 
   always_comb begin
     demand_line = '0;
@@ -573,7 +590,7 @@ module ctp_miss_table (
     end
   end
 
-  assign spent[0] = send_demand;
+  assign spent[0] = send_demand & ~send_wanted;
   assign spent[1] = pf_send;
   assign spent[2] = send_invalidate;
 
@@ -590,7 +607,7 @@ module ctp_miss_table (
         credit[k] <= credit[k] - {2'd0, spent[k]} + {2'd0, credit_return[k]};
       end
       miss_valid   <= send_invalidate | send_demand | pf_send;
-      miss_kind    <= send_invalidate ? 2'd2 : (send_demand ? 2'd0 : 2'd1);
+      miss_kind    <= send_invalidate ? 2'd2 : (send_demand ? {send_wanted, send_wanted} : 2'd1);
       evt_prefetch <= pf_send;
     end
   end

@@ -256,7 +256,8 @@ module ctp_slice_tb;
   bit     credit_stop [3] = '{1'b0, 1'b0, 1'b0};
   int     credit_pending [3];
   int     fill_credits = 2;
-  int     misses [3];
+  int     misses [4];
+  bit     prefetched [logic [33:0]];
   int     beat = 0;
   fetch_t sending;
   bit     walker_stall = 1'b0;
@@ -277,10 +278,16 @@ module ctp_slice_tb;
   end
 
   always @(posedge clk) begin
+    // A wanted message (kind 3) takes no credit and asks for no fetch.
     if (live && miss_valid) begin
       misses[miss_kind]++;
-      credit_pending[miss_kind]++;
-      if (miss_kind != 2'd2) begin
+      if (miss_kind != 2'd3) begin
+        credit_pending[miss_kind]++;
+      end
+      if (miss_kind == 2'd1) begin
+        prefetched[miss_addr] = 1'b1;
+      end
+      if (miss_kind == 2'd0 || miss_kind == 2'd1) begin
         fetch_t f;
         f.line   = miss_addr;
         f.number = fetch_number;
@@ -980,8 +987,8 @@ module ctp_slice_tb;
       $error("miss with unknown address");
       errors++;
     end
-    if (live && miss_valid && miss_kind == 2'd3) begin
-      $error("miss kind 3");
+    if (live && miss_valid && miss_kind == 2'd3 && !prefetched.exists(miss_addr)) begin
+      $error("wanted message for line %h, which had no prefetch", miss_addr);
       errors++;
     end
   end
