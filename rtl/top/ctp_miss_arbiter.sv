@@ -13,7 +13,9 @@ module ctp_miss_arbiter (
 
     input  logic                  room_demand,
     input  logic                  room_prefetch,
+    input  logic [3:0]            prefetch_urgent,
     input  logic                  prefetch_block,
+    input  logic                  drain,
     input  logic                  hold,
 
     output logic                  s1_valid,
@@ -27,6 +29,7 @@ module ctp_miss_arbiter (
     localparam logic [1:0] KIND_INVALIDATE = 2'd2;
 
     logic [3:0][2:0]  view_pending_q;
+    logic [3:0]       prefetch_room;
     logic             prefetch_open_q;
     logic [3:0][1:0]  view_kind_q;
     logic [3:0][33:0] view_line_q;
@@ -72,6 +75,14 @@ module ctp_miss_arbiter (
         end
     end
 
+    // A prefetch that a lookup waits on, and every prefetch in the BIST
+    // drain, needs only the room of a demand miss.
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            prefetch_room[p] = room_prefetch || ((prefetch_urgent[p] || drain) && room_demand);
+        end
+    end
+
     // Per partition: invalidates first, then demand, then prefetch
     always_comb begin
         for (int p = 0; p < 4; p++) begin
@@ -80,7 +91,7 @@ module ctp_miss_arbiter (
             choice[p][1] = view_pending_q[p][1] && !view_pending_q[p][2] && !view_pending_q[p][0];
             request[p] = choice[p][2]
                       || (choice[p][0] && room_demand)
-                      || (choice[p][1] && room_prefetch && prefetch_open_q);
+                      || (choice[p][1] && prefetch_room[p] && prefetch_open_q);
         end
     end
 

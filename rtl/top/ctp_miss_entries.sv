@@ -14,6 +14,7 @@ module ctp_miss_entries (
     input  logic [33:0]       msg_line,
     input  logic              filter_hit,
     input  logic [5:0]        cfg_demand_reserve,
+    input  logic              drain,
     output logic              s2_valid,
     output logic              room_demand,
     output logic              room_prefetch,
@@ -328,9 +329,13 @@ module ctp_miss_entries (
     // Outputs
     // ------------------------------------------------------------------------
 
+    // In the BIST drain the ports are closed, so a fetch sent then follows
+    // every invalidate that the slices accepted, and a held entry is fetched
+    // at once. It is still sent only after the entry before it, so the fills
+    // of a line keep their order.
     always_comb begin
         for (int e = 0; e < 32; e++) begin
-            fetch_ready[e] = valid_q[e] && !held_q[e] && (state_q[e] == STATE_IDLE);
+            fetch_ready[e] = valid_q[e] && (!held_q[e] || drain) && (state_q[e] == STATE_IDLE);
             send_ready[e] = valid_q[e] && !held_q[e] && (state_q[e] == STATE_FULL);
         end
     end

@@ -15,14 +15,19 @@ module ctp_miss_receiver (
     input  logic [2:0]       pop,
     output logic [2:0]       pending,
     output logic [2:0][33:0] head,
+    output logic             urgent,
     output logic             busy
 );
 
-    logic        in_valid_q;
-    logic [1:0]  in_kind_q;
-    logic [33:0] in_addr_q;
-    logic [2:0]  push;
-    logic [2:0]  credit_q;
+    localparam logic [1:0] KIND_WANTED = 2'd3;
+
+    logic            in_valid_q;
+    logic [1:0]      in_kind_q;
+    logic [33:0]     in_addr_q;
+    logic [2:0]      push;
+    logic [2:0]      credit_q;
+    logic [2:0][2:0] queue_count;
+    logic [2:0]      urgent_count_q;
 
     // Link register
     always_ff @(posedge clk) begin
@@ -53,8 +58,23 @@ module ctp_miss_receiver (
             .push_data (in_addr_q),
             .pop       (pop[k]),
             .not_empty (pending[k]),
+            .count     (queue_count[k]),
             .head      (head[k])
         );
+    end
+
+    // Prefetches that a lookup waits on. A wanted message names a line whose
+    // prefetch came before it on this link, so that prefetch is among those
+    // queued now or has already left. Every prefetch queued now is taken as
+    // a demand miss. The message holds no queue slot and takes no credit.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            urgent_count_q <= 3'd0;
+        end else if (in_valid_q && (in_kind_q == KIND_WANTED)) begin
+            urgent_count_q <= queue_count[1] - {2'd0, pop[1]};
+        end else if (pop[1] && (urgent_count_q != 3'd0)) begin
+            urgent_count_q <= urgent_count_q - 3'd1;
+        end
     end
 
     // Credit per slot released
@@ -67,6 +87,7 @@ module ctp_miss_receiver (
     end
 
     assign miss_credit = credit_q;
+    assign urgent = urgent_count_q != 3'd0;
     assign busy = in_valid_q || (|pending);
 
 endmodule

@@ -282,6 +282,7 @@ module ctp_top (
     .cfg_age_interval   (cfg_age_interval),
     .status_free        (walker_free),
     .status_idle        (walker_idle),
+    .bist_drain         (bist_quiesce),
     .bist_start         (bist_start),
     .bist_done          (walker_bist_done),
     .bist_fail          (walker_bist_fail),

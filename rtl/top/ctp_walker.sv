@@ -38,6 +38,7 @@ module ctp_walker (
     output logic                   status_idle,
 
     // Memory BIST
+    input  logic                   bist_drain,
     input  logic                   bist_start,
     output logic                   bist_done,
     output logic [1:0]             bist_fail,
@@ -52,14 +53,17 @@ module ctp_walker (
 
     logic [5:0]  demand_reserve_q;
     logic [15:0] age_interval_q;
+    logic        drain_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             demand_reserve_q <= 6'd8;
             age_interval_q <= 16'd64;
+            drain_q <= 1'b0;
         end else begin
             demand_reserve_q <= cfg_demand_reserve;
             age_interval_q <= cfg_age_interval;
+            drain_q <= bist_drain;
         end
     end
 
@@ -71,6 +75,7 @@ module ctp_walker (
     logic [3:0][2:0][33:0] head;
     logic [3:0][2:0]       pop;
     logic [3:0]            receiver_busy;
+    logic [3:0]            prefetch_urgent;
 
     for (genvar p = 0; p < 4; p++) begin : g_receiver
         ctp_miss_receiver u_receiver (
@@ -84,6 +89,7 @@ module ctp_walker (
             .pop         (pop[p]),
             .pending     (pending[p]),
             .head        (head[p]),
+            .urgent      (prefetch_urgent[p]),
             .busy        (receiver_busy[p])
         );
     end
@@ -103,20 +109,22 @@ module ctp_walker (
     logic [33:0] msg_line;
 
     ctp_miss_arbiter u_arbiter (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .scan_en        (scan_en),
-        .pending        (pending),
-        .head           (head),
-        .pop            (pop),
-        .room_demand    (room_demand),
-        .room_prefetch  (room_prefetch),
-        .prefetch_block (filter_clearing),
-        .hold           (bist_busy),
-        .s1_valid       (s1_valid),
-        .msg_partition  (msg_partition),
-        .msg_kind       (msg_kind),
-        .msg_line       (msg_line)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .pending         (pending),
+        .head            (head),
+        .pop             (pop),
+        .room_demand     (room_demand),
+        .room_prefetch   (room_prefetch),
+        .prefetch_urgent (prefetch_urgent),
+        .prefetch_block  (filter_clearing),
+        .drain           (drain_q),
+        .hold            (bist_busy),
+        .s1_valid        (s1_valid),
+        .msg_partition   (msg_partition),
+        .msg_kind        (msg_kind),
+        .msg_line        (msg_line)
     );
 
     // ------------------------------------------------------------------------
@@ -152,6 +160,7 @@ module ctp_walker (
         .msg_line           (msg_line),
         .filter_hit         (filter_hit),
         .cfg_demand_reserve (demand_reserve_q),
+        .drain              (drain_q),
         .s2_valid           (s2_valid),
         .room_demand        (room_demand),
         .room_prefetch      (room_prefetch),

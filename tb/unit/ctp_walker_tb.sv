@@ -7,6 +7,7 @@ module ctp_walker_tb;
     localparam int DEMAND     = 0;
     localparam int PREFETCH   = 1;
     localparam int INVALIDATE = 2;
+    localparam int WANTED     = 3;
 
     // ------------------------------------------------------------------------
     // Device under test
@@ -37,6 +38,7 @@ module ctp_walker_tb;
     logic [15:0]      cfg_age_interval = 16'd64;
     logic [5:0]       status_free;
     logic             status_idle;
+    logic             bist_drain = 1'b0;
     logic             bist_start = 1'b0;
     logic             bist_done;
     logic [1:0]       bist_fail;
@@ -84,7 +86,7 @@ module ctp_walker_tb;
 
     task automatic send(input int p, input int k, input logic [33:0] a);
         message_t m;
-        if (k != INVALIDATE) begin
+        if (k == DEMAND || k == PREFETCH) begin
             if (!asked[p].exists(a)) begin
                 asked[p][a] = 0;
             end
@@ -98,13 +100,16 @@ module ctp_walker_tb;
     always @(negedge clk) begin
         for (int p = 0; p < 4; p++) begin
             miss_valid[p] <= 1'b0;
-            if (rst_n && to_send[p].size() > 0 && miss_credits[p][to_send[p][0].kind] > 0) begin
+            // A wanted message takes no credit
+            if (rst_n && to_send[p].size() > 0 && (to_send[p][0].kind == WANTED || miss_credits[p][to_send[p][0].kind] > 0)) begin
                 message_t m;
                 m = to_send[p].pop_front();
                 miss_valid[p] <= 1'b1;
                 miss_kind[p] <= m.kind;
                 miss_addr[p] <= m.addr;
-                miss_credits[p][m.kind]--;
+                if (m.kind != WANTED) begin
+                    miss_credits[p][m.kind]--;
+                end
                 sent_count++;
             end
         end
@@ -184,7 +189,7 @@ module ctp_walker_tb;
                 fetched[fab_req_addr] = 0;
                 delivered[fab_req_addr] = 0;
             end
-            check(fetched[fab_req_addr] == delivered[fab_req_addr], "fetch sent ahead of the delivery of the older fetch of its line");
+            check(bist_drain || fetched[fab_req_addr] == delivered[fab_req_addr], "fetch sent ahead of the delivery of the older fetch of its line");
             fetched[fab_req_addr]++;
             outstanding[fab_req_id] = 1'b1;
             outstanding_addr[fab_req_id] = fab_req_addr;
@@ -723,6 +728,81 @@ module ctp_walker_tb;
         auto_respond = 1'b0;
     endtask
 
+    task automatic test_wanted();
+        logic [33:0] base;
+        int earlier;
+        $display("test: wanted prefetch past a full reserve");
+        clear_logs();
+        auto_respond = 1'b0;
+        cfg_demand_reserve = 6'd32;
+        base = 34'h0b00_0100;
+        earlier = request_count;
+        for (int i = 0; i < 3; i++) begin
+            send(1, PREFETCH, base + 34'(i));
+        end
+        wait_cycles(60);
+        check(request_count == earlier, "prefetch fetched with DEMAND_RESERVE 32");
+        send(1, WANTED, base + 34'd1);
+        wait_cycles(40);
+        check(request_count == earlier + 3, $sformatf("%0d prefetches fetched after the wanted message, expected the 3 queued", request_count - earlier));
+        check(miss_credits[1][DEMAND] == 4, "wanted message took a demand credit");
+        auto_respond = 1'b1;
+        for (int i = 0; i < 32; i++) begin
+            if (outstanding[i]) begin
+                respond(i);
+            end
+        end
+        send(1, PREFETCH, base + 34'd3);
+        wait_cycles(100);
+        check(fetched.exists(base + 34'd3) == 0, "prefetch after the wanted ones fetched with DEMAND_RESERVE 32");
+        bist_drain = 1'b1;
+        wait_idle(300);
+        bist_drain = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            check(count_lines(1, 0, base + 34'(i)) == 1, $sformatf("prefetch %0d not delivered", i));
+        end
+        cfg_demand_reserve = 6'd8;
+        auto_respond = 1'b0;
+    endtask
+
+    task automatic test_drain_chain();
+        logic [33:0] a;
+        int ids [3];
+        $display("test: chain of one line fetched at once in the BIST drain");
+        clear_logs();
+        auto_respond = 1'b0;
+        a = 34'h0c00_2000;
+        send(0, DEMAND, a);
+        wait_requests(request_count + 1, 100);
+        ids[0] = last_request_id;
+        send(1, INVALIDATE, a);
+        send(1, DEMAND, a);
+        wait_cycles(10);
+        send(2, INVALIDATE, a);
+        send(2, DEMAND, a);
+        wait_cycles(40);
+        check(fetched[a] == 1, "held entry fetched outside the drain");
+        bist_drain = 1'b1;
+        wait_requests(request_count + 2, 100);
+        check(fetched[a] == 3, "held entries not fetched in the drain");
+        for (int i = 0; i < 32; i++) begin
+            if (outstanding[i] && i != ids[0]) begin
+                respond(i);
+            end
+        end
+        wait_cycles(60);
+        check(received[1].size() == 0 && received[2].size() == 0, "fill overtook the older entry of its line");
+        respond(ids[0]);
+        wait_idle(300);
+        bist_drain = 1'b0;
+        for (int p = 0; p < 3; p++) begin
+            check(count_lines(p, 0, a) == 1, $sformatf("fill missing at partition %0d", p));
+        end
+        check(received[0][0].cycle < received[1][0].cycle && received[1][0].cycle < received[2][0].cycle, "fills out of allocation order");
+        check(serial_of(0, a, 0) < serial_of(1, a, 0) && serial_of(0, a, 0) < serial_of(2, a, 0), "first entry filled from a later fetch");
+        check(serial_of(1, a, 0) != serial_of(2, a, 0), "two entries filled from one fetch");
+    endtask
+
     task automatic test_bist();
         int n = 0;
         $display("test: memory BIST of the filter and fill buffer");
@@ -754,6 +834,8 @@ module ctp_walker_tb;
         test_credits();
         test_random();
         test_full_rate();
+        test_wanted();
+        test_drain_chain();
         test_bist();
         apply_reset();
         pass_window();
