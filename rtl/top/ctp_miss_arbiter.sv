@@ -29,6 +29,8 @@ module ctp_miss_arbiter (
     localparam logic [1:0] KIND_INVALIDATE = 2'd2;
 
     logic [3:0][2:0]  view_pending_q;
+    logic [3:0]       view_urgent_q;
+    logic [3:0][2:0]  offered;
     logic [3:0]       prefetch_room;
     logic             prefetch_open_q;
     logic [3:0][1:0]  view_kind_q;
@@ -49,6 +51,16 @@ module ctp_miss_arbiter (
     // S0 waits while S1 is busy, because each message must see the entries written by the one before it.
     assign open = !s1_valid_q && !hold;
 
+    // A prefetch that a lookup waits on goes ahead of the partition's demand
+    // misses, so its demand misses are hidden from the view.
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            offered[p][2] = pending[p][2];
+            offered[p][1] = pending[p][1];
+            offered[p][0] = pending[p][0] && !(pending[p][1] && prefetch_urgent[p]);
+        end
+    end
+
     // Queue heads, registered a cycle ahead of S0. S0 never runs in the cycle
     // after a pop, so the view it sees always follows the last pop. A prefetch
     // needs more room than a demand miss, so the room only decides whether a
@@ -58,20 +70,22 @@ module ctp_miss_arbiter (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             view_pending_q <= '0;
+            view_urgent_q <= '0;
             view_kind_q <= '0;
             prefetch_open_q <= 1'b0;
         end else begin
             prefetch_open_q <= !prefetch_block;
+            view_urgent_q <= prefetch_urgent;
             for (int p = 0; p < 4; p++) begin
-                view_pending_q[p] <= pending[p];
-                view_kind_q[p] <= pending[p][2] ? KIND_INVALIDATE : (pending[p][0] ? KIND_DEMAND : KIND_PREFETCH);
+                view_pending_q[p] <= offered[p];
+                view_kind_q[p] <= offered[p][2] ? KIND_INVALIDATE : (offered[p][0] ? KIND_DEMAND : KIND_PREFETCH);
             end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < 4; p++) begin
-            view_line_q[p] <= pending[p][2] ? head[p][2] : (pending[p][0] ? head[p][0] : head[p][1]);
+            view_line_q[p] <= offered[p][2] ? head[p][2] : (offered[p][0] ? head[p][0] : head[p][1]);
         end
     end
 
@@ -79,7 +93,7 @@ module ctp_miss_arbiter (
     // drain, needs only the room of a demand miss.
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            prefetch_room[p] = room_prefetch || ((prefetch_urgent[p] || drain) && room_demand);
+            prefetch_room[p] = room_prefetch || ((view_urgent_q[p] || drain) && room_demand);
         end
     end
 
