@@ -23,17 +23,19 @@ from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
 # ----------------------------------------------------------------------------
-# Bench runs of the per-slice disables
+# Bench runs beyond the design description
 # ----------------------------------------------------------------------------
 
 # The design description keeps the twelve runs of release 1.0, the most that
 # it may hold, so the runs of the per-slice disables stand here, with those
-# of a prefetch beside hits of its line and of hit latency after installs.
+# of a prefetch beside hits of its line, of hit latency after installs, of
+# the prefetch reserve and of the BIST drain.
 [[extra_bench]]
 top      = "ctp_tb"
 files    = ["tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
 plusargs = ["+test=slice_disable", "+test=control_fields", "+test=disable_during_send", "+test=dr16",
-            "+test=prefetch_hit_stream", "+test=hit_latency_after_fill"]
+            "+test=prefetch_hit_stream", "+test=hit_latency_after_fill",
+            "+test=prefetch_reserve", "+test=bist_drain"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -23,12 +23,13 @@ from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
 # ----------------------------------------------------------------------------
-# Bench runs of the per-slice disables
+# Bench runs beyond the design description
 # ----------------------------------------------------------------------------
 
 # The design description keeps the twelve runs of release 1.0, the most that
 # it may hold, so the runs of the per-slice disables stand here, with those
-# of a prefetch beside hits of its line and of hit latency after installs.
+# of a prefetch beside hits of its line, of hit latency after installs, of
+# the prefetch reserve and of the BIST drain.
 #
 # A part of the grade also runs at release 1.x's 1.176 ns, and the runs of
 # reset_core and bist take the bench there. The bench places its reset cuts
@@ -46,7 +47,8 @@ files    = ["tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
 plusargs = ["+test=slice_disable +period_ns=1.052", "+test=control_fields +period_ns=1.052",
             "+test=disable_during_send +period_ns=1.052", "+test=dr16 +period_ns=1.052",
             "+test=reset_core +period_ns=1.176", "+test=bist +period_ns=1.176",
-            "+test=prefetch_hit_stream +period_ns=1.052", "+test=hit_latency_after_fill +period_ns=1.052"]
+            "+test=prefetch_hit_stream +period_ns=1.052", "+test=hit_latency_after_fill +period_ns=1.052",
+            "+test=prefetch_reserve +period_ns=1.052", "+test=bist_drain +period_ns=1.052"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -231,6 +231,7 @@ module ctp_ref_model (
   longint bist_open_cycle;
   longint bist_closed_at;
   int     bist_runs;
+  bit     bist_window;
 
   initial begin
     cycle = 0;
@@ -256,6 +257,7 @@ module ctp_ref_model (
     bist_open_cycle = -1;
     bist_closed_at = -1;
     bist_runs = 0;
+    bist_window = 0;
     hot_floor = 16;
     prefetch_fetches = 0;
     for (int s = 0; s < 4; s++)
@@ -298,8 +300,11 @@ module ctp_ref_model (
     return last_answer[slice][id] - last_accept[slice][id];
   endfunction
 
+  // From a BIST start until the ports reopen, or a core reset, the walker
+  // may fetch a line again while an earlier fetch of it is in flight.
   function automatic void note_bist_start();
     bist_armed = 1;
+    bist_window = 1;
     ready_low_run = 0;
   endfunction
 
@@ -475,6 +480,7 @@ module ctp_ref_model (
       end
       rst_seen_low = 1;
       rst_low_edges++;
+      bist_window = 0;
       if (rst_low_edges == 4)
         drop_pending();
       for (int s = 0; s < 4; s++)
@@ -528,6 +534,7 @@ module ctp_ref_model (
             bist_open_cycle = cycle;
             bist_closed_at = bist_close_cycle;
             bist_runs++;
+            bist_window = 0;
             if (pending != 0)
               fail($sformatf("%0d lookups still waiting when the ports reopened after BIST", pending));
             start_epoch();
@@ -569,7 +576,7 @@ module ctp_ref_model (
         line = fab_req_addr;
         if (id_fetch[fab_req_id] >= 0)
           fail($sformatf("fabric request reuses ID %0d before its four beats were accepted", fab_req_id));
-        if (line_in_flight.exists(line) && line_in_flight[line] > 0)
+        if (line_in_flight.exists(line) && line_in_flight[line] > 0 && !bist_window)
           fail($sformatf("second fetch of line %h sent while an earlier one is in flight", line));
         if (!line_seen.exists(line)) begin
           prefetch_fetches++;

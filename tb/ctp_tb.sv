@@ -4096,8 +4096,7 @@ module ctp_tb;
 
   // ==========================================================================
   // Hit streams against prefetches and installs
-  // ==========================================================================
-
+  // ===================================================================
   // One slice keeps two lookups queued, so that its port is offered a
   // request on every edge. A slipped line is sent once, in the stream's
   // place.
@@ -4408,6 +4407,291 @@ module ctp_tb;
              fetched);
     apb_write(REG_CONTROL, 32'h0);
     wait_fabric_quiet(2000);
+=======
+  // prefetch_reserve
+  // ==========================================================================
+
+  // Slices of a mask keep two lookups of new lines queued, all misses, so
+  // that the walker stays at or below DEMAND_RESERVE free entries.
+  bit     miss_load_on;
+  logic [3:0] miss_load_slices;
+  int     miss_load_next [4];
+
+  initial begin
+    miss_load_on = 0;
+    miss_load_slices = 4'h0;
+    for (int s = 0; s < 4; s++)
+      miss_load_next[s] = 0;
+  end
+
+  function automatic logic [33:0] miss_load_line(int s, int index);
+    return {4'hA, 2'(s), 28'(index)};
+  endfunction
+
+  always @(posedge clk)
+    if (miss_load_on)
+      for (int s = 0; s < 4; s++)
+        if (miss_load_slices[s] && slice_queue[s].size() < 2) begin
+          void'(push_lookup(s, miss_load_line(s, miss_load_next[s]), 2'(miss_load_next[s])));
+          miss_load_next[s]++;
+        end
+
+  function automatic void fabric_far();
+    fabric_fast();
+    fabric_latency_min = 440;
+    fabric_latency_max = 500;
+  endfunction
+
+  // Lookups of lines 1 to 7 of a region whose prefetches the walker has not
+  // taken, and one of a new line beside them. Each must be answered within
+  // the given number of cycles, and none more than one fabric round trip
+  // after the demand miss of the new line.
+  task automatic lookups_after_prefetch(int s, int region, int limit, string what);
+    logic [7:0] id [8];
+    logic [7:0] demand_id;
+    longint     since;
+    longint     longest;
+    longint     demand;
+    since = u_model.cycle;
+    for (int i = 1; i < 8; i++)
+      id[i] = push_lookup(s, region_line(region, i), 2'(i));
+    demand_id = push_lookup(s, region_line(region + 4096, 0), 2'd0);
+    for (int i = 1; i < 8; i++)
+      wait_answer(s, id[i], since, limit - int'(u_model.cycle - since));
+    wait_answer(s, demand_id, since, limit - int'(u_model.cycle - since));
+    longest = 0;
+    for (int i = 1; i < 8; i++)
+      if (u_model.response_latency(s, id[i]) > longest)
+        longest = u_model.response_latency(s, id[i]);
+    demand = u_model.response_latency(s, demand_id);
+    $display("%s: lines 1 to 7 answered within %0d cycles, a demand miss beside them in %0d", what, longest, demand);
+    if (demand >= 0 && longest > demand + 512)
+      fail($sformatf("%s: lines 1 to 7 answered within %0d cycles, a demand miss in %0d", what, longest, demand));
+  endtask
+
+  // Case A: the demand misses of three slices keep the walker at the
+  // reserve while slice 0 makes region R hot and looks up its lines.
+  task automatic reserve_under_load();
+    int          region;
+    logic [31:0] value;
+    longint      since;
+    logic [7:0]  id;
+
+    region = 830001;
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd255);
+    apb_write(REG_CONTROL, 32'h1);
+    fabric_far();
+    since = u_model.cycle;
+    id = push_lookup(0, region_line(region, 0), 2'd0);
+    wait_answer(0, id, since, 1200);
+    for (int n = 0; n < 16; n++) begin
+      void'(push_lookup(0, region_line(region, 0), 2'(n)));
+      repeat (4) @(posedge clk);
+    end
+    miss_load_slices = 4'b1110;
+    miss_load_on = 1;
+    repeat (1500) @(posedge clk);
+    apb_read(REG_WALKER_FREE, value);
+    $display("prefetch_reserve A: WALKER_FREE %0d under the demand load", value);
+    if (value > 1)
+      fail($sformatf("case A: WALKER_FREE %0d under the demand load, expected 0 or 1", value));
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    repeat (300) @(posedge clk);
+
+    // Slice 0 keeps missing as well, so its own demand misses never stop.
+    miss_load_slices = 4'b1111;
+    lookups_after_prefetch(0, region, 2000, "prefetch_reserve A");
+    miss_load_on = 0;
+    drain(4000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+  endtask
+
+  // Case B: a reserve that leaves prefetches no room at all
+  task automatic reserve_without_room(int reserve, int region);
+    logic [31:0] value;
+    apb_write(REG_DEMAND_RESERVE, 32'(reserve));
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    apb_write(REG_CONTROL, 32'h1);
+    for (int n = 0; n < 8; n++)
+      void'(push_lookup(1, region_line(region, 0), 2'(n)));
+    drain(2000);
+    repeat (300) @(posedge clk);
+    apb_read(REG_WALKER_FREE, value);
+    $display("prefetch_reserve B: DEMAND_RESERVE %0d, WALKER_FREE %0d with the region's prefetches sent",
+             reserve, value);
+    lookups_after_prefetch(1, region, 1200, $sformatf("prefetch_reserve B, DEMAND_RESERVE %0d", reserve));
+  endtask
+
+  task automatic run_prefetch_reserve();
+    logic [31:0] status;
+    longint      start_cycle;
+
+    watchdog_cycles = 40000;
+    fabric_fast();
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    reserve_under_load();
+
+    fabric_far();
+    reserve_without_room(32, 831001);
+    reserve_without_room(63, 831003);
+
+    // A BIST run with prefetches still refused room
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    for (int n = 0; n < 8; n++)
+      void'(push_lookup(2, region_line(831005, 0), 2'(n)));
+    drain(2000);
+    repeat (100) @(posedge clk);
+    tap_bist_start();
+    start_cycle = cycle;
+    u_model.note_bist_start();
+    wait_bist_done(start_cycle, "prefetch_reserve BIST", status);
+    if (u_model.bist_open_cycle < start_cycle || u_model.bist_open_cycle - start_cycle > 10000 + 40)
+      fail("prefetch_reserve: ports not reopened within 10,000 cycles of the BIST start");
+    else
+      $display("prefetch_reserve: BIST ports reopened at +%0d cycles", u_model.bist_open_cycle - start_cycle);
+    apb_write(REG_CONTROL, 32'h0);
+    apb_write(REG_DEMAND_RESERVE, 32'd8);
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // bist_drain
+  // ==========================================================================
+
+  // Drain bound of the specification, and the limit of a whole run, in clk
+  // cycles. The run is measured from the TCK edge that starts it, and the
+  // drain as the run less that of a run on an idle block.
+  localparam int DRAIN_BOUND = 2024;
+  localparam int RUN_BOUND   = 10000;
+
+  longint empty_run;
+
+  task automatic check_bist_run(longint start_cycle, string what);
+    logic [31:0] status;
+    longint      run;
+    // Done of the run before stays set until the start reaches clk
+    repeat (100) @(posedge clk);
+    wait_bist_done(start_cycle, what, status);
+    run = u_model.bist_open_cycle - start_cycle;
+    if (u_model.bist_open_cycle < start_cycle)
+      fail($sformatf("%s: ports did not reopen", what));
+    else if (empty_run < 0) begin
+      empty_run = run;
+      $display("%s: ports reopened at +%0d cycles", what, run);
+    end else begin
+      $display("%s: ports reopened at +%0d cycles, drain %0d cycles", what, run, run - empty_run);
+      if (run > RUN_BOUND)
+        fail($sformatf("%s: ports reopened %0d cycles after the BIST start", what, run));
+      if (run - empty_run > DRAIN_BOUND)
+        fail($sformatf("%s: drain of %0d cycles, above %0d", what, run - empty_run, DRAIN_BOUND));
+    end
+    if (status[2:0] !== 3'b001)
+      fail($sformatf("%s: BIST_STATUS %h", what, status));
+  endtask
+
+  task automatic start_bist_now(string what);
+    longint start_cycle;
+    tap_bist_start();
+    start_cycle = cycle;
+    u_model.note_bist_start();
+    for (int s = 0; s < 4; s++)
+      slice_queue[s].delete();
+    check_bist_run(start_cycle, what);
+  endtask
+
+  // Each slice in turn looks up the line and then invalidates it, so that
+  // the walker chains one entry of the line for every lookup.
+  task automatic chain_of_one_line(logic [33:0] line, int rounds);
+    for (int r = 0; r < rounds; r++)
+      for (int s = 0; s < 4; s++) begin
+        void'(push_lookup(s, line, 2'(r)));
+        repeat (6) @(posedge clk);
+        void'(u_model.bump_version(line));
+        push_invalidate(s, line);
+        repeat (6) @(posedge clk);
+      end
+  endtask
+
+  // Case A
+  task automatic drain_chain();
+    chain_of_one_line({4'hB, 30'd1}, 8);
+    repeat (40) @(posedge clk);
+    start_bist_now("bist_drain A, chain of 32 entries");
+    drain(2000);
+  endtask
+
+  // Case B: the start waits in Update-DR with TCK stopped while every
+  // slice fills its miss entries.
+  task automatic drain_two_rounds();
+    bit     tdo;
+    longint start_cycle;
+    tap_instruction(IR_BIST_START);
+    tck_step(1, 0, tdo);
+    tck_step(0, 0, tdo);
+    tck_step(0, 0, tdo);
+    tck_step(1, 1, tdo);
+    tck_step(1, 0, tdo);
+    @(negedge jtag_tck);
+    tck_running = 0;
+    jtag_tms = 1'b0;
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 16; k++)
+        void'(push_lookup(s, {4'hB, 2'(s), 28'(100 + k)}, 2'(k)));
+    repeat (200) @(posedge clk);
+    tck_running = 1;
+    @(posedge jtag_tck);
+    start_cycle = cycle;
+    u_model.note_bist_start();
+    for (int s = 0; s < 4; s++)
+      slice_queue[s].delete();
+    check_bist_run(start_cycle, "bist_drain B, 16 misses a slice");
+    drain(2000);
+  endtask
+
+  // The worst case: the walker full with a chain of one line, the slices'
+  // miss entries full with a second chain behind it, a hot region's
+  // prefetches without room, and invalidates queued at the start.
+  task automatic drain_worst();
+    int region;
+    region = 832001;
+    apb_write(REG_DEMAND_RESERVE, 32'd40);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    apb_write(REG_CONTROL, 32'h1);
+    for (int n = 0; n < 8; n++)
+      void'(push_lookup(3, region_line(region, 0), 2'(n)));
+    drain(2000);
+    repeat (100) @(posedge clk);
+    chain_of_one_line({4'hB, 30'd2}, 8);
+    chain_of_one_line({4'hB, 30'd3}, 8);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 8; k++) begin
+        void'(u_model.bump_version({4'hB, 2'(s), 28'(300 + k)}));
+        push_invalidate(s, {4'hB, 2'(s), 28'(300 + k)});
+      end
+    repeat (10) @(posedge clk);
+    start_bist_now("bist_drain, worst case");
+    apb_write(REG_CONTROL, 32'h0);
+    apb_write(REG_DEMAND_RESERVE, 32'd8);
+    drain(2000);
+  endtask
+
+  task automatic run_bist_drain();
+    watchdog_cycles = 60000;
+    fabric_far();
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    empty_run = -1;
+    start_bist_now("bist_drain, idle block");
+    drain_chain();
+    drain_two_rounds();
+    drain_worst();
   endtask
 
   // ==========================================================================
@@ -4460,6 +4744,8 @@ module ctp_tb;
       "dr16":           run_dr16();
       "prefetch_hit_stream":    run_prefetch_hit_stream();
       "hit_latency_after_fill": run_hit_latency_after_fill();
+      "prefetch_reserve": run_prefetch_reserve();
+      "bist_drain":     run_bist_drain();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
