@@ -59,6 +59,7 @@ module ctp_miss_entries (
     logic [31:0]       no_merge_q;
     logic [31:0]       cancel_q;
     logic [31:0]       held_q;
+    logic [31:0]       fetch_wait_q;
     logic [31:0]       has_next_q;
     logic [31:0][4:0]  prev_q;
     logic [31:0][1:0]  state_q;
@@ -195,6 +196,7 @@ module ctp_miss_entries (
             no_merge_q <= '0;
             cancel_q <= '0;
             held_q <= '0;
+            fetch_wait_q <= '0;
             has_next_q <= '0;
             state_q <= '0;
             beat_q <= '0;
@@ -206,6 +208,7 @@ module ctp_miss_entries (
                     no_merge_q[e] <= make_cancel;
                     cancel_q[e] <= make_cancel;
                     held_q[e] <= held_new;
+                    fetch_wait_q[e] <= held_new;
                     has_next_q[e] <= 1'b0;
                     state_q[e] <= make_cancel ? STATE_FULL : STATE_IDLE;
                     beat_q[e] <= 2'd0;
@@ -224,6 +227,14 @@ module ctp_miss_entries (
                     end
                     if (free_valid && held_q[e] && (prev_q[e] == free_index)) begin
                         held_q[e] <= 1'b0;
+                        fetch_wait_q[e] <= 1'b0;
+                    end
+                    // In the BIST drain the ports are closed, so a fetch
+                    // sent then follows every invalidate that the slices
+                    // accepted. A held entry is fetched at once, and still
+                    // sent only after the entry before it.
+                    if (drain) begin
+                        fetch_wait_q[e] <= 1'b0;
                     end
                     if (fetch_grant[e]) begin
                         state_q[e] <= STATE_FETCH;
@@ -329,13 +340,9 @@ module ctp_miss_entries (
     // Outputs
     // ------------------------------------------------------------------------
 
-    // In the BIST drain the ports are closed, so a fetch sent then follows
-    // every invalidate that the slices accepted, and a held entry is fetched
-    // at once. It is still sent only after the entry before it, so the fills
-    // of a line keep their order.
     always_comb begin
         for (int e = 0; e < 32; e++) begin
-            fetch_ready[e] = valid_q[e] && (!held_q[e] || drain) && (state_q[e] == STATE_IDLE);
+            fetch_ready[e] = valid_q[e] && !fetch_wait_q[e] && (state_q[e] == STATE_IDLE);
             send_ready[e] = valid_q[e] && !held_q[e] && (state_q[e] == STATE_FULL);
         end
     end
