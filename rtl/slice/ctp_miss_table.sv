@@ -436,7 +436,7 @@ module ctp_miss_table (
         // take that prefetch as a demand miss.
         if ((do_allocate && first_free[e]) || pf_target[e]) begin
           wanted[e] <= 1'b0;
-        end else if (do_join && l2_join[e] && !demand_origin[e] && !unsent[e] && !claimed[e] && count[e] == 6'd0) begin
+        end else if (lookup_miss && l2_join[e] && !demand_origin[e] && !unsent[e] && !claimed[e] && count[e] == 6'd0) begin
           wanted[e] <= 1'b1;
         end
 
