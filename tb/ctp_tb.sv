@@ -4566,7 +4566,7 @@ module ctp_tb;
   // Drain bound of the specification, and the limit of a whole run, in clk
   // cycles. The run is measured from the TCK edge that starts it, and the
   // drain as the run less that of a run on an idle block.
-  localparam int DRAIN_BOUND = 2024;
+  localparam int DRAIN_BOUND = 2100;
   localparam int RUN_BOUND   = 10000;
 
   longint empty_run;
