@@ -52,12 +52,13 @@ module ctp_miss_arbiter (
     assign open = !s1_valid_q && !hold;
 
     // A prefetch that a lookup waits on goes ahead of the partition's demand
-    // misses, so its demand misses are hidden from the view.
+    // misses, so its demand misses are hidden from the view. They are not
+    // hidden while the filter clears, since no prefetch is taken then.
     always_comb begin
         for (int p = 0; p < 4; p++) begin
             offered[p][2] = pending[p][2];
             offered[p][1] = pending[p][1];
-            offered[p][0] = pending[p][0] && !(pending[p][1] && prefetch_urgent[p]);
+            offered[p][0] = pending[p][0] && !(pending[p][1] && prefetch_urgent[p] && !prefetch_block);
         end
     end
 
