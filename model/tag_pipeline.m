@@ -140,13 +140,25 @@ begin
   s.op := OP_NONE;
 end;
 
+function tag_hit(s : stage_t; w : way_t) : boolean;
+begin
+  return valid[w] & !isundefined(s.tag[w]) & s.tag[w] = s.line;
+end;
+
+-- L2 compares against the valid flops of this cycle
+function l2_miss() : boolean;
+begin
+  return l2.op = OP_LOOKUP & !(exists w : way_t do tag_hit(l2, w) endexists);
+end;
+
+-- A lookup in L2 that hits takes no entry or waiter slot.
 function undecided() : 0..3;
 var n : 0..3;
 begin
   n := 0;
   if l0.op = OP_LOOKUP then n := n + 1; end;
   if l1.op = OP_LOOKUP then n := n + 1; end;
-  if l2.op = OP_LOOKUP then n := n + 1; end;
+  if l2_miss() then n := n + 1; end;
   return n;
 end;
 
@@ -200,11 +212,6 @@ begin
     end;
   end;
   return n;
-end;
-
-function tag_hit(s : stage_t; w : way_t) : boolean;
-begin
-  return valid[w] & !isundefined(s.tag[w]) & s.tag[w] = s.line;
 end;
 
 function halve(v : count_t) : count_t;
@@ -557,12 +564,14 @@ ruleset answer : waiter_t do
       lookup_clock(OP_INVALIDATE, l, 0, false, e, false, l, answer);
     end;
 
-    -- A prefetch leaves one entry for every lookup between the port and L2,
-    -- and for the one the port may take in this cycle. It also yields to a
-    -- miss of its line in L2, which opens the entry in the same cycle.
+    -- A prefetch leaves one entry for every lookup between the port and L2
+    -- that may still miss, and for the one the port may take in this cycle.
+    -- It yields to a miss or an invalidate of its line in L2, which opens,
+    -- joins or closes an entry of the line in the same cycle.
     rule "prefetch"
       focus = LOOKUP_PATH & !open_entry_of(l)
-      & !(l2.op = OP_LOOKUP & l2.line = l)
+      & !(l2_miss() & l2.line = l)
+      & !(l2.op = OP_INVALIDATE & l2.line = l)
       & free_entries() > undecided() + (ready ? 1 : 0)
     ==>
     var e : entry_t;
