@@ -15,6 +15,7 @@ const
   LINE_SLOTS   : 2;
   MAX_VERSION  : 2;
   WRITES       : 2;
+  BUFFER_DEPTH : 2;
   COUNTERS     : 2;
   COUNT_MAX    : 3;
   SAMPLE_GAP   : 4;
@@ -31,6 +32,9 @@ type
   word_t      : 0..WORDS - 1;
   slot_t      : 0..LINE_SLOTS - 1;
   slot_count_t: 0..LINE_SLOTS;
+  buffer_index_t : 0..BUFFER_DEPTH - 1;
+  buffer_count_t : 0..BUFFER_DEPTH;
+  pending_t   : 0..BUFFER_DEPTH + 3;
   beat_t      : 0..WORDS;
   version_t   : 0..MAX_VERSION;
   counter_t   : 0..COUNTERS - 1;
@@ -106,7 +110,10 @@ var
   lru          : way_t;
   installed    : array [way_t] of tag_word_t;
 
+  -- port register (L0) and the input buffer behind it
   l0           : stage_t;
+  buffer       : array [buffer_index_t] of stage_t;
+  buffered     : buffer_count_t;
   l1           : stage_t;
   l2           : stage_t;
   l3           : stage_t;
@@ -152,10 +159,13 @@ begin
 end;
 
 -- A lookup in L2 that hits takes no entry or waiter slot.
-function undecided() : 0..3;
-var n : 0..3;
+function undecided() : pending_t;
+var n : pending_t;
 begin
   n := 0;
+  for i : buffer_index_t do
+    if i < buffered & buffer[i].op = OP_LOOKUP then n := n + 1; end;
+  end;
   if l0.op = OP_LOOKUP then n := n + 1; end;
   if l1.op = OP_LOOKUP then n := n + 1; end;
   if l2_miss() then n := n + 1; end;
@@ -230,11 +240,12 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Inputs of one cycle: at most one of a request, a fill start or a
--- prefetch, plus the choice of the waiter that may be answered.
+-- prefetch, plus the choice of the waiter that may be answered, a bubble
+-- held before the next lookup, and a refusal of the next request cycle.
 procedure lookup_clock(request : op_t; req_line : line_t; req_word : word_t;
                        fill_start : boolean; fill_entry : entry_t;
                        prefetch : boolean; pf_line : line_t;
-                       answer : waiter_t);
+                       answer : waiter_t; bubble : boolean; refuse : boolean);
 var
   n3         : stage_t;
   n2         : stage_t;
@@ -248,9 +259,12 @@ var
   victim     : way_t;
   s          : slot_t;
   write_free : boolean;
+  displaced  : boolean;
+  was_ready  : boolean;
 begin
   old_valid := valid;
   old_waiter := waiter;
+  was_ready := ready;
   undefine joined;
   clear_stage(n3);
   clear_stage(n2);
@@ -372,18 +386,34 @@ begin
     end;
   end;
 
-  -- L0 to L1, unless the fill port took the slot
-  if plan.op != OP_NONE then
+  -- L1 takes a fill slot or a bubble, else the oldest buffered request,
+  -- else the port register. A port request that does not go is buffered.
+  if plan.op != OP_NONE | bubble then
     n1 := plan;
-    n0 := l0;
+    displaced := l0.op != OP_NONE;
+  elsif buffered > 0 then
+    n1 := buffer[0];
+    for i : buffer_index_t do
+      if i < BUFFER_DEPTH - 1 then
+        buffer[i] := buffer[i + 1];
+      end;
+    end;
+    clear_stage(buffer[BUFFER_DEPTH - 1]);
+    buffered := buffered - 1;
+    displaced := l0.op != OP_NONE;
   else
     n1 := l0;
+    displaced := false;
+  end;
+  if displaced then
+    assert buffered < BUFFER_DEPTH "displaced request overran the input buffer";
+    buffer[buffered] := l0;
+    buffered := buffered + 1;
   end;
 
-  -- accept a request
+  -- accept a request into the port register
   if request != OP_NONE then
     assert ready "request taken while ready is low";
-    assert n0.op = OP_NONE "request overwrote a stalled one";
     n0.op   := request;
     n0.line := req_line;
     if request = OP_LOOKUP then
@@ -520,9 +550,26 @@ begin
   l0   := n0;
   plan := next_plan;
 
-  -- registered ready
-  ready := plan.op = OP_NONE & l0.op = OP_NONE
+  -- Ready is registered. It rises only while the buffer after this edge and
+  -- a request admitted by the old ready come to at most one, so that each
+  -- displaced request costs one refused cycle.
+  ready := !refuse & buffered + (was_ready ? 1 : 0) <= 1
            & free_entries() > undecided() & free_waiters() > undecided();
+end;
+
+-- The request port holds the next lookup back for a cycle while an answer
+-- waits for an L3 slot without a hit.
+function bubble_allowed() : boolean;
+begin
+  if plan.op != OP_NONE then return false; end;
+  if buffered > 0 then
+    if buffer[0].op != OP_LOOKUP then return false; end;
+  elsif l0.op != OP_LOOKUP then
+    return false;
+  end;
+  return exists k : waiter_t do waiter[k].busy
+    & exists i : slot_t do slot[i].state != S_FREE & slot[i].state != S_FILLING
+      & slot[i].entry = waiter[k].entry endexists endexists;
 end;
 
 -- fill for the oldest entry of its line that has none yet
@@ -534,34 +581,46 @@ begin
   return true;
 end;
 
-ruleset answer : waiter_t do
+ruleset answer : waiter_t; bubble : boolean do
 
   rule "idle cycle"
-    focus = LOOKUP_PATH
+    focus = LOOKUP_PATH & (!bubble | bubble_allowed())
   ==>
   var l : line_t;
       e : entry_t;
   begin
-    lookup_clock(OP_NONE, l, 0, false, e, false, l, answer);
+    lookup_clock(OP_NONE, l, 0, false, e, false, l, answer, bubble, false);
+  end;
+
+  -- The port also refuses for the hold bit and a full invalidate queue,
+  -- which the model leaves out. Refusals come only in cycles without other
+  -- inputs, because one on every rule doubles the run time.
+  rule "refused cycle"
+    focus = LOOKUP_PATH & (!bubble | bubble_allowed())
+  ==>
+  var l : line_t;
+      e : entry_t;
+  begin
+    lookup_clock(OP_NONE, l, 0, false, e, false, l, answer, bubble, true);
   end;
 
   ruleset l : line_t; w : word_t do
     rule "lookup"
-      focus = LOOKUP_PATH & ready
+      focus = LOOKUP_PATH & (!bubble | bubble_allowed()) & ready
     ==>
     var e : entry_t;
     begin
-      lookup_clock(OP_LOOKUP, l, w, false, e, false, l, answer);
+      lookup_clock(OP_LOOKUP, l, w, false, e, false, l, answer, bubble, false);
     end;
   end;
 
   ruleset l : line_t do
     rule "invalidate"
-      focus = LOOKUP_PATH & ready & writes_left > 0
+      focus = LOOKUP_PATH & (!bubble | bubble_allowed()) & ready & writes_left > 0
     ==>
     var e : entry_t;
     begin
-      lookup_clock(OP_INVALIDATE, l, 0, false, e, false, l, answer);
+      lookup_clock(OP_INVALIDATE, l, 0, false, e, false, l, answer, bubble, false);
     end;
 
     -- A prefetch leaves one entry for every lookup between the port and L2
@@ -569,24 +628,24 @@ ruleset answer : waiter_t do
     -- It yields to a miss or an invalidate of its line in L2, which opens,
     -- joins or closes an entry of the line in the same cycle.
     rule "prefetch"
-      focus = LOOKUP_PATH & !open_entry_of(l)
+      focus = LOOKUP_PATH & (!bubble | bubble_allowed()) & !open_entry_of(l)
       & !(l2_miss() & l2.line = l)
       & !(l2.op = OP_INVALIDATE & l2.line = l)
       & free_entries() > undecided() + (ready ? 1 : 0)
     ==>
     var e : entry_t;
     begin
-      lookup_clock(OP_NONE, l, 0, false, e, true, l, answer);
+      lookup_clock(OP_NONE, l, 0, false, e, true, l, answer, bubble, false);
     end;
   end;
 
   ruleset e : entry_t do
     rule "fill"
-      focus = LOOKUP_PATH & fill_allowed(e)
+      focus = LOOKUP_PATH & (!bubble | bubble_allowed()) & fill_allowed(e)
     ==>
     var l : line_t;
     begin
-      lookup_clock(OP_NONE, l, 0, true, e, false, l, answer);
+      lookup_clock(OP_NONE, l, 0, true, e, false, l, answer, bubble, false);
     end;
   end;
 
@@ -704,6 +763,11 @@ begin
   end;
   lru := 0;
   clear_stage(l0);
+  undefine buffer;
+  for i : buffer_index_t do
+    clear_stage(buffer[i]);
+  end;
+  buffered := 0;
   clear_stage(l1);
   clear_stage(l2);
   clear_stage(l3);
