@@ -4096,7 +4096,8 @@ module ctp_tb;
 
   // ==========================================================================
   // Hit streams against prefetches and installs
-  // ===================================================================
+  // ==========================================================================
+
   // One slice keeps two lookups queued, so that its port is offered a
   // request on every edge. A slipped line is sent once, in the stream's
   // place.
@@ -4407,7 +4408,9 @@ module ctp_tb;
              fetched);
     apb_write(REG_CONTROL, 32'h0);
     wait_fabric_quiet(2000);
-=======
+  endtask
+
+  // ==========================================================================
   // prefetch_reserve
   // ==========================================================================
 
