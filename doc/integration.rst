@@ -295,6 +295,9 @@ registers at SS and 4.7 ps at FF, against 58.8 ps.
 
 Each clock domain has one active-low reset, asserted asynchronously. The core
 and APB resets are released through synchronizers, and the TAP's at once.
+``apb_presetn`` and ``jtag_trst_n`` also reach the ``clk`` halves of their
+handshakes through a synchronizer and two more ``clk`` stages, so those
+halves clear on a ``clk`` edge.
 The resets may be asserted and released in
 any order and at any time, also together. A reset shorter than its minimum
 length leaves the block undefined. The resets are given in the following
@@ -307,14 +310,20 @@ Reset            Minimum length        Clears                         Release
                  40 ``clk`` cycles     halves of each handshake and   leave reset on the fourth
                  with ``clk`` running  the TAP. SRAM contents are     ``clk`` edge after the
                                        kept and not trusted           release
-``apb_presetn``  64 ns, and at least   The APB side of the bridge     2 ``apb_pclk`` edges after
-                 4 ``apb_pclk``        and the ``clk`` half of its    both ``apb_presetn`` and
-                 cycles                handshake. The register file   ``rst_n`` have ended
-                                       is kept
-``jtag_trst_n``  64 ns, with no        The TAP (Test-Logic-Reset,     At once, when both
-                 ``jtag_tck`` edge     IDCODE selected) and both      ``jtag_trst_n`` and
-                 needed                halves of the BIST start       ``rst_n`` have ended
-                                       handshake. A BIST run goes on
+``apb_presetn``  64 ns, and at least   The APB side of the bridge     The APB side 2 ``apb_pclk``
+                 4 ``apb_pclk``        and the ``clk`` half of its    edges after both
+                 cycles, with ``clk``  handshake. The register file   ``apb_presetn`` and
+                 running               is kept                        ``rst_n`` have ended. The
+                                                                      ``clk`` half of the bridge
+                                                                      on the fourth ``clk`` edge
+                                                                      after both have ended
+``jtag_trst_n``  64 ns with ``clk``    The TAP (Test-Logic-Reset,     The TAP at once, when both
+                 running, with no      IDCODE selected) and both      ``jtag_trst_n`` and
+                 ``jtag_tck`` edge     halves of the BIST start       ``rst_n`` have ended. The
+                 needed                handshake. A BIST run goes on  ``clk`` half of the start
+                                                                      handshake on the fourth
+                                                                      ``clk`` edge after both
+                                                                      have ended
 ===============  ====================  =============================  ==========================
 
 A port accepts no transfer while the logic behind it is in reset. The

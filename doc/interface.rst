@@ -64,10 +64,12 @@ Reset              Active  Minimum length     Effect
 ``apb_presetn``    low     64 ns, and at      Clears the APB side of the bridge and the ``clk``
                            least 4            half of its handshake. The register file is kept.
                            ``apb_pclk``
-                           cycles
-``jtag_trst_n``    low     64 ns; needs no    Clears the TAP (Test-Logic-Reset, IDCODE selected)
-                           ``jtag_tck`` edge  and both halves of the BIST start handshake.
-                                              A BIST run in progress goes on.
+                           cycles, with
+                           ``clk`` running
+``jtag_trst_n``    low     64 ns with         Clears the TAP (Test-Logic-Reset, IDCODE selected)
+                           ``clk`` running;   and both halves of the BIST start handshake.
+                           needs no           A BIST run in progress goes on.
+                           ``jtag_tck`` edge
 =================  ======  =================  ======================================================
 
 The core reset is synchronized once at the top and then travels as a
@@ -76,6 +78,15 @@ partition, so every ``clk`` register leaves reset on the same edge. That edge
 comes 4 ``clk`` cycles after ``rst_n`` rises. The TAP and the TCK half of the
 BIST start handshake use flip-flops with an asynchronous clear, so that
 ``jtag_trst_n`` or ``rst_n`` clears them while ``jtag_tck`` is stopped.
+
+``apb_presetn`` and ``jtag_trst_n`` reach the ``clk`` halves of their
+handshakes through a synchronizer and two more register stages, as the core
+reset does. Each ``clk`` half therefore clears on one ``clk`` edge, the third
+or fourth after the assertion, and leaves reset on the fourth ``clk`` edge
+after the release. The other half clears at once. A ``clk`` half takes a
+transfer one register stage after its synchronizer and only while its reset
+is off, so the toggle that the other half's clear leaves is never taken as a
+transfer.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -143,8 +154,8 @@ APB transfer           ``rst_n``         If ``apb_pready`` is already high, comp
                                          register as it is after the reset.
 APB transfer           ``apb_presetn``   If ``apb_pready`` is already high, completes at   ``reset_apb``, ``apb_handshake_cut`` ("apb_presetn
                                          the first ``apb_pclk`` edge after the assertion,  in step N of the APB handshake"); ``reset_all``,
-                                         and took effect before the reset. Otherwise       ``apb_cut`` ("APB reset cut N")
-                                         abandoned by the master. A write has taken
+                                         and took effect before the reset. Otherwise       ``apb_cut`` ("APB reset cut N"); the control unit
+                                         abandoned by the master. A write has taken        bench (the reset late at its synchronizer)
                                          effect at most once, and a read changes nothing.
 APB transfer           ``jtag_trst_n``   Not affected.                                     ``reset_all``, ``apb_cut`` ("TAP reset cut N")
 TAP scan               ``jtag_trst_n``,  The TAP is in Test-Logic-Reset with IDCODE        ``reset_jtag`` ("after a BIST_START scan cut by
@@ -153,9 +164,9 @@ TAP scan               ``jtag_trst_n``,  The TAP is in Test-Logic-Reset with IDC
                                          before Update-DR starts nothing.                  before Update-DR is not checked.
 BIST start             ``jtag_trst_n``   Taken once or not at all. It is not taken if the  ``reset_jtag``, ``bist_start_cut`` ("started a
                                          reset comes before the TCK edge that leaves       run", "lost the run", "runs seen at the ports,
-                                         Update-DR, and it is taken if the reset comes 4   expected 1")
-                                         ``clk`` cycles or more after that edge. A run
-                                         taken goes on to done.
+                                         Update-DR, and it is taken if the reset comes 4   expected 1"); the control unit bench (a clear
+                                         ``clk`` cycles or more after that edge. A run     split across the ``clk`` half, the reset late at
+                                         taken goes on to done.                            its synchronizer)
 BIST start             ``rst_n``         No run is left, and ``BIST_STATUS`` reads 0.      ``reset_core``, ``bist_start_cut`` ("rst_n at N of
                                                                                            the BIST start")
 BIST run               ``rst_n``         Aborted. ``BIST_STATUS`` reads 0.                 ``reset_core``, ``bist_start_cut`` ("rst_n during
@@ -536,9 +547,9 @@ read as 0. The results stay until the next start or ``rst_n``. ``rst_n``
 aborts a run, and ``jtag_trst_n`` does not.
 
 A start is taken on the rising edge of TCK that leaves Update-DR. While a run
-goes on, a start whose TCK edge comes before ``clk`` edge D-2 of that run is
-ignored, and one whose TCK edge comes after D-2 starts a new run. For a TCK
-edge within the setup and hold window of D-2 the outcome is free. Register
+goes on, a start whose TCK edge comes before ``clk`` edge D-3 of that run is
+ignored, and one whose TCK edge comes after D-3 starts a new run. For a TCK
+edge within the setup and hold window of D-3 the outcome is free. Register
 accesses and BIST starts meet as given in the following table, and resets
 against a start or a run as given in section 2.1.
 

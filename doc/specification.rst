@@ -266,7 +266,12 @@ There is no test clock mux. In ``shift`` one tester clock drives ``clk`` and
 ``apb_pclk``, so they are timed together, and a lockup latch joins a chain
 where it passes from one to the other. The APB, TAP and BIST start crossings
 are the only clock-domain crossings. Each is a two-flop synchronizer or a
-toggle handshake behind a wrapper.
+toggle handshake behind a wrapper. The ``clk`` half of each handshake is
+cleared by a reset that is synchronous to ``clk``: the core reset pipeline,
+and the other side's reset after its synchronizer and two more register
+stages. It takes a transfer one register after its synchronizer and only
+while that reset is off, so a toggle left by the other half's asynchronous
+clear is never taken as a transfer.
 
 ``clk`` enters at the centre of the south edge. A root buffer beside the pin
 drives one branch buffer for each half of the block, placed midway between the

@@ -73,8 +73,11 @@ Bench                      Scope
 =========================  ==================================================================
 ``ctp_control_tb``         APB bridge, register file, TAP and BIST controller, with each reset
                            at every offset of an APB write and of the BIST start handshake,
-                           and the per-slice prefetch enables against their rule at every
-                           edge, with all 16 disable values and the DR-16 writes
+                           the per-slice prefetch enables against their rule at every edge,
+                           with all 16 disable values and the DR-16 writes, a clear of the
+                           BIST start handshake split across its ``clk`` half inside a setup
+                           window, and ``jtag_trst_n`` and ``apb_presetn`` reaching their
+                           synchronizers up to one ``clk`` cycle after the other half
 ``ctp_counter_table_tb``   Counter table: clear after reset, saturation, updates against the
                            sweep at intervals 1, 2, 3 and 7 with the bypass in both orders,
                            interval 0 and 64, and the aging rate against the port
@@ -619,9 +622,11 @@ BIST start handshake changes only in the ``clk`` steps of
 ``bist_start_cut``, and its TCK half only at the TCK edges around which it
 cuts. Together the cuts therefore meet every state of both handshakes.
 
-With ``jtag_trst_n`` the start was lost at the four cuts up to 0.3 cycle
-after the first ``clk`` edge behind the TCK edge, and taken at every later
-cut, on the RTL and on both netlists. With ``rst_n`` no cut left a run.
+With ``jtag_trst_n`` the start is lost at the cuts up to the second ``clk``
+edge behind the TCK edge, since the start is registered once behind its
+synchronizer and taken only while ``start_rst_n`` is high, and taken at
+every later cut. The positions of the lost cuts have not been recorded on
+the current RTL or its netlists. With ``rst_n`` no cut left a run.
 
 The four reset runs and ``apb`` were also run by hand on the RTL with the
 simulator's random two-state start of ``ctp_top``, seeds 1 to 5, and all 25
@@ -748,7 +753,12 @@ lookups), not with gaps in the stream.
 
 Of the reset rules, a BIST_START scan cut by ``rst_n`` before Update-DR is
 not checked, and the runs from random two-state starts (section 3.1) are not
-part of CI or of the sign-off configuration.
+part of CI or of the sign-off configuration. The gates that keep the ``clk``
+halves of the handshakes from taking a transfer while their reset is on
+(``reg_valid`` and ``start_event``) are checked only by the control unit
+bench, whose reset cases place a clear inside a setup window or hold a
+synchronizer's output late. No top bench run reaches them, so a mutant on
+either survives there.
 
 Each random user of the bench draws from its own stream (section 1), so one
 seed gives the same stimulus on RTL and on netlists: in the sign-off command's
