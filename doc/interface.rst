@@ -256,16 +256,20 @@ may hold the line.
 ``l2_req_ready[s]`` is registered. It is low in reset, while BIST runs or
 drains (section 8), while the register ``CONTROL.hold`` is set, and while the
 partition lacks room for the lookups already accepted and not yet decided
-(``n``, those in the port register, the input buffer, L1 and L2). Room means
-at least ``n + 2`` free miss entries, at least ``n + 1`` free waiter slots,
-and one free place in the invalidate queue for each invalidate accepted and
-not yet decided, plus one. While ``l2_req_ready[s]`` is high, each bound is
-one higher, for the request that may be taken in that cycle. A slice
-therefore has at most 15 miss entries with waiting lookups and at most 32
-waiting lookups outstanding. When all 16 entries are in use, at least one
-holds a prefetch that no lookup waits on.
-``l2_req_ready[s]`` can also fall for a few cycles while a fill is installed.
-A slice may drop or change a request while ready is low.
+(``n``). A lookup counts in ``n`` from the edge that accepts it until its tag
+compare finds a hit, or, if it misses, until it has opened or joined a miss
+entry. Room means at least ``n + 2`` free miss entries, at least ``n + 1``
+free waiter slots, and one free place in the invalidate queue for each
+invalidate accepted and not yet decided, plus one. While
+``l2_req_ready[s]`` is high, each bound is one higher, for the request that
+may be taken in that cycle. A slice therefore has at most 15 miss entries
+with waiting lookups and at most 32 waiting lookups outstanding. When all 16
+entries are in use, at least one holds a prefetch that no lookup waits on.
+
+While requests arrive back to back, ``l2_req_ready[s]`` is also low for one
+cycle for each request cycle that a fill takes in the partition (section
+4.3), and for each answer to a waiting lookup that no free pipeline slot
+carries. A slice may drop or change a request while ready is low.
 
 Request IDs may repeat, also while a lookup with the same ID is waiting. Each
 lookup still gets its own response.
@@ -293,7 +297,9 @@ A partition accepts one request per cycle while it hits. Each line installed
 in a partition takes request cycles from a stream of hits. A prefetch fill
 takes two (probe and tag write). A demand fill takes one for its tag write,
 which also carries one answer, and one more for each further lookup that
-waits on it, so a demand fill with ``n`` waiting lookups takes ``n``. With all
+waits on it, so a demand fill with ``n`` waiting lookups takes ``n``. The
+port refuses one request cycle for each of them, so the cost ends with the
+install, and a hit accepted after it is again answered in 5 cycles. With all
 four slices at full lookup rate on disjoint addresses, no more misses and
 prefetches offered than the walker fills at its full rate of one line every
 4 cycles, and at most two lookups waiting on each demand fill, the block
@@ -323,10 +329,17 @@ Lookup against a fill in the same set                Order is free. No lookup ev
                                                      of its words are written, and a line evicted by the fill    ``case_probe_slot`` and
                                                      is returned whole to a lookup that hit it before the tag    ``case_lookup_during_install``, with
                                                      write.                                                      ``check_response``
+Back-to-back hits against an install in the same     The port refuses one request cycle for each request cycle   ``hit_latency_after_fill`` ("hits accepted after
+partition                                            that the install takes. Hits accepted after the install     the install not answered in 5 cycles", "the port
+                                                     are answered in 5 cycles.                                   refused N request cycles for N install slots")
 Lookup to a line with a prefetch pending             Waits on the prefetch's miss entry. If the walker drops     ``dr_cases``, ``case_cancelled_prefetch`` ("line N
                                                      the prefetch, the partition sends a demand miss for the     of the hot region never fetched") and
                                                      line.                                                       ``case_invalidate_prefetch``. A wait on a dropped
                                                                                                                  prefetch is not seen at the ports.
+Lookup that hits a line whose prefetch waits in the  The prefetch is not held back by the hit. It opens its      ``prefetch_hit_stream`` ("line N of the hot region
+partition                                            miss entry, and the lines after it in the region follow.    fetched N times in the 300 cycles after the
+                                                     Its fill probes the set and installs nothing.               threshold write"), the slice unit bench
+                                                                                                                 ("prefetches sent during hits of their line")
 Invalidate of a present line                         The line is no longer valid for any later request.          ``dr_cases``, ``case_invalidate_between_misses``
                                                                                                                  ("lookup after invalidating a present line")
 Invalidate of a line with a pending miss entry       The entry is closed. Its fill answers the requests that     ``dr_cases``, ``case_invalidate_between_misses``
@@ -659,9 +672,10 @@ every invalidate that it accepts. A partition sends no demand miss or
 prefetch while an invalidate that it accepted earlier is still unsent, and
 the walker takes no demand miss or prefetch of a partition while an
 invalidate that the partition sent earlier is still queued. A prefetch opens
-a miss entry only while the free entries exceed the lookups accepted and not
-yet decided (one more while ``l2_req_ready`` is high), and never in the cycle
-in which a miss of its line is being decided.
+a miss entry only while at least ``n + 2`` entries are free, where ``n``
+counts the lookups accepted and not yet decided (section 4.1), or ``n + 3``
+while ``l2_req_ready`` is high, and never in the cycle in which a miss of its
+line is being decided. A lookup of its line that hits does not hold it back.
 
 10.3 Fill messages
 ------------------

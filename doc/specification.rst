@@ -46,8 +46,9 @@ Each partition contains the units given in the following table.
 ===================  ==========================================================================
 Unit                 Function
 ===================  ==========================================================================
-Request port         Registers the L2 request, splits lookups from invalidates, holds a short
-                     input buffer and drives the registered ``l2_req_ready``
+Request port         Registers the L2 request, splits lookups from invalidates, holds a
+                     two-entry input buffer for requests that fill and answer slots displace,
+                     and drives the registered ``l2_req_ready``
 Demand sampler       Takes the fourth, eighth and so on accepted lookup after a reset or a
                      BIST clear, and hashes its region number to an 11-bit counter index
 Counter table        2,048 8-bit saturating counters in one 256x64 SRAM, updated by read,
@@ -86,8 +87,15 @@ A lookup that misses looks up the miss table in L2. It waits on an open entry
 of its line, or opens a new entry and sends a demand miss. ``l2_req_ready`` is
 high only while there are at least n + 2 free entries and n + 1 free waiter
 slots, each one more while it is high, where n counts the lookups in the port
-register, the input buffer, L1 and L2 (port specification, section 4.1). A
+register, the input buffer and L1, and a lookup in L2 that misses (port
+specification, section 4.1). A lookup in L2 that hits takes neither. A
 request that misses therefore always finds room.
+
+A slot that a fill or an answer takes from L1 moves the request in L0 into
+the input buffer, and ``l2_req_ready`` is then low for one cycle. Ready
+rises only while the buffer, after the current cycle, and the request that
+ready admits hold at most one request together, so the buffer drains within
+two cycles and hits keep their 5 cycles.
 
 2.3 Line install
 ----------------

@@ -85,7 +85,9 @@ Bench                      Scope
 ``ctp_ranker_tb``          Hot region ranker of 32 entries against a model of its order
 ``ctp_slice_tb``           Partition lookup path: hits, waiters, evictions, invalidates across
                            installs, prefetch and cancel, full-rate lookups during fills, full
-                           miss table and invalidate queue, random traffic and BIST
+                           miss table and invalidate queue, random traffic and BIST, a prefetch
+                           during hits of its line, hit latency and refused cycles after
+                           installs, and hits with the miss table near full
 ``ctp_walker_tb``          Walker: discard window, merges, invalidates between fetches,
                            out-of-order beats, prefetch reserve and filter, cancels, fill
                            credits, random traffic, full fill rate and BIST
@@ -307,12 +309,12 @@ partition, the size of its miss table), and a queue of due lines forms at the
 fabric during the 1,500 cycles before the window.
 
 The workload gave the figures in the following table on the RTL. The
-synthesized and the final netlists of the top gave the same (section 5).
+netlists of the current RTL have not yet run it.
 
 =========================  ==================================================
 Figure                     Value
 =========================  ==================================================
-Lookups                    3,628 per 1,000 cycles
+Lookups                    3,620 per 1,000 cycles
 Fills                      250 per 1,000 cycles
 Fabric port busy           100%, 4,000 beats in the window of 4,000 cycles
 Fetches in flight          18.4 on average, 74 cycles from request to last beat
@@ -1198,3 +1200,32 @@ top gives 30 of 30 and 18 of 20 (run R55), as at 850 MHz; the survivors are
 two count for coverage and mutants only and not at a release, where the
 design description's twelve runs give 29 of 30 and 17 of 20, within the
 limits of 26 and 14.
+
+10 Runs of lookups, prefetches and the BIST drain
+=================================================
+
+The runs given in the following table check the lookup latency after
+installs, prefetches beside hits and waiting lookups, and the bound of the
+BIST drain. Like the runs of section 8, they stand in the extra bench of
+both top configurations, at 1.052 ns in the grade's, so the sign-off command
+runs them for coverage and mutants and not at a release.
+
+==========================  ==========================================================================
+Run                         What it checks
+==========================  ==========================================================================
+``prefetch_hit_stream``     Aging stopped, threshold 255. Line 0 of a region is installed on slice 0
+                            and looked up 40 times, then looked up on every edge for 1,500 cycles
+                            while ``HOT_THRESHOLD`` is written 2. Each of lines 1 to 7 must be
+                            fetched exactly once, within 300 cycles of the write, while the hits
+                            go on
+``hit_latency_after_fill``  Prefetch off, fabric latency 8 to 57 cycles. Slice 0 holds two lines
+                            in each of 48 sets and looks them up with one request accepted every
+                            cycle. A demand miss in one of the other 16 sets is slipped into the
+                            stream, and later a region of 8 lines whose line 0 is present is
+                            prefetched during it. Every hit accepted after the demand miss is
+                            answered, or from 40 cycles after the region's last beat, must be
+                            answered in exactly 5 cycles (at least 400 of them), no request
+                            cycle may be refused while the slice only hits, and the port must
+                            refuse exactly one request cycle for each install slot (1 for the
+                            demand fill, 15 for the 8 probes and 7 tag writes of the region)
+==========================  ==========================================================================
