@@ -526,21 +526,31 @@ section 6. After a run the SRAMs hold zeros and the tag caches are empty.
 The steps of a run and their lengths are given in the following table, in
 ``clk`` cycles. The measured figures are those of the BIST simulation of the
 final netlists, counted from the TCK edge into Update-DR (*Compression-tag
-prefetcher: top-level verification*, section 7.2).
+prefetcher: top-level verification*, section 7.2), and the drain's those of
+the testbench's ``bist_drain`` run on the RTL (section 10 of the same
+document).
 
 ==============================  =======================  ========================
 Step                            Bound                    Measured
 ==============================  =======================  ========================
 Ports close, prefetching stops  n/a                      +40
-Drain of lookups and misses     512 + 400                empty, no traffic
+Drain of lookups and misses     2,100                    1,136 at most in
+                                                         ``bist_drain``, 784 for
+                                                         a chain of 32 entries of
+                                                         one line
 March C- on the largest macros  about 2,560 (256 words)  n/a
 Clear of the functional state   4                        n/a
 Ports open again                n/a                      +2,630
 Done seen over APB              n/a                      +2,678
-Whole run, from the start       10,000                   2,630, and 2,716 in the
+Whole run, from the start       10,000                   2,630, 2,716 in the
                                                          testbench's ``bist`` run
-                                                         with traffic
+                                                         with traffic, and 3,733
+                                                         in ``bist_drain``
 ==============================  =======================  ========================
+
+The drain bound is derived in *Compression-tag prefetcher: specification*,
+section 5.2. It holds with ``fab_req_ready`` high while a request waits, and
+each cycle in which the chip holds it low lengthens the drain by one cycle.
 
 8 Test access port
 ==================

@@ -332,10 +332,12 @@ Lookup against a fill in the same set                Order is free. No lookup ev
 Back-to-back hits against an install in the same     The port refuses one request cycle for each request cycle   ``hit_latency_after_fill`` ("hits accepted after
 partition                                            that the install takes. Hits accepted after the install     the install not answered in 5 cycles", "the port
                                                      are answered in 5 cycles.                                   refused N request cycles for N install slots")
-Lookup to a line with a prefetch pending             Waits on the prefetch's miss entry. If the walker drops     ``dr_cases``, ``case_cancelled_prefetch`` ("line N
-                                                     the prefetch, the partition sends a demand miss for the     of the hot region never fetched") and
-                                                     line.                                                       ``case_invalidate_prefetch``. A wait on a dropped
-                                                                                                                 prefetch is not seen at the ports.
+Lookup to a line with a prefetch pending             Waits on the prefetch's miss entry. The first such lookup   ``dr_cases``, ``case_cancelled_prefetch`` ("line N
+                                                     makes the partition send a wanted message, and the walker   of the hot region never fetched") and
+                                                     gives the prefetch the room and order of a demand miss      ``case_invalidate_prefetch``; ``prefetch_reserve``
+                                                     (section 10.2). If the walker drops the prefetch, the       ("lines 1 to 7 answered within N cycles, a demand
+                                                     partition sends a demand miss for the line.                 miss in N"). A wait on a dropped prefetch is not
+                                                                                                                 seen at the ports.
 Lookup that hits a line whose prefetch waits in the  The prefetch is not held back by the hit. It opens its      ``prefetch_hit_stream`` ("line N of the hot region
 partition                                            miss entry, and the lines after it in the region follow.    fetched N times in the 300 cycles after the
                                                      Its fill probes the set and installs nothing.               threshold write"), the slice unit bench
@@ -353,15 +355,20 @@ Invalidate and lookup to one line, same cycle        Cannot happen on one slice.
 Fill of a line already present (prefetch or demand)  Installs nothing. Waiting requests are answered from the    ``random`` (seeds 1 and 7), with
                                                      fill's data.                                                ``check_response``
 Two fetches of one line in flight                    The walker sends the second only after the first has been   Every run, the model ("second fetch of line N sent
-                                                     delivered, and each fill goes to the oldest entry of the    while an earlier one is in flight"); ``dr_cases``,
-                                                     line in each partition that it serves.                      ``pair_trial``
+                                                     delivered, except while BIST drains, when it sends it at    while an earlier one is in flight"), not checked
+                                                     once. Fills of one line reach a partition in allocation     from a BIST start until the ports reopen;
+                                                     order, and each goes to the oldest entry of the line in     ``dr_cases``, ``pair_trial``; ``bist_drain``
+                                                     each partition that it serves.
 Miss from a second slice to a line in flight         Merged into the fetch, so that one fill serves both         ``dr_cases``, ``case_merge`` ("expected one merged
                                                      slices, unless an invalidate of the line has reached the    fetch") and ``case_invalidate_between_misses``
                                                      walker from any slice since the fetch was sent.
 Demand miss against prefetches for a walker entry    Prefetches take an entry only while more than               ``apb``, ``case_demand_reserve`` ("prefetches in
                                                      ``DEMAND_RESERVE`` entries are free, and wait in their own  flight with DEMAND_RESERVE", "WALKER_FREE N below
-                                                     queue, so a demand miss never waits behind a prefetch.      DEMAND_RESERVE", "lookup ID N not answered within
-                                                                                                                 300 cycles")
+                                                     queue. The prefetches queued from a partition when its      DEMAND_RESERVE", "lookup ID N not answered within
+                                                     wanted message arrives, at most four, need one free entry   300 cycles"); ``prefetch_reserve``
+                                                     and go ahead of that partition's demand misses. A demand
+                                                     miss never waits behind any other prefetch. While BIST
+                                                     drains, every prefetch needs one free entry.
 Prefetch of a region already fetched for this slice  Dropped by the filter until the aging period ends. A        ``prefetch_flood`` ("fetched N times, hot in N
                                                      prefetch of the same region from another slice is fetched.  slices within one aging period")
 BIST start during traffic                            Ports close, pending misses drain, and BIST runs. The tag   ``bist`` ("l2_req_ready N while BIST runs"), the
@@ -384,8 +391,10 @@ beats. Response beats carry no address: the ID alone names the entry.
 
 The fabric must return the last beat of a line within 512 ``clk`` cycles of
 the request's transfer. The BIST drain and the discard window after a core
-reset rest on that bound. A request ID is not reused before all four beats of
-its previous use have been accepted.
+reset rest on that bound, the drain with ``fab_req_ready`` high while a
+request waits. Each cycle in which it is low lengthens the drain by one
+cycle. A request ID is not reused before all four beats of its previous use
+have been accepted.
 
 6 Registers
 ===========
@@ -412,7 +421,10 @@ Address   Name                  Access  Reset        Fields
                                                      four positions is prefetched
 0x00C     ``AGE_INTERVAL``      RW      0x0000_0040  [15:0] cycles between two aged counter rows;
                                                      0 stops aging
-0x010     ``DEMAND_RESERVE``    RW      0x0000_0008  [5:0] walker entries kept for demand misses
+0x010     ``DEMAND_RESERVE``    RW      0x0000_0008  [5:0] walker entries kept for demand misses.
+                                                     From 32 up, a prefetch takes an entry only
+                                                     behind a wanted message (section 10.2) or
+                                                     while BIST drains
 0x014     ``BIST_STATUS``       RO      0            [0] done, [1] running, [2] any fail
 0x018     ``BIST_FAIL_LO``      RO      0            [31:0] fail bits of macros 0 to 31
 0x01C     ``BIST_FAIL_HI``      RO      0            [5:0] fail bits of macros 32 to 37
@@ -542,7 +554,9 @@ Step  Action
 ====  ======================================================================================
 1     Every ``l2_req_ready`` falls and prefetching stops. ``BIST_STATUS.running`` is set.
 2     Drain: lookups in the partitions finish, pending misses are fetched and installed,
-      and the walker, fill buffer and fabric port empty. At most 512 + 400 cycles.
+      and the walker, fill buffer and fabric port empty. While the block drains, the
+      walker fetches every entry at once and takes prefetches with the room of a demand
+      miss, so the drain takes at most two fabric round trips. At most 2,100 cycles.
 3     March C- on all 38 macros in parallel, about 10 operations a word (2,560 cycles for
       256 words).
 4     Fail bits and done are stored. The functional state (valid bits, miss tables, rankers,
@@ -620,7 +634,8 @@ Port                   Dir     Width  Meaning
 ``l2_rsp_id``          out     8
 ``l2_rsp_data``        out     64
 ``miss_valid``         out     1      Miss message valid
-``miss_kind``          out     2      0 demand miss, 1 prefetch, 2 invalidate
+``miss_kind``          out     2      0 demand miss, 1 prefetch, 2 invalidate, 3 wanted (a lookup
+                                      waits on the prefetch of this line)
 ``miss_addr``          out     34     Line address
 ``miss_credit``        in      3      Credit returned, bit k for kind k
 ``fill_valid``         in      1      Fill message valid
@@ -656,7 +671,8 @@ Port                   Dir     Width  Meaning
 Both links between the top and a partition are flow-controlled by credits, so
 no registered link loses a transfer. The partition starts with 4 credits of
 each miss kind, spends one for each miss message of that kind, and gets one
-back with each pulse of ``miss_credit[k]``. The top starts with 2 fill credits
+back with each pulse of ``miss_credit[k]``. A wanted message spends no
+credit. The top starts with 2 fill credits
 for each partition, one for each line buffer slot, spends one for each line or
 cancel that it sends to the partition, and gets one back with each pulse of
 ``fill_credit``. A line is sent on the fill bus only when every partition that
@@ -676,6 +692,14 @@ a miss entry only while at least ``n + 2`` entries are free, where ``n``
 counts the lookups accepted and not yet decided (section 4.1), or ``n + 3``
 while ``l2_req_ready`` is high, and never in the cycle in which a miss of its
 line is being decided. A lookup of its line that hits does not hold it back.
+
+When the first lookup joins the miss entry of a prefetch whose fill has not
+started, the partition sends a wanted message for the line by the demand
+path, after every invalidate that it accepted earlier. The walker then takes
+every prefetch queued from that partition at that moment with the room of a
+demand miss and ahead of the partition's demand misses. While the walker
+clears its filter after a reset it takes no prefetch, and the partition's
+demand misses go first.
 
 10.3 Fill messages
 ------------------

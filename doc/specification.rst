@@ -226,10 +226,17 @@ Item                       Rule
 Message rate               One miss message every 2 cycles, in three stages (select, compare and
                            filter read, decide and write), so each message sees the one before
 Order in a partition       Invalidate, then demand miss, then prefetch. Round robin across
-                           partitions
+                           partitions. A prefetch queued when its partition's wanted message
+                           arrives goes ahead of that partition's demand misses, except while
+                           the filter is cleared after a reset
 Room                       A demand miss needs one free entry, a prefetch more free entries than
-                           ``DEMAND_RESERVE``. A cancel counts as a prefetch, and a message that
-                           would merge still needs room
+                           ``DEMAND_RESERVE``. A prefetch queued when its partition's wanted
+                           message arrives, and every prefetch while BIST drains, needs one
+                           free entry. A cancel counts as a prefetch, and a message that would
+                           merge still needs room
+Wanted                     Miss kind 3 sets a count of the prefetches queued from the partition
+                           at that moment, and each that leaves the queue lowers it. It takes no
+                           queue slot and no credit
 Merge                      Only into the newest undelivered entry of the line that is not marked
                            no-merge, has not received all four beats and does not already serve
                            the partition. Otherwise a new entry is chained behind it
@@ -239,7 +246,8 @@ Filter                     Written back on every prefetch of line 7 of a region,
                            The filter is cleared in the 256 cycles after every reset, and no
                            prefetch is taken meanwhile
 Hold-back                  Each entry points to the older entry of its line, and is fetched or
-                           delivered only once that entry is freed
+                           delivered only once that entry is freed. While BIST drains, the entry
+                           is fetched at once and still delivered only after that entry is freed
 Cancel                     One beat with ``fill_kind`` 1, beat 0 and data 0. It spends a fill
                            credit
 Fabric requests            At most one every 2 cycles. Entries that wait to be fetched are taken
@@ -327,9 +335,34 @@ scanned.
 ---------------
 
 Memory BIST runs March C- (10N operations) on all 38 macros in parallel. The
-largest macros have 256 words, so the March takes about 2,600 cycles. With the
-drain bounded by the fabric latency of the port specification, section 5, the
-run ends within 10,000 cycles.
+largest macros have 256 words, so the March takes about 2,600 cycles. The
+drain takes at most two fabric round trips, since the walker fetches every
+entry at once while it drains and at most 64 misses wait in the partitions.
+It ends within 2,100 cycles. The bound rests on the fabric latency of the
+port specification, section 5, with ``fab_req_ready`` high while a request
+waits, and is summed in the following table in ``clk`` cycles from the start
+reaching ``clk``.
+
+===================================================  ==========
+Part of the drain                                    Cycles
+===================================================  ==========
+One generation of up to 32 fetches: one request      864
+every 2 cycles (64), the fabric latency (512) and
+32 fills of one chain at 9 cycles each (288)
+Second generation, for the rest of the 64 partition  864
+miss entries
+48 queued invalidates through the arbiter            96
+A filter-hit cancel and the demand miss it turns     160
+into
+Last install and 32 answers                          40
+Idle check of 16 cycles and its registers            20
+Sum                                                  2,044
+Bound                                                2,100
+===================================================  ==========
+
+A run on an idle block took 2,597 cycles from the TCK edge in the bench's
+``bist_drain`` run, so a run with the longest drain ends within about 4,700
+cycles, against the 10,000 required.
 
 6 Memories
 ==========

@@ -90,7 +90,10 @@ Bench                      Scope
                            installs, and hits with the miss table near full
 ``ctp_walker_tb``          Walker: discard window, merges, invalidates between fetches,
                            out-of-order beats, prefetch reserve and filter, cancels, fill
-                           credits, random traffic, full fill rate and BIST
+                           credits, random traffic, full fill rate and BIST, a wanted message
+                           at ``DEMAND_RESERVE`` 32 (the three prefetches queued before it
+                           admitted, none after it), and a chain of three entries of one line
+                           fetched at once in the BIST drain with its fills in allocation order
 =========================  ==================================================================
 
 The aging rate check sends one sample every 4 to 8 cycles, at each phase of
@@ -170,7 +173,8 @@ Rule                                                            Specification
 Each lookup gets exactly one response with its ID on its        section 4.1, 4.2
 slice. A response to an invalidate or an unknown ID fails.
 The tag word is legal as in 2.1.                                section 4.2
-No second fetch of a line while one is in flight.               section 4.4
+No second fetch of a line while one is in flight, except from   section 4.4
+a BIST start until the ports reopen or ``rst_n`` falls.
 A fetch of a line that no slice looked up is a prefetch of a     spec. 2.1, 2.4
 region that the rules of 2.2 make hot.
 No request ID reused before its four beats are accepted.        section 5
@@ -691,9 +695,12 @@ Aging period of the filter                  ``AGE_INTERVAL`` of 0xFFFF keeps a r
 Sampling                                    Every fourth accepted lookup of a slice, of any region, with the
                                             phase after a reset unknown (section 2.2).
 Prefetch progress under load                No time is stated within which a hot region is prefetched, and
-                                            prefetches wait while the walker has no more than
-                                            ``DEMAND_RESERVE`` entries free. Prefetch results are checked
-                                            only after the traffic has stopped and the fabric is quiet.
+                                            prefetches that no wanted message names wait while the walker
+                                            has no more than ``DEMAND_RESERVE`` entries free. Prefetch
+                                            results are checked only after the traffic has stopped and the
+                                            fabric is quiet. ``prefetch_reserve`` takes a lookup that waits
+                                            on a prefetch as answered in time when it is answered within one
+                                            fabric round trip (512 cycles) of a demand miss sent beside it.
 Choice of victim                            The form of the pseudo-LRU is not stated. The checks rely only
                                             on an invalid way being taken first and on the most recently used
                                             way of a set never being the victim, whatever is used in other
@@ -761,6 +768,13 @@ halves of the handshakes from taking a transfer while their reset is on
 bench, whose reset cases place a clear inside a setup window or hold a
 synchronizer's output late. No top bench run reaches them, so a mutant on
 either survives there.
+
+A wanted message lets up to three more prefetches of the same partition,
+which no lookup may wait on, take entries that ``DEMAND_RESERVE`` keeps and
+go ahead of that partition's demand misses. No run measures what that costs
+the demand misses. The model's check that no line is fetched twice at once
+is off from a BIST start that the bench notes until the ports reopen or
+``rst_n`` falls, also when the start is not taken.
 
 Each random user of the bench draws from its own stream (section 1), so one
 seed gives the same stimulus on RTL and on netlists: in the sign-off command's
@@ -1228,4 +1242,38 @@ Run                         What it checks
                             cycle may be refused while the slice only hits, and the port must
                             refuse exactly one request cycle for each install slot (1 for the
                             demand fill, 15 for the 8 probes and 7 tag writes of the region)
+``prefetch_reserve``        Fabric latency 440 to 500 cycles. Three slices, and then all four,
+                            keep two lookups of new lines queued, so that ``WALKER_FREE`` reads 0
+                            or 1, while slice 0 makes a region hot and then looks up its lines 1
+                            to 7 beside a demand miss of a new line. Then ``DEMAND_RESERVE`` 32
+                            and 63, at which no prefetch has room, with a region made hot on
+                            slice 1 and its lines 1 to 7 looked up. Each lookup must be answered
+                            within 2,000 or 1,200 cycles and within 512 cycles of the demand miss
+                            beside it. Last, a BIST run started with prefetches still refused
+                            room must reopen the ports within 10,000 cycles
+``bist_drain``              Fabric latency 440 to 500 cycles. BIST runs on an idle block, after a
+                            chain of 32 walker entries of one line (a lookup and an invalidate
+                            on each slice in turn, 8 rounds), with the start held in Update-DR
+                            while 16 misses are offered on each slice, and in a worst case: a
+                            hot region's prefetches refused room at ``DEMAND_RESERVE`` 40, two
+                            chains of 32 entries of two lines and 8 invalidates queued on each
+                            slice. Each run must reopen the ports within 10,000 cycles of its
+                            TCK edge, and its drain, the run less that on the idle block, must
+                            be at most 2,100 cycles
 ==========================  ==========================================================================
+
+The drains measured on the RTL are given in the following table, at
+1.176 ns and at 1.052 ns where the two differ. The run on the idle block
+reopened the ports 2,597 cycles after the TCK edge.
+
+========================================  ======================
+Case                                      Drain (cycles)
+========================================  ======================
+Chain of 32 entries of one line           784
+16 misses on each slice                   920, 905
+Worst case                                1,136, 1,133
+========================================  ======================
+
+The worst bench drain stays well below the bound of 2,100, which sums the
+serial worst case of each part of the drain (specification, section 5.2),
+since no run lines those parts up.
