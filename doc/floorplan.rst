@@ -172,17 +172,17 @@ global placement, the flops are cut into 8 bands of equal count from west to
 east. Each chain climbs the west half of its band and comes back down the east
 half, so that it starts and ends near the south pins. Each chain ends in a
 negative-level latch (DLLx1) and an AND gate with ``scan_en`` that drives its
-``scan_out``. The 4,635 scan flops form chains of 579 and 580 flops
-(``reports/scan_chains.rpt``), within 0.2% of each other.
+``scan_out``. The 4,576 scan flops form chains of 572 flops each
+(``reports/scan_chains.rpt``).
 
-``scan_en`` reaches all 4,635 scan flops, and placement had driven it
+``scan_en`` reaches all 4,576 scan flops, and placement had driven it
 through 33-load buffers in series. The stitch step therefore removes every
 buffer and inverter pair that placement put on it and builds a tree of its own
 with BUFx4f buffers. The loads are split in four by two cuts across the longer
 side of their spread, and each group is split again until it has at most 24
 loads, with its buffer at the centre of its loads. The AND gates at the chain
 ends stay on the port's net, so that the path from ``scan_en`` to
-``scan_out`` stays short. In the current run the tree has 4,635 loads under
+``scan_out`` stays short. In the current run the tree has 4,576 loads under
 340 buffers (``6_scan_stitch.log``).
 
 2.6 Placement and routing
@@ -513,18 +513,21 @@ centre.
 
 Every plain flop of the top except those of the TAP is replaced after the
 floorplan by its scan twin, and the first stage of each synchronizer stays a
-plain flop. In the current run 4,950 flops are swapped and 3 are left plain
+plain flop. In the current run 5,008 flops are swapped and 3 are left plain
 (``reports/scan_swap.rpt``). The 8 chains are stitched by placement like the
 partition's, and once the clock tree is built each chain is put in order
-again, leaf buffer by leaf buffer, with its ends kept (section 3.10). A
-chain keeps the flops of one clock together and a lockup latch joins the two
-clocks where it passes from ``apb_pclk`` to ``clk``. The
-current run has chains of 618 and 619 flops, within 0.2% of each other, and
-one lockup latch between clocks (``reports/scan_chains.rpt``).
+again, leaf buffer by leaf buffer, with its ends kept (section 3.10). Within
+its band a chain keeps the flops of each clock branch together in path
+order, and a lockup latch clocked from the branch it leaves joins each pair
+of branches. A branch is the tree behind one clock gate, the free registers
+of one quarter tap (section 3.8) or ``apb_pclk``. The stitch keeps each free
+register's quarter on the cell, and the tree hangs the register on that
+quarter's tap. The current run has chains of 626 flops each, and 206 lockup
+latches between branches, 14 to 36 a chain (``reports/scan_chains.rpt``).
 
 ``scan_en`` gets the same tree as in the partition (section 2.5). At the top
-its loads are the 4,950 scan flops, the 83 clock gates and the four
-partitions' ``scan_en`` pins, and the tree has 5,037 loads under 340 buffers
+its loads are the 5,008 scan flops, the clock gates and the four
+partitions' ``scan_en`` pins, and the tree has 5,095 loads under 340 buffers
 (``6_scan_stitch.log``). The AND gates at the ends of the
 top's own chains stay on the port's net.
 
@@ -550,7 +553,9 @@ Delay buffer           BUFx4f       Ahead of a partition tap or a quarter tap, w
 
 The strip is cut into four quarters, with borders halfway between
 neighbouring partition clock pins, and each quarter tap drives every other
-load of ``clk`` in its quarter. Each branch buffer
+load of ``clk`` in its quarter. A free scan flop or lockup latch hangs on the
+quarter that the scan stitch gave it after global placement (section 3.7),
+even where detailed placement has moved it across a border. Each branch buffer
 drives the two partition taps and the two quarter taps of its half. The
 quarters of the current run are given in the following table, from
 ``8_clock.log``.

@@ -452,28 +452,29 @@ counted, and their drop adds to these figures.
 
 The block has 40 scan chains, 8 in each partition and 8 at the top, each
 on a pair of ports. The plain flops are replaced by scan flops after the
-floorplan, and the chains are stitched in placement order. The
-chains of the build of commit 546a72f are given in the following table,
-from the scan stitch reports (*Compression-tag prefetcher: floorplan*,
-sections 2.5 and 3.7).
+floorplan, and the chains are stitched in placement order. The chains are
+given in the following table, from the scan stitch reports
+(*Compression-tag prefetcher: floorplan*, sections 2.5 and 3.7).
 
 ==========  ===============  ===============  ====================  ===============================
 Chains      Level            Ports            Length (flops)        Lockup latches
 ==========  ===============  ===============  ====================  ===============================
-8p to 8p+7  Partition ``p``  ``scan_in`` and  579 (8p, 8p+1, 8p+3,  One ``DLLx1`` at the end of
-                             ``scan_out``     8p+4, 8p+6), 580      each chain, ahead of its output
-                             bits 8p to 8p+7  (8p+2, 8p+5, 8p+7),   gate
-                                              4,635 a partition
-32 to 39    Top              ``scan_in`` and  618 (32, 36), 619     One at the end of each chain,
-                             ``scan_out``     (33 to 35, 37 to      and one in chain 32 where it
-                             bits 32 to 39    39), 4,950 in all     passes from ``apb_pclk`` to
-                                                                    ``clk``
+8p to 8p+7  Partition ``p``  ``scan_in`` and  572 each, 4,576 a     One ``DLLx1`` at the end of
+                             ``scan_out``     partition             each chain, ahead of its output
+                             bits 8p to 8p+7                        gate
+32 to 39    Top              ``scan_in`` and  626 each, 5,008 in    One at the end of each chain,
+                             ``scan_out``     all                   and one wherever the chain
+                             bits 32 to 39                          passes from one clock branch to
+                                                                    another (a clock gate's tree, a
+                                                                    quarter of the strip or
+                                                                    ``apb_pclk``), 206 in all and
+                                                                    14 to 36 a chain
 ==========  ===============  ===============  ====================  ===============================
 
-The chains are within 0.2% of each other at each level, and hold 23,490
-flops in all with 41 lockup latches. The kit's scan flops drive the next
-stage from QN, so a chain inverts the shifted data when its length is odd.
-Chain 32 starts in the APB bridge. Each chain's output is gated by
+The chains are of equal length at each level, and hold 23,312 flops in all
+with 246 lockup latches. The kit's scan flops drive the next stage from QN,
+so a chain inverts the shifted data when its length is odd. Chain 32 holds
+the APB bridge's registers between two lockup latches. Each chain's output is gated by
 ``scan_en``, so ``scan_out`` is 0 while ``scan_en`` is low. The first stage
 of each synchronizer and the TAP are not scanned, so BIST stays reachable
 during test.
@@ -688,9 +689,9 @@ probe and tag write
 ``l2_req_ready`` with one free miss  Stated in the specification, but the testbench fills at most
 entry and no undecided request       15 entries of a partition with demand misses
 Scan capture                         No test patterns are generated
-Shift timing in simulation           The netlist runs are zero-delay, and the lockup latch between
-                                     clock branches runs only with ``clk`` and ``apb_pclk`` in phase.
-                                     Sign-off times ``shift`` instead
+Shift timing in simulation           The netlist runs are zero-delay, and the lockup latches between
+                                     clock branches run only with every branch in phase. Sign-off
+                                     times ``shift`` instead
 Macro faults in BIST                 The macro models stick bit 0 of a read, so write path and
                                      address decoder faults are not modelled
 Gate-level workload figures          A netlist run can see other fabric latencies than the RTL run

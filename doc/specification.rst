@@ -295,6 +295,8 @@ clock pins of its two partitions in the south strip. Each branch buffer drives
 a tap under the clock pin of each of its partitions and a tap for each of
 their two quarters of the strip, whose borders lie halfway between
 neighbouring partition clock pins, so that the strip has four quarter taps.
+Each free scan flop and lockup latch hangs on the quarter that the scan
+stitch gave it after global placement.
 The register trees are built behind the clock gates first and behind the
 quarter taps second, so that gated and free registers are balanced. Delay
 buffers ahead of the earlier side's tap then bring the mean arrival at each
@@ -324,8 +326,12 @@ The tree as built and the slack of the routed top are given in
 
 The block has 40 scan chains, 8 in each partition and 8 at the top, balanced
 to within 2% at each level and stitched in placement order. A negative-level
-lockup latch (``DLLx1``) ends every partition chain and sits wherever a top
-chain passes from one clock branch to another. Scan flops have no
+lockup latch (``DLLx1``) ends every chain. Inside a chain a latch sits
+wherever the chain passes from one clock branch to another, and it is
+clocked from the branch of the flop before it. The branches are the tree
+behind each clock gate, the free registers of each quarter of the strip
+(section 4) and the tree of ``apb_pclk``. The partition's tree has one clock
+and no clock gate, so its chains stay on one branch. Scan flops have no
 asynchronous reset in the kit, so every scanned register has a synchronous
 reset. Only the reset synchronizers and the TCK domain use asynchronous-clear
 flops. ``scan_mode`` bypasses the synchronizers, and the TCK domain is not

@@ -1132,8 +1132,8 @@ Target                Bad input                                                 
 The runs are in zero delay, so they show the chains' connections, order,
 polarity and gating but no setup or hold time on the shift paths, which the
 sign-off timing of the ``shift`` mode covers. The top's placed netlist has no
-clock tree, and the lockup latch between its clock branches is exercised
-only with ``clk`` and ``apb_pclk`` in phase. No capture cycle is checked
+clock tree, and the lockup latches between its clock branches are exercised
+only with every branch in phase. No capture cycle is checked
 against expected values, because no test patterns are generated. The macro
 models stick bit 0 of every read, so a fault in the write path or the
 address decoder of a macro is not modelled. The BIST bench's own runs have no
