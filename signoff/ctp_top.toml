@@ -23,19 +23,18 @@ from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
 # ----------------------------------------------------------------------------
-# Bench runs beyond the design description
+# Bench runs added after release 1.0
 # ----------------------------------------------------------------------------
 
 # The design description keeps the twelve runs of release 1.0, the most that
-# it may hold, so the runs of the per-slice disables stand here, with those
-# of a prefetch beside hits of its line, of hit latency after installs, of
-# the prefetch reserve and of the BIST drain.
+# it may hold, so later runs stand here.
 [[extra_bench]]
 top      = "ctp_tb"
 files    = ["tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
 plusargs = ["+test=slice_disable", "+test=control_fields", "+test=disable_during_send", "+test=dr16",
             "+test=prefetch_hit_stream", "+test=hit_latency_after_fill",
-            "+test=prefetch_reserve", "+test=bist_drain"]
+            "+test=prefetch_reserve", "+test=bist_drain",
+            "+test=filter_epoch"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -23,13 +23,11 @@ from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
 # ----------------------------------------------------------------------------
-# Bench runs beyond the design description
+# Bench runs added after release 1.0
 # ----------------------------------------------------------------------------
 
 # The design description keeps the twelve runs of release 1.0, the most that
-# it may hold, so the runs of the per-slice disables stand here, with those
-# of a prefetch beside hits of its line, of hit latency after installs, of
-# the prefetch reserve and of the BIST drain.
+# it may hold, so later runs stand here.
 #
 # A part of the grade also runs at release 1.x's 1.176 ns, and the runs of
 # reset_core and bist take the bench there. The bench places its reset cuts
@@ -48,7 +46,8 @@ plusargs = ["+test=slice_disable +period_ns=1.052", "+test=control_fields +perio
             "+test=disable_during_send +period_ns=1.052", "+test=dr16 +period_ns=1.052",
             "+test=reset_core +period_ns=1.176", "+test=bist +period_ns=1.176",
             "+test=prefetch_hit_stream +period_ns=1.052", "+test=hit_latency_after_fill +period_ns=1.052",
-            "+test=prefetch_reserve +period_ns=1.052", "+test=bist_drain +period_ns=1.052"]
+            "+test=prefetch_reserve +period_ns=1.052", "+test=bist_drain +period_ns=1.052",
+            "+test=filter_epoch +period_ns=1.052"]
 
 # ----------------------------------------------------------------------------
 # Modes

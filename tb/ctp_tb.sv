@@ -4698,6 +4698,76 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // filter_epoch
+  // ==========================================================================
+
+  // One slice, threshold 1. Four lookups give a region exactly one sample,
+  // which the next pass halves to 0, so it is prefetched in one period only.
+  // Periods are counted from the write that starts aging. Region A is made hot in the middle of period 0 and region B in the
+  // middle of period 1, and each is prefetched. A is made hot again in the
+  // middle of period 8 and B in the middle of period 17, 8 and 16 periods
+  // after their first prefetch, and every line but line 0 must be fetched
+  // again. The two regions use different words of the filter.
+  localparam int EPOCH_BASE = 760000;
+
+  task automatic epoch_make_hot(int region, int interval, string what);
+    longint first;
+    int fetched;
+
+    first = u_model.cycle;
+    for (int n = 0; n < 4; n++)
+      void'(push_lookup(0, region_line(region, 0), 2'(n)));
+    drain(1000);
+    repeat (64 * interval) @(posedge clk);
+    wait_fabric_quiet(3000);
+    fetched = 0;
+    for (int i = 1; i < 8; i++)
+      if (u_model.fetches_between(region_line(region, i), first, u_model.cycle) == 0)
+        fail($sformatf("filter_epoch: AGE_INTERVAL %0d, %s: line %0d not fetched", interval, what, i));
+      else
+        fetched++;
+    $display("filter_epoch: AGE_INTERVAL %0d, %s: %0d of lines 1 to 7 fetched", interval, what, fetched);
+  endtask
+
+  task automatic epoch_trial(int interval);
+    longint start;
+    longint period;
+    int region_a;
+    int region_b;
+
+    power_on();
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_CONTROL, 32'h1);
+    wait_discard_window();
+    apb_write(REG_AGE_INTERVAL, 32'(interval));
+    start = u_model.cycle;
+    period = 256 * interval;
+    region_a = EPOCH_BASE + 4096 * interval;
+    region_b = region_a + 1;
+
+    while (u_model.cycle < start + period / 2)
+      @(posedge clk);
+    epoch_make_hot(region_a, interval, "region A in period 0");
+    while (u_model.cycle < start + period + period / 2)
+      @(posedge clk);
+    epoch_make_hot(region_b, interval, "region B in period 1");
+    while (u_model.cycle < start + 8 * period + period / 2)
+      @(posedge clk);
+    epoch_make_hot(region_a, interval, "region A again 8 periods later");
+    while (u_model.cycle < start + 17 * period + period / 2)
+      @(posedge clk);
+    epoch_make_hot(region_b, interval, "region B again 16 periods later");
+  endtask
+
+  task automatic run_filter_epoch();
+    watchdog_cycles = 90000;
+    fabric_fast();
+    for (int interval = 4; interval <= 6; interval++)
+      epoch_trial(interval);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4749,6 +4819,7 @@ module ctp_tb;
       "hit_latency_after_fill": run_hit_latency_after_fill();
       "prefetch_reserve": run_prefetch_reserve();
       "bist_drain":     run_bist_drain();
+      "filter_epoch":   run_filter_epoch();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

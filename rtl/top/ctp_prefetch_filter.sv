@@ -30,25 +30,32 @@ module ctp_prefetch_filter (
     // Epoch, advanced every 256 * cfg_age_interval cycles
     // ------------------------------------------------------------------------
 
+    // The end of a period is decided four cycles ahead, so that prefetches are
+    // held back before the epoch returns to 0.
     logic [7:0]  prescale_q;
     logic [15:0] interval_q;
     logic [3:0]  epoch_q;
-    logic        interval_end;
-
-    assign interval_end = (interval_q + 16'd1) >= cfg_age_interval;
+    logic        ending_q;
+    logic        wrap;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             prescale_q <= 8'd0;
             interval_q <= 16'd0;
             epoch_q <= 4'd0;
+            ending_q <= 1'b0;
         end else if (cfg_age_interval == 16'd0) begin
             prescale_q <= 8'd0;
             interval_q <= 16'd0;
+            ending_q <= 1'b0;
         end else begin
             prescale_q <= prescale_q + 8'd1;
+            if (prescale_q == 8'hfc) begin
+                ending_q <= (interval_q + 16'd1) >= cfg_age_interval;
+            end
             if (prescale_q == 8'hff) begin
-                if (interval_end) begin
+                ending_q <= 1'b0;
+                if (ending_q) begin
                     interval_q <= 16'd0;
                     epoch_q <= epoch_q + 4'd1;
                 end else begin
@@ -58,11 +65,17 @@ module ctp_prefetch_filter (
         end
     end
 
+    assign wrap = (cfg_age_interval != 16'd0) && (prescale_q == 8'hff) && ending_q && (epoch_q == 4'hf);
+
     // ------------------------------------------------------------------------
-    // Clear after reset
+    // Clear after reset and at each return of the epoch to 0
     // ------------------------------------------------------------------------
 
-    // The SRAM keeps its contents through a reset. Every word is written to zero before the first prefetch is taken.
+    // The SRAM keeps its contents through a reset. Every word is written to
+    // zero before the first prefetch is taken. A word of an epoch would match
+    // again 16 periods later, so the filter is also cleared whenever the epoch
+    // returns to 0. No prefetch is taken during a clear, nor in the last three
+    // cycles before the wrap, which covers a message already in S1 or S2.
     logic       clearing_q;
     logic [7:0] clear_index_q;
 
@@ -75,6 +88,8 @@ module ctp_prefetch_filter (
             if (clear_index_q == 8'hff) begin
                 clearing_q <= 1'b0;
             end
+        end else if (wrap) begin
+            clearing_q <= 1'b1;
         end
     end
 
@@ -136,6 +151,6 @@ module ctp_prefetch_filter (
         .bist_ones  (bist_ones)
     );
 
-    assign clearing = clearing_q;
+    assign clearing = clearing_q || (ending_q && (epoch_q == 4'hf));
 
 endmodule
