@@ -224,6 +224,11 @@ module ctp_ref_model (
   longint max_latency;
   int     pending;
 
+  // Wait of an answer after the last beat of its line, checked only while
+  // the limit is not 0
+  longint fill_wait_limit;
+  longint fill_wait_max;
+
   // BIST window, found from the ports
   bit     bist_armed;
   longint ready_low_run;
@@ -251,6 +256,8 @@ module ctp_ref_model (
     lines_delivered = 0;
     max_latency = 0;
     pending = 0;
+    fill_wait_limit = 0;
+    fill_wait_max = 0;
     bist_armed = 0;
     ready_low_run = 0;
     bist_close_cycle = -1;
@@ -385,6 +392,7 @@ module ctp_ref_model (
     logic [1:0]  word;
     bit          found;
     string       detail;
+    longint      fill_wait;
 
     if (!pend_valid[s][id]) begin
       fail($sformatf("slice %0d response with ID %0d that no waiting lookup has", s, id));
@@ -416,6 +424,16 @@ module ctp_ref_model (
       fail($sformatf("slice %0d ID %0d line %h word %0d (accepted at cycle %0d) answered %h: %s",
                      s, id, line, word, pend_accept[s][id], data, detail));
     end
+    fill_wait = cycle - pend_accept[s][id];
+    if (fetches_of_line.exists(line))
+      foreach (fetches_of_line[line][k])
+        if (fetch_done[fetches_of_line[line][k]] >= 0 && cycle - fetch_done[fetches_of_line[line][k]] < fill_wait)
+          fill_wait = cycle - fetch_done[fetches_of_line[line][k]];
+    if (fill_wait > fill_wait_max)
+      fill_wait_max = fill_wait;
+    if (fill_wait_limit > 0 && fill_wait > fill_wait_limit)
+      fail($sformatf("slice %0d ID %0d line %h (accepted at cycle %0d) answered %0d cycles after the last beat of its line, limit %0d",
+                     s, id, line, pend_accept[s][id], fill_wait, fill_wait_limit));
     pend_valid[s][id] = 0;
     pend_count[s]--;
     pending--;

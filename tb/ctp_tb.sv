@@ -4768,6 +4768,76 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // fill_starvation
+  // ==========================================================================
+
+  // Slice 0 installs twelve shared lines and then keeps three hits to them
+  // queued. Whenever fewer than two lookups are queued, slices 1 to 3 each
+  // add one, to a shared line or to a new line of their own with equal
+  // chance. Shared lines are so merged for up to three partitions while
+  // lines of one partition compete for the same credits.
+  localparam int STARVE_SHARED = 12;
+  localparam int STARVE_LOAD   = 3500;
+
+  // Longest wait from the last beat of a line to an answer from it, by the
+  // fill bus rule of the port specification (section 10.1) with a fill
+  // credit returned within 48 cycles
+  localparam int STARVE_FILL_WAIT = 33 * 48 + 356;
+
+  bit starve_on;
+  int starve_new [4];
+
+  initial starve_on = 0;
+
+  function automatic logic [33:0] starve_shared_line(int k);
+    return {4'hE, 24'(k * 7), 6'(k * 5)};
+  endfunction
+
+  always @(posedge clk)
+    if (starve_on) begin
+      while (slice_queue[0].size() < 3)
+        void'(push_lookup(0, starve_shared_line(random_range(RANDOM_TRAFFIC, 0, STARVE_SHARED - 1)),
+                          2'(random_range(RANDOM_TRAFFIC, 0, 3))));
+      for (int s = 1; s < 4; s++)
+        if (slice_queue[s].size() < 2) begin
+          if (random_range(RANDOM_TRAFFIC + s, 0, 1) == 0) begin
+            void'(push_lookup(s, {4'(s), 30'(starve_new[s])}, 2'(random_range(RANDOM_TRAFFIC + s, 0, 3))));
+            starve_new[s]++;
+          end else begin
+            void'(push_lookup(s, starve_shared_line(random_range(RANDOM_TRAFFIC + s, 0, STARVE_SHARED - 1)),
+                              2'(random_range(RANDOM_TRAFFIC + s, 0, 3))));
+          end
+        end
+    end
+
+  task automatic run_fill_starvation();
+    watchdog_cycles = STARVE_LOAD + 9000;
+    fabric_fast();
+    fabric_latency_min = 2;
+    fabric_latency_max = 40;
+    power_on();
+    apb_write(REG_CONTROL, 32'h0);
+    wait_discard_window();
+
+    for (int k = 0; k < STARVE_SHARED; k++)
+      void'(push_lookup(0, starve_shared_line(k), 2'd0));
+    drain(1000);
+
+    for (int s = 1; s < 4; s++)
+      starve_new[s] = 0;
+    u_model.max_latency = 0;
+    u_model.fill_wait_max = 0;
+    u_model.fill_wait_limit = STARVE_FILL_WAIT;
+    starve_on = 1;
+    repeat (STARVE_LOAD) @(posedge clk);
+    starve_on = 0;
+    drain(6000);
+    u_model.fill_wait_limit = 0;
+    $display("FIGURE starvation_max_latency %0d", u_model.max_latency);
+    $display("FIGURE starvation_max_fill_wait %0d", u_model.fill_wait_max);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4820,6 +4890,7 @@ module ctp_tb;
       "prefetch_reserve": run_prefetch_reserve();
       "bist_drain":     run_bist_drain();
       "filter_epoch":   run_filter_epoch();
+      "fill_starvation": run_fill_starvation();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -65,12 +65,47 @@ module ctp_fill_bus (
     end
 
     // ------------------------------------------------------------------------
+    // Reservation for the line at the turn pointer
+    // ------------------------------------------------------------------------
+
+    // The turn pointer steps through the entries, one a cycle, and stops at a
+    // complete line until that line is picked. The line it stops at holds
+    // the reservation: no other line that serves one of its partitions is
+    // picked meanwhile, so the credits that return there are kept for it.
+    // The pointer is one-hot, which keeps a decoder and a wide multiplexer
+    // off the candidate path.
+    logic [31:0] turn_q;
+    logic        holder_live;
+    logic [3:0]  holder_targets;
+    logic        holder_credit;
+
+    assign holder_live = |(turn_q & send_ready);
+
+    always_comb begin
+        holder_targets = 4'd0;
+        for (int e = 0; e < 32; e++) begin
+            holder_targets = holder_targets | (turn_q[e] ? entry_targets[e] : 4'd0);
+        end
+    end
+
+    assign holder_credit = !(|(holder_targets & ~has_credit_next));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            turn_q <= 32'd1;
+        end else if (!holder_live) begin
+            turn_q <= {turn_q[30:0], turn_q[31]};
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Pick a complete line or cancel whose partitions all hold a credit
     // ------------------------------------------------------------------------
 
     // Candidates are registered a cycle ahead against the credit counts of the
     // next cycle. The picker waits while a pick is pending, so an entry picked
-    // in one cycle has left the candidates before the next pick.
+    // in one cycle has left the candidates before the next pick. Once the
+    // holder's partitions all hold a credit, the holder is the only candidate.
     logic        pick_valid_q;
     logic [31:0] pick_onehot_q;
     logic [4:0]  pick_index_q;
@@ -80,13 +115,23 @@ module ctp_fill_bus (
     logic [4:0]  pick_index;
     logic        pick_any;
     logic        pick_take;
+    logic [31:0] credit_ready;
+    logic [31:0] clear_of_holder;
+
+    always_comb begin
+        for (int e = 0; e < 32; e++) begin
+            credit_ready[e] = send_ready[e] && !(|(entry_targets[e] & ~has_credit_next));
+            clear_of_holder[e] = !(|(entry_targets[e] & holder_targets));
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             candidate_q <= 32'd0;
         end else begin
             for (int e = 0; e < 32; e++) begin
-                candidate_q[e] <= send_ready[e] && !(|(entry_targets[e] & ~has_credit_next));
+                candidate_q[e] <= credit_ready[e]
+                               && (!holder_live || turn_q[e] || (!holder_credit && clear_of_holder[e]));
             end
         end
     end
