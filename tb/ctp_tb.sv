@@ -4701,22 +4701,25 @@ module ctp_tb;
   // filter_epoch
   // ==========================================================================
 
-  // One slice, threshold 1. Four lookups give a region exactly one sample,
-  // which the next pass halves to 0, so it is prefetched in one period only.
-  // Periods are counted from the write that starts aging. Region A is made hot in the middle of period 0 and region B in the
-  // middle of period 1, and each is prefetched. A is made hot again in the
-  // middle of period 8 and B in the middle of period 17, 8 and 16 periods
-  // after their first prefetch, and every line but line 0 must be fetched
-  // again. The two regions use different words of the filter.
+  // Threshold 1, so four lookups give a region exactly one sample, which
+  // the next pass halves to 0, and the region is prefetched in one period
+  // only. Periods are counted from the write that starts aging. On slice 0,
+  // region A is made hot in the middle of period 0 and region B in the
+  // middle of period 1. A is made hot again in the middle of period 8 and B
+  // in the middle of period 17, 8 and 16 periods after their first
+  // prefetch, and lines 1 to 7 must then be fetched again. Early in period
+  // 3, region C is made hot on slice 1 and then on slice 0, and the second
+  // slice's prefetch must be fetched too. The three regions use different
+  // words of the filter.
   localparam int EPOCH_BASE = 760000;
 
-  task automatic epoch_make_hot(int region, int interval, string what);
+  task automatic epoch_make_hot(int s, int region, int interval, string what);
     longint first;
     int fetched;
 
     first = u_model.cycle;
     for (int n = 0; n < 4; n++)
-      void'(push_lookup(0, region_line(region, 0), 2'(n)));
+      void'(push_lookup(s, region_line(region, 0), 2'(n)));
     drain(1000);
     repeat (64 * interval) @(posedge clk);
     wait_fabric_quiet(3000);
@@ -4734,6 +4737,7 @@ module ctp_tb;
     longint period;
     int region_a;
     int region_b;
+    int region_c;
 
     power_on();
     apb_write(REG_HOT_THRESHOLD, 32'd1);
@@ -4745,19 +4749,24 @@ module ctp_tb;
     period = 256 * interval;
     region_a = EPOCH_BASE + 4096 * interval;
     region_b = region_a + 1;
+    region_c = region_a + 2;
 
     while (u_model.cycle < start + period / 2)
       @(posedge clk);
-    epoch_make_hot(region_a, interval, "region A in period 0");
+    epoch_make_hot(0, region_a, interval, "region A in period 0");
     while (u_model.cycle < start + period + period / 2)
       @(posedge clk);
-    epoch_make_hot(region_b, interval, "region B in period 1");
+    epoch_make_hot(0, region_b, interval, "region B in period 1");
+    while (u_model.cycle < start + 3 * period + period / 20)
+      @(posedge clk);
+    epoch_make_hot(1, region_c, interval, "region C on slice 1 in period 3");
+    epoch_make_hot(0, region_c, interval, "region C on slice 0 in period 3");
     while (u_model.cycle < start + 8 * period + period / 2)
       @(posedge clk);
-    epoch_make_hot(region_a, interval, "region A again 8 periods later");
+    epoch_make_hot(0, region_a, interval, "region A again 8 periods later");
     while (u_model.cycle < start + 17 * period + period / 2)
       @(posedge clk);
-    epoch_make_hot(region_b, interval, "region B again 16 periods later");
+    epoch_make_hot(0, region_b, interval, "region B again 16 periods later");
   endtask
 
   task automatic run_filter_epoch();
