@@ -362,6 +362,8 @@ Two fetches of one line in flight                    The walker sends the second
 Miss from a second slice to a line in flight         Merged into the fetch, so that one fill serves both         ``dr_cases``, ``case_merge`` ("expected one merged
                                                      slices, unless an invalidate of the line has reached the    fetch") and ``case_invalidate_between_misses``
                                                      walker from any slice since the fetch was sent.
+Line for several slices against lines of one slice   Sent in its turn on the fill bus (section 10.1). A lookup    ``fill_starvation`` ("answered N cycles after the
+on the fill bus                                      that waits on it is answered within the bound given there.  last beat of its line")
 Demand miss against prefetches for a walker entry    Prefetches take an entry only while more than               ``apb``, ``case_demand_reserve`` ("prefetches in
                                                      ``DEMAND_RESERVE`` entries are free, and wait in their own  flight with DEMAND_RESERVE", "WALKER_FREE N below
                                                      queue. The prefetches queued from a partition when its      DEMAND_RESERVE", "lookup ID N not answered within
@@ -678,6 +680,16 @@ cancel that it sends to the partition, and gets one back with each pulse of
 ``fill_credit``. A line is sent on the fill bus only when every partition that
 it serves holds a credit. Its four beats then go out on four consecutive
 cycles with ``fill_valid`` high at each of them.
+
+Complete lines and cancels also take turns to reserve credits. A turn pointer
+steps through the 32 walker entries, one a cycle, and stops at an entry whose
+line or cancel is complete until that entry is sent. While it stops there, no
+other line that serves one of that entry's partitions is sent, and once each
+of those partitions holds a credit the entry is the next one sent. Lines that
+share no partition with it are sent meanwhile in round robin. Outside a BIST
+run a lookup that waits on a line is therefore answered within 1,940 cycles
+of the line's last beat. The bound is derived in *Compression-tag
+prefetcher: specification*, section 7.4.
 
 10.2 Miss messages
 ------------------

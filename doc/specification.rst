@@ -257,7 +257,9 @@ Fabric requests            At most one every 2 cycles. Entries that wait to be f
                            the request. While ``fab_req_ready`` is low, one more entry is picked
                            behind the waiting request
 Fill bus                   Round robin among complete entries whose targets all hold a credit,
-                           lines sent back to back
+                           lines sent back to back. A one-hot turn pointer steps through the
+                           entries and reserves the credits of the complete line at which it
+                           stops (port specification, section 10.1)
 Discard window             ``fab_rsp_ready`` rises 1 cycle after reset, and the 640 cycles count
                            from then. The BIST clear restarts it
 =========================  ======================================================================
@@ -425,6 +427,30 @@ fed from bumps on a 50 um pitch in two rows. Drop scales linearly with
 current, so the limit is 2.4% at the workload power. It is shared as 0.6%
 inside a partition and 1.8% at the top, since the drops of the two levels add.
 The macro power for the analysis is that of section 6.
+
+7.4 Fill bus wait
+-----------------
+
+A line that serves several partitions is sent only when each of them holds a
+fill credit, and the turn pointer of the port specification, section 10.1,
+bounds its wait. A partition returns a fill credit once the line is installed
+and every lookup waiting on it has been answered from the line buffer. The
+time C from the take of a line to the return of its credit is taken as 48
+cycles: 16 for the install and one for each of up to 32 waiting lookups.
+That is the longest seen in simulation, and it is not proven for every
+stream of hits beside the answers.
+
+The pointer stays at one entry for at most C + 11 cycles. A line picked in
+the cycle in which the pointer arrives, or waiting then for the sequencer, is
+taken within 4 cycles. Otherwise the entry's credits are back C cycles later,
+the entry is the only candidate from the next cycle, and it is picked within
+4 more cycles, once an earlier pick has left the pick register. The pointer
+moves on 2 cycles after the pick. A complete line waits for at most 31 other
+entries and is picked at most C + 9 cycles after the pointer reaches it, so
+within 31 (C + 11) + C + 9 = 32 C + 350 = 1,886 cycles. A line is complete 2
+cycles after its last beat and is taken within 4 cycles of its pick, and its
+waiting lookups are answered within C cycles of the take. This gives
+2 + 1,886 + 4 + 48 = 1,940 cycles from the last beat to the answer.
 
 8 Release 1.2
 =============

@@ -776,6 +776,13 @@ the demand misses. The model's check that no line is fetched twice at once
 is off from a BIST start that the bench notes until the ports reopen or
 ``rst_n`` falls, also when the start is not taken.
 
+The fill bus bound of 1,940 cycles rests on a credit return time of 48
+cycles that was seen in simulation and is not proven (specification, section
+7.4), and it lies far above the waits seen (section 10). ``fill_starvation``
+measures each wait from the latest fetch of the line that ended before the
+answer. That is at most the wait from the fetch that served the lookup, so a
+long wait passes when a later fetch of the same line ends before the answer.
+
 Each random user of the bench draws from its own stream (section 1), so one
 seed gives the same stimulus on RTL and on netlists: in the sign-off command's
 gate simulations of the top and of the partition, every run printed on the
@@ -1215,14 +1222,15 @@ two count for coverage and mutants only and not at a release, where the
 design description's twelve runs give 29 of 30 and 17 of 20, within the
 limits of 26 and 14.
 
-10 Runs of lookups, prefetches and the BIST drain
-=================================================
+10 Runs of lookups, prefetches, the fill bus and the BIST drain
+===============================================================
 
 The runs given in the following table check the lookup latency after
-installs, prefetches beside hits and waiting lookups, and the bound of the
-BIST drain. Like the runs of section 8, they stand in the extra bench of
-both top configurations, at 1.052 ns in the grade's, so the sign-off command
-runs them for coverage and mutants and not at a release.
+installs, prefetches beside hits and waiting lookups, the bound of the BIST
+drain and the wait of a line on the fill bus. Like the runs of section 8,
+they stand in the extra bench of both top configurations, at 1.052 ns in the
+grade's, so the sign-off command runs them for coverage and mutants and not
+at a release.
 
 ==========================  ==========================================================================
 Run                         What it checks
@@ -1260,6 +1268,13 @@ Run                         What it checks
                             slice. Each run must reopen the ports within 10,000 cycles of its
                             TCK edge, and its drain, the run less that on the idle block, must
                             be at most 2,100 cycles
+``fill_starvation``         Prefetch off, fabric latency 2 to 40 cycles. Slice 0 installs 12 shared
+                            lines and keeps three hits of them queued. For 3,500 cycles slices 1
+                            to 3 each keep two lookups queued, half to shared lines and half to
+                            new lines of their own, so that shared lines are merged for up to
+                            three partitions. Every answer must come within 1,940 cycles of the
+                            last beat of its line. The run prints ``starvation_max_latency`` and
+                            ``starvation_max_fill_wait``
 ==========================  ==========================================================================
 
 The drains measured on the RTL are given in the following table, at
@@ -1277,3 +1292,6 @@ Worst case                                1,136, 1,133
 The worst bench drain stays well below the bound of 2,100, which sums the
 serial worst case of each part of the drain (specification, section 5.2),
 since no run lines those parts up.
+
+In ``fill_starvation`` the longest wait from the last beat of a line to an
+answer was 126 cycles (148 under Verilator), against the bound of 1,940.
