@@ -371,8 +371,13 @@ Demand miss against prefetches for a walker entry    Prefetches take an entry on
                                                      and go ahead of that partition's demand misses. A demand
                                                      miss never waits behind any other prefetch. While BIST
                                                      drains, every prefetch needs one free entry.
-Prefetch of a region already fetched for this slice  Dropped by the filter until the aging period ends. A        ``prefetch_flood`` ("fetched N times, hot in N
-                                                     prefetch of the same region from another slice is fetched.  slices within one aging period")
+Prefetch of a region already fetched for this slice  Dropped by the filter while the aging period in which the   ``prefetch_flood`` ("fetched N times, hot in N
+                                                     slice's line 7 prefetch of the region was decided lasts,    slices within one aging period"), ``filter_epoch``
+                                                     unless a line 7 prefetch of another region with the same    ("line N not fetched")
+                                                     region[7:0] has reached the walker since. It is fetched
+                                                     again in any later period. With ``AGE_INTERVAL`` 0 the
+                                                     period does not end. A prefetch of the same region from
+                                                     another slice is fetched.
 BIST start during traffic                            Ports close, pending misses drain, and BIST runs. The tag   ``bist`` ("l2_req_ready N while BIST runs"), the
                                                      caches are empty afterwards. See section 8.                 model ("lookups still waiting when the ports
                                                                                                                  reopened after BIST")
@@ -710,8 +715,9 @@ started, the partition sends a wanted message for the line by the demand
 path, after every invalidate that it accepted earlier. The walker then takes
 every prefetch queued from that partition at that moment with the room of a
 demand miss and ahead of the partition's demand misses. While the walker
-clears its filter after a reset it takes no prefetch, and the partition's
-demand misses go first.
+clears its filter, for 256 cycles after a reset and for 259 cycles every 16
+aging periods, it takes no prefetch, and the partition's demand misses go
+first.
 
 10.3 Fill messages
 ------------------

@@ -199,7 +199,8 @@ Walker             32 miss entries shared by demand misses and prefetches; per p
                    reserve and hold-back rules of the port specification, section 4.4
 Prefetch filter    256x32 SRAM, direct-mapped on region[7:0]; each word holds a valid bit,
                    region[30:8], a 4-bit epoch and one bit per partition. The epoch advances
-                   every 256 x ``AGE_INTERVAL`` cycles
+                   every 256 x ``AGE_INTERVAL`` cycles and stops while ``AGE_INTERVAL`` is 0. A
+                   word matches only in the current epoch
 Fabric port        Line requests tagged with the entry; four response beats per line
 Fill buffer        128x64 two-port register file at (entry, beat)
 Fill bus           One 64-bit bus along the row with a valid per partition and credit return
@@ -227,8 +228,8 @@ Message rate               One miss message every 2 cycles, in three stages (sel
                            filter read, decide and write), so each message sees the one before
 Order in a partition       Invalidate, then demand miss, then prefetch. Round robin across
                            partitions. A prefetch queued when its partition's wanted message
-                           arrives goes ahead of that partition's demand misses, except while
-                           the filter is cleared after a reset
+                           arrives goes ahead of that partition's demand misses, except while the
+                           filter is cleared
 Room                       A demand miss needs one free entry, a prefetch more free entries than
                            ``DEMAND_RESERVE``. A prefetch queued when its partition's wanted
                            message arrives, and every prefetch while BIST drains, needs one
@@ -243,8 +244,11 @@ Merge                      Only into the newest undelivered entry of the line th
 Invalidate                 Marks every entry of the line no-merge, also one not yet fetched
 Filter                     Written back on every prefetch of line 7 of a region, whether merged,
                            fetched or cancelled. A prefetch that can merge is never cancelled.
-                           The filter is cleared in the 256 cycles after every reset, and no
-                           prefetch is taken meanwhile
+                           The filter is cleared in the 256 cycles after every reset and after
+                           each return of the epoch to 0, every 16 aging periods, so that no word
+                           matches again 16 periods later. No prefetch is taken during a clear,
+                           nor in the 3 cycles before the epoch returns to 0, for which the end
+                           of a period is decided 4 cycles ahead
 Hold-back                  Each entry points to the older entry of its line, and is fetched or
                            delivered only once that entry is freed. While BIST drains, the entry
                            is fetched at once and still delivered only after that entry is freed

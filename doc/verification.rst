@@ -783,6 +783,11 @@ measures each wait from the latest fetch of the line that ended before the
 answer. That is at most the wait from the fetch that served the lookup, so a
 long wait passes when a later fetch of the same line ends before the answer.
 
+The clear of the prefetch filter at each return of its epoch to 0 holds
+every prefetch for 259 cycles in each 16 aging periods (specification,
+section 3). No run measures what that costs the prefetches, and
+``filter_epoch`` does not place a region's prefetch inside the held cycles.
+
 Each random user of the bench draws from its own stream (section 1), so one
 seed gives the same stimulus on RTL and on netlists: in the sign-off command's
 gate simulations of the top and of the partition, every run printed on the
@@ -1226,11 +1231,11 @@ limits of 26 and 14.
 ===============================================================
 
 The runs given in the following table check the lookup latency after
-installs, prefetches beside hits and waiting lookups, the bound of the BIST
-drain and the wait of a line on the fill bus. Like the runs of section 8,
-they stand in the extra bench of both top configurations, at 1.052 ns in the
-grade's, so the sign-off command runs them for coverage and mutants and not
-at a release.
+installs, prefetches beside hits and waiting lookups, the prefetch filter
+over many aging periods, the bound of the BIST drain and the wait of a line
+on the fill bus. Like the runs of section 8, they stand in the extra bench of
+both top configurations, at 1.052 ns in the grade's, so the sign-off command
+runs them for coverage and mutants and not at a release.
 
 ==========================  ==========================================================================
 Run                         What it checks
@@ -1268,6 +1273,13 @@ Run                         What it checks
                             slice. Each run must reopen the ports within 10,000 cycles of its
                             TCK edge, and its drain, the run less that on the idle block, must
                             be at most 2,100 cycles
+``filter_epoch``            ``AGE_INTERVAL`` 4, 5 and 6, each after a reset, threshold 1, prefetch
+                            on. Periods count from the write that starts aging, and four lookups
+                            give a region one sample. On slice 0 region A is made hot in the
+                            middle of periods 0 and 8, and region B in the middle of periods 1
+                            and 17. Lines 1 to 7 must be fetched each time. Early in period 3
+                            region C is made hot on slice 1 and then on slice 0, and lines 1 to 7
+                            must be fetched for both
 ``fill_starvation``         Prefetch off, fabric latency 2 to 40 cycles. Slice 0 installs 12 shared
                             lines and keeps three hits of them queued. For 3,500 cycles slices 1
                             to 3 each keep two lookups queued, half to shared lines and half to
