@@ -133,13 +133,16 @@ state, a state where the property holds can be reached.
 2.4 What the model leaves out
 -----------------------------
 
-The four beats of a line are taken as one step, because they hold the fill
-bus and the partition acts only on a whole line. Link delays and the return
-time of credits are left out, because they only delay steps that the model
-already takes in any order. Lookups that hit are not steps of their own. The
-reset discard window, the BIST drain, the filter contents and aging, and back
-pressure on the fabric request are left out. The budget of three requests and
-one write keeps the run under five minutes. With four requests the run
+The four beats of a line are taken as one step, because they hold the fill bus
+and the partition acts only on a whole line. Link delays and the return time
+of credits are left out, because they only delay steps that the model already
+takes in any order. For the same reason the fill bus's turn pointer is left
+out, and any complete line whose targets hold a credit may be sent. Lookups
+that hit are not steps of their own. The reset discard window, the BIST drain,
+wanted messages, the filter contents and aging, and back pressure on the
+fabric request are left out. Without wanted messages a prefetch takes an entry
+only while more than ``DEMAND_RESERVE`` are free. The budget of three requests
+and one write keeps the run under five minutes. With four requests the run
 reached about 18 million states and did not finish its liveness check in five
 minutes.
 
@@ -152,12 +155,17 @@ minutes.
 The model is clocked: each rule is one clock edge, with the inputs of that
 cycle as parameters. In each cycle at most one of a request (lookup or
 invalidate), a fill start or a prefetch arrives, and one waiter may be
-answered. The stages are those of the specification, section 4.
+answered. The port may hold the next lookup back for a bubble while a
+waiter's line is in the line buffer, and may refuse the next request cycle
+in a cycle without other inputs. The stages are those of the specification,
+section 2.2.
 
 =======  =========================================================================
 Stage    Work in the model
 =======  =========================================================================
-L0       Request register. Holds while the fill port takes L1
+L0       Port register. A request that a fill slot or a bubble keeps out of L1
+         waits in a two-entry input buffer, whose head goes to L1 before the port
+         register
 L1       Tag array read, or the tag write of an install (which also clears the
          way's valid bit)
 L2       Compare against the tags read in L1 and the valid flops. Hit updates
@@ -172,7 +180,10 @@ L3       Bank read of a hit, or the data write of all banks and the valid set of
 The tables are the tag array, the valid flops, both data banks (interleaved by
 word), the pseudo-LRU bit, the miss entries, the waiter slots, the line buffer
 and the counter row. A ghost table holds the line and version last installed
-in each way. ``l2_req_ready`` is a register, computed at each edge.
+in each way. ``l2_req_ready`` is a register, computed at each edge. It rises
+only while the buffer after the edge and a request admitted by the old ready
+come to at most one, and while the free entries and waiter slots exceed the
+lookups in the buffer, L0 and L1 and a miss in L2.
 
 The counter path is a single-port SRAM row with read, modify and write
 stages. The modify stage takes the value of the write stage in place of the
@@ -199,6 +210,7 @@ Words per line         2
 Miss entries           2
 Waiter slots           2
 Line buffer slots      2
+Input buffer entries   2
 Memory writes          2
 Counters in the row    2
 Counter range          0 to 3, saturating
@@ -221,7 +233,8 @@ Line in two ways                      Invariant
 Valid way names its installed line    Invariant
 DR-11                                 Assertion: a miss in L2 finds a waiter slot, and an entry
                                       when its line has none open. Assertion: no request is taken
-                                      while ready is low or over a held L0
+                                      while ready is low, and no displaced request overruns the
+                                      input buffer
 One open entry per line               Invariant
 Waiter has a live entry               Invariant
 No lost update or halving             Assertion at the counter write: the row equals the
@@ -243,6 +256,15 @@ out. An aging tick is not taken while the previous one still waits for the
 port, which holds while ``AGE_INTERVAL`` is larger than the wait of at most
 two cycles.
 
+Refusals come only in cycles without other inputs, and a full input buffer
+is not reached at these sizes. A request and a prefetch never arrive in the
+same cycle, so the entry that a prefetch leaves for the request taken while
+``l2_req_ready`` is high (M5) is not exercised. The liveness checks cannot
+find a prefetch held back for as long as hits of its line go on, since from
+such a state a path on which the hits stop always exists. The model compares
+the tags in L2, and the RTL one cycle earlier, in L1, with the hit
+registered into L2.
+
 4 Decisions
 ===========
 
@@ -262,16 +284,18 @@ M3     A partition sends no demand miss or prefetch while an invalidate that it 
 M4     The walker merges a miss only into an entry that does not yet serve the partition
        of the miss. Otherwise it allocates an entry.
 M5     A prefetch opens an entry only while the free entries exceed the lookups between
-       the port and L2, plus one while ``l2_req_ready`` is high.
-M6     A prefetch does not open an entry in a cycle in which a miss of its line is in L2.
+       the port and L2 that may still miss, plus one while ``l2_req_ready`` is high. A
+       lookup in L2 that hits is not counted.
+M6     A prefetch does not open an entry in a cycle in which a miss or an invalidate of its
+       line is in L2. A hit of its line does not hold it back.
 M7     A miss entry and its line buffer slot are freed when the install is done and no
        waiter is left, and not in a cycle in which a miss in L2 joins the entry.
 M8     The data write of an install sets the valid bit only if the entry is still open
        and no invalidate of the line is in L2 in that cycle.
 M9     The tag write clears the way's valid bit. The victim is an invalid way, else the
        pseudo-LRU way, chosen when the tag write is planned.
-M10    The fill port plans its tag-array cycle (probe or tag write) one edge ahead, so
-       that ``l2_req_ready`` is low in the cycle before and L0 holds its request. A tag
+M10    The fill port plans its tag-array cycle (probe or tag write) one edge ahead, and
+       the request that the slot keeps out of L1 waits in the input buffer. A tag
        write goes before a probe, and probes go in line buffer order. The fill of an
        entry opened by a demand miss goes to its tag write without a probe. A tag write
        is planned only while no other is planned, in L1 or in L2.
@@ -369,5 +393,5 @@ following table. Times are wall time on four threads.
 Model          States        Rules fired   Time      Result
 =============  ============  ============  ========  ======
 line_fill      2,631,924     10,945,599    109 s     pass
-tag_pipeline   798,113       2,915,828     22 s      pass
+tag_pipeline   1,355,927     9,206,532     113 s     pass
 =============  ============  ============  ========  ======
