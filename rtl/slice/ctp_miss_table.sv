@@ -180,6 +180,20 @@ module ctp_miss_table (
   assign do_allocate = lookup_miss & ~(|l2_join);
   assign target      = do_join ? l2_join : (do_allocate ? first_free : '0);
 
+  // A sent prefetch of the line that no lookup waits on, open or closed by
+  // an invalidate. Its fill comes to the oldest entry of the line, so a new
+  // demand entry of the line waits for the walker to take that prefetch.
+  logic [ENTRIES-1:0] count_zero;
+  logic               l2_parked;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      count_zero[e] = count[e] == 6'd0;
+    end
+  end
+
+  assign l2_parked = |(l2_match & ~demand_origin & ~unsent & ~claimed & count_zero);
+
   always_comb begin
     target_index = 4'd0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -432,11 +446,14 @@ module ctp_miss_table (
           sealed[e]        <= 1'b0;
           demand_origin[e] <= 1'b0;
         end
-        // The first lookup that joins a prefetch's entry asks the walker to
-        // take that prefetch as a demand miss.
-        if ((do_allocate && first_free[e]) || pf_target[e]) begin
+        // The first lookup that joins a prefetch's entry, or that opens a
+        // demand entry behind a prefetch of its line, asks the walker to take
+        // that prefetch as a demand miss.
+        if (do_allocate && first_free[e]) begin
+          wanted[e] <= l2_parked;
+        end else if (pf_target[e]) begin
           wanted[e] <= 1'b0;
-        end else if (lookup_miss && l2_join[e] && !demand_origin[e] && !unsent[e] && !claimed[e] && count[e] == 6'd0) begin
+        end else if (lookup_miss && l2_join[e] && !demand_origin[e] && !unsent[e] && !claimed[e] && count_zero[e]) begin
           wanted[e] <= 1'b1;
         end
 
@@ -485,12 +502,15 @@ module ctp_miss_table (
 
       // message sent
       for (int e = 0; e < ENTRIES; e++) begin
-        // A cancel can turn the entry of a wanted message into a demand miss in the same cycle
+        // A demand entry sends its miss first and its wanted message after
+        // it. A cancel can turn the entry of a wanted message into a demand
+        // miss in the same cycle.
         if (send_demand && demand_first[e]) begin
-          if (!send_wanted) begin
+          if (send_wanted) begin
+            wanted[e] <= 1'b0;
+          end else begin
             unsent[e] <= 1'b0;
           end
-          wanted[e] <= 1'b0;
         end
       end
     end
