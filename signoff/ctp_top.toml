@@ -34,7 +34,8 @@ files    = ["tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
 plusargs = ["+test=slice_disable", "+test=control_fields", "+test=disable_during_send", "+test=dr16",
             "+test=prefetch_hit_stream", "+test=hit_latency_after_fill",
             "+test=prefetch_reserve", "+test=bist_drain",
-            "+test=filter_epoch", "+test=fill_starvation"]
+            "+test=filter_epoch", "+test=fill_starvation",
+            "+test=parked_invalidate", "+test=parked_load"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -47,7 +47,8 @@ plusargs = ["+test=slice_disable +period_ns=1.052", "+test=control_fields +perio
             "+test=reset_core +period_ns=1.176", "+test=bist +period_ns=1.176",
             "+test=prefetch_hit_stream +period_ns=1.052", "+test=hit_latency_after_fill +period_ns=1.052",
             "+test=prefetch_reserve +period_ns=1.052", "+test=bist_drain +period_ns=1.052",
-            "+test=filter_epoch +period_ns=1.052", "+test=fill_starvation +period_ns=1.052"]
+            "+test=filter_epoch +period_ns=1.052", "+test=fill_starvation +period_ns=1.052",
+            "+test=parked_invalidate +period_ns=1.052", "+test=parked_load +period_ns=1.052"]
 
 # ----------------------------------------------------------------------------
 # Modes

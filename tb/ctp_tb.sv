@@ -4528,6 +4528,83 @@ module ctp_tb;
     lookups_after_prefetch(1, region, 1200, $sformatf("prefetch_reserve B, DEMAND_RESERVE %0d", reserve));
   endtask
 
+  task automatic run_parked_load();
+    int          region;
+    logic [31:0] value;
+    longint      since;
+    logic [7:0]  id;
+    watchdog_cycles = 40000;
+    fabric_fast();
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    region = 830001;
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd255);
+    apb_write(REG_CONTROL, 32'h1);
+    fabric_far();
+    since = u_model.cycle;
+    id = push_lookup(0, region_line(region, 0), 2'd0);
+    wait_answer(0, id, since, 1200);
+    for (int n = 0; n < 16; n++) begin
+      void'(push_lookup(0, region_line(region, 0), 2'(n)));
+      repeat (4) @(posedge clk);
+    end
+    miss_load_slices = 4'b1110;
+    miss_load_on = 1;
+    repeat (1500) @(posedge clk);
+    apb_read(REG_WALKER_FREE, value);
+    $display("parked_load: WALKER_FREE %0d under the demand load", value);
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    repeat (300) @(posedge clk);
+    miss_load_slices = 4'b1111;
+    invalidate_everywhere(region_line(region, 1));
+    repeat (50) @(posedge clk);
+    since = u_model.cycle;
+    id = push_lookup(0, region_line(region, 1), 2'd1);
+    wait_answer(0, id, since, 6000);
+    $display("parked_load: line 1 (invalidated) answered in %0d cycles", u_model.response_latency(0, id));
+    miss_load_on = 0;
+    drain(4000);
+  endtask
+
+  task automatic run_parked_invalidate();
+    logic [31:0] value;
+    logic [7:0]  id1;
+    logic [7:0]  id2;
+    longint      since;
+    int          region;
+    region = 832001;
+    watchdog_cycles = 40000;
+    fabric_fast();
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    fabric_far();
+    apb_write(REG_DEMAND_RESERVE, 32'd32);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    apb_write(REG_CONTROL, 32'h1);
+    for (int n = 0; n < 8; n++)
+      void'(push_lookup(1, region_line(region, 0), 2'(n)));
+    drain(2000);
+    repeat (300) @(posedge clk);
+    apb_read(REG_WALKER_FREE, value);
+    $display("parked_invalidate: WALKER_FREE %0d with the prefetches sent", value);
+    invalidate_everywhere(region_line(region, 1));
+    repeat (50) @(posedge clk);
+    since = u_model.cycle;
+    id1 = push_lookup(1, region_line(region, 1), 2'd1);
+    wait_answer(1, id1, since, 10000);
+    $display("parked_invalidate: line 1 (invalidated) answered in %0d cycles", u_model.response_latency(1, id1));
+    since = u_model.cycle;
+    id2 = push_lookup(1, region_line(region, 2), 2'd2);
+    wait_answer(1, id2, since, 3000);
+    $display("parked_invalidate: line 2 (no invalidate) answered in %0d cycles", u_model.response_latency(1, id2));
+    apb_write(REG_DEMAND_RESERVE, 32'd8);
+    drain(4000);
+  endtask
+
   task automatic run_prefetch_reserve();
     logic [31:0] status;
     longint      start_cycle;
@@ -4898,6 +4975,8 @@ module ctp_tb;
       "hit_latency_after_fill": run_hit_latency_after_fill();
       "prefetch_reserve": run_prefetch_reserve();
       "bist_drain":     run_bist_drain();
+      "parked_invalidate": run_parked_invalidate();
+      "parked_load":    run_parked_load();
       "filter_epoch":   run_filter_epoch();
       "fill_starvation": run_fill_starvation();
       default:          fail($sformatf("unknown test %s", test_name));
