@@ -31,14 +31,14 @@ $(MODEL_BUILD)/%.check: $(MODEL_BUILD)/%.c
 # A run passes only when it ends within the time limit and reports no error.
 $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.check
 	@echo "model: $* ($(MODEL_THREADS) threads, limit $(MODEL_TIMEOUT) s)"
-	@start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	@start=$$(date +%s); status=0; \
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	end=$$(date +%s); \
-	grep "rules fired in" $(MODEL_BUILD)/$*.log | tail -n 1; \
+	grep "rules fired in" $(MODEL_BUILD)/$*.log | tail -n 1 || true; \
 	echo "  wall time $$((end - start)) s, exit status $$status"; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
-	  sed -n '/error trace for/,/End of the error trace/p' $(MODEL_BUILD)/$*.log \
-	    | grep -e "failed" -e "deadlock" -e "fired\." -e "undefined" | head -n 80; \
+	  { sed -n '/error trace for/,/End of the error trace/p' $(MODEL_BUILD)/$*.log \
+	    | grep -e "failed" -e "deadlock" -e "fired\." -e "undefined" | head -n 80; } || true; \
 	  echo "model: $* FAILED, see $(MODEL_BUILD)/$*.log"; \
 	  exit 1; \
 	fi; \
