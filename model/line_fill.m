@@ -18,6 +18,7 @@ const
   INVALIDATE_CREDITS : 1;
   MAX_CREDITS        : 1;
   DEMAND_RESERVE     : 1;
+  MAX_RESERVE        : WALKER_ENTRIES;
   INVALIDATE_BUFFER  : 1;
   MAX_VERSION        : 1;
   WRITES             : 1;
@@ -49,6 +50,7 @@ type
     kind   : message_t;
     line   : line_t;
     unsent : boolean;
+    wanted : boolean;
   end;
 
   waiting_lookup_t : record
@@ -84,6 +86,7 @@ type
   miss_port_t : record
     queue       : array [message_t] of array [queue_t] of line_t;
     count       : array [message_t] of credit_t;
+    urgent      : credit_t;
     fill_credit : slot_count_t;
   end;
 
@@ -109,6 +112,9 @@ var
   port        : array [part_t] of miss_port_t;
   walker      : array [walker_t] of walker_entry_t;
   walk_older  : array [walker_t] of array [walker_t] of boolean;
+  reserve     : 0..MAX_RESERVE;
+  holding     : boolean;
+  holder      : walker_t;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -169,12 +175,28 @@ begin
   return false;
 end;
 
+-- At the maximum reserve a prefetch that no lookup waits on stays queued in
+-- the walker, and its entry with it, until a lookup of its line comes.
+function parked(p : part_t; e : miss_t) : boolean;
+begin
+  if reserve < MAX_RESERVE | part[p].entry[e].state = M_FREE then
+    return false;
+  end;
+  if part[p].entry[e].kind != PREFETCH | part[p].entry[e].unsent | has_waiters(p, e) then
+    return false;
+  end;
+  return exists i : queue_t do
+    i < port[p].count[PREFETCH] & port[p].queue[PREFETCH][i] = part[p].entry[e].line
+  end;
+end;
+
 procedure open_miss(p : part_t; e : miss_t; k : message_t; l : line_t);
 begin
   part[p].entry[e].state  := M_OPEN;
   part[p].entry[e].kind   := k;
   part[p].entry[e].line   := l;
   part[p].entry[e].unsent := true;
+  part[p].entry[e].wanted := false;
   for f : miss_t do
     part[p].older[e][f] := false;
     if f != e & part[p].entry[f].state != M_FREE then
@@ -203,6 +225,24 @@ begin
     end;
   end;
   return n;
+end;
+
+-- A demand miss bids only with a free entry, merge or not. A prefetch needs
+-- more than the reserve, or one free entry once a lookup waits on it.
+function room_demand() : boolean;
+begin
+  return free_walkers() > 0;
+end;
+
+function room_prefetch(p : part_t) : boolean;
+begin
+  return free_walkers() > reserve | (port[p].urgent > 0 & free_walkers() > 0);
+end;
+
+-- demand misses wait behind the partition's wanted prefetches
+function demand_hidden(p : part_t) : boolean;
+begin
+  return port[p].urgent > 0 & port[p].count[PREFETCH] > 0;
 end;
 
 function oldest_walker(w : walker_t) : boolean;
@@ -278,6 +318,9 @@ begin
   end;
   undefine port[p].queue[k][port[p].count[k] - 1];
   port[p].count[k] := port[p].count[k] - 1;
+  if k = PREFETCH & port[p].urgent > 0 then
+    port[p].urgent := port[p].urgent - 1;
+  end;
   part[p].credit[k] := part[p].credit[k] + 1;
 end;
 
@@ -318,6 +361,11 @@ ruleset p : part_t do
       for e : miss_t do
         if !found & part[p].entry[e].state = M_OPEN then
           if part[p].entry[e].line = l then
+            -- first lookup on a sent prefetch
+            if part[p].entry[e].kind = PREFETCH & !part[p].entry[e].unsent
+               & !has_waiters(p, e) then
+              part[p].entry[e].wanted := true;
+            end;
             part[p].lookup[k].entry := e;
             found := true;
           end;
@@ -336,14 +384,19 @@ ruleset p : part_t do
     end;
   end;
 
-  -- prefetch from the ranker
+  -- prefetch from the ranker, sent as its entry opens
   ruleset l : line_t; e : miss_t do
     rule "prefetch"
       requests_left > 0 & part[p].entry[e].state = M_FREE & !has_open(p, l)
+      & part[p].credit[PREFETCH] > 0 & part[p].inv_out_count = 0
     ==>
     begin
       requests_left := requests_left - 1;
       open_miss(p, e, PREFETCH, l);
+      part[p].credit[PREFETCH] := part[p].credit[PREFETCH] - 1;
+      port[p].queue[PREFETCH][port[p].count[PREFETCH]] := l;
+      port[p].count[PREFETCH] := port[p].count[PREFETCH] + 1;
+      part[p].entry[e].unsent := false;
     end;
   end;
 
@@ -384,6 +437,21 @@ ruleset p : part_t do
     port[p].queue[k][port[p].count[k]] := part[p].entry[e].line;
     port[p].count[k] := port[p].count[k] + 1;
     part[p].entry[e].unsent := false;
+    part[p].entry[e].wanted := false;
+  end;
+
+  -- The wanted message takes the demand path without spending the credit.
+  -- The walker counts the prefetches queued from the partition at that
+  -- moment, the one that the lookup waits on among them unless it has left.
+  rule "send wanted"
+    part[p].entry[e].state != M_FREE & part[p].entry[e].wanted
+    & !part[p].entry[e].unsent
+    & part[p].credit[DEMAND] > 0
+    & part[p].inv_out_count = 0
+  ==>
+  begin
+    port[p].urgent := port[p].count[PREFETCH];
+    part[p].entry[e].wanted := false;
   end;
   end;
 
@@ -489,6 +557,7 @@ ruleset p : part_t do
   ruleset w : walker_t do
     rule "walker merge demand"
       port[p].count[INVALIDATE] = 0 & port[p].count[DEMAND] > 0
+      & !demand_hidden(p) & room_demand()
       & mergeable(w, p, port[p].queue[DEMAND][0])
     ==>
     begin
@@ -498,6 +567,7 @@ ruleset p : part_t do
 
     rule "walker allocate demand"
       port[p].count[INVALIDATE] = 0 & port[p].count[DEMAND] > 0
+      & !demand_hidden(p)
       & walker[w].state = W_FREE
       & !any_mergeable(p, port[p].queue[DEMAND][0])
     ==>
@@ -508,6 +578,7 @@ ruleset p : part_t do
 
     rule "walker merge prefetch"
       port[p].count[INVALIDATE] = 0 & port[p].count[PREFETCH] > 0
+      & (port[p].count[DEMAND] = 0 | demand_hidden(p)) & room_prefetch(p)
       & mergeable(w, p, port[p].queue[PREFETCH][0])
     ==>
     begin
@@ -519,7 +590,8 @@ ruleset p : part_t do
     ruleset hit : boolean do
       rule "walker allocate prefetch"
         port[p].count[INVALIDATE] = 0 & port[p].count[PREFETCH] > 0
-        & walker[w].state = W_FREE & free_walkers() > DEMAND_RESERVE
+        & (port[p].count[DEMAND] = 0 | demand_hidden(p))
+        & walker[w].state = W_FREE & room_prefetch(p)
         & !any_mergeable(p, port[p].queue[PREFETCH][0])
       ==>
       begin
@@ -529,6 +601,31 @@ ruleset p : part_t do
     end;
   end;
 
+end;
+
+-- every target of the entry holds a fill credit
+function has_credits(w : walker_t) : boolean;
+begin
+  return forall q : part_t do !walker[w].target[q] | port[q].fill_credit > 0 end;
+end;
+
+function shares_partition(w : walker_t; v : walker_t) : boolean;
+begin
+  return exists q : part_t do walker[w].target[q] & walker[v].target[q] end;
+end;
+
+-- The line at the turn pointer keeps the credits of its partitions. Another
+-- line goes only while the holder lacks a credit and shares no partition
+-- with it.
+function may_fill(w : walker_t) : boolean;
+begin
+  if !holding then
+    return true;
+  end;
+  if holder = w then
+    return true;
+  end;
+  return !has_credits(holder) & !shares_partition(w, holder);
 end;
 
 ruleset w : walker_t do
@@ -553,12 +650,21 @@ ruleset w : walker_t do
     walker[w].state := W_READY;
   end;
 
+  -- The pointer steps through the entries in a fixed order and stops at the
+  -- first complete line, so any complete line may be the one it stops at.
+  rule "turn pointer stops"
+    !holding & walker[w].state = W_READY & oldest_walker(w)
+  ==>
+  begin
+    holding := true;
+    holder  := w;
+  end;
+
   -- A line or cancel goes out when every target holds a credit. The four
   -- beats hold the fill bus and the partition acts only on a whole line, so
   -- they are taken as one step.
   rule "fill"
-    walker[w].state = W_READY & oldest_walker(w)
-    & forall q : part_t do !walker[w].target[q] | port[q].fill_credit > 0 end
+    walker[w].state = W_READY & oldest_walker(w) & has_credits(w) & may_fill(w)
   ==>
   var n : slot_count_t;
   begin
@@ -576,19 +682,26 @@ ruleset w : walker_t do
         part[q].slots := n + 1;
       end;
     end;
+    if holding then
+      if holder = w then
+        holding := false;
+        undefine holder;
+      end;
+    end;
     free_walker(w);
   end;
 
 end;
 
--- self loop once every request is answered and nothing is left in flight
+-- self loop once every request is answered and nothing but parked
+-- prefetches is left in flight
 rule "quiescent"
   requests_left = 0
   & forall w : walker_t do walker[w].state = W_FREE end
   & forall p : part_t do
       part[p].slots = 0 & part[p].inv_out_count = 0
-      & forall e : miss_t do part[p].entry[e].state = M_FREE end
-      & forall k : message_t do port[p].count[k] = 0 end
+      & forall e : miss_t do part[p].entry[e].state = M_FREE | parked(p, e) end
+      & port[p].count[DEMAND] = 0 & port[p].count[INVALIDATE] = 0
     end
 ==>
 begin
@@ -598,8 +711,16 @@ end;
 -- Reset
 -- ----------------------------------------------------------------------------
 
+-- DEMAND_RESERVE holds for the whole run. At its maximum no prefetch ever
+-- has more free entries than the reserve.
+ruleset maximum : boolean do
 startstate "reset"
 begin
+  if maximum then
+    reserve := MAX_RESERVE;
+  else
+    reserve := DEMAND_RESERVE;
+  end;
   undefine memory;
   for l : line_t do
     memory[l] := 0;
@@ -635,6 +756,7 @@ begin
     for k : message_t do
       port[p].count[k] := 0;
     end;
+    port[p].urgent      := 0;
     port[p].fill_credit := LINE_SLOTS;
   end;
 
@@ -645,6 +767,9 @@ begin
       walk_older[w][v] := false;
     end;
   end;
+  holding := false;
+  undefine holder;
+end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -665,6 +790,15 @@ invariant "fill credits conserved"
   forall p : part_t do
     port[p].fill_credit + part[p].slots = LINE_SLOTS
   end;
+
+invariant "wanted prefetches no more than the queued prefetches"
+  forall p : part_t do
+    port[p].urgent <= port[p].count[PREFETCH]
+  end;
+
+invariant "turn pointer stops only at a line that may be sent"
+  !holding
+  | (walker[holder].state = W_READY & oldest_walker(holder));
 
 invariant "one open entry per line"
   forall p : part_t do forall e : miss_t do forall f : miss_t do
@@ -743,7 +877,7 @@ end;
 
 ruleset p : part_t; e : miss_t do
   liveness "miss entry retires"
-    part[p].entry[e].state = M_FREE;
+    part[p].entry[e].state = M_FREE | parked(p, e);
 end;
 
 liveness "walker drains"
