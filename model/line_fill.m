@@ -374,6 +374,15 @@ ruleset p : part_t do
       for e : miss_t do
         if !found & part[p].entry[e].state = M_FREE then
           open_miss(p, e, DEMAND, l);
+          -- a demand entry behind a sent prefetch of its line
+          for f : miss_t do
+            if f != e & part[p].entry[f].state != M_FREE then
+              if part[p].entry[f].line = l & part[p].entry[f].kind = PREFETCH
+                 & !part[p].entry[f].unsent & !has_waiters(p, f) then
+                part[p].entry[e].wanted := true;
+              end;
+            end;
+          end;
           part[p].lookup[k].entry := e;
           found := true;
         end;
@@ -437,7 +446,6 @@ ruleset p : part_t do
     port[p].queue[k][port[p].count[k]] := part[p].entry[e].line;
     port[p].count[k] := port[p].count[k] + 1;
     part[p].entry[e].unsent := false;
-    part[p].entry[e].wanted := false;
   end;
 
   -- The wanted message takes the demand path without spending the credit.
