@@ -35,7 +35,8 @@ plusargs = ["+test=slice_disable", "+test=control_fields", "+test=disable_during
             "+test=prefetch_hit_stream", "+test=hit_latency_after_fill",
             "+test=prefetch_reserve", "+test=bist_drain",
             "+test=filter_epoch", "+test=fill_starvation",
-            "+test=parked_invalidate", "+test=parked_load"]
+            "+test=parked_invalidate", "+test=parked_load",
+            "+test=merge_states"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -34,11 +34,12 @@ to_ns   = "window_end_ns"
 # across the APB handshake, and the traffic of its BIST run, in clk cycles
 # from apb_pclk edges, so each period puts them at other phases of the 10 ns
 # APB clock.
-# Two mutants show only at 1.176 ns: an inverted first stage of the APB
-# request synchronizer (a write is lost after a core reset cut), and an idle
-# miss entry taken as one to merge into (lookups left unanswered in the BIST
-# run's drain). The simulator takes the first +period_ns, so the one that
-# the command adds last does not override these.
+# One mutant shows only at 1.176 ns, an inverted first stage of the APB
+# request synchronizer, which loses a write after a core reset cut. The
+# simulator takes the first +period_ns, so the one that the command adds
+# last does not override these. A miss entry that takes a merge while it is
+# complete or being sent leaves lookups unanswered in the run merge_states,
+# at either period.
 [[extra_bench]]
 top      = "ctp_tb"
 files    = ["tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
@@ -48,7 +49,8 @@ plusargs = ["+test=slice_disable +period_ns=1.052", "+test=control_fields +perio
             "+test=prefetch_hit_stream +period_ns=1.052", "+test=hit_latency_after_fill +period_ns=1.052",
             "+test=prefetch_reserve +period_ns=1.052", "+test=bist_drain +period_ns=1.052",
             "+test=filter_epoch +period_ns=1.052", "+test=fill_starvation +period_ns=1.052",
-            "+test=parked_invalidate +period_ns=1.052", "+test=parked_load +period_ns=1.052"]
+            "+test=parked_invalidate +period_ns=1.052", "+test=parked_load +period_ns=1.052",
+            "+test=merge_states +period_ns=1.052"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -4924,6 +4924,92 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // merge_states
+  // ==========================================================================
+
+  // Slice 0 misses a line, and another slice misses it a given number of
+  // cycles later, once for every delay up to MERGE_SPAN. The fabric latency
+  // is fixed, so the second miss meets the first entry in each of its
+  // states, from waiting for its fetch to being sent on the fill bus and
+  // freed. Only an entry that waits or fetches may take the merge. In the
+  // second sweep slice 0 invalidates the line before its fetch returns, so
+  // the entry is never merged into. In the third, slice 0 misses lines 1 to
+  // 7 of a region and slice 1 makes the region hot after the delay, so its
+  // prefetches meet those entries, and slice 1 then looks the lines up.
+  // Each trial has lines of its own.
+  //
+  // A prefetch trial waits for one aging pass after it, because a new region
+  // enters the ranker only when its count is above the last entry's.
+  localparam int MERGE_SPAN    = 40;
+  localparam int MERGE_LATENCY = 12;
+  localparam int MERGE_REGION  = 870000;
+  localparam int MERGE_PASS    = 1100;
+
+  task automatic merge_settle(string what, int delay, int earlier);
+    int waited;
+    waited = 0;
+    while (!(slices_idle() && u_model.pending == earlier) && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400)
+      fail($sformatf("merge_states: %s, delay %0d: %0d lookups unanswered", what, delay,
+                     u_model.pending - earlier));
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic merge_trial(int second, logic [33:0] line, int delay, bit invalidate);
+    int earlier;
+    earlier = u_model.pending;
+    void'(push_lookup(0, line, 2'd0));
+    if (invalidate) begin
+      void'(u_model.bump_version(line));
+      push_invalidate(0, line);
+    end
+    repeat (delay) @(posedge clk);
+    void'(push_lookup(second, line, 2'd1));
+    merge_settle(invalidate ? "miss after an invalidate" : "miss", delay, earlier);
+  endtask
+
+  task automatic merge_prefetch_trial(int region, int delay);
+    int earlier;
+    earlier = u_model.pending;
+    for (int i = 1; i < 8; i++)
+      void'(push_lookup(0, region_line(region, i), 2'd0));
+    repeat (delay) @(posedge clk);
+    for (int n = 0; n < 4; n++)
+      void'(push_lookup(1, region_line(region, 0), 2'(n)));
+    merge_settle("prefetch", delay, earlier);
+    repeat (40) @(posedge clk);
+    for (int i = 1; i < 8; i++)
+      void'(push_lookup(1, region_line(region, i), 2'd1));
+    merge_settle("lookup after a prefetch", delay, earlier);
+  endtask
+
+  task automatic run_merge_states();
+    watchdog_cycles = 40000;
+    fabric_fast();
+    fabric_latency_min = MERGE_LATENCY;
+    fabric_latency_max = MERGE_LATENCY;
+    power_on();
+    apb_write(REG_CONTROL, 32'h0);
+    wait_discard_window();
+
+    for (int d = 0; d <= MERGE_SPAN; d++)
+      merge_trial(1 + d % 3, {4'h9, 30'(d)}, d, 0);
+    for (int d = 0; d <= MERGE_SPAN; d++)
+      merge_trial(1 + d % 3, {4'h9, 30'(1000 + d)}, d, 1);
+
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    apb_write(REG_AGE_INTERVAL, 32'd4);
+    apb_write(REG_CONTROL, 32'h1);
+    for (int d = 12; d <= 32; d += 2) begin
+      merge_prefetch_trial(MERGE_REGION + d, d);
+      repeat (MERGE_PASS) @(posedge clk);
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4979,6 +5065,7 @@ module ctp_tb;
       "parked_load":    run_parked_load();
       "filter_epoch":   run_filter_epoch();
       "fill_starvation": run_fill_starvation();
+      "merge_states":   run_merge_states();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
