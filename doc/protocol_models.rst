@@ -33,12 +33,15 @@ version (the specification, section 4.2).
 
 The model contains two partitions and the walker. A partition holds its tag
 cache as a valid bit and a data version per line, its miss entries (open or
-closed, demand or prefetch, sent or not), one waiting lookup, a buffer for
-one accepted invalidate, its miss credits and a line buffer of two slots. The
-walker holds a queue per partition and message kind, its entries (waiting,
-fetching, ready) with a target bit per partition, a ``no_merge`` bit, the
-data version and, per partition, the version of that partition's last
-invalidate when the fetch was sent. The fabric answers requests in any order.
+closed, demand or prefetch, sent or not, wanted or not), one waiting lookup,
+a buffer for one accepted invalidate, its miss credits and a line buffer of
+two slots. The walker holds a queue per partition and message kind, a count
+of wanted prefetches per partition, and its entries (waiting, fetching,
+ready) with a target bit per partition, a ``no_merge`` bit, the data version
+and, per partition, the version of that partition's last invalidate when the
+fetch was sent. Its turn pointer holds at most one complete line. The fabric
+answers requests in any order. The start state sets ``DEMAND_RESERVE`` to 1
+or to 3, and it holds for the run.
 
 The steps of the model are given in the following table. Each is one atomic
 rule.
@@ -49,23 +52,41 @@ Rule                       Action
 write line                 Memory version of the line goes up, an invalidate waits at
                            every slice
 lookup miss                Lookup to an absent line waits on the open entry of the line, or
-                           opens a demand entry
-prefetch                   Ranker opens a prefetch entry for a line with no open entry
+                           opens a demand entry. The first lookup that joins a sent prefetch
+                           entry marks that entry wanted. A demand entry opened while a sent
+                           prefetch entry of its line without waiters is in use is marked
+                           wanted itself
+prefetch                   Ranker opens a prefetch entry for a line with no open entry and
+                           sends its message in the same step, one credit
 accept invalidate          Valid bit cleared, open entries of the line closed, invalidate
                            buffered for the miss port
-send miss                  Demand or prefetch message enters its walker queue, one credit
+send miss                  Demand miss, also that of a converted entry, enters its walker
+                           queue, one credit
+send wanted                A wanted entry whose miss has been sent sends a wanted message
+                           after every invalidate that its partition accepted, while a demand
+                           credit is held, and spends none. The partition's count of wanted
+                           prefetches becomes the number of its queued prefetches
 send invalidate            Invalidate message enters its walker queue, one credit
 walker invalidate          Sets ``no_merge`` on every entry of the line, frees the queue slot
-walker merge               Demand or prefetch joins an entry of its line that is not yet
-                           delivered, has no ``no_merge`` and does not yet serve the partition
-walker allocate            Demand takes any free entry. Prefetch takes one only while more
-                           than ``DEMAND_RESERVE`` are free, and the filter answer (hit gives
-                           a cancel) is chosen freely
+walker merge, allocate     Demand or prefetch joins an entry of its line that is not yet
+                           delivered, has no ``no_merge`` and does not yet serve the
+                           partition, or else takes a free entry. A demand miss bids while an
+                           entry is free. A prefetch bids while more than ``DEMAND_RESERVE``
+                           entries are free, or while one is free and its partition's count
+                           of wanted prefetches is not zero. Invalidates go first, then demand
+                           misses, then prefetches, but a partition's demand misses wait
+                           while it has wanted prefetches queued. Each prefetch taken lowers
+                           the count. The filter answer (a hit gives a cancel) is chosen
+                           freely
 fabric request             Entry sends its fetch after every older entry of its line is
                            delivered. Data version is read here
 fabric response            Any fetching entry, in any order
+turn pointer stops         While no line is held, a complete line whose older entries of its
+                           line are delivered becomes the held line
 fill                       Line or cancel goes to every target when each holds a fill
-                           credit and every older entry of the line has been delivered
+                           credit and every older entry of the line has been delivered.
+                           Another line than the held one goes only while the held line
+                           lacks a credit and shares no partition with it
 deliver line               Line buffer head serves the oldest sent entry of its line in the
                            partition
 =========================  ==================================================================
@@ -81,23 +102,24 @@ reaches an entry without waiters frees it.
 
 The sizes of the model are given in the following table.
 
-==============================  =====  ===================================================
-Item                            Value  Reason
-==============================  =====  ===================================================
-Partitions                      2      Merge across partitions
-Lines                           2      Two lines compete for the walker entries
-Walker entries                  3      With a reserve of 1, a prefetch can allocate while
-                                       another entry of its line is in flight
-``DEMAND_RESERVE``              1
-Miss entries per partition      2      A closed entry and a new entry of one line
+==============================  =======  ===================================================
+Item                            Value    Reason
+==============================  =======  ===================================================
+Partitions                      2        Merge across partitions
+Lines                           2        Two lines compete for the walker entries
+Walker entries                  3
+``DEMAND_RESERVE``              1 and 3  With 1, a prefetch can allocate while another
+                                         entry of its line is in flight. With 3, no prefetch
+                                         has room of its own
+Miss entries per partition      2        A closed entry and a new entry of one line
 Waiting lookups per partition   1
 Line buffer slots (fill         2
 credits)
 Miss credits per kind           1
 Invalidates buffered            1
-Memory writes                   1      One write, with an invalidate to both slices
-Lookups and prefetches          3      Total over both partitions in one run
-==============================  =====  ===================================================
+Memory writes                   1        One write, with an invalidate to both slices
+Lookups and prefetches          3        Total over both partitions in one run
+==============================  =======  ===================================================
 
 2.3 Properties
 --------------
@@ -120,15 +142,25 @@ Credits                                     Range checks, and invariants that cr
                                             queue slots (miss) or line buffer slots (fill) are
                                             constant
 One open entry per line                     Invariant
+Wanted count                                Invariant: not more than the partition's queued
+                                            prefetches
+Turn pointer                                Invariant: it holds only a complete line whose
+                                            older entries of its line are delivered
 Waiting lookup                              Invariant: its entry is live and of its line.
                                             Liveness: it is answered
-Miss entry retires, walker drains           Liveness
+Miss entry retires, walker drains           Liveness. With ``DEMAND_RESERVE`` 3, a prefetch
+                                            entry without waiters whose message is still
+                                            queued counts as retired, since the walker takes
+                                            it only once a lookup waits on it
 Deadlock                                    A state with no enabled rule, other than the
                                             drained end state
 ==========================================  =====================================================
 
 Liveness properties are checked as rumur checks them: from every reachable
-state, a state where the property holds can be reached.
+state, a state where the property holds can be reached. With
+``DEMAND_RESERVE`` 3, the liveness of a waiting lookup therefore shows that a
+lookup waiting on a prefetch can always still be answered. It does not show
+that the lookup is answered on every path, and it gives no time bound.
 
 2.4 What the model leaves out
 -----------------------------
@@ -136,12 +168,14 @@ state, a state where the property holds can be reached.
 The four beats of a line are taken as one step, because they hold the fill bus
 and the partition acts only on a whole line. Link delays and the return time
 of credits are left out, because they only delay steps that the model already
-takes in any order. For the same reason the fill bus's turn pointer is left
-out, and any complete line whose targets hold a credit may be sent. Lookups
-that hit are not steps of their own. The reset discard window, the BIST drain,
-wanted messages, the filter contents and aging, and back pressure on the
-fabric request are left out. Without wanted messages a prefetch takes an entry
-only while more than ``DEMAND_RESERVE`` are free. The budget of three requests
+takes in any order. For the same reason the turn pointer may stop at any
+complete line, and its order over the entries is left out. The model has no
+time, so it cannot show the bounded wait of the fill bus, and a run without
+the turn pointer's reservation passes as well. Lookups that hit are not steps
+of their own. The reset discard window, the BIST drain, the filter contents
+and aging, and back pressure on the fabric request are left out. So is the
+filter clear, during which a partition's demand misses are not held behind
+its wanted prefetches. The budget of three requests
 and one write keeps the run under five minutes. With four requests the run
 reached about 18 million states and did not finish its liveness check in five
 minutes.
@@ -269,8 +303,8 @@ registered into L2.
 ===========
 
 The specification did not settle the following points. The models use the
-choice given in the table, and the RTL must do the same. The first four
-decide cases that fail otherwise (section 5).
+choice given in the table, and the RTL must do the same. Those named in
+section 5 decide cases that fail otherwise.
 
 =====  ==================================================================================
 No.    Decision
@@ -309,6 +343,9 @@ M14    A cancel takes a walker entry and a fill credit like a line, and waits fo
        entries of its line.
 M15    The fabric reads memory when the request is sent, which is the oldest data it may
        return.
+M16    A lookup that joins a sent prefetch entry without waiters, or that opens a demand
+       entry while a sent prefetch entry of its line without waiters is in use, makes its
+       partition send a wanted message after any demand miss of that entry.
 =====  ==================================================================================
 
 The fetch hold-back of the specification (a fetch waits until every older
@@ -350,6 +387,17 @@ LF-7   rule   Invalidate does not close the entry: P0 installs its own fetch sen
               the invalidate.
 LF-8   rule   A cancel leaves ahead of an older fetch of its line: the fetch then reaches
               P0's new entry opened after the invalidate and installs.
+LF-9   spec   P1 sends a prefetch of X, which stays queued at the walker. P1 accepts an
+              invalidate of X, which closes the prefetch entry. A lookup of X finds no open
+              entry, opens a demand entry and sends no wanted message. The walker takes the
+              demand miss, whose fill serves the oldest entry of X in P1, the closed
+              prefetch entry. The lookup then waits on the queued prefetch, which the walker
+              never takes with ``DEMAND_RESERVE`` 3. Fixed by M16. The bench shows the
+              case in ``parked_invalidate`` and ``parked_load``.
+LF-10  rule   No wanted message: with ``DEMAND_RESERVE`` 3, a lookup that joins a queued
+              prefetch is never answered.
+LF-11  rule   The turn pointer stops at a line that waits for an older entry of its line.
+              The held line keeps that entry from the fill bus, and the model deadlocks.
 TP-1   spec   A lookup is accepted with two free entries. Two prefetches take both before
               the lookup reaches L2, which then misses with no entry (DR-11). Fixed by M5.
 TP-2   spec   X is installed and its entry has no waiter left. A lookup of X compares in
@@ -387,11 +435,12 @@ because its drained end state only loops on itself. The pipeline model checks
 for stuttering states.
 
 The results of the runs with the models as committed are given in the
-following table. Times are wall time on four threads.
+following table. Times are wall time on four threads. The line_fill run
+shared the machine with other work.
 
 =============  ============  ============  ========  ======
 Model          States        Rules fired   Time      Result
 =============  ============  ============  ========  ======
-line_fill      2,631,924     10,945,599    109 s     pass
+line_fill      2,648,197     11,289,260    232 s     pass
 tag_pipeline   1,355,927     9,206,532     113 s     pass
 =============  ============  ============  ========  ======
