@@ -335,9 +335,11 @@ partition                                            that the install takes. Hit
 Lookup to a line with a prefetch pending             Waits on the prefetch's miss entry. The first such lookup   ``dr_cases``, ``case_cancelled_prefetch`` ("line N
                                                      makes the partition send a wanted message, and the walker   of the hot region never fetched") and
                                                      gives the prefetch the room and order of a demand miss      ``case_invalidate_prefetch``; ``prefetch_reserve``
-                                                     (section 10.2). If the walker drops the prefetch, the       ("lines 1 to 7 answered within N cycles, a demand
-                                                     partition sends a demand miss for the line.                 miss in N"). A wait on a dropped prefetch is not
-                                                                                                                 seen at the ports.
+                                                     (section 10.2). A lookup that opens a demand entry while    ("lines 1 to 7 answered within N cycles, a demand
+                                                     a sent prefetch of its line is in the partition, with no    miss in N"); ``parked_invalidate`` and
+                                                     lookup waiting on it, sends its demand miss and then a      ``parked_load`` ("slice N lookup ID N not answered
+                                                     wanted message. If the walker drops the prefetch, the       within N cycles"). A wait on a dropped prefetch is
+                                                     partition sends a demand miss for the line.                 not seen at the ports.
 Lookup that hits a line whose prefetch waits in the  The prefetch is not held back by the hit. It opens its      ``prefetch_hit_stream`` ("line N of the hot region
 partition                                            miss entry, and the lines after it in the region follow.    fetched N times in the 300 cycles after the
                                                      Its fill probes the set and installs nothing.               threshold write"), the slice unit bench
@@ -349,7 +351,9 @@ Invalidate of a line with a pending miss entry       The entry is closed. Its fi
                                                      A later lookup opens a new entry and a new fetch.           flight"), ``pair_trial`` ("N fetches of the line,
                                                                                                                  expected 2")
 Invalidate of a line with a prefetch in flight       The prefetch entry is closed and its fill installs          ``dr_cases``, ``case_invalidate_prefetch`` ("its
-                                                     nothing.                                                    invalidated prefetch installed")
+                                                     nothing.                                                    invalidated prefetch installed"),
+                                                                                                                 ``parked_invalidate`` and ``parked_load`` ("slice
+                                                                                                                 N lookup ID N not answered within N cycles")
 Invalidate and lookup to one line, same cycle        Cannot happen on one slice. On two slices each slice        ``dr_cases``, ``case_invalidate_between_misses``,
                                                      follows its own order.                                      with ``check_response``
 Fill of a line already present (prefetch or demand)  Installs nothing. Waiting requests are answered from the    ``random`` (seeds 1 and 7), with
@@ -710,14 +714,19 @@ counts the lookups accepted and not yet decided (section 4.1), or ``n + 3``
 while ``l2_req_ready`` is high, and never in the cycle in which a miss of its
 line is being decided. A lookup of its line that hits does not hold it back.
 
-When the first lookup joins the miss entry of a prefetch whose fill has not
-started, the partition sends a wanted message for the line by the demand
-path, after every invalidate that it accepted earlier. The walker then takes
-every prefetch queued from that partition at that moment with the room of a
-demand miss and ahead of the partition's demand misses. While the walker
-clears its filter, for 256 cycles after a reset and for 259 cycles every 16
-aging periods, it takes no prefetch, and the partition's demand misses go
-first.
+The partition sends a wanted message for a line by the demand path, after
+every invalidate that it accepted earlier, in two cases. It sends one when
+the first lookup joins the miss entry of a prefetch whose fill has not
+started. It also sends one after the demand miss of a new demand entry, when
+the lookup that opens the entry finds a prefetch entry of its line in use,
+open or closed by an invalidate, whose fill has not started and on which no
+lookup waits. The first fill of the line then serves that older prefetch
+entry (section 10.3), so the lookup waits for the prefetch's fill. When a
+wanted message arrives, the walker takes every prefetch queued from that
+partition at that moment with the room of a demand miss and ahead of the
+partition's demand misses. While the walker clears its filter, for 256
+cycles after a reset and for 259 cycles every 16 aging periods, it takes no
+prefetch, and the partition's demand misses go first.
 
 10.3 Fill messages
 ------------------
