@@ -1205,16 +1205,18 @@ are synthesized with the rest of the top and stitched into its chains.
 
 The grade's top configuration runs the bench at 1.052 ns. In its full run
 R49 two top mutants survived that the 850 MHz run R50 catches: 31
-(``u_apb_bridge.u_request_sync.stage1_q`` inverted) and 104 (``state_q[e]
-== STATE_IDLE`` stuck at 1 in the walker's ``mergeable``, so that an idle
-miss entry counts as one to merge into). The bench places its reset cuts
-across the APB handshake, and the traffic of its ``bist`` run, in core
+(``u_apb_bridge.u_request_sync.stage1_q`` inverted) and 104 (the
+``state_q[e] == STATE_IDLE`` term of the walker's ``mergeable`` stuck at 1,
+so that an entry takes a merge in any state). The bench places its reset
+cuts across the APB handshake, and the traffic of its ``bist`` run, in core
 cycles counted from ``apb_pclk`` edges, so each core period puts them at
 other phases of the 10 ns APB clock. Run by hand on the mutated design of
 R49 with the period alone changed, ``reset_core`` fails on mutant 31 at
-1.176 ns (a write lost after the cut of step 8) and passes at 1.052 ns, and
-``bist`` fails on mutant 104 at 1.176 ns (32 lookups unanswered in its
-drain) and passes at 1.052 ns.
+1.176 ns (a write lost after the cut of step 8) and passes at 1.052 ns.
+``merge_states`` (section 10) catches mutant 104 at either period. Under
+it, a miss that meets an entry being sent on the fill bus merges after the
+bus has taken the entry's targets, and the lookups of its partition are
+never answered.
 
 A part of the grade also runs at release 1.x's 1.176 ns, so the grade's
 top configuration runs ``reset_core`` and ``bist`` there as well, as two
@@ -1227,15 +1229,17 @@ two count for coverage and mutants only and not at a release, where the
 design description's twelve runs give 29 of 30 and 17 of 20, within the
 limits of 26 and 14.
 
-10 Runs of lookups, prefetches, the fill bus and the BIST drain
-===============================================================
+10 Runs of lookups, prefetches, merges, the fill bus and the BIST drain
+=======================================================================
 
 The runs given in the following table check the lookup latency after
 installs, prefetches beside hits and waiting lookups, the prefetch filter
-over many aging periods, the bound of the BIST drain and the wait of a line
-on the fill bus. Like the runs of section 8, they stand in the extra bench of
-both top configurations, at 1.052 ns in the grade's, so the sign-off command
-runs them for coverage and mutants and not at a release.
+over many aging periods, the bound of the BIST drain, the wait of a line on
+the fill bus, lookups behind a prefetch closed by an invalidate, and merges
+into a walker entry in each of its states. Like the runs of section 8, they
+stand in the extra bench of both top configurations, at 1.052 ns in the
+grade's, so the sign-off command runs them for coverage and mutants and not
+at a release.
 
 ==========================  ==========================================================================
 Run                         What it checks
@@ -1287,6 +1291,26 @@ Run                         What it checks
                             three partitions. Every answer must come within 1,940 cycles of the
                             last beat of its line. The run prints ``starvation_max_latency`` and
                             ``starvation_max_fill_wait``
+``parked_invalidate``       Fabric latency 440 to 500 cycles, ``DEMAND_RESERVE`` 32, threshold 1,
+                            prefetch on. Slice 1 makes a region hot, so that its prefetches wait at
+                            the walker, and line 1 of the region is then invalidated on every
+                            slice. A lookup of line 1 on slice 1 must be answered within 10,000
+                            cycles, and then a lookup of line 2 within 3,000
+``parked_load``             Fabric latency 440 to 500 cycles, ``DEMAND_RESERVE`` at its reset value.
+                            As in the first part of ``prefetch_reserve``, slices 1 to 3 keep two
+                            lookups of new lines queued while slice 0 makes a region hot, and then
+                            all four do. Line 1 of the region is invalidated on every slice, and a
+                            lookup of it on slice 0 must be answered within 6,000 cycles
+``merge_states``            Prefetch off, fabric latency fixed at 12 cycles. Slice 0 misses a line,
+                            and slice 1, 2 or 3 misses it 0 to 40 cycles later, so that the second
+                            miss meets the walker entry in each of its states. A second sweep does
+                            the same with an invalidate of the line on slice 0 after its miss.
+                            Last, with prefetch on and threshold 1, slice 0 misses lines 1 to 7 of
+                            a region, slice 1 makes the region hot 12 to 32 cycles later (step 2),
+                            so that its prefetches meet those entries, and then looks the lines up.
+                            Every lookup of a trial must be answered within 400 cycles, so a merge
+                            into an entry that is complete, being sent or invalidated is caught.
+                            The run takes about 21,600 cycles
 ==========================  ==========================================================================
 
 The drains measured on the RTL are given in the following table, at
@@ -1307,3 +1331,8 @@ since no run lines those parts up.
 
 In ``fill_starvation`` the longest wait from the last beat of a line to an
 answer was 126 cycles (148 under Verilator), against the bound of 1,940.
+
+The prefetch sweep of ``merge_states`` depends on when the slice samples
+and ranks the region, so a change to that timing can move its prefetches
+off the states of the entries that they are meant to meet. The miss sweep
+does not depend on it, and alone catches mutant 104 (section 9).
