@@ -22,8 +22,9 @@ from the abstract of the routed partition.
 
 All figures rest on the kit's fake SRAMs, whose Liberty views are typical
 only, so timing figures that include them are estimates. Placed and routed
-figures are those of the partition and top built for run R15 (the routed top
-with the north rows), and each names the report it comes from.
+figures are those of the partition and top built for run R65 from commit
+6f5024d, unless a section names another run, and each names the report it
+comes from.
 
 2 Partition
 ===========
@@ -40,19 +41,18 @@ the freeze, and of the current one, as the floorplan step prints them in
 ===================================  ============  ============
 Item                                 Freeze (um2)  Current (um2)
 ===================================  ============  ============
-Standard cells after synthesis       3,313.6       3,379.7
-Scan flops over plain flops          337.9         339.1
+Standard cells after synthesis       3,313.6       3,315.5
+Scan flops over plain flops          337.9         333.6
 Lockup latches and scan-out gates    2.4           2.4
 Taps and end caps (estimate)         76.7          76.5
 Macros (5 x 702.2, 4 x 87.8)         3,862.3       3,862.3
-Total                                7,592.9       7,660.0
-Core at 53%                          14,326.2      14,452.8
+Total                                7,592.9       7,590.3
+Core at 53%                          14,326.2      14,321.3
 ===================================  ============  ============
 
-The current netlist holds the victim choice of demand installs, which take
-no probe (specification, section 2.3), and is 66 um2 larger. It is placed in
-the frozen core of 14,341.0 um2, which it fills at 53.4% before placement,
-within the floorplan check's 2 points of the target.
+The current netlist is 2.6 um2 smaller in all than the one at the freeze. It
+is placed in the frozen core of 14,341.1 um2, which it fills at 52.9% before
+placement, within the floorplan check's 2 points of the target.
 
 The core height is the square root of the core area over the aspect ratio of
 1.45, rounded up to a multiple of 2.16 um, and the width follows from the area
@@ -69,8 +69,8 @@ Core                   141.264 x 101.520 um
 Core aspect            1.391
 Core margin            2.16 um on each side
 Die                    145.584 x 105.840 um
-Utilization, placed    54.2% (7,779 um2)
-Utilization, routed    55.2% (7,911 um2)
+Utilization, placed    53.9% (7,728 um2)
+Utilization, routed    54.8% (7,854 um2)
 Routing layers         M2 to M6
 Supply pins            M6 straps
 =====================  ===================
@@ -81,7 +81,7 @@ repair add less than one point more. The tap estimate counts a tap every
 25 um in every row and comes to 76.7 um2, while the routed partition holds
 638 taps and 1,032 end caps (``final.def``), so the core is slightly larger
 than it needs to be. The
-routed utilization of 55.2% is also the one that sign-off reports.
+routed utilization is also the one that sign-off reports.
 
 2.2 Macros
 ----------
@@ -190,7 +190,7 @@ ends stay on the port's net, so that the path from ``scan_en`` to
 
 The partition is placed, given its clock tree, routed on M2 to M6 and
 repaired on extracted wires at both corners. The figures of the partition
-built for run R15 are given in the following table. The flow's column gives
+built for run R65 are given in the following table. The flow's column gives
 the flow's own slack on extracted wires, with its constraints and the scan
 controls left free (``reports/route_eco_slack.rpt``,
 ``reports/placed_vt.rpt``, ``1_synth.log`` and ``final.def``). The sign-off
@@ -199,17 +199,19 @@ column gives the partition's own sign-off run, every mode at each corner.
 =======================================  ==========================  ==========================
 Item                                     Flow                        Sign-off
 =======================================  ==========================  ==========================
-Cells after synthesis                    24,428 (4,635 registers)    24,419
-Standard cells, placed and routed        25,982 placed (0.7% SLVT)   27,013 routed
+Cells after synthesis                    24,411 (4,576 registers)    24,419
+Standard cells, placed and routed        25,894 placed (2.8% SLVT)   27,013 routed
 Taps and end caps                        1,670                       n/a
-Utilization, routed                      54.6%                       54.6%
-Setup WNS, slow corner                   +87.7 ps (TNS 0)            +102.7 ps
-Setup WNS, fast corner                   +165.6 ps                   +286.5 ps
-Worst hold, slow and fast corners        +29.6 ps, +10.0 ps          +29.6 ps, +5.9 ps
+Utilization, routed                      54.8%                       54.6%
+Setup WNS, slow corner                   +42.7 ps (TNS 0)            +102.7 ps
+Setup WNS, fast corner                   +200.8 ps                   +286.5 ps
+Worst hold, slow and fast corners        +29.6 ps, +11.4 ps          +29.6 ps, +5.9 ps
 Router markers after detailed routing    0                           0
 Static IR drop, VDD and VSS              n/a                         0.254%, 0.255%
 =======================================  ==========================  ==========================
 
+The flow's cell counts leave out the 132 spare cells (section 4.5), and the
+routed partition holds 27,116 standard cells besides them (``final.def``).
 Sign-off's worst fast-corner hold (+5.9 ps) is a ``scan_in`` input in the
 shift mode, which the flow's constraints leave free. Sign-off's DRC ran on 36
 of the partition's 165 windows and found no marker in a judged rule; 26,595
@@ -292,8 +294,8 @@ The strip carries every link between the partitions and the walker along its
 length. At the busiest cut, beside the centre channel, these are about 300
 wires: two miss ports of 40 wires, the shared fill bus of about 104 and the
 configuration, event and BIST links of two partitions. Its height is set by
-these horizontal wires, not by area. The top's cells take 2,556.2 um2 after
-synthesis and 360.9 um2 more after the scan swap, which is 16.4% of the
+these horizontal wires, not by area. The top's cells take 2,636.3 um2 after
+synthesis and 367.5 um2 more after the scan swap, which is 16.9% of the
 strip's 17,822.6 um2 (``reports/floorplan_sizes.rpt``).
 
 Global routing of the placed top (M2 to M7, a layer adjustment of 0.25)
@@ -327,8 +329,8 @@ left 7 shorts. The top therefore has 8 rows (2.16 um)
 along its north edge, above a gap of 2.16 um over the partition row, and
 placement puts the L2 port buffers and the hold buffers of the L2 paths
 there, beside their pins. The rows between the strip and the north rows are
-removed. In the routed top the north rows hold 806 cells besides taps and
-fill: the 556 buffers of the L2 ports, 239 hold buffers and 11 others
+removed. In the routed top the north rows hold 724 cells besides taps and
+fill: the 556 buffers of the L2 ports, 158 hold buffers and 10 others
 (``final.def``).
 
 3.3 Channels and macros
@@ -505,7 +507,7 @@ The power grid step writes these points to
 ``build/flow/ctp_top/power_sources.toml`` as a ``[power]`` table with
 ``sources.VDD`` and ``sources.VSS``. The top's sign-off configuration
 includes a committed copy of them, which must equal the built one, and does
-for run R15. ``reports/bumps.rpt`` beside it lists each bump's net and
+for run R65. ``reports/bumps.rpt`` beside it lists each bump's net and
 centre.
 
 3.7 Scan
@@ -513,7 +515,7 @@ centre.
 
 Every plain flop of the top except those of the TAP is replaced after the
 floorplan by its scan twin, and the first stage of each synchronizer stays a
-plain flop. In the current run 5,008 flops are swapped and 3 are left plain
+plain flop. In the current run 5,041 flops are swapped and 3 are left plain
 (``reports/scan_swap.rpt``). The 8 chains are stitched by placement like the
 partition's, and once the clock tree is built each chain is put in order
 again, leaf buffer by leaf buffer, with its ends kept (section 3.10). Within
@@ -522,12 +524,13 @@ order, and a lockup latch clocked from the branch it leaves joins each pair
 of branches. A branch is the tree behind one clock gate, the free registers
 of one quarter tap (section 3.8) or ``apb_pclk``. The stitch keeps each free
 register's quarter on the cell, and the tree hangs the register on that
-quarter's tap. The current run has chains of 626 flops each, and 206 lockup
-latches between branches, 14 to 36 a chain (``reports/scan_chains.rpt``).
+quarter's tap. The current run has chains of 630 flops (32 to 38) and 631
+(39), and 201 lockup latches between branches, 14 to 35 a chain
+(``reports/scan_chains.rpt``).
 
 ``scan_en`` gets the same tree as in the partition (section 2.5). At the top
-its loads are the 5,008 scan flops, the clock gates and the four
-partitions' ``scan_en`` pins, and the tree has 5,095 loads under 340 buffers
+its loads are the 5,041 scan flops, the 83 clock gates and the four
+partitions' ``scan_en`` pins, and the tree has 5,128 loads under 340 buffers
 (``6_scan_stitch.log``). The AND gates at the ends of the
 top's own chains stay on the port's net.
 
@@ -563,17 +566,17 @@ quarters of the current run are given in the following table, from
 =======  ===========  ===========
 Quarter  Clock pins   Tap x (um)
 =======  ===========  ===========
-0        342          181.8
-1        572          358.1
-2        940          534.9
-3        140          635.4
+0        362          186.7
+1        620          367.0
+2        920          536.2
+3        193          617.5
 =======  ===========  ===========
 
 The register trees are built by the tree builder in two passes. The first
-pass builds the trees on the 83 nets behind the clock gates (498 buffers).
+pass builds the trees on the 83 nets behind the clock gates (774 buffers).
 The second builds them on the four quarter taps and on ``apb_pclk`` and
 ``jtag_tck``, and counts the gated trees as the gates' insertion, so that
-gated and free registers are balanced (685 tree buffers in all). Both passes
+gated and free registers are balanced (996 tree buffers in all). Both passes
 use BUFx12f and BUFx16f and a skew goal of 25 ps.
 
 Each quarter's registers are then balanced against the registers inside its
@@ -589,10 +592,10 @@ round lines of ``8_clock.log``.
 Quarter  Round 0 (ps)             Round 4 (ps)             Delay buffers
          registers, partition     registers, partition
 =======  =======================  =======================  ==================
-0        338.2, 426.2             430.3, 423.0             4 (quarter tap)
-1        442.6, 425.6             439.4, 449.6             1 (partition tap)
-2        473.5, 436.0             470.9, 459.6             1 (partition tap)
-3        404.8, 436.2             428.5, 433.0             1 (quarter tap)
+0        349.7, 439.8             442.5, 437.1             4 (quarter tap)
+1        444.3, 443.3             443.6, 442.7             None
+2        485.4, 451.1             482.7, 474.6             1 (partition tap)
+3        411.2, 450.8             449.1, 448.1             2 (quarter tap)
 =======  =======================  =======================  ==================
 
 Seven delay buffers balance the quarters against the partitions. In the
@@ -600,25 +603,25 @@ shift mode one tester clock drives ``clk`` and ``apb_pclk``, and the APB
 registers feed core registers and the west quarter's chains. The tree of
 ``apb_pclk`` is therefore delayed at its root until the mean arrival at its
 registers is within 12 ps of the west quarter's: 10 delay buffers bring it
-from 198.0 ps to 427.3 ps, against the west quarter's 430.3 ps. The latency
+from 220.3 ps to 449.0 ps, against the west quarter's 442.5 ps. The latency
 of the built tree at the slow corner is given in the following table, from
 ``reports/clock_latency.rpt`` after the tree step (rising edges).
 
 =============  =============  =============
 Clock          Least (ps)     Most (ps)
 =============  =============  =============
-``clk``        218.3          484.0
-``apb_pclk``   198.5          428.8
-``jtag_tck``   103.8          206.4
+``clk``        220.5          496.5
+``apb_pclk``   209.6          452.7
+``jtag_tck``   105.1          209.1
 =============  =============  =============
 
 Note that both ``reports/clock_latency.rpt`` and ``reports/clock_skew.rpt``
 end at a partition's clock pin and leave out the partition's own tree, which
-is 184.1 to 252.8 ps over the slew range of its slow timing view. The ``clk``
-setup skew of 298.1 ps in ``reports/clock_skew.rpt`` (311.7 ps after
+is 198.2 to 262.5 ps over the slew range of its slow timing view. The ``clk``
+setup skew of 310.5 ps in ``reports/clock_skew.rpt`` (320.4 ps after
 routing, in ``reports/route_eco_skew.rpt``) is therefore taken between the
-latest register of the walker's fill bus (471.2 ps) and the clock pin of
-``u_slice0`` (201.4 ps), not between two registers.
+latest register of the walker's fill bus (483.1 ps) and the clock pin of
+``u_slice0`` (200.9 ps), not between two registers.
 
 After routing, the flow repairs setup and hold on extracted wires with its
 own constraints at both corners, and then once for each of the functional,
@@ -632,7 +635,7 @@ corners with the tree as built (section 3.9).
 
 The top is placed, given the clock tree above, routed on M2 to M7 (the clock
 on M4 to M7), repaired on extracted wires at both corners and in each mode
-(section 3.8) and filled. The figures of run R15 are given in the following
+(section 3.8) and filled. The figures of run R65 are given in the following
 table. Slack is the flow's own on extracted wires, with its constraints and
 the scan controls left free, from ``reports/route_eco_slack.rpt``. It rests on
 the partition's timing views and on the typical-only macro views, so it is an
@@ -641,32 +644,37 @@ estimate.
 =======================================  ==========================================
 Item                                     Value
 =======================================  ==========================================
-Cells after synthesis                    15,542 (5,019 registers)
-Standard cells placed                    18,807 (1.1% SLVT)
-Standard cells routed                    28,327
+Cells after synthesis                    16,126 (5,110 registers)
+Standard cells placed                    18,927 (1.8% SLVT)
+Standard cells routed                    21,345
+Spare cells                              242
 Taps and end caps                        1,694
-Utilization (cells, taps, macros),       59.3% (65,539 um2)
+Utilization (cells, taps, macros),       59.4% (65,595 um2)
 placed
-Utilization, routed                      60.1% (66,432 um2)
+Utilization, routed                      59.7% (66,011 um2)
 Global routing overflow                  None
-Setup WNS and TNS, slow corner           +4.6 ps, 0
-Setup WNS, fast corner                   +145.9 ps
-Worst hold, slow and fast corners        +30.9 ps, +9.8 ps
+Setup WNS and TNS, slow corner           -65.5 ps, -188.5 ps
+Setup WNS, fast corner                   +142.0 ps
+Worst hold, slow and fast corners        +27.0 ps, +11.6 ps
 Router markers after detailed routing    0
 =======================================  ==========================================
 
-Timed in each mode at one corner, as the ECO passes time it, the routed top
-has its worst setup slack in the functional, capture and BIST modes at the
-slow corner (+26.5 ps) and its worst hold at the fast corner (+9.8 ps in
-every mode), from ``reports/slow/modes_final_*.txt`` and
-``reports/fast/modes_final_*.txt``. None of the six mode passes found a path
-to repair.
+These figures are taken before the mode passes. The misses at the slow
+corner are six shift paths from ``scan_en`` through the chain-end gates to
+``scan_out``, which the flow's own constraints time against the core clock,
+and one fabric input into the walker's response select (-27.2 ps). Of the
+six mode passes only the functional one at the slow corner found a path to
+repair, that fabric input. Timed in each mode at one corner, as the ECO
+passes time it, the routed top then has its worst setup slack in the
+functional, capture and BIST modes at the slow corner (+7.6 ps), and the
+shift mode has none under +136.7 ps there. Its worst hold is +4.6 ps, in the
+shift mode at the fast corner (``reports/11_eco_*_slack.rpt``).
 
 Utilization is taken over the core of 825.12 x 133.92 um
 (``reports/placed_area.rpt`` and ``reports/route_eco_area.rpt``). The routed
 cells include the port buffers, the clock trees and the hold buffers added
 after placement. Global routing reports no overflow. Its tightest area lies
-in the strip near x = 533 um, under ``u_slice2``, and asks for 105% of the
+in the strip near x = 542 um, under ``u_slice2``, and asks for 104% of the
 tracks that detailed routing fills with ease
 (``reports/route_global_overflow.rpt``). The routed top is shown below with M1
 to M7 drawn. The partitions stand in a row under the north rows, the filter
@@ -679,7 +687,7 @@ zone.
 3.10 Cell count
 ---------------
 
-The top synthesizes to 15,536 cells, and the routed top of run R15 holds
+The top of run R15 synthesized to 15,536 cells, and its routed top held
 28,327, against the requirements' estimate of 16,000. ``make top-cells``
 counts the cells of the built top by class, from their instance names and
 masters, and gives what each stage added, removed and resized
@@ -830,8 +838,36 @@ The hold buffers fell by half. Synthesis of the top reads the partition's
 timing views, which changed with the partition's own layout, and mapped the
 same logic into 884 more cells at equal area (34,153 um2 against
 34,140 um2, the partitions included), so the placed count is almost
-unchanged. The top's own logic therefore stands at 16,439 synthesized cells
-in R21, against the requirements' estimate of 16,000.
+unchanged. The top's own logic stood at 16,439 synthesized cells in R21.
+
+The top of run R65 synthesizes to 16,126 cells, against the requirements'
+estimate of 16,000, and its routed top holds 21,345 standard cells and 242
+spares. Its classes are given in the following table, from
+``reports/cell_classes.rpt``. Unlike the table above, it counts the lockup
+latches between clock branches apart from the latches and gates at the
+chain ends.
+
+==============================  ========
+Class                           R65
+==============================  ========
+Synthesized logic               15,859
+Tie cells                       78
+Clock trunk                     11
+Clock delay buffers             17
+Clock tree buffers              996
+Clock gates                     83
+``scan_en`` tree                320
+Lockup latches                  201
+Chain end latches and gates     16
+Port buffers                    804
+Hold buffers                    586
+Repeaters                       2,294
+Restructured logic              43
+Slew and wire buffers           37
+Unclassified                    0
+Standard cells                  21,345
+Spare cells                     242
+==============================  ========
 
 4 Spare cells
 =============
@@ -886,7 +922,7 @@ cells are ``dont_touch``, so that repair never resizes or removes them. The
 flops are not, because a ``dont_touch`` flop stops the clock tree builder,
 so that neither level would reach routing. Their clock and data pins are tied low, so they lie
 on no clock tree and in no scan chain, and the tree of the partition still
-has its 4,659 sinks.
+has its 4,584 sinks.
 
 The spare stage lays an island out in rows of at most 3.24 um, which gives
 three rows and a box of 3.24 x 0.81 um, snapped to the sites and rows. An
@@ -897,9 +933,10 @@ the spares by 0.2 um on average and by 1.9 um at most.
 4.2 Count and spacing
 ---------------------
 
-About 1% of each level's placed cells are spares. The count follows from the
-placed cells of release 1.0 and the island of 22 cells, as given in the
-following table.
+In release 1.1 about 1% of each level's placed cells were spares. The count
+followed from the placed cells of release 1.0 and the island of 22 cells, as
+given in the following table. The partition's islands are now placed by
+slack, and their count follows from it (section 4.5).
 
 ==================================  ==============  ==============
 Item                                Partition       Top
@@ -912,16 +949,16 @@ Spare cells                         264             242
 Share of the placed cells           0.98%           1.13%
 ==================================  ==============  ==============
 
-The partition's islands stand on a grid over its core of 141.264 x
-101.520 um. The core is divided into 6 columns and 4 lines, whose widths
-(23.544 and 25.380 um) are rounded up to a multiple of 2.16 um, and the
-islands stand on the 5 x 3 inner points of that division, at a pitch of
+In release 1.1 the partition's islands stood on a grid over its core of
+141.264 x 101.520 um. The core was divided into 6 columns and 4 lines, whose
+widths (23.544 and 25.380 um) were rounded up to a multiple of 2.16 um, and
+the islands stood on the 5 x 3 inner points of that division, at a pitch of
 23.76 x 25.92 um centred on the core (x = 25.272 to 120.312 um, y = 27.000
-to 78.840 um). Three points fall on keep-outs and are dropped: the counter
+to 78.840 um). Three points fell on keep-outs and were dropped: the counter
 table's halo at 25.272, 27.000 um and the two tag array halos at 49.032 and
-96.552, 78.840 um. The remaining 12 islands stand two or three in each
+96.552, 78.840 um. The remaining 12 islands stood two or three in each
 column, one of them in the tag channel. Of the partition's placed cells, 95%
-lie within 25.2 um (the sum of the x and y distances) of an island centre,
+lay within 25.2 um (the sum of the x and y distances) of an island centre,
 and all within 44 um.
 
 The top's islands stand where the first planned change needs them and along
@@ -949,17 +986,17 @@ own island. The places are found by query: the register file and the walker
 at the mean place of the cells whose names begin with ``u_regfile.`` and
 ``u_walker.``, and each partition's island under the mean x of its ``cfg_*``
 pins, against the partition's halo at the top of the strip. The centres of
-the top's islands in the release 1.1 build (``reports/spares.rpt``) are
-given in the following table, in um from the die origin.
+the top's islands in run R65 (``reports/spares.rpt``) are given in the
+following table, in um from the die origin.
 
 ======================  ===================  ==================================
 Island                  Centre (um)          Place
 ======================  ===================  ==================================
 ``strip0`` to           105.300, 311.580,    Strip centre line, y = 13.095
 ``strip3``              517.860, 724.140
-``regfile0``,           184.464, 16.605;     Either side of the register
-``regfile1``            189.864, 16.605      file's mean place
-``walker``              429.678, 13.095      Walker's mean place
+``regfile0``,           186.030, 14.715;     Either side of the register
+``regfile1``            191.430, 14.715      file's mean place
+``walker``              431.892, 13.095      Walker's mean place
 ``config_u_slice0``     174.042, 23.355      Under the ``cfg_*`` pins
 ``config_u_slice1``     323.946, 23.355      Under the ``cfg_*`` pins
 ``config_u_slice2``     481.194, 23.355      Under the ``cfg_*`` pins
@@ -1057,28 +1094,21 @@ region's centre among equals. A clock gate's output reads about -1,600 ps
 before the tree is built, so the islands also keep clear of the clock
 gates.
 
-Twelve of the 15 regions get an island, 264 cells in all as before. The
-south-west region holds the counter table and a data bank, and the two
-middle regions hold the tag arrays, the tag channel and the lookup
-pipeline, so they get none. The islands of the release 2.0 build are given
-in the following table, with the worst slack around each at global
+In run R65 only 6 of the 15 regions have a candidate, so the partition
+holds 6 islands and 132 spare cells, half the count of release 1.1 and
+0.48% of its routed cells. The islands are given in the following table,
+from ``reports/spares.rpt``, with the worst slack around each at global
 placement and 1.052 ns.
 
 ==============  ===================  ===================
 Island          Centre (um)          Slack around (ps)
 ==============  ===================  ===================
-``slack0_1``    22.680, 61.425       246.2
-``slack0_2``    22.680, 77.625       258.8
-``slack1_0``    46.440, 7.425        268.5
-``slack1_1``    45.360, 59.265       304.8
-``slack1_2``    44.280, 84.105       497.7
-``slack2_0``    84.240, 11.745       152.9
-``slack2_2``    71.280, 93.825       327.6
-``slack3_0``    113.400, 10.665      228.8
-``slack3_2``    92.880, 98.145       311.3
-``slack4_0``    119.880, 10.665      228.8
-``slack4_1``    129.600, 58.185      416.2
-``slack4_2``    122.040, 87.345      154.4
+``slack0_1``    16.200, 59.265       222.6
+``slack0_2``    29.160, 86.265       336.5
+``slack1_1``    45.360, 63.585       307.9
+``slack1_2``    44.280, 87.345       337.1
+``slack3_0``    108.000, 9.585       600.3
+``slack4_1``    129.600, 54.945      453.3
 ==============  ===================  ===================
 
 On the same commit with the grid of release 1.1, the partition's setup
