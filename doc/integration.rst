@@ -32,7 +32,7 @@ Macros                     38 of the kit's abstract SRAMs
 The block is not signed off. The partition's sign-off run R21 gives SIGNOFF
 PASS, and the top's gives SIGNOFF OPEN on its DRC item alone (section 10).
 The pin places, timing views and reports quoted below are those of the
-build of commit 1d8ccb0, whose layouts are those of run R21 in
+build of commit 6f5024d, whose layouts are those of run R65 in
 *Compression-tag prefetcher: run table*. A figure that the next runs can
 change (timing, clock insertion, power, IR drop) names the run it comes
 from.
@@ -47,7 +47,7 @@ The top has 843 pins: 556 on the north edge, 197 on the south edge, 88 on
 the west edge and the two supply nets on M9. The east edge has none. Each
 signal pin is a 0.024 x 0.5 um shape on a routing track, flush with the die
 edge. The pins are given by interface in the following table, as placed in
-the routed top of run R21 (``final.def``). Places are in um from the die
+the routed top of run R65 (``final.def``). Places are in um from the die
 origin at the south-west corner, and buses run in ascending bit order.
 
 =================  ====================================================  =====  =====  ======================  ==========
@@ -227,23 +227,23 @@ The top's Liberty views carry the insertion from each clock pin to the
 earliest and latest register behind it, the partitions' trees included.
 The figures of the slow and fast views for a rising edge with a sharp input
 edge (0 ps) are given in the following table. They grow by 6 to 7 ps at a
-20 ps input slew. The views were written from the routed top of run R21.
+20 ps input slew. The views were written from the routed top of run R65.
 
 ============  ======  ==============  ============  ============  ===========
 Clock pin     Corner  Pin cap (fF)    Earliest      Latest        Minimum
                                       (ps)          (ps)          period (ps)
 ============  ======  ==============  ============  ============  ===========
-``clk``       SS      2.53            323.9         409.7         1,060.8
-``clk``       FF      2.95            191.3         247.8         665.9
-``apb_pclk``  SS      1.35            357.4         379.4         480.2
-``apb_pclk``  FF      1.49            192.5         203.7         268.3
-``jtag_tck``  SS      9.24            122.2         131.2         780.2
-``jtag_tck``  FF      9.66            74.8          80.3          406.3
+``clk``       SS      2.52            324.4         425.4         956.2
+``clk``       FF      2.95            191.4         255.9         592.6
+``apb_pclk``  SS      1.41            370.5         397.1         784.3
+``apb_pclk``  FF      1.55            198.2         211.5         400.9
+``jtag_tck``  SS      10.64           126.7         136.0         778.2
+``jtag_tck``  FF      11.06           77.9          83.8          405.9
 ============  ======  ==============  ============  ============  ===========
 
-On a falling edge of ``clk`` the insertion is 336.2 to 420.7 ps at SS and
-198.2 to 259.9 ps at FF. The views of ``jtag_tck`` also hold the arcs to
-the TDO register, which is clocked on the falling edge (120.6 to 137.4 ps
+On a falling edge of ``clk`` the insertion is 337.5 to 441.5 ps at SS and
+199.5 to 266.7 ps at FF. The views of ``jtag_tck`` also hold the arcs to
+the TDO register, which is clocked on the falling edge (124.0 to 140.8 ps
 at SS).
 
 The mean arrival at the registers and the skew at the port registers, as
@@ -371,7 +371,7 @@ covers each reset alone, in mid-traffic and together in its runs
 
 The top's supply pins are its M9 straps, which run over the full height of
 the core. They are given in the following table, from the top's LEF of run
-R21.
+R65.
 
 =======  =====  =======  ==========  ==========  =====================  ====================
 Net      Layer  Straps   Width (um)  Pitch (um)  x (um)                 y (um)
@@ -462,22 +462,23 @@ Chains      Level            Ports            Length (flops)        Lockup latch
 8p to 8p+7  Partition ``p``  ``scan_in`` and  572 each, 4,576 a     One ``DLLx1`` at the end of
                              ``scan_out``     partition             each chain, ahead of its output
                              bits 8p to 8p+7                        gate
-32 to 39    Top              ``scan_in`` and  626 each, 5,008 in    One at the end of each chain,
-                             ``scan_out``     all                   and one wherever the chain
+32 to 39    Top              ``scan_in`` and  630 (32 to 38), 631   One at the end of each chain,
+                             ``scan_out``     (39), 5,041 in all    and one wherever the chain
                              bits 32 to 39                          passes from one clock branch to
                                                                     another (a clock gate's tree, a
                                                                     quarter of the strip or
-                                                                    ``apb_pclk``), 206 in all and
-                                                                    14 to 36 a chain
+                                                                    ``apb_pclk``), 201 in all and
+                                                                    14 to 35 a chain
 ==========  ===============  ===============  ====================  ===============================
 
-The chains are of equal length at each level, and hold 23,312 flops in all
-with 246 lockup latches. The kit's scan flops drive the next stage from QN,
-so a chain inverts the shifted data when its length is odd. Chain 32 holds
-the APB bridge's registers between two lockup latches. Each chain's output is gated by
-``scan_en``, so ``scan_out`` is 0 while ``scan_en`` is low. The first stage
-of each synchronizer and the TAP are not scanned, so BIST stays reachable
-during test.
+The partition's chains are of equal length and the top's differ by one flop.
+The chains hold 23,345 flops in all with 241 lockup latches, 40 at the chain
+ends and 201 between clock branches. The kit's scan flops drive the next stage
+from QN, so a chain inverts the shifted data when its length is odd. Chain 32
+holds the APB bridge's registers between two lockup latches. Each chain's
+output is gated by ``scan_en``, so ``scan_out`` is 0 while ``scan_en`` is low.
+The first stage of each synchronizer and the TAP are not scanned, so BIST
+stays reachable during test.
 
 The settings for test are given in the following table.
 
@@ -535,17 +536,17 @@ document).
 Step                            Bound                    Measured
 ==============================  =======================  ========================
 Ports close, prefetching stops  n/a                      +40
-Drain of lookups and misses     2,100                    1,136 at most in
+Drain of lookups and misses     2,100                    1,133 at most in
                                                          ``bist_drain``, 784 for
                                                          a chain of 32 entries of
                                                          one line
 March C- on the largest macros  about 2,560 (256 words)  n/a
 Clear of the functional state   4                        n/a
-Ports open again                n/a                      +2,630
+Ports open again                n/a                      +2,631
 Done seen over APB              n/a                      +2,678
-Whole run, from the start       10,000                   2,630, 2,716 in the
+Whole run, from the start       10,000                   2,631, 2,778 in the
                                                          testbench's ``bist`` run
-                                                         with traffic, and 3,733
+                                                         with traffic, and 3,731
                                                          in ``bist_drain``
 ==============================  =======================  ========================
 
@@ -651,8 +652,8 @@ Margins         Hold at FF is +9.4 ps at the top and +10.1 ps in the
                 partition (R21), with the 8 ps of hold uncertainty counted.
                 Setup at SS is +45.4 ps at the top, on the fabric response
                 inputs
-Top cell count  21,379 placed for 16,439 synthesized (R21), against the
-                requirements' estimate of 16,000
+Top cell count  21,345 routed, and 242 spares, for 16,126 synthesized (R65),
+                against the requirements' estimate of 16,000
 Size limits     The locked limits plan 48,000 cells for the partition and
                 32,000 for the top, twice the requirements' estimates, so the
                 synthesized counts are held to the estimates instead

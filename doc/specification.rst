@@ -372,7 +372,7 @@ Sum                                                  2,044
 Bound                                                2,100
 ===================================================  ==========
 
-A run on an idle block took 2,597 cycles from the TCK edge in the bench's
+A run on an idle block took 2,598 cycles from the TCK edge in the bench's
 ``bist_drain`` run, so a run with the longest drain ends within about 4,700
 cycles, against the 10,000 required.
 

@@ -318,7 +318,7 @@ netlists of the current RTL have not yet run it.
 =========================  ==================================================
 Figure                     Value
 =========================  ==================================================
-Lookups                    3,620 per 1,000 cycles
+Lookups                    3,634 per 1,000 cycles
 Fills                      250 per 1,000 cycles
 Fabric port busy           100%, 4,000 beats in the window of 4,000 cycles
 Fetches in flight          18.4 on average, 74 cycles from request to last beat
@@ -1106,11 +1106,11 @@ Target                   Checks                                                R
                          at the top's ports                                    top chains 618 (32, 36) and 619 (33 to 35,
                                                                                37 to 39), 6 inverting, as reported, 2,676
                                                                                cycles, 2.5 s
-``bist-netlist``         March C- on all 38 macros from the TAP, all pass      Ports closed at +40, reopened at +2,630, done
+``bist-netlist``         March C- on all 38 macros from the TAP, all pass      Ports closed at +40, reopened at +2,631, done
                                                                                seen over APB at +2,678 cycles, 1.9 s
                          The same with a stuck bit in the tag array of way 1   Exactly bit 24 (0x0001000000) over APB and the
                          in partition 2                                        TAP, any fail set, 2,630 cycles, 2.5 s
-                         The bench's ``bist`` run                              Passes, ports reopened at +2,716 cycles from
+                         The bench's ``bist`` run                              Passes, ports reopened at +2,778 cycles from
                                                                                the bench's start count, 17,313 cycles
                                                                                simulated, 4.2 s
 ``bist-netlist-macros``  One run for each macro with a stuck bit in it alone   All 38 read exactly their own bit over APB and
@@ -1313,16 +1313,16 @@ Run                         What it checks
                             The run takes about 21,600 cycles
 ==========================  ==========================================================================
 
-The drains measured on the RTL are given in the following table, at
-1.176 ns and at 1.052 ns where the two differ. The run on the idle block
-reopened the ports 2,597 cycles after the TCK edge.
+The drains measured on the RTL at 1.052 ns are given in the following
+table. The run on the idle block reopened the ports 2,598 cycles after the
+TCK edge.
 
 ========================================  ======================
 Case                                      Drain (cycles)
 ========================================  ======================
 Chain of 32 entries of one line           784
-16 misses on each slice                   920, 905
-Worst case                                1,136, 1,133
+16 misses on each slice                   904
+Worst case                                1,133
 ========================================  ======================
 
 The worst bench drain stays well below the bound of 2,100, which sums the
