@@ -5010,6 +5010,81 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // wanted_once
+  // ==========================================================================
+
+  // Slice 0 makes a region hot while the fabric holds line 4, so its prefetch
+  // stays in flight. Line 4 is invalidated and looked up, so its new demand
+  // entry sends a demand miss and then a wanted message. A demand miss of a
+  // cold line on the same slice, whose entry has the next index, must then go
+  // out and be answered within WANTED_BOUND cycles, while line 4 is still held.
+  localparam int WANTED_REGION = 890000;
+  localparam int WANTED_COLD   = 895000;
+  localparam int WANTED_BOUND  = 300;
+  localparam int WANTED_HOLD   = 1500;
+
+  task automatic run_wanted_once();
+    logic [33:0] held;
+    logic [33:0] cold;
+    logic [7:0]  held_id;
+    logic [7:0]  cold_id;
+    longint      held_since;
+    longint      since;
+    int          waited;
+
+    watchdog_cycles = 20000;
+    fabric_fast();
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    held = region_line(WANTED_REGION, 4);
+    cold = region_line(WANTED_COLD, 0);
+    fabric_hold_line[held] = 1;
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    apb_write(REG_AGE_INTERVAL, 32'hFFFF);
+    apb_write(REG_CONTROL, 32'h1);
+
+    // Prefetch of line 4 in flight
+    for (int n = 0; n < 40; n++) begin
+      wait_queue_below(0, 8);
+      void'(push_lookup(0, region_line(WANTED_REGION, 0), 2'(n)));
+    end
+    waited = 0;
+    while (u_model.fetch_count(held) == 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 1000)
+      fail("wanted_once: line 4 of the hot region not prefetched within 1,000 cycles");
+    drain_slice(0, 1000);
+
+    // Demand entry behind the held prefetch
+    invalidate_everywhere(held);
+    held_since = u_model.cycle;
+    held_id = push_lookup(0, held, 2'd1);
+    repeat (60) @(posedge clk);
+
+    // Cold demand miss beside it
+    since = u_model.cycle;
+    cold_id = push_lookup(0, cold, 2'd2);
+    wait_answer(0, cold_id, since, WANTED_BOUND);
+    $display("wanted_once: cold line fetched %0d times and answered in %0d cycles with line 4 held",
+             u_model.fetches_between(cold, since, u_model.cycle), u_model.response_latency(0, cold_id));
+    if (u_model.fetches_between(cold, since, u_model.cycle) == 0)
+      fail($sformatf("wanted_once: no fetch of the cold line within %0d cycles of its lookup", WANTED_BOUND));
+    if (u_model.last_answer[0][held_id] >= held_since)
+      fail("wanted_once: line 4 answered while the fabric still held it");
+
+    // Release line 4
+    while (u_model.cycle - since < WANTED_HOLD)
+      @(posedge clk);
+    fabric_release(held);
+    drain(2000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(2000);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -5066,6 +5141,7 @@ module ctp_tb;
       "filter_epoch":   run_filter_epoch();
       "fill_starvation": run_fill_starvation();
       "merge_states":   run_merge_states();
+      "wanted_once":    run_wanted_once();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
