@@ -1311,6 +1311,12 @@ Run                         What it checks
                             Every lookup of a trial must be answered within 400 cycles, so a merge
                             into an entry that is complete, being sent or invalidated is caught.
                             The run takes about 21,600 cycles
+``wanted_once``             Slice 0 makes a region hot while the fabric holds line 4, and line 4 is
+                            then invalidated and looked up, so that its new demand entry sends a
+                            demand miss and then one wanted message. A lookup of a cold line on the
+                            same slice must be fetched and answered within 300 cycles while line 4
+                            is still held, so a wanted message that is sent again and again, and
+                            holds back the partition's later demand misses, is caught
 ==========================  ==========================================================================
 
 The drains measured on the RTL at 1.052 ns are given in the following
