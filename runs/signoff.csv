@@ -1,78 +1,78 @@
 name,figure,value
-ctp_slice,bench_cycles,6718
+ctp_slice,bench_cycles,6735
 ctp_slice,bench_fabric_busy_percent,100
 ctp_slice,bench_installs_per_kcycle,250
-ctp_slice,bench_lookups_per_kcycle,3628
+ctp_slice,bench_lookups_per_kcycle,3634
 ctp_slice,bench_window_end_ns,7309.4
 ctp_slice,bench_window_start_ns,2605.4
-ctp_slice,cell_area_um2,4041.53
+ctp_slice,cell_area_um2,3943.42
 ctp_slice,core_area_um2,14341.1
 ctp_slice,die_area_um2,15408.6
 ctp_slice,excepted_endpoints,24
 ctp_slice,exceptions,4
-ctp_slice,hold_slack_ns,0.009349
+ctp_slice,hold_slack_ns,0.010468
 ctp_slice,period_ns,1.176
-ctp_slice,power_mw,42.0068
-ctp_slice,setup_slack_ns,0.164707
-ctp_slice,synth_cells,24989
-ctp_slice,timed_endpoints,39786
-ctp_slice,wire_length_um,205236
-ctp_slice_950,bench_cycles,6759
+ctp_slice,power_mw,41.7857
+ctp_slice,setup_slack_ns,0.177817
+ctp_slice,synth_cells,24402
+ctp_slice,timed_endpoints,39186
+ctp_slice,wire_length_um,200292
+ctp_slice_950,bench_cycles,6778
 ctp_slice_950,bench_fabric_busy_percent,100
 ctp_slice_950,bench_installs_per_kcycle,250
-ctp_slice_950,bench_lookups_per_kcycle,3628
+ctp_slice_950,bench_lookups_per_kcycle,3634
 ctp_slice_950,bench_window_end_ns,6546.1
 ctp_slice_950,bench_window_start_ns,2338.1
-ctp_slice_950,cell_area_um2,4041.53
+ctp_slice_950,cell_area_um2,3943.42
 ctp_slice_950,core_area_um2,14341.1
 ctp_slice_950,die_area_um2,15408.6
 ctp_slice_950,excepted_endpoints,24
 ctp_slice_950,exceptions,4
-ctp_slice_950,hold_slack_ns,0.009349
+ctp_slice_950,hold_slack_ns,0.010468
 ctp_slice_950,period_ns,1.052
-ctp_slice_950,power_mw,46.8459
-ctp_slice_950,setup_slack_ns,0.06951
-ctp_slice_950,synth_cells,24989
-ctp_slice_950,timed_endpoints,39786
-ctp_slice_950,wire_length_um,205236
-ctp_top,bench_cycles,6718
+ctp_slice_950,power_mw,46.5986
+ctp_slice_950,setup_slack_ns,0.053817
+ctp_slice_950,synth_cells,24402
+ctp_slice_950,timed_endpoints,39186
+ctp_slice_950,wire_length_um,200292
+ctp_top,bench_cycles,6735
 ctp_top,bench_fabric_busy_percent,100
 ctp_top,bench_installs_per_kcycle,250
-ctp_top,bench_lookups_per_kcycle,3628
+ctp_top,bench_lookups_per_kcycle,3634
 ctp_top,bench_window_end_ns,7309.4
 ctp_top,bench_window_start_ns,2605.4
-ctp_top,cell_area_um2,3510.81
+ctp_top,cell_area_um2,3695.11
 ctp_top,core_area_um2,110500
 ctp_top,die_area_um2,114662
-ctp_top,excepted_endpoints,3106
+ctp_top,excepted_endpoints,2852
 ctp_top,exceptions,17
-ctp_top,hold_slack_ns,0.006443
+ctp_top,hold_slack_ns,0.000543
 ctp_top,max_delays_ns,13.176
 ctp_top,period_ns,1.176
-ctp_top,power_mw,184.665
-ctp_top,setup_slack_ns,0.122827
-ctp_top,synth_cells,15590
-ctp_top,timed_endpoints,44342
-ctp_top,wire_length_um,284642
-ctp_top_950,bench_cycles,6759
+ctp_top,power_mw,184.159
+ctp_top,setup_slack_ns,0.065298
+ctp_top,synth_cells,16120
+ctp_top,timed_endpoints,45836
+ctp_top,wire_length_um,299544
+ctp_top_950,bench_cycles,6778
 ctp_top_950,bench_fabric_busy_percent,100
 ctp_top_950,bench_installs_per_kcycle,250
-ctp_top_950,bench_lookups_per_kcycle,3628
+ctp_top_950,bench_lookups_per_kcycle,3634
 ctp_top_950,bench_window_end_ns,6546.1
 ctp_top_950,bench_window_start_ns,2338.1
-ctp_top_950,cell_area_um2,3510.81
+ctp_top_950,cell_area_um2,3695.11
 ctp_top_950,core_area_um2,110500
 ctp_top_950,die_area_um2,114662
-ctp_top_950,excepted_endpoints,3106
+ctp_top_950,excepted_endpoints,2852
 ctp_top_950,exceptions,17
-ctp_top_950,hold_slack_ns,0.006443
+ctp_top_950,hold_slack_ns,0.000543
 ctp_top_950,max_delays_ns,13.052
 ctp_top_950,period_ns,1.052
-ctp_top_950,power_mw,205.955
-ctp_top_950,setup_slack_ns,0.060827
-ctp_top_950,synth_cells,15590
-ctp_top_950,timed_endpoints,44342
-ctp_top_950,wire_length_um,284642
+ctp_top_950,power_mw,205.385
+ctp_top_950,setup_slack_ns,0.003298
+ctp_top_950,synth_cells,16120
+ctp_top_950,timed_endpoints,45836
+ctp_top_950,wire_length_um,299544
 ctp_top_eco1,bench_cycles,6718
 ctp_top_eco1,bench_fabric_busy_percent,100
 ctp_top_eco1,bench_installs_per_kcycle,250
