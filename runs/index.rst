@@ -84,6 +84,16 @@ R56    ctp_slice     release     +164.7     0         +9.3      0          0    
 R57    top_950       release     +60.8      0         +6.4      0          fail   3,511        *Release 2.0, R55 to R60*
 R57    ctp_top       release     +122.8     0         +6.4      0          fail   3,511        *Release 2.0, R55 to R60*
 R60    top_950       sign-off    +60.8      0         +6.4      0          open   3,511        *Release 2.0, R55 to R60*
+R61    slice_950     slack       +73.2      0         +9.8      0          n/a    n/a          *Release 2.1*
+R61    top_950       slack       +60.3      0         +4.0      0          n/a    n/a          *Release 2.1*
+R62    top_950       slack       +91.0      0         +4.6      0          n/a    n/a          *Release 2.1*
+R62    ctp_top       slack       +163.8     0         +4.6      0          n/a    n/a          *Release 2.1*
+R64    slice_950     slack       +53.8      0         +10.5     0          n/a    3,943        *Release 2.1*
+R64    top_950       slack       +3.3       0         +0.5      0          n/a    3,695        *Release 2.1*
+R65    slice_950     sign-off    +53.8      0         +10.5     0          0      3,943        *Release 2.1*
+R65    ctp_slice     sign-off    +177.8     0         +10.5     0          0      3,943        *Release 2.1*
+R65    top_950       sign-off    +3.3       0         +0.5      0          open   3,695        *Release 2.1*
+R65    ctp_top       sign-off    +65.3      0         +0.5      0          open   3,695        *Release 2.1*
 =====  ============  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -148,5 +158,12 @@ at 1.176 ns added, R56 the partition's release runs at both grades, which
 pass, R57 the top's release runs, which fail on their DRC item alone, R58
 CI on an idle machine, R59 ``make signoff`` at the head, which stopped on a
 full disk, and R60 the grade's top in full with its new runs
-(*Compression-tag prefetcher: release 2.0, runs R55 to R60*). The level names ``slice_950`` and ``top_950`` stand for
+(*Compression-tag prefetcher: release 2.0, runs R55 to R60*). R61, R62
+and R64 are the layouts of release 2.1's repairs, each judged with the
+sign-off command's slack and electrical checks alone, R63 a ``make
+signoff`` stopped by hand once the line-fill model had found a further
+fault, and R65 ``make signoff`` in one piece of release 2.1, in which the
+tops are SIGNOFF OPEN on their DRC item alone and the own flat timing at
+the grade misses by 1.1 ps, and R66 is CI on a clean clone
+(*Compression-tag prefetcher: release 2.1, runs R61 to R66*). The level names ``slice_950`` and ``top_950`` stand for
 ``ctp_slice_950`` and ``ctp_top_950``.
