@@ -29,8 +29,10 @@ Obstruction                M1 to M9 over the whole die in the abstract
 Macros                     38 of the kit's abstract SRAMs
 =========================  ==============================================
 
-The block is not signed off. The partition's sign-off run R21 gives SIGNOFF
-PASS, and the top's gives SIGNOFF OPEN on its DRC item alone (section 10).
+The block is not signed off. In run R65 the partition gives SIGNOFF PASS at
+both grades, the top SIGNOFF OPEN on its DRC item alone (section 10), and
+the project's flat timing across the levels misses at the 950 MHz grade by
+1.1 ps on ``fab_rsp_id[1]`` to the fabric port's response select.
 The pin places, timing views and reports quoted below are those of the
 build of commit 6f5024d, whose layouts are those of run R65 in
 *Compression-tag prefetcher: run table*. A figure that the next runs can

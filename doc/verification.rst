@@ -1213,10 +1213,18 @@ cycles counted from ``apb_pclk`` edges, so each core period puts them at
 other phases of the 10 ns APB clock. Run by hand on the mutated design of
 R49 with the period alone changed, ``reset_core`` fails on mutant 31 at
 1.176 ns (a write lost after the cut of step 8) and passes at 1.052 ns.
-``merge_states`` (section 10) catches mutant 104 at either period. Under
-it, a miss that meets an entry being sent on the fill bus merges after the
-bus has taken the entry's targets, and the lookups of its partition are
-never answered.
+Under mutant 104 a miss that meets an entry being sent on the fill bus
+merges after the bus has taken the entry's targets, and the lookups of its
+partition are never answered. ``merge_states`` (section 10) fails that
+change made by hand in the RTL at both periods. In run R65, on the RTL of
+release 2.1, the command drew the same change as top mutant 105 and it
+survived at both grades, beside 90 and 93, so the top gives 30 of 30 and
+17 of 20. Why ``merge_states`` did not catch the drawn mutant was not
+traced. In the same run the partition gave 27 of 30 and 19 of 20, with
+survivors 7, 18, 28 and 93. Survivor 28 is an entry's wanted mark that is
+never cleared after its wanted message, which ``wanted_once`` (section 10),
+added after R65, fails when the change is made by hand at both periods; it
+has not been through the command's mutant check.
 
 A part of the grade also runs at release 1.x's 1.176 ns, so the grade's
 top configuration runs ``reset_core`` and ``bist`` there as well, as two
