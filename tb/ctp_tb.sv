@@ -4936,7 +4936,10 @@ module ctp_tb;
   // the entry is never merged into. In the third, slice 0 misses lines 1 to
   // 7 of a region and slice 1 makes the region hot after the delay, so its
   // prefetches meet those entries, and slice 1 then looks the lines up.
-  // Each trial has lines of its own.
+  // Each trial has lines of its own. The walker takes the lowest free entry,
+  // so the first sweep meets entry 0 alone; the fourth repeats it with the
+  // entries below a chosen index held by lines whose fabric responses are
+  // held back, so that the merge meets that entry in each of its states.
   //
   // A prefetch trial waits for one aging pass after it, because a new region
   // enters the ranker only when its count is above the last entry's.
@@ -4944,6 +4947,7 @@ module ctp_tb;
   localparam int MERGE_LATENCY = 12;
   localparam int MERGE_REGION  = 870000;
   localparam int MERGE_PASS    = 1100;
+  localparam int MERGE_HELD [5] = '{8, 16, 24, 28, 31};
 
   task automatic merge_settle(string what, int delay, int earlier);
     int waited;
@@ -4971,6 +4975,35 @@ module ctp_tb;
     merge_settle(invalidate ? "miss after an invalidate" : "miss", delay, earlier);
   endtask
 
+  // Entries 0 to count - 1 held by lines spread over the four slices
+  task automatic merge_hold_entries(int count, int base);
+    int waited;
+    for (int i = 0; i < count; i++) begin
+      fabric_hold_line[{4'hA, 30'(base + i)}] = 1;
+      void'(push_lookup(i % 4, {4'hA, 30'(base + i)}, 2'd0));
+    end
+    waited = 0;
+    while (waited < 2000) begin
+      int fetched;
+      fetched = 0;
+      for (int i = 0; i < count; i++)
+        if (u_model.fetch_count({4'hA, 30'(base + i)}) != 0)
+          fetched++;
+      if (fetched == count)
+        break;
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("merge_states: %0d held lines not all fetched within 2,000 cycles", count));
+  endtask
+
+  task automatic merge_release_entries(int count, int base);
+    for (int i = 0; i < count; i++)
+      fabric_release({4'hA, 30'(base + i)});
+    drain(4000);
+  endtask
+
   task automatic merge_prefetch_trial(int region, int delay);
     int earlier;
     earlier = u_model.pending;
@@ -4987,7 +5020,7 @@ module ctp_tb;
   endtask
 
   task automatic run_merge_states();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 90000;
     fabric_fast();
     fabric_latency_min = MERGE_LATENCY;
     fabric_latency_max = MERGE_LATENCY;
@@ -4999,6 +5032,12 @@ module ctp_tb;
       merge_trial(1 + d % 3, {4'h9, 30'(d)}, d, 0);
     for (int d = 0; d <= MERGE_SPAN; d++)
       merge_trial(1 + d % 3, {4'h9, 30'(1000 + d)}, d, 1);
+    foreach (MERGE_HELD[k]) begin
+      merge_hold_entries(MERGE_HELD[k], 3000 + 100 * k);
+      for (int d = 0; d <= MERGE_SPAN; d++)
+        merge_trial(1 + d % 3, {4'h9, 30'(2000 + 100 * k + d)}, d, 0);
+      merge_release_entries(MERGE_HELD[k], 3000 + 100 * k);
+    end
 
     apb_write(REG_HOT_THRESHOLD, 32'd1);
     apb_write(REG_AGE_INTERVAL, 32'd4);
