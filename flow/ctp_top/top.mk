@@ -103,7 +103,32 @@ top_eco_chain := 11_route_eco $(addprefix 11_eco_,$(TOP_ECO_PASSES))
 $(foreach index,$(shell seq 1 $(words $(TOP_ECO_PASSES))),\
   $(eval $(call top_eco_rule,$(word $(index),$(top_eco_chain)),$(word $(index),$(TOP_ECO_PASSES)))))
 
-TOP_ECO_LAST := 11_eco_$(lastword $(TOP_ECO_PASSES))
+TOP_ECO_PASS_LAST := 11_eco_$(lastword $(TOP_ECO_PASSES))
+
+# Last ECO: hold buffers that take setup at the slow corner are traded
+# against the hold that the fast corner leaves, and thin hold is padded,
+# from the slacks of every sign-off mode at both corners (flow/hold_trim.tcl
+# says how). The slow sessions run first, so that the fast ones report the
+# hold paths of the endpoints that they picked.
+TRIM_SESSIONS := func_slow capture_slow bist_slow shift_slow func_fast capture_fast bist_fast shift_fast
+TRIM_DIR      := $(TOP)/trim
+TRIM_SETTINGS := TRIM_SETUP_TARGET=25 TRIM_HOLD_FLOOR=10 TRIM_HOLD_KEEP=30 TRIM_WIRE_PS=2 \
+                 TRIM_PAD_SETUP_KEEP=100 TRIM_PAD_CELL=BUFx2_ASAP7_75t_R
+trim_session   = env $(TOP_ENV) $(TRIM_SETTINGS) TRIM_PHASE=measure TRIM_FROM=$(TOP_ECO_PASS_LAST) TRIM_DIR=$(TRIM_DIR) \
+                   TRIM_SESSION=$(1) TRIM_WATCH="$(2)" MODE_SDC=constraints/ctp_top/$(call top_eco_mode,$(1))$(FLOW_GRADE).sdc \
+                   $(call top_eco_libs,$(1)) $(PNR_RUN) flow/hold_trim.tcl >> $(TOP)/11_eco_trim.log 2>&1
+trim_watch     = $(foreach session,$(wordlist 1,$(1),$(TRIM_SESSIONS)),$(TRIM_DIR)/watch_$(session).tsv)
+
+$(TOP)/11_eco_trim.stamp: $(TOP)/$(TOP_ECO_PASS_LAST).stamp FORCE
+	$(call stage,$@,$(TOP)/11_eco_trim.odb $(TRIM_DIR)/trim.rpt,$(TOP)/$(TOP_ECO_PASS_LAST).odb flow/hold_trim.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
+	  rm -rf $(TRIM_DIR) && : > $(TOP)/11_eco_trim.log && \
+	  $(foreach index,$(shell seq 1 $(words $(TRIM_SESSIONS))),\
+	    $(call trim_session,$(word $(index),$(TRIM_SESSIONS)),$(call trim_watch,$(shell expr $(index) - 1))) && ) \
+	  env $(TOP_ENV) $(TRIM_SETTINGS) TRIM_PHASE=apply TRIM_FROM=$(TOP_ECO_PASS_LAST) TRIM_TO=11_eco_trim TRIM_DIR=$(TRIM_DIR) \
+	    TRIM_SESSIONS="$(TRIM_SESSIONS)" MODE_SDC=constraints/ctp_top/func$(FLOW_GRADE).sdc \
+	    $(PNR_RUN) flow/hold_trim.tcl >> $(TOP)/11_eco_trim.log 2>&1)
+
+TOP_ECO_LAST := 11_eco_trim
 
 $(TOP)/12_fill.stamp: $(TOP)/$(TOP_ECO_LAST).stamp FORCE
 	$(call stage,$@,$(TOP)/12_fill.odb $(TOP)/final.odb $(TOP)/final.def,$(TOP)/$(TOP_ECO_LAST).odb flow/fill.tcl $(TOP_FLOW) $(TOP_SDCS) $(SLICE_VIEWS),\
@@ -196,7 +221,7 @@ report-modes-routed: $(SLICE)/12_fill.stamp $(TOP)/12_fill.stamp
 # Cells of the built top by class, and what each stage added, removed and
 # resized, from the stages' DEFs
 TOP_CELL_STAGES := 2_floorplan 5_global 6_scan_stitch 6_spares 7_detail 8_clock 9_route_global 10_route_detail \
-                   11_route_eco $(TOP_ECO_LAST) 12_fill
+                   11_route_eco $(TOP_ECO_PASS_LAST) $(TOP_ECO_LAST) 12_fill
 
 top-cells:
 	@python3 scripts/cell_classes.py --reference $(TOP)/4_scan_swap.def $(TOP)/final.def > $(TOP)/reports/cell_classes.rpt
