@@ -116,3 +116,23 @@ names  = ["l2_req_data[0]", "l2_req_data[1]", "l2_req_data[2]", "l2_req_data[3]"
           "l2_req_data[61]", "l2_req_data[62]", "l2_req_data[63]",
           "scan_mode"]
 reason = "the request's reserved bits and the byte offset below the 2 KB tag word carry nothing the partition needs, and its resets are synchronous, so scan_mode has no synchronizer to bypass here"
+
+# ----------------------------------------------------------------------------
+# Bench runs added after release 2.1
+# ----------------------------------------------------------------------------
+
+# The design description keeps the twelve runs of release 1.0, the most that
+# it may hold. A wanted mark that is never cleared, so that the partition
+# sends its wanted message again and again, shows only in wanted_once, which
+# the top also runs.
+[[extra_bench]]
+top      = "ctp_tb"
+files    = ["rtl/common/ctp_clock_gate.sv", "rtl/common/ctp_sync_2ff.sv", "rtl/common/ctp_reset_sync.sv",
+            "rtl/common/ctp_mem_256x32.sv", "rtl/common/ctp_mem_128x64.sv", "rtl/top/ctp_onehot_encode.sv",
+            "rtl/top/ctp_round_robin.sv", "rtl/top/ctp_miss_queue.sv", "rtl/top/ctp_miss_receiver.sv",
+            "rtl/top/ctp_miss_arbiter.sv", "rtl/top/ctp_miss_entries.sv", "rtl/top/ctp_prefetch_filter.sv",
+            "rtl/top/ctp_fabric_port.sv", "rtl/top/ctp_fill_buffer.sv", "rtl/top/ctp_fill_bus.sv",
+            "rtl/top/ctp_walker.sv", "rtl/top/ctp_apb_bridge.sv", "rtl/top/ctp_regfile.sv",
+            "rtl/top/ctp_bist_ctrl.sv", "rtl/top/ctp_tap.sv", "rtl/top/ctp_reset_ctrl.sv",
+            "rtl/top/ctp_top.sv", "tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
+plusargs = ["+test=wanted_once"]
