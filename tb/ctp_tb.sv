@@ -5057,27 +5057,34 @@ module ctp_tb;
   // entry sends a demand miss and then a wanted message. A demand miss of a
   // cold line on the same slice, whose entry has the next index, must then go
   // out and be answered within WANTED_BOUND cycles, while line 4 is still held.
-  localparam int WANTED_REGION = 890000;
-  localparam int WANTED_COLD   = 895000;
-  localparam int WANTED_BOUND  = 300;
-  localparam int WANTED_HOLD   = 1500;
+  // A demand miss takes the partition's lowest free miss entry, so the trial
+  // is made first with no other demand miss open, and then with k demand
+  // misses of slice 0 held open below it, for k = 1 to WANTED_HELD_MAX, so
+  // that the wanted message comes from each entry in turn. With 12 held, the
+  // held prefetch, line 4 and the cold line fill 15 of the 16 entries, the
+  // most that the partition takes: it accepts a lookup only while two
+  // entries are free, one of them for a prefetch in the same cycle. A core reset
+  // between trials clears the ranker, whose regions would otherwise hold the
+  // next trial's region out of its top places.
+  localparam int WANTED_REGION   = 890000;
+  localparam int WANTED_COLD     = 895000;
+  localparam int WANTED_OPEN     = 897000;
+  localparam int WANTED_BOUND    = 300;
+  localparam int WANTED_HOLD     = 1500;
+  localparam int WANTED_HELD_MAX = 12;
 
-  task automatic run_wanted_once();
+  task automatic wanted_once_trial(int k);
     logic [33:0] held;
     logic [33:0] cold;
+    logic [33:0] open_line [$];
     logic [7:0]  held_id;
     logic [7:0]  cold_id;
     longint      held_since;
     longint      since;
     int          waited;
 
-    watchdog_cycles = 20000;
-    fabric_fast();
-    power_on();
-    tap_reset();
-    wait_discard_window();
-    held = region_line(WANTED_REGION, 4);
-    cold = region_line(WANTED_COLD, 0);
+    held = region_line(WANTED_REGION + 16 * k, 4);
+    cold = region_line(WANTED_COLD + 16 * k, 0);
     fabric_hold_line[held] = 1;
     apb_write(REG_HOT_THRESHOLD, 32'd1);
     apb_write(REG_AGE_INTERVAL, 32'hFFFF);
@@ -5086,7 +5093,7 @@ module ctp_tb;
     // Prefetch of line 4 in flight
     for (int n = 0; n < 40; n++) begin
       wait_queue_below(0, 8);
-      void'(push_lookup(0, region_line(WANTED_REGION, 0), 2'(n)));
+      void'(push_lookup(0, region_line(WANTED_REGION + 16 * k, 0), 2'(n)));
     end
     waited = 0;
     while (u_model.fetch_count(held) == 0 && waited < 1000) begin
@@ -5094,8 +5101,29 @@ module ctp_tb;
       waited++;
     end
     if (waited >= 1000)
-      fail("wanted_once: line 4 of the hot region not prefetched within 1,000 cycles");
+      fail($sformatf("wanted_once, %0d open: line 4 of the hot region not prefetched within 1,000 cycles", k));
     drain_slice(0, 1000);
+
+    // k demand misses held open, in the lowest free entries
+    for (int i = 0; i < k; i++) begin
+      open_line.push_back(region_line(WANTED_OPEN + 16 * k + i, 0));
+      fabric_hold_line[open_line[i]] = 1;
+      void'(push_lookup(0, open_line[i], 2'd0));
+    end
+    waited = 0;
+    while (waited < 1000) begin
+      int fetched;
+      fetched = 0;
+      foreach (open_line[i])
+        if (u_model.fetch_count(open_line[i]) != 0)
+          fetched++;
+      if (fetched == k)
+        break;
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 1000)
+      fail($sformatf("wanted_once: %0d held demand misses not all fetched within 1,000 cycles", k));
 
     // Demand entry behind the held prefetch
     invalidate_everywhere(held);
@@ -5107,20 +5135,39 @@ module ctp_tb;
     since = u_model.cycle;
     cold_id = push_lookup(0, cold, 2'd2);
     wait_answer(0, cold_id, since, WANTED_BOUND);
-    $display("wanted_once: cold line fetched %0d times and answered in %0d cycles with line 4 held",
+    $display("wanted_once, %0d open: cold line fetched %0d times and answered in %0d cycles with line 4 held", k,
              u_model.fetches_between(cold, since, u_model.cycle), u_model.response_latency(0, cold_id));
     if (u_model.fetches_between(cold, since, u_model.cycle) == 0)
-      fail($sformatf("wanted_once: no fetch of the cold line within %0d cycles of its lookup", WANTED_BOUND));
+      fail($sformatf("wanted_once, %0d open: no fetch of the cold line within %0d cycles of its lookup", k,
+                     WANTED_BOUND));
     if (u_model.last_answer[0][held_id] >= held_since)
-      fail("wanted_once: line 4 answered while the fabric still held it");
+      fail($sformatf("wanted_once, %0d open: line 4 answered while the fabric still held it", k));
 
-    // Release line 4
+    // Release line 4 and the open misses
     while (u_model.cycle - since < WANTED_HOLD)
       @(posedge clk);
     fabric_release(held);
+    foreach (open_line[i])
+      fabric_release(open_line[i]);
     drain(2000);
     apb_write(REG_CONTROL, 32'h0);
     wait_fabric_quiet(2000);
+  endtask
+
+  task automatic run_wanted_once();
+    watchdog_cycles = 20000 * (WANTED_HELD_MAX + 1);
+    fabric_fast();
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    for (int k = 0; k <= WANTED_HELD_MAX; k++) begin
+      if (k > 0) begin
+        core_reset_pulse();
+        wait_ports_open(40, "after a core reset between wanted_once trials");
+        wait_discard_window();
+      end
+      wanted_once_trial(k);
+    end
   endtask
 
   // ==========================================================================
