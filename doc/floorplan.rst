@@ -630,12 +630,30 @@ session of its own with that mode's constraints and one corner, as sign-off
 times them. The routed top meets setup and hold in every mode at both
 corners with the tree as built (section 3.9).
 
+The first of these repairs, with both corners in one session, counts the
+port budgets from one register for both corners, and so can pad an input
+port for hold beyond what the fast corner needs; that padding then takes
+setup at the slow corner, which the later passes repair only up to zero
+slack. A last stage, ``11_eco_trim`` (``flow/hold_trim.tcl``), therefore
+times the routed top once more in each of the four modes at each corner,
+one session each, and from those figures alone:
+
+- at an endpoint whose worst setup slack lies under 25 ps, removes hold
+  buffers from the chain of single-load hold buffers right ahead of it, as
+  few as reach 25 ps, while hold in every session keeps 30 ps after their
+  delay and 2 ps of wire each;
+- puts one ``BUFx2`` ahead of an endpoint whose worst hold slack lies under
+  10 ps, where its setup slack keeps 100 ps.
+
+It then legalizes the cells, routes the changed nets again and lists each
+decision with its figures in ``trim/trim.rpt``.
+
 3.9 Placement and routing
 -------------------------
 
 The top is placed, given the clock tree above, routed on M2 to M7 (the clock
 on M4 to M7), repaired on extracted wires at both corners and in each mode
-(section 3.8) and filled. The figures of run R65 are given in the following
+(section 3.8) and filled. The figures of run R68, the same as R65's up to the hold trim, are given in the following
 table. Slack is the flow's own on extracted wires, with its constraints and
 the scan controls left free, from ``reports/route_eco_slack.rpt``. It rests on
 the partition's timing views and on the typical-only macro views, so it is an
@@ -669,6 +687,18 @@ passes time it, the routed top then has its worst setup slack in the
 functional, capture and BIST modes at the slow corner (+7.6 ps), and the
 shift mode has none under +136.7 ps there. Its worst hold is +4.6 ps, in the
 shift mode at the fast corner (``reports/11_eco_*_slack.rpt``).
+
+That +7.6 ps is the fabric input ``fab_rsp_id[1]`` into the walker's
+response select 15, through eight hold buffers, while the same flop keeps
+over 60 ps of hold at the fast corner; the +4.6 ps of hold is the APB
+bridge's acknowledge into the first stage of its synchronizer. The hold
+trim (section 3.8) removed one of the path's four single-load hold buffers
+ahead of the flop, ``hold4746``, for 25.0 ps of setup, leaving 50.9 ps of
+hold at the fast corner as it counts it, and put one ``BUFx2`` ahead of
+the synchronizer's first stage; it rerouted three nets and left no router
+marker (``trim/trim.rpt`` of run R68). Sign-off then gives the top +28.7
+ps of setup at the grade and +10.5 ps of hold, against +3.3 ps and +0.5 ps
+without the trim (runs R68 and R65).
 
 Utilization is taken over the core of 825.12 x 133.92 um
 (``reports/placed_area.rpt`` and ``reports/route_eco_area.rpt``). The routed

@@ -29,15 +29,16 @@ Obstruction                M1 to M9 over the whole die in the abstract
 Macros                     38 of the kit's abstract SRAMs
 =========================  ==============================================
 
-The block is not signed off. In run R65 the partition gives SIGNOFF PASS at
-both grades, the top SIGNOFF OPEN on its DRC item alone (section 10), and
-the project's flat timing across the levels misses at the 950 MHz grade by
-1.1 ps on ``fab_rsp_id[1]`` to the fabric port's response select.
+The block is not signed off. In run R68 the partition gives SIGNOFF PASS at
+both grades and the top SIGNOFF OPEN on its DRC item alone (section 10);
+the project's flat timing across the levels passes at both grades.
 The pin places, timing views and reports quoted below are those of the
-build of commit 6f5024d, whose layouts are those of run R65 in
-*Compression-tag prefetcher: run table*. A figure that the next runs can
-change (timing, clock insertion, power, IR drop) names the run it comes
-from.
+build of commit 32a3cf3 (release 2.2), whose layouts are those of runs R68
+and R69 in *Compression-tag prefetcher: run table*. They equal the layouts
+of run R65 but for the top's hold trim, which removed one hold buffer and
+added one, and moved no pin, macro or clock buffer, so the figures of R65
+quoted below stand for them. A figure that the next runs can change
+(timing, clock insertion, power, IR drop) names the run it comes from.
 
 2 Ports and pins
 ================
@@ -273,20 +274,20 @@ Clock and modes           Corner  Mean arrival   Skew at port   Limit (ps)   Por
 
 Inside the block, each partition's port registers must arrive within 59 ps
 of the top's registers on the same links (*Compression-tag prefetcher:
-timing constraints*, section 5.3). The flat timing check of the same
-document, section 8, on the netlists and parasitics of run R21 gave the
-mean arrivals and gaps in the following table, in ``func`` (equal in
-``shift``). The top's link registers arrive at 368.2 to 370.1 ps at SS and
-216.6 to 218.0 ps at FF.
+timing constraints*, section 5.3), and within 52.6 ps at the 950 MHz grade.
+The flat timing check of the same document, section 8, on the netlists and
+parasitics of run R68 gave the mean arrivals and gaps in the following
+table, in ``func``, at both grades alike. The top's link registers arrive at
+380.3 to 380.5 ps at SS and 220.1 to 221.0 ps at FF.
 
 ============  ===============  ===========  ===============  ===========
 Partition     SS, port         SS gap (ps)  FF, port         FF gap (ps)
               registers (ps)                registers (ps)
 ============  ===============  ===========  ===============  ===========
-``u_slice0``  349.7            -18.5        207.1            -9.6
-``u_slice1``  375.9            +6.2         221.1            +3.4
-``u_slice2``  403.1            +33.2        242.1            +24.3
-``u_slice3``  374.6            +4.5         226.5            +8.5
+``u_slice0``  356.6            -23.9        210.0            -10.1
+``u_slice1``  362.2            -18.1        215.1            -5.6
+``u_slice2``  411.6            +31.2        246.8            +25.9
+``u_slice3``  384.0            +3.6         231.6            +10.6
 ============  ===============  ===========  ===============  ===========
 
 The partition's sign-off run R21 gives a skew of 4.6 ps at its port
@@ -650,10 +651,11 @@ Sign-off        Not signed off. The top's DRC item is open as a fault of the
 SRAMs           The kit's abstract SRAMs with typical-only views. The timing
                 and power figures that rest on them are estimates, and the GDS
                 holds no real memory
-Margins         Hold at FF is +9.4 ps at the top and +10.1 ps in the
-                partition (R21), with the 8 ps of hold uncertainty counted.
-                Setup at SS is +45.4 ps at the top, on the fabric response
-                inputs
+Margins         The worst hold is +10.5 ps at the top and +10.5 ps in the
+                partition (R68), with the 8 ps of hold uncertainty counted.
+                Setup at SS is +28.7 ps at the top at the 950 MHz grade and
+                +90.7 ps at 850 MHz, on the fabric response inputs, and
+                +53.8 ps and +177.8 ps in the partition
 Top cell count  21,345 routed, and 242 spares, for 16,126 synthesized (R65),
                 against the requirements' estimate of 16,000
 Size limits     The locked limits plan 48,000 cells for the partition and
