@@ -1218,13 +1218,24 @@ merges after the bus has taken the entry's targets, and the lookups of its
 partition are never answered. ``merge_states`` (section 10) fails that
 change made by hand in the RTL at both periods. In run R65, on the RTL of
 release 2.1, the command drew the same change as top mutant 105 and it
-survived at both grades, beside 90 and 93, so the top gives 30 of 30 and
-17 of 20. Why ``merge_states`` did not catch the drawn mutant was not
-traced. In the same run the partition gave 27 of 30 and 19 of 20, with
-survivors 7, 18, 28 and 93. Survivor 28 is an entry's wanted mark that is
-never cleared after its wanted message, which ``wanted_once`` (section 10),
-added after R65, fails when the change is made by hand at both periods; it
-has not been through the command's mutant check.
+survived at both grades, beside 90 and 93, so the top gave 30 of 30 and
+17 of 20. The drawn mutant changes one walker entry alone, entry 28, in
+the unrolled loop, and the walker takes its lowest free entry, so the
+sweeps of ``merge_states`` had met entry 0 only. A fourth sweep now holds
+the entries below a chosen index with lines whose fabric responses are
+held back (section 10); with the change made by hand in entry 28 alone the
+run fails, and in the full runs R68 of release 2.2 the top gives 30 of 30
+and 18 of 20 at both grades, with survivors 90 and 93.
+
+In R65 the partition gave 27 of 30 and 19 of 20, with survivors 7, 18, 28
+and 93. Survivor 28 is an entry's wanted mark that is never cleared after
+its wanted message. It too changes one entry alone, miss entry 3, which
+``wanted_once`` did not reach in R68, where the partition's configurations
+first ran it (as an extra bench run). The run now repeats its trial with
+0 to 12 demand misses held open below the wanted entry (section 10), and
+fails with the change made by hand in entry 3 alone. Its verdict in the
+command's mutant check is that of run R69 (*Compression-tag prefetcher:
+release 2.2, runs R67 to R70*).
 
 A part of the grade also runs at release 1.x's 1.176 ns, so the grade's
 top configuration runs ``reset_core`` and ``bist`` there as well, as two
@@ -1316,15 +1327,24 @@ Run                         What it checks
                             Last, with prefetch on and threshold 1, slice 0 misses lines 1 to 7 of
                             a region, slice 1 makes the region hot 12 to 32 cycles later (step 2),
                             so that its prefetches meet those entries, and then looks the lines up.
+                            Since the walker takes its lowest free entry, these sweeps meet entry 0;
+                            a fourth repeats the first with entries 0 to k - 1 held by lines whose
+                            fabric responses are held back, for k of 8, 16, 24, 28 and 31, so that
+                            the second miss meets entry k in each of its states.
                             Every lookup of a trial must be answered within 400 cycles, so a merge
                             into an entry that is complete, being sent or invalidated is caught.
-                            The run takes about 21,600 cycles
+                            The run takes about 47,900 cycles
 ``wanted_once``             Slice 0 makes a region hot while the fabric holds line 4, and line 4 is
                             then invalidated and looked up, so that its new demand entry sends a
                             demand miss and then one wanted message. A lookup of a cold line on the
                             same slice must be fetched and answered within 300 cycles while line 4
                             is still held, so a wanted message that is sent again and again, and
-                            holds back the partition's later demand misses, is caught
+                            holds back the partition's later demand misses, is caught. A demand
+                            miss takes the lowest free miss entry, so the trial is made with 0 to
+                            12 demand misses of slice 0 held open below line 4's entry, a core
+                            reset between trials; 12 is the most, since the partition accepts a
+                            lookup only while two of its 16 entries are free. The run takes about
+                            36,600 cycles
 ==========================  ==========================================================================
 
 The drains measured on the RTL at 1.052 ns are given in the following
