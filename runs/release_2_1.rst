@@ -127,7 +127,7 @@ Setup at SS                         +53.8 ps         +177.8 ps        +3.3 ps   
 Hold, worst mode and corner         +10.5 ps         +10.5 ps         +0.5 ps          +0.5 ps
 Power at TT, workload               46.6 mW          41.8 mW          205.4 mW         184.2 mW
 IR drop VDD, VSS                    0.283%, 0.284%   0.254%, 0.255%   1.52%, 1.77%     1.36%, 1.58%
-Cells (command's count)             24,393           24,393           16,110           16,110
+Cells (command's count)             24,402           24,402           16,120           16,120
 Lines, branches                     99.7%, 99.4%     99.7%, 99.4%     99.7%, 97.5%     99.7%, 97.5%
 Mutants, all and control            27/30, 19/20     27/30, 19/20     30/30, 17/20     30/30, 17/20
 Workload lookups per 1,000 cycles   3,634            3,634            3,634            3,634
