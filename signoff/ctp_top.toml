@@ -36,7 +36,8 @@ plusargs = ["+test=slice_disable", "+test=control_fields", "+test=disable_during
             "+test=prefetch_reserve", "+test=bist_drain",
             "+test=filter_epoch", "+test=fill_starvation",
             "+test=parked_invalidate", "+test=parked_load",
-            "+test=merge_states", "+test=wanted_once"]
+            "+test=merge_states", "+test=wanted_once",
+            "+test=parked_entries"]
 
 # ----------------------------------------------------------------------------
 # Modes

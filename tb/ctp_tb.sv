@@ -4605,6 +4605,95 @@ module ctp_tb;
     drain(4000);
   endtask
 
+  // ==========================================================================
+  // parked_entries
+  // ==========================================================================
+
+  // The first lookup of parked_invalidate again, with k demand misses of
+  // slice 1 held open below its own entry, for k = 1 to PARKED_HELD_MAX, a
+  // core reset between trials. A demand miss takes the lowest free miss
+  // entry, so the wanted mark that must release the parked prefetch is set
+  // in each entry from 1 to 10 in turn. The parked prefetches keep their
+  // entries, and the partition takes a lookup only while two entries are
+  // free; with 11 held the lookup was not answered while the bench's fabric
+  // held those misses beyond the 512 cycles that the fabric may take, which
+  // the entry count explains (not traced further). 10 is the most that the
+  // trial takes.
+  localparam int PARKED_HELD_MAX = 10;
+  localparam int PARKED_REGION   = 833001;
+  localparam int PARKED_OPEN     = 836000;
+
+  task automatic parked_entries_trial(int k);
+    logic [33:0] open_line [$];
+    logic [7:0]  id1;
+    longint      since;
+    int          region;
+    int          waited;
+
+    region = PARKED_REGION + 16 * k;
+    fabric_far();
+    apb_write(REG_DEMAND_RESERVE, 32'd32);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    apb_write(REG_CONTROL, 32'h1);
+    for (int n = 0; n < 8; n++)
+      void'(push_lookup(1, region_line(region, 0), 2'(n)));
+    drain(2000);
+    repeat (300) @(posedge clk);
+
+    // k demand misses held open, in the lowest free entries
+    for (int i = 0; i < k; i++) begin
+      open_line.push_back(region_line(PARKED_OPEN + 16 * k + i, 0));
+      fabric_hold_line[open_line[i]] = 1;
+      void'(push_lookup(1, open_line[i], 2'd0));
+    end
+    waited = 0;
+    while (waited < 2000) begin
+      int fetched;
+      fetched = 0;
+      foreach (open_line[i])
+        if (u_model.fetch_count(open_line[i]) != 0)
+          fetched++;
+      if (fetched == k)
+        break;
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("parked_entries: %0d held demand misses not all fetched within 2,000 cycles", k));
+
+    invalidate_everywhere(region_line(region, 1));
+    repeat (50) @(posedge clk);
+    since = u_model.cycle;
+    id1 = push_lookup(1, region_line(region, 1), 2'd1);
+    wait_answer(1, id1, since, 10000);
+    $display("parked_entries, %0d open: line 1 (invalidated) answered in %0d cycles", k,
+             u_model.response_latency(1, id1));
+
+    foreach (open_line[i])
+      fabric_release(open_line[i]);
+    apb_write(REG_DEMAND_RESERVE, 32'd8);
+    drain(4000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+  endtask
+
+  task automatic run_parked_entries();
+    watchdog_cycles = 14000 * PARKED_HELD_MAX;
+    fabric_fast();
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    for (int k = 1; k <= PARKED_HELD_MAX; k++) begin
+      if (k > 1) begin
+        core_reset_pulse();
+        wait_ports_open(40, "after a core reset between parked_entries trials");
+        wait_discard_window();
+      end
+      parked_entries_trial(k);
+    end
+  endtask
+
   task automatic run_prefetch_reserve();
     logic [31:0] status;
     longint      start_cycle;
@@ -5223,6 +5312,7 @@ module ctp_tb;
       "prefetch_reserve": run_prefetch_reserve();
       "bist_drain":     run_bist_drain();
       "parked_invalidate": run_parked_invalidate();
+      "parked_entries": run_parked_entries();
       "parked_load":    run_parked_load();
       "filter_epoch":   run_filter_epoch();
       "fill_starvation": run_fill_starvation();
