@@ -46,14 +46,14 @@ ctp_top,core_area_um2,110500
 ctp_top,die_area_um2,114662
 ctp_top,excepted_endpoints,2852
 ctp_top,exceptions,17
-ctp_top,hold_slack_ns,0.000543
+ctp_top,hold_slack_ns,0.010544
 ctp_top,max_delays_ns,13.176
 ctp_top,period_ns,1.176
 ctp_top,power_mw,184.159
-ctp_top,setup_slack_ns,0.065298
+ctp_top,setup_slack_ns,0.090698
 ctp_top,synth_cells,16120
 ctp_top,timed_endpoints,45836
-ctp_top,wire_length_um,299544
+ctp_top,wire_length_um,299543
 ctp_top_950,bench_cycles,6778
 ctp_top_950,bench_fabric_busy_percent,100
 ctp_top_950,bench_installs_per_kcycle,250
@@ -65,14 +65,14 @@ ctp_top_950,core_area_um2,110500
 ctp_top_950,die_area_um2,114662
 ctp_top_950,excepted_endpoints,2852
 ctp_top_950,exceptions,17
-ctp_top_950,hold_slack_ns,0.000543
+ctp_top_950,hold_slack_ns,0.010544
 ctp_top_950,max_delays_ns,13.052
 ctp_top_950,period_ns,1.052
 ctp_top_950,power_mw,205.385
-ctp_top_950,setup_slack_ns,0.003298
+ctp_top_950,setup_slack_ns,0.028698
 ctp_top_950,synth_cells,16120
 ctp_top_950,timed_endpoints,45836
-ctp_top_950,wire_length_um,299544
+ctp_top_950,wire_length_um,299543
 ctp_top_eco1,bench_cycles,6718
 ctp_top_eco1,bench_fabric_busy_percent,100
 ctp_top_eco1,bench_installs_per_kcycle,250
