@@ -1228,14 +1228,21 @@ run fails, and in the full runs R68 of release 2.2 the top gives 30 of 30
 and 18 of 20 at both grades, with survivors 90 and 93.
 
 In R65 the partition gave 27 of 30 and 19 of 20, with survivors 7, 18, 28
-and 93. Survivor 28 is an entry's wanted mark that is never cleared after
-its wanted message. It too changes one entry alone, miss entry 3, which
-``wanted_once`` did not reach in R68, where the partition's configurations
-first ran it (as an extra bench run). The run now repeats its trial with
-0 to 12 demand misses held open below the wanted entry (section 10), and
-fails with the change made by hand in entry 3 alone. Its verdict in the
-command's mutant check is that of run R69 (*Compression-tag prefetcher:
-release 2.2, runs R67 to R70*).
+and 93. The command describes survivor 28 as "the value after 'if
+(send_wanted) begin' stuck at 0, in the logic of u_miss_table.wanted".
+It was first read as a wanted mark never cleared after its message, which
+``wanted_once`` fails when made by hand in every entry, and the
+partition's configurations were given that run (R68) and then its sweep of
+the entry index (R69); the mutant survived both. Read in the command's
+mutated netlist, it holds the next value of miss entry 3's wanted mark at 0
+at every edge, so that entry never asks the walker to take its parked
+prefetch, and a lookup behind that prefetch waits for prefetch room.
+``parked_invalidate`` shows that change in entry 0 alone. The run
+``parked_entries`` (section 10) repeats its first lookup with 1 to 10
+demand misses held open below the lookup's entry, and fails at 3 held
+with the change made by hand in entry 3. Its verdict in the command's
+mutant check is that of run R71 (*Compression-tag prefetcher: release
+2.2, runs R67 to R71*).
 
 A part of the grade also runs at release 1.x's 1.176 ns, so the grade's
 top configuration runs ``reset_core`` and ``bist`` there as well, as two
@@ -1334,6 +1341,14 @@ Run                         What it checks
                             Every lookup of a trial must be answered within 400 cycles, so a merge
                             into an entry that is complete, being sent or invalidated is caught.
                             The run takes about 47,900 cycles
+``parked_entries``          The first lookup of ``parked_invalidate`` again, with 1 to 10 demand
+                            misses of slice 1 held open below the lookup's own miss entry, a core
+                            reset between trials, so that the wanted mark that must release the
+                            parked prefetch is set in each entry from 1 to 10 in turn. The lookup
+                            must be answered within 10,000 cycles. With 11 held the lookup was not
+                            answered while the bench's fabric held those misses beyond its
+                            512-cycle latency, which the entry count explains (not traced
+                            further). The run takes about 36,000 cycles
 ``wanted_once``             Slice 0 makes a region hot while the fabric holds line 4, and line 4 is
                             then invalidated and looked up, so that its new demand entry sends a
                             demand miss and then one wanted message. A lookup of a cold line on the
