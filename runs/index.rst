@@ -94,6 +94,15 @@ R65    slice_950     sign-off    +53.8      0         +10.5     0          0    
 R65    ctp_slice     sign-off    +177.8     0         +10.5     0          0      3,943        *Release 2.1*
 R65    top_950       sign-off    +3.3       0         +0.5      0          open   3,695        *Release 2.1*
 R65    ctp_top       sign-off    +65.3      0         +0.5      0          open   3,695        *Release 2.1*
+R67    top_950       slack       +28.7      0         +10.5     0          n/a    3,695        *Release 2.2*
+R68    slice_950     sign-off    +53.8      0         +10.5     0          0      3,943        *Release 2.2*
+R68    ctp_slice     sign-off    +177.8     0         +10.5     0          0      3,943        *Release 2.2*
+R68    top_950       sign-off    +28.7      0         +10.5     0          open   3,695        *Release 2.2*
+R68    ctp_top       sign-off    +90.7      0         +10.5     0          open   3,695        *Release 2.2*
+R69    slice_950     sign-off    +53.8      0         +10.5     0          0      3,943        *Release 2.2*
+R69    ctp_slice     sign-off    +177.8     0         +10.5     0          0      3,943        *Release 2.2*
+R71    slice_950     bench       n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.2*
+R71    top_950       bench       n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.2*
 =====  ============  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -165,5 +174,13 @@ signoff`` stopped by hand once the line-fill model had found a further
 fault, and R65 ``make signoff`` in one piece of release 2.1, in which the
 tops are SIGNOFF OPEN on their DRC item alone and the own flat timing at
 the grade misses by 1.1 ps, and R66 is CI on a clean clone
-(*Compression-tag prefetcher: release 2.1, runs R61 to R66*). The level names ``slice_950`` and ``top_950`` stand for
+(*Compression-tag prefetcher: release 2.1, runs R61 to R66*). R67 is the
+trial of release 2.2's hold trim on the routed top, judged with the
+sign-off command's slack and electrical checks and the own flat timing at
+the grade, R68 ``make signoff`` in one piece with the trim, in which every
+own check passes and the tops are SIGNOFF OPEN on their DRC item alone, R69
+the same at a later commit, stopped by hand after the partitions' runs, R70
+CI on a clean clone of the release commit, and R71 the bench, coverage and
+mutant checks of the grade's configurations on that commit
+(*Compression-tag prefetcher: release 2.2, runs R67 to R71*). The level names ``slice_950`` and ``top_950`` stand for
 ``ctp_slice_950`` and ``ctp_top_950``.
