@@ -1242,7 +1242,7 @@ prefetch, and a lookup behind that prefetch waits for prefetch room.
 demand misses held open below the lookup's entry, and fails at 3 held
 with the change made by hand in entry 3. Its verdict in the command's
 mutant check is that of run R71 (*Compression-tag prefetcher: release
-2.2, runs R67 to R71*).
+2.2, runs R67 to R72*).
 
 A part of the grade also runs at release 1.x's 1.176 ns, so the grade's
 top configuration runs ``reset_core`` and ``bist`` there as well, as two

@@ -181,6 +181,7 @@ the grade, R68 ``make signoff`` in one piece with the trim, in which every
 own check passes and the tops are SIGNOFF OPEN on their DRC item alone, R69
 the same at a later commit, stopped by hand after the partitions' runs, R70
 CI on a clean clone of the release commit, and R71 the bench, coverage and
-mutant checks of the grade's configurations on that commit
-(*Compression-tag prefetcher: release 2.2, runs R67 to R71*). The level names ``slice_950`` and ``top_950`` stand for
+mutant checks of the grade's configurations on that commit, and R72 CI
+again on an idle machine
+(*Compression-tag prefetcher: release 2.2, runs R67 to R72*). The level names ``slice_950`` and ``top_950`` stand for
 ``ctp_slice_950`` and ``ctp_top_950``.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_2_2.rst  Runs R67 to R71: release 2.2, hold trim and two sweeps
+.. release_2_2.rst  Runs R67 to R72: release 2.2, hold trim and three sweeps
 .. ============================================================================
 
 ==================================================================
-Compression-tag prefetcher: release 2.2, runs R67 to R71
+Compression-tag prefetcher: release 2.2, runs R67 to R72
 ==================================================================
 
 Release 2.2 is release 2.1 with a last routed ECO of the top, the hold
@@ -165,8 +165,8 @@ cycles. With 11 held misses the lookup was not answered while the bench's
 fabric held those misses beyond the 512 cycles that a fabric may take,
 which the partition's entry count explains, so the run stops at 10.
 
-4 CI (R70) and the grade's bench (R71)
-======================================
+4 CI (R70, R72) and the grade's bench (R71)
+===========================================
 
 The release commit 2034224 adds item 5 to the commit of R69 and changes no
 layout. Its bench was judged by the sign-off command alone, from clean
@@ -178,6 +178,9 @@ clones with an empty HOME, the two runs side by side on one machine:
   the aim of 20 minutes, with R71 beside it.
 * R71 is ``signoff run`` of ``ctp_slice_950`` and ``ctp_top_950`` with
   ``--only design,bench,coverage,mutants`` (SIGNOFF PARTIAL by design).
+* R72 is CI again, from a clean clone of commit 0ecbac8, which adds only
+  documents and records to 2034224, on an idle machine: ``15 passed, 0
+  failed`` in 1,098 s, within the aim.
 
 The mutant figures are given in the following table, with those of R68
 for comparison.
