@@ -39,6 +39,7 @@
       "rtl/top/ctp_onehot_encode.sv",
       "rtl/top/ctp_round_robin.sv",
       "rtl/top/ctp_miss_queue.sv",
+      "rtl/top/ctp_prefetch_queue.sv",
       "rtl/top/ctp_miss_receiver.sv",
       "rtl/top/ctp_miss_arbiter.sv",
       "rtl/top/ctp_miss_entries.sv",

@@ -130,7 +130,8 @@ reason = "the request's reserved bits and the byte offset below the 2 KB tag wor
 top      = "ctp_tb"
 files    = ["rtl/common/ctp_clock_gate.sv", "rtl/common/ctp_sync_2ff.sv", "rtl/common/ctp_reset_sync.sv",
             "rtl/common/ctp_mem_256x32.sv", "rtl/common/ctp_mem_128x64.sv", "rtl/top/ctp_onehot_encode.sv",
-            "rtl/top/ctp_round_robin.sv", "rtl/top/ctp_miss_queue.sv", "rtl/top/ctp_miss_receiver.sv",
+            "rtl/top/ctp_round_robin.sv", "rtl/top/ctp_miss_queue.sv", "rtl/top/ctp_prefetch_queue.sv",
+            "rtl/top/ctp_miss_receiver.sv",
             "rtl/top/ctp_miss_arbiter.sv", "rtl/top/ctp_miss_entries.sv", "rtl/top/ctp_prefetch_filter.sv",
             "rtl/top/ctp_fabric_port.sv", "rtl/top/ctp_fill_buffer.sv", "rtl/top/ctp_fill_bus.sv",
             "rtl/top/ctp_walker.sv", "rtl/top/ctp_apb_bridge.sv", "rtl/top/ctp_regfile.sv",

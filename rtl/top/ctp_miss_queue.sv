@@ -12,7 +12,6 @@ module ctp_miss_queue #(
     input  logic [WIDTH-1:0] push_data,
     input  logic             pop,
     output logic             not_empty,
-    output logic [2:0]       count,
     output logic [WIDTH-1:0] head
 );
 
@@ -24,7 +23,6 @@ module ctp_miss_queue #(
 
     assign head = slot[read_pointer_q];
     assign not_empty = not_empty_q;
-    assign count = count_q;
 
     // Pointers and fill level
     always_ff @(posedge clk) begin

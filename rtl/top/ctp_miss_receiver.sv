@@ -26,8 +26,6 @@ module ctp_miss_receiver (
     logic [33:0]     in_addr_q;
     logic [2:0]      push;
     logic [2:0]      credit_q;
-    logic [2:0][2:0] queue_count;
-    logic [2:0]      urgent_count_q;
 
     // Link register
     always_ff @(posedge clk) begin
@@ -44,38 +42,54 @@ module ctp_miss_receiver (
         in_addr_q <= miss_addr;
     end
 
-    // One queue per kind: demand, prefetch, invalidate
-    for (genvar k = 0; k < 3; k++) begin : g_kind
+    for (genvar k = 0; k < 3; k++) begin : g_push
         assign push[k] = in_valid_q && (in_kind_q == 2'(k));
-
-        ctp_miss_queue #(
-            .WIDTH (34)
-        ) u_queue (
-            .clk       (clk),
-            .rst_n     (rst_n),
-            .scan_en   (scan_en),
-            .push      (push[k]),
-            .push_data (in_addr_q),
-            .pop       (pop[k]),
-            .not_empty (pending[k]),
-            .count     (queue_count[k]),
-            .head      (head[k])
-        );
     end
 
-    // Prefetches that a lookup waits on. A wanted message names a line whose
-    // prefetch came before it on this link, so that prefetch is among those
-    // queued now or has already left. Every prefetch queued now is taken as
-    // a demand miss. The message holds no queue slot and takes no credit.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            urgent_count_q <= 3'd0;
-        end else if (in_valid_q && (in_kind_q == KIND_WANTED)) begin
-            urgent_count_q <= queue_count[1] - {2'd0, pop[1]};
-        end else if (pop[1] && (urgent_count_q != 3'd0)) begin
-            urgent_count_q <= urgent_count_q - 3'd1;
-        end
-    end
+    // Demand and invalidate queues
+    ctp_miss_queue #(
+        .WIDTH (34)
+    ) u_demand_queue (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .push      (push[0]),
+        .push_data (in_addr_q),
+        .pop       (pop[0]),
+        .not_empty (pending[0]),
+        .head      (head[0])
+    );
+
+    ctp_miss_queue #(
+        .WIDTH (34)
+    ) u_invalidate_queue (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .push      (push[2]),
+        .push_data (in_addr_q),
+        .pop       (pop[2]),
+        .not_empty (pending[2]),
+        .head      (head[2])
+    );
+
+    // A wanted message names a line whose prefetch came before it on this
+    // link. If that prefetch is still queued, it is marked, and it is offered
+    // ahead of the older prefetches. The message holds no queue slot and
+    // takes no credit.
+    ctp_prefetch_queue u_prefetch_queue (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .push      (push[1]),
+        .push_data (in_addr_q),
+        .want      (in_valid_q && (in_kind_q == KIND_WANTED)),
+        .want_line (in_addr_q),
+        .pop       (pop[1]),
+        .not_empty (pending[1]),
+        .head      (head[1]),
+        .wanted    (urgent)
+    );
 
     // Credit per slot released
     always_ff @(posedge clk) begin
@@ -87,7 +101,6 @@ module ctp_miss_receiver (
     end
 
     assign miss_credit = credit_q;
-    assign urgent = urgent_count_q != 3'd0;
     assign busy = in_valid_q || (|pending);
 
 endmodule

@@ -744,7 +744,8 @@ module ctp_walker_tb;
         check(request_count == earlier, "prefetch fetched with DEMAND_RESERVE 32");
         send(1, WANTED, base + 34'd1);
         wait_cycles(40);
-        check(request_count == earlier + 3, $sformatf("%0d prefetches fetched after the wanted message, expected the 3 queued", request_count - earlier));
+        check(request_count == earlier + 1, $sformatf("%0d prefetches fetched after the wanted message, expected only the wanted one", request_count - earlier));
+        check(fetched.exists(base + 34'd1), "wanted prefetch behind an older one not fetched");
         check(miss_credits[1][DEMAND] == 4, "wanted message took a demand credit");
         auto_respond = 1'b1;
         for (int i = 0; i < 32; i++) begin
@@ -752,9 +753,14 @@ module ctp_walker_tb;
                 respond(i);
             end
         end
+        send(1, WANTED, base + 34'd2);
+        wait_cycles(40);
+        check(fetched.exists(base + 34'd2), "second wanted prefetch not fetched");
+        check(fetched.exists(base + 34'd0) == 0, "prefetch ahead of the wanted ones fetched with DEMAND_RESERVE 32");
         send(1, PREFETCH, base + 34'd3);
         wait_cycles(100);
         check(fetched.exists(base + 34'd3) == 0, "prefetch after the wanted ones fetched with DEMAND_RESERVE 32");
+        check(fetched.exists(base + 34'd0) == 0, "prefetch ahead of the wanted ones fetched with DEMAND_RESERVE 32");
         bist_drain = 1'b1;
         wait_idle(300);
         bist_drain = 1'b0;
