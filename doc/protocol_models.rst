@@ -35,8 +35,8 @@ The model contains two partitions and the walker. A partition holds its tag
 cache as a valid bit and a data version per line, its miss entries (open or
 closed, demand or prefetch, sent or not, wanted or not), one waiting lookup,
 a buffer for one accepted invalidate, its miss credits and a line buffer of
-two slots. The walker holds a queue per partition and message kind, a count
-of wanted prefetches per partition, and its entries (waiting, fetching,
+two slots. The walker holds a queue per partition and message kind, a wanted
+mark on each queued prefetch, and its entries (waiting, fetching,
 ready) with a target bit per partition, a ``no_merge`` bit, the data version
 and, per partition, the version of that partition's last invalidate when the
 fetch was sent. Its turn pointer holds at most one complete line. The fabric
@@ -64,19 +64,19 @@ send miss                  Demand miss, also that of a converted entry, enters i
                            queue, one credit
 send wanted                A wanted entry whose miss has been sent sends a wanted message
                            after every invalidate that its partition accepted, while a demand
-                           credit is held, and spends none. The partition's count of wanted
-                           prefetches becomes the number of its queued prefetches
+                           credit is held, and spends none. The oldest unmarked prefetch of its
+                           line queued from the partition, if any, is marked wanted
 send invalidate            Invalidate message enters its walker queue, one credit
 walker invalidate          Sets ``no_merge`` on every entry of the line, frees the queue slot
 walker merge, allocate     Demand or prefetch joins an entry of its line that is not yet
                            delivered, has no ``no_merge`` and does not yet serve the
                            partition, or else takes a free entry. A demand miss bids while an
                            entry is free. A prefetch bids while more than ``DEMAND_RESERVE``
-                           entries are free, or while one is free and its partition's count
-                           of wanted prefetches is not zero. Invalidates go first, then demand
-                           misses, then prefetches, but a partition's demand misses wait
-                           while it has wanted prefetches queued. Each prefetch taken lowers
-                           the count. The filter answer (a hit gives a cancel) is chosen
+                           entries are free, or while one is free and it is marked wanted.
+                           The oldest marked prefetch is offered ahead of the older ones.
+                           Invalidates go first, then demand misses, then prefetches, but a
+                           partition's demand misses wait while it has a marked prefetch
+                           queued. The queue closes up over the prefetch taken. The filter answer (a hit gives a cancel) is chosen
                            freely
 fabric request             Entry sends its fetch after every older entry of its line is
                            delivered. Data version is read here
@@ -142,8 +142,7 @@ Credits                                     Range checks, and invariants that cr
                                             queue slots (miss) or line buffer slots (fill) are
                                             constant
 One open entry per line                     Invariant
-Wanted count                                Invariant: not more than the partition's queued
-                                            prefetches
+Wanted marks                                Invariant: only on queued prefetches
 Turn pointer                                Invariant: it holds only a complete line whose
                                             older entries of its line are delivered
 Waiting lookup                              Invariant: its entry is live and of its line.
@@ -441,6 +440,6 @@ shared the machine with other work.
 =============  ============  ============  ========  ======
 Model          States        Rules fired   Time      Result
 =============  ============  ============  ========  ======
-line_fill      2,648,197     11,289,260    232 s     pass
+line_fill      2,646,987     11,282,154    264 s     pass
 tag_pipeline   1,355,927     9,206,532     113 s     pass
 =============  ============  ============  ========  ======

@@ -86,7 +86,7 @@ type
   miss_port_t : record
     queue       : array [message_t] of array [queue_t] of line_t;
     count       : array [message_t] of credit_t;
-    urgent      : credit_t;
+    mark        : array [queue_t] of boolean;
     fill_credit : slot_count_t;
   end;
 
@@ -227,6 +227,28 @@ begin
   return n;
 end;
 
+-- The oldest marked prefetch is offered ahead of the older ones, else the
+-- oldest.
+function any_marked(p : part_t) : boolean;
+begin
+  return exists i : queue_t do port[p].mark[i] end;
+end;
+
+function offered(p : part_t) : queue_t;
+var found : boolean;
+    n     : queue_t;
+begin
+  found := false;
+  n := 0;
+  for i : queue_t do
+    if !found & port[p].mark[i] then
+      n := i;
+      found := true;
+    end;
+  end;
+  return n;
+end;
+
 -- A demand miss bids only with a free entry, merge or not. A prefetch needs
 -- more than the reserve, or one free entry once a lookup waits on it.
 function room_demand() : boolean;
@@ -236,13 +258,13 @@ end;
 
 function room_prefetch(p : part_t) : boolean;
 begin
-  return free_walkers() > reserve | (port[p].urgent > 0 & free_walkers() > 0);
+  return free_walkers() > reserve | (port[p].mark[offered(p)] & free_walkers() > 0);
 end;
 
 -- demand misses wait behind the partition's wanted prefetches
 function demand_hidden(p : part_t) : boolean;
 begin
-  return port[p].urgent > 0 & port[p].count[PREFETCH] > 0;
+  return any_marked(p);
 end;
 
 function oldest_walker(w : walker_t) : boolean;
@@ -309,18 +331,22 @@ begin
   end;
 end;
 
-procedure pop_port(p : part_t; k : message_t);
+-- The queue closes up over the entry that leaves, marks included.
+procedure pop_port(p : part_t; k : message_t; n : queue_t);
 begin
   for i : queue_t do
-    if i < port[p].count[k] - 1 then
+    if i >= n & i < port[p].count[k] - 1 then
       port[p].queue[k][i] := port[p].queue[k][i + 1];
+      if k = PREFETCH then
+        port[p].mark[i] := port[p].mark[i + 1];
+      end;
     end;
   end;
   undefine port[p].queue[k][port[p].count[k] - 1];
-  port[p].count[k] := port[p].count[k] - 1;
-  if k = PREFETCH & port[p].urgent > 0 then
-    port[p].urgent := port[p].urgent - 1;
+  if k = PREFETCH then
+    port[p].mark[port[p].count[k] - 1] := false;
   end;
+  port[p].count[k] := port[p].count[k] - 1;
   part[p].credit[k] := part[p].credit[k] + 1;
 end;
 
@@ -449,16 +475,25 @@ ruleset p : part_t do
   end;
 
   -- The wanted message takes the demand path without spending the credit.
-  -- The walker counts the prefetches queued from the partition at that
-  -- moment, the one that the lookup waits on among them unless it has left.
+  -- The walker marks the oldest unmarked prefetch of the line queued from
+  -- the partition, the one that the lookup waits on unless it has left.
   rule "send wanted"
     part[p].entry[e].state != M_FREE & part[p].entry[e].wanted
     & !part[p].entry[e].unsent
     & part[p].credit[DEMAND] > 0
     & part[p].inv_out_count = 0
   ==>
+  var found : boolean;
   begin
-    port[p].urgent := port[p].count[PREFETCH];
+    found := false;
+    for i : queue_t do
+      if !found & i < port[p].count[PREFETCH] then
+        if !port[p].mark[i] & port[p].queue[PREFETCH][i] = part[p].entry[e].line then
+          port[p].mark[i] := true;
+          found := true;
+        end;
+      end;
+    end;
     part[p].entry[e].wanted := false;
   end;
   end;
@@ -559,7 +594,7 @@ ruleset p : part_t do
         end;
       end;
     end;
-    pop_port(p, INVALIDATE);
+    pop_port(p, INVALIDATE, 0);
   end;
 
   ruleset w : walker_t do
@@ -570,7 +605,7 @@ ruleset p : part_t do
     ==>
     begin
       walker[w].target[p] := true;
-      pop_port(p, DEMAND);
+      pop_port(p, DEMAND, 0);
     end;
 
     rule "walker allocate demand"
@@ -581,17 +616,17 @@ ruleset p : part_t do
     ==>
     begin
       open_walker(w, p, port[p].queue[DEMAND][0], false);
-      pop_port(p, DEMAND);
+      pop_port(p, DEMAND, 0);
     end;
 
     rule "walker merge prefetch"
       port[p].count[INVALIDATE] = 0 & port[p].count[PREFETCH] > 0
       & (port[p].count[DEMAND] = 0 | demand_hidden(p)) & room_prefetch(p)
-      & mergeable(w, p, port[p].queue[PREFETCH][0])
+      & mergeable(w, p, port[p].queue[PREFETCH][offered(p)])
     ==>
     begin
       walker[w].target[p] := true;
-      pop_port(p, PREFETCH);
+      pop_port(p, PREFETCH, offered(p));
     end;
 
     -- the filter answer is left free
@@ -600,11 +635,11 @@ ruleset p : part_t do
         port[p].count[INVALIDATE] = 0 & port[p].count[PREFETCH] > 0
         & (port[p].count[DEMAND] = 0 | demand_hidden(p))
         & walker[w].state = W_FREE & room_prefetch(p)
-        & !any_mergeable(p, port[p].queue[PREFETCH][0])
+        & !any_mergeable(p, port[p].queue[PREFETCH][offered(p)])
       ==>
       begin
-        open_walker(w, p, port[p].queue[PREFETCH][0], hit);
-        pop_port(p, PREFETCH);
+        open_walker(w, p, port[p].queue[PREFETCH][offered(p)], hit);
+        pop_port(p, PREFETCH, offered(p));
       end;
     end;
   end;
@@ -764,7 +799,9 @@ begin
     for k : message_t do
       port[p].count[k] := 0;
     end;
-    port[p].urgent      := 0;
+    for i : queue_t do
+      port[p].mark[i] := false;
+    end;
     port[p].fill_credit := LINE_SLOTS;
   end;
 
@@ -799,9 +836,11 @@ invariant "fill credits conserved"
     port[p].fill_credit + part[p].slots = LINE_SLOTS
   end;
 
-invariant "wanted prefetches no more than the queued prefetches"
+invariant "wanted marks only on queued prefetches"
   forall p : part_t do
-    port[p].urgent <= port[p].count[PREFETCH]
+    forall i : queue_t do
+      !port[p].mark[i] | i < port[p].count[PREFETCH]
+    end
   end;
 
 invariant "turn pointer stops only at a line that may be sent"
