@@ -5260,6 +5260,244 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // wanted_room
+  // ==========================================================================
+
+  // Slices 1 to 3 hold 24 walker entries with demand misses that the fabric
+  // answers after about 500 cycles, which leaves DEMAND_RESERVE entries free.
+  // Slice 0 then has lines 0 to 3 of region R queued as prefetches and looks
+  // up line 1. Its wanted message gives room to the prefetch of line 1 only:
+  // the other lines of R wait for free entries, and five demand misses sent
+  // 30 cycles later all find an entry at once. Each demand region is looked
+  // up once and has a counter of its own, so none of them becomes hot.
+  localparam int ROOM_REGION = 840001;
+  localparam int ROOM_DEMAND = 2048 * 421;
+  localparam int ROOM_AFTER  = 30;
+
+  // Each of the five demand misses reaches the fabric 13 to 20 cycles after
+  // its lookup is accepted when it finds a free entry. The bound is three
+  // times that, and far below the 200 cycles and more that a miss waits
+  // when it needs a fill to free an entry.
+  localparam int ROOM_BOUND = 64;
+
+  function automatic logic [33:0] room_line(int s, int k);
+    return region_line(ROOM_DEMAND + 16 * s + k, 0);
+  endfunction
+
+  // Edge of the first request of the line after edge after, or -1
+  function automatic longint requested_after(logic [33:0] line, longint after);
+    int fetches [$];
+    if (!u_model.fetches_of_line.exists(line))
+      return -1;
+    fetches = u_model.fetches_of_line[line];
+    foreach (fetches[k])
+      if (u_model.fetch_req[fetches[k]] > after)
+        return u_model.fetch_req[fetches[k]];
+    return -1;
+  endfunction
+
+  task automatic run_wanted_room();
+    logic [7:0]  id;
+    logic [7:0]  line1_id;
+    logic [7:0]  late_id [5];
+    int          late_slice [5];
+    logic [33:0] late_line [5];
+    longint      late_accept [5];
+    longint      since;
+    longint      threshold_cycle;
+    longint      line1_accept;
+    longint      first_back;
+    longint      latest_accept;
+    longint      read_cycle;
+    longint      fetched;
+    longint      slowest;
+    logic [31:0] value;
+    logic [31:0] base;
+    int          waited;
+    int          count;
+
+    watchdog_cycles = 9000;
+    fabric_fast();
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd255);
+    apb_write(REG_CONTROL, 32'h1);
+
+    // The first beat is due 491 to 501 cycles after the request, so a line
+    // that has the beat bus to itself ends 495 to 505 cycles after it. The
+    // end of the run checks that no line took more than the fabric's 512.
+    fabric_latency_min = 491;
+    fabric_latency_max = 501;
+
+    // Region R counted on slice 0, below the threshold
+    since = u_model.cycle;
+    id = push_lookup(0, region_line(ROOM_REGION, 0), 2'd0);
+    wait_answer(0, id, since, 1200);
+    for (int n = 0; n < 16; n++) begin
+      void'(push_lookup(0, region_line(ROOM_REGION, 0), 2'(n)));
+      repeat (4) @(posedge clk);
+    end
+    drain_slice(0, 100);
+    apb_read(REG_EVT_PREFETCHES, base);
+
+    // 24 demand misses, one every 4 cycles, the rate at which lines come back
+    since = u_model.cycle;
+    for (int k = 0; k < 8; k++)
+      for (int s = 1; s < 4; s++) begin
+        void'(push_lookup(s, room_line(s, k), 2'(k)));
+        repeat (4) @(posedge clk);
+      end
+    waited = 0;
+    do begin
+      count = 0;
+      for (int k = 0; k < 8; k++)
+        for (int s = 1; s < 4; s++)
+          count += requested_after(room_line(s, k), since) >= 0;
+      if (count < 24) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (count < 24 && waited < 200);
+    if (count < 24)
+      fail($sformatf("wanted_room: %0d of the 24 demand misses fetched", count));
+
+    // Lines 0 to 3 of R queued at the walker, which has no room for them.
+    // Every register access takes about 45 cycles, and the case must end
+    // before the first demand line comes back, so entries are counted while
+    // the prefetches are on their way.
+    threshold_cycle = u_model.cycle;
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    apb_read(REG_WALKER_FREE, value);
+    $display("wanted_room: WALKER_FREE %0d with the 24 demand misses at the fabric", value);
+    if (value != 32'd8)
+      fail($sformatf("wanted_room: WALKER_FREE %0d with the 24 demand misses at the fabric, expected 8", value));
+    waited = 0;
+    do begin
+      apb_read(REG_EVT_PREFETCHES, value);
+      waited++;
+    end while (value - base < 4 && waited < 20);
+    $display("wanted_room: EVT_PREFETCHES up by %0d, %0d cycles after the threshold write", value - base,
+             u_model.cycle - threshold_cycle);
+    if (value - base < 4)
+      fail($sformatf("wanted_room: EVT_PREFETCHES up by %0d after the threshold write, expected 4", value - base));
+
+    // Line 1 looked up, and five demand misses 30 cycles later
+    line1_id = push_lookup(0, region_line(ROOM_REGION, 1), 2'd1);
+    while (slot_busy[0] || slice_queue[0].size() != 0)
+      @(posedge clk);
+    @(posedge clk);
+    line1_accept = u_model.last_accept[0][line1_id];
+    repeat (ROOM_AFTER) @(posedge clk);
+    for (int j = 0; j < 5; j++) begin
+      late_slice[j] = 1 + j % 3;
+      late_line[j] = room_line(late_slice[j], 8 + j / 3);
+      late_id[j] = push_lookup(late_slice[j], late_line[j], 2'(j));
+    end
+    while (slot_busy[1] || slot_busy[2] || slot_busy[3]
+           || slice_queue[1].size() != 0 || slice_queue[2].size() != 0 || slice_queue[3].size() != 0)
+      @(posedge clk);
+    @(posedge clk);
+    latest_accept = 0;
+    for (int j = 0; j < 5; j++) begin
+      late_accept[j] = u_model.last_accept[late_slice[j]][late_id[j]];
+      if (late_accept[j] > latest_accept)
+        latest_accept = late_accept[j];
+    end
+
+    // Entries once the misses have reached the fabric, or after half the bound
+    waited = 0;
+    do begin
+      count = 0;
+      for (int j = 0; j < 5; j++)
+        count += requested_after(late_line[j], late_accept[j]) >= 0;
+      if (count < 5) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (count < 5 && waited < ROOM_BOUND / 2);
+    apb_read(REG_WALKER_FREE, value);
+    read_cycle = u_model.cycle;
+    $display("wanted_room: WALKER_FREE %0d after the five demand misses", value);
+    if (value != 32'd2)
+      fail($sformatf("wanted_room: WALKER_FREE %0d after the five demand misses, expected 2 (24 demand lines, line 1 of region R and the five)",
+                     value));
+    waited = 0;
+    while (count < 5 && waited < 600) begin
+      @(posedge clk);
+      waited++;
+      count = 0;
+      for (int j = 0; j < 5; j++)
+        count += requested_after(late_line[j], late_accept[j]) >= 0;
+    end
+    for (int j = 0; j < 5; j++) begin
+      fetched = requested_after(late_line[j], late_accept[j]);
+      if (fetched < 0)
+        fail($sformatf("wanted_room: demand miss of slice %0d not fetched within %0d cycles after it was accepted",
+                       late_slice[j], u_model.cycle - late_accept[j]));
+      else if (fetched - late_accept[j] > ROOM_BOUND)
+        fail($sformatf("wanted_room: demand miss of slice %0d fetched %0d cycles after it was accepted, limit %0d",
+                       late_slice[j], fetched - late_accept[j], ROOM_BOUND));
+      else
+        $display("wanted_room: demand miss %0d of slice %0d fetched %0d cycles after it was accepted", j,
+                 late_slice[j], fetched - late_accept[j]);
+    end
+
+    wait_answer(0, line1_id, line1_accept, 1500);
+    $display("wanted_room: line 1 of region R answered in %0d cycles", u_model.response_latency(0, line1_id));
+    drain(3000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+    apb_expect(REG_WALKER_FREE, 32'd32, "wanted_room, all walker entries free after the drain");
+
+    // The case holds only while no demand line has come back
+    first_back = -1;
+    for (int k = 0; k < 8; k++)
+      for (int s = 1; s < 4; s++) begin
+        longint done;
+        done = delivered_after(room_line(s, k), since);
+        if (done >= 0 && (first_back < 0 || done < first_back))
+          first_back = done;
+      end
+    if (first_back < 0 || read_cycle >= first_back)
+      fail($sformatf("wanted_room: the first demand line came back at cycle %0d, before the five misses accepted up to %0d were counted at %0d",
+                     first_back, latest_accept, read_cycle));
+    else
+      $display("wanted_room: first demand line back %0d cycles after the five misses were counted", first_back - read_cycle);
+
+    // Region R against the first demand line back. Until then the 24 demand
+    // lines hold their entries, so at most 8 are free.
+    fetched = requested_after(region_line(ROOM_REGION, 1), threshold_cycle);
+    if (fetched < 0 || fetched < line1_accept || fetched >= first_back)
+      fail($sformatf("wanted_room: line 1 of region R fetched at cycle %0d, expected after its lookup at %0d and before the first demand line came back at %0d",
+                     fetched, line1_accept, first_back));
+    else
+      $display("wanted_room: line 1 of region R fetched %0d cycles after its lookup was accepted",
+               fetched - line1_accept);
+    for (int i = 0; i < 8; i++) begin
+      if (i == 1)
+        continue;
+      fetched = requested_after(region_line(ROOM_REGION, i), threshold_cycle);
+      if (fetched >= 0 && fetched < first_back)
+        fail($sformatf("wanted_room: line %0d of region R fetched while at most 8 entries were free, %0d cycles after line 1 was looked up",
+                       i, fetched - line1_accept));
+      else if (fetched >= 0)
+        $display("wanted_room: line %0d of region R fetched %0d cycles after the first demand line came back", i,
+                 fetched - first_back);
+    end
+
+    // Fabric time of every line
+    slowest = 0;
+    for (int f = 0; f < u_model.fetch_req.size(); f++)
+      if (u_model.fetch_done[f] - u_model.fetch_req[f] > slowest)
+        slowest = u_model.fetch_done[f] - u_model.fetch_req[f];
+    $display("wanted_room: the fabric answered every line within %0d cycles", slowest);
+    if (slowest > 512)
+      fail($sformatf("wanted_room: the bench's fabric took %0d cycles for a line, more than 512", slowest));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -5318,6 +5556,7 @@ module ctp_tb;
       "fill_starvation": run_fill_starvation();
       "merge_states":   run_merge_states();
       "wanted_once":    run_wanted_once();
+      "wanted_room":    run_wanted_room();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
