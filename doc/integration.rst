@@ -539,7 +539,7 @@ document).
 Step                            Bound                    Measured
 ==============================  =======================  ========================
 Ports close, prefetching stops  n/a                      +40
-Drain of lookups and misses     2,100                    1,133 at most in
+Drain of lookups and misses     2,100                    1,107 at most in
                                                          ``bist_drain``, 784 for
                                                          a chain of 32 entries of
                                                          one line

@@ -370,11 +370,12 @@ Line for several slices against lines of one slice   Sent in its turn on the fil
 on the fill bus                                      that waits on it is answered within the bound given there.  last beat of its line")
 Demand miss against prefetches for a walker entry    Prefetches take an entry only while more than               ``apb``, ``case_demand_reserve`` ("prefetches in
                                                      ``DEMAND_RESERVE`` entries are free, and wait in their own  flight with DEMAND_RESERVE", "WALKER_FREE N below
-                                                     queue. The prefetches queued from a partition when its      DEMAND_RESERVE", "lookup ID N not answered within
-                                                     wanted message arrives, at most four, need one free entry   300 cycles"); ``prefetch_reserve``
-                                                     and go ahead of that partition's demand misses. A demand
-                                                     miss never waits behind any other prefetch. While BIST
-                                                     drains, every prefetch needs one free entry.
+                                                     queue. A prefetch on which a lookup waits (section 10.2)    DEMAND_RESERVE", "lookup ID N not answered within
+                                                     needs one free entry, and goes ahead of its partition's     300 cycles"); ``prefetch_reserve``;
+                                                     older prefetches and demand misses. A demand miss never     ``wanted_room`` ("line N of region R fetched while
+                                                     waits behind a prefetch on which no lookup waits. While     at most 8 entries were free", "demand miss of
+                                                     BIST drains, every prefetch needs one free entry.           slice N fetched N cycles after it was accepted",
+                                                                                                                 "WALKER_FREE N after the five demand misses")
 Prefetch of a region already fetched for this slice  Dropped by the filter while the aging period in which the   ``prefetch_flood`` ("fetched N times, hot in N
                                                      slice's line 7 prefetch of the region was decided lasts,    slices within one aging period"), ``filter_epoch``
                                                      unless a line 7 prefetch of another region with the same    ("line N not fetched")
@@ -434,8 +435,8 @@ Address   Name                  Access  Reset        Fields
                                                      0 stops aging
 0x010     ``DEMAND_RESERVE``    RW      0x0000_0008  [5:0] walker entries kept for demand misses.
                                                      From 32 up, a prefetch takes an entry only
-                                                     behind a wanted message (section 10.2) or
-                                                     while BIST drains
+                                                     once a lookup waits on it (section 10.2)
+                                                     or while BIST drains
 0x014     ``BIST_STATUS``       RO      0            [0] done, [1] running, [2] any fail
 0x018     ``BIST_FAIL_LO``      RO      0            [31:0] fail bits of macros 0 to 31
 0x01C     ``BIST_FAIL_HI``      RO      0            [5:0] fail bits of macros 32 to 37
@@ -721,12 +722,18 @@ started. It also sends one after the demand miss of a new demand entry, when
 the lookup that opens the entry finds a prefetch entry of its line in use,
 open or closed by an invalidate, whose fill has not started and on which no
 lookup waits. The first fill of the line then serves that older prefetch
-entry (section 10.3), so the lookup waits for the prefetch's fill. When a
-wanted message arrives, the walker takes every prefetch queued from that
-partition at that moment with the room of a demand miss and ahead of the
-partition's demand misses. While the walker clears its filter, for 256
-cycles after a reset and for 259 cycles every 16 aging periods, it takes no
-prefetch, and the partition's demand misses go first.
+entry (section 10.3), so the lookup waits for the prefetch's fill.
+
+When a wanted message arrives, the walker marks the oldest prefetch of that
+line which is queued from the partition and not yet marked, if there is one,
+and marks no other prefetch. A partition's oldest marked prefetch leaves its
+queue ahead of the partition's older prefetches and demand misses, and needs
+only one free entry. Every other prefetch takes an entry only while more than
+``DEMAND_RESERVE`` entries are free, at every value of ``DEMAND_RESERVE``, so
+a demand miss never waits behind a prefetch on which no lookup waits. While
+the walker clears its filter, for 256 cycles after a reset and for 259 cycles
+every 16 aging periods, it takes no prefetch, and the partition's demand
+misses go first.
 
 10.3 Fill messages
 ------------------

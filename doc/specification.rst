@@ -227,17 +227,16 @@ Item                       Rule
 Message rate               One miss message every 2 cycles, in three stages (select, compare and
                            filter read, decide and write), so each message sees the one before
 Order in a partition       Invalidate, then demand miss, then prefetch. Round robin across
-                           partitions. A prefetch queued when its partition's wanted message
-                           arrives goes ahead of that partition's demand misses, except while the
-                           filter is cleared
+                           partitions. Prefetches leave in the order queued, except that the
+                           oldest wanted prefetch leaves first, and it goes ahead of the
+                           partition's demand misses, except while the filter is cleared
 Room                       A demand miss needs one free entry, a prefetch more free entries than
-                           ``DEMAND_RESERVE``. A prefetch queued when its partition's wanted
-                           message arrives, and every prefetch while BIST drains, needs one
-                           free entry. A cancel counts as a prefetch, and a message that would
-                           merge still needs room
-Wanted                     Miss kind 3 sets a count of the prefetches queued from the partition
-                           at that moment, and each that leaves the queue lowers it. It takes no
-                           queue slot and no credit
+                           ``DEMAND_RESERVE``. A wanted prefetch, and every prefetch while BIST
+                           drains, needs one free entry. A cancel counts as a prefetch, and a
+                           message that would merge still needs room
+Wanted                     Miss kind 3 marks the oldest unmarked prefetch of its line queued from
+                           the partition as wanted, if there is one, and marks nothing else. It
+                           takes no queue slot and no credit
 Merge                      Only into the newest undelivered entry of the line that is not marked
                            no-merge, has not received all four beats and does not already serve
                            the partition. Otherwise a new entry is chained behind it

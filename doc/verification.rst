@@ -90,9 +90,10 @@ Bench                      Scope
                            installs, and hits with the miss table near full
 ``ctp_walker_tb``          Walker: discard window, merges, invalidates between fetches,
                            out-of-order beats, prefetch reserve and filter, cancels, fill
-                           credits, random traffic, full fill rate and BIST, a wanted message
-                           at ``DEMAND_RESERVE`` 32 (the three prefetches queued before it
-                           admitted, none after it), and a chain of three entries of one line
+                           credits, random traffic, full fill rate and BIST, two wanted
+                           messages at ``DEMAND_RESERVE`` 32 (each admits only the prefetch
+                           that it names, not the older one queued ahead of them nor one sent
+                           after them), and a chain of three entries of one line
                            fetched at once in the BIST drain with its fills in allocation order
 =========================  ==================================================================
 
@@ -769,10 +770,7 @@ bench, whose reset cases place a clear inside a setup window or hold a
 synchronizer's output late. No top bench run reaches them, so a mutant on
 either survives there.
 
-A wanted message lets up to three more prefetches of the same partition,
-which no lookup may wait on, take entries that ``DEMAND_RESERVE`` keeps and
-go ahead of that partition's demand misses. No run measures what that costs
-the demand misses. The model's check that no line is fetched twice at once
+The model's check that no line is fetched twice at once
 is off from a BIST start that the bench notes until the ports reopen or
 ``rst_n`` falls, also when the start is not taken.
 
@@ -1360,6 +1358,15 @@ Run                         What it checks
                             reset between trials; 12 is the most, since the partition accepts a
                             lookup only while two of its 16 entries are free. The run takes about
                             36,600 cycles
+``wanted_room``             Fabric latency 495 to 505 cycles, ``DEMAND_RESERVE`` at its reset value,
+                            threshold 255. Slice 0 counts region R to 4, and slices 1 to 3 hold 24
+                            walker entries with demand misses, so that 8 are free. With the
+                            threshold at 2, slice 0 queues lines 0 to 3 of R as prefetches, looks
+                            up line 1, and 30 cycles later slices 1 to 3 offer five demand misses
+                            of new lines. Until the first of the 24 lines comes back, only line 1
+                            of R may be fetched, ``WALKER_FREE`` must read 2 once the five misses
+                            are in, and each of them must reach the fabric within 64 cycles of
+                            its acceptance (13 to 20 seen). The run takes about 2,760 cycles
 ==========================  ==========================================================================
 
 The drains measured on the RTL at 1.052 ns are given in the following
@@ -1371,7 +1378,7 @@ Case                                      Drain (cycles)
 ========================================  ======================
 Chain of 32 entries of one line           784
 16 misses on each slice                   904
-Worst case                                1,133
+Worst case                                1,107
 ========================================  ======================
 
 The worst bench drain stays well below the bound of 2,100, which sums the
