@@ -29,7 +29,7 @@ RULES = [
     ("lockup latches",          r"^scan_lockup_\d+_\d+$",            None),
     ("chain end latches, gates", r"^scan_(lockup_\d+_end|gate_\d+)$", None),
     ("port buffers",            r"^(input|output)\d+$",              None),
-    ("hold buffers",            r"^hold\d+$",                        None),
+    ("hold buffers",            r"^(hold\d+|trim_hold_\d+)$",        None),
     ("repeater buffers",        r"^(rebuffer|split)\d+$",            None),
     ("restructured logic",      r"^(remap|clone)\d+$",               None),
     ("slew and wire buffers",   r"^(load_slew|max_length|wire|fanout|max_cap)\d+$", None),
