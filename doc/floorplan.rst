@@ -653,7 +653,7 @@ decision with its figures in ``trim/trim.rpt``.
 
 The top is placed, given the clock tree above, routed on M2 to M7 (the clock
 on M4 to M7), repaired on extracted wires at both corners and in each mode
-(section 3.8) and filled. The figures of run R68, the same as R65's up to the hold trim, are given in the following
+(section 3.8) and filled. The figures of run R75 are given in the following
 table. Slack is the flow's own on extracted wires, with its constraints and
 the scan controls left free, from ``reports/route_eco_slack.rpt``. It rests on
 the partition's timing views and on the typical-only macro views, so it is an
@@ -662,43 +662,48 @@ estimate.
 =======================================  ==========================================
 Item                                     Value
 =======================================  ==========================================
-Cells after synthesis                    16,126 (5,110 registers)
-Standard cells placed                    18,927 (1.8% SLVT)
-Standard cells routed                    21,345
+Cells after synthesis                    17,714 (5,114 registers)
+Standard cells placed                    20,842 (1.0% SLVT)
+Standard cells routed                    24,150
 Spare cells                              242
 Taps and end caps                        1,694
-Utilization (cells, taps, macros),       59.4% (65,595 um2)
+Utilization (cells, taps, macros),       60% (65,754 um2)
 placed
-Utilization, routed                      59.7% (66,011 um2)
+Utilization, routed                      60% (66,248 um2)
 Global routing overflow                  None
-Setup WNS and TNS, slow corner           -65.5 ps, -188.5 ps
-Setup WNS, fast corner                   +142.0 ps
-Worst hold, slow and fast corners        +27.0 ps, +11.6 ps
+Setup WNS and TNS, slow corner           -18.8 ps, -29.6 ps
+Setup WNS, fast corner                   +176.8 ps
+Worst hold, slow and fast corners        +30.3 ps, +10.8 ps
 Router markers after detailed routing    0
 =======================================  ==========================================
 
-These figures are taken before the mode passes. The misses at the slow
-corner are six shift paths from ``scan_en`` through the chain-end gates to
-``scan_out``, which the flow's own constraints time against the core clock,
-and one fabric input into the walker's response select (-27.2 ps). Of the
-six mode passes only the functional one at the slow corner found a path to
-repair, that fabric input. Timed in each mode at one corner, as the ECO
-passes time it, the routed top then has its worst setup slack in the
-functional, capture and BIST modes at the slow corner (+7.6 ps), and the
-shift mode has none under +136.7 ps there. Its worst hold is +4.6 ps, in the
-shift mode at the fast corner (``reports/11_eco_*_slack.rpt``).
+These figures are taken before the mode passes. The two misses at the slow
+corner are shift paths from ``scan_en`` through the chain-end gates to
+``scan_out[24]`` and ``scan_out[0]``, which the flow's own constraints time
+against the core clock. Timed in each mode at one corner, as the ECO passes
+time it, the routed top then has its worst setup slack in the functional
+mode at the slow corner (+55.0 ps), and the shift mode has none under
++172.3 ps there. Its worst hold is +6.7 ps, in the shift mode at the fast
+corner (``reports/11_eco_*_slack.rpt``), the APB bridge's acknowledge into
+the first stage of its synchronizer. No endpoint had setup under 25 ps, so
+the hold trim (section 3.8) removed no buffer, and it put one ``BUFx2``
+ahead of that synchronizer stage, rerouting two nets with no router marker
+(``trim/trim.rpt`` of run R75). Sign-off then gives the top +58.5 ps of
+setup at the grade and +10.4 ps of hold.
 
-That +7.6 ps is the fabric input ``fab_rsp_id[1]`` into the walker's
-response select 15, through eight hold buffers, while the same flop keeps
-over 60 ps of hold at the fast corner; the +4.6 ps of hold is the APB
-bridge's acknowledge into the first stage of its synchronizer. The hold
-trim (section 3.8) removed one of the path's four single-load hold buffers
-ahead of the flop, ``hold4746``, for 25.0 ps of setup, leaving 50.9 ps of
-hold at the fast corner as it counts it, and put one ``BUFx2`` ahead of
-the synchronizer's first stage; it rerouted three nets and left no router
-marker (``trim/trim.rpt`` of run R68). Sign-off then gives the top +28.7
-ps of setup at the grade and +10.5 ps of hold, against +3.3 ps and +0.5 ps
-without the trim (runs R68 and R65).
+The hold repair at global routing added 1,038 of the 1,445 hold buffers,
+against 374 of 586 in release 2.2 (``reports/cell_classes.rpt`` and
+``9_route_global.log``). It found 104 endpoints under its hold margin, the
+worst ``l2_rsp_data[31]`` at -8.9 ps, and 675 of the top's hold buffers now
+stand ahead of the 292 response outputs ``l2_rsp_data`` and ``l2_rsp_id``,
+which had none in release 2.2. In the functional mode at the grade,
+sign-off gives those outputs 77 to 136 ps of hold at FF and at least 212 ps
+of setup at SS (run R73), so the padding is more than sign-off needs. The flow times them against the register nearest the
+mean clock arrival, with both corners in one session; at the clock tree stage
+that register's late arrival at FF was 300 ps, against 296 ps for the
+response's early arrival at the port. Why the flow's hold figure for these
+outputs lies so far below sign-off's was not traced. Of the hold buffers, 36
+stand ahead of the walker's prefetch queues.
 
 Utilization is taken over the core of 825.12 x 133.92 um
 (``reports/placed_area.rpt`` and ``reports/route_eco_area.rpt``). The routed
@@ -870,34 +875,41 @@ same logic into 884 more cells at equal area (34,153 um2 against
 34,140 um2, the partitions included), so the placed count is almost
 unchanged. The top's own logic stood at 16,439 synthesized cells in R21.
 
-The top of run R65 synthesizes to 16,126 cells, against the requirements'
-estimate of 16,000, and its routed top holds 21,345 standard cells and 242
-spares. Its classes are given in the following table, from
-``reports/cell_classes.rpt``. Unlike the table above, it counts the lockup
-latches between clock branches apart from the latches and gates at the
-chain ends.
+The top of run R75 (release 2.3) synthesizes to 17,714 cells, against the
+requirements' estimate of 16,000, and its routed top holds 24,150 standard
+cells and 242 spares. Its classes are given in the following table beside
+those of run R65 (release 2.1, whose top release 2.2 kept but for the hold
+trim), from ``reports/cell_classes.rpt``. Unlike the table above, it counts
+the lockup latches between clock branches apart from the latches and gates
+at the chain ends.
 
-==============================  ========
-Class                           R65
-==============================  ========
-Synthesized logic               15,859
-Tie cells                       78
-Clock trunk                     11
-Clock delay buffers             17
-Clock tree buffers              996
-Clock gates                     83
-``scan_en`` tree                320
-Lockup latches                  201
-Chain end latches and gates     16
-Port buffers                    804
-Hold buffers                    586
-Repeaters                       2,294
-Restructured logic              43
-Slew and wire buffers           37
-Unclassified                    0
-Standard cells                  21,345
-Spare cells                     242
-==============================  ========
+==============================  ========  ========
+Class                           R65       R75
+==============================  ========  ========
+Synthesized logic               15,859    17,410
+Tie cells                       78        81
+Clock trunk                     11        11
+Clock delay buffers             17        16
+Clock tree buffers              996       1,121
+Clock gates                     83        83
+``scan_en`` tree                320       311
+Lockup latches                  201       210
+Chain end latches and gates     16        16
+Port buffers                    804       809
+Hold buffers                    586       1,446
+Repeaters                       2,294     2,518
+Restructured logic              43        75
+Slew and wire buffers           37        43
+Unclassified                    0         0
+Standard cells                  21,345    24,150
+Spare cells                     242       242
+==============================  ========  ========
+
+Release 2.3's walker keeps each partition's prefetches in a queue that
+closes up over the entry that leaves and compares the line of a wanted
+message with every queued prefetch. These queues are the RTL's only change
+from release 2.2, which synthesized to 16,126 cells. The hold buffers are
+discussed in section 3.9.
 
 4 Spare cells
 =============

@@ -770,6 +770,14 @@ bench, whose reset cases place a clear inside a setup window or hold a
 synchronizer's output late. No top bench run reaches them, so a mutant on
 either survives there.
 
+``wanted_room`` holds the other lines of region R to the reserve only until
+the first of the 24 demand lines comes back, although more than
+``DEMAND_RESERVE`` entries are free only after about seven have come back,
+so a walker that took them in between would pass. It needs ``EVT_PREFETCHES``
+to rise by at least 4, not by exactly 4, and the case lasts only while no
+demand line has come back, which its register accesses leave 111 to 155
+cycles of margin for; the run fails if that margin is lost.
+
 The model's check that no line is fetched twice at once
 is off from a BIST start that the bench notes until the ports reopen or
 ``rst_n`` falls, also when the start is not taken.
