@@ -103,6 +103,14 @@ R69    slice_950     sign-off    +53.8      0         +10.5     0          0    
 R69    ctp_slice     sign-off    +177.8     0         +10.5     0          0      3,943        *Release 2.2*
 R71    slice_950     bench       n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.2*
 R71    top_950       bench       n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.2*
+R73    top_950       slack       +58.5      0         +10.4     0          n/a    3,933        *Release 2.3*
+R73    ctp_top       slack       +120.5     0         +10.4     0          n/a    3,933        *Release 2.3*
+R74    top_950       bench       n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.3*
+R74    ctp_top       bench       n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.3*
+R75    slice_950     sign-off    +53.8      0         +10.5     0          0      3,943        *Release 2.3*
+R75    ctp_slice     sign-off    +177.8     0         +10.5     0          0      3,943        *Release 2.3*
+R75    top_950       sign-off    +58.5      0         +10.4     0          open   3,933        *Release 2.3*
+R75    ctp_top       sign-off    +120.5     0         +10.4     0          open   3,933        *Release 2.3*
 =====  ============  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -183,5 +191,12 @@ the same at a later commit, stopped by hand after the partitions' runs, R70
 CI on a clean clone of the release commit, and R71 the bench, coverage and
 mutant checks of the grade's configurations on that commit, and R72 CI
 again on an idle machine
-(*Compression-tag prefetcher: release 2.2, runs R67 to R72*). The level names ``slice_950`` and ``top_950`` stand for
+(*Compression-tag prefetcher: release 2.2, runs R67 to R72*). R73 is the
+new top of release 2.3's walker change, judged with the sign-off command's
+slack and electrical checks alone, R74 the command's bench, coverage and
+mutant checks of both tops on the new RTL, R75 ``make signoff`` in one
+piece of the release commit, in which the tops are SIGNOFF OPEN on their
+DRC item alone and the own clock skew across the levels misses at the
+grade by 4.2 ps, and R76 CI on a clean clone
+(*Compression-tag prefetcher: release 2.3, runs R73 to R76*). The level names ``slice_950`` and ``top_950`` stand for
 ``ctp_slice_950`` and ``ctp_top_950``.

@@ -41,38 +41,38 @@ ctp_top,bench_installs_per_kcycle,250
 ctp_top,bench_lookups_per_kcycle,3634
 ctp_top,bench_window_end_ns,7309.4
 ctp_top,bench_window_start_ns,2605.4
-ctp_top,cell_area_um2,3695.11
+ctp_top,cell_area_um2,3932.62
 ctp_top,core_area_um2,110500
 ctp_top,die_area_um2,114662
 ctp_top,excepted_endpoints,2852
 ctp_top,exceptions,17
-ctp_top,hold_slack_ns,0.010544
+ctp_top,hold_slack_ns,0.010376
 ctp_top,max_delays_ns,13.176
 ctp_top,period_ns,1.176
-ctp_top,power_mw,184.159
-ctp_top,setup_slack_ns,0.090698
-ctp_top,synth_cells,16120
-ctp_top,timed_endpoints,45836
-ctp_top,wire_length_um,299543
+ctp_top,power_mw,184.359
+ctp_top,setup_slack_ns,0.120487
+ctp_top,synth_cells,17708
+ctp_top,timed_endpoints,45888
+ctp_top,wire_length_um,308680
 ctp_top_950,bench_cycles,6778
 ctp_top_950,bench_fabric_busy_percent,100
 ctp_top_950,bench_installs_per_kcycle,250
 ctp_top_950,bench_lookups_per_kcycle,3634
 ctp_top_950,bench_window_end_ns,6546.1
 ctp_top_950,bench_window_start_ns,2338.1
-ctp_top_950,cell_area_um2,3695.11
+ctp_top_950,cell_area_um2,3932.62
 ctp_top_950,core_area_um2,110500
 ctp_top_950,die_area_um2,114662
 ctp_top_950,excepted_endpoints,2852
 ctp_top_950,exceptions,17
-ctp_top_950,hold_slack_ns,0.010544
+ctp_top_950,hold_slack_ns,0.010376
 ctp_top_950,max_delays_ns,13.052
 ctp_top_950,period_ns,1.052
-ctp_top_950,power_mw,205.385
-ctp_top_950,setup_slack_ns,0.028698
-ctp_top_950,synth_cells,16120
-ctp_top_950,timed_endpoints,45836
-ctp_top_950,wire_length_um,299543
+ctp_top_950,power_mw,205.607
+ctp_top_950,setup_slack_ns,0.058487
+ctp_top_950,synth_cells,17708
+ctp_top_950,timed_endpoints,45888
+ctp_top_950,wire_length_um,308680
 ctp_top_eco1,bench_cycles,6718
 ctp_top_eco1,bench_fabric_busy_percent,100
 ctp_top_eco1,bench_installs_per_kcycle,250
