@@ -1248,7 +1248,9 @@ prefetch, and a lookup behind that prefetch waits for prefetch room.
 demand misses held open below the lookup's entry, and fails at 3 held
 with the change made by hand in entry 3. Its verdict in the command's
 mutant check is that of run R71 (*Compression-tag prefetcher: release
-2.2, runs R67 to R72*).
+2.2, runs R67 to R72*). In run R75, on the RTL of release 2.3, the top
+gives 30 of 30 and 18 of 20 at both grades, with survivors 90 and 93, and
+the partition 28 of 30 and 19 of 20, with survivors 7, 18 and 93.
 
 A part of the grade also runs at release 1.x's 1.176 ns, so the grade's
 top configuration runs ``reset_core`` and ``bist`` there as well, as two
@@ -1267,8 +1269,9 @@ limits of 26 and 14.
 The runs given in the following table check the lookup latency after
 installs, prefetches beside hits and waiting lookups, the prefetch filter
 over many aging periods, the bound of the BIST drain, the wait of a line on
-the fill bus, lookups behind a prefetch closed by an invalidate, and merges
-into a walker entry in each of its states. Like the runs of section 8, they
+the fill bus, lookups behind a prefetch closed by an invalidate, merges
+into a walker entry in each of its states, and the room that a wanted
+message gives. Like the runs of section 8, they
 stand in the extra bench of both top configurations, at 1.052 ns in the
 grade's, so the sign-off command runs them for coverage and mutants and not
 at a release.
