@@ -73,10 +73,10 @@ module ctp_miss_receiver (
         .head      (head[2])
     );
 
-    // A wanted message names a line whose prefetch came before it on this
-    // link. If that prefetch is still queued, it is marked, and it is offered
-    // ahead of the older prefetches. The message holds no queue slot and
-    // takes no credit.
+    // A wanted message names a line whose prefetches came before it on this
+    // link. Each of them still queued is marked and offered ahead of the
+    // unmarked prefetches. The message holds no queue slot and takes no
+    // credit.
     ctp_prefetch_queue u_prefetch_queue (
         .clk       (clk),
         .rst_n     (rst_n),

@@ -20,7 +20,6 @@ module ctp_prefetch_queue (
     logic [4:0]       mark;
     logic [3:0]       valid;
     logic [3:0]       match;
-    logic [3:0]       match_first;
     logic [3:0]       mark_first;
     logic [3:0]       offer;
     logic [3:0]       offer_or_above;
@@ -57,16 +56,16 @@ module ctp_prefetch_queue (
     assign wanted = mark_q != 4'd0;
     assign not_empty = not_empty_q;
 
-    // A wanted message marks the oldest unmarked entry of its line
+    // A wanted message marks every queued entry of its line: the lookup that
+    // sent it waits for each fill of the line up to its own entry's.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             valid[i] = count_q > 3'(i);
-            match[i] = want && valid[i] && !mark_q[i] && (slot[i] == want_line);
+            match[i] = want && valid[i] && (slot[i] == want_line);
         end
     end
 
-    assign match_first = oldest(match);
-    assign mark = {1'b0, mark_q | match_first};
+    assign mark = {1'b0, mark_q | match};
 
     // The slots from the offered one up close over the entry that leaves.
     // The arbiter pops the entry that it saw a cycle earlier and never pops
