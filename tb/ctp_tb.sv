@@ -5498,6 +5498,121 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // wanted_again and wanted_again_demand
+  // ==========================================================================
+
+  // At DEMAND_RESERVE 32 no prefetch takes an entry unless a lookup waits on
+  // it. Slice 0 has lines 0 to 3 of region R queued as prefetches at the
+  // walker, looks up lines 1 to 4 and leaves lines 0, 5, 6 and 7 queued. An
+  // invalidate closes the prefetch entry of line 0, and after an aging pass
+  // a lookup of line 5 lets line 0 be sent again. In wanted_again the lookup
+  // of line 0 joins the entry of that second prefetch. In wanted_again_demand
+  // a second invalidate closes it too, and the lookup opens a demand entry
+  // behind both. Either way the fills of line 0 serve the slice's entries of
+  // the line oldest first, so the lookup waits on both queued prefetches and
+  // must be answered. Lines 6 and 7 stay queued throughout.
+  localparam int AGAIN_REGION = 870001;
+  localparam int AGAIN_BOUND  = 600;
+
+  task automatic wait_prefetches(logic [31:0] base, int expected, string what);
+    logic [31:0] value;
+    int          reads;
+    reads = 0;
+    do begin
+      apb_read(REG_EVT_PREFETCHES, value);
+      reads++;
+    end while (value - base < expected && reads < 40);
+    $display("%s: EVT_PREFETCHES up by %0d", what, value - base);
+    if (value - base != expected)
+      fail($sformatf("%s: EVT_PREFETCHES up by %0d, expected %0d", what, value - base, expected));
+  endtask
+
+  task automatic run_wanted_again(bit demand);
+    string       name;
+    logic [7:0]  id;
+    logic [31:0] base;
+    longint      since;
+    longint      threshold_cycle;
+    int          fetches;
+
+    name = demand ? "wanted_again_demand" : "wanted_again";
+    watchdog_cycles = 30000;
+    fabric_fast();
+    fabric_latency_min = 4;
+    fabric_latency_max = 30;
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd255);
+    apb_write(REG_DEMAND_RESERVE, 32'd32);
+    apb_write(REG_CONTROL, 32'h1);
+
+    // Region R counted on slice 0, below the threshold
+    since = u_model.cycle;
+    id = push_lookup(0, region_line(AGAIN_REGION, 0), 2'd0);
+    wait_answer(0, id, since, 600);
+    for (int n = 0; n < 40; n++) begin
+      void'(push_lookup(0, region_line(AGAIN_REGION, 0), 2'(n)));
+      repeat (4) @(posedge clk);
+    end
+    drain_slice(0, 600);
+    apb_read(REG_EVT_PREFETCHES, base);
+
+    // Lines 0 to 3 of R queued at the walker
+    threshold_cycle = u_model.cycle;
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    wait_prefetches(base, 4, {name, ", region R hot"});
+
+    // Lines 1 to 4 looked up, which lets lines 4 to 7 be sent
+    for (int i = 1; i <= 4; i++) begin
+      since = u_model.cycle;
+      id = push_lookup(0, region_line(AGAIN_REGION, i), 2'd1);
+      wait_answer(0, id, since, AGAIN_BOUND);
+      repeat (20) @(posedge clk);
+    end
+    wait_prefetches(base, 8, {name, ", lines 1 to 4 looked up"});
+    if (u_model.fetches_between(region_line(AGAIN_REGION, 0), threshold_cycle, u_model.cycle) != 0)
+      fail($sformatf("%s: line 0 fetched before any lookup waited on it", name));
+
+    // Prefetch entry of line 0 closed, and line 0 sent again after an aging pass
+    invalidate_everywhere(region_line(AGAIN_REGION, 0));
+    drain_slice(0, 600);
+    apb_write(REG_AGE_INTERVAL, 32'd4);
+    repeat (1100) @(posedge clk);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    since = u_model.cycle;
+    id = push_lookup(0, region_line(AGAIN_REGION, 5), 2'd1);
+    wait_answer(0, id, since, AGAIN_BOUND);
+    wait_prefetches(base, 9, {name, ", line 5 looked up"});
+    if (demand) begin
+      invalidate_everywhere(region_line(AGAIN_REGION, 0));
+      drain_slice(0, 600);
+    end
+
+    // Lookup of line 0
+    since = u_model.cycle;
+    id = push_lookup(0, region_line(AGAIN_REGION, 0), 2'd2);
+    wait_answer(0, id, since, AGAIN_BOUND);
+    if (u_model.last_answer[0][id] >= since)
+      $display("%s: line 0 answered in %0d cycles", name, u_model.response_latency(0, id));
+    repeat (100) @(posedge clk);
+    fetches = u_model.fetches_between(region_line(AGAIN_REGION, 0), threshold_cycle, u_model.cycle);
+    $display("%s: line 0 fetched %0d times", name, fetches);
+    if (fetches != (demand ? 3 : 2))
+      fail($sformatf("%s: line 0 fetched %0d times, expected %0d (%s)", name, fetches, demand ? 3 : 2,
+                     demand ? "both prefetches and the demand miss" : "both prefetches"));
+    for (int i = 6; i < 8; i++)
+      if (u_model.fetches_between(region_line(AGAIN_REGION, i), threshold_cycle, u_model.cycle) != 0)
+        fail($sformatf("%s: line %0d fetched, though no lookup waits on it", name, i));
+
+    drain(3000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+    apb_expect(REG_WALKER_FREE, 32'd32, {name, ", all walker entries free after the drain"});
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -5557,6 +5672,8 @@ module ctp_tb;
       "merge_states":   run_merge_states();
       "wanted_once":    run_wanted_once();
       "wanted_room":    run_wanted_room();
+      "wanted_again":   run_wanted_again(1'b0);
+      "wanted_again_demand": run_wanted_again(1'b1);
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
