@@ -158,6 +158,16 @@ Ports                                  Clock         Budget    Modes
 ``jtag_trst_n``                                      bound     ``shift``)
 =====================================  ============  ========  ==================
 
+A budget counts from the register nearest the mean clock arrival of the
+level that is timed. In the assembled block that mean takes in the
+partitions' registers, which arrive with the top's link registers (section
+5.3), and it lies 21 ps (FF) to 38 ps (SS) before the top's own mean in run
+R77. The walker's fabric registers are clocked late, in the quarter that
+holds the walker, so the layout's file ``flow.sdc`` sets the ``-min`` of the
+fabric inputs to -30 ps. The flow thus repairs their hold 30 ps beyond the
+budget, and flat timing (section 8) meets hold there. The sign-off mode
+files keep ``-min 0``.
+
 ``jtag_tdo`` is launched on the falling edge of ``jtag_tck``, as IEEE 1149.1
 requires. Its output delay is set against the falling edge, so that the board
 and the TAP each get half of the 40 ns period. Against the rising edge the

@@ -566,62 +566,73 @@ quarters of the current run are given in the following table, from
 =======  ===========  ===========
 Quarter  Clock pins   Tap x (um)
 =======  ===========  ===========
-0        362          186.7
-1        620          367.0
-2        920          536.2
-3        193          617.5
+0        358          185.1
+1        560          355.3
+2        1,022        525.3
+3        159          626.4
 =======  ===========  ===========
 
 The register trees are built by the tree builder in two passes. The first
-pass builds the trees on the 83 nets behind the clock gates (774 buffers).
+pass builds the trees on the 83 nets behind the clock gates (822 buffers).
 The second builds them on the four quarter taps and on ``apb_pclk`` and
 ``jtag_tck``, and counts the gated trees as the gates' insertion, so that
-gated and free registers are balanced (996 tree buffers in all). Both passes
-use BUFx12f and BUFx16f and a skew goal of 25 ps.
+gated and free registers are balanced (1,069 tree buffers in all). Both
+passes use BUFx12f and BUFx16f and a skew goal of 25 ps.
 
-Each quarter's registers are then balanced against the registers inside its
-partition. The insertion of a partition is the arrival at its clock pin plus
-the ``max_clock_tree_path`` of the partition's slow timing view at the slew
-on that pin. A delay buffer is put ahead of the tap of the earlier side until
-the mean arrival at the quarter's registers and the partition's insertion
-differ by less than 12 ps. The arrivals at the slow corner before the first
-delay buffer and after the last are given in the following table, from the
-round lines of ``8_clock.log``.
+Each partition is then balanced against the top's registers on its links,
+as the timing constraints, section 5.3, ask. These are the start and end
+registers of the worst path to each end through the partition's pins other
+than its clock, scan and L2 pins, found once with the same search as the
+flat check of section 8 of that document: 186 for each partition. The
+insertion of a partition is the arrival at its clock pin plus the
+``max_clock_tree_path`` of the partition's slow timing view at the slew on
+that pin. A delay buffer is put ahead of the partition's tap while its
+insertion lies 12 ps or more before the mean arrival at its link registers,
+and ahead of a quarter's tap while the quarter's registers arrive 12 ps or
+more before the mean insertion of the four partitions. A partition that
+arrives 12 ps or more after its link registers cannot be moved earlier, and
+the log names it. The arrivals at the slow corner before the first delay
+buffer and after the last are given in the following table, from the round
+lines of ``8_clock.log`` of run R78.
 
-=======  =======================  =======================  ==================
-Quarter  Round 0 (ps)             Round 4 (ps)             Delay buffers
-         registers, partition     registers, partition
-=======  =======================  =======================  ==================
-0        349.7, 439.8             442.5, 437.1             4 (quarter tap)
-1        444.3, 443.3             443.6, 442.7             None
-2        485.4, 451.1             482.7, 474.6             1 (partition tap)
-3        411.2, 450.8             449.1, 448.1             2 (quarter tap)
-=======  =======================  =======================  ==================
+=======  ===============================  ===============================  ===============
+Quarter  Round 0 (ps): quarter, links,    Round 3 (ps): quarter, links,    Delay buffers
+         partition                        partition
+=======  ===============================  ===============================  ===============
+0        382.8, 420.6, 440.6              452.9, 442.4, 437.9              3 (quarter tap)
+1        452.6, 425.9, 440.1              452.2, 440.8, 439.7              None
+2        495.1, 426.5, 452.1              495.1, 441.4, 452.1              None
+3        464.1, 424.6, 451.4              464.1, 439.6, 451.4              None
+=======  ===============================  ===============================  ===============
 
-Seven delay buffers balance the quarters against the partitions. In the
-shift mode one tester clock drives ``clk`` and ``apb_pclk``, and the APB
-registers feed core registers and the west quarter's chains. The tree of
-``apb_pclk`` is therefore delayed at its root until the mean arrival at its
-registers is within 12 ps of the west quarter's: 10 delay buffers bring it
-from 220.3 ps to 449.0 ps, against the west quarter's 442.5 ps. The latency
+Three delay buffers ahead of the west quarter's tap bring its registers to
+the partitions, and with them the link registers, which lie in all four
+quarters. Each partition then lies within 11.7 ps of its link registers,
+and none needs a delay buffer. Quarter 2 holds the walker, whose registers
+arrive 43 to 57 ps after the partitions' insertion. In the shift mode one
+tester clock drives ``clk`` and ``apb_pclk``, and the APB registers feed
+core registers and the west quarter's chains. The tree of ``apb_pclk`` is
+therefore delayed at its root until the mean arrival at its registers is
+within 12 ps of the west quarter's: 10 delay buffers bring it from 234.0 ps
+to 463.0 ps, against the west quarter's 452.9 ps. The latency
 of the built tree at the slow corner is given in the following table, from
-``reports/clock_latency.rpt`` after the tree step (rising edges).
+``reports/clock_latency.rpt`` after the tree step of run R78 (rising edges).
 
 =============  =============  =============
 Clock          Least (ps)     Most (ps)
 =============  =============  =============
-``clk``        220.5          496.5
-``apb_pclk``   209.6          452.7
-``jtag_tck``   105.1          209.1
+``clk``        222.7          505.2
+``apb_pclk``   214.0          464.1
+``jtag_tck``   120.5          240.0
 =============  =============  =============
 
 Note that both ``reports/clock_latency.rpt`` and ``reports/clock_skew.rpt``
 end at a partition's clock pin and leave out the partition's own tree, which
 is 198.2 to 262.5 ps over the slew range of its slow timing view. The ``clk``
-setup skew of 310.5 ps in ``reports/clock_skew.rpt`` (320.4 ps after
+setup skew of 328.1 ps in ``reports/clock_skew.rpt`` (325.7 ps after
 routing, in ``reports/route_eco_skew.rpt``) is therefore taken between the
-latest register of the walker's fill bus (483.1 ps) and the clock pin of
-``u_slice0`` (200.9 ps), not between two registers.
+latest register of the walker's fill bus (501.3 ps) and the clock pin of
+``u_slice0`` (201.6 ps), not between two registers.
 
 After routing, the flow repairs setup and hold on extracted wires with its
 own constraints at both corners, and then once for each of the functional,

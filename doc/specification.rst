@@ -227,16 +227,17 @@ Item                       Rule
 Message rate               One miss message every 2 cycles, in three stages (select, compare and
                            filter read, decide and write), so each message sees the one before
 Order in a partition       Invalidate, then demand miss, then prefetch. Round robin across
-                           partitions. Prefetches leave in the order queued, except that the
-                           oldest wanted prefetch leaves first, and it goes ahead of the
+                           partitions. Prefetches leave in the order queued, except that wanted
+                           prefetches leave first, oldest first, and go ahead of the
                            partition's demand misses, except while the filter is cleared
 Room                       A demand miss needs one free entry, a prefetch more free entries than
-                           ``DEMAND_RESERVE``. A wanted prefetch, and every prefetch while BIST
-                           drains, needs one free entry. A cancel counts as a prefetch, and a
+                           ``DEMAND_RESERVE``. Each wanted prefetch, and every prefetch while
+                           BIST drains, needs one free entry. A cancel counts as a prefetch, and a
                            message that would merge still needs room
-Wanted                     Miss kind 3 marks the oldest unmarked prefetch of its line queued from
-                           the partition as wanted, if there is one, and marks nothing else. It
-                           takes no queue slot and no credit
+Wanted                     Miss kind 3 marks every prefetch of its line queued from the partition
+                           as wanted, since the lookup that sent it waits for each fill of the
+                           line up to its own entry's, and marks nothing else. It takes no
+                           queue slot and no credit
 Merge                      Only into the newest undelivered entry of the line that is not marked
                            no-merge, has not received all four beats and does not already serve
                            the partition. Otherwise a new entry is chained behind it
@@ -304,10 +305,11 @@ Each free scan flop and lockup latch hangs on the quarter that the scan
 stitch gave it after global placement.
 The register trees are built behind the clock gates first and behind the
 quarter taps second, so that gated and free registers are balanced. Delay
-buffers ahead of the earlier side's tap then bring the mean arrival at each
-quarter's registers to within 12 ps of the insertion of its partition, which
-is the arrival at the partition's clock pin plus the clock tree delay in the
-partition's slow timing view.
+buffers ahead of a partition's tap then bring its insertion, the arrival at
+its clock pin plus the clock tree delay in its slow timing view, to within
+12 ps of the mean arrival at the top's registers on its links. A quarter
+whose registers arrive 12 ps or more before the mean insertion of the
+partitions is delayed ahead of its own tap.
 
 In ``shift`` the APB registers feed core registers and the chains of the
 west quarter on the same tester clock. The tree of ``apb_pclk`` is therefore

@@ -221,9 +221,62 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Mean clock arrival at the core registers of each quarter, and at the
-# registers inside each partition, at the slow corner (the later of the two
-# loaded)
+# Top registers on each partition's links: the start and end of the worst
+# path to each end through its pins, other than the clock, scan and L2 pins.
+# The constraints, section 5.3, ask that the partition's port registers
+# arrive with these.
+proc link_registers {name} {
+  set links {}
+  foreach pin [get_pins $name/*] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {![regexp {^(clk|scan_|l2_)} $port]} {
+      lappend links $pin
+    }
+  }
+  set found [dict create]
+  foreach path_end [find_timing_paths -through $links -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[lsearch -exact $::partitions $cell] >= 0} {
+        continue
+      }
+      set clock_pin [get_pins -quiet $cell/CLK]
+      if {![llength $clock_pin]} {
+        set clock_pin [get_pins -quiet $cell/*clk]
+      }
+      if {![llength $clock_pin]} {
+        error "link register $cell of $name has no clock pin"
+      }
+      dict set found [get_full_name $clock_pin] 1
+    }
+  }
+  if {![dict size $found]} {
+    error "no top registers found on the links of $name"
+  }
+  get_pins [dict keys $found]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+estimate_parasitics -placement
+foreach name $partitions {
+  set link_pins($name) [link_registers $name]
+  puts "[llength $link_pins($name)] top registers on the links of $name"
+}
+
+# Mean clock arrival at the core registers of each quarter, at the top's
+# registers on each partition's links, and at the registers inside each
+# partition, at the slow corner (the later of the two loaded)
 proc arrivals {} {
   estimate_parasitics -placement
   foreach quarter {0 1 2 3} {
@@ -237,27 +290,44 @@ proc arrivals {} {
     incr count($quarter)
   }
   set result {}
-  foreach quarter {0 1 2 3} {
-    set pin    [get_pins [lindex $::partitions $quarter]/clk]
+  foreach quarter {0 1 2 3} name $::partitions {
+    set pin    [get_pins $name/clk]
     set slew   [get_property $pin slew_max_rise]
     set inside [expr {[get_property $pin arrival_max_rise] + [interpolate $::view_table $slew]}]
-    lappend result [expr {$count($quarter) ? $sum($quarter) / $count($quarter) : $inside}] $inside
+    set links  [mean_arrival $::link_pins($name)]
+    lappend result [expr {$count($quarter) ? $sum($quarter) / $count($quarter) : $inside}] $links $inside
   }
   return $result
 }
 
-# The earlier side of each quarter is delayed by buffers ahead of its tap
-# until the two differ by less than one buffer.
+# Each partition's clock pin is delayed by buffers ahead of its tap until its
+# registers arrive within one balance step of the top's registers on its
+# links. A quarter whose registers arrive more than a step before the mean of
+# the partitions is delayed ahead of its tap, so that no quarter is early
+# against the partitions; a late quarter (the walker's) delays nothing.
 set delay_index 0
 for {set round 0} {$round < 12} {incr round} {
   set changed 0
-  foreach {registers inside} [arrivals] quarter {0 1 2 3} {
-    set difference [expr {$inside - $registers}]
-    puts [format "round %d quarter %d: registers %.1f ps, partition %.1f ps" $round $quarter $registers $inside]
-    if {abs($difference) < $clock_balance_step} {
-      continue
+  set figures [arrivals]
+  set partition_mean 0.0
+  foreach {registers links inside} $figures {
+    set partition_mean [expr {$partition_mean + $inside / 4.0}]
+  }
+  set late_taps {}
+  foreach {registers links inside} $figures quarter {0 1 2 3} {
+    puts [format "round %d quarter %d: registers %.1f ps, link registers %.1f ps, partition %.1f ps" \
+            $round $quarter $registers $links $inside]
+    if {$links - $inside >= $clock_balance_step} {
+      lappend late_taps [lindex $partition_taps $quarter]
+    } elseif {$inside - $links >= $clock_balance_step} {
+      puts [format "quarter %d: the partition arrives %.1f ps after its link registers" $quarter \
+              [expr {$inside - $links}]]
     }
-    set tap [expr {$difference > 0 ? [lindex $quarter_taps $quarter] : [lindex $partition_taps $quarter]}]
+    if {$partition_mean - $registers >= $clock_balance_step} {
+      lappend late_taps [lindex $quarter_taps $quarter]
+    }
+  }
+  foreach tap $late_taps {
     lassign [$tap getLocation] x y
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$tap getName]/A] \
       -buffer_name clk_delay_$delay_index -net_name clknet_delay_$delay_index \
@@ -270,19 +340,15 @@ for {set round 0} {$round < 12} {incr round} {
   }
   detailed_placement
 }
-puts "$delay_index delay buffers balance the quarters against the partitions"
+foreach {registers links inside} [arrivals] quarter {0 1 2 3} {
+  puts [format "balanced quarter %d: registers %.1f ps, link registers %.1f ps, partition %.1f ps, gap %+.1f ps" \
+          $quarter $registers $links $inside [expr {$inside - $links}]]
+}
+puts "$delay_index delay buffers balance the partitions against their links"
 
 # In shift the tester pulses apb_pclk with clk, and the APB registers feed
 # core registers and the west quarter's chains. Their tree is delayed at its
 # root to the west quarter's mean arrival, so that hold holds across them.
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
 set west_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
