@@ -370,12 +370,15 @@ Line for several slices against lines of one slice   Sent in its turn on the fil
 on the fill bus                                      that waits on it is answered within the bound given there.  last beat of its line")
 Demand miss against prefetches for a walker entry    Prefetches take an entry only while more than               ``apb``, ``case_demand_reserve`` ("prefetches in
                                                      ``DEMAND_RESERVE`` entries are free, and wait in their own  flight with DEMAND_RESERVE", "WALKER_FREE N below
-                                                     queue. A prefetch on which a lookup waits (section 10.2)    DEMAND_RESERVE", "lookup ID N not answered within
-                                                     needs one free entry, and goes ahead of its partition's     300 cycles"); ``prefetch_reserve``;
-                                                     older prefetches and demand misses. A demand miss never     ``wanted_room`` ("line N of region R fetched while
-                                                     waits behind a prefetch on which no lookup waits. While     at most 8 entries were free", "demand miss of
-                                                     BIST drains, every prefetch needs one free entry.           slice N fetched N cycles after it was accepted",
-                                                                                                                 "WALKER_FREE N after the five demand misses")
+                                                     queue. Each prefetch on which a lookup waits (section       DEMAND_RESERVE", "lookup ID N not answered within
+                                                     10.2) needs one free entry, and goes ahead of its           300 cycles"); ``prefetch_reserve``;
+                                                     partition's unmarked prefetches and demand misses. A        ``wanted_room`` ("line N of region R fetched while
+                                                     demand miss never waits behind a prefetch on which no       at most 8 entries were free", "demand miss of
+                                                     lookup waits. While BIST drains, every prefetch needs one   slice N fetched N cycles after it was accepted",
+                                                     free entry.                                                 "WALKER_FREE N after the five demand misses");
+                                                                                                                 ``wanted_again`` and ``wanted_again_demand``
+                                                                                                                 ("line 0 fetched N times", "line N fetched,
+                                                                                                                 though no lookup waits on it")
 Prefetch of a region already fetched for this slice  Dropped by the filter while the aging period in which the   ``prefetch_flood`` ("fetched N times, hot in N
                                                      slice's line 7 prefetch of the region was decided lasts,    slices within one aging period"), ``filter_epoch``
                                                      unless a line 7 prefetch of another region with the same    ("line N not fetched")
@@ -721,14 +724,16 @@ the first lookup joins the miss entry of a prefetch whose fill has not
 started. It also sends one after the demand miss of a new demand entry, when
 the lookup that opens the entry finds a prefetch entry of its line in use,
 open or closed by an invalidate, whose fill has not started and on which no
-lookup waits. The first fill of the line then serves that older prefetch
-entry (section 10.3), so the lookup waits for the prefetch's fill.
+lookup waits. The fills of the line then serve the older prefetch entries
+first (section 10.3), so the lookup waits for their fills.
 
-When a wanted message arrives, the walker marks the oldest prefetch of that
-line which is queued from the partition and not yet marked, if there is one,
-and marks no other prefetch. A partition's oldest marked prefetch leaves its
-queue ahead of the partition's older prefetches and demand misses, and needs
-only one free entry. Every other prefetch takes an entry only while more than
+The fills of a line serve the partition's entries of that line oldest first,
+so a lookup waits for every fill of its line up to its own entry's. When a
+wanted message arrives, the walker therefore marks every prefetch of that
+line which is queued from the partition, and no prefetch of another line. A
+partition's marked prefetches leave its queue oldest first, ahead of its
+unmarked prefetches and its demand misses, and each needs only one free
+entry. Every unmarked prefetch takes an entry only while more than
 ``DEMAND_RESERVE`` entries are free, at every value of ``DEMAND_RESERVE``, so
 a demand miss never waits behind a prefetch on which no lookup waits. While
 the walker clears its filter, for 256 cycles after a reset and for 259 cycles

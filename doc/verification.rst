@@ -778,6 +778,13 @@ to rise by at least 4, not by exactly 4, and the case lasts only while no
 demand line has come back, which its register accesses leave 111 to 155
 cycles of margin for; the run fails if that margin is lost.
 
+``wanted_again`` and ``wanted_again_demand`` place the second prefetch of
+line 0 only behind one older prefetch of its line, in a queue of four, and
+only on slice 0. They do not reach a wanted message that arrives while a
+marked prefetch of its line is already queued, nor one whose line has no
+queued prefetch left, and they run only with the fabric answering in 4 to
+30 cycles.
+
 The model's check that no line is fetched twice at once
 is off from a BIST start that the bench notes until the ports reopen or
 ``rst_n`` falls, also when the start is not taken.
@@ -1271,7 +1278,7 @@ installs, prefetches beside hits and waiting lookups, the prefetch filter
 over many aging periods, the bound of the BIST drain, the wait of a line on
 the fill bus, lookups behind a prefetch closed by an invalidate, merges
 into a walker entry in each of its states, and the room that a wanted
-message gives. Like the runs of section 8, they
+message gives, also to each queued prefetch of its line. Like the runs of section 8, they
 stand in the extra bench of both top configurations, at 1.052 ns in the
 grade's, so the sign-off command runs them for coverage and mutants and not
 at a release.
@@ -1378,6 +1385,19 @@ Run                         What it checks
                             of R may be fetched, ``WALKER_FREE`` must read 2 once the five misses
                             are in, and each of them must reach the fabric within 64 cycles of
                             its acceptance (13 to 20 seen). The run takes about 2,760 cycles
+``wanted_again``            Fabric latency 4 to 30 cycles, ``DEMAND_RESERVE`` 32. Slice 0 has lines 0
+                            to 3 of a region queued as prefetches, looks up lines 1 to 4 and leaves
+                            lines 0, 5, 6 and 7 queued. An invalidate closes line 0's prefetch
+                            entry, and after an aging pass a lookup of line 5 lets line 0 be sent
+                            again (``EVT_PREFETCHES`` up by exactly 4, 8 and 9 at the three
+                            steps). The lookup of line 0 joins the second prefetch's entry and must
+                            be answered within 600 cycles (81 seen), line 0 must be fetched twice,
+                            and lines 6 and 7 never. The run takes about 3,300 cycles
+``wanted_again_demand``     As ``wanted_again``, with a second invalidate of line 0 before its
+                            lookup, which then opens a demand entry behind both closed prefetch
+                            entries. The lookup must be answered within 600 cycles (121 seen),
+                            line 0 must be fetched three times, and lines 6 and 7 never. The run
+                            takes about 3,350 cycles
 ==========================  ==========================================================================
 
 The drains measured on the RTL at 1.052 ns are given in the following
