@@ -164,9 +164,12 @@ partitions' registers, which arrive with the top's link registers (section
 5.3), and it lies 21 ps (FF) to 38 ps (SS) before the top's own mean in run
 R77. The walker's fabric registers are clocked late, in the quarter that
 holds the walker, so the layout's file ``flow.sdc`` sets the ``-min`` of the
-fabric inputs to -30 ps. The flow thus repairs their hold 30 ps beyond the
-budget, and flat timing (section 8) meets hold there. The sign-off mode
-files keep ``-min 0``.
+fabric inputs to -15 ps. Their hold binds at FF, and with the flow's own
+hold margin of 10 ps the repair then covers the 21 ps, so flat timing
+(section 8) meets hold there. A larger figure costs the setup of the
+response ID's decode, which the same padding delays: at -30 ps its setup at
+SS fell to +1.8 ps at the grade (run R78). The sign-off mode files keep
+``-min 0``.
 
 ``jtag_tdo`` is launched on the falling edge of ``jtag_tck``, as IEEE 1149.1
 requires. Its output delay is set against the falling edge, so that the board

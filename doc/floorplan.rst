@@ -567,16 +567,16 @@ quarters of the current run are given in the following table, from
 Quarter  Clock pins   Tap x (um)
 =======  ===========  ===========
 0        358          185.1
-1        560          355.3
+1        560          355.4
 2        1,022        525.3
 3        159          626.4
 =======  ===========  ===========
 
 The register trees are built by the tree builder in two passes. The first
-pass builds the trees on the 83 nets behind the clock gates (822 buffers).
+pass builds the trees on the 83 nets behind the clock gates (826 buffers).
 The second builds them on the four quarter taps and on ``apb_pclk`` and
 ``jtag_tck``, and counts the gated trees as the gates' insertion, so that
-gated and free registers are balanced (1,069 tree buffers in all). Both
+gated and free registers are balanced (1,056 tree buffers in all). Both
 passes use BUFx12f and BUFx16f and a skew goal of 25 ps.
 
 Each partition is then balanced against the top's registers on its links,
@@ -593,45 +593,45 @@ more before the mean insertion of the four partitions. A partition that
 arrives 12 ps or more after its link registers cannot be moved earlier, and
 the log names it. The arrivals at the slow corner before the first delay
 buffer and after the last are given in the following table, from the round
-lines of ``8_clock.log`` of run R78.
+lines of ``8_clock.log`` of run R80.
 
 =======  ===============================  ===============================  ===============
 Quarter  Round 0 (ps): quarter, links,    Round 3 (ps): quarter, links,    Delay buffers
          partition                        partition
 =======  ===============================  ===============================  ===============
-0        382.8, 420.6, 440.6              452.9, 442.4, 437.9              3 (quarter tap)
-1        452.6, 425.9, 440.1              452.2, 440.8, 439.7              None
-2        495.1, 426.5, 452.1              495.1, 441.4, 452.1              None
-3        464.1, 424.6, 451.4              464.1, 439.6, 451.4              None
+0        375.5, 423.4, 440.6              445.6, 445.1, 438.0              3 (quarter tap)
+1        458.7, 430.2, 440.2              458.3, 445.1, 439.7              None
+2        505.2, 430.2, 452.3              505.2, 445.2, 452.3              None
+3        472.8, 429.4, 451.4              472.8, 444.4, 451.4              None
 =======  ===============================  ===============================  ===============
 
 Three delay buffers ahead of the west quarter's tap bring its registers to
 the partitions, and with them the link registers, which lie in all four
-quarters. Each partition then lies within 11.7 ps of its link registers,
-and none needs a delay buffer. Quarter 2 holds the walker, whose registers
-arrive 43 to 57 ps after the partitions' insertion. In the shift mode one
+quarters. Each partition then lies within 7.2 ps of its link registers, and
+none needs a delay buffer. Quarter 2 holds the walker, whose registers
+arrive 53 to 67 ps after the partitions' insertion. In the shift mode one
 tester clock drives ``clk`` and ``apb_pclk``, and the APB registers feed
 core registers and the west quarter's chains. The tree of ``apb_pclk`` is
 therefore delayed at its root until the mean arrival at its registers is
-within 12 ps of the west quarter's: 10 delay buffers bring it from 234.0 ps
-to 463.0 ps, against the west quarter's 452.9 ps. The latency
+within 12 ps of the west quarter's: 9 delay buffers bring it from 230.3 ps
+to 436.5 ps, against the west quarter's 445.6 ps. The latency
 of the built tree at the slow corner is given in the following table, from
-``reports/clock_latency.rpt`` after the tree step of run R78 (rising edges).
+``reports/clock_latency.rpt`` after the tree step of run R80 (rising edges).
 
 =============  =============  =============
 Clock          Least (ps)     Most (ps)
 =============  =============  =============
-``clk``        222.7          505.2
-``apb_pclk``   214.0          464.1
-``jtag_tck``   120.5          240.0
+``clk``        221.3          517.4
+``apb_pclk``   202.1          438.2
+``jtag_tck``   118.0          235.6
 =============  =============  =============
 
 Note that both ``reports/clock_latency.rpt`` and ``reports/clock_skew.rpt``
 end at a partition's clock pin and leave out the partition's own tree, which
 is 198.2 to 262.5 ps over the slew range of its slow timing view. The ``clk``
-setup skew of 328.1 ps in ``reports/clock_skew.rpt`` (325.7 ps after
+setup skew of 341.3 ps in ``reports/clock_skew.rpt`` (334.4 ps after
 routing, in ``reports/route_eco_skew.rpt``) is therefore taken between the
-latest register of the walker's fill bus (501.3 ps) and the clock pin of
+latest register of the walker's fill bus (514.5 ps) and the clock pin of
 ``u_slice0`` (201.6 ps), not between two registers.
 
 After routing, the flow repairs setup and hold on extracted wires with its

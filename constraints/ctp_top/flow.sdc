@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] ctp_top.sdc]
 # In the assembled block the port budgets count from the mean clock arrival
 # over the partitions' registers too, which lies 21 ps (FF) to 38 ps (SS)
 # before the top's own mean, and the walker's fabric registers are clocked
-# late in quarter 2. The flow therefore repairs hold at the fabric inputs
-# 30 ps beyond their budget.
-set_input_delay {*}$core_clock -min -30 $fabric_inputs
+# late in quarter 2. Hold there binds at FF, so the flow repairs it 15 ps
+# beyond the budget, on top of its own hold margin. More costs the setup of
+# the response ID's decode, which the same padding delays.
+set_input_delay {*}$core_clock -min -15 $fabric_inputs
