@@ -225,22 +225,33 @@ module ctp_miss_table (
   logic        pf_held;
   logic [33:0] pf_held_line;
   logic        pf_drop;
+  logic        pf_wanted;
   logic        pf_conflict;
   logic        pf_send;
   logic        pf_consume;
   logic [2:0]  credit [3];
 
+  // A prefetch waits while a wanted message of its line is unsent. The
+  // walker marks every queued prefetch of the message's line, and no lookup
+  // waits on a prefetch sent after the message's lookup.
   always_comb begin
     pf_drop = 1'b0;
+    pf_wanted = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (in_use[e] && open[e] && line[e] == pf_held_line) begin
-        pf_drop = 1'b1;
+      if (in_use[e] && line[e] == pf_held_line) begin
+        if (open[e]) begin
+          pf_drop = 1'b1;
+        end
+        if (wanted[e]) begin
+          pf_wanted = 1'b1;
+        end
       end
     end
   end
 
   assign pf_conflict = (lookup_miss | l2_invalidate) & (l2_line == pf_held_line);
-  assign pf_send     = pf_held & ~pf_drop & ~pf_conflict & entry_room & (credit[1] != 3'd0) & (queue_count == 4'd0) & ~send_demand;
+  assign pf_send     = pf_held & ~pf_drop & ~pf_wanted & ~pf_conflict & entry_room & (credit[1] != 3'd0) &
+                       (queue_count == 4'd0) & ~send_demand;
   assign pf_consume  = pf_held & ~pf_conflict & (pf_drop | pf_send);
   assign pf_ready    = ~pf_held;
 
