@@ -14,9 +14,10 @@ const
   LOOKUPS            : 1;
   LINE_SLOTS         : 2;
   DEMAND_CREDITS     : 1;
-  PREFETCH_CREDITS   : 1;
+  -- two prefetches of one line, the second after an invalidate
+  PREFETCH_CREDITS   : 2;
   INVALIDATE_CREDITS : 1;
-  MAX_CREDITS        : 1;
+  MAX_CREDITS        : 2;
   DEMAND_RESERVE     : 1;
   MAX_RESERVE        : WALKER_ENTRIES;
   INVALIDATE_BUFFER  : 1;
@@ -475,22 +476,20 @@ ruleset p : part_t do
   end;
 
   -- The wanted message takes the demand path without spending the credit.
-  -- The walker marks the oldest unmarked prefetch of the line queued from
-  -- the partition, the one that the lookup waits on unless it has left.
+  -- The walker marks every prefetch of the line queued from the partition,
+  -- because the fills of the line serve the partition's entries oldest first
+  -- and the lookup waits for each of them up to its own entry's.
   rule "send wanted"
     part[p].entry[e].state != M_FREE & part[p].entry[e].wanted
     & !part[p].entry[e].unsent
     & part[p].credit[DEMAND] > 0
     & part[p].inv_out_count = 0
   ==>
-  var found : boolean;
   begin
-    found := false;
     for i : queue_t do
-      if !found & i < port[p].count[PREFETCH] then
-        if !port[p].mark[i] & port[p].queue[PREFETCH][i] = part[p].entry[e].line then
+      if i < port[p].count[PREFETCH] then
+        if port[p].queue[PREFETCH][i] = part[p].entry[e].line then
           port[p].mark[i] := true;
-          found := true;
         end;
       end;
     end;
