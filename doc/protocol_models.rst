@@ -64,8 +64,8 @@ send miss                  Demand miss, also that of a converted entry, enters i
                            queue, one credit
 send wanted                A wanted entry whose miss has been sent sends a wanted message
                            after every invalidate that its partition accepted, while a demand
-                           credit is held, and spends none. The oldest unmarked prefetch of its
-                           line queued from the partition, if any, is marked wanted
+                           credit is held, and spends none. Every prefetch of its line queued
+                           from the partition is marked wanted
 send invalidate            Invalidate message enters its walker queue, one credit
 walker invalidate          Sets ``no_merge`` on every entry of the line, frees the queue slot
 walker merge, allocate     Demand or prefetch joins an entry of its line that is not yet
@@ -115,7 +115,10 @@ Miss entries per partition      2        A closed entry and a new entry of one l
 Waiting lookups per partition   1
 Line buffer slots (fill         2
 credits)
-Miss credits per kind           1
+Demand and invalidate credits   1
+Prefetch credits                2        Two prefetches of one line queued, the second
+                                         sent after an invalidate closed the first one's
+                                         entry
 Invalidates buffered            1
 Memory writes                   1        One write, with an invalidate to both slices
 Lookups and prefetches          3        Total over both partitions in one run
@@ -178,6 +181,16 @@ its wanted prefetches. The budget of three requests
 and one write keeps the run under five minutes. With four requests the run
 reached about 18 million states and did not finish its liveness check in five
 minutes.
+
+The model does not reach a lookup whose demand entry stands behind two closed
+prefetch entries of its line, because that needs three miss entries and two
+writes to one line. Three miss entries alone took the run to 3,420,459 states
+and 286 s. At three miss entries, two writes and two versions per line, a run
+in which a demand entry's wanted message marked only the oldest unmarked
+prefetch of its line stopped at a stuck state of that case after 27,427,211
+states in 759 s. The model as committed found no error at those sizes in the
+108 million states it explored in one hour, but it did not finish, so its
+liveness was not checked there.
 
 3 Tag pipeline model
 ====================
@@ -344,7 +357,8 @@ M15    The fabric reads memory when the request is sent, which is the oldest dat
        return.
 M16    A lookup that joins a sent prefetch entry without waiters, or that opens a demand
        entry while a sent prefetch entry of its line without waiters is in use, makes its
-       partition send a wanted message after any demand miss of that entry.
+       partition send a wanted message after any demand miss of that entry. The walker
+       marks every prefetch of the line queued from the partition.
 =====  ==================================================================================
 
 The fetch hold-back of the specification (a fetch waits until every older
@@ -397,6 +411,13 @@ LF-10  rule   No wanted message: with ``DEMAND_RESERVE`` 3, a lookup that joins 
               prefetch is never answered.
 LF-11  rule   The turn pointer stops at a line that waits for an older entry of its line.
               The held line keeps that entry from the fill bus, and the model deadlocks.
+LF-12  spec   P0 prefetches X, accepts an invalidate of X, which closes the prefetch
+              entry, and prefetches X again. Both prefetches stay queued at the walker. A
+              lookup of X joins the second entry, and its wanted message marks only the
+              oldest unmarked prefetch of X, the first. The walker takes it, and its fill
+              or cancel frees the closed entry. The second prefetch stays behind
+              ``DEMAND_RESERVE`` 3, and the lookup is never answered. Fixed by marking
+              every queued prefetch of the line (M16).
 TP-1   spec   A lookup is accepted with two free entries. Two prefetches take both before
               the lookup reaches L2, which then misses with no entry (DR-11). Fixed by M5.
 TP-2   spec   X is installed and its entry has no waiter left. A lookup of X compares in
@@ -440,6 +461,6 @@ shared the machine with other work.
 =============  ============  ============  ========  ======
 Model          States        Rules fired   Time      Result
 =============  ============  ============  ========  ======
-line_fill      2,646,987     11,282,154    264 s     pass
+line_fill      2,666,218     11,370,447    210 s     pass
 tag_pipeline   1,355,927     9,206,532     113 s     pass
 =============  ============  ============  ========  ======
