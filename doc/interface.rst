@@ -725,7 +725,10 @@ started. It also sends one after the demand miss of a new demand entry, when
 the lookup that opens the entry finds a prefetch entry of its line in use,
 open or closed by an invalidate, whose fill has not started and on which no
 lookup waits. The fills of the line then serve the older prefetch entries
-first (section 10.3), so the lookup waits for their fills.
+first (section 10.3), so the lookup waits for their fills. The partition
+sends no prefetch of a line while an entry of that line in use has a wanted
+message that has not been sent, so every prefetch of the line that is
+queued at the walker when the message arrives was sent before the lookup.
 
 The fills of a line serve the partition's entries of that line oldest first,
 so a lookup waits for every fill of its line up to its own entry's. When a

@@ -181,7 +181,9 @@ Prefetch issue             ``cfg_prefetch_en`` is registered once in the partiti
                            takes a region from the ranker only while the registered enable is
                            high, and drops the rest of the region being sent at the first edge at
                            which it is low. The miss port holds one prefetch line, which it sends
-                           whatever the enable unless an open miss entry has that line. The ranker
+                           whatever the enable unless an open miss entry has that line. While an
+                           entry of that line in use has an unsent wanted message, the line
+                           stays held. The ranker
                            marks a region as issued when the issue unit takes it, and keeps the
                            mark until the pass ends or the region leaves the top four positions
 =========================  ======================================================================
@@ -236,8 +238,10 @@ Room                       A demand miss needs one free entry, a prefetch more f
                            message that would merge still needs room
 Wanted                     Miss kind 3 marks every prefetch of its line queued from the partition
                            as wanted, since the lookup that sent it waits for each fill of the
-                           line up to its own entry's, and marks nothing else. It takes no
-                           queue slot and no credit
+                           line up to its own entry's, and marks nothing else. The partition
+                           holds a prefetch while a wanted message of its line is unsent, so
+                           each prefetch marked was sent before the lookup. The message takes
+                           no queue slot and no credit
 Merge                      Only into the newest undelivered entry of the line that is not marked
                            no-merge, has not received all four beats and does not already serve
                            the partition. Otherwise a new entry is chained behind it

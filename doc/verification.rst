@@ -778,6 +778,11 @@ to rise by at least 4, not by exactly 4, and the case lasts only while no
 demand line has come back, which its register accesses leave 111 to 155
 cycles of margin for; the run fails if that margin is lost.
 
+``wanted_before_prefetch`` reaches its case only while the aging pass
+issues the region again within the 1,100 cycles that the fabric holds the
+walker's entries; it checks that the second prefetch of line 1 is not
+fetched, and reads ``EVT_PREFETCHES`` after the pass without a bound.
+
 ``wanted_again`` and ``wanted_again_demand`` place the second prefetch of
 line 0 only behind one older prefetch of its line, in a queue of four, and
 only on slice 0. They do not reach a wanted message that arrives while a
@@ -1278,7 +1283,8 @@ installs, prefetches beside hits and waiting lookups, the prefetch filter
 over many aging periods, the bound of the BIST drain, the wait of a line on
 the fill bus, lookups behind a prefetch closed by an invalidate, merges
 into a walker entry in each of its states, and the room that a wanted
-message gives, also to each queued prefetch of its line. Like the runs of section 8, they
+message gives, also to each queued prefetch of its line and to no prefetch
+sent after its lookup. Like the runs of section 8, they
 stand in the extra bench of both top configurations, at 1.052 ns in the
 grade's, so the sign-off command runs them for coverage and mutants and not
 at a release.
@@ -1398,6 +1404,16 @@ Run                         What it checks
                             entries. The lookup must be answered within 600 cycles (121 seen),
                             line 0 must be fetched three times, and lines 6 and 7 never. The run
                             takes about 3,350 cycles
+``wanted_before_prefetch``  Fabric latency 4 to 30 cycles, ``DEMAND_RESERVE`` 32. Slice 0 has
+                            lines 0 and 1 of a region queued as prefetches, slices 1 to 3 hold all
+                            32 walker entries with demand misses that the fabric holds, and four
+                            demand misses of slice 0 take its demand credits. A lookup of line 1
+                            joins line 1's prefetch entry, so its wanted message waits. An
+                            invalidate closes that entry and an aging pass issues the region
+                            again, so a second prefetch of line 1 is due. Once the fabric lets go,
+                            the lookup must be answered within 3,000 cycles (1,738 seen), line 1
+                            must be fetched once and line 0 never. The run takes about 4,300
+                            cycles
 ==========================  ==========================================================================
 
 The drains measured on the RTL at 1.052 ns are given in the following

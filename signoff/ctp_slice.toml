@@ -126,9 +126,10 @@ reason = "the request's reserved bits and the byte offset below the 2 KB tag wor
 # sends its wanted message again and again, shows only in wanted_once, a
 # wanted mark that is never set in one miss entry only in parked_entries,
 # a wanted message that gives room to more than the prefetch its lookup
-# waits on only in wanted_room, and one that gives room to less than every
-# queued prefetch of its line only in wanted_again and wanted_again_demand.
-# The top runs all five too.
+# waits on only in wanted_room, one that gives room to less than every
+# queued prefetch of its line only in wanted_again and wanted_again_demand,
+# and a prefetch sent ahead of a waiting wanted message of its line only in
+# wanted_before_prefetch. The top runs all six too.
 [[extra_bench]]
 top      = "ctp_tb"
 files    = ["rtl/common/ctp_clock_gate.sv", "rtl/common/ctp_sync_2ff.sv", "rtl/common/ctp_reset_sync.sv",
@@ -141,4 +142,4 @@ files    = ["rtl/common/ctp_clock_gate.sv", "rtl/common/ctp_sync_2ff.sv", "rtl/c
             "rtl/top/ctp_bist_ctrl.sv", "rtl/top/ctp_tap.sv", "rtl/top/ctp_reset_ctrl.sv",
             "rtl/top/ctp_top.sv", "tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
 plusargs = ["+test=wanted_once", "+test=parked_entries", "+test=wanted_room", "+test=wanted_again",
-            "+test=wanted_again_demand"]
+            "+test=wanted_again_demand", "+test=wanted_before_prefetch"]

@@ -52,7 +52,8 @@ plusargs = ["+test=slice_disable +period_ns=1.052", "+test=control_fields +perio
             "+test=parked_invalidate +period_ns=1.052", "+test=parked_load +period_ns=1.052",
             "+test=merge_states +period_ns=1.052", "+test=wanted_once +period_ns=1.052",
             "+test=parked_entries +period_ns=1.052", "+test=wanted_room +period_ns=1.052",
-            "+test=wanted_again +period_ns=1.052", "+test=wanted_again_demand +period_ns=1.052"]
+            "+test=wanted_again +period_ns=1.052", "+test=wanted_again_demand +period_ns=1.052",
+            "+test=wanted_before_prefetch +period_ns=1.052"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5613,6 +5613,133 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // wanted_before_prefetch
+  // ==========================================================================
+
+  // At DEMAND_RESERVE 32 slice 0 has prefetches of lines 0 and 1 of region R
+  // queued at the walker, and slices 1 to 3 hold all 32 walker entries with
+  // demand misses that the fabric holds. Four demand misses of slice 0 wait
+  // in the walker's queue and take all of its demand credits. A lookup of
+  // line 1 joins line 1's prefetch entry, so its wanted message waits for a
+  // credit. An invalidate then closes that entry and an aging pass issues R
+  // again, so a second prefetch of line 1 is due while the message waits. No
+  // lookup waits on that second prefetch. Once the fabric lets go, the
+  // lookup must be answered by the fill of the first prefetch, line 1 must
+  // be fetched once, and line 0 never.
+  localparam int BEFORE_REGION = 880001;
+  localparam int BEFORE_HELD   = 900001;
+  localparam int BEFORE_BOUND  = 600;
+
+  function automatic logic [33:0] before_held_line(int s, int k);
+    return region_line(BEFORE_HELD + 16 * s + k / 8, k % 8);
+  endfunction
+
+  task automatic run_wanted_before_prefetch();
+    logic [7:0]  id;
+    logic [7:0]  line1_id;
+    logic [31:0] base;
+    logic [31:0] value;
+    longint      since;
+    longint      threshold_cycle;
+    int          waited;
+    int          fetches;
+
+    watchdog_cycles = 30000;
+    fabric_fast();
+    fabric_latency_min = 4;
+    fabric_latency_max = 30;
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd255);
+    apb_write(REG_DEMAND_RESERVE, 32'd32);
+    apb_write(REG_CONTROL, 32'h1);
+
+    // Region R counted on slice 0, below the threshold
+    since = u_model.cycle;
+    id = push_lookup(0, region_line(BEFORE_REGION, 0), 2'd0);
+    wait_answer(0, id, since, 600);
+    for (int n = 0; n < 40; n++) begin
+      void'(push_lookup(0, region_line(BEFORE_REGION, 0), 2'(n)));
+      repeat (4) @(posedge clk);
+    end
+    drain_slice(0, 600);
+    apb_read(REG_EVT_PREFETCHES, base);
+
+    // Lines 2 to 7 looked up, which leaves lines 0 and 1 queued as prefetches
+    threshold_cycle = u_model.cycle;
+    apb_write(REG_HOT_THRESHOLD, 32'd1);
+    wait_prefetches(base, 4, "wanted_before_prefetch, region R hot");
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    for (int i = 2; i < 8; i++) begin
+      waited = 0;
+      while (u_model.fetches_between(region_line(BEFORE_REGION, i), threshold_cycle, u_model.cycle) == 0
+             && waited < 2) begin
+        since = u_model.cycle;
+        id = push_lookup(0, region_line(BEFORE_REGION, i), 2'd1);
+        wait_answer(0, id, since, BEFORE_BOUND);
+        repeat (20) @(posedge clk);
+        waited++;
+      end
+    end
+    wait_prefetches(base, 8, "wanted_before_prefetch, lines 2 to 7 looked up");
+
+    // Every walker entry held by slices 1 to 3, and four demand misses of
+    // slice 0 queued behind them
+    for (int k = 0; k < 32; k++) begin
+      fabric_hold_line[before_held_line(1 + k % 3, k)] = 1;
+      void'(push_lookup(1 + k % 3, before_held_line(1 + k % 3, k), 2'd0));
+    end
+    waited = 0;
+    do begin
+      apb_read(REG_WALKER_FREE, value);
+      waited++;
+    end while (value != 0 && waited < 40);
+    if (value != 0)
+      fail($sformatf("wanted_before_prefetch: WALKER_FREE %0d with 32 held demand misses, expected 0", value));
+    for (int k = 0; k < 4; k++)
+      void'(push_lookup(0, region_line(BEFORE_REGION + 1 + k, 0), 2'd0));
+    repeat (100) @(posedge clk);
+
+    // Lookup of line 1, its entry closed, and region R issued again
+    line1_id = push_lookup(0, region_line(BEFORE_REGION, 1), 2'd2);
+    since = u_model.cycle;
+    repeat (40) @(posedge clk);
+    invalidate_everywhere(region_line(BEFORE_REGION, 1));
+    repeat (100) @(posedge clk);
+    apb_write(REG_AGE_INTERVAL, 32'd4);
+    repeat (1100) @(posedge clk);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    repeat (200) @(posedge clk);
+    apb_read(REG_EVT_PREFETCHES, value);
+    $display("wanted_before_prefetch: EVT_PREFETCHES up by %0d after the aging pass", value - base);
+    if (u_model.fetches_between(region_line(BEFORE_REGION, 1), threshold_cycle, u_model.cycle) != 0)
+      fail("wanted_before_prefetch: line 1 fetched while every walker entry was held");
+
+    // The fabric lets go
+    for (int k = 0; k < 32; k++)
+      fabric_release(before_held_line(1 + k % 3, k));
+    wait_answer(0, line1_id, since, 3000);
+    if (u_model.last_answer[0][line1_id] >= since)
+      $display("wanted_before_prefetch: line 1 answered %0d cycles after its lookup was accepted",
+               u_model.response_latency(0, line1_id));
+    repeat (300) @(posedge clk);
+    fetches = u_model.fetches_between(region_line(BEFORE_REGION, 1), threshold_cycle, u_model.cycle);
+    $display("wanted_before_prefetch: line 1 fetched %0d times", fetches);
+    if (fetches != 1)
+      fail($sformatf("wanted_before_prefetch: line 1 fetched %0d times, expected once, for the prefetch that its lookup joined",
+                     fetches));
+    if (u_model.fetches_between(region_line(BEFORE_REGION, 0), threshold_cycle, u_model.cycle) != 0)
+      fail("wanted_before_prefetch: line 0 fetched, though no lookup waits on it");
+
+    drain(3000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+    apb_expect(REG_WALKER_FREE, 32'd32, "wanted_before_prefetch, all walker entries free after the drain");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -5674,6 +5801,7 @@ module ctp_tb;
       "wanted_room":    run_wanted_room();
       "wanted_again":   run_wanted_again(1'b0);
       "wanted_again_demand": run_wanted_again(1'b1);
+      "wanted_before_prefetch": run_wanted_before_prefetch();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
