@@ -142,6 +142,18 @@ begin
   return false;
 end;
 
+function wanted_unsent(p : part_t; l : line_t) : boolean;
+begin
+  for e : miss_t do
+    if part[p].entry[e].state != M_FREE then
+      if part[p].entry[e].line = l & part[p].entry[e].wanted then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function has_free_miss(p : part_t) : boolean;
 begin
   for e : miss_t do
@@ -420,10 +432,14 @@ ruleset p : part_t do
     end;
   end;
 
-  -- prefetch from the ranker, sent as its entry opens
+  -- Prefetch from the ranker, sent as its entry opens. It is held while an
+  -- entry of its line has an unsent wanted message, because the walker marks
+  -- every queued prefetch of that line and no lookup waits on one sent after
+  -- the message's lookup.
   ruleset l : line_t; e : miss_t do
     rule "prefetch"
       requests_left > 0 & part[p].entry[e].state = M_FREE & !has_open(p, l)
+      & !wanted_unsent(p, l)
       & part[p].credit[PREFETCH] > 0 & part[p].inv_out_count = 0
     ==>
     begin
@@ -910,6 +926,78 @@ end;
 invariant "no lost or duplicated miss"
   forall p : part_t do forall l : line_t do
     sent_misses(p, l) = fills_on_way(p, l)
+  end end;
+
+-- A partition's fills of a line serve its sent entries of the line oldest
+-- first, and its marked prefetches leave ahead of its other queued misses.
+-- Every marked prefetch is therefore waited on only while a lookup's sent
+-- entry ranks at or behind the last marked fill, counting the fills already
+-- in a walker entry or a line slot. A lookup whose entry is unsent counts
+-- for no mark.
+function fills_ahead(p : part_t; l : line_t) : 0..WALKER_ENTRIES + LINE_SLOTS;
+var n : 0..WALKER_ENTRIES + LINE_SLOTS;
+begin
+  n := 0;
+  for w : walker_t do
+    if walker[w].state != W_FREE then
+      if walker[w].line = l & walker[w].target[p] then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for i : slot_t do
+    if i < part[p].slots then
+      if part[p].slot[i].line = l then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function marked_prefetches(p : part_t; l : line_t) : 0..MAX_CREDITS;
+var n : 0..MAX_CREDITS;
+begin
+  n := 0;
+  for i : queue_t do
+    if i < port[p].count[PREFETCH] then
+      if port[p].mark[i] & port[p].queue[PREFETCH][i] = l then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- fills of the line that the lookup waits for, its own entry's included
+function lookup_rank(p : part_t; k : lookup_t) : 0..MISS_ENTRIES;
+var n : 0..MISS_ENTRIES;
+    e : miss_t;
+begin
+  n := 0;
+  if part[p].lookup[k].waiting then
+    e := part[p].lookup[k].entry;
+    if !part[p].entry[e].unsent then
+      for f : miss_t do
+        if part[p].entry[f].state != M_FREE then
+          if part[p].entry[f].line = part[p].entry[e].line & !part[p].entry[f].unsent
+             & (f = e | part[p].older[f][e]) then
+            n := n + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "every marked prefetch has a lookup waiting on it"
+  forall p : part_t do forall l : line_t do
+    marked_prefetches(p, l) = 0
+    | exists k : lookup_t do
+        part[p].lookup[k].waiting & part[p].lookup[k].line = l
+        & lookup_rank(p, k) >= fills_ahead(p, l) + marked_prefetches(p, l)
+      end
   end end;
 
 -- ----------------------------------------------------------------------------
