@@ -17,7 +17,7 @@ one partition's lookup pipeline and counter pipeline cycle by cycle, with all
 of their tables and only the stalls and bypasses of the specification. Both
 models are at the smallest size at which requests collide. ``make model``
 runs them with rumur (section 6). Each counterexample in section 5 is a
-testbench test.
+testbench test, except LF-13, which no testbench run reaches.
 
 Data is modelled as a version number per line. A memory write bumps the
 version of its line, and only then are the invalidates sent to the slices.
@@ -57,7 +57,8 @@ lookup miss                Lookup to an absent line waits on the open entry of t
                            prefetch entry of its line without waiters is in use is marked
                            wanted itself
 prefetch                   Ranker opens a prefetch entry for a line with no open entry and
-                           sends its message in the same step, one credit
+                           sends its message in the same step, one credit. It is held while
+                           an entry of its line in use has an unsent wanted message
 accept invalidate          Valid bit cleared, open entries of the line closed, invalidate
                            buffered for the miss port
 send miss                  Demand miss, also that of a converted entry, enters its walker
@@ -65,7 +66,9 @@ send miss                  Demand miss, also that of a converted entry, enters i
 send wanted                A wanted entry whose miss has been sent sends a wanted message
                            after every invalidate that its partition accepted, while a demand
                            credit is held, and spends none. Every prefetch of its line queued
-                           from the partition is marked wanted
+                           from the partition is marked wanted. Each of them was sent before
+                           the message's lookup, since the prefetch rule holds the line's
+                           later prefetches
 send invalidate            Invalidate message enters its walker queue, one credit
 walker invalidate          Sets ``no_merge`` on every entry of the line, frees the queue slot
 walker merge, allocate     Demand or prefetch joins an entry of its line that is not yet
@@ -146,6 +149,11 @@ Credits                                     Range checks, and invariants that cr
                                             constant
 One open entry per line                     Invariant
 Wanted marks                                Invariant: only on queued prefetches
+Marked prefetch waited on                   Invariant per partition and line: a waiting lookup
+                                            of the line has a sent entry whose rank (the sent
+                                            entries of the line at or ahead of it) is at least
+                                            the fills of the line in walker entries and line
+                                            buffer slots plus the marked prefetches
 Turn pointer                                Invariant: it holds only a complete line whose
                                             older entries of its line are delivered
 Waiting lookup                              Invariant: its entry is live and of its line.
@@ -157,6 +165,19 @@ Miss entry retires, walker drains           Liveness. With ``DEMAND_RESERVE`` 3,
 Deadlock                                    A state with no enabled rule, other than the
                                             drained end state
 ==========================================  =====================================================
+
+A partition's fills of a line serve its sent entries of that line oldest
+first, and its marked prefetches leave the walker queue ahead of its other
+misses. The fills of the marked prefetches are therefore the next ones after
+those already in walker entries and line buffer slots, and a lookup waits on
+each of them only if its entry's rank reaches the last. For a lookup on a
+sent entry the invariant states exactly that no prefetch on which no lookup
+waits is marked. A lookup whose entry is unsent (a demand entry before its
+miss leaves, or one that a cancel has turned into a demand entry) counts for
+no mark, which is stricter than the rule. The bound is tight, and a run
+that asks for one fill more fails within 175 states. States with two marked
+prefetches of a line, and with a mark behind a fill already in a walker
+entry, are reached.
 
 Liveness properties are checked as rumur checks them: from every reachable
 state, a state where the property holds can be reached. With
@@ -177,8 +198,11 @@ the turn pointer's reservation passes as well. Lookups that hit are not steps
 of their own. The reset discard window, the BIST drain, the filter contents
 and aging, and back pressure on the fabric request are left out. So is the
 filter clear, during which a partition's demand misses are not held behind
-its wanted prefetches. The budget of three requests
-and one write keeps the run under five minutes. With four requests the run
+its wanted prefetches. The miss port of the RTL holds one prefetch line, and
+the ranker's later prefetches wait behind it while M17 holds it back. The
+model lets a prefetch of another line go in that time, so it allows more
+orders than the RTL. The budget of three requests and one write keeps the
+run under five minutes. With four requests the run
 reached about 18 million states and did not finish its liveness check in five
 minutes.
 
@@ -188,9 +212,12 @@ writes to one line. Three miss entries alone took the run to 3,420,459 states
 and 286 s. At three miss entries, two writes and two versions per line, a run
 in which a demand entry's wanted message marked only the oldest unmarked
 prefetch of its line stopped at a stuck state of that case after 27,427,211
-states in 759 s. The model as committed found no error at those sizes in the
-108 million states it explored in one hour, but it did not finish, so its
-liveness was not checked there.
+states in 759 s. The model without M17 and without the invariant on marked
+prefetches found no error at those sizes in the 108 million states that it
+explored in one hour. The model as committed found no error there in the 37.7
+million states that it explored in 20 minutes. Neither run finished, so
+liveness was not checked at those sizes, and the invariant was checked only
+on the states explored.
 
 3 Tag pipeline model
 ====================
@@ -359,6 +386,9 @@ M16    A lookup that joins a sent prefetch entry without waiters, or that opens 
        entry while a sent prefetch entry of its line without waiters is in use, makes its
        partition send a wanted message after any demand miss of that entry. The walker
        marks every prefetch of the line queued from the partition.
+M17    A partition sends no prefetch while an entry of its line in use has an unsent
+       wanted message. The prefetch is sent once the message has left, or dropped if its
+       line then has an open entry.
 =====  ==================================================================================
 
 The fetch hold-back of the specification (a fetch waits until every older
@@ -418,6 +448,14 @@ LF-12  spec   P0 prefetches X, accepts an invalidate of X, which closes the pref
               or cancel frees the closed entry. The second prefetch stays behind
               ``DEMAND_RESERVE`` 3, and the lookup is never answered. Fixed by marking
               every queued prefetch of the line (M16).
+LF-13  spec   P0 prefetches X, and a lookup of X joins the prefetch entry, which becomes
+              wanted. Before the wanted message leaves, P0 accepts an invalidate of X, which
+              closes the entry, sends the invalidate and prefetches X again. The wanted
+              message then marks both queued prefetches of X, although the lookup waits
+              only for the first fill of X. The second prefetch would take a demand miss's
+              room and go ahead of P0's demand misses. Found by the invariant on marked
+              prefetches after 14,176 states. Fixed by M17. No testbench run reaches the
+              case.
 TP-1   spec   A lookup is accepted with two free entries. Two prefetches take both before
               the lookup reaches L2, which then misses with no entry (DR-11). Fixed by M5.
 TP-2   spec   X is installed and its entry has no waiter left. A lookup of X compares in
@@ -455,12 +493,13 @@ because its drained end state only loops on itself. The pipeline model checks
 for stuttering states.
 
 The results of the runs with the models as committed are given in the
-following table. Times are wall time on four threads. The line_fill run
-shared the machine with other work.
+following table. Times are wall time on four threads, and depend on the
+other work on the machine. Two runs of the line_fill model took 184 s and
+204 s.
 
 =============  ============  ============  ========  ======
 Model          States        Rules fired   Time      Result
 =============  ============  ============  ========  ======
-line_fill      2,666,218     11,370,447    210 s     pass
+line_fill      2,663,886     11,361,034    184 s     pass
 tag_pipeline   1,355,927     9,206,532     113 s     pass
 =============  ============  ============  ========  ======
