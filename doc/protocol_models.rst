@@ -17,7 +17,7 @@ one partition's lookup pipeline and counter pipeline cycle by cycle, with all
 of their tables and only the stalls and bypasses of the specification. Both
 models are at the smallest size at which requests collide. ``make model``
 runs them with rumur (section 6). Each counterexample in section 5 is a
-testbench test, except LF-13, which no testbench run reaches.
+testbench test.
 
 Data is modelled as a version number per line. A memory write bumps the
 version of its line, and only then are the invalidates sent to the slices.
@@ -454,8 +454,8 @@ LF-13  spec   P0 prefetches X, and a lookup of X joins the prefetch entry, which
               message then marks both queued prefetches of X, although the lookup waits
               only for the first fill of X. The second prefetch would take a demand miss's
               room and go ahead of P0's demand misses. Found by the invariant on marked
-              prefetches after 14,176 states. Fixed by M17. No testbench run reaches the
-              case.
+              prefetches after 14,176 states. Fixed by M17. The bench run
+              ``wanted_before_prefetch`` places the case.
 TP-1   spec   A lookup is accepted with two free entries. Two prefetches take both before
               the lookup reaches L2, which then misses with no entry (DR-11). Fixed by M5.
 TP-2   spec   X is installed and its entry has no waiter left. A lookup of X compares in
