@@ -778,6 +778,10 @@ to rise by at least 4, not by exactly 4, and the case lasts only while no
 demand line has come back, which its register accesses leave 111 to 155
 cycles of margin for; the run fails if that margin is lost.
 
+``prefetch_beside_closed`` does not place the closed entry at index 13, the
+last that a demand miss can take, since with 14 entries in use the
+prefetches find too little room.
+
 ``wanted_before_prefetch`` reaches its case only while the aging pass
 issues the region again within the 1,100 cycles that the fabric holds the
 walker's entries; it checks that the second prefetch of line 1 is not
@@ -1414,6 +1418,13 @@ Run                         What it checks
                             the lookup must be answered within 3,000 cycles (1,738 seen), line 1
                             must be fetched once and line 0 never. The run takes about 4,300
                             cycles
+``prefetch_beside_closed``  Slice 0 holds k demand misses open and a demand entry of line 1 of a
+                            region above them, at miss entry k, while the fabric holds the lines.
+                            An invalidate closes that entry and the region then turns hot. No
+                            wanted message is due, so all eight lines of the region must be sent
+                            as prefetches while the closed entry waits. The trial is made for
+                            k = 0 to 12, with a core reset between trials. The run takes about
+                            20,900 cycles
 ==========================  ==========================================================================
 
 The drains measured on the RTL at 1.052 ns are given in the following

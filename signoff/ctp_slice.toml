@@ -128,8 +128,10 @@ reason = "the request's reserved bits and the byte offset below the 2 KB tag wor
 # a wanted message that gives room to more than the prefetch its lookup
 # waits on only in wanted_room, one that gives room to less than every
 # queued prefetch of its line only in wanted_again and wanted_again_demand,
-# and a prefetch sent ahead of a waiting wanted message of its line only in
-# wanted_before_prefetch. The top runs all six too.
+# a prefetch sent ahead of a waiting wanted message of its line only in
+# wanted_before_prefetch, and a prefetch held beside a closed entry of its
+# line without a wanted message only in prefetch_beside_closed. The top runs
+# all seven too.
 [[extra_bench]]
 top      = "ctp_tb"
 files    = ["rtl/common/ctp_clock_gate.sv", "rtl/common/ctp_sync_2ff.sv", "rtl/common/ctp_reset_sync.sv",
@@ -142,4 +144,5 @@ files    = ["rtl/common/ctp_clock_gate.sv", "rtl/common/ctp_sync_2ff.sv", "rtl/c
             "rtl/top/ctp_bist_ctrl.sv", "rtl/top/ctp_tap.sv", "rtl/top/ctp_reset_ctrl.sv",
             "rtl/top/ctp_top.sv", "tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
 plusargs = ["+test=wanted_once", "+test=parked_entries", "+test=wanted_room", "+test=wanted_again",
-            "+test=wanted_again_demand", "+test=wanted_before_prefetch"]
+            "+test=wanted_again_demand", "+test=wanted_before_prefetch",
+            "+test=prefetch_beside_closed"]

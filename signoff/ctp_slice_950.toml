@@ -129,8 +129,10 @@ reason = "the request's reserved bits and the byte offset below the 2 KB tag wor
 # a wanted message that gives room to more than the prefetch its lookup
 # waits on only in wanted_room, one that gives room to less than every
 # queued prefetch of its line only in wanted_again and wanted_again_demand,
-# and a prefetch sent ahead of a waiting wanted message of its line only in
-# wanted_before_prefetch. The top runs all six too.
+# a prefetch sent ahead of a waiting wanted message of its line only in
+# wanted_before_prefetch, and a prefetch held beside a closed entry of its
+# line without a wanted message only in prefetch_beside_closed. The top runs
+# all seven too.
 [[extra_bench]]
 top      = "ctp_tb"
 files    = ["rtl/common/ctp_clock_gate.sv", "rtl/common/ctp_sync_2ff.sv", "rtl/common/ctp_reset_sync.sv",
@@ -144,4 +146,5 @@ files    = ["rtl/common/ctp_clock_gate.sv", "rtl/common/ctp_sync_2ff.sv", "rtl/c
             "rtl/top/ctp_top.sv", "tb/ctp_ref_model.sv", "tb/ctp_tb.sv"]
 plusargs = ["+test=wanted_once +period_ns=1.052", "+test=parked_entries +period_ns=1.052",
             "+test=wanted_room +period_ns=1.052", "+test=wanted_again +period_ns=1.052",
-            "+test=wanted_again_demand +period_ns=1.052", "+test=wanted_before_prefetch +period_ns=1.052"]
+            "+test=wanted_again_demand +period_ns=1.052", "+test=wanted_before_prefetch +period_ns=1.052",
+            "+test=prefetch_beside_closed +period_ns=1.052"]

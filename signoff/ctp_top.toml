@@ -38,7 +38,8 @@ plusargs = ["+test=slice_disable", "+test=control_fields", "+test=disable_during
             "+test=parked_invalidate", "+test=parked_load",
             "+test=merge_states", "+test=wanted_once",
             "+test=parked_entries", "+test=wanted_room",
-            "+test=wanted_again", "+test=wanted_again_demand", "+test=wanted_before_prefetch"]
+            "+test=wanted_again", "+test=wanted_again_demand", "+test=wanted_before_prefetch",
+            "+test=prefetch_beside_closed"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -53,7 +53,7 @@ plusargs = ["+test=slice_disable +period_ns=1.052", "+test=control_fields +perio
             "+test=merge_states +period_ns=1.052", "+test=wanted_once +period_ns=1.052",
             "+test=parked_entries +period_ns=1.052", "+test=wanted_room +period_ns=1.052",
             "+test=wanted_again +period_ns=1.052", "+test=wanted_again_demand +period_ns=1.052",
-            "+test=wanted_before_prefetch +period_ns=1.052"]
+            "+test=wanted_before_prefetch +period_ns=1.052", "+test=prefetch_beside_closed +period_ns=1.052"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5740,6 +5740,94 @@ module ctp_tb;
   endtask
 
   // ==========================================================================
+  // prefetch_beside_closed
+  // ==========================================================================
+
+  // A demand entry of line 1 of region R sits at miss entry k of slice 0,
+  // with k demand misses held open below it, and the fabric holds line 1.
+  // An invalidate closes the entry, and region R then turns hot. No wanted
+  // message is due, so all eight lines of R must be sent as prefetches
+  // while the closed entry waits, line 1 among them. The trial is made for
+  // k = 0 to 12, so that the closed entry stands at each index up to 12.
+  // With 14 entries in use, index 13, the prefetches would find too little
+  // room. A core reset between trials clears the ranker.
+  localparam int BESIDE_REGION = 910000;
+  localparam int BESIDE_OPEN   = 912000;
+  localparam int BESIDE_LAST   = 12;
+
+  task automatic beside_trial(int k);
+    logic [33:0] held;
+    logic [33:0] open_line [$];
+    logic [7:0]  id;
+    logic [31:0] base;
+    longint      since;
+    int          waited;
+
+    held = region_line(BESIDE_REGION + 16 * k, 1);
+    apb_write(REG_AGE_INTERVAL, 32'd0);
+    apb_write(REG_HOT_THRESHOLD, 32'd255);
+    apb_write(REG_CONTROL, 32'h1);
+
+    // Region R counted on slice 0, below the threshold
+    since = u_model.cycle;
+    id = push_lookup(0, region_line(BESIDE_REGION + 16 * k, 0), 2'd0);
+    wait_answer(0, id, since, 600);
+    for (int n = 0; n < 40; n++) begin
+      void'(push_lookup(0, region_line(BESIDE_REGION + 16 * k, 0), 2'(n)));
+      repeat (4) @(posedge clk);
+    end
+    drain_slice(0, 600);
+
+    // k demand misses held open, then line 1's demand entry above them
+    for (int i = 0; i < k; i++) begin
+      open_line.push_back(region_line(BESIDE_OPEN + 16 * k + i, 0));
+      fabric_hold_line[open_line[i]] = 1;
+      void'(push_lookup(0, open_line[i], 2'd0));
+      repeat (4) @(posedge clk);
+    end
+    fabric_hold_line[held] = 1;
+    void'(push_lookup(0, held, 2'd1));
+    waited = 0;
+    while (u_model.fetch_count(held) == 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 1000)
+      fail($sformatf("prefetch_beside_closed, entry %0d: line 1 not fetched within 1,000 cycles", k));
+
+    // Entry closed, and region R hot
+    invalidate_everywhere(held);
+    repeat (60) @(posedge clk);
+    apb_read(REG_EVT_PREFETCHES, base);
+    apb_write(REG_HOT_THRESHOLD, 32'd2);
+    wait_prefetches(base, 8, $sformatf("prefetch_beside_closed, entry %0d", k));
+
+    // Release the fabric and the lookups
+    fabric_release(held);
+    foreach (open_line[i])
+      fabric_release(open_line[i]);
+    drain(3000);
+    apb_write(REG_CONTROL, 32'h0);
+    wait_fabric_quiet(3000);
+  endtask
+
+  task automatic run_prefetch_beside_closed();
+    watchdog_cycles = 6000 * (BESIDE_LAST + 1);
+    fabric_fast();
+    power_on();
+    tap_reset();
+    wait_discard_window();
+    for (int k = 0; k <= BESIDE_LAST; k++) begin
+      if (k > 0) begin
+        core_reset_pulse();
+        wait_ports_open(40, "after a core reset between prefetch_beside_closed trials");
+        wait_discard_window();
+      end
+      beside_trial(k);
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -5802,6 +5890,7 @@ module ctp_tb;
       "wanted_again":   run_wanted_again(1'b0);
       "wanted_again_demand": run_wanted_again(1'b1);
       "wanted_before_prefetch": run_wanted_before_prefetch();
+      "prefetch_beside_closed": run_prefetch_beside_closed();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
