@@ -566,17 +566,17 @@ quarters of the current run are given in the following table, from
 =======  ===========  ===========
 Quarter  Clock pins   Tap x (um)
 =======  ===========  ===========
-0        358          185.1
-1        560          355.4
-2        1,022        525.3
-3        159          626.4
+0        361          185.0
+1        567          353.8
+2        923          537.3
+3        248          611.9
 =======  ===========  ===========
 
 The register trees are built by the tree builder in two passes. The first
-pass builds the trees on the 83 nets behind the clock gates (826 buffers).
+pass builds the trees on the 83 nets behind the clock gates (795 buffers).
 The second builds them on the four quarter taps and on ``apb_pclk`` and
 ``jtag_tck``, and counts the gated trees as the gates' insertion, so that
-gated and free registers are balanced (1,056 tree buffers in all). Both
+gated and free registers are balanced (1,018 tree buffers in all). Both
 passes use BUFx12f and BUFx16f and a skew goal of 25 ps.
 
 Each partition is then balanced against the top's registers on its links,
@@ -593,46 +593,51 @@ more before the mean insertion of the four partitions. A partition that
 arrives 12 ps or more after its link registers cannot be moved earlier, and
 the log names it. The arrivals at the slow corner before the first delay
 buffer and after the last are given in the following table, from the round
-lines of ``8_clock.log`` of run R80.
+lines of ``8_clock.log`` of run R82.
 
 =======  ===============================  ===============================  ===============
-Quarter  Round 0 (ps): quarter, links,    Round 3 (ps): quarter, links,    Delay buffers
+Quarter  Round 0 (ps): quarter, links,    Round 5 (ps): quarter, links,    Delay buffers
          partition                        partition
 =======  ===============================  ===============================  ===============
-0        375.5, 423.4, 440.6              445.6, 445.1, 438.0              3 (quarter tap)
-1        458.7, 430.2, 440.2              458.3, 445.1, 439.7              None
-2        505.2, 430.2, 452.3              505.2, 445.2, 452.3              None
-3        472.8, 429.4, 451.4              472.8, 444.4, 451.4              None
+0        358.8, 428.0, 439.9              446.9, 460.5, 460.3              4 (quarter tap),
+                                                                           1 (partition)
+1        447.3, 437.2, 438.9              466.9, 461.6, 459.1              1 (quarter tap),
+                                                                           1 (partition)
+2        469.0, 437.8, 451.6              469.1, 462.1, 451.6              None
+3        466.7, 437.9, 450.6              466.7, 462.3, 450.6              None
 =======  ===============================  ===============================  ===============
 
-Three delay buffers ahead of the west quarter's tap bring its registers to
+Four delay buffers ahead of the west quarter's tap bring its registers to
 the partitions, and with them the link registers, which lie in all four
-quarters. Each partition then lies within 7.2 ps of its link registers, and
-none needs a delay buffer. Quarter 2 holds the walker, whose registers
-arrive 53 to 67 ps after the partitions' insertion. In the shift mode one
+quarters. The link registers of ``u_slice0`` and ``u_slice1`` then arrive
+14 ps after those partitions, which get one delay buffer each, and quarter
+1 gets one more. Seven delay buffers balance the partitions against their
+links, and each partition then lies within 11.7 ps of its link registers.
+Quarter 2 holds the walker, whose registers arrive 9 to 19 ps after the
+partitions' insertion. In the shift mode one
 tester clock drives ``clk`` and ``apb_pclk``, and the APB registers feed
 core registers and the west quarter's chains. The tree of ``apb_pclk`` is
 therefore delayed at its root until the mean arrival at its registers is
-within 12 ps of the west quarter's: 9 delay buffers bring it from 230.3 ps
-to 436.5 ps, against the west quarter's 445.6 ps. The latency
+within 12 ps of the west quarter's: 9 delay buffers bring it from 231.9 ps
+to 437.9 ps, against the west quarter's 446.9 ps. The latency
 of the built tree at the slow corner is given in the following table, from
-``reports/clock_latency.rpt`` after the tree step of run R80 (rising edges).
+``reports/clock_latency.rpt`` after the tree step of run R82 (rising edges).
 
 =============  =============  =============
 Clock          Least (ps)     Most (ps)
 =============  =============  =============
-``clk``        221.3          517.4
-``apb_pclk``   202.1          438.2
-``jtag_tck``   118.0          235.6
+``clk``        222.1          480.1
+``apb_pclk``   202.6          438.8
+``jtag_tck``   104.7          208.5
 =============  =============  =============
 
 Note that both ``reports/clock_latency.rpt`` and ``reports/clock_skew.rpt``
 end at a partition's clock pin and leave out the partition's own tree, which
-is 198.2 to 262.5 ps over the slew range of its slow timing view. The ``clk``
-setup skew of 341.3 ps in ``reports/clock_skew.rpt`` (334.4 ps after
-routing, in ``reports/route_eco_skew.rpt``) is therefore taken between the
-latest register of the walker's fill bus (514.5 ps) and the clock pin of
-``u_slice0`` (201.6 ps), not between two registers.
+is 196.3 to 261.3 ps over the slew range of its slow timing view. The ``clk``
+setup skew of 278.4 ps in ``reports/clock_skew.rpt`` (291.1 ps after
+routing, in ``reports/route_eco_skew.rpt``) is therefore taken between a
+late register of the walker's receiver for ``u_slice3`` (464.2 ps) and the
+clock pin of ``u_slice3`` (214.2 ps), not between two registers.
 
 After routing, the flow repairs setup and hold on extracted wires with its
 own constraints at both corners, and then once for each of the functional,
@@ -664,7 +669,7 @@ decision with its figures in ``trim/trim.rpt``.
 
 The top is placed, given the clock tree above, routed on M2 to M7 (the clock
 on M4 to M7), repaired on extracted wires at both corners and in each mode
-(section 3.8) and filled. The figures of run R75 are given in the following
+(section 3.8) and filled. The figures of run R83 are given in the following
 table. Slack is the flow's own on extracted wires, with its constraints and
 the scan controls left free, from ``reports/route_eco_slack.rpt``. It rests on
 the partition's timing views and on the typical-only macro views, so it is an
@@ -673,54 +678,52 @@ estimate.
 =======================================  ==========================================
 Item                                     Value
 =======================================  ==========================================
-Cells after synthesis                    17,714 (5,114 registers)
-Standard cells placed                    20,842 (1.0% SLVT)
-Standard cells routed                    24,150
+Cells after synthesis                    17,597 (5,114 registers)
+Standard cells placed                    20,691 (1.6% SLVT)
+Standard cells routed                    23,791
 Spare cells                              242
 Taps and end caps                        1,694
-Utilization (cells, taps, macros),       60% (65,754 um2)
+Utilization (cells, taps, macros),       60% (65,761 um2)
 placed
-Utilization, routed                      60% (66,248 um2)
+Utilization, routed                      60% (66,180 um2)
 Global routing overflow                  None
-Setup WNS and TNS, slow corner           -18.8 ps, -29.6 ps
-Setup WNS, fast corner                   +176.8 ps
-Worst hold, slow and fast corners        +30.3 ps, +10.8 ps
+Setup WNS and TNS, slow corner           -3.0 ps, -5.7 ps
+Setup WNS, fast corner                   +183.3 ps
+Worst hold, slow and fast corners        +38.3 ps, +13.2 ps
 Router markers after detailed routing    0
 =======================================  ==========================================
 
-These figures are taken before the mode passes. The two misses at the slow
+These figures are taken before the mode passes. The misses at the slow
 corner are shift paths from ``scan_en`` through the chain-end gates to
-``scan_out[24]`` and ``scan_out[0]``, which the flow's own constraints time
+``scan_out[38]`` and ``scan_out[6]``, which the flow's own constraints time
 against the core clock. Timed in each mode at one corner, as the ECO passes
 time it, the routed top then has its worst setup slack in the functional
-mode at the slow corner (+55.0 ps), and the shift mode has none under
-+172.3 ps there. Its worst hold is +6.7 ps, in the shift mode at the fast
+mode at the slow corner (+18.5 ps), and the shift mode has none under
++194.0 ps there. Its worst hold is +7.8 ps, in the shift mode at the fast
 corner (``reports/11_eco_*_slack.rpt``), the APB bridge's acknowledge into
-the first stage of its synchronizer. No endpoint had setup under 25 ps, so
-the hold trim (section 3.8) removed no buffer, and it put one ``BUFx2``
-ahead of that synchronizer stage, rerouting two nets with no router marker
-(``trim/trim.rpt`` of run R75). Sign-off then gives the top +58.5 ps of
-setup at the grade and +10.4 ps of hold.
+the first stage of its synchronizer. The hold trim (section 3.8) removed
+four hold buffers ahead of ``rsp_select_q`` registers of the fabric port,
+whose setup lay 0.6 to 6.5 ps short of 25 ps, and put one ``BUFx2`` ahead
+of that synchronizer stage, rerouting six nets with no router marker
+(``trim/trim.rpt`` of run R83). Sign-off then gives the top +27.8 ps of
+setup at the grade and +12.8 ps of hold.
 
-The hold repair at global routing added 1,038 of the 1,445 hold buffers,
-against 374 of 586 in release 2.2 (``reports/cell_classes.rpt`` and
-``9_route_global.log``). It found 104 endpoints under its hold margin, the
-worst ``l2_rsp_data[31]`` at -8.9 ps, and 675 of the top's hold buffers now
-stand ahead of the 292 response outputs ``l2_rsp_data`` and ``l2_rsp_id``,
-which had none in release 2.2. In the functional mode at the grade,
-sign-off gives those outputs 77 to 136 ps of hold at FF and at least 212 ps
-of setup at SS (run R73), so the padding is more than sign-off needs. The flow times them against the register nearest the
-mean clock arrival, with both corners in one session; at the clock tree stage
-that register's late arrival at FF was 300 ps, against 296 ps for the
-response's early arrival at the port. Why the flow's hold figure for these
-outputs lies so far below sign-off's was not traced. Of the hold buffers, 36
-stand ahead of the walker's prefetch queues.
+The hold repair at global routing found 221 endpoints under its hold
+margin and added 1,046 of the 1,155 hold buffers (``reports/cell_classes.rpt``
+and ``9_route_global.log``), against 1,038 of 1,446 in release 2.3. In
+release 2.3, 675 of the top's hold buffers stood ahead of the 292 response
+outputs ``l2_rsp_data`` and ``l2_rsp_id``, which sign-off gave 77 to 136 ps
+of hold at FF (run R73), more than they need. The flow times them against
+the register nearest the mean clock arrival, with both corners in one
+session. How many of release 2.4's hold buffers stand ahead of those
+outputs was not counted, and why the flow's hold figure for them lies so
+far below sign-off's was not traced.
 
 Utilization is taken over the core of 825.12 x 133.92 um
 (``reports/placed_area.rpt`` and ``reports/route_eco_area.rpt``). The routed
 cells include the port buffers, the clock trees and the hold buffers added
 after placement. Global routing reports no overflow. Its tightest area lies
-in the strip near x = 542 um, under ``u_slice2``, and asks for 104% of the
+in the strip near x = 465 um, under ``u_slice2``, and asks for 106% of the
 tracks that detailed routing fills with ease
 (``reports/route_global_overflow.rpt``). The routed top is shown below with M1
 to M7 drawn. The partitions stand in a row under the north rows, the filter
@@ -886,41 +889,39 @@ same logic into 884 more cells at equal area (34,153 um2 against
 34,140 um2, the partitions included), so the placed count is almost
 unchanged. The top's own logic stood at 16,439 synthesized cells in R21.
 
-The top of run R75 (release 2.3) synthesizes to 17,714 cells, against the
-requirements' estimate of 16,000, and its routed top holds 24,150 standard
+The top of run R83 (release 2.4) synthesizes to 17,597 cells, against the
+requirements' estimate of 16,000, and its routed top holds 23,791 standard
 cells and 242 spares. Its classes are given in the following table beside
-those of run R65 (release 2.1, whose top release 2.2 kept but for the hold
-trim), from ``reports/cell_classes.rpt``. Unlike the table above, it counts
-the lockup latches between clock branches apart from the latches and gates
-at the chain ends.
+those of run R75 (release 2.3), from ``reports/cell_classes.rpt``. Unlike
+the table above, it counts the lockup latches between clock branches apart
+from the latches and gates at the chain ends.
 
 ==============================  ========  ========
-Class                           R65       R75
+Class                           R75       R83
 ==============================  ========  ========
-Synthesized logic               15,859    17,410
-Tie cells                       78        81
+Synthesized logic               17,410    17,374
+Tie cells                       81        81
 Clock trunk                     11        11
-Clock delay buffers             17        16
-Clock tree buffers              996       1,121
+Clock delay buffers             16        16
+Clock tree buffers              1,121     1,018
 Clock gates                     83        83
-``scan_en`` tree                320       311
-Lockup latches                  201       210
+``scan_en`` tree                311       304
+Lockup latches                  210       177
 Chain end latches and gates     16        16
-Port buffers                    804       809
-Hold buffers                    586       1,446
-Repeaters                       2,294     2,518
-Restructured logic              43        75
-Slew and wire buffers           37        43
+Port buffers                    809       811
+Hold buffers                    1,446     1,155
+Repeaters                       2,518     2,614
+Restructured logic              75        23
+Slew and wire buffers           43        108
 Unclassified                    0         0
-Standard cells                  21,345    24,150
+Standard cells                  24,150    23,791
 Spare cells                     242       242
 ==============================  ========  ========
 
-Release 2.3's walker keeps each partition's prefetches in a queue that
-closes up over the entry that leaves and compares the line of a wanted
-message with every queued prefetch. These queues are the RTL's only change
-from release 2.2, which synthesized to 16,126 cells. The hold buffers are
-discussed in section 3.9.
+The walker keeps each partition's prefetches in a queue that closes up over
+the entry that leaves and compares the line of a wanted message with every
+queued prefetch. Release 2.2's walker, without these queues, synthesized to
+16,126 cells. The hold buffers are discussed in section 3.9.
 
 4 Spare cells
 =============

@@ -29,14 +29,14 @@ Obstruction                M1 to M9 over the whole die in the abstract
 Macros                     38 of the kit's abstract SRAMs
 =========================  ==============================================
 
-The block is not signed off. In run R75 the partition gives SIGNOFF PASS at
+The block is not signed off. In run R83 the partition gives SIGNOFF PASS at
 both grades and the top SIGNOFF OPEN on its DRC item alone (section 10);
-the project's flat timing across the levels passes at both grades.
-The timing views and reports quoted below are those of the build of commit
-6bbcc55 (release 2.3), whose layouts are those of run R75 in
-*Compression-tag prefetcher: run table*. Its partition is that of run R65,
-and its top a new layout with the pins and macros of run R65 in the same
-places, so the pin places of R65 quoted below stand for it. A figure that
+the project's flat timing and clock skew across the levels pass at both
+grades. The timing views and reports quoted below are those of the build of
+commit e771b29 (release 2.4), whose layouts are those of run R83 in
+*Compression-tag prefetcher: run table*. Both levels are new layouts with
+the pins and macros of run R65 in the same places (their LEF pins are
+the same), so the pin places of R65 quoted below stand for them. A figure that
 the next runs can change (timing, clock insertion, power, IR drop) names
 the run it comes from.
 
@@ -230,24 +230,23 @@ The top's Liberty views carry the insertion from each clock pin to the
 earliest and latest register behind it, the partitions' trees included.
 The figures of the slow and fast views for a rising edge with a sharp input
 edge (0 ps) are given in the following table. They grow by 4 to 8 ps at a
-20 ps input slew. The views were written from the routed top of run R75.
+20 ps input slew. The views were written from the routed top of run R83.
 
 ============  ======  ==============  ============  ============  ===========
 Clock pin     Corner  Pin cap (fF)    Earliest      Latest        Minimum
                                       (ps)          (ps)          period (ps)
 ============  ======  ==============  ============  ============  ===========
-``clk``       SS      2.75            327.2         444.5         997.7
-``clk``       FF      3.17            194.8         266.4         609.2
-``apb_pclk``  SS      7.12            349.6         375.7         810.6
-``apb_pclk``  FF      7.26            190.7         204.3         406.6
-``jtag_tck``  SS      9.67            121.8         129.9         811.7
-``jtag_tck``  FF      10.09           73.4          78.4          421.4
+``clk``       SS      2.65            346.3         422.4         1,025.4
+``clk``       FF      3.07            196.4         258.8         628.5
+``apb_pclk``  SS      6.38            338.8         362.9         741.2
+``apb_pclk``  FF      6.52            183.7         196.1         382.2
+``jtag_tck``  SS      9.64            122.0         130.4         727.5
+``jtag_tck``  FF      10.07           73.7          78.6          380.5
 ============  ======  ==============  ============  ============  ===========
 
-On a falling edge of ``clk`` the insertion is 343.7 to 456.7 ps at SS and
-202.8 to 278.5 ps at FF. The views of ``jtag_tck`` also hold the arcs to
-the TDO register, which is clocked on the falling edge (118.8 to 135.3 ps
-at SS).
+On a falling edge of ``clk`` the insertion is 366.8 to 437.7 ps at SS and
+205.4 to 272.4 ps at FF. The views of ``jtag_tck`` also hold the arcs to
+the TDO register, which is clocked on the falling edge.
 
 The mean arrival at the registers and the skew at the port registers, as
 the top's sign-off run R21 measured them, are given in the following table.
@@ -276,20 +275,21 @@ Inside the block, each partition's port registers must arrive within 59 ps
 of the top's registers on the same links (*Compression-tag prefetcher:
 timing constraints*, section 5.3), and within 52.6 ps at the 950 MHz grade.
 The flat timing check of the same document, section 8, on the netlists and
-parasitics of run R75 gave the mean arrivals and gaps in the following
+parasitics of run R83 gave the mean arrivals and gaps in the following
 table, in ``func``, at both grades alike. The top's link registers arrive at
-375.4 to 376.4 ps at SS and 218.7 to 220.3 ps at FF. ``u_slice2``'s gap at
-SS misses the limit of the 950 MHz grade by 4.2 ps, and meets that of 850
-MHz.
+393.7 to 395.2 ps at SS and 229.7 to 231.1 ps at FF. The largest gap,
+11.8 ps, lies well within the limit at both grades. The top's tree balances
+each partition against its link registers (*Compression-tag prefetcher:
+floorplan*, section 3.8).
 
 ============  ===============  ===========  ===============  ===========
 Partition     SS, port         SS gap (ps)  FF, port         FF gap (ps)
               registers (ps)                registers (ps)
 ============  ===============  ===========  ===============  ===========
-``u_slice0``  356.3            -19.8        209.5            -9.2
-``u_slice1``  384.1            +7.6         225.1            +5.5
-``u_slice2``  433.2            +56.8        257.3            +37.8
-``u_slice3``  405.8            +30.4        240.9            +20.6
+``u_slice0``  381.9            -11.8        224.1            -5.6
+``u_slice1``  383.6            -11.3        225.6            -4.7
+``u_slice2``  393.8            -1.3         240.9            +9.8
+``u_slice3``  388.9            -6.2         236.5            +5.6
 ============  ===============  ===========  ===============  ===========
 
 The partition's sign-off run R21 gives a skew of 4.6 ps at its port
@@ -645,22 +645,22 @@ README, section 2, and the documents named in it.
 Item            State
 ==============  ===============================================================
 Sign-off        Not signed off. The top's DRC item is open as a fault of the
-                sign-off command: M4.W.3 (3,556 markers in R75) and M4.S.2
-                (42) in 233 of 1,162 windows, all in the footprints of the fake SRAMs,
+                sign-off command: M4.W.3 (3,455 markers in R83) and M4.S.2
+                (40) in 233 of 1,162 windows, all in the footprints of the fake SRAMs,
                 which the partition's run takes as black boxes and the top's as
                 drawn. ``make drc-black-boxes`` stands in and fails on any
                 such marker outside an SRAM (R21)
 SRAMs           The kit's abstract SRAMs with typical-only views. The timing
                 and power figures that rest on them are estimates, and the GDS
                 holds no real memory
-Margins         The worst hold is +10.4 ps at the top and +10.5 ps in the
-                partition (R75), with the 8 ps of hold uncertainty counted.
-                Setup at SS is +58.5 ps at the top at the 950 MHz grade and
-                +120.5 ps at 850 MHz, and +53.8 ps and +177.8 ps in the
-                partition. Across the levels, ``u_slice2``'s port registers
-                are clocked 56.8 ps after the top's link registers at SS,
-                over the grade's limit of 52.6 ps (section 3.3)
-Top cell count  24,150 routed, and 242 spares, for 17,714 synthesized (R75),
+Margins         The worst hold is +12.8 ps at the top and +11.7 ps in the
+                partition (R83), with the 8 ps of hold uncertainty counted.
+                Setup at SS is +27.8 ps at the top at the 950 MHz grade and
+                +89.8 ps at 850 MHz, and +74.6 ps and +181.2 ps in the
+                partition. Across the levels the port registers of each
+                partition arrive within 11.8 ps of the top's link registers
+                (section 3.3)
+Top cell count  23,791 routed, and 242 spares, for 17,597 synthesized (R83),
                 against the requirements' estimate of 16,000
 Size limits     The locked limits plan 48,000 cells for the partition and
                 32,000 for the top, twice the requirements' estimates, so the

@@ -1264,9 +1264,16 @@ prefetch, and a lookup behind that prefetch waits for prefetch room.
 demand misses held open below the lookup's entry, and fails at 3 held
 with the change made by hand in entry 3. Its verdict in the command's
 mutant check is that of run R71 (*Compression-tag prefetcher: release
-2.2, runs R67 to R72*). In run R75, on the RTL of release 2.3, the top
+2.2, runs R67 to R72*). In run R83, on the RTL of release 2.4, the top
 gives 30 of 30 and 18 of 20 at both grades, with survivors 90 and 93, and
-the partition 28 of 30 and 19 of 20, with survivors 7, 18 and 93.
+the partition 27 of 30 and 19 of 20, with survivors 7, 18, 22 and 93.
+Mutant 22 holds entry 10's wanted bit at 1 in the partition's prefetch
+hold, so a prefetch waits while entry 10 holds any entry of its line. The
+run ``prefetch_beside_closed`` (section 10), added for it, places a closed
+entry of the prefetched line at each index from 0 to 12. In run R85, with
+that run, the partition gives 28 of 30 and 19 of 20 at 850 MHz (survivors
+7, 18 and 93) and 28 of 30 and 20 of 20 at the grade (survivors 7 and
+18).
 
 A part of the grade also runs at release 1.x's 1.176 ns, so the grade's
 top configuration runs ``reset_core`` and ``bist`` there as well, as two
