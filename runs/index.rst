@@ -111,6 +111,22 @@ R75    slice_950     sign-off    +53.8      0         +10.5     0          0    
 R75    ctp_slice     sign-off    +177.8     0         +10.5     0          0      3,943        *Release 2.3*
 R75    top_950       sign-off    +58.5      0         +10.4     0          open   3,933        *Release 2.3*
 R75    ctp_top       sign-off    +120.5     0         +10.4     0          open   3,933        *Release 2.3*
+R77    top_950       slack       +55.8      0         +12.6     0          n/a    n/a          *Release 2.4*
+R77    ctp_top       slack       +156.1     0         +12.6     0          n/a    n/a          *Release 2.4*
+R78    top_950       slack       +1.8       0         +10.6     0          n/a    n/a          *Release 2.4*
+R78    ctp_top       slack       +63.8      0         +10.6     0          n/a    n/a          *Release 2.4*
+R80    top_950       slack       +50.3      0         +12.6     0          n/a    n/a          *Release 2.4*
+R80    ctp_top       slack       +112.3     0         +12.6     0          n/a    n/a          *Release 2.4*
+R82    slice_950     slack       +74.6      0         +11.7     0          n/a    n/a          *Release 2.4*
+R82    ctp_slice     slack       +181.2     0         +11.7     0          n/a    n/a          *Release 2.4*
+R82    top_950       slack       +27.8      0         +12.8     0          n/a    n/a          *Release 2.4*
+R82    ctp_top       slack       +89.8      0         +12.8     0          n/a    n/a          *Release 2.4*
+R83    slice_950     sign-off    +74.6      0         +11.7     0          0      3,949        *Release 2.4*
+R83    ctp_slice     sign-off    +181.2     0         +11.7     0          0      3,949        *Release 2.4*
+R83    top_950       sign-off    +27.8      0         +12.8     0          open   3,864        *Release 2.4*
+R83    ctp_top       sign-off    +89.8      0         +12.8     0          open   3,864        *Release 2.4*
+R85    slice_950     mutants     n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.4*
+R85    ctp_slice     mutants     n/a        n/a       n/a       n/a        n/a    n/a          *Release 2.4*
 =====  ============  ==========  =========  ========  ========  =========  =====  ===========  ==============================
 
 The top's area in R6 is its own cells in the strip after the scan swap, as
@@ -198,5 +214,12 @@ mutant checks of both tops on the new RTL, R75 ``make signoff`` in one
 piece of the release commit, in which the tops are SIGNOFF OPEN on their
 DRC item alone and the own clock skew across the levels misses at the
 grade by 4.2 ps, and R76 CI on a clean clone
-(*Compression-tag prefetcher: release 2.3, runs R73 to R76*). The level names ``slice_950`` and ``top_950`` stand for
+(*Compression-tag prefetcher: release 2.3, runs R73 to R76*). R77, R78,
+R80 and R82 are the trials of release 2.4's top tree, fabric input hold and
+partition change, judged with the sign-off command's timing checks and the
+own flat checks; R79 and R81 are ``make signoff`` runs stopped by hand; R83
+is ``make signoff`` in one piece of the release commit, in which every own
+check passes and the tops are SIGNOFF OPEN on their DRC item alone; R85 the
+partition's mutant check with one more bench run; and R86 CI on a clean
+clone (*Compression-tag prefetcher: release 2.4, runs R77 to R86*). The level names ``slice_950`` and ``top_950`` stand for
 ``ctp_slice_950`` and ``ctp_top_950``.
