@@ -524,13 +524,13 @@ order, and a lockup latch clocked from the branch it leaves joins each pair
 of branches. A branch is the tree behind one clock gate, the free registers
 of one quarter tap (section 3.8) or ``apb_pclk``. The stitch keeps each free
 register's quarter on the cell, and the tree hangs the register on that
-quarter's tap. The current run has chains of 630 flops (32 to 38) and 631
-(39), and 201 lockup latches between branches, 14 to 35 a chain
-(``reports/scan_chains.rpt``).
+quarter's tap. Run R83 has chains of 630 flops (32, 34 and 37) and 631
+(33, 35, 36, 38 and 39), and 177 lockup latches between branches, 14 to 32
+a chain (``reports/scan_chains.rpt``).
 
 ``scan_en`` gets the same tree as in the partition (section 2.5). At the top
-its loads are the 5,041 scan flops, the 83 clock gates and the four
-partitions' ``scan_en`` pins, and the tree has 5,128 loads under 340 buffers
+its loads are the 5,045 scan flops, the 83 clock gates and the four
+partitions' ``scan_en`` pins, and the tree has 5,132 loads under 340 buffers
 (``6_scan_stitch.log``). The AND gates at the ends of the
 top's own chains stay on the port's net.
 
