@@ -253,3 +253,30 @@ R85 is ``signoff run`` of ``ctp_slice`` with ``--only mutants`` and of
 at the grade 28 of 30 and 20 of 20, survivors 7 and 18, with coverage
 unchanged at 99.5% of lines and 99.2% of branches. Mutant 22 is caught at
 both grades. The top's configurations were not run again with the new run.
+
+6 CI (R86)
+==========
+
+R86 is CI (``bash .ci/run``) from a clean clone of commit 713525d, which
+adds the line-fill model, ``prefetch_beside_closed``, documents and records
+to the release commit, with an empty HOME, after R83 and R85 had ended. It
+runs the sign-off command's lock, design, bench, mutants and coverage
+checks on both levels at 850 MHz beside the other CI steps, the four new
+bench runs among the extra runs, and closed on ``15 passed, 0 failed`` in
+1,015 s, within the aim of 20 minutes.
+
+7 What is open
+==============
+
+* The top is not signed off: its DRC item stays open at both grades as a
+  ``tool:`` row, with ``drc-black-boxes`` in its place.
+* The top's setup at SS at the grade is +27.8 ps, against +58.5 ps in
+  release 2.3; its worst path is the response ID's decode, which the
+  fabric inputs' hold padding delays.
+* The first routed repair still pads ports for hold beyond sign-off's
+  need; why was not traced.
+* Within its run limit the line-fill model does not reach a demand entry
+  behind two closed prefetch entries of its line; the bench run
+  ``wanted_again_demand`` does.
+* The open items of release 2.3 that this release leaves as they were
+  stand in the README, section 2.
